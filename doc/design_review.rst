@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the
+plan, each working concrete cases through it. Every fault that they could show is listed below
+with the fix that the plan and the specification now carry, and the test or run that covers it.
+A second reading of the plan gave cases C1 to C5. The last column says where each test stands;
+"planned" means that the test is specified but has not yet run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The lane clock gate also stopped the ``clk_half`` registers that act between passes: the
+       coefficient copy, accumulator clears, training loads and the ``clk_half`` reset were lost,
+       so passes 2 to 4 reran pass 1's coefficients and lane flops stayed unknown after power-up.
+     - high
+     - Only the lane pipelines and accumulators are gated. The training store, active coefficients,
+       phase flags and replay run on the free ``clk_half``. The gate is open during a pass, during
+       the ``clk_half`` reset and for each clear and copy.
+     - Bench: four passes that each move the coefficients, compared with the model (workload);
+       training load while idle; four-state reset run with no unknown control output; RTL assertion
+       that every clear and copy lands on an enabled edge. Planned.
+   * - R2
+     - With the divider flops as ordinary ``clk_core`` sinks, the divided trees had about 60 ps
+       left under their 420 ps cap; tapped early, ``clk_core``'s skew was about 250 ps and the phase
+       flag had about 345 ps of hold offset into ``clk_qtr``.
+     - high
+     - Divider clocked from an early trunk tap (at most 110 ps at SS), its flops are the divided
+       trees' roots and are left out of ``clk_core``'s skew and mean. Phase flags come from a second
+       counter on the balanced tree.
+     - Own insertion and skew script after the clock tree and at sign-off; hold at FF on every
+       phase-flag path. Planned.
+   * - R3
+     - Over the sample-buffer block, 32 mW of macros in about 7,500 um2 (4.5 W/mm2) gave an
+       estimated static drop of 3.7 to 3.9% against 2.5%.
+     - high
+     - Straps over the west block sized for that density; drop analysed from the first floorplan
+       with the bumps as sources.
+     - IR analysis at the first floorplan and at every routed run; sign-off ``ir``. Planned.
+   * - R4
+     - ``presetn`` cleared the held APB address, data and direction while ``clk_qtr`` could still
+       sample them, so a late ``clk_qtr`` edge acted on a cleared address with cleared data.
+     - high
+     - The held registers have no reset and load only when a transfer starts; ``presetn`` clears
+       only the request and the slave's state.
+     - Bench: ``presetn`` in each ``pclk`` cycle of a write and a read, at every ``clk_qtr`` phase;
+       the access is done whole or not at all. Planned.
+   * - R5
+     - A synchronous crossing that meets timing can still act several times or not at all: one
+       record left as up to four est transfers, a one-cycle ``clk_core`` decision was missed three
+       times in four, and a ``clk_half`` pass-done pulse half the time.
+     - medium
+     - Slow-to-fast controls are qualified by the phase flag in the faster domain; fast-to-slow
+       events are held levels or toggles. The record crosses by a toggle.
+     - Bench: one est transfer for each record, at all phase alignments; RTL assertions that each
+       decision and each pass end is taken once. Planned.
+   * - R6
+     - A 48-bit microcode word written as two APB words while the sequencer runs could be fetched
+       torn, wait on a condition that never comes and drop every later burst.
+     - medium
+     - A staging register committed by the second write; store writes only while halted, otherwise
+       ``apb_pslverr`` and no change.
+     - Bench: store write while running gives ``apb_pslverr`` and leaves the store unchanged; split
+       write then commit while halted. Planned.
+   * - R7
+     - A missing schedule word with the next word already queued paired every later burst one word
+       off.
+     - medium
+     - Words carry their ages and pair only within their lead window; older words age out.
+     - Bench (schedule case): missing word with the next queued, late word, stale word, two words in
+       one window. Planned.
+   * - R8
+     - One clock per chain and lengths within 10% could not both hold, since the ``pclk`` side has
+       about 90 flops.
+     - medium
+     - Chains 0 to 14 (``clk_core`` and its divided clocks) balanced within 10%; chain 15 holds the
+       ``pclk`` flops and its length is stated.
+     - Own floorplan and scan check in CI; scan shift simulation through every chain. Planned.
+   * - R9
+     - The sequencer's budget could not hold its 32 x 48 flop store.
+     - low
+     - Sequencer budgeted at 3,000 cells with a clock gate for each store entry.
+     - Cell count for each unit at the first synthesis. Planned.
+   * - R10
+     - Divided-to-core paths into a macro pin miss hold at FF by 23 ps, because the macro's 55 ps
+       hold (with derate) does not shrink with the corner.
+     - low
+     - Room for up to five hold buffers on each of the 1,052 sample-buffer inputs.
+     - Hold at SS and FF in the first full pass; sign-off slack. Planned.
+   * - C1
+     - The sign-bit correlator scored a burst rotated by 90 degrees like a random offset, and one
+       rotated by 180 degrees as 0, so bursts with an unknown carrier phase or exchanged
+       polarizations were lost.
+     - high
+     - The correlator forms real and imaginary correlations of both received polarizations with
+       both sync polarizations and searches the peak of their summed magnitudes.
+     - Model test at random phases and polarization exchanges; workload case with phases all round
+       the circle. Planned.
+   * - C2
+     - Words of four scheduled but silent bursts filled the queue, so the next real burst's word
+       was refused and the burst dropped.
+     - medium
+     - A word is removed and counted as lost as soon as its age passes the window.
+     - Bench (schedule case): five silent slots followed by a burst that must be processed.
+       Planned.
+   * - C3
+     - At ``REPLAY_WIDTH`` 3 the 2,048-cycle window exceeded the closest burst spacing, so one
+       silent burst shifted the pairing of all later bursts.
+     - medium
+     - The longest lead L_max is derived from the width and stays below the closest spacing
+       (1,792 cycles at width 3).
+     - Model test of the L_max table; the silent-slot test at the built width. Planned.
+   * - C4
+     - After a dropped burst the equalizer could not tell which burst an estimate belonged to.
+     - medium
+     - The record carries the schedule word's tag and a sequence number counted at every burst
+       start, dropped bursts included.
+     - Bench: sequence-number gap after each kind of drop. Planned.
+   * - C5
+     - A training swap requested during a burst could change the reference between passes, or let
+       software overwrite the macro still in use.
+     - medium
+     - The swap is held pending and applied only between bursts, shown in ``STATUS``, and training
+       writes are refused while it is pending.
+     - Bench (swap case): a swap requested in each of the four passes. Planned.

@@ -1,0 +1,715 @@
+Marigold-PPE specification
+==========================
+
+Marigold-PPE is the burst preamble processor of the upstream receiver in a coherent PON line
+terminal. For every upstream burst it estimates the symbol timing, the carrier frequency and phase
+and the 2x2 polarization (Jones) matrix from the burst's preamble, and hands the estimate to the
+payload equalizer as a 160-bit record. One instance serves one upstream port.
+
+The block is one flat level, ``ppe``, in ASAP7 at 1.0625 GHz. The ports and registers are
+specified in the interface description (:doc:`interface`). This document specifies the function,
+the arithmetic, the clocking, the resets and the physical plan. The solver's arithmetic has its own
+chapter (:doc:`solver`).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Overview
+--------
+
+Upstream bursts are dual-polarization QPSK at 16 GBd. The front-end DSP delivers 16 symbols per
+``clk_core`` cycle on ``smp_data``. A burst begins with a preamble of 1,024 symbols (64 valid
+cycles). The preamble contains a 16-symbol sync word followed by a known 512-symbol training
+sequence.
+
+For each burst:
+
+1. The capture unit writes the preamble into the free half of a ping-pong sample buffer, and pairs
+   the burst with a schedule word from the MAC, which names the ONU and the training sequence.
+2. The correlator searches the first 463 symbols for the sync word and gives its position.
+3. The sequencer reads the ONU's last estimate from the seed table, or the default estimate.
+4. Four refinement passes follow. Each pass replays a 512-symbol window through the interpolator,
+   the phase rotator and the Jones multiplier, compares the result with the training sequence and
+   accumulates gradients and the input covariance. After each pass the solver takes one Newton step
+   on timing, frequency, phase and the Jones matrix.
+5. The estimate is written back to the seed table and leaves on the east port as a record.
+
+The next burst is captured into the other half meanwhile. Bursts are refined in order, one at a
+time.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - module
+     - clock
+     - function
+   * - ppe_clock_reset
+     - clk_core
+     - reset synchronizer, clock dividers, test bypass muxes, reset sequencing
+   * - ppe_capture
+     - clk_core
+     - registers the west bus, frames bursts, pairs schedule words, owns the halves, writes the buffer
+   * - ppe_correlator
+     - clk_core
+     - 16 complex sign-bit correlations a cycle, peak search, sync decision
+   * - ppe_sample_buffer
+     - clk_core
+     - four 64x256 macros as two halves
+   * - ppe_sched_queue
+     - clk_core
+     - four schedule words with their ages
+   * - ppe_replay
+     - clk_half
+     - reads the window, gives ``REPLAY_WIDTH`` + 1 consecutive symbols a cycle
+   * - ppe_interp
+     - clk_half (gated)
+     - linear interpolation of each lane
+   * - ppe_rotator
+     - clk_half (gated)
+     - phase accumulator, sine and cosine table, complex rotation
+   * - ppe_jones
+     - clk_half (gated)
+     - 2x2 complex multiply of each lane
+   * - ppe_accum
+     - clk_half (gated)
+     - error against the training sequence, gradients and covariance
+   * - ppe_preamble_store
+     - clk_half
+     - two 128x64 macros, one active and one loading
+   * - ppe_solver
+     - clk_qtr
+     - Newton step, estimate registers
+   * - ppe_sequencer
+     - clk_qtr
+     - horizontal microcode, 32 x 48-bit store
+   * - ppe_seed_table
+     - clk_qtr
+     - one 128x64 macro and 64 valid flags
+   * - ppe_output
+     - clk_qtr to clk_core
+     - record register and the east valid/ready port
+   * - ppe_apb
+     - pclk to clk_qtr
+     - APB slave, bridge, configuration and status registers
+
+``REPLAY_WIDTH`` (W below) is the number of symbols that the refinement path handles in each
+``clk_half`` cycle. It may be 1, 2 or 3. The block is built with the value that the implementation
+record gives (2 unless stated there).
+
+Data formats
+------------
+
+Samples
+~~~~~~~
+
+Symbol k of a cycle (k = 0 is first in time) is ``smp_data[32k+31:32k]``. Its bytes, from the low
+end, are X.I, X.Q, Y.I and Y.Q, each a signed two's-complement number. The nominal amplitude of a
+QPSK component is 64.
+
+Within a burst, symbol n (n = 0 to 1023) is symbol n mod 16 of the burst's valid cycle n / 16,
+counted from the cycle that carries ``smp_start``.
+
+A symbol's sign bits are the most significant bits of its four bytes. A sign word packs 16 symbols
+into 64 bits: symbol k occupies bits 4k+3 to 4k as Y.Q, Y.I, X.Q, X.I (X.I lowest). A set bit means
+a negative component. The sync word and the training sequence are stored as sign words.
+
+Schedule word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - onu
+     - ONU number, 0 to 63
+   * - 7:6
+     - slot
+     - training sequence slot, 0 to 3
+   * - 23:8
+     - tag
+     - burst tag, returned in the record
+
+Estimate
+~~~~~~~~
+
+The estimate is 128 bits. It is the seed table's entry and the low part of the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 15:0
+     - tau, timing offset
+     - signed, symbols, 10 fraction bits (Q6.10)
+   * - 31:16
+     - freq, frequency offset
+     - signed, units of 2 pi / 2^20 radians per symbol
+   * - 47:32
+     - phase
+     - unsigned, units of 2 pi / 2^16 radians
+   * - 57:48, 67:58
+     - J00 real, imaginary
+     - signed, 7 fraction bits (Q3.7)
+   * - 77:68, 87:78
+     - J01 real, imaginary
+     - as J00
+   * - 97:88, 107:98
+     - J10 real, imaginary
+     - as J00
+   * - 117:108, 127:118
+     - J11 real, imaginary
+     - as J00
+
+The default estimate is tau = 0, freq = 0, phase = 0 and J = identity (J00 real = J11 real = 128,
+all other parts 0).
+
+Record
+~~~~~~
+
+``est_data[127:0]`` is the estimate after the fourth solve. ``est_data[133:128]`` is onu,
+``est_data[135:134]`` slot, ``est_data[143:136]`` the burst sequence number and
+``est_data[159:144]`` the tag. The sequence number counts every accepted ``smp_start``, including
+those of bursts that are dropped, modulo 256, starting at 0 after a core reset. A gap in the
+sequence numbers tells the equalizer that bursts were dropped (see :ref:`drops`). The equalizer
+matches a record to its payload by the tag.
+
+Capture and the sample buffer
+-----------------------------
+
+The west bus is registered once. A burst starts on a cycle with ``smp_valid`` and ``smp_start``
+both 1; ``smp_start`` without ``smp_valid`` is ignored. The capture unit writes the burst's first
+64 valid cycles, cycle c to word c of a free half: symbols 0 to 7 of the cycle to bits 255:0
+(macro u_sbuf_a0 or u_sbuf_b0) and symbols 8 to 15 to macro u_sbuf_a1 or u_sbuf_b1. Cycles with
+``smp_valid`` 0 are skipped. Valid cycles after the 64th are payload and are ignored until the next
+``smp_start``.
+
+Each half is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - leaves when
+   * - free
+     - holds nothing
+     - a burst starts in it
+   * - capture
+     - being written
+     - the 64th word is written and the correlator has decided (to ready or free), or another
+       ``smp_start`` arrives (to free, counted as short)
+   * - ready
+     - captured, sync found, waiting for the refinement path
+     - the sequencer takes it (to busy)
+   * - busy
+     - being refined
+     - the sequencer releases it (to free)
+
+A new burst takes half A if it is free, else half B if it is free. With no free half the burst is
+dropped and counted as an overrun. Ready halves are taken in the order in which their bursts
+started. A macro is written only by capture and read only by replay, and never both in one cycle,
+because capture writes only a half in the capture state and replay reads only the half in the busy
+state.
+
+Correlator
+----------
+
+The correlator finds the sync word in each burst. It is insensitive to the carrier phase and to
+the polarization state, because neither is known before refinement.
+
+Let r_a(n) be the sign symbol of received polarization a (X or Y) at burst symbol n, and c_b(k)
+that of sync polarization b at sync symbol k, each taken as (+-1) + j(+-1) from its sign bits. For
+each position p = 0 to 447:
+
+.. math::
+
+   C_{ab}(p) = \sum_{k=0}^{15} r_a(p+k)\,\overline{c_b(k)}, \qquad
+   M(p) = \sum_{a,b \in \{X,Y\}} \left(|\mathrm{Re}\,C_{ab}(p)| + |\mathrm{Im}\,C_{ab}(p)|\right)
+
+In bits, with ``^`` for exclusive or and sums over k = 0 to 15:
+
+* Re C_ab = 32 - 2 x sum(rI ^ cI + rQ ^ cQ)
+* Im C_ab = 2 x sum(rI ^ cQ) - 2 x sum(rQ ^ cI)
+
+M(p) is an even number from 0 to 256. The position p* is the smallest p with the largest M(p).
+The sync word is found when M(p*) is at least ``SYNC_THRESHOLD``. Otherwise the burst is dropped and
+counted, and its half is freed.
+
+Positions 16(c-1) to 16(c-1)+15 are tested while valid cycle c (c = 1 to 28) is captured, using
+cycles c-1 and c. The decision is ready a fixed number of cycles after cycle 28, well before the
+capture ends.
+
+Schedule words
+--------------
+
+The MAC sends each burst's schedule word at least 16 and at most L_max ``clk_core`` cycles before
+the burst's ``smp_start`` (the lead, counted between the two ports' cycles). L_max depends on W so
+that it stays below the closest burst spacing S_min (see :ref:`latency`):
+
+.. math::
+
+   L_{max} = \min\left(2048,\ 128 \left\lfloor \frac{S_{min} - 64}{128} \right\rfloor\right)
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - S_min (cycles)
+     - L_max (cycles)
+   * - 1
+     - 4,648
+     - 2,048
+   * - 2
+     - 2,600
+     - 2,048
+   * - 3
+     - 1,920
+     - 1,792
+
+The schedule queue holds four words, each with its age in ``clk_core`` cycles since the cycle in
+which it arrived (age 0 in that cycle's successor counts as a lead of 1).
+
+* A word whose age exceeds L_max is removed at once and counted as lost.
+* A word that arrives while four are queued is counted as lost.
+* At a burst start, the oldest word whose lead lies within 16 to L_max is paired with the burst and
+  removed. Younger words stay. A word with a lead under 16 stays, and ages out later.
+* A burst start with no word in its window is dropped and counted. It still takes a sequence
+  number.
+
+Because L_max is below S_min, a word can never be paired with a later burst than its own, so a
+missing or late word affects only its own burst.
+
+.. _drops:
+
+Dropped bursts and counters
+---------------------------
+
+Each accepted ``smp_start`` increments the sequence number and ends in exactly one of the outcomes
+below. The checks are made in the order listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - counter
+     - when
+   * - no schedule word
+     - ``DROP_NO_WORD``
+     - at the burst start, no word in the window
+   * - overrun
+     - ``DROP_OVERRUN``
+     - at the burst start, no free half (the paired word is consumed)
+   * - short
+     - ``DROP_SHORT``
+     - another ``smp_start`` before the 64th valid cycle
+   * - no sync
+     - ``DROP_NO_SYNC``
+     - M(p*) below the threshold
+   * - estimate
+     - ``BURSTS_DONE``
+     - the record is handed to the output
+
+Lost schedule words count in ``WORDS_LOST``. Each counter is 16 bits and wraps.
+
+Refinement pass
+---------------
+
+A pass replays 512 symbols of the busy half. All arithmetic is two's complement and exact unless a
+rounding or saturation is stated; ``>>>`` is an arithmetic shift right.
+
+Window
+~~~~~~
+
+With tau from the active estimate, tau_int = tau >>> 10 and mu = tau[9:2] (an unsigned number, 0 to
+255), the window starts at n0 = p* + 16 + tau_int. When n0 lies outside 0 to 510, it is clamped to
+that range and mu is taken as 0. Symbol i of the window (i = 0 to 511) uses burst symbols n0 + i
+and n0 + i + 1.
+
+Interpolator
+~~~~~~~~~~~~
+
+For each of the four components:
+
+   x(i) = (256 s(n0+i) + mu (s(n0+i+1) - s(n0+i)) + 32) >>> 6
+
+x is a signed 10-bit number with 2 fraction bits, so the nominal amplitude is 256.
+
+Rotator
+~~~~~~~
+
+The phase of symbol i is theta(i) = (16 phase + i freq) mod 2^20, with phase and freq from the
+active estimate. The table index is a = theta(i)[19:12], and the table holds
+C(a) = floor(256 cos(2 pi a / 256) + 0.5) and S(a) = floor(256 sin(2 pi a / 256) + 0.5), signed
+10-bit numbers. Each polarization is rotated by exp(-j theta):
+
+* uI = (xI C + xQ S + 128) >>> 8
+* uQ = (xQ C - xI S + 128) >>> 8
+
+u is a signed 11-bit number. The rotation is a scalar, so it commutes with the Jones multiply. It is
+applied first so that the Jones gradient can use the rotated input directly.
+
+Jones multiplier
+~~~~~~~~~~~~~~~~
+
+   yX = J00 uX + J01 uY, yY = J10 uX + J11 uY
+
+Each real part of the complex sums, for example
+xI = J00r uXI - J00i uXQ + J01r uYI - J01i uYQ, is rounded as (sum + 64) >>> 7 and saturated to a
+signed 12-bit number (-2048 to 2047).
+
+Compare and accumulate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The training sequence gives d(i), each component +256 for a clear sign bit and -256 for a set one,
+and sigma = +1 or -1 with the same sign. The error is e = y - d (signed 13 bits). Over the window
+the accumulator forms, exactly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - sum
+     - definition
+     - width
+   * - GP
+     - sum over i of eps(i), eps(i) = sum over X, Y of (sigmaI yQ - sigmaQ yI)
+     - signed 24
+   * - GF
+     - sum over i of i eps(i)
+     - signed 32
+   * - GT
+     - sum over i = 1 to 511, over X and Y, of sigmaI(i-1) yI(i) + sigmaQ(i-1) yQ(i) - sigmaI(i) yI(i-1) - sigmaQ(i) yQ(i-1)
+     - signed 32
+   * - Gab
+     - sum over i of e_a conj(u_b), real part eI uI + eQ uQ, imaginary part eQ uI - eI uQ, for a, b in X, Y
+     - signed 32 each part
+   * - RXX, RYY
+     - sum over i of uI^2 + uQ^2 for X and Y
+     - signed 32
+   * - RXY
+     - sum over i of uX conj(uY), real part uXI uYI + uXQ uYQ, imaginary part uXQ uYI - uXI uYQ
+     - signed 32 each part
+
+eps is the phase error, GT is a Mueller and Mueller timing error, G is the gradient of the squared
+error with respect to J, and R is the input covariance. None of the sums can overflow its width.
+The solver chapter gives the Newton step that uses them.
+
+Training sequences
+------------------
+
+The preamble store holds four training sequences (slots) of 512 symbols in each of two 128x64
+macros: slot s occupies words 32s to 32s+31, word w holding symbols 16w to 16w+15 as a sign word.
+One macro is active and the other loading. Passes read the active macro at the slot of the burst's
+schedule word. APB writes go to the loading macro.
+
+A swap request is held pending and takes effect in the first ``clk_qtr`` cycle in which no burst is
+taken (between the sequencer's release of one burst and its take of the next, or while no burst is
+in refinement). A burst therefore sees one training sequence in all four passes. While a swap is
+pending, writes of training data end with ``apb_pslverr`` and change nothing.
+
+Seed table
+----------
+
+The seed table holds one estimate for each ONU, in words 2n (estimate bits 63:0) and 2n+1 (bits
+127:64) of u_seed, and a valid flag for each ONU. A core reset and the ``SEED_CLEAR`` command clear
+all valid flags. A seed read of an ONU with a clear flag gives the default estimate. A seed write
+sets the flag. Reads and writes come only from the sequencer, one at a time, so no two requests meet
+on an entry.
+
+Solver
+------
+
+The solver holds the current estimate. A seed read loads it. Each solve takes one Newton step from
+the sums of the last pass, under the solve mask of the microcode word that started it, in at most 20
+``clk_qtr`` cycles. The arithmetic is in :doc:`solver`.
+
+Sequencer
+---------
+
+The sequencer follows a horizontal microprogram. Each 48-bit word drives every unit's controls in
+parallel, and carries its own next address, wait condition and loop control, in the manner of the
+control units in *Designing the Control Architecture for Algorithm Specific Custom Processors on
+FPGAs* (Bishell, Bailey and Lyons) and *Semi-Automatic Control Unit Generation for Complex VLSI
+Designs* (Carrion Schafer and Sarrafzadeh).
+
+Word format
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - meaning
+   * - 4:0
+     - NEXT
+     - branch target
+   * - 6:5
+     - FLOW
+     - 0 go to the next address; 1 go to NEXT; 2 loop: if the loop counter is not 0, decrement it
+       and go to NEXT, else go to the next address; 3 halt (clears ``CTRL.RUN``)
+   * - 9:7
+     - WAIT
+     - 0 none; 1 a burst is ready; 2 seed access done; 3 pass done; 4 solve done; 5 output free;
+       6 and 7 reserved (act as 0)
+   * - 15:10
+     - COUNT
+     - value for the loop counter
+   * - 16
+     - TAKE
+     - take the oldest ready burst (its half, sync position, onu, slot, tag and sequence number)
+   * - 17
+     - SEED_READ
+     - read the burst's ONU entry into the solver's estimate
+   * - 18
+     - PASS
+     - copy the solver's estimate into the active coefficients, clear the sums and run a pass
+   * - 19
+     - SOLVE
+     - start a solve
+   * - 20
+     - SEED_WRITE
+     - write the solver's estimate to the burst's ONU entry
+   * - 21
+     - EMIT
+     - load the record register from the solver's estimate and the burst's fields
+   * - 22
+     - RELEASE
+     - free the burst's half
+   * - 23
+     - LOAD
+     - load the loop counter from COUNT
+   * - 27:24
+     - MASK
+     - solve mask: bit 24 tau, 25 freq, 26 phase, 27 J
+   * - 47:28
+     - reserved
+     - written as 0, no effect
+
+Execution
+~~~~~~~~~
+
+When the sequencer enters a word, it issues the word's action bits once, in that first
+``clk_qtr`` cycle, and then holds the word until its wait condition is true. A condition on an
+operation that the same word started (seed access, pass, solve) waits for that operation's end;
+otherwise it waits for the unit to be idle. The FLOW field then picks the next word, which is
+entered in the following cycle. The actions of one word act in the order of their bits, so a
+SEED_READ in the word that takes a burst reads that burst's ONU, and an EMIT after a SEED_WRITE
+carries the estimate that was written. An action whose unit cannot act (TAKE with no ready burst, EMIT with
+the record register full, PASS or SOLVE with no burst taken) is ignored. The default program waits
+first, so it never issues one.
+
+``CTRL.RUN`` set to 1 starts the sequencer at the address in ``SEQ_PC``. Cleared, the sequencer
+halts at the end of the current word (when its wait condition is true) and ``STATUS.HALTED`` rises.
+While halted, ``SEQ_PC`` may be written and the store may be loaded. After a core reset the store
+holds zeros, the sequencer is halted and ``SEQ_PC`` is 0.
+
+Default program
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - addr
+     - word
+     - fields
+   * - 0
+     - 0x000000000080
+     - WAIT 1 (burst ready)
+   * - 1
+     - 0x000000830D00
+     - TAKE, SEED_READ, LOAD, COUNT 3, WAIT 2
+   * - 2
+     - 0x000000040180
+     - PASS, WAIT 3
+   * - 3
+     - 0x00000F080242
+     - SOLVE, MASK 15, WAIT 4, FLOW 2, NEXT 2
+   * - 4
+     - 0x000000000280
+     - WAIT 5 (output free)
+   * - 5
+     - 0x000000700120
+     - SEED_WRITE, EMIT, RELEASE, WAIT 2, FLOW 1, NEXT 0
+
+The word values are generated from the fields by the reference model, which also checks this
+table.
+
+Output
+------
+
+EMIT loads the clk_qtr record register. The record crosses to ``clk_core`` by a toggle and is loaded
+once into the east port's registers. ``est_valid`` stays 1 with ``est_data`` unchanged until
+``est_ready`` is 1 in the same cycle; each record gives exactly one transfer. A skid register lets
+``est_ready`` be registered on entry. The record register is free again once its record has reached
+the ``clk_core`` side.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - clk_core
+     - pin
+     - 941.2 ps (1.0625 GHz)
+     - 28 / 8 ps
+   * - clk_half
+     - clk_core divided by 2 on the block
+     - 1,882.4 ps
+     - 56 / 8 ps
+   * - clk_qtr
+     - clk_core divided by 4 on the block
+     - 3,764.7 ps
+     - 112 / 8 ps
+   * - pclk
+     - pin, asynchronous
+     - 10 ns
+     - 300 / 8 ps
+
+The dividers are a 2-bit counter on ``clk_core``. clk_half and clk_qtr are its inverted bits, so
+both rise on the ``clk_core`` edge on which the count wraps to 0. Each passes a clock mux that
+selects ``clk_core`` when ``test_mode`` is 1. When the synchronized core reset rises, the counter
+runs on until it wraps to 0 (at most three more cycles, so no divided cycle is cut short) and is then
+held at 0 while the reset is asserted. After release both divided clocks therefore rise first on
+the same ``clk_core`` edge, from any state and after scan shift.
+
+The divider flops are clocked from an early tap of the ``clk_core`` trunk. They drive clocks only,
+start and end no data path, and are the roots of the divided trees, so they are left out of
+``clk_core``'s skew and mean insertion delay. The logic's phase flags come from a second 2-bit
+counter with the same reset on the balanced ``clk_core`` tree: ``phase_count`` is 3 in the last
+``clk_core`` cycle before a ``clk_qtr`` edge, and its bit 0 is 1 in the last cycle before a
+``clk_half`` edge.
+
+Crossings
+~~~~~~~~~
+
+The three synchronous clocks are timed together, and no multicycle path is used. A control going
+from a slower to a faster clock is qualified by the registered phase flag in the faster domain, so
+that it acts once, in the faster clock's last cycle before the slower edge. An event going from a
+faster to a slower clock is a level held until the slower side acknowledges it, or a toggle. A
+``clk_core`` register that a divided domain reads changes only in ``clk_core`` cycles that do not end
+on that divided clock's rising edge, so the divided domain samples a settled value; simulation,
+in which the divided clocks rise after the ``clk_core`` registers have updated, then agrees with
+the silicon. The lane clock gate is opened for every clear and coefficient copy, which an assertion checks.
+
+``pclk`` and ``clk_qtr`` are asynchronous. The APB bridge uses a four-phase request and acknowledge
+through two-flop synchronizers, with the address, data and direction held in the ``pclk`` domain.
+The held registers have no reset and load only when a transfer starts.
+
+Lane clock gate
+~~~~~~~~~~~~~~~
+
+The interpolator, rotator, Jones multiplier and accumulator run on a gated ``clk_half``. The gate
+is open while a pass runs (including its fill and drain), while the ``clk_half`` reset is asserted,
+and in the ``clk_half`` cycles of each clear and coefficient copy. The preamble store, the active
+coefficient set, the phase flags and replay run on the free ``clk_half``.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous at the pin. Every flop has a synchronous reset,
+because the kit's scan flop has no asynchronous one.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` passes a two-flop synchronizer on ``clk_core``. While the synchronized reset is
+asserted, the ``clk_core`` logic is reset and the divider is held, so the divided clocks stop.
+After release the divider starts, and the ``clk_half`` and ``clk_qtr`` resets, registered in their
+own domains, stay asserted for 8 ``clk_qtr`` cycles, so that every divided-clock flop sees its reset
+with its clock running. All three domains leave reset on one ``clk_qtr`` edge, at most 48
+``clk_core`` cycles after ``rst_core_n`` rises.
+
+``rst_core_n`` must be held low for at least 16 ``clk_core`` cycles with ``clk_core`` running: two
+for the synchronizer, one to reset every ``clk_core`` flop, and margin for the synchronizer's
+metastable settling.
+
+A core reset alone clears the configuration registers, the microcode store, the counters, the
+sequence number, the schedule queue, every half, the seed valid flags and the record registers,
+halts the sequencer at address 0 and makes macro 0 the active training macro. It leaves the macros'
+contents as they were. From the start of the reset until all three domains have left it,
+``smp_``, ``sched_`` and ``est_ready`` inputs are ignored, ``est_valid`` is 0, and an APB access
+completes in its first access cycle with ``apb_pslverr`` and no effect. A transfer that the reset
+cuts is either done whole or not at all; a waiting APB access ends with ``apb_pslverr``.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` passes a two-flop synchronizer on ``pclk`` and must be held low for at least 4
+``pclk`` cycles. It resets only the APB slave and the bridge's ``pclk`` side (the request, the
+acknowledge synchronizer and the slave's state), never the held address, data and direction. While
+it is asserted ``apb_pready`` is 0. An access that it cuts is either done whole (when the request
+had already reached ``clk_qtr``) or not at all. The configuration and the rest of the block keep
+running.
+
+.. _latency:
+
+Latency and throughput
+----------------------
+
+A pass replays 512 symbols at W a ``clk_half`` cycle, which is 1024/W ``clk_core`` cycles. A
+burst's estimate is ready within
+
+.. math::
+
+   B(W) = 4 \lceil 1024 / W \rceil + 552
+
+``clk_core`` cycles of the port cycle that carries its last preamble symbol (2,600 at W = 2). The
+bound is shared out as follows at W = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk_core cycles
+   * - capture end, correlator decision, take and seed read
+     - 16
+   * - 4 x (fill and drain at most 24, replay 512)
+     - 2,144
+   * - 4 x solve and sequencing (at most 20 clk_qtr cycles)
+     - 320
+   * - record and output
+     - 8
+   * - total against 2,600
+     - 2,488
+
+The closest burst spacing at which every burst meets the bound is S_min = B(W) cycles between
+successive ``smp_start`` cycles: the refinement of one burst then ends before the next burst's
+capture does, so no burst waits. A burst that arrives with no free half is dropped and counted.
+
+Floorplan
+---------
+
+The die is a rectangle 1.25 times as tall as wide, sized at 54% utilization at the first
+floorplan. The four 64x256 macros form a 2x2 block against the west edge, centred on the
+``clk_core`` pin; the west column is mirrored so that its pins face east and the east column faces
+west, and the channel between them holds the capture registers, the write fan-out and the replay
+staging. The correlator lies north and south of the macro block, the lanes run west to east through
+the middle, the preamble macros lie beside the accumulators and the seed macro beside the solver in
+the north-east, with the sequencer, configuration and APB bridge. Pins: ``smp_`` west over the macro
+block in bit order, ``clk_core`` and ``rst_core_n`` at the west mid-edge, ``sched_``, ``apb_``,
+``pclk`` and ``presetn`` north, ``est_`` east, test and scan ports south. Signals route on M1 to M7;
+M8 and M9 carry power. The implementation record gives the outline and the derivation.
+
+Test
+----
+
+Scan replaces every flop by a scan flop after the floorplan and stitches 16 chains by location:
+chains 0 to 14 hold the flops of ``clk_core`` and its divided clocks (which are ``clk_core`` in
+shift), balanced within 10%, and chain 15 holds the ``pclk`` flops. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are 1, and
+``clk_core`` and ``pclk`` run at 100 MHz.
