@@ -1,0 +1,26 @@
+// Clock multiplexer wrapper
+
+module ppe_clock_mux (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The select is static in each mode, so an AND-OR cell needs no glitch protection.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_out (
+    .A1 (clk_a),
+    .A2 (select_n),
+    .B1 (clk_b),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule
