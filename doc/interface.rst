@@ -224,7 +224,7 @@ All registers are cleared by a core reset. ``presetn`` changes none of them.
    * - 0x018
      - SYNC_THRESHOLD
      - RW
-     - [8:0] least peak metric for a found sync word (0 to 256; above 256 nothing is found)
+     - [8:0] least peak metric for a found sync word (0 to 128; above 128 nothing is found)
    * - 0x020
      - PRE_ADDR
      - RW
@@ -317,5 +317,10 @@ Where requests meet
    * - record register
      - EMIT with the register full is ignored; the default program waits for the register first
    * - schedule queue
-     - a word and a burst start in one cycle: the word is queued and is not paired with that burst;
-       a word and an age-out in one cycle: the age-out frees its entry first
+     - a word and a burst start in one cycle: the word is queued and is not paired with that burst,
+       and it may take the entry that the pairing frees. An age-out frees its entry for a word that
+       arrives in the next cycle. An age-out and a refused word in one cycle add 2 to
+       ``WORDS_LOST``
+   * - halves
+     - a half freed in a cycle (by a release, a short burst or a drop) can be taken by a burst that
+       starts in the same cycle

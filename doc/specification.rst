@@ -238,7 +238,8 @@ In bits, with ``^`` for exclusive or and sums over k = 0 to 15:
 * Re C_ab = 32 - 2 x sum(rI ^ cI + rQ ^ cQ)
 * Im C_ab = 2 x sum(rI ^ cQ) - 2 x sum(rQ ^ cI)
 
-M(p) is an even number from 0 to 256. The position p* is the smallest p with the largest M(p).
+M(p) is an even number from 0 to 128, because each term of C_ab adds 2 to the magnitude of its
+real or its imaginary part. The position p* is the smallest p with the largest M(p).
 The sync word is found when M(p*) is at least ``SYNC_THRESHOLD``. Otherwise the burst is dropped and
 counted, and its half is freed.
 
@@ -427,8 +428,9 @@ Solver
 ------
 
 The solver holds the current estimate. A seed read loads it. Each solve takes one Newton step from
-the sums of the last pass, under the solve mask of the microcode word that started it, in at most 20
-``clk_qtr`` cycles. The arithmetic is in :doc:`solver`.
+the sums of the last pass, under the solve mask of the microcode word that started it, in 18
+``clk_qtr`` cycles against a budget of 20. A seed load during a solve wins, and that solve then
+writes nothing. The arithmetic is in :doc:`solver`.
 
 Sequencer
 ---------
@@ -503,12 +505,16 @@ operation that the same word started (seed access, pass, solve) waits for that o
 otherwise it waits for the unit to be idle. The FLOW field then picks the next word, which is
 entered in the following cycle. The actions of one word act in the order of their bits, so a
 SEED_READ in the word that takes a burst reads that burst's ONU, and an EMIT after a SEED_WRITE
-carries the estimate that was written. An action whose unit cannot act (TAKE with no ready burst, EMIT with
-the record register full, PASS or SOLVE with no burst taken) is ignored. The default program waits
+carries the estimate that was written. SEED_READ, SEED_WRITE, PASS and SOLVE start operations that last several cycles; they start in
+bit order but do not wait for each other, so a word should start at most one of them. An action
+whose unit cannot act is ignored: TAKE with no ready burst or with a burst already taken, EMIT with
+the record register full, PASS or SOLVE with no burst taken or while the previous one runs,
+SEED_READ or SEED_WRITE while a seed access runs, and RELEASE of a burst taken in the same word. The default program waits
 first, so it never issues one.
 
 ``CTRL.RUN`` set to 1 starts the sequencer at the address in ``SEQ_PC``. Cleared, the sequencer
-halts at the end of the current word (when its wait condition is true) and ``STATUS.HALTED`` rises.
+halts at the end of the current word (when its wait condition is true), or at once when the word
+waits for a burst (WAIT 1), and ``STATUS.HALTED`` rises.
 While halted, ``SEQ_PC`` may be written and the store may be loaded. After a core reset the store
 holds zeros, the sequencer is halted and ``SEQ_PC`` is 0.
 
@@ -652,7 +658,8 @@ APB reset
 ``presetn`` passes a two-flop synchronizer on ``pclk`` and must be held low for at least 4
 ``pclk`` cycles. It resets only the APB slave and the bridge's ``pclk`` side (the request, the
 acknowledge synchronizer and the slave's state), never the held address, data and direction. While
-it is asserted ``apb_pready`` is 0. An access that it cuts is either done whole (when the request
+it is asserted ``apb_pready`` is 0 from the second ``pclk`` rising edge on, once the synchronizer
+has passed the reset; an APB master keeps its bus idle while its own reset is asserted. An access that it cuts is either done whole (when the request
 had already reached ``clk_qtr``) or not at all. The configuration and the rest of the block keep
 running.
 
