@@ -1,0 +1,302 @@
+# Block model at transaction level
+
+from dataclasses import dataclass, field
+from enum import IntEnum
+
+import numpy as np
+
+from model import solver
+from model.correlator import correlate
+from model.datapath import pass_sums
+from model.formats import DEFAULT_ESTIMATE, Record, ScheduleWord
+
+PASSES = 4
+SOLVE_MASK = 0xF
+SCHEDULE_QUEUE = 4
+MIN_LEAD = 16
+
+# Refinement latency that every case must tolerate, counted from a burst's last preamble cycle
+LATENCY_RANGE = (2000, 2600)
+
+# Idle cycles a bench may add inside a preamble, and the guard kept around each uncertain time
+IDLE_ALLOWANCE = 100
+GUARD = 64
+
+
+class Outcome(IntEnum):
+    RECORD = 0
+    NO_WORD = 1
+    OVERRUN = 2
+    SHORT = 3
+    NO_SYNC = 4
+
+
+def burst_bound(width):
+    return 4 * -(-1024 // width) + 552
+
+
+def max_lead(width):
+    return min(2048, 128 * ((burst_bound(width) - 64) // 128))
+
+
+def newton_step(estimate, sums, mask):
+    return solver.solve(estimate, sums, mask)
+
+
+@dataclass
+class Event:
+    """One burst (samples given) or one silent slot (samples None, schedule word only)."""
+    spacing: int
+    word: int = 0
+    lead: int = 0
+    samples: np.ndarray = None
+    valid_cycles: int = 64
+    note: str = ""
+
+    @property
+    def silent(self):
+        return self.samples is None
+
+
+@dataclass
+class Config:
+    sync_word: int
+    threshold: int
+    training: list
+    swap_after: int = None
+    training_next: list = None
+    width: int = 2
+
+
+@dataclass
+class BurstResult:
+    index: int
+    start: int
+    sequence: int
+    outcome: Outcome = None
+    word: ScheduleWord = None
+    half: str = None
+    position: int = None
+    peak: int = None
+    estimates: list = field(default_factory=list)
+    sums: list = field(default_factory=list)
+    record: Record = None
+    release: tuple = None
+
+
+@dataclass
+class CaseResult:
+    bursts: list
+    records: list
+    counters: dict
+    last_word_out: int
+
+
+class AmbiguousCase(ValueError):
+    pass
+
+
+def _slot_words(training, slot):
+    return list(training[32 * slot:32 * slot + 32])
+
+
+def start_cycles(events):
+    cycles = []
+    now = 0
+    for event in events:
+        now += event.spacing
+        cycles.append(now)
+    return cycles
+
+
+class ScheduleQueue:
+    def __init__(self, limit):
+        self.limit = limit
+        self.words = []
+        self.lost = 0
+        self.last_out = 0
+
+    def age_out(self, cycle):
+        # a word is kept through age L_max, which is the cycle arrival + L_max + 1
+        kept = []
+        for arrival, word in self.words:
+            if cycle >= arrival + self.limit + 2:
+                self.lost += 1
+                self.last_out = max(self.last_out, arrival + self.limit + 2)
+            else:
+                kept.append((arrival, word))
+        self.words = kept
+
+    def arrive(self, cycle, word):
+        self.age_out(cycle)
+        if len(self.words) >= SCHEDULE_QUEUE:
+            self.lost += 1
+            self.last_out = max(self.last_out, cycle)
+        else:
+            self.words.append((cycle, word))
+
+    def pair(self, cycle):
+        self.age_out(cycle)
+        for entry in sorted(self.words):
+            lead = cycle - entry[0]
+            if MIN_LEAD <= lead <= self.limit:
+                self.words.remove(entry)
+                return entry[1]
+        return None
+
+    def finish(self):
+        for arrival, _ in self.words:
+            self.lost += 1
+            self.last_out = max(self.last_out, arrival + self.limit + 2)
+        self.words = []
+
+
+class Half:
+    def __init__(self, name):
+        self.name = name
+        self.free_from = (0, 0)
+
+    def free_at(self, cycle):
+        """True or False when certain for every latency in range, None when it depends on it."""
+        earliest, latest = self.free_from
+        if cycle >= latest + GUARD:
+            return True
+        if cycle < earliest - GUARD:
+            return False
+        return None
+
+
+def _allocate(halves, cycle):
+    states = [half.free_at(cycle) for half in halves]
+    free = [half for half, state in zip(halves, states) if state]
+    uncertain = [half for half, state in zip(halves, states) if state is None]
+    if not free:
+        if uncertain:
+            raise AmbiguousCase(f"burst start at {cycle}: whether a half is free depends on the "
+                                f"refinement latency ({uncertain[0].free_from})")
+        return None
+
+    # either half may be the one taken, so the other keeps the wider window
+    taken = free[0]
+    for other in uncertain:
+        other.free_from = (min(other.free_from[0], taken.free_from[0]), other.free_from[1])
+    return taken
+
+
+def run_case(config, events):
+    """Play a case through the block; every outcome must hold for any latency in LATENCY_RANGE."""
+    limit = max_lead(config.width)
+    starts = start_cycles(events)
+    queue = ScheduleQueue(limit)
+    halves = [Half("A"), Half("B")]
+    results = []
+    sequence = 0
+    counters = dict.fromkeys(["BURSTS_DONE", "DROP_OVERRUN", "DROP_NO_WORD", "DROP_NO_SYNC",
+                              "DROP_SHORT", "WORDS_LOST", "SEQ_NUMBER"], 0)
+
+    # leave room for every preamble and its idle cycles before the next start
+    burst_starts = [(start, event) for start, event in zip(starts, events) if not event.silent]
+    for (start, event), (following, _) in zip(burst_starts, burst_starts[1:]):
+        if following - start < event.valid_cycles + IDLE_ALLOWANCE:
+            raise AmbiguousCase(f"burst start at {following} leaves no room for the preamble "
+                                f"that starts at {start}")
+
+    # schedule word arrivals and burst starts in cycle order
+    timeline = []
+    for index, (event, start) in enumerate(zip(events, starts)):
+        if event.lead:
+            timeline.append((start - event.lead, 1, index))
+        if not event.silent:
+            timeline.append((start, 0, index))
+    timeline.sort()
+
+    # capture side: pairing, halves and drops
+    ready = []
+    refine_free = [0, 0]
+    pending_short = None
+    for cycle, kind, index in timeline:
+        event = events[index]
+        if kind == 1:
+            queue.arrive(cycle, event.word)
+            continue
+
+        if pending_short is not None:
+            pending_short.free_from = (cycle, cycle)
+            pending_short = None
+
+        result = BurstResult(index=index, start=cycle, sequence=sequence)
+        sequence = (sequence + 1) % 256
+        results.append(result)
+
+        word = queue.pair(cycle)
+        if word is None:
+            result.outcome = Outcome.NO_WORD
+            continue
+        result.word = ScheduleWord.unpack(word)
+
+        half = _allocate(halves, cycle)
+        if half is None:
+            result.outcome = Outcome.OVERRUN
+            continue
+        result.half = half.name
+
+        if event.valid_cycles < 64:
+            following = [s for s, e in zip(starts, events) if s > cycle and not e.silent]
+            if not following:
+                raise AmbiguousCase(f"short burst {index} is the last burst of the case")
+            result.outcome = Outcome.SHORT
+            half.free_from = (1 << 40, 1 << 40)
+            pending_short = half
+            continue
+
+        capture_end = cycle + 64
+        decision = correlate(event.samples, config.sync_word, config.threshold)
+        result.position = decision.position
+        result.peak = decision.peak
+        if not decision.found:
+            result.outcome = Outcome.NO_SYNC
+            half.free_from = (capture_end, capture_end + IDLE_ALLOWANCE + 16)
+            continue
+
+        # refinement window for any latency in range, one burst at a time
+        earliest = max(capture_end, refine_free[0]) + LATENCY_RANGE[0]
+        latest = max(capture_end + IDLE_ALLOWANCE, refine_free[1]) + LATENCY_RANGE[1]
+        refine_free = [earliest, latest]
+        half.free_from = (earliest, latest)
+        result.release = (earliest, latest)
+        result.outcome = Outcome.RECORD
+        ready.append(result)
+
+    # refinement side: bursts in start order, seeds and training bank
+    seeds = {}
+    training = config.training
+    records = []
+    for result in ready:
+        event = events[result.index]
+        slot_training = _slot_words(training, result.word.slot)
+        estimate = seeds.get(result.word.onu, DEFAULT_ESTIMATE)
+        result.estimates.append(estimate)
+        for _ in range(PASSES):
+            sums = pass_sums(event.samples, result.position, estimate, slot_training)
+            estimate = newton_step(estimate, sums, SOLVE_MASK)
+            result.sums.append(sums)
+            result.estimates.append(estimate)
+        seeds[result.word.onu] = estimate
+        result.record = Record(estimate=estimate, onu=result.word.onu, slot=result.word.slot,
+                               sequence=result.sequence, tag=result.word.tag)
+        records.append(result.record)
+        if config.swap_after is not None and result.index == config.swap_after:
+            training = config.training_next
+
+    queue.finish()
+    for result in results:
+        name = {Outcome.RECORD: "BURSTS_DONE", Outcome.NO_WORD: "DROP_NO_WORD",
+                Outcome.OVERRUN: "DROP_OVERRUN", Outcome.SHORT: "DROP_SHORT",
+                Outcome.NO_SYNC: "DROP_NO_SYNC"}[result.outcome]
+        counters[name] += 1
+    counters["WORDS_LOST"] = queue.lost
+    counters["SEQ_NUMBER"] = sequence
+    for name in counters:
+        counters[name] &= 0xFFFF
+    return CaseResult(bursts=results, records=records, counters=counters,
+                      last_word_out=queue.last_out)
