@@ -95,8 +95,9 @@ time.
      - APB slave, bridge, configuration and status registers
 
 ``REPLAY_WIDTH`` (W below) is the number of symbols that the refinement path handles in each
-``clk_half`` cycle. It may be 1, 2 or 3. The block is built with the value that the implementation
-record gives (2 unless stated there).
+``clk_half`` cycle. It may be 1, 2 or 3. The block is built at W = 1, the width at which the placed
+standard-cell count comes nearest the planned 52,000 (the implementation record in ``runs/`` gives
+the counts at each width).
 
 Data formats
 ------------
@@ -242,6 +243,12 @@ M(p) is an even number from 0 to 128, because each term of C_ab adds 2 to the ma
 real or its imaginary part. The position p* is the smallest p with the largest M(p).
 The sync word is found when M(p*) is at least ``SYNC_THRESHOLD``. Otherwise the burst is dropped and
 counted, and its half is freed.
+
+A random 448-position search of random data reaches a peak of about 84 to 88, and a true sync word
+at a timing offset near half a symbol and a phase near 45 degrees can fall to about 76. Choose a
+sync word with low correlation sidelobes (the test vectors use 0xb176b1faacee807f). The threshold
+trades missed sync words against bursts of noise that pass as found; the test vectors use 64, and
+92 in the case that must find nothing.
 
 Positions 16(c-1) to 16(c-1)+15 are tested while valid cycle c (c = 1 to 28) is captured, using
 cycles c-1 and c. The decision is ready a fixed number of cycles after cycle 28, well before the
@@ -675,24 +682,30 @@ burst's estimate is ready within
 
    B(W) = 4 \lceil 1024 / W \rceil + 552
 
-``clk_core`` cycles of the port cycle that carries its last preamble symbol (2,600 at W = 2). The
-bound is shared out as follows at W = 2.
+``clk_core`` cycles of the port cycle that carries its last preamble symbol: 4,648 at the built
+width 1, and 2,600 at W = 2. The bound is shared out as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - clk_core cycles
+     - clk_core cycles at W = 1
+     - at W = 2
    * - capture end, correlator decision, take and seed read
      - 16
-   * - 4 x (fill and drain at most 24, replay 512)
+     - 16
+   * - 4 x (fill and drain at most 24, replay 1024/W)
+     - 4,192
      - 2,144
    * - 4 x solve and sequencing (at most 20 clk_qtr cycles)
      - 320
+     - 320
    * - record and output
      - 8
-   * - total against 2,600
-     - 2,488
+     - 8
+   * - total against the bound
+     - 4,536 against 4,648
+     - 2,488 against 2,600
 
 The closest burst spacing at which every burst meets the bound is S_min = B(W) cycles between
 successive ``smp_start`` cycles: the refinement of one burst then ends before the next burst's

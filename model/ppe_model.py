@@ -15,9 +15,6 @@ SOLVE_MASK = 0xF
 SCHEDULE_QUEUE = 4
 MIN_LEAD = 16
 
-# Refinement latency that every case must tolerate, counted from a burst's last preamble cycle
-LATENCY_RANGE = (2000, 2600)
-
 # Idle cycles a bench may add inside a preamble, and the guard kept around each uncertain time
 IDLE_ALLOWANCE = 100
 GUARD = 64
@@ -37,6 +34,13 @@ def burst_bound(width):
 
 def max_lead(width):
     return min(2048, 128 * ((burst_bound(width) - 64) // 128))
+
+
+def latency_range(width):
+    # Accept any refinement time from 85% of the bound up to the bound, counted from a burst's
+    # last preamble cycle, so that no case depends on the exact pass and solver timing.
+    bound = burst_bound(width)
+    return (bound * 85 // 100, bound)
 
 
 def newton_step(estimate, sums, mask):
@@ -63,9 +67,9 @@ class Config:
     sync_word: int
     threshold: int
     training: list
+    width: int
     swap_after: int = None
     training_next: list = None
-    width: int = 2
 
 
 @dataclass
@@ -184,8 +188,9 @@ def _allocate(halves, cycle):
 
 
 def run_case(config, events):
-    """Play a case through the block; every outcome must hold for any latency in LATENCY_RANGE."""
+    """Play a case through the block; every outcome must hold for any latency in its range."""
     limit = max_lead(config.width)
+    latency = latency_range(config.width)
     starts = start_cycles(events)
     queue = ScheduleQueue(limit)
     halves = [Half("A"), Half("B")]
@@ -259,8 +264,8 @@ def run_case(config, events):
             continue
 
         # refinement window for any latency in range, one burst at a time
-        earliest = max(capture_end, refine_free[0]) + LATENCY_RANGE[0]
-        latest = max(capture_end + IDLE_ALLOWANCE, refine_free[1]) + LATENCY_RANGE[1]
+        earliest = max(capture_end, refine_free[0]) + latency[0]
+        latest = max(capture_end + IDLE_ALLOWANCE, refine_free[1]) + latency[1]
         refine_free = [earliest, latest]
         half.free_from = (earliest, latest)
         result.release = (earliest, latest)

@@ -6,10 +6,23 @@ from pathlib import Path
 import pytest
 
 from model import make_cases
+from model.ppe_model import AmbiguousCase, Outcome, burst_bound, max_lead, run_case
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WIDTHS = {"config.memh": 16, "bursts.memh": 128, "events.memh": 16, "expect.memh": 40,
           "counts.memh": 8, "training2.memh": 16}
+WIDTH = make_cases.replay_width()
+
+# Outcome of every event for each case, silent slots as None
+R, NW, OV, SH, NS = (Outcome.RECORD, Outcome.NO_WORD, Outcome.OVERRUN, Outcome.SHORT,
+                     Outcome.NO_SYNC)
+PURPOSES = {
+    "workload": [R] * 8,
+    "schedule": [R, NW, R, NW, R, NW, R, R] + [None] * 5 + [R, NW, R],
+    "drops": [R, R, OV, SH, NS, R],
+    "onu_repeat": [R] * 5,
+    "swap": [R] * 4,
+}
 
 
 def differences(expected_root, actual_root):
@@ -35,9 +48,9 @@ def check_format(path):
 @pytest.fixture(scope="module")
 def fresh(tmp_path_factory):
     root = tmp_path_factory.mktemp("cases")
-    make_cases.write_readme(root)
+    make_cases.write_readme(root, WIDTH)
     for name in make_cases.CASES:
-        make_cases.write_case(name, root)
+        make_cases.write_case(name, root, WIDTH)
     return root
 
 
@@ -76,7 +89,64 @@ def test_case_counts(fresh):
         config = (fresh / name / "config.memh").read_text().split("\n")[1:]
         expect = (fresh / name / "expect.memh").read_text().split("\n")[1:-1]
         bursts = (fresh / name / "bursts.memh").read_text().split("\n")[1:-1]
-        assert int(config[2], 16) == len(events) <= 16
+        assert int(config[2], 16) == len(events) <= (8 if name == "workload" else 16)
         assert int(config[3], 16) == len(expect)
         assert len(bursts) == 64 * len(events)
         assert len(config) - 1 == 132
+
+
+def test_width_from_rtl(tmp_path):
+    print(f"REPLAY_WIDTH {WIDTH} in {make_cases.TOP.name}")
+    assert WIDTH >= 1
+    top = tmp_path / "top.sv"
+    top.write_text("module ppe #(\n  // parameter int REPLAY_WIDTH = 2\n  parameter int REPLAY_WIDTH = 3\n);\n")
+    assert make_cases.replay_width(top) == 3
+    for text in ("module ppe #(\n  parameter int LANES = 2\n);\n",
+                 "module ppe #(\n  parameter int REPLAY_WIDTH\n);\n",
+                 "  parameter int REPLAY_WIDTH = 1,\n  parameter int REPLAY_WIDTH = 2\n"):
+        top.write_text(text)
+        with pytest.raises(ValueError):
+            make_cases.replay_width(top)
+    with pytest.raises(FileNotFoundError):
+        make_cases.replay_width(tmp_path / "missing.sv")
+
+
+def event_outcomes(builder, result):
+    by_index = {burst.index: burst.outcome for burst in result.bursts}
+    return [by_index.get(index) for index in range(len(builder.events))]
+
+
+@pytest.mark.parametrize("width", [1, 2, 3])
+def test_cases_keep_their_purpose(width):
+    spacing, limit = burst_bound(width), max_lead(width)
+    for name in make_cases.CASES:
+        print(f"W = {width}: {name}")
+        builder, config, text, result = make_cases.build_case(name, width)
+        make_cases.check_case(name, builder, result)
+        assert event_outcomes(builder, result) == PURPOSES[name]
+
+    # workload at S_min with leads at both ends and repeated ONUs
+    builder, _, _, result = make_cases.build_case("workload", width)
+    assert [event.spacing for event in builder.events[1:]] == [spacing] * 7
+    leads = [event.lead for event in builder.events]
+    assert min(leads) == 16 and max(leads) == limit
+    onus = [record.onu for record in result.records]
+    assert any(a == b for a, b in zip(onus, onus[1:]))
+    assert any(onus[i] in onus[:i - 1] for i in range(2, len(onus)))
+
+    # every schedule word that does not pair ages out
+    builder, _, _, result = make_cases.build_case("schedule", width)
+    stale = [event.lead for event in builder.events if event.lead > limit]
+    assert len(stale) == 1
+    assert result.counters["WORDS_LOST"] == 7
+
+
+def test_wider_spacing_is_needed_at_width_1():
+    print("checking that the width 2 workload overruns at width 1")
+    builder, config, _, _ = make_cases.build_case("workload", 2)
+    config.width = 1
+    try:
+        result = run_case(config, builder.events)
+    except AmbiguousCase:
+        return
+    assert event_outcomes(builder, result) != PURPOSES["workload"]

@@ -4,12 +4,19 @@ import numpy as np
 import pytest
 
 from model.formats import DEFAULT_ESTIMATE, ScheduleWord
-from model.make_cases import SYNC_WORD, TRAINING, TRAINING_NEXT
-from model.ppe_model import AmbiguousCase, Config, Event, Outcome, burst_bound, max_lead, run_case
+from model.make_cases import SYNC_WORD, TRAINING, TRAINING_NEXT, replay_width
+from model.ppe_model import (AmbiguousCase, Config, Event, Outcome, burst_bound, latency_range,
+                             max_lead, run_case)
 from model.stimulus import random_samples
 
 RNG = np.random.default_rng(12)
 NOISE = random_samples(RNG)
+
+# spacings at the width the block is built with
+WIDTH = replay_width()
+SPACING = burst_bound(WIDTH)
+LIMIT = max_lead(WIDTH)
+FIRST = SPACING + 400
 
 
 def word(onu, tag=0, slot=0):
@@ -22,7 +29,8 @@ def burst(spacing, lead, onu=1, valid_cycles=64, tag=0):
 
 
 def run(events, **extra):
-    return run_case(Config(sync_word=SYNC_WORD, threshold=0, training=TRAINING, **extra), events)
+    return run_case(Config(sync_word=SYNC_WORD, threshold=0, training=TRAINING, width=WIDTH,
+                           **extra), events)
 
 
 def outcomes(result):
@@ -33,13 +41,13 @@ def test_lead_limit_table():
     print("checking S_min and L_max for each width")
     assert [burst_bound(w) for w in (1, 2, 3)] == [4648, 2600, 1920]
     assert [max_lead(w) for w in (1, 2, 3)] == [2048, 2048, 1792]
+    assert [latency_range(w) for w in (1, 2)] == [(3950, 4648), (2210, 2600)]
 
 
 def test_lead_window_edges():
-    limit = max_lead(2)
-    for lead, expected in ((16, Outcome.RECORD), (15, Outcome.NO_WORD), (limit, Outcome.RECORD),
-                           (limit + 1, Outcome.NO_WORD), (0, Outcome.NO_WORD)):
-        result = run([burst(3000, lead)])
+    for lead, expected in ((16, Outcome.RECORD), (15, Outcome.NO_WORD), (LIMIT, Outcome.RECORD),
+                           (LIMIT + 1, Outcome.NO_WORD), (0, Outcome.NO_WORD)):
+        result = run([burst(FIRST, lead)])
         print(f"lead {lead}: {result.bursts[0].outcome.name}")
         assert result.bursts[0].outcome == expected
         assert result.counters["WORDS_LOST"] == (0 if expected == Outcome.RECORD or lead == 0 else 1)
@@ -47,7 +55,7 @@ def test_lead_window_edges():
 
 def test_oldest_word_pairs_and_younger_stays():
     print("checking pairing order")
-    events = [burst(3000, 1500, onu=5), burst(300, 1000, onu=6)]
+    events = [burst(FIRST, 1500, onu=5), burst(300, 1000, onu=6)]
     result = run(events)
     assert outcomes(result) == [Outcome.RECORD, Outcome.RECORD]
     assert [record.onu for record in result.records] == [5, 6]
@@ -55,7 +63,7 @@ def test_oldest_word_pairs_and_younger_stays():
 
 def test_word_in_start_cycle_waits():
     print("checking a word that arrives with a burst start")
-    events = [burst(3000, 0), burst(1200, 1200, onu=9)]
+    events = [burst(FIRST, 0), burst(1200, 1200, onu=9)]
     result = run(events)
     assert outcomes(result) == [Outcome.NO_WORD, Outcome.RECORD]
     assert result.records[0].onu == 9
@@ -63,8 +71,8 @@ def test_word_in_start_cycle_waits():
 
 def test_full_queue_loses_word():
     print("checking a full schedule queue")
-    events = [Event(spacing=3000, word=word(20 + n), lead=1000 - 10 * n) for n in range(5)]
-    events.append(burst(3000, 500))
+    events = [Event(spacing=FIRST, word=word(20 + n), lead=1000 - 10 * n) for n in range(5)]
+    events.append(burst(FIRST, 500))
     result = run(events)
     assert result.counters["WORDS_LOST"] == 5
     assert result.last_word_out > 0
@@ -72,9 +80,9 @@ def test_full_queue_loses_word():
 
 def test_drop_order_and_sequence_numbers():
     print("checking drop order, counters and sequence numbers")
-    events = [burst(3000, 600, onu=1), burst(200, 700, onu=2), burst(200, 600, onu=3),
-              burst(200, 0, onu=4), burst(2600, 600, onu=5, valid_cycles=10),
-              burst(2600, 600, onu=6)]
+    events = [burst(FIRST, 600, onu=1), burst(200, 700, onu=2), burst(200, 600, onu=3),
+              burst(200, 0, onu=4), burst(SPACING, 600, onu=5, valid_cycles=10),
+              burst(SPACING, 600, onu=6)]
     result = run(events)
     assert outcomes(result) == [Outcome.RECORD, Outcome.RECORD, Outcome.OVERRUN, Outcome.NO_WORD,
                                 Outcome.SHORT, Outcome.RECORD]
@@ -84,27 +92,30 @@ def test_drop_order_and_sequence_numbers():
 
 
 def test_no_sync_frees_half():
-    events = [burst(3000, 600), burst(2600, 600), burst(2600, 600)]
-    result = run_case(Config(sync_word=SYNC_WORD, threshold=129, training=TRAINING), events)
+    events = [burst(FIRST, 600), burst(SPACING, 600), burst(SPACING, 600)]
+    result = run_case(Config(sync_word=SYNC_WORD, threshold=129, training=TRAINING, width=WIDTH),
+                      events)
     assert outcomes(result) == [Outcome.NO_SYNC] * 3
     assert result.counters["DROP_NO_SYNC"] == 3
 
 
 def test_latency_dependent_case_is_refused():
     print("checking that an outcome that depends on latency is refused")
-    events = [burst(3000, 600), burst(200, 700), burst(2300, 600)]
+    # the third start falls inside the first burst's refinement window
+    middle = 64 + sum(latency_range(WIDTH)) // 2 - 200
+    events = [burst(FIRST, 600), burst(200, 700), burst(middle, 600)]
     with pytest.raises(AmbiguousCase):
         run(events)
     with pytest.raises(AmbiguousCase):
-        run([burst(3000, 600, valid_cycles=20)])
+        run([burst(FIRST, 600, valid_cycles=20)])
     with pytest.raises(AmbiguousCase):
-        run([burst(3000, 600), burst(150, 600)])
+        run([burst(FIRST, 600), burst(150, 600)])
 
 
 def test_seed_chain_and_swap():
     print("checking seeds and the training swap")
-    events = [burst(3000, 600, onu=7), burst(2600, 600, onu=8), burst(2600, 600, onu=7),
-              burst(2600, 600, onu=8)]
+    events = [burst(FIRST, 600, onu=7), burst(SPACING, 600, onu=8), burst(SPACING, 600, onu=7),
+              burst(SPACING, 600, onu=8)]
     plain = run(events)
     first, other, again, last = plain.bursts
     assert first.estimates[0] == DEFAULT_ESTIMATE and other.estimates[0] == DEFAULT_ESTIMATE

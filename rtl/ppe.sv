@@ -1,7 +1,7 @@
 // Marigold-PPE burst preamble processor
 
 module ppe #(
-  parameter int REPLAY_WIDTH = 2
+  parameter int REPLAY_WIDTH = 1
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
