@@ -1,0 +1,48 @@
+# Marigold-PPE layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = ppe
+export DESIGN_NICKNAME = ppe
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/ppe_synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ppe_func.sdc
+# Leave scan_en free in the layout steps, so that repairs see the shift paths as well.
+export SCAN_EN_FREE = 1
+
+# Libraries: RVT and LVT cells, SRAM macros in both corners
+# The SRAMs have a typical view only, which the constraints derate by 10%.
+export ASAP7_USE_VT = RVT LVT
+MACRO_NAMES = fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+include $(FLOW_DIR)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2.16 1.08
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_checks.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_done.tcl
+
+# Routing layers
+# Signals stay on M2 to M7 (M1 is left to the cells' own pins), and M8 and M9 carry power alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
