@@ -1,0 +1,84 @@
+# Layout with laypnr through OpenROAD-flow-scripts
+
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ppe/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ppe/base
+FLOW_NETLIST ?= build/synth/ppe_synth.v
+FLOW_SDC ?= constraints/ppe_func.sdc
+FLOW_THREADS := 8
+LAYPNR := /usr/local/bin/laypnr
+
+# Each stage runs through the flow's do- targets, so that make here alone decides what is stale, and
+# leaves a database, a DEF and a netlist.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
+    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log && \
+    ODB_FILE=$(FLOW_RESULTS)/$(1).odb VERILOG_FILE=$(FLOW_RESULTS)/$(1).v \
+    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl > $(FLOW_LOGS)/$(1)_verilog.log
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl
+
+.DELETE_ON_ERROR:
+
+.PHONY: flow-outline flow-floorplan flow-global-place flow-place flow-ci flow-timing flow-ir flow-picture flow-check
+
+# Size the outline from the synthesized netlist
+flow-outline: $(FLOW_NETLIST)
+	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --output flow/outline.mk
+
+# Start again when another netlist or constraint file is named
+$(FLOW_WORK)/inputs.txt: flow-inputs-named
+	@mkdir -p $(@D)
+	@echo "$(FLOW_NETLIST) $(FLOW_SDC)" | cmp -s - $@ || echo "$(FLOW_NETLIST) $(FLOW_SDC)" > $@
+
+.PHONY: flow-inputs-named
+flow-inputs-named:
+
+# Netlist into the flow's database, and the constraint check
+# The check stops at any constraint that names nothing or is dropped.
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_WORK)/inputs.txt flow/check_constraints.tcl \
+    tools/check_constraints.tcl
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/tools/check_constraints.tcl RUN_LOG_NAME_STEM=1_3_constraints OR_ARGS=--no-guess
+
+# Floorplan: outline, pins, scan swap, macros, taps and power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(FLOW_MAKE) do-floorplan
+	$(call FLOW_VIEWS,2_floorplan)
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# First global placement, timing driven, then the scan chains
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(GLOBAL_PLACE_SCRIPTS)
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call FLOW_VIEWS,3_3_place_gp)
+flow-global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/resize_done.tcl
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call FLOW_VIEWS,3_place)
+flow-place: $(FLOW_RESULTS)/3_place.odb
+
+# The part that CI runs after synthesis: the flow through detailed placement and the floorplan check
+flow-ci: flow-check
+
+# Placed timing at the slow corner, IR drop and the floorplan check
+flow-timing: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+flow-ir: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=3_ir
+
+flow-check: $(FLOW_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
+
+# Picture of the placed layout, drawn by openroad from the DEF
+flow-picture: $(FLOW_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_WORK)/ppe_placed.png \
+	    $(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture

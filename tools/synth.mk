@@ -1,0 +1,50 @@
+# Synthesis with gatesyn
+
+REPLAY_WIDTH ?= $(shell sed -n "s/.*parameter int REPLAY_WIDTH = \([0-9]\).*/\1/p" rtl/ppe.sv)
+SYNTH_DIR := build/synth
+SYNTH_THREADS := 4
+SYNTH_NETLIST := $(SYNTH_DIR)/ppe_synth.v
+SYNTH_SDC := constraints/ppe_func.sdc
+
+# Kit views: slow corner, RVT and LVT, macros last
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+SYNTH_VTS := RVT LVT
+SYNTH_MACROS := fakeram7_64x256 fakeram7_128x64
+SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VTS), \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+SYNTH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(foreach macro,$(SYNTH_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+
+# RTL from design.json. The macro models stay out, because the Liberty views stand for them.
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1))
+SYNTH_SOURCES ?= $(filter-out macros/%,$(call design_field,files))
+SYNTH_INCLUDE ?= $(call design_field,inc)
+SYNTH_DEFINES ?= $(call design_field,defines)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Rebuild when the parameter changes
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" | cmp -s - $@ || echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard design.json) $(SYNTH_SOURCES) $(SYNTH_DIR)/settings.txt
+	@echo "Synthesizing ppe at REPLAY_WIDTH=$(REPLAY_WIDTH) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) REPLAY_WIDTH=$(REPLAY_WIDTH) \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_INCLUDE="$(SYNTH_INCLUDE)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	bash -o pipefail -c 'time gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
+	@cat $(SYNTH_DIR)/ppe_synth.units.txt
+
+.PHONY: FORCE
+FORCE:
