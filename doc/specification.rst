@@ -731,5 +731,9 @@ Test
 Scan replaces every flop by a scan flop after the floorplan and stitches 16 chains by location:
 chains 0 to 14 hold the flops of ``clk_core`` and its divided clocks (which are ``clk_core`` in
 shift), balanced within 10%, and chain 15 holds the ``pclk`` flops. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are 1, and
-``clk_core`` and ``pclk`` run at 100 MHz.
+``scan_in[i]`` to ``scan_out[i]``, and ``scan_out[i]`` is the chain's last output gated by
+``scan_en``, so that it is 0 in function and starts no functional path. In shift mode ``test_mode``
+and ``scan_en`` are 1, and ``clk_core`` and ``pclk`` run at 100 MHz. Every data port then has an
+input or output budget of 4.0 ns from the mean clock arrival (on ``clk_core``, or ``pclk`` for the
+APB ports and chain 15): 40% of the period goes to the tester and the chip's scan routing, and the
+rest to the wire and buffers between the port and its register.

@@ -1,0 +1,46 @@
+# Marigold-PPE build
+
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/ppe.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci test cases bench mutants early check-floorplan signoff clean
+
+help:
+	@echo "make ci          what CI runs: model tests, bench, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make test        model tests"
+	@echo "make cases       regenerate tests/cases from the model"
+	@echo "make bench       sign-off's lock, design and bench checks"
+	@echo "make synth       synthesis"
+	@echo "make flow-place  floorplan and placement"
+	@echo "make eqcheck     prove the last netlist equal to the RTL"
+	@echo "make signoff     the whole sign-off"
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/pnr.mk
+
+# Model and vectors
+test:
+	python3 -m pytest -q model
+
+cases:
+	python3 -m model.make_cases
+
+# Function checks of the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# Constraints and taps on the placed design
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+ci: test bench flow-ci
+	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v
+	$(MAKE) early
+
+clean:
+	rm -rf build/synth build/flow build/signoff

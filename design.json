@@ -1,0 +1,96 @@
+{
+  "top": "ppe",
+  "files": [
+    "rtl/ppe_accum.sv",
+    "rtl/ppe_apb.sv",
+    "rtl/ppe_apb_slave.sv",
+    "rtl/ppe_capture.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_clock_mux.sv",
+    "rtl/ppe_clock_reset.sv",
+    "rtl/ppe_config.sv",
+    "rtl/ppe_correlator.sv",
+    "rtl/ppe_interp.sv",
+    "rtl/ppe_jones.sv",
+    "rtl/ppe_output.sv",
+    "rtl/ppe_preamble_store.sv",
+    "rtl/ppe_replay.sv",
+    "rtl/ppe_rotator.sv",
+    "rtl/ppe_sample_buffer.sv",
+    "rtl/ppe_sched_queue.sv",
+    "rtl/ppe_seed_table.sv",
+    "rtl/ppe_sequencer.sv",
+    "rtl/ppe_sine_table.sv",
+    "rtl/ppe_solver.sv",
+    "rtl/ppe_solver_lane.sv",
+    "rtl/ppe_solver_shift.sv",
+    "rtl/ppe_sram_128x64.sv",
+    "rtl/ppe_sram_64x256.sv",
+    "rtl/ppe_sync.sv",
+    "rtl/ppe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ppe_tb",
+    "files": [
+      "tb/ppe_tb_pkg.sv",
+      "tb/ppe_tb_apb.sv",
+      "tb/ppe_tb_stimulus.sv",
+      "tb/ppe_tb_records.sv",
+      "tb/ppe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ppe_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ppe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
