@@ -10,8 +10,6 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/ppe_synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/ppe_func.sdc
-# Leave scan_en free in the layout steps, so that repairs see the shift paths as well.
-export SCAN_EN_FREE = 1
 
 # Libraries: RVT and LVT cells, SRAM macros in both corners
 # The SRAMs have a typical view only, which the constraints derate by 10%.
@@ -46,3 +44,16 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/resize_done.tcl
 # Signals stay on M2 to M7 (M1 is left to the cells' own pins), and M8 and M9 carry power alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock trees
+# The hooks take the SRAM clock pins off before the tree builder and hang them on the register
+# trees after it, and they move the divider onto an early tap of the clk_core trunk.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
+export CTS_ARGS = -max_skew 40 -max_slew 60
+# Repair after the tree in the hook, once the constraints are read again with the trees built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl

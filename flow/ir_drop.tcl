@@ -12,7 +12,6 @@ foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$database.odb
-unset -nocomplain ::env(SCAN_EN_FREE)
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves out.

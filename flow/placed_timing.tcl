@@ -5,7 +5,6 @@ foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
-unset -nocomplain ::env(SCAN_EN_FREE)
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -1,5 +1,7 @@
 # Scan chain stitching
 
+source [file join [file dirname [info script]] floorplan_rules.tcl]
+
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core_chains 15
@@ -156,7 +158,11 @@ proc remove_dead_drivers {net} {
 }
 
 # Stitch scan_in[i] through chain i to scan_out[i]
-# The RTL ties scan_out low: each port leaves its tie cell for the last QN of its chain.
+# The RTL ties scan_out low. Each port leaves its tie cell for an AND of the chain's last QN with
+# scan_en, so that scan_out stays 0 in function and starts no functional path.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set chain 0
 foreach flops $chains {
     set previous [port_net "scan_in\[$chain\]"]
@@ -167,11 +173,25 @@ foreach flops $chains {
         set previous [output_net $inst]
     }
 
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set port_name "scan_out\[$chain\]"
+    set bterm [$block findBTerm $port_name]
     set old_net [$bterm getNet]
-    $bterm connect $previous
+    $bterm disconnect
     remove_dead_drivers $old_net
-    puts [format "Chain %2d: %5d flops, scan_in\[%d\] to scan_out\[%d\]" $chain [llength $flops] $chain $chain]
+    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    $bterm connect $out_net
+
+    # Place the gate inside the core next to its port
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    lassign [box_microns [[lindex [$bterm getBPins] 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+    set gate_x [expr {min(max(($pin_x0 + $pin_x1) / 2.0, $core_x0), $core_x1 - 1.0)}]
+    $gate setLocation [expr {round($gate_x * $unit)}] [expr {round($core_y0 * $unit)}]
+    $gate setPlacementStatus PLACED
+    puts [format "Chain %2d: %5d flops, scan_in\[%d\] to scan_out\[%d\] through [$gate getName]" \
+        $chain [llength $flops] $chain $chain]
     incr chain
 }
 

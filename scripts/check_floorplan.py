@@ -370,25 +370,39 @@ def main():
         return "unresolved"
 
     def follow_buffers(net, wanted_pin):
-        """Scan inputs on a net, passing through buffers and inverters."""
-        found, nets, seen = [], [net], set()
+        """Scan inputs and ports on a net, passing through buffers, inverters and one AND gate.
+
+        Each find carries the AND gate's other input pin, or None where the path has no gate.
+        """
+        found, nets, seen = [], [(net, None)], set()
         while nets:
-            current = nets.pop()
+            current, gate = nets.pop()
             if current in seen:
                 continue
             seen.add(current)
             for instance, pin in loads.get(current, []):
                 if instance == "PIN":
-                    found.append(("PIN", pin))
+                    found.append(("PIN", pin, gate))
                     continue
                 master = components[instance]["master"]
                 if pin == wanted_pin and master.startswith("SDFH"):
-                    found.append((instance, pin))
+                    found.append((instance, pin, gate))
                 elif re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master) and pin == "A":
                     output = pin_net.get((instance, "Y"))
                     if output:
-                        nets.append(output)
+                        nets.append((output, gate))
+                elif gate is None and re.match(r"AND2x", master) and pin in ("A", "B"):
+                    output = pin_net.get((instance, "Y"))
+                    if output:
+                        nets.append((output, (instance, "B" if pin == "A" else "A")))
         return found
+
+    enable = design["pins"].get("scan_en", {}).get("net")
+    fanouts = []
+    enable_loads = set(follow_buffers_enable(enable, loads, components, pin_net, fanouts)) if enable else set()
+    scan_enables = {instance for instance, pin in enable_loads if pin == "SE"}
+    check.test(fanouts and max(fanouts) <= MAX_ENABLE_FANOUT,
+               f"scan_en has no buffer tree: a net of it drives {max(fanouts, default=0)} pins")
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
     others = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
@@ -401,11 +415,15 @@ def main():
         members, net, ended = [], start, False
         while True:
             found = follow_buffers(net, "SI")
-            ports = [pin for instance, pin in found if instance == "PIN" and plain(pin).startswith("scan_out")]
-            scan_inputs = [instance for instance, pin in found if instance != "PIN"]
+            ports = [(pin, gate) for instance, pin, gate in found if instance == "PIN" and plain(pin).startswith("scan_out")]
+            scan_inputs = [instance for instance, pin, gate in found if instance != "PIN" and gate is None]
+            check.test(all(gate is None for instance, pin, gate in found if instance != "PIN"),
+                       f"chain {chain} passes a gate into a scan input after {len(members)} flops")
             if ports:
-                ended = check.test(plain(ports[0]) == f"scan_out[{chain}]" and not scan_inputs,
-                                   f"chain {chain} ends at {ports[0]} with {len(scan_inputs)} scan inputs beside")
+                port, gate = ports[0]
+                ended = check.test(plain(port) == f"scan_out[{chain}]" and not scan_inputs,
+                                   f"chain {chain} ends at {port} with {len(scan_inputs)} scan inputs beside")
+                check.test(gate in enable_loads, f"{port} is not gated by scan_en")
                 break
             if not check.test(len(scan_inputs) == 1, f"chain {chain} forks or stops after {len(members)} flops"):
                 break
@@ -431,11 +449,6 @@ def main():
         shortest, longest = min(core_lengths), max(core_lengths)
         check.test(shortest > 0 and longest <= 1.1 * shortest, f"core chains range from {shortest} to {longest} flops")
         print(f"  core chains {shortest} to {longest} flops, chain 15 {lengths.get(15, 0)} pclk flops")
-    enable = design["pins"].get("scan_en", {}).get("net")
-    fanouts = []
-    scan_enables = {instance for instance, pin in follow_buffers_enable(enable, loads, components, pin_net, fanouts)} if enable else set()
-    check.test(fanouts and max(fanouts) <= MAX_ENABLE_FANOUT,
-               f"scan_en has no buffer tree: a net of it drives {max(fanouts, default=0)} pins")
     gates = {name for name, component in components.items() if component["master"].startswith("ICG")}
     missing = (flops | gates) - scan_enables
     check.test(not missing, f"{len(missing)} scan flops or clock gates have SE off scan_en")
@@ -450,7 +463,7 @@ def main():
 
 
 def follow_buffers_enable(net, loads, components, pin_net, fanouts):
-    """SE pins that scan_en reaches through its buffer tree, with an even number of inversions."""
+    """Pins that scan_en reaches through its buffer tree, with an even number of inversions."""
     found, nets, seen = [], [(net, 0)], set()
     while nets:
         current, inversions = nets.pop()
@@ -462,12 +475,12 @@ def follow_buffers_enable(net, loads, components, pin_net, fanouts):
             if instance == "PIN":
                 continue
             master = components[instance]["master"]
-            if pin == "SE" and inversions % 2 == 0:
-                found.append((instance, pin))
-            elif re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master) and pin == "A":
+            if re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master) and pin == "A":
                 output = pin_net.get((instance, "Y"))
                 if output:
                     nets.append((output, inversions + ("INV" in master)))
+            elif inversions % 2 == 0:
+                found.append((instance, pin))
     return found
 
 
