@@ -20,10 +20,12 @@ FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl
+CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl
 
 .DELETE_ON_ERROR:
 
-.PHONY: flow-outline flow-floorplan flow-global-place flow-place flow-ci flow-timing flow-ir flow-picture flow-check
+.PHONY: flow-outline flow-floorplan flow-global-place flow-place flow-ci flow-timing flow-ir flow-picture flow-check \
+    flow-cts flow-clocks flow-grt flow-route flow-final flow-gds
 
 # Size the outline from the synthesized netlist
 flow-outline: $(FLOW_NETLIST)
@@ -64,6 +66,33 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/resize_done.t
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call FLOW_VIEWS,3_place)
 flow-place: $(FLOW_RESULTS)/3_place.odb
+
+# Clock trees, the SRAM clocks and the divider's tap, then repair with the trees in
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CLOCK_SCRIPTS)
+	$(FLOW_MAKE) do-4_1_cts do-4_cts
+	$(call FLOW_VIEWS,4_cts)
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Global route with repair on its parasitics
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(FLOW_MAKE) do-5_1_grt
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed route and fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+flow-route: $(FLOW_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and report
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_report_setup.tcl
+	$(FLOW_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+flow-final: $(FLOW_RESULTS)/6_final.def
+
+# GDS from the final DEF, with the pins copied onto the drawn metal
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/gds_pins.py
+	$(FLOW_MAKE) do-gds
+	$(PYTHON_EXE) flow/gds_pins.py $@
+flow-gds: $(FLOW_RESULTS)/6_final.gds
 
 # The part that CI runs after synthesis: the flow through detailed placement and the floorplan check
 flow-ci: flow-check
