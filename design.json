@@ -69,7 +69,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short_program +pclk_phase_ps=5100",
+      "+test=schedule +idle=10 +ready=60 +apb_reset +phases=8 +pclk_phase_ps=4300",
+      "+test=drops +ready=50 +pclk_phase_ps=1700",
+      "+test=onu_repeat +pclk_phase_ps=6100",
+      "+test=swap +swap_pass=1 +pclk_phase_ps=900",
+      "+test=swap +swap_pass=2 +pclk_phase_ps=3300",
+      "+test=swap +swap_pass=3 +pclk_phase_ps=5700",
+      "+test=swap +swap_pass=4 +pclk_phase_ps=8100",
+      "+test=core_reset +pclk_phase_ps=2500",
+      "+test=reset_sweep +pclk_phase_ps=7300"
     ]
   },
   "spec": "doc/specification.rst",

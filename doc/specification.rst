@@ -521,7 +521,9 @@ first, so it never issues one.
 
 ``CTRL.RUN`` set to 1 starts the sequencer at the address in ``SEQ_PC``. Cleared, the sequencer
 halts at the end of the current word (when its wait condition is true), or at once when the word
-waits for a burst (WAIT 1), and ``STATUS.HALTED`` rises.
+waits for a burst (WAIT 1), and ``STATUS.HALTED`` rises. ``STATUS.PC`` then shows the word at which
+it halted, and ``SEQ_PC`` keeps the value last written, so software that resumes a program
+mid-burst writes ``SEQ_PC`` with the word to run next.
 While halted, ``SEQ_PC`` may be written and the store may be loaded. After a core reset the store
 holds zeros, the sequencer is halted and ``SEQ_PC`` is 0.
 
@@ -654,9 +656,11 @@ metastable settling.
 A core reset alone clears the configuration registers, the microcode store, the counters, the
 sequence number, the schedule queue, every half, the seed valid flags and the record registers,
 halts the sequencer at address 0 and makes macro 0 the active training macro. It leaves the macros'
-contents as they were. From the start of the reset until all three domains have left it,
-``smp_``, ``sched_`` and ``est_ready`` inputs are ignored, ``est_valid`` is 0, and an APB access
-completes in its first access cycle with ``apb_pslverr`` and no effect. A transfer that the reset
+contents as they were. From the third ``clk_core`` rising edge after ``rst_core_n`` falls (the
+synchronizer's delay) until all three domains have left reset, the ``smp_``, ``sched_`` and
+``est_ready`` inputs are ignored and ``est_valid`` is 0. An APB access that starts 4 or more
+``pclk`` cycles after ``rst_core_n`` falls, and before the domains have left reset, completes in
+its first access cycle with ``apb_pslverr`` and no effect. A transfer that the reset
 cuts is either done whole or not at all; a waiting APB access ends with ``apb_pslverr``.
 
 APB reset
