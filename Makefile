@@ -4,13 +4,13 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/ppe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test cases bench mutants early check-floorplan signoff clean
+.PHONY: help ci test cases bench early signoff clean
 
 help:
 	@echo "make ci          what CI runs: model tests, bench, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make test        model tests"
 	@echo "make cases       regenerate tests/cases from the model"
-	@echo "make bench       sign-off's lock, design and bench checks"
+	@echo "make bench       sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth       synthesis"
 	@echo "make flow-place  floorplan and placement"
 	@echo "make eqcheck     prove the last netlist equal to the RTL"
@@ -29,10 +29,7 @@ cases:
 
 # Function checks of the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
-
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 # Constraints and taps on the placed design
 early: $(FLOW_RESULTS)/3_place.odb
