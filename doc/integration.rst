@@ -96,12 +96,6 @@ chain 15 by ``pclk``. Shift at 100 MHz with ``test_mode`` and ``scan_en`` at 1. 
 where the scan flop has only an inverted output, so a pattern's expected values follow each chain's
 polarity, which the implementation record lists.
 
-Hand-off views
---------------
-
-``make handoff`` writes the GDS, LEF, Liberty (slow and fast, timed to ``clk_core`` and ``pclk``),
-the netlist, the SPEF and the constraints of both modes into ``build/handoff/``.
-
 Power
 -----
 

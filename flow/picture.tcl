@@ -17,7 +17,11 @@ proc draw_picture {} {
     gui::set_display_controls "Layers/M9" visible false
     gui::set_display_controls "Layers/M8" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1200 $::env(PICTURE_PNG)
+    set width 1200
+    if {[info exists ::env(PICTURE_WIDTH)]} {
+        set width $::env(PICTURE_WIDTH)
+    }
+    save_image -width $width $::env(PICTURE_PNG)
 }
 gui::show draw_picture false
 puts "Wrote $::env(PICTURE_PNG)"
