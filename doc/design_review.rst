@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the requi
 plan, each working concrete cases through it. Every fault that they could show is listed below
 with the fix that the plan and the specification now carry, and the test or run that covers it.
 A second reading of the plan gave cases C1 to C5. The last column says where each test stands;
-"planned" means that the test is specified but has not yet run on the design.
+"Planned" means that the test is specified but has not yet run on the design; "passes" names the
+bench run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,8 @@ A second reading of the plan gave cases C1 to C5. The last column says where eac
        the ``clk_half`` reset and for each clear and copy.
      - Bench: four passes that each move the coefficients, compared with the model (workload);
        training load while idle; four-state reset run with no unknown control output; RTL assertion
-       that every clear and copy lands on an enabled edge. Planned.
+       that every clear and copy lands on an enabled edge. The workload and swap runs pass bit for
+       bit against the model with the assertions on; the four-state run is planned.
    * - R2
      - With the divider flops as ordinary ``clk_core`` sinks, the divided trees had about 60 ps
        left under their 420 ps cap; tapped early, ``clk_core``'s skew was about 250 ps and the phase
@@ -51,7 +53,8 @@ A second reading of the plan gave cases C1 to C5. The last column says where eac
      - The held registers have no reset and load only when a transfer starts; ``presetn`` clears
        only the request and the slave's state.
      - Bench: ``presetn`` in each ``pclk`` cycle of a write and a read, at every ``clk_qtr`` phase;
-       the access is done whole or not at all. Planned.
+       the access is done whole or not at all. Passes (schedule run with the ``presetn`` sweep at 8
+       phases, reset_sweep).
    * - R5
      - A synchronous crossing that meets timing can still act several times or not at all: one
        record left as up to four est transfers, a one-cycle ``clk_core`` decision was missed three
@@ -60,7 +63,7 @@ A second reading of the plan gave cases C1 to C5. The last column says where eac
      - Slow-to-fast controls are qualified by the phase flag in the faster domain; fast-to-slow
        events are held levels or toggles. The record crosses by a toggle.
      - Bench: one est transfer for each record, at all phase alignments; RTL assertions that each
-       decision and each pass end is taken once. Planned.
+       decision and each pass end is taken once. Passes in every run.
    * - R6
      - A 48-bit microcode word written as two APB words while the sequencer runs could be fetched
        torn, wait on a condition that never comes and drop every later burst.
@@ -68,14 +71,14 @@ A second reading of the plan gave cases C1 to C5. The last column says where eac
      - A staging register committed by the second write; store writes only while halted, otherwise
        ``apb_pslverr`` and no change.
      - Bench: store write while running gives ``apb_pslverr`` and leaves the store unchanged; split
-       write then commit while halted. Planned.
+       write then commit while halted. Passes (onu_repeat).
    * - R7
      - A missing schedule word with the next word already queued paired every later burst one word
        off.
      - medium
      - Words carry their ages and pair only within their lead window; older words age out.
      - Bench (schedule case): missing word with the next queued, late word, stale word, two words in
-       one window. Planned.
+       one window. Passes (schedule).
    * - R8
      - One clock per chain and lengths within 10% could not both hold, since the ``pclk`` side has
        about 90 flops.
@@ -87,7 +90,7 @@ A second reading of the plan gave cases C1 to C5. The last column says where eac
      - The sequencer's budget could not hold its 32 x 48 flop store.
      - low
      - Sequencer budgeted at 3,000 cells with a clock gate for each store entry.
-     - Cell count for each unit at the first synthesis. Planned.
+     - Cell count for each unit at the first synthesis: the sequencer is 1,960 cells (run r01).
    * - R10
      - Divided-to-core paths into a macro pin miss hold at FF by 23 ps, because the macro's 55 ps
        hold (with derate) does not shrink with the corner.
@@ -102,31 +105,32 @@ A second reading of the plan gave cases C1 to C5. The last column says where eac
      - The correlator forms real and imaginary correlations of both received polarizations with
        both sync polarizations and searches the peak of their summed magnitudes.
      - Model test at random phases and polarization exchanges; workload case with phases all round
-       the circle. Planned.
+       the circle. Both pass.
    * - C2
      - Words of four scheduled but silent bursts filled the queue, so the next real burst's word
        was refused and the burst dropped.
      - medium
      - A word is removed and counted as lost as soon as its age passes the window.
      - Bench (schedule case): five silent slots followed by a burst that must be processed.
-       Planned.
+       Passes.
    * - C3
      - At ``REPLAY_WIDTH`` 3 the 2,048-cycle window exceeded the closest burst spacing, so one
        silent burst shifted the pairing of all later bursts.
      - medium
      - The longest lead L_max is derived from the width and stays below the closest spacing
        (1,792 cycles at width 3).
-     - Model test of the L_max table; the silent-slot test at the built width. Planned.
+     - Model test of the L_max table and of every case at widths 1 to 3; the silent-slot test at
+       the built width 1. Pass.
    * - C4
      - After a dropped burst the equalizer could not tell which burst an estimate belonged to.
      - medium
      - The record carries the schedule word's tag and a sequence number counted at every burst
        start, dropped bursts included.
-     - Bench: sequence-number gap after each kind of drop. Planned.
+     - Bench: sequence-number gap after each kind of drop. Passes (drops, schedule).
    * - C5
      - A training swap requested during a burst could change the reference between passes, or let
        software overwrite the macro still in use.
      - medium
      - The swap is held pending and applied only between bursts, shown in ``STATUS``, and training
        writes are refused while it is pending.
-     - Bench (swap case): a swap requested in each of the four passes. Planned.
+     - Bench (swap case): a swap requested in each of the four passes. Passes.
