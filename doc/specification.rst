@@ -598,9 +598,10 @@ Clocks
 The dividers are a 2-bit counter on ``clk_core``. clk_half and clk_qtr are its inverted bits, so
 both rise on the ``clk_core`` edge on which the count wraps to 0. Each passes a clock mux that
 selects ``clk_core`` when ``test_mode`` is 1. When the synchronized core reset rises, the counter
-runs on until it wraps to 0 (at most three more cycles, so no divided cycle is cut short) and is then
-held at 0 while the reset is asserted. After release both divided clocks therefore rise first on
-the same ``clk_core`` edge, from any state and after scan shift.
+runs on until it reaches 3 (at most three more cycles, so no divided cycle is cut short) and is then
+held at 3, with both divided clocks low, while the reset is asserted. After release both divided
+clocks therefore rise first on the same ``clk_core`` edge, the one that takes the count to 0, from
+any state and after scan shift.
 
 The divider flops are clocked from an early tap of the ``clk_core`` trunk. They drive clocks only,
 start and end no data path, and are the roots of the divided trees, so they are left out of

@@ -46,17 +46,18 @@ module ppe_clock_reset (
     reset_age <= {reset_age[2:0], reset_pin_sync};
   end
 
-  // Each counter runs on in reset until it wraps and is then held at 0, so that no divided clock
-  // cycle is cut short when a reset starts. The wrap comes within four cycles, and the age term
-  // clears an unknown start state.
-  assign divider_hold = reset_pin_sync && (divider_count == 2'd0 || reset_age[3]);
-  assign phase_hold   = reset_pin_sync && (phase_count == 2'd0 || reset_age[3]);
+  // Each counter runs on in reset until it reaches 3 and is then held there. Both divided clocks
+  // are then low, so no divided cycle is cut short when a reset starts, and both first rise on
+  // the edge that takes the count from 3 to 0 after release. The count reaches 3 within four
+  // cycles, and the age term clears an unknown start state.
+  assign divider_hold = reset_pin_sync && (divider_count == 2'd3 || reset_age[3]);
+  assign phase_hold   = reset_pin_sync && (phase_count == 2'd3 || reset_age[3]);
 
   // Divide clk_core by 2 and 4
   // This counter sits on the early clk_core tap and drives the divided clocks only.
   always_ff @(posedge clk_core) begin
     if (divider_hold) begin
-      divider_count <= 2'd0;
+      divider_count <= 2'd3;
     end else begin
       divider_count <= divider_count + 2'd1;
     end
@@ -82,7 +83,7 @@ module ppe_clock_reset (
   );
 
   // Mirror the divider on the balanced tree
-  assign phase_next = phase_hold ? 2'd0 : phase_count + 2'd1;
+  assign phase_next = phase_hold ? 2'd3 : phase_count + 2'd1;
 
   always_ff @(posedge clk_core) begin
     phase_count <= phase_next;
