@@ -79,7 +79,8 @@
       "+test=swap +swap_pass=3 +pclk_phase_ps=5700",
       "+test=swap +swap_pass=4 +pclk_phase_ps=8100",
       "+test=core_reset +pclk_phase_ps=2500",
-      "+test=reset_sweep +pclk_phase_ps=7300"
+      "+test=reset_sweep +pclk_phase_ps=7300",
+      "+test=program +case=program +pclk_phase_ps=9500"
     ]
   },
   "spec": "doc/specification.rst",

@@ -239,8 +239,26 @@ def swap(width):
     return builder, config, text
 
 
+def program(width):
+    builder = Builder(seed=12, threshold=64, width=width)
+    rng = builder.rng
+    for index in range(16):
+        exchange = index % 4 == 3
+        builder.burst(spacing=builder.spacing if index else builder.gap,
+                      onu=int(rng.integers(0, 64)), slot=int(rng.integers(0, 4)),
+                      lead=int(rng.integers(16, builder.limit + 1)),
+                      impairment=builder.impairment(exchange=exchange),
+                      note="exchanged polarizations" if exchange else "")
+    text = (f"Sixteen bursts at the closest spacing S_min ({cycles(builder.spacing)} cycles at "
+            f"W = {width}) from random ONUs and slots, with random leads and impairments; every "
+            "fourth burst has its polarizations exchanged. The bench plays it with its own "
+            "microcode changes (halts, a halting word, solve masks), and its bursts reach solver "
+            "products whose low bits change a record.")
+    return builder, builder.config(), text
+
+
 CASES = {"workload": workload, "schedule": schedule, "drops": drops, "onu_repeat": onu_repeat,
-         "swap": swap}
+         "swap": swap, "program": program}
 
 
 # Output files

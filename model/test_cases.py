@@ -22,6 +22,7 @@ PURPOSES = {
     "drops": [R, R, OV, SH, NS, R],
     "onu_repeat": [R] * 5,
     "swap": [R] * 4,
+    "program": [R] * 16,
 }
 
 

@@ -299,6 +299,27 @@ module ppe_tb;
     check_program("program load");
   endtask
 
+  // One store word, written while halted, and read back
+  task automatic write_program_word(input logic [4:0] address, input logic [47:0] word);
+    logic [47:0] stored;
+    u_apb.write(ADDR_UCODE_ADDR, 32'(address));
+    u_apb.write(ADDR_UCODE_LO, word[31:0]);
+    u_apb.write(ADDR_UCODE_HI, {16'b0, word[47:32]});
+    read_program(address, stored);
+    if (stored !== word)
+      fail($sformatf("microcode word %0d reads %h, written %h", address, stored, word));
+  endtask
+
+  // Halt while word 0 waits for a burst, which takes effect at once
+  task automatic halt_idle(string what);
+    logic [31:0] status;
+    u_apb.write(ADDR_CTRL, '0);
+    u_apb.poll(ADDR_STATUS, 32'h1, 32'h1, 4, what);
+    u_apb.read(ADDR_STATUS, status);
+    if (status[12:STATUS_PC] !== 5'd0)
+      fail($sformatf("%s: STATUS.PC is %0d, expected 0", what, status[12:STATUS_PC]));
+  endtask
+
   task automatic configure_sequence();
     u_apb.read_check(ADDR_ID, ID_VALUE, "ID");
     u_apb.write(ADDR_SYNC_LO, case_config[0][31:0]);
@@ -437,7 +458,7 @@ module ppe_tb;
       return case_override;
     case (test)
       "workload", "schedule", "drops", "onu_repeat", "swap": return test;
-      "short_program": return "workload";
+      "short_program", "program": return "workload";
       default: return "onu_repeat";
     endcase
   endfunction
@@ -660,6 +681,122 @@ module ppe_tb;
       end
     join
     finish_case(0);
+  endtask
+
+  // Program control: a halting word after every burst, a halt in mid-burst resumed through
+  // SEQ_PC, and solve masks other than 15 on the last burst of some ONUs
+  localparam int PROGRAM_STRETCH = 1500;
+  localparam int HALT_RECORD = 1;
+  localparam int HALT_CYCLES = 600;
+
+  function automatic logic [47:0] solve_word(logic [3:0] mask);
+    return (DEFAULT_PROGRAM[SOLVE_WORD] & ~MASK_FIELD) | (48'(mask) << 24);
+  endfunction
+
+  // Give masks 8, 7, 1 and 6 to the last record of up to four ONUs, so that no later record of
+  // the case starts from an estimate that the model did not make
+  function automatic void choose_masks(output logic [3:0] masks [0:MAX_BURSTS-1]);
+    logic [3:0] choices [4] = '{4'h8, 4'h7, 4'h1, 4'h6};
+    int chosen;
+    bit last;
+
+    foreach (masks[index])
+      masks[index] = 4'hF;
+    chosen = 0;
+    for (int index = record_count - 1; index > HALT_RECORD && chosen < 4; index--) begin
+      last = 1'b1;
+      for (int later = index + 1; later < record_count; later++)
+        if (case_expect[later][133:128] == case_expect[index][133:128])
+          last = 1'b0;
+      if (last) begin
+        masks[index] = choices[3 - chosen];
+        chosen++;
+      end
+    end
+  endfunction
+
+  task automatic check_halted(int pc, int seq_pc, bit busy, string what);
+    logic [31:0] status;
+    u_apb.poll(ADDR_STATUS, 32'h1, 32'h1, 40, what);
+    u_apb.read(ADDR_STATUS, status);
+    if (status[12:STATUS_PC] !== 5'(pc) || status[STATUS_BUSY] !== busy)
+      fail($sformatf("%s: STATUS %h, expected PC %0d and BUSY %0d", what, status, pc, busy));
+    u_apb.read_check(ADDR_CTRL, '0, {"CTRL after ", what});
+    u_apb.read_check(ADDR_SEQ_PC, 32'(seq_pc), {"SEQ_PC after ", what});
+  endtask
+
+  task automatic program_steps(logic [3:0] masks [0:MAX_BURSTS-1]);
+    int burst;
+    int seq_pc;
+    logic [31:0] status;
+
+    seq_pc = 0;
+    for (int index = 0; index < record_count; index++) begin
+      burst = record_burst[index];
+
+      // Clear RUN in pass 2: the sequencer stops once the pass is done, at the PASS word
+      if (index == HALT_RECORD) begin
+        while (burst_last_cycle[burst] == 0)
+          @(negedge clk_core);
+        wait_until_cycle(burst_last_cycle[burst] + pass_middle(2));
+        u_apb.write(ADDR_CTRL, '0);
+        check_halted(PASS_WORD, seq_pc, 1'b1, "a halt in pass 2");
+        wait_core_cycles(HALT_CYCLES);
+        u_apb.read(ADDR_STATUS, status);
+        if (status[0] !== 1'b1 || status[12:STATUS_PC] !== 5'(PASS_WORD))
+          fail($sformatf("STATUS %h %0d cycles into the halt", status, HALT_CYCLES));
+        if (u_records.expected_index != index)
+          fail($sformatf("burst %0d gave its record while halted in pass 2", burst));
+        seq_pc = SOLVE_WORD;
+        u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
+        u_apb.write(ADDR_CTRL, 32'h1);
+        note($sformatf("burst %0d halted after pass 2 and resumed at word %0d", burst, seq_pc));
+      end
+
+      // The halting word stops the sequencer after each record
+      while (u_records.expected_index <= index)
+        @(negedge clk_core);
+      check_halted(EMIT_WORD, seq_pc, 1'b0, $sformatf("the halting word of burst %0d", burst));
+      if (index + 1 < record_count) begin
+        if (masks[index + 1] != masks[index])
+          write_program_word(5'(SOLVE_WORD), solve_word(masks[index + 1]));
+        if (seq_pc != 0) begin
+          seq_pc = 0;
+          u_apb.write(ADDR_SEQ_PC, '0);
+        end
+        u_apb.write(ADDR_CTRL, 32'h1);
+      end
+    end
+    note("halting word, halt in mid-burst and masked solves ok");
+  endtask
+
+  task automatic test_program();
+    logic [3:0] masks [0:MAX_BURSTS-1];
+
+    if (record_count != burst_count)
+      fail($sformatf("the program test needs a case of records only; %s has %0d of %0d",
+                     case_name, record_count, burst_count));
+    configure();
+    halt_idle("halt before the program change");
+    write_program_word(5'(EMIT_WORD), DEFAULT_PROGRAM[EMIT_WORD] | FLOW_HALT);
+    choose_masks(masks);
+    write_program_word(5'(SOLVE_WORD), solve_word(masks[0]));
+    u_apb.write(ADDR_CTRL, 32'h1);
+    u_apb.poll(ADDR_STATUS, 32'h1, 32'h0, 4, "sequencer start");
+
+    // Wider spacing than the case's, so that the halts delay no burst into an overrun; every
+    // outcome of the case must be a record for this
+    u_stimulus.stretch = PROGRAM_STRETCH;
+    u_records.ready_percent = 100;
+    u_records.expect_case(0);
+    foreach (masks[index])
+      u_records.record_mask[index] = masks[index];
+    fork
+      u_stimulus.play();
+      program_steps(masks);
+    join
+    finish_case(0);
+    u_stimulus.stretch = 0;
   endtask
 
   function automatic int record_index_of(int burst);
@@ -957,15 +1094,25 @@ module ppe_tb;
 
   // Scan shift, then both resets at minimum length
   task automatic scan_shift();
+    logic [31:0] probe;
+
     u_records.mode = RECORDS_IGNORE;
     u_records.armed = 1'b0;
-    u_apb.monitor_enable = 1'b0;
 
-    // Shift at 100 MHz with the dividers bypassed
+    // Test mode with scan_en 0 runs the divided-clock logic on clk_core, APB target included
     @(negedge clk_core);
     test_mode = 1'b1;
-    scan_en = 1'b1;
     core_clock_ns = SHIFT_PERIOD_NS;
+    probe = $urandom();
+    u_apb.read_check(ADDR_ID, ID_VALUE, "ID in test mode");
+    u_apb.write(ADDR_SYNC_LO, probe);
+    u_apb.read_check(ADDR_SYNC_LO, probe, "SYNC_LO written in test mode");
+    note("APB accesses in test mode with scan_en 0 ok");
+
+    // Shift at 100 MHz with the dividers bypassed
+    u_apb.monitor_enable = 1'b0;
+    @(negedge clk_core);
+    scan_en = 1'b1;
     for (int index = 0; index < SHIFT_CYCLES; index++) begin
       @(negedge clk_core);
       scan_in = 16'($urandom());
@@ -1045,6 +1192,147 @@ module ppe_tb;
                      u_records.direct_count));
   endtask
 
+  // Build a case burst whose peak reaches the threshold, or random samples that stay under it
+  task automatic build_edge(bit found, int burst, int threshold);
+    int peak;
+    int position;
+    if (found) begin
+      build_shifted(burst, 0);
+      return;
+    end
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      build_random();
+      custom_peak(case_config[0], peak, position);
+      if (peak < threshold)
+        return;
+    end
+    fail($sformatf("no random burst peaked under %0d in 100 tries", threshold));
+  endtask
+
+  // A start on the 64th valid cycle of a burst or just after it, while a ready burst holds the
+  // other half: the start takes a half that the short or no-sync burst frees, else overruns
+  task automatic capture_edge_checks();
+    int peak;
+    int position;
+    int threshold;
+    int best;
+    int second;
+    int found_bursts [2];
+    int outcome_second;
+    int outcome_third;
+    logic [23:0] words [3];
+
+    // The two strongest bursts of the case set the threshold
+    found_bursts = '{0, 0};
+    best = -1;
+    second = -1;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      build_shifted(burst, 0);
+      custom_peak(case_config[0], peak, position);
+      if (peak > best) begin
+        second = best;
+        found_bursts[1] = found_bursts[0];
+        best = peak;
+        found_bursts[0] = burst;
+      end else if (peak > second) begin
+        second = peak;
+        found_bursts[1] = burst;
+      end
+    end
+    threshold = second >= 0 ? second : best;
+    u_apb.write(ADDR_SYNC_THRESHOLD, 32'(threshold));
+    note($sformatf("capture edges: threshold %0d from bursts %0d and %0d", threshold,
+                   found_bursts[0], found_bursts[1]));
+
+    for (int kind = 0; kind < 6; kind++)
+      for (int gap = 0; gap < 2; gap++) begin
+        bit second_found;
+        bit short_second;
+        bit third_word;
+
+        // kind: second burst found or not, 63 or 64 valid cycles, third burst with a word or not
+        second_found = kind % 2;
+        short_second = kind / 2 == 1;
+        third_word = kind / 2 != 2;
+        if (short_second)
+          outcome_second = OUTCOME_SHORT;
+        else
+          outcome_second = second_found ? OUTCOME_RECORD : OUTCOME_NO_SYNC;
+        if (!third_word)
+          outcome_third = OUTCOME_NO_WORD;
+        else
+          outcome_third = outcome_second == OUTCOME_RECORD ? OUTCOME_OVERRUN : OUTCOME_RECORD;
+
+        // A ready burst held in half A
+        halt_idle("halt for a capture edge");
+        foreach (words[index])
+          words[index] = 24'($urandom());
+        build_edge(1'b1, found_bursts[0], threshold);
+        u_stimulus.send_word(words[0]);
+        wait_core_cycles(20);
+        predict(words[0], OUTCOME_RECORD);
+        u_stimulus.send_custom(64, 1'b0);
+        wait_core_cycles(100);
+
+        // The second burst in half B, the third starting as it ends
+        u_stimulus.send_word(words[1]);
+        if (third_word)
+          u_stimulus.send_word(words[2]);
+        wait_core_cycles(20);
+        predict(words[1], outcome_second);
+        build_edge(second_found, found_bursts[1], threshold);
+        u_stimulus.send_custom(short_second ? 63 : 64, 1'b0);
+        predict(third_word ? words[2] : '0, outcome_third);
+        build_edge(1'b1, found_bursts[0], threshold);
+        wait_core_cycles(gap);
+        u_stimulus.send_custom(64, 1'b1);
+        wait_core_cycles(100);
+
+        u_apb.write(ADDR_CTRL, 32'h1);
+        wait_direct_records($sformatf("capture edge %0d, gap %0d", kind, gap));
+        wait_core_cycles(100);
+      end
+    u_apb.write(ADDR_SYNC_THRESHOLD, case_config[1][31:0]);
+    note("starts at the end of a capture with the other half held ok");
+  endtask
+
+  // EMIT with the record register full is ignored: with est_ready held, the port and the
+  // record register take two records and the later EMITs change nothing
+  task automatic emit_full_checks();
+    logic [23:0] word;
+    logic [31:0] done_before;
+    logic [31:0] done_after;
+
+    halt_idle("halt before the EMIT test");
+    write_program_word(5'd2, '0);
+    u_apb.write(ADDR_CTRL, 32'h1);
+    u_apb.read(ADDR_BURSTS_DONE, done_before);
+    u_records.ready_percent = 0;
+    for (int burst = 0; burst < 4; burst++) begin
+      word = 24'($urandom());
+      build_shifted(burst % burst_count, 0);
+      u_stimulus.send_word(word);
+      wait_core_cycles(20);
+      if (burst < 2)
+        predict(word, OUTCOME_RECORD);
+      else
+        short_sequence++;
+      u_stimulus.send_custom(64, 1'b0);
+      wait_core_cycles(200);
+    end
+    wait_core_cycles(300);
+    if (u_records.expected_index != u_records.direct_count - 2)
+      fail("a record was taken while est_ready was 0");
+    u_records.ready_percent = 100;
+    wait_direct_records("records after EMIT into a full register");
+    wait_core_cycles(500);
+    u_apb.read(ADDR_BURSTS_DONE, done_after);
+    if (done_after - done_before !== 32'd2)
+      fail($sformatf("BURSTS_DONE rose by %0d for two records handed over",
+                     done_after - done_before));
+    note("EMIT into a full record register ignored");
+  endtask
+
   task automatic test_short_program();
     int peak;
     int position;
@@ -1116,6 +1404,7 @@ module ppe_tb;
         wait_core_cycles(300);
       end
     note("starts right after a burst ok");
+    capture_edge_checks();
 
     // Bursts with no word still take a sequence number: records at 128 and more, then a wrap
     for (int round = 0; round < 2; round++) begin
@@ -1175,6 +1464,8 @@ module ppe_tb;
                        counter_name(index));
     note($sformatf("%0d records and %0d burst starts as predicted", u_records.direct_count,
                    short_sequence));
+
+    emit_full_checks();
   endtask
 
   // Test selection
@@ -1188,6 +1479,7 @@ module ppe_tb;
     if (watchdog_us == 0.0)
       case (test_name)
         "reset_sweep": watchdog_us = 600.0;
+        "program":     watchdog_us = 250.0;
         default: watchdog_us = 400.0;
       endcase
     load_case(default_case(test_name), test_name == "swap");
@@ -1199,6 +1491,7 @@ module ppe_tb;
       "drops":         test_drops();
       "onu_repeat":    test_onu_repeat();
       "swap":          test_swap();
+      "program":       test_program();
       "core_reset":    test_core_reset();
       "reset_sweep":   test_reset_sweep();
       default:         fail({"unknown test ", test_name});

@@ -70,6 +70,14 @@ package ppe_tb_pkg;
     48'h0000_0060_0020
   };
 
+  // Word addresses and fields of the default program that the program test changes
+  localparam int          SOLVE_WORD   = 3;
+  localparam int          EMIT_WORD    = 5;
+  localparam int          PASS_WORD    = 2;
+  localparam logic [47:0] MASK_FIELD   = 48'hF << 24;
+  localparam logic [47:0] FLOW_HALT    = 48'h3 << 5;
+  localparam int          STATUS_PC    = 8;
+
   // Estimate of an ONU with no seed: J = identity
   localparam logic [127:0] DEFAULT_ESTIMATE = (128'd128 << 48) | (128'd128 << 108);
 
