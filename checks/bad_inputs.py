@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+"""Faulty copies of the checks' inputs, each of which its check must reject."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def replace_once(text, old, new, what):
+    if old not in text:
+        raise ValueError(f"{what}: '{old}' not found")
+    return text.replace(old, new, 1)
+
+
+def slvt_layout(source, output):
+    """Every RVT cell of the layout made SLVT."""
+    text = re.sub(r"_ASAP7_75t_R ", "_ASAP7_75t_SL ", source.read_text())
+    output.write_text(text)
+
+
+def misaligned_divider(source, output):
+    """clk_qtr from the exclusive or of both count bits, which rises between clk_half edges."""
+    text = replace_once(source.read_text(), "assign clk_qtr_divided  = ~divider_count[1];",
+                        "assign clk_qtr_divided  = ~(divider_count[1] ^ divider_count[0]);", "divider")
+    output.write_text(text)
+
+
+def unreset_output(source, output):
+    """est_valid kept through the core reset, so that it starts unknown."""
+    text = replace_once(source.read_text(), "      est_valid     <= 1'b0;\n", "      est_valid     <= est_valid;\n",
+                        "output")
+    output.write_text(text)
+
+
+def cut_scan_enable(source, output, order):
+    """One flop in the middle of chain 3 with its scan enable tied low, so that it captures D."""
+    flops = [line.split(None, 2)[2].strip() for line in order.read_text().splitlines() if line.startswith("3 ")]
+    if not flops:
+        raise ValueError("chain 3 is not in the order file")
+    victim = flops[len(flops) // 2]
+    text = source.read_text()
+    start = text.find(f"\\{victim} ")
+    end = text.find(";", start)
+    if start < 0 or end < 0:
+        raise ValueError(f"{victim} is not in the netlist")
+    statement = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", text[start:end], count=1)
+    output.write_text(text[:start] + statement + text[end:])
+    print(f"Scan enable of {victim} tied low")
+
+
+def broken_constraints(source, output):
+    """A constraint file that stops the timer."""
+    output.write_text(source.read_text() + "\ncreate_clock -name broken -period [get_ports no_such_port]\nnot_a_command\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "cut-scan-enable",
+                                         "broken-constraints"])
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--order", help="chain order written by scan_chains.py")
+    options = parser.parse_args()
+
+    source = pathlib.Path(options.source)
+    output = pathlib.Path(options.output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    try:
+        if options.kind == "slvt-layout":
+            slvt_layout(source, output)
+        elif options.kind == "misaligned-divider":
+            misaligned_divider(source, output)
+        elif options.kind == "unreset-output":
+            unreset_output(source, output)
+        elif options.kind == "cut-scan-enable":
+            cut_scan_enable(source, output, pathlib.Path(options.order))
+        else:
+            broken_constraints(source, output)
+    except (OSError, ValueError, TypeError) as error:
+        print(f"cannot make the faulty input: {error}")
+        return 1
+    print(f"Wrote {output} ({options.kind})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

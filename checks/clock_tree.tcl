@@ -1,0 +1,167 @@
+# Clock insertion delay and skew
+
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# Limits in ps, from the integration notes (Clocks)
+set insertion_limits {clk_core {350 310} clk_half {420 380} clk_qtr {420 380}}
+set skew_limit 80
+set divider_tap_limit 110
+
+# Refuse a clock-path slew limit
+# The constraints set none today. Once they do, this check must also read the slew at every
+# clock-tree pin, so a limit found here fails it until that table exists.
+set sdc_file [open $check_sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {[regexp -line {^\s*set_max_transition.*-clock_path} $sdc_text]} {
+    puts "FAIL: $check_sdc limits the clock-path slew, which this check does not yet read"
+    exit 1
+}
+
+# Measure the tree without the OCV derates, which are a margin of the timing checks
+# Each pin's figure is its late clock arrival as the timer gives it, with the largest pin loads of
+# the Liberty and the constraints' driving cell at the clock port. The skew is the spread of these
+# figures within a clock.
+unset_timing_derate
+
+# Free scan_en in shift mode
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, which would
+# leave every gated register without an arrival. The gate's delay does not depend on that pin.
+if {$check_mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# A timer value that is a number and not an infinite arrival
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+# Sort the clock pins of registers and macros by clock and tree
+# A divided sink is told by the bypass mux on its clock path, so the trees keep their names in
+# shift mode too, where both muxes pass clk_core.
+puts "Tracing the clock of every register and macro clock pin"
+set groups [dict create]
+set errors {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+        lappend errors "$name has [llength $clocks] clocks: $clocks"
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![finite $arrival]} {
+        lappend errors "$name has no clock arrival"
+        continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        lappend errors "$name has no clock path"
+        continue
+    }
+    set path_pins [lmap path_pin [$path pins] {get_full_name $path_pin}]
+    if {[lsearch -exact $path_pins u_clock_reset/u_half_mux/u_out/Y] >= 0} {
+        set tree clk_half
+    } elseif {[lsearch -exact $path_pins u_clock_reset/u_qtr_mux/u_out/Y] >= 0} {
+        set tree clk_qtr
+    } else {
+        set tree [lindex $clocks 0]
+    }
+    if {$check_mode eq "func" && $tree ne [lindex $clocks 0]} {
+        lappend errors "$name is on the $tree tree but carries [lindex $clocks 0]"
+        continue
+    }
+
+    # Keep the divider flops apart
+    # They clock no data and are the roots of the divided trees, so they stay out of clk_core's
+    # figures and are held to the early tap's own limit instead.
+    if {[string match u_clock_reset/divider_count* $name]} {
+        set tree divider
+    }
+    dict lappend groups $tree [list $name $arrival]
+}
+puts "Clock pins: [join [lmap {tree sinks} $groups {format "%s %d" $tree [llength $sinks]}] {, }]"
+
+# Figures of each group
+set table_name $check_out/clock_tree_${check_mode}_${check_corner}.txt
+set table [open $table_name w]
+puts $table [format "%-6s %-3s %-9s %6s %8s %8s %8s %7s  %-40s %s" mode corner tree sinks min mean max skew limits \
+    result]
+set failures 0
+foreach tree {clk_core clk_half clk_qtr pclk divider} {
+    if {![dict exists $groups $tree]} {
+        if {$tree eq "pclk" || $tree eq "divider" || $check_mode eq "func"} {
+            lappend errors "no clock pins on $tree"
+        }
+        continue
+    }
+    set sinks [dict get $groups $tree]
+    set arrivals [lmap sink $sinks {lindex $sink 1}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    set mean [expr {$total / [llength $sinks]}]
+    set skew [expr {$latest - $earliest}]
+
+    # Judge insertion at SS in the functional mode, skew at every corner and mode
+    set misses {}
+    set limits "skew <= $skew_limit"
+    if {$tree eq "divider"} {
+        set limits "max <= $divider_tap_limit at ss"
+        if {$check_corner eq "ss" && $latest > $divider_tap_limit} {
+            lappend misses "tap"
+        }
+    } else {
+        if {$skew > $skew_limit} {
+            lappend misses "skew"
+        }
+        if {[dict exists $insertion_limits $tree] && $check_mode eq "func" && $check_corner eq "ss"} {
+            lassign [dict get $insertion_limits $tree] max_limit mean_limit
+            append limits ", max <= $max_limit, mean >= $mean_limit"
+            if {$latest > $max_limit} {
+                lappend misses "max"
+            }
+            if {$mean < $mean_limit} {
+                lappend misses "mean"
+            }
+        }
+    }
+    set verdict [expr {[llength $misses] ? "MISS [join $misses ,]" : "ok"}]
+    if {[llength $misses]} {
+        incr failures
+    }
+    set row [format "%-6s %-3s %-9s %6d %8.1f %8.1f %8.1f %7.1f  %-40s %s" $check_mode $check_corner $tree \
+        [llength $sinks] $earliest $mean $latest $skew $limits $verdict]
+    puts $table $row
+    puts $row
+}
+
+# Whole clk_core in shift mode, for information
+if {$check_mode eq "shift"} {
+    set arrivals {}
+    foreach tree {clk_core clk_half clk_qtr} {
+        if {[dict exists $groups $tree]} {
+            lappend arrivals {*}[lmap sink [dict get $groups $tree] {lindex $sink 1}]
+        }
+    }
+    if {[llength $arrivals]} {
+        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+        set row [format "%-6s %-3s %-9s %6d %35s %7.1f  %-40s %s" $check_mode $check_corner all_core \
+            [llength $arrivals] "" $spread "three trees on clk_core" "figure only"]
+        puts $table $row
+        puts $row
+    }
+}
+close $table
+
+foreach error [lrange $errors 0 19] {
+    puts "  $error"
+}
+if {[llength $errors] || $failures} {
+    puts "FAIL: clock tree $check_mode $check_corner: $failures groups miss a limit, [llength $errors] pins unread"
+    exit 1
+}
+puts "PASS: clock tree $check_mode $check_corner"

@@ -1,0 +1,201 @@
+# The project's own checks with openroad, poppy and Verilator
+
+CHECK_DIR := $(CURDIR)/build/checks
+CHECK_THREADS := 4
+CHECK_RESULTS := $(CURDIR)/build/flow/results/asap7/ppe/base
+CHECK_LOGS := $(CURDIR)/build/flow/logs/asap7/ppe/base
+CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SYNTH_NETLIST ?= $(CURDIR)/build/synth/ppe_synth.v
+CHECK_SCAN_RECORD ?= $(CHECK_LOGS)/3_3_place_gp.log
+CHECK_SEED ?= 1
+CHECK_OUT_DIR ?= $(CHECK_DIR)
+
+# Kit views and cell models
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_MACROS := fakeram7_64x256 fakeram7_128x64
+CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lef/$(macro).lef)
+check_libs = $(foreach vt,RVT LVT SLVT, \
+    $(foreach group,AO OA SIMPLE,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lib/NLDM/$(macro).lib)
+CHECK_GATE_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020, \
+    $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_$(group).v) $(CHECK_KIT)/verilog/stdcell/empty.v
+CHECK_FLOP_MODELS := $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_MACRO_MODELS := $(foreach macro,$(CHECK_MACROS),$(CURDIR)/macros/$(macro).sv)
+CHECK_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+CHECK_CELLS := $(CHECK_DIR)/cells
+
+# Run-time cell models: the kit's models for every threshold (four-state simulator), and for
+# Verilator the same gates with flops read from the kit's Liberty and clock gates written out,
+# because in Verilator the kit's flop primitives pass a new value down a whole chain on one edge.
+$(CHECK_CELLS)/done: checks/cell_models.py
+	@echo "Writing run-time cell models to $(CHECK_CELLS)"
+	@rm -rf $(CHECK_CELLS)
+	python3 checks/cell_models.py --models $(CHECK_GATE_MODELS) $(CHECK_FLOP_MODELS) --output $(CHECK_CELLS)
+	for vt in RVT LVT SLVT; do \
+	    yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_TT_nldm_220123.lib; \
+	        write_verilog -noattr $(CHECK_CELLS)/liberty_flops_$$vt.v" || exit 1; \
+	done
+	@touch $@
+
+CHECK_POPPY_CELLS = $(foreach model,$(wildcard $(CHECK_CELLS)/asap7sc7p5t_*.v $(CHECK_CELLS)/empty_*.v),-v $(model))
+CHECK_VERILATOR_CELLS = $(foreach model,$(filter-out %SEQ_RVT_TT_220101_R.v %SEQ_RVT_TT_220101_L.v \
+    %SEQ_RVT_TT_220101_SL.v,$(wildcard $(CHECK_CELLS)/*.v)),-v $(model))
+CHECK_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+    --x-initial unique --x-assign unique
+
+.PHONY: own-checks check-clock-tree check-crossings check-vt check-divider check-scan check-xprop
+
+own-checks: check-vt check-divider check-xprop check-scan check-clock-tree check-crossings
+
+# Layout checks in openroad
+# Each mode and corner gets a session of its own, as in the sign-off, because a divided clock's
+# latency mixes corners when several are loaded. The four run side by side.
+CHECK_SCENES := func_ss func_ff shift_ss shift_ff
+export CHECK_LEFS
+export CHECK_LIBS_SS := $(call check_libs,SS)
+export CHECK_LIBS_FF := $(call check_libs,FF)
+export CHECK_WIRE_RC := $(CHECK_KIT)/setRC.tcl
+export CHECK_RCX_RULES := $(CHECK_KIT)/rcx_patterns.rules
+
+define run_scenes
+	@mkdir -p $(CHECK_OUT_DIR)/$(1)
+	@echo "Running $(1) on $(CHECK_DEF) in $(CHECK_SCENES)"
+	@pids=""; \
+	for scene in $(CHECK_SCENES); do \
+	    mode=$${scene%_*}; corner=$${scene#*_}; \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_OUT=$(CHECK_OUT_DIR)/$(1) CHECK_MODE=$$mode \
+	    CHECK_CORNER=$$corner CHECK_SDC=$(or $(CHECK_SDC),constraints/ppe_$$mode.sdc) \
+	    timeout 1800 openroad -exit -no_init -threads 1 checks/$(1).tcl > $(CHECK_OUT_DIR)/$(1)/$$scene.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	rm -f $(CHECK_OUT_DIR)/$(1).rpt; \
+	for scene in $(CHECK_SCENES); do \
+	    cat $(CHECK_OUT_DIR)/$(1)/$(1)_$$scene.txt >> $(CHECK_OUT_DIR)/$(1).rpt 2>/dev/null; \
+	    grep -E "^(Parasitics|PASS|FAIL)|^  " $(CHECK_OUT_DIR)/$(1)/$$scene.log | head -12 | sed "s/^/$$scene: /"; \
+	    grep -qE "^(PASS|FAIL)" $(CHECK_OUT_DIR)/$(1)/$$scene.log \
+	        || { echo "$$scene: no verdict, see $(CHECK_OUT_DIR)/$(1)/$$scene.log"; status=1; }; \
+	done; \
+	echo "Report $(CHECK_OUT_DIR)/$(1).rpt:"; cat $(CHECK_OUT_DIR)/$(1).rpt 2>/dev/null; \
+	if [ $$status -ne 0 ]; then echo "FAIL: $(1)"; exit 1; fi; \
+	echo "PASS: $(1)"
+endef
+
+check-clock-tree:
+	$(call run_scenes,clock_tree)
+
+check-crossings:
+	$(call run_scenes,crossings)
+
+# Cell count and utilization
+check-vt:
+	python3 checks/vt_share.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+# Divider alignment in four states, from random two-state starts, and in Verilator
+# The RTL's own assertions are left out, because the bench loads counter states that they reject
+# until the next reset.
+CHECK_CLOCK_RESET ?= $(CURDIR)/rtl/ppe_clock_reset.sv
+CHECK_DIVIDER_SOURCES = $(CURDIR)/rtl/ppe_sync.sv $(CURDIR)/rtl/ppe_clock_mux.sv $(CHECK_CLOCK_RESET) \
+    $(CURDIR)/checks/divider_tb.sv
+
+check-divider: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_OUT_DIR)/divider
+	@cd $(CHECK_OUT_DIR)/divider; status=0; \
+	echo "Divider alignment on $(CHECK_CLOCK_RESET), four states"; \
+	timeout 300 poppy sim --no-assert --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_DIVIDER_SOURCES) \
+	    --top divider_tb > four_state.log 2>&1 && grep -q "^PASS" four_state.log || status=1; \
+	grep -E "^(trial|PASS|FAIL|[0-9]+ trials)" four_state.log | tail -4; \
+	echo "Divider alignment, random two-state start"; \
+	timeout 300 poppy sim --no-assert --seed $(CHECK_SEED) --two-state=random:$(CHECK_SEED) \
+	    --two-state-module ppe_clock_reset $(CHECK_POPPY_CELLS) $(CHECK_DIVIDER_SOURCES) \
+	    --top divider_tb > two_state.log 2>&1 && grep -q "^PASS" two_state.log || status=1; \
+	grep -E "^(trial|PASS|FAIL|[0-9]+ trials)" two_state.log | tail -4; \
+	echo "Divider alignment, Verilator"; \
+	rm -rf obj; \
+	timeout 600 $(CHECK_VERILATOR) --no-assert $(CHECK_VERILATOR_CELLS) $(CHECK_DIVIDER_SOURCES) \
+	    --top-module divider_tb -Mdir obj -o divider_tb > verilator_build.log 2>&1 \
+	    && timeout 300 obj/divider_tb +verilator+seed+$(CHECK_SEED) +verilator+rand+reset+2 > verilator.log 2>&1 \
+	    && grep -q "^PASS" verilator.log || status=1; \
+	grep -E "^(trial|PASS|FAIL|[0-9]+ trials)|%Error" verilator_build.log verilator.log | tail -4; \
+	if [ $$status -ne 0 ]; then echo "FAIL: divider alignment"; exit 1; fi; \
+	echo "PASS: divider alignment in all three runs"
+
+# Scan shift through every chain of the layout's netlist, in Verilator and in four states
+check-scan: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_OUT_DIR)/scan
+	python3 checks/scan_chains.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --record $(CHECK_SCAN_RECORD) \
+	    --output $(CHECK_OUT_DIR)/scan/scan_chains.svh --order $(CHECK_OUT_DIR)/scan/scan_chains.txt
+	@cd $(CHECK_OUT_DIR)/scan; status=0; \
+	echo "Building the shift bench on $(CHECK_NETLIST) in Verilator"; \
+	rm -rf obj; \
+	timeout 1200 $(CHECK_VERILATOR) -CFLAGS -O1 $(CHECK_VERILATOR_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_NETLIST) \
+	    $(CURDIR)/checks/scan_shift_tb.sv +incdir+$(CHECK_OUT_DIR)/scan --top-module scan_shift_tb -Mdir obj \
+	    -o scan_shift_tb > verilator_build.log 2>&1 \
+	    && timeout 120 obj/scan_shift_tb +verilator+seed+$(CHECK_SEED) +verilator+rand+reset+2 > verilator.log 2>&1 \
+	    && grep -q "^PASS" verilator.log || status=1; \
+	grep -E "^(chain|PASS|FAIL)|%Error" verilator_build.log verilator.log | tail -18; \
+	echo "Shifting in four states"; \
+	timeout 300 poppy sim -nospecify --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) \
+	    $(CHECK_NETLIST) $(CURDIR)/checks/scan_shift_tb.sv +incdir+$(CHECK_OUT_DIR)/scan --top scan_shift_tb \
+	    > four_state.log 2>&1 && grep -q "^PASS" four_state.log || status=1; \
+	grep -E "^(PASS|FAIL)|error" four_state.log | tail -3; \
+	if [ $$status -ne 0 ]; then echo "FAIL: scan shift"; exit 1; fi; \
+	echo "PASS: scan shift in both simulators"
+
+# Four-state reset on the RTL and the synthesized netlist
+check-xprop: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_OUT_DIR)/xprop
+	@cd $(CHECK_OUT_DIR)/xprop; status=0; \
+	echo "Four-state reset on the RTL"; \
+	timeout 300 poppy sim --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) \
+	    $(CURDIR)/checks/xprop_tb.sv --top xprop_tb > rtl.log 2>&1 && grep -q "^PASS" rtl.log || status=1; \
+	grep -E "^(  [0-9]|[0-9]+ clk_core|PASS|FAIL)" rtl.log | tail -8; \
+	echo "Four-state reset on $(CHECK_SYNTH_NETLIST)"; \
+	timeout 300 poppy sim -nospecify --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) \
+	    $(CHECK_SYNTH_NETLIST) $(CURDIR)/checks/xprop_tb.sv --top xprop_tb > netlist.log 2>&1 \
+	    && grep -q "^PASS" netlist.log || status=1; \
+	grep -E "^(  [0-9]|[0-9]+ clk_core|PASS|FAIL)" netlist.log | tail -8; \
+	if [ $$status -ne 0 ]; then echo "FAIL: four-state reset"; exit 1; fi; \
+	echo "PASS: four-state reset on the RTL and the netlist"
+
+# Each check on a faulty input, which it must reject
+CHECK_FAULTY := $(CHECK_DIR)/faulty
+CHECK_FAULTY_PLACED ?= $(CHECK_RESULTS)/3_place.def
+CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+expect_failure = if $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $(2) CHECK_OUT_DIR=$(CHECK_FAULTY) \
+        > $(CHECK_FAULTY)/$(1).log 2>&1; \
+    then echo "$(1): the check passed a faulty input"; status=1; \
+    elif grep -qE '^FAIL' $(CHECK_FAULTY)/$(1).log; \
+    then echo "$(1): rejected, $$(grep -E '^FAIL' $(CHECK_FAULTY)/$(1).log | tail -1)"; \
+    else echo "$(1): stopped without a verdict, see $(CHECK_FAULTY)/$(1).log"; status=1; fi
+
+.PHONY: own-checks-faulty
+own-checks-faulty: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_FAULTY)
+	python3 checks/bad_inputs.py slvt-layout --source $(CHECK_DEF) --output $(CHECK_FAULTY)/slvt.def
+	python3 checks/bad_inputs.py misaligned-divider --source rtl/ppe_clock_reset.sv \
+	    --output $(CHECK_FAULTY)/ppe_clock_reset.sv
+	python3 checks/bad_inputs.py unreset-output --source rtl/ppe_output.sv --output $(CHECK_FAULTY)/ppe_output.sv
+	python3 checks/scan_chains.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --record $(CHECK_SCAN_RECORD) \
+	    --output $(CHECK_FAULTY)/scan_chains.svh --order $(CHECK_FAULTY)/scan_chains.txt > /dev/null
+	python3 checks/bad_inputs.py cut-scan-enable --source $(CHECK_NETLIST) --order $(CHECK_FAULTY)/scan_chains.txt \
+	    --output $(CHECK_FAULTY)/scan_cut.v
+	python3 checks/bad_inputs.py broken-constraints --source constraints/ppe_func.sdc \
+	    --output $(CHECK_FAULTY)/broken.sdc
+	@status=0; \
+	$(call expect_failure,vt,check-vt CHECK_DEF=$(CHECK_FAULTY)/slvt.def); \
+	$(call expect_failure,divider,check-divider CHECK_CLOCK_RESET=$(CHECK_FAULTY)/ppe_clock_reset.sv); \
+	$(call expect_failure,xprop,check-xprop \
+	    CHECK_RTL="$(filter-out %/ppe_output.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_output.sv"); \
+	$(call expect_failure,scan,check-scan CHECK_NETLIST=$(CHECK_FAULTY)/scan_cut.v); \
+	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED)); \
+	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
+	if [ $$status -ne 0 ]; then echo "FAIL: a check passed a faulty input"; exit 1; fi; \
+	echo "PASS: every check rejected its faulty input"
