@@ -14,11 +14,13 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make flow-place  floorplan and placement"
 	@echo "make eqcheck     prove the last netlist equal to the RTL"
-	@echo "make signoff     the whole sign-off"
+	@echo "make signoff     the layout to GDS, the whole sign-off and the project's own checks"
+	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider, scan shift, four-state reset"
 
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 # Model and vectors
 test:
@@ -34,6 +36,11 @@ bench:
 # Constraints and taps on the placed design
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Whole sign-off: every result rebuilt to GDS, the sign-off command, then the project's own checks
+signoff: flow-final flow-gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) own-checks
 
 ci: test bench flow-ci
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v
