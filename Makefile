@@ -15,12 +15,14 @@ help:
 	@echo "make flow-place  floorplan and placement"
 	@echo "make eqcheck     prove the last netlist equal to the RTL"
 	@echo "make signoff     the layout to GDS, the whole sign-off and the project's own checks"
+	@echo "make handoff     the hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
 	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider, scan shift, four-state reset"
 
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 # Model and vectors
 test:
