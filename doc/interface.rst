@@ -170,7 +170,10 @@ APB
 ---
 
 The slave follows AMBA APB (version 2 signals with ``pready`` and ``pslverr``). Addresses are byte
-addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored. Every access has at least one wait
+addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored. The slave starts a transfer on
+``apb_psel`` and inserts wait states until it completes, so it reads no ``apb_penable``: a master
+that follows the protocol has ``apb_penable`` at 1 in every cycle in which ``apb_pready`` can be
+1. Every access has at least one wait
 state, and ``apb_pready`` rises within 12 ``pclk`` cycles of the first access cycle while the core
 side is out of reset. ``apb_prdata`` is 0 except in the cycle that completes a read without error.
 
