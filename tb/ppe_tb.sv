@@ -1333,6 +1333,56 @@ module ppe_tb;
     note("EMIT into a full record register ignored");
   endtask
 
+  // A sync word whose Y is its X turned by 90 degrees, received with X and Y both carrying that X
+  // turned by whole quarters: each pair a, b then adds 32 through the real or the imaginary part
+  // of C_ab, and M(p) peaks at 128. Over the four turns, each of the eight parts carries the 32
+  // with either sign in every lane, so a single wrong term anywhere moves the peak off 128.
+  task automatic quarter_turn_checks();
+    logic [63:0] sync;
+    int position;
+    int found_at;
+    int peak;
+    int runner_up;
+    int metrics [448];
+    int attempts;
+
+    attempts = 0;
+    sync = quarter_sync(case_config[0]);
+    u_apb.write(ADDR_SYNC_LO, sync[31:0]);
+    u_apb.write(ADDR_SYNC_HI, sync[63:32]);
+    for (int lane = 0; lane < 16; lane++)
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        // Keep every other position at least 4 under the peak
+        position = lane + 16 * $urandom_range(27);
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          build_turned(sync, position, quarter, quarter + 1);
+          custom_metrics(sync, metrics);
+          attempts++;
+          runner_up = 0;
+          for (int p = 0; p < 448; p++)
+            if (p != position && metrics[p] > runner_up)
+              runner_up = metrics[p];
+          if (runner_up <= 124)
+            break;
+        end
+        custom_peak(sync, peak, found_at);
+        if (peak != 128 || found_at != position || runner_up > 124)
+          fail($sformatf("quarter turn %0d at %0d: peak %0d at %0d, next %0d", quarter,
+                         position, peak, found_at, runner_up));
+
+        u_apb.write(ADDR_SYNC_THRESHOLD, 32'(peak));
+        short_burst(OUTCOME_RECORD);
+        u_apb.write(ADDR_SYNC_THRESHOLD, 32'(peak + 2));
+        short_burst(OUTCOME_NO_SYNC);
+      end
+
+    u_apb.write(ADDR_SYNC_LO, case_config[0][31:0]);
+    u_apb.write(ADDR_SYNC_HI, case_config[0][63:32]);
+    u_apb.write(ADDR_SYNC_THRESHOLD, case_config[1][31:0]);
+    note($sformatf("peaks of 128 from every part of C_ab found at 128, not at 130, %0d fills",
+                   attempts));
+  endtask
+
   task automatic test_short_program();
     int peak;
     int position;
@@ -1386,6 +1436,7 @@ module ppe_tb;
     end
     u_apb.write(ADDR_SYNC_THRESHOLD, case_config[1][31:0]);
     note("sync found at the threshold and not above it, in every lane");
+    quarter_turn_checks();
 
     // Starts up to three cycles after the 63rd and the 64th valid cycle
     build_shifted(0, 0);

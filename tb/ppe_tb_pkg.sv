@@ -226,11 +226,10 @@ package ppe_tb_pkg;
       custom_words[symbol / 16][32*(symbol % 16) +: 32] = $urandom();
   endfunction
 
-  // Peak of the sync metric M(p) over p = 0 to 447, and its first position
-  function automatic void custom_peak(logic [63:0] sync, output int peak, output int position);
+  // Sync metric M(p) of the custom burst at p = 0 to 447
+  function automatic void custom_metrics(logic [63:0] sync, output int metrics [448]);
     logic [3:0] signs [0:462];
     logic [31:0] sample;
-    int metric;
     int real_part;
     int imaginary_part;
     logic received_i;
@@ -242,10 +241,8 @@ package ppe_tb_pkg;
       sample = custom_words[symbol / 16][32*(symbol % 16) +: 32];
       signs[symbol] = {sample[31], sample[23], sample[15], sample[7]};
     end
-    peak = -1;
-    position = 0;
     for (int p = 0; p < 448; p++) begin
-      metric = 0;
+      metrics[p] = 0;
       for (int a = 0; a < 2; a++)
         for (int b = 0; b < 2; b++) begin
           real_part = 32;
@@ -258,13 +255,60 @@ package ppe_tb_pkg;
             real_part -= 2 * ((received_i ^ sync_i) + (received_q ^ sync_q));
             imaginary_part += 2 * (received_i ^ sync_q) - 2 * (received_q ^ sync_i);
           end
-          metric += (real_part < 0 ? -real_part : real_part)
-                    + (imaginary_part < 0 ? -imaginary_part : imaginary_part);
+          metrics[p] += (real_part < 0 ? -real_part : real_part)
+                        + (imaginary_part < 0 ? -imaginary_part : imaginary_part);
         end
-      if (metric > peak) begin
-        peak = metric;
+    end
+  endfunction
+
+  // Peak of the sync metric over p = 0 to 447, and its first position
+  function automatic void custom_peak(logic [63:0] sync, output int peak, output int position);
+    int metrics [448];
+    custom_metrics(sync, metrics);
+    peak = -1;
+    position = 0;
+    for (int p = 0; p < 448; p++)
+      if (metrics[p] > peak) begin
+        peak = metrics[p];
         position = p;
       end
+  endfunction
+
+  // Turn the signs {Q, I} of a symbol by quarter turns of +90 degrees: j(x + jy) = -y + jx
+  function automatic logic [1:0] turn_signs(logic [1:0] signs, int quarter);
+    case (quarter & 3)
+      0:       return signs;
+      1:       return {signs[0], ~signs[1]};
+      2:       return ~signs;
+      default: return {~signs[0], signs[1]};
+    endcase
+  endfunction
+
+  // Sync word with the X part of another and Y = X turned by 90 degrees
+  function automatic logic [63:0] quarter_sync(logic [63:0] sync);
+    logic [63:0] word;
+    for (int k = 0; k < 16; k++) begin
+      word[4*k +: 2] = sync[4*k +: 2];
+      word[4*k + 2 +: 2] = turn_signs(sync[4*k +: 2], 1);
+    end
+    return word;
+  endfunction
+
+  // Random burst with the X part of the sync word at one position, turned by quarter_x quarters
+  // in received X and by quarter_y in received Y, at the nominal amplitude
+  function automatic void build_turned(logic [63:0] sync, int position, int quarter_x,
+                                       int quarter_y);
+    logic [1:0] x_signs;
+    logic [1:0] y_signs;
+    logic [31:0] sample;
+
+    build_random();
+    for (int k = 0; k < 16; k++) begin
+      x_signs = turn_signs(sync[4*k +: 2], quarter_x);
+      y_signs = turn_signs(sync[4*k +: 2], quarter_y);
+      sample = {y_signs[1] ? 8'hC0 : 8'h40, y_signs[0] ? 8'hC0 : 8'h40,
+                x_signs[1] ? 8'hC0 : 8'h40, x_signs[0] ? 8'hC0 : 8'h40};
+      custom_words[(position + k) / 16][32*((position + k) % 16) +: 32] = sample;
     end
   endfunction
 
