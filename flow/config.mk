@@ -10,6 +10,8 @@ export PLATFORM = asap7
 # Netlist and constraints
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/ppe_synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/ppe_func.sdc
+# The scan shift constraints, for the hold repairs in shift after the tree and after routing
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/ppe_shift.sdc
 
 # Libraries: RVT and LVT cells, SRAM macros in both corners
 # The SRAMs have a typical view only, which the constraints derate by 10%.
@@ -49,11 +51,14 @@ export MAX_ROUTING_LAYER = M7
 # The hooks take the SRAM clock pins off before the tree builder and hang them on the register
 # trees after it, and they move the divider onto an early tap of the clk_core trunk.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
-export CTS_ARGS = -max_skew 40 -max_slew 60
 # Repair after the tree in the hook, once the constraints are read again with the trees built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_done.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl

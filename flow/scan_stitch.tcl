@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
     }
     set source [clock_source [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
-    set entry [list $inst [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    set entry [list $inst [expr {$x / double($unit)}] [expr {$y / double($unit)}] $source]
     switch $source {
         clk_core - clk_half - clk_qtr {lappend core_flops $entry}
         pclk {lappend apb_flops $entry}
@@ -73,14 +73,36 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: [llength $core_flops] on clk_core and its divided clocks, [llength $apb_flops] on pclk"
 
-# Order one chain's flops as a loop: up the west half of its strip, down the east half
+# Order flops as a loop: up the west half of their strip, down the east half
 # The chain then starts and ends near the south edge, where its scan ports are.
 proc loop_order {flops} {
     set by_x [lsort -real -index 1 $flops]
     set half [expr {([llength $by_x] + 1) / 2}]
     set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
     set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
-    set order [concat $up $down]
+    return [concat $up $down]
+}
+
+# Order one chain's flops, a loop for each clock in turn
+# The chain starts on clk_core, whose registers the scan ports' budgets count from, and steps
+# once from clk_core to the divided clocks, whose trees end later, in shift as in function. The
+# divider flops, clocked from the early tap, lead the clk_core loop: they then take their scan
+# input straight from the port and hand on to a register that the hold repair times anyway.
+proc chain_order {flops} {
+    set order {}
+    foreach clock {clk_core clk_half clk_qtr pclk} {
+        set group [loop_order [lsearch -all -inline -exact -index 3 $flops $clock]]
+        set divider {}
+        set others {}
+        foreach entry $group {
+            if {[string match *u_clock_reset?divider_count* [[lindex $entry 0] getName]]} {
+                lappend divider $entry
+            } else {
+                lappend others $entry
+            }
+        }
+        set order [concat $order $divider $others]
+    }
 
     # End on no synchronizer's first stage
     set last [expr {[llength $order] - 1}]
@@ -101,9 +123,9 @@ set total [llength $by_x]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $total / $core_chains}]
     set last [expr {($chain + 1) * $total / $core_chains - 1}]
-    lappend chains [loop_order [lrange $by_x $first $last]]
+    lappend chains [chain_order [lrange $by_x $first $last]]
 }
-lappend chains [loop_order $apb_flops]
+lappend chains [chain_order $apb_flops]
 
 # Return the net on a port, making one if the port has none
 proc port_net {name} {
@@ -157,15 +179,31 @@ proc remove_dead_drivers {net} {
     }
 }
 
+# Place a new cell inside the core at the x of a port on the south edge
+proc place_by_port {inst bterm} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    lassign [box_microns [[lindex [$bterm getBPins] 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+    set x [expr {min(max(($pin_x0 + $pin_x1) / 2.0, $core_x0), $core_x1 - 1.0)}]
+    $inst setLocation [expr {round($x * $unit)}] [expr {round($core_y0 * $unit)}]
+    $inst setPlacementStatus PLACED
+}
+
 # Stitch scan_in[i] through chain i to scan_out[i]
 # The RTL ties scan_out low. Each port leaves its tie cell for an AND of the chain's last QN with
-# scan_en, so that scan_out stays 0 in function and starts no functional path.
+# scan_en, so that scan_out stays 0 in function and starts no functional path. Both scan ports
+# get a buffer of their own, since the flow's port buffers leave out inputs under case analysis.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set chain 0
 foreach flops $chains {
-    set previous [port_net "scan_in\[$chain\]"]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$in_buffer findITerm Y] connect $previous
+    place_by_port $in_buffer $in_port
     foreach inst $flops {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -177,19 +215,28 @@ foreach flops $chains {
     set bterm [$block findBTerm $port_name]
     set old_net [$bterm getNet]
     $bterm disconnect
+    if {[$old_net getName] eq $port_name} {
+        $old_net rename scan_out_tie_$chain
+    }
     remove_dead_drivers $old_net
-    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    set out_net [odb::dbNet_create $block scan_out_buffered_$chain]
     $bterm connect $out_net
 
-    # Place the gate inside the core next to its port
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
-    lassign [box_microns [[lindex [$bterm getBPins] 0] getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
-    set gate_x [expr {min(max(($pin_x0 + $pin_x1) / 2.0, $core_x0), $core_x1 - 1.0)}]
-    $gate setLocation [expr {round($gate_x * $unit)}] [expr {round($core_y0 * $unit)}]
-    $gate setPlacementStatus PLACED
+    [$gate findITerm Y] connect $gated
+    place_by_port $gate $bterm
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$out_buffer findITerm A] connect $gated
+    [$out_buffer findITerm Y] connect $out_net
+    place_by_port $out_buffer $bterm
+
+    # Keep the port cells through the repairs, which see the scan ports as constant in function
+    foreach inst [list $in_buffer $gate $out_buffer] {
+        $inst setDoNotTouch 1
+    }
     puts [format "Chain %2d: %5d flops, scan_in\[%d\] to scan_out\[%d\] through [$gate getName]" \
         $chain [llength $flops] $chain $chain]
     incr chain

@@ -1,0 +1,26 @@
+# Hold repair in scan shift
+
+# Load a stage's database and time the scan shift mode alone, with the trees built
+# The functional constraints are dropped with the mode, so that the shift constraints' port
+# budgets count from the mean arrival over all registers, as the shift clocks reach them.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_rules.tcl]
+set stage $::env(SHIFT_STAGE)
+load_design $stage.odb 1_2_yosys.sdc
+set_mode shift
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+tool_step foretell_extraction
+
+# Repair hold in shift, on the routed wires where there are some
+if {$::env(SHIFT_ROUTED)} {
+    tool_step repair_routed 5
+} else {
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement
+    check_placement -verbose
+}
+report_worst_slack -min
+write_db $::env(RESULTS_DIR)/$stage.odb
