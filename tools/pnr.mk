@@ -9,9 +9,11 @@ FLOW_THREADS := 8
 LAYPNR := /usr/local/bin/laypnr
 
 # Each stage runs through the flow's do- targets, so that make here alone decides what is stale, and
-# leaves a database, a DEF and a netlist.
+# leaves a database, a DEF and a netlist. The tree builder spends skew on timing unless -max_skew
+# bounds it, and the hooks take the tool's own commands from the layout steps file.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS)
+    WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+    CTS_ARGS="-max_skew 40 -max_slew 60" LAYOUT_STEPS_TCL=$(CURDIR)/tools/layout_steps.tcl
 FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
     $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log && \
     ODB_FILE=$(FLOW_RESULTS)/$(1).odb VERILOG_FILE=$(FLOW_RESULTS)/$(1).v \
@@ -20,7 +22,7 @@ FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl
-CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl
+CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl tools/layout_steps.tcl
 
 .DELETE_ON_ERROR:
 
@@ -68,19 +70,36 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/resize_done.t
 flow-place: $(FLOW_RESULTS)/3_place.odb
 
 # Clock trees, the SRAM clocks and the divider's tap, then repair with the trees in
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CLOCK_SCRIPTS)
-	$(FLOW_MAKE) do-4_1_cts do-4_cts
+# The shift mode's hold is repaired in a session of its own, whose port budgets count from the
+# shift clocks' arrivals alone.
+SHIFT_HOLD = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(1)_shift_hold \
+    SHIFT_STAGE=$(1) SHIFT_ROUTED=$(2)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CLOCK_SCRIPTS) flow/shift_hold.tcl constraints/ppe_shift.sdc
+	$(FLOW_MAKE) do-4_1_cts
+	$(call SHIFT_HOLD,4_1_cts,0)
+	$(FLOW_MAKE) do-4_cts
 	$(call FLOW_VIEWS,4_cts)
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 
+# Insertion delay and skew of each clock at both corners
+CLOCK_DATABASE ?= 4_cts
+flow-clocks: $(FLOW_RESULTS)/$(CLOCK_DATABASE).odb
+	failed=0; for corner in slow fast typical; do \
+	    CLOCK_CORNER=$$corner CLOCK_DATABASE=$(CLOCK_DATABASE) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+	        RUN_LOG_NAME_STEM=clocks_$(CLOCK_DATABASE)_$$corner || failed=1; \
+	done; exit $$failed
+
 # Global route with repair on its parasitics
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_setup.tcl
 	$(FLOW_MAKE) do-5_1_grt
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Detailed route and fill cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_done.tcl flow/shift_hold.tcl \
+    tools/layout_steps.tcl
+	$(FLOW_MAKE) do-5_2_route
+	$(call SHIFT_HOLD,5_2_route,1)
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 flow-route: $(FLOW_RESULTS)/5_route.odb
 
 # Final database, DEF, netlist and report
@@ -101,13 +120,19 @@ flow-ci: flow-check
 flow-timing: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing
 
-flow-ir: $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=3_ir
+IR_DATABASE ?= 3_place
+flow-ir: $(FLOW_RESULTS)/$(IR_DATABASE).odb
+	IR_DATABASE=$(IR_DATABASE) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=ir_$(IR_DATABASE)
 
 flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
 
-# Picture of the placed layout, drawn by openroad from the DEF
-flow-picture: $(FLOW_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_WORK)/ppe_placed.png \
-	    $(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture
+# DEF views written beside the stages' databases
+$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb ;
+
+# Picture of the placed or final layout, drawn by openroad from the DEF
+PICTURE_STAGE ?= 3_place
+flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_WORK)/ppe_$(PICTURE_STAGE).png \
+	    $(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
+	    RUN_LOG_NAME_STEM=picture_$(PICTURE_STAGE)
