@@ -1,0 +1,115 @@
+Verification
+============
+
+The block is verified against a bit-exact Python model by a self-checking testbench written from
+the specification and the interface, by assertions in the RTL for every crossing rule, by the
+sign-off command's checks, and by the project's own checks of what that command does not measure.
+
+Reference model and vectors
+---------------------------
+
+``model/`` models the whole block at transaction level: the correlator, the schedule queue and its
+ages, the halves and drops, the seed table, four passes with a solve after each, the records and
+the training swap. ``python3 -m model.make_cases`` writes the cases under ``tests/cases/`` for the
+width in the RTL, and checks that every case gives its outcomes for any refinement latency from 85%
+to 100% of the bound. ``make test`` runs the model's own tests, which include a comparison of the
+default program with the specification's table and a regeneration of every case byte for byte.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what it shows
+   * - workload
+     - eight bursts at the closest spacing, random ONUs, slots, leads and impairments, exchanged
+       polarizations; prints the worst latency (``FIGURE latency_cycles``)
+   * - short_program
+     - a program of its own: sync threshold at the peak and 2 above it in every lane, peaks on
+       every real and imaginary term of the metric, held records, starts at the end of a capture,
+       a full queue, age-outs, EMIT into a full record register, sequence-number wrap
+   * - schedule
+     - missing, late, stale and doubled schedule words, five silent slots and a burst; ``presetn``
+       in mid-traffic and in every ``pclk`` cycle of a write and a read at eight phases
+   * - drops
+     - overrun, short burst, sync word not found, sequence-number gaps, backpressure
+   * - onu_repeat
+     - back-to-back bursts of one ONU, microcode writes refused while running, a split store
+       write, SEED_CLEAR and COUNTER_CLEAR
+   * - swap (four runs)
+     - a training swap requested in each of the four passes
+   * - core_reset
+     - a core reset in mid-traffic, accesses during the reset, accesses in test mode, a scan
+       shift, both resets at minimum length, reconfiguration and replay
+   * - reset_sweep
+     - a core reset in every cycle of a write and a read at four phases, both resets together
+   * - program
+     - sixteen bursts with a halting word, a halt in mid-burst and a resume through ``SEQ_PC``,
+       and solve masks 8, 7, 1 and 6
+
+Every run checks each record against the model, one transfer for each record, ``est_valid`` at 0
+in reset, the APB protocol and the counters. The twelve runs take about 12 s together in the
+sign-off command's build.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures 98.5% of lines and 97.8% of branches, and catches 29 of 30 drawn
+mutants and 17 of 20 in control logic (bench commit of 03:10). The mutants that survive, and why no
+port can show them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - reason
+   * - a sample-buffer macro's chip enable stuck at 1
+     - it only adds reads at the address that replay already holds; the data is the same or unused
+   * - the record register loading on EMIT while full
+     - the sequencer never issues EMIT while the register is full, and the register's contents are
+       not read again before the next accepted EMIT reloads it
+   * - a training-store read enable set in reset
+     - it only adds reads of the active macro before the first pass, which no output uses and
+       which cannot meet a write
+   * - a burst start ignored in the capture's finish condition
+     - a capture finishes in the cycle that writes its 64th word, so a start cannot meet a
+       finished capture that has not yet ended; the guard is redundant
+
+Own checks
+----------
+
+``make own-checks`` runs the checks that the sign-off command does not make. Each prints its
+figures and a PASS or FAIL line, fails on anything that it cannot read, and rejects a faulty input
+(``make own-checks-faulty``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - what it measures
+   * - check-clock-tree
+     - insertion delay from the pin to every sink and skew of each clock at SS and FF, in both
+       modes, with the divider flops left out of ``clk_core``'s figures; the divider tap
+   * - check-crossings
+     - the worst setup and hold slack for each pair of clocks at each corner and mode
+   * - check-vt
+     - the SLVT share of standard cells and the core utilization
+   * - check-divider
+     - both divided clocks first rise on one ``clk_core`` edge after every reset, from random
+       states and after scan shift, in four-state and two-state simulation
+   * - check-scan
+     - a pattern shifted through all sixteen chains of the final netlist
+   * - check-xprop
+     - no unknown control output after reset, from an unknown start, on the RTL and the
+       synthesized netlist
+
+Not run
+-------
+
+The testbench has not run on the final netlist outside the sign-off command's gate-level check.
+The four-state simulation covers reset only, not a workload.
