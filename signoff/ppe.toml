@@ -1,5 +1,5 @@
 # Marigold-PPE sign-off configuration
-include = "signoff/ppe.limits.toml"
+include = ["signoff/ppe.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
