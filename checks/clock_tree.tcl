@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
-# Limits in ps, from the integration notes (Clocks)
+# Limits in ps, from the specification (Clocks)
 set insertion_limits {clk_core {350 310} clk_half {420 380} clk_qtr {420 380}}
 set skew_limit 80
 set divider_tap_limit 110

@@ -595,6 +595,24 @@ Clocks
      - 10 ns
      - 300 / 8 ps
 
+The clock trees are built to these limits at the slow corner (SS, 0.63 V, 100 C), measured from
+the clock pin to every register and macro clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay
+     - skew within the clock, every corner
+   * - clk_core
+     - at most 350 ps, mean at least 310 ps
+     - at most 80 ps
+   * - clk_half, clk_qtr
+     - at most 420 ps, mean at least 380 ps
+     - at most 80 ps
+
+These match the neighbouring blocks' trees. At most 28% of the standard cells may be SLVT cells.
+
 The dividers are a 2-bit counter on ``clk_core``. clk_half and clk_qtr are its inverted bits, so
 both rise on the ``clk_core`` edge on which the count wraps to 0. Each passes a clock mux that
 selects ``clk_core`` when ``test_mode`` is 1. When the synchronized core reset rises, the counter

@@ -42,4 +42,16 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 55,465 placed
      - 54.6% floorplan, 58.3% placed
 
+   * - :doc:`r03_first_full_pass`
+     - 533bf7a
+     - 1
+     - GDS, whole sign-off
+     - +25.7 / +172 / +209 / +5254 (SS, extracted)
+     - 0
+     - +29.7 SS, +10.2 FF; shift +16.5 SS, +8.6 FF
+     - none (205 edges over adjusted capacity, all with free tracks)
+     - 0
+     - 59,054 routed
+     - 59.6% routed
+
 "cells" counts placed standard cells without taps, fill and decap.

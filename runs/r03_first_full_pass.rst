@@ -25,7 +25,27 @@ pass a delay equal to the divider's clock-to-output, and shift-mode hold is repa
 its own after the tree and after routing. The divided trees then read 13 to 23 ps later in the
 flow's estimate than after extraction; the extraction rules are now set before every estimate.
 
-.. list-table:: Clock trees after routing and extraction (own script)
+The project's clock-tree check (``make check-clock-tree``) reads each sink's late arrival without
+the OCV derates on the extracted layout:
+
+.. code-block:: text
+
+   mode   corner tree       sinks      min     mean      max    skew  limits                                   result
+   func   ss  clk_core    2326    327.7    336.6    344.0    16.3  skew <= 80, max <= 350, mean >= 310      ok
+   func   ss  clk_half    2139    397.6    409.6    426.6    29.0  skew <= 80, max <= 420, mean >= 380      MISS max
+   func   ss  clk_qtr     2743    385.1    399.0    406.6    21.5  skew <= 80, max <= 420, mean >= 380      ok
+   func   ss  divider        2     51.4     51.4     51.4     0.0  max <= 110 at ss                         ok
+   func   ff  clk_half    2139    212.2    225.2    232.0    19.9  skew <= 80                               ok
+
+clk_half's latest sink misses its 420 ps cap by 6.6 ps. The flow pads each divided tree's root with
+delay buffers of about 15 ps until its own estimate of the mean (the midpoint of early and late
+arrival, about 10 ps below the check's figure) reaches 385 ps; the third buffer on clk_half
+overshoots. Lowering that floor to 380 ps was tried and placed the same three buffers, since two
+leave the mean below 380. A finer last step, or a tighter clk_half skew, is the next fix; the miss
+is listed in ``signoff/pending``. The flow's own report of the same trees, at the midpoint of early
+and late arrival, reads:
+
+.. list-table:: Clock trees after routing and extraction (flow report)
    :header-rows: 1
 
    * - clock
@@ -41,8 +61,7 @@ flow's estimate than after extraction; the extraction rules are now set before e
      - 374 to 396 ps (388)
      - 23 / 16 / 18 ps
 
-The divider flops hang on the early tap at 54 ps. clk_half's latest sink is 4 ps inside its 420 ps
-limit.
+The divider flops hang on the early tap at about 51 to 54 ps.
 
 Sign-off
 --------
