@@ -74,3 +74,14 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     set parasitics "estimated from the placement (no routing in the layout)"
 }
 puts "Parasitics $parasitics"
+
+# Read the constraints again with the tree built
+# The port budgets count from the registers' mean clock arrival, which the constraints' helper
+# takes from the built tree only when told so, as the sign-off reads them. Without it, every port
+# path is timed from an ideal clock edge and reads one insertion delay short.
+if {$routed || ([info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "")} {
+    set ::clock_tree_built 1
+    read_sdc $check_sdc
+    set_propagated_clock [all_clocks]
+    puts "Constraints read again with the clock tree built"
+}

@@ -114,6 +114,52 @@ Sign-off
    * - mutants caught
      - 29 of 30, 17 of 20 in control logic
 
+The crossing report (``make check-crossings``) gives the worst slack for each clock pair, in ps,
+without the paths that the sign-off's exceptions bound:
+
+.. code-block:: text
+
+   mode   corner launch    capture          setup slack
+   func   ss  clk_core  clk_core                19.0
+   func   ss  clk_core  clk_half               488.1
+   func   ss  clk_core  clk_qtr                217.2
+   func   ss  clk_core  pclk                   785.3
+   func   ss  clk_half  clk_core               117.1
+   func   ss  clk_half  clk_half               152.7
+   func   ss  clk_half  clk_qtr                203.0
+   func   ss  clk_half  pclk                 no path
+   func   ss  clk_qtr   clk_core                29.7
+   func   ss  clk_qtr   clk_half               342.2
+   func   ss  clk_qtr   clk_qtr                917.5
+   func   ss  clk_qtr   pclk                   609.8
+   func   ss  pclk      clk_core             no path
+   func   ss  pclk      clk_half             no path
+   func   ss  pclk      clk_qtr                655.0
+   func   ss  pclk      pclk                   869.3
+   func   ff  clk_core  clk_core               240.3
+   func   ff  clk_core  clk_half               582.9
+   func   ff  clk_core  clk_qtr                536.9
+   func   ff  clk_core  pclk                   868.2
+   func   ff  clk_half  clk_core               468.3
+   func   ff  clk_half  clk_half               954.9
+   func   ff  clk_half  clk_qtr                927.9
+   func   ff  clk_half  pclk                 no path
+   func   ff  clk_qtr   clk_core               426.8
+   func   ff  clk_qtr   clk_half              1094.0
+   func   ff  clk_qtr   clk_qtr               2244.0
+   func   ff  clk_qtr   pclk                   783.9
+   func   ff  pclk      clk_core             no path
+   func   ff  pclk      clk_half             no path
+   func   ff  pclk      clk_qtr                803.0
+   func   ff  pclk      pclk                   906.0
+
+In shift mode at SS it reads a hold slack of -1.8 ps into a scan input (``u_capture/bus_data[41]``)
+where the sign-off's slack check reads +16.5 ps for the same mode and corner; the report frees
+``scan_en`` and reads the layout in a session of its own, and the sign-off's slack check is the
+judge. Its first version read the port budgets from an ideal clock edge and showed port paths one
+insertion delay short (clk_core setup -290 ps); it now reads the constraints again with the tree
+built, as the sign-off does.
+
 The global route had 205 gcell edges over the adjusted capacity, all with free tracks, and no real
 overflow; the tightest spot was 108% in the sample buffer's channel. 2,260 hold buffers went in
 after the tree, 37 for shift and 773 at global route.
