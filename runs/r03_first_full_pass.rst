@@ -154,9 +154,9 @@ without the paths that the sign-off's exceptions bound:
    func   ff  pclk      pclk                   906.0
 
 In shift mode at SS it reads a hold slack of -1.8 ps into a scan input (``u_capture/bus_data[41]``)
-where the sign-off's slack check reads +16.5 ps for the same mode and corner; the report frees
-``scan_en`` and reads the layout in a session of its own, and the sign-off's slack check is the
-judge. Its first version read the port budgets from an ideal clock edge and showed port paths one
+where the sign-off's slack check reads +16.5 ps for the same mode and corner. The report times the
+flow's own SPEF, while the sign-off extracts the parasitics afresh; the sign-off's slack check is
+the judge, and the cause of the difference was not traced further. Its first version read the port budgets from an ideal clock edge and showed port paths one
 insertion delay short (clk_core setup -290 ps); it now reads the constraints again with the tree
 built, as the sign-off does.
 
