@@ -42,7 +42,7 @@ early: $(FLOW_RESULTS)/3_place.odb
 # Whole sign-off: every result rebuilt to GDS, the sign-off command, then the project's own checks
 signoff: flow-final flow-gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
 
 ci: test bench flow-ci
 	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v

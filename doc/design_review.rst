@@ -28,7 +28,8 @@ bench run that covers it.
      - Bench: four passes that each move the coefficients, compared with the model (workload);
        training load while idle; four-state reset run with no unknown control output; RTL assertion
        that every clear and copy lands on an enabled edge. The workload and swap runs pass bit for
-       bit against the model with the assertions on; the four-state run is planned.
+       bit against the model with the assertions on; the four-state reset run (check-xprop) finds no
+       unknown control output on the RTL and the netlist.
    * - R2
      - With the divider flops as ordinary ``clk_core`` sinks, the divided trees had about 60 ps
        left under their 420 ps cap; tapped early, ``clk_core``'s skew was about 250 ps and the phase
@@ -37,15 +38,16 @@ bench run that covers it.
      - Divider clocked from an early trunk tap (at most 110 ps at SS), its flops are the divided
        trees' roots and are left out of ``clk_core``'s skew and mean. Phase flags come from a second
        counter on the balanced tree.
-     - Own insertion and skew script after the clock tree and at sign-off; hold at FF on every
-       phase-flag path. Planned.
+     - Own clock-tree check on the routed layout (r03): divider tap 51 ps, clk_core skew 16 ps;
+       sign-off hold at FF +10.2 ps on every path. Passes.
    * - R3
      - Over the sample-buffer block, 32 mW of macros in about 7,500 um2 (4.5 W/mm2) gave an
        estimated static drop of 3.7 to 3.9% against 2.5%.
      - high
      - Straps over the west block sized for that density; drop analysed from the first floorplan
        with the bumps as sources.
-     - IR analysis at the first floorplan and at every routed run; sign-off ``ir``. Planned.
+     - IR analysis at the first floorplan (1.02%, r02) and sign-off ``ir`` fed at the bumps
+       (1.25%, r03). Passes.
    * - R4
      - ``presetn`` cleared the held APB address, data and direction while ``clk_qtr`` could still
        sample them, so a late ``clk_qtr`` edge acted on a cleared address with cleared data.
@@ -85,7 +87,8 @@ bench run that covers it.
      - medium
      - Chains 0 to 14 (``clk_core`` and its divided clocks) balanced within 10%; chain 15 holds the
        ``pclk`` flops and its length is stated.
-     - Own floorplan and scan check in CI; scan shift simulation through every chain. Planned.
+     - Own floorplan and scan check in CI (chains 0 to 14 of 480 or 481 flops, chain 15 of 85);
+       scan shift simulation through every chain of the final netlist. Passes.
    * - R9
      - The sequencer's budget could not hold its 32 x 48 flop store.
      - low
@@ -96,7 +99,7 @@ bench run that covers it.
        hold (with derate) does not shrink with the corner.
      - low
      - Room for up to five hold buffers on each of the 1,052 sample-buffer inputs.
-     - Hold at SS and FF in the first full pass; sign-off slack. Planned.
+     - Hold at SS and FF in the first full pass (r03): sign-off slack passes, +10.2 ps at FF.
    * - C1
      - The sign-bit correlator scored a burst rotated by 90 degrees like a random offset, and one
        rotated by 180 degrees as 0, so bursts with an unknown carrier phase or exchanged
