@@ -164,6 +164,10 @@ The global route had 205 gcell edges over the adjusted capacity, all with free t
 overflow; the tightest spot was 108% in the sample buffer's channel. 2,260 hold buffers went in
 after the tree, 37 for shift and 773 at global route.
 
+``make signoff`` from a clean checkout of the same commits took 27 minutes on this machine and gave
+the same verdict, the same recorded figures (within the 2% of the record check) and the same own
+check results, clk_half's 426.6 ps included.
+
 Open and estimated
 ------------------
 
