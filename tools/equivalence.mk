@@ -4,8 +4,8 @@
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR = $(SYNTH_DIR)/eqcheck
 
-.PHONY: eqcheck
-eqcheck: synth
+.PHONY: equivalence
+equivalence: synth
 	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
