@@ -13,13 +13,13 @@ help:
 	@echo "make bench       sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make synth       synthesis"
 	@echo "make flow-place  floorplan and placement"
-	@echo "make eqcheck     prove the last netlist equal to the RTL"
+	@echo "make equivalence prove the last netlist equal to the RTL"
 	@echo "make signoff     the layout to GDS, the whole sign-off and the project's own checks"
 	@echo "make handoff     the hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
 	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider, scan shift, four-state reset"
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
@@ -45,7 +45,7 @@ signoff: flow-final flow-gds
 	$(MAKE) -k own-checks
 
 ci: test bench flow-ci
-	$(MAKE) eqcheck NETLIST=$(FLOW_RESULTS)/3_place.v
+	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
 	$(MAKE) early
 
 clean:

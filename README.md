@@ -94,4 +94,4 @@ and scan check. It takes about 10 minutes.
 the own checks (`make own-checks`). `make handoff` writes the hand-off views (GDS, LEF, Liberty at
 SS and FF timed to clk_core and pclk, netlist, SPEF, both SDCs) into `build/handoff/`. Other
 targets: `make test`, `make cases`, `make bench`, `make synth`, `make flow-place`, `make flow-gds`,
-`make eqcheck`.
+`make equivalence`.
