@@ -9,11 +9,16 @@ Reference model and vectors
 ---------------------------
 
 ``model/`` models the whole block at transaction level: the correlator, the schedule queue and its
-ages, the halves and drops, the seed table, four passes with a solve after each, the records and
-the training swap. ``python3 -m model.make_cases`` writes the cases under ``tests/cases/`` for the
-width in the RTL, and checks that every case gives its outcomes for any refinement latency from 85%
-to 100% of the bound. ``make test`` runs the model's own tests, which include a comparison of the
-default program with the specification's table and a regeneration of every case byte for byte.
+ages, the halves and drops, the seed table, the passes and solves, the records and the training
+swap. Its sequencer runs whatever program the bench loads, word by word, with the halts, store
+writes and resumes that the bench makes. It models the order of actions and not their cycles, so it
+refuses a program whose records would depend on timing (for example an operation left running while
+the next word starts another, or an EMIT that does not wait for a free record register).
+``python3 -m model.make_cases`` writes the cases under ``tests/cases/`` for the width in the RTL,
+and checks that every case gives its outcomes for any refinement latency from 85% to 100% of the
+bound, with 1,500 cycles more in the program case for its halts. ``make test`` runs the model's own
+tests, which include a comparison of the default program with the specification's table and a
+regeneration of every case byte for byte.
 
 Testbench runs
 --------------
@@ -26,7 +31,10 @@ Testbench runs
      - what it shows
    * - workload
      - eight bursts at the closest spacing, random ONUs, slots, leads and impairments, exchanged
-       polarizations; prints the worst latency (``FIGURE latency_cycles``)
+       polarizations. It prints the worst latency (``FIGURE latency_cycles``), checks that every
+       burst meets the bound with none dropped and that each preamble starts before the record of
+       the burst ahead of it, and prints the sustained throughput in bursts per million ``clk_core``
+       cycles (``FIGURE throughput_bursts_per_mcycle``)
    * - short_program
      - a program of its own: sync threshold at the peak and 2 above it in every lane, peaks on
        every real and imaginary term of the metric, held records, starts at the end of a capture,
@@ -47,11 +55,16 @@ Testbench runs
    * - reset_sweep
      - a core reset in every cycle of a write and a read at four phases, both resets together
    * - program
-     - sixteen bursts with a halting word, a halt in mid-burst and a resume through ``SEQ_PC``,
-       and solve masks 8, 7, 1 and 6
+     - sixteen bursts under the program that the case gives, with a halting word after each record,
+       a different solve mask for each burst (all sixteen), a stop in pass 2 resumed at the solve
+       and a stop in pass 4 resumed after it. Each halt is checked at the word, ``BUSY`` and record
+       count that the model gives
 
-Every run checks each record against the model, one transfer for each record, ``est_valid`` at 0
-in reset, the APB protocol and the counters. The twelve runs take about 12 s together in the
+Every run compares each record in full with the model's, whatever the solve mask, and checks one
+transfer for each record, ``est_valid`` at 0 in reset, the APB protocol and the counters. The
+exception is short_program, whose bursts the bench builds as it runs. It predicts each record
+itself, from the schedule word and the default estimate, because its program makes no pass, and a
+model test runs that program and confirms the rule. The twelve runs take about 12 s together in the
 sign-off command's build.
 
 Coverage and mutants

@@ -7,8 +7,10 @@ from pathlib import Path
 
 import numpy as np
 
+from model import sequencer
 from model.correlator import correlate
 from model.formats import ScheduleWord, pack_sample_words, pack_sign_words
+from model.microcode import DEFAULT_PROGRAM, FIELDS, FLOW_HALT
 from model.ppe_model import (IDLE_ALLOWANCE, Config, Event, Outcome, burst_bound, latency_range,
                              max_lead, run_case)
 from model.stimulus import Impairment, impair, preamble_symbols, random_samples, random_unitary
@@ -239,22 +241,68 @@ def swap(width):
     return builder, config, text
 
 
+# Program case: word addresses in the default program, and what the bench does to it
+SOLVE_WORD = 3
+EMIT_WORD = 5
+PROGRAM_MASKS = (15, 9, 8, 7, 1, 6, 0, 14, 2, 13, 4, 11, 3, 12, 5, 10)
+PROGRAM_HOLD = 1500
+STOP_HOLD = 600
+
+# (record, pass during which the bench clears CTRL.RUN, word at which it resumes)
+PROGRAM_STOPS = ((1, 2, SOLVE_WORD), (9, 4, SOLVE_WORD + 1))
+
+
+def with_field(word, name, value):
+    low, width = FIELDS[name]
+    return word & ~(((1 << width) - 1) << low) | value << low
+
+
+def program_steps(records):
+    """Default program with a halting word, a solve mask for each record and two stops."""
+    steps = sequencer.load_steps(DEFAULT_PROGRAM)
+    steps.append(sequencer.store(EMIT_WORD, with_field(DEFAULT_PROGRAM[EMIT_WORD], "flow",
+                                                       FLOW_HALT)))
+    stops = {record: (pass_number, resume) for record, pass_number, resume in PROGRAM_STOPS}
+    mask = DEFAULT_PROGRAM[SOLVE_WORD] >> FIELDS["mask"][0] & 0xF
+    start = 0
+    for record, burst in enumerate(records):
+        if PROGRAM_MASKS[record] != mask:
+            mask = PROGRAM_MASKS[record]
+            steps.append(sequencer.store(SOLVE_WORD, with_field(DEFAULT_PROGRAM[SOLVE_WORD],
+                                                                "mask", mask)))
+        if start != 0:
+            start = 0
+            steps.append(sequencer.seq_pc(0))
+        steps.append(sequencer.run())
+        if record in stops:
+            pass_number, start = stops[record]
+            steps += [sequencer.stop(burst, pass_number, hold=STOP_HOLD), sequencer.seq_pc(start),
+                      sequencer.run()]
+        steps.append(sequencer.halt())
+    return tuple(steps)
+
+
 def program(width):
     builder = Builder(seed=12, threshold=64, width=width)
     rng = builder.rng
     for index in range(16):
         exchange = index % 4 == 3
-        builder.burst(spacing=builder.spacing if index else builder.gap,
+        builder.burst(spacing=builder.spacing + PROGRAM_HOLD if index else builder.gap,
                       onu=int(rng.integers(0, 64)), slot=int(rng.integers(0, 4)),
                       lead=int(rng.integers(16, builder.limit + 1)),
                       impairment=builder.impairment(exchange=exchange),
                       note="exchanged polarizations" if exchange else "")
-    text = (f"Sixteen bursts at the closest spacing S_min ({cycles(builder.spacing)} cycles at "
-            f"W = {width}) from random ONUs and slots, with random leads and impairments; every "
-            "fourth burst has its polarizations exchanged. The bench plays it with its own "
-            "microcode changes (halts, a halting word, solve masks), and its bursts reach solver "
-            "products whose low bits change a record.")
-    return builder, builder.config(), text
+    config = builder.config(steps=program_steps(list(range(16))), hold=PROGRAM_HOLD)
+    text = (f"Sixteen bursts {cycles(PROGRAM_HOLD)} cycles further apart than the closest "
+            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random ONUs "
+            "and slots, with random leads and impairments; every fourth burst has its "
+            "polarizations exchanged. The bench runs the program that program.memh gives: the "
+            "default program with a halting word after each record and a new solve mask for "
+            "each burst, a stop in pass 2 of burst 1 resumed at the solve, and a stop in pass 4 "
+            "of burst 9 resumed after the solve, so that its record carries three solves. The "
+            f"bench may hold the sequencer halted for up to {cycles(PROGRAM_HOLD)} cycles in each "
+            "burst. The bursts reach solver products whose low bits change a record.")
+    return builder, config, text
 
 
 CASES = {"workload": workload, "schedule": schedule, "drops": drops, "onu_repeat": onu_repeat,
@@ -279,10 +327,10 @@ def event_word(event, outcome):
             | valid << 56)
 
 
-def describe(name, text, builder, result):
+def describe(name, text, builder, config, result):
     outcome_names = {0: "record", 1: "no schedule word", 2: "overrun", 3: "short", 4: "no sync",
                      SILENT: "silent slot"}
-    low, high = latency_range(builder.width)
+    low, high = latency_range(builder.width, config.hold)
     lines = [f"Case {name} (generated by {COMMAND}; do not edit)", "", text, "",
              f"Replay width W = {builder.width}: S_min {cycles(builder.spacing)}, L_max "
              f"{cycles(builder.limit)}, outcomes hold for a refinement latency from {cycles(low)} "
@@ -314,7 +362,25 @@ def describe(name, text, builder, result):
         lines.append(line)
     counters = ", ".join(f"{key} {value}" for key, value in result.counters.items())
     lines += ["", f"Counters at the end: {counters}.", ""]
+    if tuple(config.steps) != sequencer.DEFAULT_STEPS:
+        lines += ["Program steps (program.memh):", ""]
+        lines += [f"{index:3d} {describe_step(step)}" for index, step in enumerate(result.steps)]
+        lines.append("")
     return "\n".join(lines)
+
+
+def describe_step(step):
+    if step.kind == sequencer.STEP_STORE:
+        return f"store word {step.address} = {step.word:012x}"
+    if step.kind == sequencer.STEP_SEQ_PC:
+        return f"SEQ_PC = {step.address}"
+    if step.kind == sequencer.STEP_RUN:
+        return "set CTRL.RUN"
+    expected = f"PC {step.pc}, BUSY {step.busy}, {step.records} records"
+    if step.kind == sequencer.STEP_HALT:
+        return f"halts by itself: {expected}"
+    return (f"clear CTRL.RUN in pass {step.pass_number} of burst {step.burst}: {expected}, "
+            f"held {step.hold} cycles")
 
 
 def build_case(name, width):
@@ -366,7 +432,10 @@ def write_case(name, root, width):
     write_memh(folder / "counts.memh", list(result.counters.values()), 8)
     if config.swap_after is not None:
         write_memh(folder / "training2.memh", list(config.training_next) + [config.swap_after], 16)
-    (folder / "case.txt").write_text(describe(name, text, builder, result))
+    if tuple(config.steps) != sequencer.DEFAULT_STEPS:
+        write_memh(folder / "program.memh", [len(result.steps)]
+                   + [step.pack() for step in result.steps], 16)
+    (folder / "case.txt").write_text(describe(name, text, builder, config, result))
     print(f"make_cases: {name}: {len(builder.events)} events, {len(result.records)} records, "
           f"{builder.redraws} redraws")
 
@@ -409,6 +478,10 @@ bench.
      - 64 bits
      - swap case only: a second training set (128 words), then the index k of the burst during
        whose refinement the swap is requested
+   * - program.memh
+     - 64 bits
+     - program case only: the number of steps S, then S steps that the bench takes on the
+       sequencer, in order (fields below)
 
 .. list-table:: Event word
    :header-rows: 1
@@ -427,6 +500,28 @@ bench.
    * - 63:56
      - valid cycles to send (64 for a whole preamble, 0 for a silent slot)
 
+.. list-table:: Program step
+   :header-rows: 1
+
+   * - bits 63:60
+     - step
+   * - 1
+     - write the store word at address 52:48 with bits 47:0, read it back
+   * - 2
+     - write ``SEQ_PC`` with bits 4:0
+   * - 3
+     - set ``CTRL.RUN``
+   * - 4
+     - wait until the sequencer halts by itself at a halting word
+   * - 5
+     - clear ``CTRL.RUN`` in the middle of pass 47:40 of burst 39:32, then keep the sequencer
+       halted for 59:48 ``clk_core`` cycles
+
+Steps 4 and 5 also carry what the model expects once the sequencer has halted: ``STATUS.PC`` in
+bits 4:0, ``STATUS.BUSY`` in bit 8 and the number of records emitted in bits 31:16. The bench
+writes the store and ``SEQ_PC`` only while the sequencer is halted. A case without
+``program.memh`` runs the default program, loaded at address 0 and started with ``SEQ_PC`` 0.
+
 Build the whole timeline before you play a case. Event i starts at the sum of the spacings up to
 and including its own, and its schedule word goes out ``lead`` cycles earlier. A word can
 therefore be due before the previous event's start, or in its start cycle. A silent slot is a
@@ -442,7 +537,9 @@ Every outcome holds for any refinement latency from {low} to {high} ``clk_core``
 from a burst's last preamble cycle, with up to {idle} idle cycles inserted inside each preamble.
 Each case ends with a burst that gives a record, and every lost schedule word has been counted by
 the time that record can appear, so the counters are final once the last record has left. In the
-swap case, bursts 0 to k use the first training set and later bursts the second.
+swap case, bursts 0 to k use the first training set and later bursts the second. The program
+case's outcomes also hold when the bench keeps the sequencer halted for up to {hold} cycles in
+each burst.
 """
 
 
@@ -451,7 +548,8 @@ def write_readme(root, width):
     root.mkdir(parents=True, exist_ok=True)
     (root / "README.rst").write_text(README.format(
         command=COMMAND, idle=IDLE_ALLOWANCE, width=width, spacing=cycles(burst_bound(width)),
-        limit=cycles(max_lead(width)), low=cycles(low), high=cycles(high)))
+        limit=cycles(max_lead(width)), low=cycles(low), high=cycles(high),
+        hold=cycles(PROGRAM_HOLD)))
 
 
 def main():

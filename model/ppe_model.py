@@ -9,9 +9,8 @@ from model import solver
 from model.correlator import correlate
 from model.datapath import pass_sums
 from model.formats import DEFAULT_ESTIMATE, Record, ScheduleWord
+from model.sequencer import DEFAULT_STEPS, ProgramError, play
 
-PASSES = 4
-SOLVE_MASK = 0xF
 SCHEDULE_QUEUE = 4
 MIN_LEAD = 16
 
@@ -36,11 +35,12 @@ def max_lead(width):
     return min(2048, 128 * ((burst_bound(width) - 64) // 128))
 
 
-def latency_range(width):
+def latency_range(width, hold=0):
     # Accept any refinement time from 85% of the bound up to the bound, counted from a burst's
-    # last preamble cycle, so that no case depends on the exact pass and solver timing.
+    # last preamble cycle, so that no case depends on the exact pass and solver timing. A bench
+    # that holds the sequencer halted adds up to its hold to each burst.
     bound = burst_bound(width)
-    return (bound * 85 // 100, bound)
+    return (bound * 85 // 100, bound + hold)
 
 
 def newton_step(estimate, sums, mask):
@@ -70,6 +70,8 @@ class Config:
     width: int
     swap_after: int = None
     training_next: list = None
+    steps: tuple = DEFAULT_STEPS
+    hold: int = 0
 
 
 @dataclass
@@ -94,6 +96,7 @@ class CaseResult:
     records: list
     counters: dict
     last_word_out: int
+    steps: list = field(default_factory=list)
 
 
 class AmbiguousCase(ValueError):
@@ -187,10 +190,63 @@ def _allocate(halves, cycle):
     return taken
 
 
+class Refinement:
+    """Seed table, passes, solver and record register, as the sequencer drives them."""
+
+    def __init__(self, config, events, ready):
+        self.config = config
+        self.events = events
+        self.waiting = list(ready)
+        self.training = config.training
+        self.seeds = {}
+        self.estimate = DEFAULT_ESTIMATE
+        self.sums = None
+        self.burst = None
+        self.records = []
+
+    def pending(self):
+        return bool(self.waiting)
+
+    def take(self):
+        self.burst = self.waiting.pop(0)
+        return self.burst
+
+    def seed_read(self):
+        self.estimate = self.seeds.get(self.burst.word.onu, DEFAULT_ESTIMATE)
+        self.burst.estimates.append(self.estimate)
+
+    def run_pass(self):
+        slot_training = _slot_words(self.training, self.burst.word.slot)
+        self.sums = pass_sums(self.events[self.burst.index].samples, self.burst.position,
+                              self.estimate, slot_training)
+        self.burst.sums.append(self.sums)
+
+    def solve(self, mask):
+        if self.sums is None:
+            raise ProgramError("SOLVE before any pass since reset")
+        self.estimate = newton_step(self.estimate, self.sums, mask)
+        self.burst.estimates.append(self.estimate)
+
+    def seed_write(self):
+        self.seeds[self.burst.word.onu] = self.estimate
+
+    def emit(self):
+        burst = self.burst
+        burst.record = Record(estimate=self.estimate, onu=burst.word.onu, slot=burst.word.slot,
+                              sequence=burst.sequence, tag=burst.word.tag)
+        self.records.append(burst.record)
+
+    def release(self):
+        # a swap waits for the first cycle with no burst taken
+        if self.config.swap_after is not None and self.burst.index == self.config.swap_after:
+            self.training = self.config.training_next
+        self.burst = None
+
+
 def run_case(config, events):
     """Play a case through the block; every outcome must hold for any latency in its range."""
     limit = max_lead(config.width)
-    latency = latency_range(config.width)
+    latency = latency_range(config.width, config.hold)
     starts = start_cycles(events)
     queue = ScheduleQueue(limit)
     halves = [Half("A"), Half("B")]
@@ -272,26 +328,12 @@ def run_case(config, events):
         result.outcome = Outcome.RECORD
         ready.append(result)
 
-    # refinement side: bursts in start order, seeds and training bank
-    seeds = {}
-    training = config.training
-    records = []
-    for result in ready:
-        event = events[result.index]
-        slot_training = _slot_words(training, result.word.slot)
-        estimate = seeds.get(result.word.onu, DEFAULT_ESTIMATE)
-        result.estimates.append(estimate)
-        for _ in range(PASSES):
-            sums = pass_sums(event.samples, result.position, estimate, slot_training)
-            estimate = newton_step(estimate, sums, SOLVE_MASK)
-            result.sums.append(sums)
-            result.estimates.append(estimate)
-        seeds[result.word.onu] = estimate
-        result.record = Record(estimate=estimate, onu=result.word.onu, slot=result.word.slot,
-                               sequence=result.sequence, tag=result.word.tag)
-        records.append(result.record)
-        if config.swap_after is not None and result.index == config.swap_after:
-            training = config.training_next
+    # refinement side: the program that the bench loads, over the bursts in start order
+    refinement = Refinement(config, events, ready)
+    steps, _ = play(refinement, config.steps)
+    if refinement.waiting:
+        raise ProgramError(f"{len(refinement.waiting)} bursts are never taken")
+    records = refinement.records
 
     queue.finish()
     for result in results:
@@ -304,4 +346,4 @@ def run_case(config, events):
     for name in counters:
         counters[name] &= 0xFFFF
     return CaseResult(bursts=results, records=records, counters=counters,
-                      last_word_out=queue.last_out)
+                      last_word_out=queue.last_out, steps=steps)

@@ -10,7 +10,7 @@ from model.ppe_model import AmbiguousCase, Outcome, burst_bound, max_lead, run_c
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WIDTHS = {"config.memh": 16, "bursts.memh": 128, "events.memh": 16, "expect.memh": 40,
-          "counts.memh": 8, "training2.memh": 16}
+          "counts.memh": 8, "training2.memh": 16, "program.memh": 16}
 WIDTH = make_cases.replay_width()
 
 # Outcome of every event for each case, silent slots as None

@@ -1,5 +1,6 @@
 name,figure,value
 ppe,bench_latency_cycles,4604
+ppe,bench_throughput_bursts_per_mcycle,215.1
 ppe,cell_area_um2,8661.09
 ppe,core_area_um2,26967.2
 ppe,die_area_um2,28576.8

@@ -457,8 +457,8 @@ module ppe_tb;
     if (case_override != "")
       return case_override;
     case (test)
-      "workload", "schedule", "drops", "onu_repeat", "swap": return test;
-      "short_program", "program": return "workload";
+      "workload", "schedule", "drops", "onu_repeat", "swap", "program": return test;
+      "short_program": return "workload";
       default: return "onu_repeat";
     endcase
   endfunction
@@ -471,6 +471,52 @@ module ppe_tb;
     $display("FIGURE latency_cycles %0d", u_records.worst_latency);
     note($sformatf("worst latency %0d cycles (burst %0d), bound %0d", u_records.worst_latency,
                    u_records.worst_burst, LATENCY_BOUND));
+    check_throughput();
+  endtask
+
+  // Every burst at the closest spacing refined within the bound and none dropped, and each
+  // preamble captured while the burst before it is refined
+  task automatic check_throughput();
+    longint spacing;
+    longint closest;
+    longint overlap;
+    longint least_overlap;
+
+    if (record_count != burst_count || u_records.expected_index != burst_count)
+      fail($sformatf("throughput: %0d records of %0d bursts", u_records.expected_index,
+                     burst_count));
+    if (u_records.worst_latency > LATENCY_BOUND)
+      fail($sformatf("throughput: burst %0d took %0d cycles, bound %0d", u_records.worst_burst,
+                     u_records.worst_latency, LATENCY_BOUND));
+    u_apb.read_check(ADDR_BURSTS_DONE, 32'(burst_count), "BURSTS_DONE after the workload");
+    for (int index = 1; index < COUNTER_COUNT - 2; index++)
+      u_apb.read_check(counter_address(index), '0, {counter_name(index), " after the workload"});
+
+    closest = 0;
+    least_overlap = 0;
+    for (int burst = 1; burst < burst_count; burst++) begin
+      spacing = burst_start_cycle[burst] - burst_start_cycle[burst-1];
+      if (closest == 0 || spacing < closest)
+        closest = spacing;
+
+      // Preamble cycles of this burst sent before the record of the one before it
+      overlap = u_records.record_cycle[burst-1] - burst_start_cycle[burst];
+      if (overlap <= 0)
+        fail($sformatf("throughput: burst %0d started %0d cycles after the record of burst %0d",
+                       burst, -overlap, burst - 1));
+      if (u_records.record_cycle[burst-1] > burst_last_cycle[burst])
+        fail($sformatf("throughput: burst %0d waited %0d cycles for burst %0d", burst,
+                       u_records.record_cycle[burst-1] - burst_last_cycle[burst], burst - 1));
+      if (burst == 1 || overlap < least_overlap)
+        least_overlap = overlap;
+    end
+    if (closest != S_MIN)
+      fail($sformatf("throughput: closest spacing %0d cycles, the specification's is %0d",
+                     closest, S_MIN));
+    $display("FIGURE throughput_bursts_per_mcycle %0.1f", 1.0e6 / real'(closest));
+    note($sformatf("%0d bursts %0d cycles apart, none dropped", burst_count, closest));
+    note($sformatf("each preamble started at least %0d cycles before the previous record",
+                   least_overlap));
   endtask
 
   // A case with idle cycles inside bursts, random backpressure and presetn pulses
@@ -683,38 +729,7 @@ module ppe_tb;
     finish_case(0);
   endtask
 
-  // Program control: a halting word after every burst, a halt in mid-burst resumed through
-  // SEQ_PC, and solve masks other than 15 on the last burst of some ONUs
-  localparam int PROGRAM_STRETCH = 1500;
-  localparam int HALT_RECORD = 1;
-  localparam int HALT_CYCLES = 600;
-
-  function automatic logic [47:0] solve_word(logic [3:0] mask);
-    return (DEFAULT_PROGRAM[SOLVE_WORD] & ~MASK_FIELD) | (48'(mask) << 24);
-  endfunction
-
-  // Give masks 8, 7, 1 and 6 to the last record of up to four ONUs, so that no later record of
-  // the case starts from an estimate that the model did not make
-  function automatic void choose_masks(output logic [3:0] masks [0:MAX_BURSTS-1]);
-    logic [3:0] choices [4] = '{4'h8, 4'h7, 4'h1, 4'h6};
-    int chosen;
-    bit last;
-
-    foreach (masks[index])
-      masks[index] = 4'hF;
-    chosen = 0;
-    for (int index = record_count - 1; index > HALT_RECORD && chosen < 4; index--) begin
-      last = 1'b1;
-      for (int later = index + 1; later < record_count; later++)
-        if (case_expect[later][133:128] == case_expect[index][133:128])
-          last = 1'b0;
-      if (last) begin
-        masks[index] = choices[3 - chosen];
-        chosen++;
-      end
-    end
-  endfunction
-
+  // Program control: the case's steps, with every halt where the model puts it
   task automatic check_halted(int pc, int seq_pc, bit busy, string what);
     logic [31:0] status;
     u_apb.poll(ADDR_STATUS, 32'h1, 32'h1, 40, what);
@@ -725,78 +740,75 @@ module ppe_tb;
     u_apb.read_check(ADDR_SEQ_PC, 32'(seq_pc), {"SEQ_PC after ", what});
   endtask
 
-  task automatic program_steps(logic [3:0] masks [0:MAX_BURSTS-1]);
-    int burst;
-    int seq_pc;
+  task automatic run_steps(int first, int last, inout int seq_pc);
+    logic [63:0] step;
     logic [31:0] status;
+    int burst;
+    int records;
+    string what;
 
-    seq_pc = 0;
-    for (int index = 0; index < record_count; index++) begin
-      burst = record_burst[index];
-
-      // Clear RUN in pass 2: the sequencer stops once the pass is done, at the PASS word
-      if (index == HALT_RECORD) begin
-        while (burst_last_cycle[burst] == 0)
-          @(negedge clk_core);
-        wait_until_cycle(burst_last_cycle[burst] + pass_middle(2));
-        u_apb.write(ADDR_CTRL, '0);
-        check_halted(PASS_WORD, seq_pc, 1'b1, "a halt in pass 2");
-        wait_core_cycles(HALT_CYCLES);
-        u_apb.read(ADDR_STATUS, status);
-        if (status[0] !== 1'b1 || status[12:STATUS_PC] !== 5'(PASS_WORD))
-          fail($sformatf("STATUS %h %0d cycles into the halt", status, HALT_CYCLES));
-        if (u_records.expected_index != index)
-          fail($sformatf("burst %0d gave its record while halted in pass 2", burst));
-        seq_pc = SOLVE_WORD;
-        u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
-        u_apb.write(ADDR_CTRL, 32'h1);
-        note($sformatf("burst %0d halted after pass 2 and resumed at word %0d", burst, seq_pc));
-      end
-
-      // The halting word stops the sequencer after each record
-      while (u_records.expected_index <= index)
-        @(negedge clk_core);
-      check_halted(EMIT_WORD, seq_pc, 1'b0, $sformatf("the halting word of burst %0d", burst));
-      if (index + 1 < record_count) begin
-        if (masks[index + 1] != masks[index])
-          write_program_word(5'(SOLVE_WORD), solve_word(masks[index + 1]));
-        if (seq_pc != 0) begin
-          seq_pc = 0;
-          u_apb.write(ADDR_SEQ_PC, '0);
+    for (int index = first; index <= last; index++) begin
+      step = case_steps[index];
+      records = int'(step[31:16]);
+      case (int'(step[63:60]))
+        STEP_STORE: write_program_word(step[52:48], step[47:0]);
+        STEP_SEQ_PC: begin
+          seq_pc = int'(step[4:0]);
+          u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
         end
-        u_apb.write(ADDR_CTRL, 32'h1);
-      end
+        STEP_RUN: u_apb.write(ADDR_CTRL, 32'h1);
+        STEP_HALT: begin
+          while (u_records.expected_index < records)
+            @(negedge clk_core);
+          check_halted(int'(step[4:0]), seq_pc, step[8],
+                       $sformatf("step %0d, the halt after %0d records", index, records));
+        end
+        STEP_STOP: begin
+          // Clear RUN in the given pass: the sequencer stops once that pass is done
+          burst = int'(step[39:32]);
+          while (burst_last_cycle[burst] == 0)
+            @(negedge clk_core);
+          wait_until_cycle(burst_last_cycle[burst] + pass_middle(int'(step[47:40])));
+          u_apb.write(ADDR_CTRL, '0);
+          what = $sformatf("step %0d, a stop in pass %0d of burst %0d", index, step[47:40], burst);
+          check_halted(int'(step[4:0]), seq_pc, step[8], what);
+          wait_core_cycles(int'(step[59:48]));
+          u_apb.read(ADDR_STATUS, status);
+          if (status[0] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
+            fail($sformatf("%s: STATUS %h %0d cycles into the halt", what, status, step[59:48]));
+          if (u_records.expected_index != records)
+            fail($sformatf("%s: a record came while halted", what));
+          note($sformatf("%s: halted at word %0d for %0d cycles", what, step[4:0], step[59:48]));
+        end
+        default: fail($sformatf("program step %0d of case %s is %h", index, case_name, step));
+      endcase
     end
-    note("halting word, halt in mid-burst and masked solves ok");
   endtask
 
   task automatic test_program();
-    logic [3:0] masks [0:MAX_BURSTS-1];
+    int seq_pc;
+    int setup;
 
-    if (record_count != burst_count)
-      fail($sformatf("the program test needs a case of records only; %s has %0d of %0d",
-                     case_name, record_count, burst_count));
+    if (step_count == 0)
+      fail({"case ", case_name, " has no program.memh"});
     configure();
-    halt_idle("halt before the program change");
-    write_program_word(5'(EMIT_WORD), DEFAULT_PROGRAM[EMIT_WORD] | FLOW_HALT);
-    choose_masks(masks);
-    write_program_word(5'(SOLVE_WORD), solve_word(masks[0]));
-    u_apb.write(ADDR_CTRL, 32'h1);
-    u_apb.poll(ADDR_STATUS, 32'h1, 32'h0, 4, "sequencer start");
+    halt_idle("halt before the program steps");
 
-    // Wider spacing than the case's, so that the halts delay no burst into an overrun; every
-    // outcome of the case must be a record for this
-    u_stimulus.stretch = PROGRAM_STRETCH;
+    // Load and start the program before the first burst, then take the rest as the case plays
+    seq_pc = 0;
+    setup = 1;
+    while (setup < step_count && int'(case_steps[setup][63:60]) != STEP_RUN)
+      setup++;
+    run_steps(1, setup, seq_pc);
+    note($sformatf("program of case %s loaded and started", case_name));
     u_records.ready_percent = 100;
     u_records.expect_case(0);
-    foreach (masks[index])
-      u_records.record_mask[index] = masks[index];
     fork
       u_stimulus.play();
-      program_steps(masks);
+      run_steps(setup + 1, step_count, seq_pc);
     join
+    note("program steps done: halting words, stops in mid-burst, resumes and solve masks");
     finish_case(0);
-    u_stimulus.stretch = 0;
   endtask
 
   function automatic int record_index_of(int burst);

@@ -70,13 +70,15 @@ package ppe_tb_pkg;
     48'h0000_0060_0020
   };
 
-  // Word addresses and fields of the default program that the program test changes
-  localparam int          SOLVE_WORD   = 3;
-  localparam int          EMIT_WORD    = 5;
-  localparam int          PASS_WORD    = 2;
-  localparam logic [47:0] MASK_FIELD   = 48'hF << 24;
-  localparam logic [47:0] FLOW_HALT    = 48'h3 << 5;
-  localparam int          STATUS_PC    = 8;
+  localparam int STATUS_PC = 8;
+
+  // Program steps in program.memh
+  localparam int STEP_STORE  = 1;
+  localparam int STEP_SEQ_PC = 2;
+  localparam int STEP_RUN    = 3;
+  localparam int STEP_HALT   = 4;
+  localparam int STEP_STOP   = 5;
+  localparam int MAX_STEPS   = 255;
 
   // Estimate of an ONU with no seed: J = identity
   localparam logic [127:0] DEFAULT_ESTIMATE = (128'd128 << 48) | (128'd128 << 108);
@@ -104,6 +106,8 @@ package ppe_tb_pkg;
   logic [159:0] case_expect    [0:MAX_BURSTS-1];
   logic [31:0]  case_counts    [0:COUNTER_COUNT-1];
   logic [63:0]  case_training2 [0:128];
+  logic [63:0]  case_steps     [0:MAX_STEPS];
+  int           step_count;
   int           burst_count;
   int           record_count;
   int           record_burst   [0:MAX_BURSTS-1];
@@ -394,7 +398,19 @@ package ppe_tb_pkg;
       if (case_training2[128] === '1 || int'(case_training2[128]) >= burst_count)
         fail({"training2.memh of ", name, " is short or names no burst"});
     end
-    note($sformatf("case %s loaded: %0d bursts, %0d records", name, burst_count, record_count));
+
+    // Program steps, where the case runs a program of its own
+    step_count = 0;
+    if (file_exists({folder, "program.memh"})) begin
+      foreach (case_steps[index])
+        case_steps[index] = '1;
+      $readmemh({folder, "program.memh"}, case_steps);
+      step_count = int'(case_steps[0]);
+      if (step_count < 1 || step_count > MAX_STEPS || case_steps[step_count] === '1)
+        fail({"program.memh of ", name, " is short or malformed"});
+    end
+    note($sformatf("case %s loaded: %0d bursts, %0d records, %0d program steps", name,
+                   burst_count, record_count, step_count));
   endtask
 
 endpackage

@@ -20,7 +20,6 @@ module ppe_tb_records
   int  hold_record;
   int  hold_cycles;
   int  seq_offset;
-  logic [3:0] record_mask [0:MAX_BURSTS-1];
 
   // Progress
   int  expected_index;
@@ -37,8 +36,8 @@ module ppe_tb_records
   int           hold_left;
   logic [7:0]   previous_sequence;
 
-  // Estimate that each ONU's seed entry holds, from the records seen
-  logic [127:0] onu_seed [0:63];
+  // Port cycle in which each burst's record appeared
+  longint       record_cycle [0:MAX_BURSTS-1];
 
   // Core reset window in port cycles
   bit     reset_low;
@@ -71,17 +70,14 @@ module ppe_tb_records
   end
 
   // Start comparing with the loaded case
-  // Start comparing with the loaded case; the seeds are taken as cleared
   function automatic void expect_case(int offset);
     mode = RECORDS_CHECK;
     seq_offset = offset;
     expected_index = 0;
     worst_latency = 0;
     worst_burst = -1;
-    foreach (record_mask[index])
-      record_mask[index] = 4'hF;
-    foreach (onu_seed[onu])
-      onu_seed[onu] = DEFAULT_ESTIMATE;
+    foreach (record_cycle[index])
+      record_cycle[index] = 0;
   endfunction
 
   // Records that the bench predicts, for RECORDS_DIRECT
@@ -140,9 +136,8 @@ module ppe_tb_records
       note($sformatf("sequence gap of %0d before burst %0d",
                      record[143:136] - previous_sequence - 8'd1, burst));
     previous_sequence = record[143:136];
-    if (record_mask[expected_index] != 4'hF) begin
-      check_masked(record, expected, record_mask[expected_index]);
-    end else if (record !== expected) begin
+    record_cycle[burst] = appear_cycle;
+    if (record !== expected) begin
       note($sformatf("  got      %s", describe_record(record)));
       note($sformatf("  expected %s", describe_record(expected)));
       fail($sformatf("record %0d (burst %0d) differs from the model", expected_index, burst));
@@ -155,38 +150,7 @@ module ppe_tb_records
       note($sformatf("burst %0d record ok (seq %0d, latency %0d cycles)", burst,
                      record[143:136], latency));
     end
-    onu_seed[record[133:128]] = record[127:0];
     expected_index++;
-  endtask
-
-  // A solve mask other than 15: the header as in the case, and every field outside the mask
-  // as the ONU's seed
-  task automatic check_masked(logic [159:0] record, logic [159:0] expected, logic [3:0] mask);
-    logic [127:0] seed;
-    logic [127:0] keep;
-    string changed;
-
-    seed = onu_seed[record[133:128]];
-    keep = {mask[3] ? 80'h0 : ~80'h0, mask[2] ? 16'h0 : ~16'h0, mask[1] ? 16'h0 : ~16'h0,
-            mask[0] ? 16'h0 : ~16'h0};
-    if (record[159:128] !== expected[159:128] || (record[127:0] & keep) !== (seed & keep)) begin
-      note($sformatf("  got      %s", describe_record(record)));
-      note($sformatf("  seed     %h, mask %h", seed, mask));
-      fail($sformatf("record %0d (burst %0d) under mask %h changed a field outside the mask",
-                     expected_index, record_burst[expected_index], mask));
-    end else begin
-      changed = "";
-      if (record[15:0] !== seed[15:0])
-        changed = {changed, " tau"};
-      if (record[31:16] !== seed[31:16])
-        changed = {changed, " freq"};
-      if (record[47:32] !== seed[47:32])
-        changed = {changed, " phase"};
-      if (record[127:48] !== seed[127:48])
-        changed = {changed, " J"};
-      note($sformatf("burst %0d record ok under mask %h (changed:%s)", record_burst[expected_index],
-                     mask, changed == "" ? " none" : changed));
-    end
   endtask
 
   always @(negedge clk_core) begin

@@ -19,7 +19,6 @@ module ppe_tb_stimulus
 
   // Options, set by the bench before play
   int  idle_percent;
-  int  stretch;
   bit  garbage;
   bit  abort;
   bit  playing;
@@ -35,7 +34,6 @@ module ppe_tb_stimulus
     sched_data = '0;
     sched_valid = 1'b0;
     idle_percent = 0;
-    stretch = 0;
     garbage = 1'b0;
     abort = 1'b0;
     playing = 1'b0;
@@ -114,7 +112,7 @@ module ppe_tb_stimulus
     shift = 0;
     now = base;
     for (int burst = 0; burst < burst_count; burst++) begin
-      now += event_spacing(burst) + (burst > 0 ? stretch : 0);
+      now += event_spacing(burst);
       start_cycle[burst] = now;
       if (event_lead(burst) != 0 && now - event_lead(burst) - base < shift)
         shift = base - (now - event_lead(burst));
