@@ -174,3 +174,27 @@ proc rise_arrival {pin clock scene} {
     }
     return $late
 }
+
+# Lowest, mean and highest late rising arrival at a clock's registers in one scene, macros and
+# divider flops apart
+proc late_summary {clock scene} {
+    set lates {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+            continue
+        }
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            continue
+        }
+        if {[string first $::divider_pattern [get_full_name $cell]] >= 0} {
+            continue
+        }
+        lappend lates [rise_arrival $pin $clock $scene]
+    }
+    if {[llength $lates] == 0} {
+        error "no register arrivals on $clock"
+    }
+    return [list [tcl::mathfunc::min {*}$lates] [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] \
+        [tcl::mathfunc::max {*}$lates]]
+}

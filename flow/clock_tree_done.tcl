@@ -38,10 +38,17 @@ foreach inst [$block getInsts] {
 }
 puts "Mended $mended clocks without a tree"
 
-# Hang each SRAM clock pin on its register tree
-# Each macro gets a strong cell of the same polarity as the nearest leaf driver of its clock, fed
-# from that leaf's parent net, so that it is clocked with the registers around it. Its 25 fF pin
-# would slow a leaf down if joined to it directly.
+# Even out the register trees
+# The SRAM branches join after this, so that the evening does not delay them back to the
+# registers' arrival.
+tool_step even_clock_trees 15
+
+# Hang each SRAM clock pin on its register tree, one level above the leaves
+# Each macro gets a strong cell fed from the net that drives its nearest leaf driver's parent, so
+# that it is clocked about one tree level (some 45 ps at SS) ahead of the registers around it. Every
+# macro input needs about 55 ps of hold at every corner, and the early clock covers most of it in
+# place of hold buffers. The clock-tree check measures the macros' arrivals with the registers'.
+# The 25 fF pin would slow a leaf down if joined to it directly.
 foreach entry $::sram_clock_pins {
     lassign $entry macro_name root_name
     set macro [$block findInst $macro_name]
@@ -69,26 +76,39 @@ foreach entry $::sram_clock_pins {
     if {$best eq "" || ![is_clock_repeater [[$best getMaster] getName]]} {
         error "no leaf of $root_name's tree found for [plain_name $macro]"
     }
+    set inversions [is_inverter [[$best getMaster] getName]]
+    set source [[$best findITerm A] getNet]
+    set parent ""
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [$iterm getInst]
+        }
+    }
+    if {$parent ne "" && [is_clock_repeater [[$parent getMaster] getName]]} {
+        incr inversions [is_inverter [[$parent getMaster] getName]]
+        set source [[$parent findITerm A] getNet]
+    } else {
+        puts "Leaf [plain_name $best] has no repeater above it: [plain_name $macro] hangs beside the leaf"
+    }
     set role [lindex [split [plain_name $macro] /] end-1]
-    set cell [expr {[is_inverter [[$best getMaster] getName]] ? "INVx8_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
+    set cell [expr {$inversions % 2 ? "INVx8_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
     set buffer [odb::dbInst_create $block [$db findMaster $cell] ${role}_clock_buffer]
     set net [odb::dbNet_create $block ${role}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
 
-    # Keep the buffer clear of the macro's halo, on the side of its pins
-    lassign [box_microns [$macro getBBox]] left bottom right top
-    set side [expr {abs($pin_x - $left) < abs($pin_x - $right) ? -3.0 : 3.0}]
-    $buffer setLocation [expr {round(($pin_x + $side) * $unit)}] [expr {round(min($pin_y, $top - 1.0) * $unit)}]
+    # Put the buffer beside the repeater that it shares its input with
+    # The wire to the macro then hangs on the buffer's own output, and the tree net above the
+    # registers gains one pin and no wire, which would slow every leaf below it.
+    set neighbour [expr {$parent ne "" && [is_clock_repeater [[$parent getMaster] getName]] ? $parent : $best}]
+    lassign [$neighbour getLocation] x y
+    $buffer setLocation $x [expr {$y + round(0.27 * $unit)}]
     $buffer setPlacementStatus PLACED
-    puts [format "Hung %s on %s's tree beside leaf %s (%.1f um away)" \
-        [plain_name $macro] $root_name [plain_name $best] $best_distance]
+    puts [format "Hung %s on %s's tree above leaf %s (%.1f um away), fed from net %s" \
+        [plain_name $macro] $root_name [plain_name $best] $best_distance [$source getName]]
 }
-
-# Even out the trees with the SRAM branches in
-tool_step even_clock_trees 25
 
 # Clock the divider from an early tap of the clk_core trunk
 # The divider flops are the roots of the divided trees. On the balanced tree they would spend
@@ -158,37 +178,124 @@ foreach inst [concat $muxes $tap] {
 }
 $tap_net setDoNotTouch 1
 
-# Delay a clock's tree at its root until its mean insertion at the slow corner reaches the floor
-# Each step puts one more small fast buffer in front of the tree's first cells, given as load
-# pins, so that the mean lands within one such step above the floor. The neighbours' trees set
-# the floor, and 5 ps are kept in hand for routing.
-proc pad_clock {clock load_pins} {
-    set floor [expr {[lindex [dict get $::clock_targets $clock] 1] + 5.0}]
+# Delay a clock's tree at its root until its insertion at the slow corner lies in its window
+# The window is read as the clock-tree check reads insertion: the latest arrival of each register
+# clock pin, without the derates. Its mean must reach the floor and its latest sink must stay
+# under the cap, with 3 ps and 8 ps kept for the difference between this estimate and extraction.
+# Each step puts one more small buffer in front of the tree's first cells, in whichever of a few
+# cells lands best, or none where no step helps. A divided tree stops as soon as it lies in its
+# window, and clk_core goes on while the cap allows, so that clk_core's registers launch as late
+# as they may into the divided trees.
+set ::pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::pad_finest_step 8.0
+
+# How far a tree's figures lie outside its window, 0 inside it
+proc window_miss {mean highest floor cap} {
+    return [expr {max(0.0, $floor - $mean, $highest - $cap)}]
+}
+
+# Take a delay buffer out again, joining its loads back to its input net
+proc remove_delay {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc pad_clock {clock load_pins fill} {
+    lassign [dict get $::clock_targets $clock] cap floor
+    set floor [expr {$floor + 3.0}]
+    set cap [expr {$cap - 8.0}]
+    set db [ord::get_db]
     for {set step 0} {1} {incr step} {
-        lassign [arrival_summary [clock_arrivals $clock slow]] lowest mean highest
-        if {$mean >= $floor} {
+        lassign [late_summary $clock slow] lowest mean highest
+        set miss [window_miss $mean $highest $floor $cap]
+        if {$miss == 0.0 && (!$fill || $highest + $::pad_finest_step > $cap)} {
             break
         }
-        if {$step == 16} {
-            error "$clock stays at a mean insertion of $mean ps after $step delay buffers"
+        if {$highest > $cap || $step == 16} {
+            break
         }
-        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load_pins \
+
+        # Try each cell for this step
+        set buffer [insert_buffer -buffer_cell [lindex $::pad_cells 0] -load_pins $load_pins \
             -buffer_name ${clock}_delay -net_name ${clock}_delayed]
-        set load_pins [get_pins [get_full_name $buffer]/A]
+        set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+        set choice [list none $mean $highest $miss]
+        foreach cell $::pad_cells {
+            $inst swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            lassign [late_summary $clock slow] step_lowest step_mean step_highest
+            set step_miss [window_miss $step_mean $step_highest $floor $cap]
+            puts [format "%s: step %d in %s: latest %.1f ps, mean %.1f ps" $clock $step $cell $step_highest $step_mean]
+            lassign $choice best_cell best_mean best_highest best_miss
+            if {$step_miss < $best_miss - 0.1 \
+                    || ($step_miss == 0.0 && $best_miss == 0.0 && ($fill ? $step_mean > $best_mean : $step_highest < $best_highest))} {
+                set choice [list $cell $step_mean $step_highest $step_miss]
+            }
+        }
+
+        # Keep the best cell, or take the step out again where none helps
+        set best_cell [lindex $choice 0]
+        if {$best_cell eq "none"} {
+            remove_delay $inst
+            estimate_parasitics -placement
+            puts "$clock: no step $step helps"
+            break
+        }
+        $inst swapMaster [$db findMaster $best_cell]
         estimate_parasitics -placement
+        set load_pins [get_pins [get_full_name $buffer]/A]
+        puts "$clock: step $step takes $best_cell"
     }
-    puts [format "%s: %d delay buffers at the root, insertion %.1f to %.1f ps, mean %.1f ps at the slow corner" \
-        $clock $step $lowest $highest $mean]
+    lassign [late_summary $clock slow] lowest mean highest
+    puts [format "%s: %d delay buffers at the root, latest arrival %.1f to %.1f ps, mean %.1f ps at the slow corner \
+        (window: mean from %.1f, latest to %.1f)" $clock [llength [get_cells ${clock}_delay*]] $lowest $highest $mean \
+        $floor $cap]
+    if {[window_miss $mean $highest $floor $cap] > 0.0} {
+        puts "Warning: $clock lies outside its window"
+    }
 }
+
+# Time the padding without the derates, as the check reads insertion
+# The constraints are read again below, which sets the derates back.
+unset_timing_derate
 
 set tree_pins {}
 foreach iterm $tree_roots {
     lappend tree_pins [get_pins [get_full_name [get_cells [plain_name [$iterm getInst]]]]/[[$iterm getMTerm] getName]]
 }
-pad_clock clk_core $tree_pins
+pad_clock clk_core $tree_pins 1
 foreach {clock mux_name} $::divided_roots {
     set root_net [get_nets -of_objects [get_pins $mux_name/Y]]
-    pad_clock $clock [get_pins -of_objects $root_net -filter "direction == input"]
+    pad_clock $clock [get_pins -of_objects $root_net -filter "direction == input"] 0
+}
+
+# Hold each SRAM clock within the skew limit of its tree's latest register
+# One tree level can be worth far more than the 45 ps aimed at where the divided trees branch
+# high above their leaves, so a macro more than 65 ps ahead of the latest register at the slow
+# corner gets delay buffers in front of its clock pin.
+foreach entry $::sram_clock_pins {
+    set pin [get_pins [lindex $entry 0]/clk]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    lassign [late_summary $clock slow] lowest mean highest
+    for {set step 0} {$step < 8} {incr step} {
+        set arrival [rise_arrival $pin $clock slow]
+        if {$arrival >= $highest - 65.0} {
+            break
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name sram_clock_delay \
+            -net_name sram_clock_delayed
+        estimate_parasitics -placement
+    }
+    puts [format "%s: clock at %.1f ps, %d delay buffers, registers of %s %.1f to %.1f ps at the slow corner" \
+        [lindex $entry 0] [rise_arrival $pin $clock slow] $step $clock $lowest $highest]
 }
 detailed_placement
 
