@@ -22,8 +22,10 @@ proc net_driver {net} {
 }
 
 # Follow a clock pin back through buffers, inverters and clock gates to its source
-# The bypass mux outputs are the divided clocks' sources, as in the constraints.
+# The bypass mux outputs are the divided clocks' sources, as in the constraints. The name of the
+# first clock gate on the way is left in ::clock_gate, or "" where there is none.
 proc clock_source {iterm} {
+    set ::clock_gate ""
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [net_driver $net]
@@ -43,6 +45,9 @@ proc clock_source {iterm} {
         }
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {$::clock_gate eq ""} {
+                set ::clock_gate $name
+            }
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -64,7 +69,7 @@ foreach inst [$block getInsts] {
     }
     set source [clock_source [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
-    set entry [list $inst [expr {$x / double($unit)}] [expr {$y / double($unit)}] $source]
+    set entry [list $inst [expr {$x / double($unit)}] [expr {$y / double($unit)}] $source $::clock_gate]
     switch $source {
         clk_core - clk_half - clk_qtr {lappend core_flops $entry}
         pclk {lappend apb_flops $entry}
@@ -83,6 +88,22 @@ proc loop_order {flops} {
     return [concat $up $down]
 }
 
+# Order flops behind clock gates: a loop for each gate in turn, the gates in the order in which
+# the loop of all the flops first meets them
+# Flops behind one gate share its branch of the tree, so that a scan input seldom takes its data
+# from another branch, whose skew would need hold buffers.
+proc gate_order {flops} {
+    set gates {}
+    foreach entry [loop_order $flops] {
+        dict lappend gates [lindex $entry 4] $entry
+    }
+    set order {}
+    dict for {gate members} $gates {
+        set order [concat $order [loop_order $members]]
+    }
+    return $order
+}
+
 # Order one chain's flops, a loop for each clock in turn
 # The chain starts on clk_core, whose registers the scan ports' budgets count from, and steps
 # once from clk_core to the divided clocks, whose trees end later, in shift as in function. The
@@ -91,7 +112,7 @@ proc loop_order {flops} {
 proc chain_order {flops} {
     set order {}
     foreach clock {clk_core clk_half clk_qtr pclk} {
-        set group [loop_order [lsearch -all -inline -exact -index 3 $flops $clock]]
+        set group [gate_order [lsearch -all -inline -exact -index 3 $flops $clock]]
         set divider {}
         set others {}
         foreach entry $group {
