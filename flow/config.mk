@@ -54,11 +54,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
 # Repair after the tree in the hook, once the constraints are read again with the trees built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
+# Global routing repairs nothing: its wire estimates read hold some 10 ps worse than extraction
+# does, where the tree step's estimates agree with it. The repair after routing, on extracted
+# wires, mends what the tree step's repair leaves.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_done.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl

@@ -1,0 +1,103 @@
+# Repair after routing
+
+# Load the routed and filled layout with the trees built
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_rules.tcl]
+load_design 5_3_fillcell.odb 1_2_yosys.sdc
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+tool_step foretell_extraction
+set block [ord::get_db_block]
+set report_name $::env(REPORTS_DIR)/5_4_eco.rpt
+set report [open $report_name w]
+
+# Write a line to the log and the report
+proc note {text} {
+    puts $text
+    puts $::eco_report $text
+}
+set ::eco_report $report
+
+# Record every instance's cell, to tell later what the repair changed
+proc cell_map {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE_SPACER"} {
+            dict set cells [$inst getName] [$master getName]
+        }
+    }
+    return $cells
+}
+
+# Time the routed layout on extracted wires
+proc time_routed {label} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    foreach side {max min} name {setup hold} {
+        note [format "%-8s %-6s worst %8.1f ps, total negative %10.1f ps" $label $name \
+            [sta::format_time [sta::worst_slack_cmd $side] 3] [sta::format_time [sta::total_negative_slack_cmd $side] 3]]
+    }
+}
+
+# Time the routed layout before the repair
+note "Repair after routing on [file tail $::env(RESULTS_DIR)]/5_3_fillcell.odb, functional mode, both corners"
+time_routed before
+set before [cell_map]
+
+# Repair setup and hold on the routed wires, fillers out of the way
+# The margin is small, because the tree step's repair has kept 5 ps and this extraction reads hold
+# within about a picosecond of the sign-off's.
+remove_fillers
+tool_step repair_routed 2
+time_routed after
+
+# Repair shift-mode hold the same way
+# The functional constraints are dropped with the mode, so that the shift constraints' port
+# budgets count from the mean arrival over all registers, as the shift clocks reach them.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+note "Shift mode"
+time_routed shift_before
+tool_step repair_routed 2
+time_routed shift_after
+
+# Say plainly what the repair changed
+set after [cell_map]
+set added {}
+set resized 0
+dict for {name cell} $after {
+    if {![dict exists $before $name]} {
+        regexp {^[a-z_]+} $name prefix
+        dict incr added $prefix
+    } elseif {[dict get $before $name] ne $cell} {
+        incr resized
+    }
+}
+set removed 0
+dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
+if {[dict size $added] == 0 && $resized == 0 && $removed == 0} {
+    note "Nothing needed repair"
+} else {
+    dict for {prefix count} $added {
+        note "Added $count cells named $prefix*"
+    }
+    note "Resized $resized cells, removed $removed"
+}
+note [format "Cells before %d, after %d (fillers apart)" [dict size $before] [dict size $after]]
+close $report
+
+# Fill the rows again and save the stage
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
