@@ -11,21 +11,24 @@ CHECK_SYNTH_NETLIST ?= $(CURDIR)/build/synth/ppe_synth.v
 CHECK_SCAN_RECORD ?= $(CHECK_LOGS)/3_3_place_gp.log
 CHECK_SEED ?= 1
 CHECK_OUT_DIR ?= $(CHECK_DIR)
+CHECK_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/full
+CHECK_SIGNOFF_PARASITICS ?= $(CHECK_SIGNOFF_OUT)/parasitics
 
 # Kit views and cell models
-CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+# The kit's folders come from locations.mk, so these stay recursive (=) and reach the layout
+# sessions on their command lines, not by export.
 CHECK_MACROS := fakeram7_64x256 fakeram7_128x64
-CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lef/$(macro).lef)
+CHECK_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(CHECK_MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 check_libs = $(foreach vt,RVT LVT SLVT, \
-    $(foreach group,AO OA SIMPLE,$(CHECK_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
-    $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-    $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-    $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/lib/NLDM/$(macro).lib)
-CHECK_GATE_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020, \
-    $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_$(group).v) $(CHECK_KIT)/verilog/stdcell/empty.v
-CHECK_FLOP_MODELS := $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    $(foreach group,AO OA SIMPLE,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+    $(foreach macro,$(CHECK_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+CHECK_GATE_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020, \
+    $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_$(group).v) $(KIT_CELL_MODEL_DIR)/empty.v
+CHECK_FLOP_MODELS = $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_MACRO_MODELS := $(foreach macro,$(CHECK_MACROS),$(CURDIR)/macros/$(macro).sv)
 CHECK_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 CHECK_CELLS := $(CHECK_DIR)/cells
@@ -38,7 +41,7 @@ $(CHECK_CELLS)/done: checks/cell_models.py
 	@rm -rf $(CHECK_CELLS)
 	python3 checks/cell_models.py --models $(CHECK_GATE_MODELS) $(CHECK_FLOP_MODELS) --output $(CHECK_CELLS)
 	for vt in RVT LVT SLVT; do \
-	    yosys -q -p "read_liberty -ignore_miss_func $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_TT_nldm_220123.lib; \
+	    yosys -q -p "read_liberty -ignore_miss_func $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_TT_nldm_220123.lib; \
 	        write_verilog -noattr $(CHECK_CELLS)/liberty_flops_$$vt.v" || exit 1; \
 	done
 	@touch $@
@@ -57,11 +60,8 @@ own-checks: check-vt check-divider check-xprop check-scan check-clock-tree check
 # Each mode and corner gets a session of its own, as in the sign-off, because a divided clock's
 # latency mixes corners when several are loaded. The four run side by side.
 CHECK_SCENES := func_ss func_ff shift_ss shift_ff
-export CHECK_LEFS
-export CHECK_LIBS_SS := $(call check_libs,SS)
-export CHECK_LIBS_FF := $(call check_libs,FF)
-export CHECK_WIRE_RC := $(CHECK_KIT)/setRC.tcl
-export CHECK_RCX_RULES := $(CHECK_KIT)/rcx_patterns.rules
+CHECK_KIT_VIEWS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS_SS="$(call check_libs,SS)" CHECK_LIBS_FF="$(call check_libs,FF)" \
+    CHECK_WIRE_RC=$(KIT_DIR)/setRC.tcl CHECK_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
 
 define run_scenes
 	@mkdir -p $(CHECK_OUT_DIR)/$(1)
@@ -70,7 +70,7 @@ define run_scenes
 	for scene in $(CHECK_SCENES); do \
 	    mode=$${scene%_*}; corner=$${scene#*_}; \
 	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF="$(CHECK_SPEF)" CHECK_OUT=$(CHECK_OUT_DIR)/$(1) CHECK_MODE=$$mode \
-	    CHECK_CORNER=$$corner CHECK_SDC=$(or $(CHECK_SDC),constraints/ppe_$$mode.sdc) \
+	    CHECK_CORNER=$$corner CHECK_SDC=$(or $(CHECK_SDC),constraints/ppe_$$mode.sdc) $(CHECK_KIT_VIEWS) $(2) \
 	    timeout 1800 openroad -exit -no_init -threads 1 checks/$(1).tcl > $(CHECK_OUT_DIR)/$(1)/$$scene.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \
@@ -79,7 +79,8 @@ define run_scenes
 	rm -f $(CHECK_OUT_DIR)/$(1).rpt; \
 	for scene in $(CHECK_SCENES); do \
 	    cat $(CHECK_OUT_DIR)/$(1)/$(1)_$$scene.txt >> $(CHECK_OUT_DIR)/$(1).rpt 2>/dev/null; \
-	    grep -E "^(Parasitics|PASS|FAIL)|^  " $(CHECK_OUT_DIR)/$(1)/$$scene.log | head -12 | sed "s/^/$$scene: /"; \
+	    grep -E "^(Parasitics|Unannotated|Wrote|PASS|FAIL)|^  " $(CHECK_OUT_DIR)/$(1)/$$scene.log | head -12 \
+	        | sed "s/^/$$scene: /"; \
 	    grep -qE "^(PASS|FAIL)" $(CHECK_OUT_DIR)/$(1)/$$scene.log \
 	        || { echo "$$scene: no verdict, see $(CHECK_OUT_DIR)/$(1)/$$scene.log"; status=1; }; \
 	done; \
@@ -88,11 +89,65 @@ define run_scenes
 	echo "PASS: $(1)"
 endef
 
+# Clock trees on the sign-off's parasitics, as the crossing report reads them
 check-clock-tree:
-	$(call run_scenes,clock_tree)
+	$(call run_scenes,clock_tree,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS))
 
-check-crossings:
-	$(call run_scenes,crossings)
+# Crossing report on the sign-off's parasitics
+# Each corner reads the sign-off's extraction of that corner, so that the figures can be compared
+# with its slack, and stops where the file is missing. The sequential views are copies whose clock
+# gates keep their clock in shift mode (see checks/clock_gate_liberty.py), as in the sign-off.
+CHECK_GATE_VIEWS := $(CHECK_DIR)/liberty
+check_seq_views = $(foreach vt,RVT LVT SLVT,asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+crossing_libs = $(filter-out $(addprefix $(KIT_LIB_DIR)/,$(call check_seq_views,$(1))),$(call check_libs,$(1))) \
+    $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,$(1)))
+
+$(CHECK_GATE_VIEWS)/%.lib: $(KIT_LIB_DIR)/%.lib checks/clock_gate_liberty.py
+	@mkdir -p $(@D)
+	python3 checks/clock_gate_liberty.py --source $< --output $@
+
+CROSSING_LIBS_SS = $(call crossing_libs,SS)
+CROSSING_LIBS_FF = $(call crossing_libs,FF)
+check-crossings: $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,SS) $(call check_seq_views,FF))
+	$(call run_scenes,crossings,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
+	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
+
+# Hold buffers by stage, clock pair and endpoint class, on the functional mode at FF
+HOLD_STAGE_DEF ?= $(CHECK_RESULTS)/4_cts.def
+.PHONY: hold-buffers
+hold-buffers:
+	$(MAKE) --no-print-directory run-hold-buffers CHECK_SCENES=func_ff
+	python3 scripts/hold_buffers.py $(CHECK_OUT_DIR)/hold_buffers/listing_func_ff.txt --stage "tree step=$(HOLD_STAGE_DEF)"
+
+.PHONY: run-hold-buffers
+run-hold-buffers:
+	$(call run_scenes,hold_buffers,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS))
+
+# Timing triage
+# The sign-off's path reports and the crossing check's path files, each set in a table of its own
+TRIAGE_NEAR_PS ?= 50
+TRIAGE_SIGNOFF_REPORTS ?= $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach check,setup hold, \
+    $(CHECK_SIGNOFF_OUT)/timing/$(mode)/$(corner)/$(check).rpt)))
+TRIAGE_CHECK_PATHS ?= $(foreach scene,$(CHECK_SCENES),$(CHECK_OUT_DIR)/crossings/paths_$(scene).rpt)
+
+.PHONY: timing-triage timing-triage-faulty
+timing-triage:
+	python3 scripts/timing_triage.py --near $(TRIAGE_NEAR_PS) --title "Sign-off reports" $(TRIAGE_SIGNOFF_REPORTS)
+	python3 scripts/timing_triage.py --near $(TRIAGE_NEAR_PS) --title "Crossing check paths" $(TRIAGE_CHECK_PATHS)
+
+# Triage of faulty reports, each of which it must reject
+TRIAGE_CASES := $(CURDIR)/tests/cases/timing_triage
+timing-triage-faulty:
+	@mkdir -p $(CHECK_FAULTY)
+	@: > $(CHECK_FAULTY)/empty.rpt
+	@status=0; \
+	$(call expect_failure,triage_unparsed,timing-triage TRIAGE_SIGNOFF_REPORTS=$(TRIAGE_CASES)/unparsed_row.rpt); \
+	$(call expect_failure,triage_cut,timing-triage TRIAGE_SIGNOFF_REPORTS=$(TRIAGE_CASES)/cut_path.rpt); \
+	$(call expect_failure,triage_empty,timing-triage TRIAGE_SIGNOFF_REPORTS=$(CHECK_FAULTY)/empty.rpt); \
+	$(call expect_failure,triage_missing,timing-triage TRIAGE_SIGNOFF_REPORTS=$(CHECK_FAULTY)/missing.rpt); \
+	$(call expect_failure,triage_none,timing-triage TRIAGE_SIGNOFF_REPORTS=); \
+	if [ $$status -ne 0 ]; then echo "FAIL: the triage passed a faulty report"; exit 1; fi; \
+	echo "PASS: the triage rejected every faulty report"
 
 # Cell count and utilization
 check-vt:
@@ -195,7 +250,9 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	$(call expect_failure,xprop,check-xprop \
 	    CHECK_RTL="$(filter-out %/ppe_output.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_output.sv"); \
 	$(call expect_failure,scan,check-scan CHECK_NETLIST=$(CHECK_FAULTY)/scan_cut.v); \
-	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED)); \
+	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED) CHECK_SIGNOFF_PARASITICS=); \
 	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
+	$(call expect_failure,crossings_parasitics,check-crossings CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
+	$(call expect_failure,triage,timing-triage TRIAGE_SIGNOFF_REPORTS=$(TRIAGE_CASES)/unparsed_row.rpt); \
 	if [ $$status -ne 0 ]; then echo "FAIL: a check passed a faulty input"; exit 1; fi; \
 	echo "PASS: every check rejected its faulty input"

@@ -6,18 +6,26 @@ FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ppe/base
 FLOW_NETLIST ?= build/synth/ppe_synth.v
 FLOW_SDC ?= constraints/ppe_func.sdc
 FLOW_THREADS := 8
-LAYPNR := /usr/local/bin/laypnr
+LAYPNR = $(call command_path,laypnr)
 
 # Each stage runs through the flow's do- targets, so that make here alone decides what is stale, and
 # leaves a database, a DEF and a netlist. The tree builder spends skew on timing unless -max_skew
 # bounds it, and the hooks take the tool's own commands from the layout steps file.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     CTS_ARGS="-max_skew 40 -max_slew 60" LAYOUT_STEPS_TCL=$(CURDIR)/tools/layout_steps.tcl
+
+# Cells kept out of the layout: the platform's weak cells (x1p and xp in the name) but the hold
+# delay cells HB*, which pad a hold path with one cell where buffers take two or three, and the scan
+# flops and clock gates, which the hooks and the netlist place themselves. The list goes on the
+# command line, because the platform's settings overwrite the design's.
+FLOW_WEAK_CELLS = $(shell grep -ohE '^MACRO [A-Za-z0-9]*x1?p[A-Za-z0-9_]*' \
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef | cut -d' ' -f2)
+FLOW_DONT_USE = $(filter-out HB%,$(FLOW_WEAK_CELLS)) SDF* ICG*
 FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
-    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log && \
+    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log && \
     ODB_FILE=$(FLOW_RESULTS)/$(1).odb VERILOG_FILE=$(FLOW_RESULTS)/$(1).v \
-    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_verilog.tcl > $(FLOW_LOGS)/$(1)_verilog.log
+    $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/write_verilog.tcl > $(FLOW_LOGS)/$(1)_verilog.log
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
@@ -31,7 +39,7 @@ CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_
 
 # Size the outline from the synthesized netlist
 flow-outline: $(FLOW_NETLIST)
-	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --output flow/outline.mk
+	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --lef-dir $(KIT_LEF_DIR) --output flow/outline.mk
 
 # Start again when another netlist or constraint file is named
 $(FLOW_WORK)/inputs.txt: flow-inputs-named
@@ -94,12 +102,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_setup.t
 	$(FLOW_MAKE) do-5_1_grt
 flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-# Detailed route and fill cells
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/route_done.tcl flow/shift_hold.tcl \
+# Detailed route and fill cells, then the repair after routing on extracted wires in both modes
+# The repair's database becomes the routed stage's, which the final stage and the sign-off read.
+# Its report says what it changed, or that nothing needed repair.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/eco.tcl constraints/ppe_shift.sdc \
     tools/layout_steps.tcl
-	$(FLOW_MAKE) do-5_2_route
-	$(call SHIFT_HOLD,5_2_route,1)
-	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cat $(FLOW_WORK)/reports/asap7/ppe/base/5_4_eco.rpt
+	cp $(FLOW_RESULTS)/5_4_eco.odb $@
+	$(FLOW_MAKE) do-5_route.sdc
 flow-route: $(FLOW_RESULTS)/5_route.odb
 
 # Final database, DEF, netlist and report
@@ -110,7 +122,7 @@ flow-final: $(FLOW_RESULTS)/6_final.def
 # GDS from the final DEF, with the pins copied onto the drawn metal
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/gds_pins.py
 	$(FLOW_MAKE) do-gds
-	$(PYTHON_EXE) flow/gds_pins.py $@
+	$(KLAYOUT_PYTHON) flow/gds_pins.py $@ --tech $(KIT_LAYERS)
 flow-gds: $(FLOW_RESULTS)/6_final.gds
 
 # The part that CI runs after synthesis: the flow through detailed placement and the floorplan check
@@ -125,7 +137,7 @@ flow-ir: $(FLOW_RESULTS)/$(IR_DATABASE).odb
 	IR_DATABASE=$(IR_DATABASE) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=ir_$(IR_DATABASE)
 
 flow-check: $(FLOW_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --lef-dir $(KIT_LEF_DIR)
 
 # DEF views written beside the stages' databases
 $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb ;

@@ -7,21 +7,20 @@ SYNTH_NETLIST := $(SYNTH_DIR)/ppe_synth.v
 SYNTH_SDC := constraints/ppe_func.sdc
 
 # Kit views: slow corner, RVT and LVT, macros last
-ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
-ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+# The kit's folders come from locations.mk, so these stay recursive (=).
 SYNTH_VTS := RVT LVT
 SYNTH_MACROS := fakeram7_64x256 fakeram7_128x64
-SYNTH_LIBERTY := $(foreach vt,$(SYNTH_VTS), \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-    $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
-SYNTH_LEF := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-    $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(foreach macro,$(SYNTH_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+SYNTH_LIBERTY = $(foreach vt,$(SYNTH_VTS), \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,$(SYNTH_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+SYNTH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(foreach macro,$(SYNTH_MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 
 # RTL from design.json. The macro models stay out, because the Liberty views stand for them.
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1))
@@ -41,7 +40,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard design.json) $(SYNTH_S
 	@echo "Synthesizing ppe at REPLAY_WIDTH=$(REPLAY_WIDTH) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/stages
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) REPLAY_WIDTH=$(REPLAY_WIDTH) \
-	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_WIRE_RC=$(KIT_DIR)/setRC.tcl \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_HELPER_DIR=$(SIGNOFF_DIR) \
 	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_INCLUDE="$(SYNTH_INCLUDE)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	bash -o pipefail -c 'time gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
 	@cat $(SYNTH_DIR)/ppe_synth.units.txt

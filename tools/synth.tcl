@@ -6,7 +6,7 @@ set_thread_count $::env(SYNTH_THREADS)
 # Slow corner libraries, macros last
 read_liberty -cache $out/liberty_cache {*}$::env(SYNTH_LIBERTY)
 read_lef {*}$::env(SYNTH_LEF)
-flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+flow_source $::env(SYNTH_WIRE_RC)
 
 # Bar the cells that the flow must not use
 # Flops map to DFFHQNx1 alone, since scan later swaps each one for an SDFHx1 in its place.
@@ -27,7 +27,7 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_core_n presetn}
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
 # Time the ports from the registers' clock edge, since the budgets count from the mean arrival there
 # The divided trees end about 70 ps after clk_core's, which crossings between them lose or gain.
