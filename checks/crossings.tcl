@@ -61,6 +61,33 @@ foreach launch $clock_names {
 }
 close $table
 
+# Write the ten worst paths of each pair for the timing triage
+# The paths are in ns with four digits, as in the sign-off's reports, so that one reader takes both.
+set paths_name $check_out/paths_${check_mode}_${check_corner}.rpt
+close [open $paths_name w]
+set_cmd_units -time ns
+foreach launch $clock_names {
+    foreach capture $clock_names {
+        if {[llength [get_clocks -quiet $launch]] == 0 || [llength [get_clocks -quiet $capture]] == 0} {
+            continue
+        }
+        foreach delay {max min} {
+            report_checks -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
+                -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 4 >> $paths_name
+        }
+    }
+}
+set_cmd_units -time ps
+set paths_file [open $paths_name]
+set path_count [regexp -all -line {^Startpoint: } [read $paths_file]]
+close $paths_file
+puts "Wrote $path_count paths to $paths_name"
+if {$path_count == 0} {
+    puts "FAIL: crossings $check_mode $check_corner: no path written to $paths_name"
+    exit 1
+}
+
 # Judge the report, not the slack
 # Slack itself is the sign-off's timing check. This report fails only where a pair could not be
 # read.

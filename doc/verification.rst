@@ -109,7 +109,9 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
      - insertion delay from the pin to every sink and skew of each clock at SS and FF, in both
        modes, with the divider flops left out of ``clk_core``'s figures; the divider tap
    * - check-crossings
-     - the worst setup and hold slack for each pair of clocks at each corner and mode
+     - the worst setup and hold slack for each pair of clocks at each corner and mode, on the
+       sign-off command's own extraction of that corner, and the ten worst setup and hold paths of
+       each pair
    * - check-vt
      - the SLVT share of standard cells and the core utilization
    * - check-divider
@@ -120,6 +122,12 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
    * - check-xprop
      - no unknown control output after reset, from an unknown start, on the RTL and the
        synthesized netlist
+
+``make timing-triage`` counts the failing and near-critical paths (under 50 ps by default) of the
+sign-off command's path reports and of the crossing check's path files, by mode, corner, clock
+pair, unit and endpoint class (SRAM input, port, scan input, ``clk_core`` into a divided clock,
+other). It judges no slack, but stops on a report that it cannot read whole, and
+``make timing-triage-faulty`` shows it rejecting the faulty reports in ``tests/cases/timing_triage``.
 
 Not run
 -------
