@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/ppe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test cases bench early signoff clean
+.PHONY: help ci test cases bench early signoff pin-map clean
 
 help:
 	@echo "make ci          what CI runs: model tests, bench, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -15,9 +15,13 @@ help:
 	@echo "make flow-place  floorplan and placement"
 	@echo "make equivalence prove the last netlist equal to the RTL"
 	@echo "make signoff     the layout to GDS, the whole sign-off and the project's own checks"
-	@echo "make handoff     the hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC"
+	@echo "make handoff     the hand-off views from the final database: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make handoff-faulty  the hand-off check on faulty views, which it must reject"
+	@echo "make pin-map     the pin map of the integration notes, from the hand-off LEF"
 	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider, scan shift, four-state reset"
+	@echo "make timing-triage  failing and near-critical paths by clock pair, unit and endpoint class"
 
+include locations.mk
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -43,6 +47,10 @@ early: $(FLOW_RESULTS)/3_place.odb
 signoff: flow-final flow-gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 	$(MAKE) -k own-checks
+
+# Pin map table of the integration notes
+pin-map:
+	python3 scripts/pin_map.py --lef build/handoff/ppe.lef --doc doc/integration.rst
 
 ci: test bench flow-ci
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v

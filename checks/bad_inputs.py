@@ -54,13 +54,41 @@ def broken_constraints(source, output):
     output.write_text(source.read_text() + "\ncreate_clock -name broken -period [get_ports no_such_port]\nnot_a_command\n")
 
 
+def handoff_views(source, output, constraints):
+    """Hand-off views with three faults: the slow timing model passed as the fast one, the functional
+    constraints at SS still sourcing the budget helper, and est_ready's setup budget at FF in shift
+    10 ps off its resolved value."""
+    output.mkdir()
+    for view in sorted(source.glob("ppe*")):
+        (output / view.name).symlink_to(view.resolve())
+
+    fast = output / "ppe_ff.lib"
+    fast.unlink()
+    fast.write_text(replace_once((source / "ppe_ss.lib").read_text(), "library (ppe_ss)", "library (ppe_ff)",
+                                 "slow model"))
+
+    unresolved = output / "ppe_func_ss.sdc"
+    unresolved.unlink()
+    unresolved.write_text((constraints / "ppe_func.sdc").read_text())
+
+    shifted = output / "ppe_shift_ff.sdc"
+    shifted.unlink()
+    text = (source / "ppe_shift_ff.sdc").read_text()
+    match = re.search(r"^set_input_delay -clock clk_core -max (-?[\d.]+) \[get_ports est_ready\]$", text, re.M)
+    if not match:
+        raise ValueError("ppe_shift_ff.sdc has no resolved setup budget on est_ready")
+    value = float(match.group(1)) + 10
+    shifted.write_text(text[:match.start(1)] + f"{value:.2f}" + text[match.end(1):])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "cut-scan-enable",
-                                         "broken-constraints"])
+                                         "broken-constraints", "handoff-views"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--order", help="chain order written by scan_chains.py")
+    parser.add_argument("--constraints", default="constraints", help="the mode constraints' folder")
     options = parser.parse_args()
 
     source = pathlib.Path(options.source)
@@ -75,6 +103,8 @@ def main():
             unreset_output(source, output)
         elif options.kind == "cut-scan-enable":
             cut_scan_enable(source, output, pathlib.Path(options.order))
+        elif options.kind == "handoff-views":
+            handoff_views(source, output, pathlib.Path(options.constraints))
         else:
             broken_constraints(source, output)
     except (OSError, ValueError, TypeError) as error:

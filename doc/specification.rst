@@ -613,6 +613,44 @@ the clock pin to every register and macro clock pin:
 
 These match the neighbouring blocks' trees. At most 28% of the standard cells may be SLVT cells.
 
+Tree targets
+~~~~~~~~~~~~
+
+The caps of 350 and 420 ps and the skew of 80 ps are the requirements'. The floors on the mean
+follow from them. The port budgets count from the mean arrival, and the neighbours build their
+trees to the same caps, so the mean must stay near the cap. A tree whose sinks spread evenly over
+the full 80 ps, with its latest sink at the cap, has its mean at the cap less half the spread:
+350 - 80 / 2 = 310 ps for ``clk_core`` and 420 - 80 / 2 = 380 ps for the divided clocks. The
+divided trees therefore end about 70 ps after ``clk_core``'s (380 - 310 and 420 - 350), which
+paths from ``clk_core`` into a divided clock see as extra hold and paths the other way lose from
+setup.
+
+The divided clocks start at the divider flops, so their latest sink is the tap's delay, plus the
+divider's clock to output and the bypass mux, plus the divided tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - plan at SS
+     - run r03 at SS
+   * - tap on the ``clk_core`` trunk
+     - at most 110 ps
+     - 51 ps
+   * - divider flop and bypass mux (fast cells)
+     - about 70 ps
+     - 89 ps (mux output at 140 ps)
+   * - divided tree, 2,100 to 2,700 sinks like ``clk_core``'s, five buffer levels of about 48 ps
+     - about 240 ps
+     - 258 to 287 ps
+   * - latest sink
+     - 420 ps
+     - 426.6 ps
+
+The tap limit is the remainder, 420 - 70 - 240 = 110 ps. In run r03 the flow padded the divided
+roots with delay buffers until the mean reached its floor, which made the trees deeper than
+planned, and the latest ``clk_half`` sink ends 6.6 ps over the cap.
+
 The dividers are a 2-bit counter on ``clk_core``. clk_half and clk_qtr are its inverted bits, so
 both rise on the ``clk_core`` edge on which the count wraps to 0. Each passes a clock mux that
 selects ``clk_core`` when ``test_mode`` is 1. When the synchronized core reset rises, the counter
@@ -738,15 +776,166 @@ Floorplan
 ---------
 
 The die is a rectangle 1.25 times as tall as wide, sized at 54% utilization at the first
-floorplan. The four 64x256 macros form a 2x2 block against the west edge, centred on the
-``clk_core`` pin; the west column is mirrored so that its pins face east and the east column faces
-west, and the channel between them holds the capture registers, the write fan-out and the replay
-staging. The correlator lies north and south of the macro block, the lanes run west to east through
-the middle, the preamble macros lie beside the accumulators and the seed macro beside the solver in
-the north-east, with the sequencer, configuration and APB bridge. Pins: ``smp_`` west over the macro
-block in bit order, ``clk_core`` and ``rst_core_n`` at the west mid-edge, ``sched_``, ``apb_``,
-``pclk`` and ``presetn`` north, ``est_`` east, test and scan ports south. Signals route on M1 to M7;
-M8 and M9 carry power. The implementation record gives the outline and the derivation.
+floorplan and fixed since. The four 64x256 macros form a 2x2 block against the west edge, centred
+on the ``clk_core`` pin. The west column is mirrored so that its pins face east, the east column
+faces west, and the channel between them holds the capture registers, the write fan-out and the
+replay staging. The correlator lies north and south of the macro block, the lanes run west to east
+through the middle, the preamble macros lie beside the accumulators, and the seed macro lies beside
+the solver in the north-east, with the sequencer, configuration and APB bridge. Signals route on M2
+to M7 (M1 is left to the cells' pins), and M8 and M9 carry power.
+
+Outline
+~~~~~~~
+
+The outline was sized from the synthesized width-1 netlist, which holds 51,228 standard cells of
+7,425.4 um2, and the seven macros, 7,307.9 um2 (four 64x256 of 33.25 x 46.80 um and three 128x64
+of 16.72 x 21.60 um). The core's edges lie on a 2.16 um grid, the smallest common multiple of the
+0.054 um site, the 0.27 um row and the 0.048 um M4 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - result
+   * - core area
+     - (7,425.4 + 7,307.9) / 0.54
+     - 27,283.8 um2
+   * - core width
+     - sqrt(27,283.8 / 1.25) = 147.74, to the grid
+     - 146.88 um
+   * - die width
+     - 146.88 + 2 x 2.16 margin
+     - 151.20 um
+   * - die height
+     - 1.25 x 151.20
+     - 189.00 um
+   * - core height
+     - 189.00 - 2 x 2.16 = 184.68, down to the grid
+     - 183.60 um
+   * - utilization
+     - 14,733.3 / (146.88 x 183.60)
+     - 54.6%
+
+The run record *r02: floorplan and placement at width 1* fixed this outline (die 28,576.8 um2),
+and the locked limits hold the die area to at most 28,577 um2 as a goal. The netlist of run r03
+(51,342 cells, 7,446.9 um2) gives the same outline at 54.7%. Placement, the clock trees and hold repair
+then raised the utilization to 59.6% (r03).
+
+Macro sites and the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample bus sets the west half. ``smp_data`` brings 512 bits a cycle, and each column of
+macros takes 256 of them: the west column (u_sbuf_a0 over u_sbuf_b0) holds symbols 0 to 7 and the
+east column symbols 8 to 15 of every word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - result
+   * - block height
+     - the upper macro on the next grid step: 22 x 2.16 + 46.80
+     - 94.32 um
+   * - lower row
+     - centred on the pin at mid-edge: 94.50 - 94.32 / 2 = 47.34, to the grid
+     - 47.52 um (upper row 95.04 um)
+   * - west pin pitch
+     - 516 pins (``smp_data``, ``smp_valid``, ``smp_start``, ``clk_core``, ``rst_core_n``) over 94.32 um
+     - 0.18 um, about three M6 tracks
+   * - channel logic
+     - capture, sample-buffer glue and replay staging, about 5,100 cells at width 1 (run r01)
+     - about 660 um2
+   * - hold room
+     - five BUFx2 of 0.073 um2 on each of 4 x (256 data + 6 address + write enable) = 1,052 inputs
+     - 383 um2
+   * - channel rows
+     - (660 + 383) / 0.70 fill / 94.32 um = 15.8 um, rounded up
+     - 16.2 um
+   * - channel width
+     - 16.2 + 2 x 2.16 row halo
+     - 20.52 um
+   * - east column
+     - 2.16 + 33.25 + 20.52 = 55.93, down to the site grid
+     - 55.89 um
+
+The west pins fit over the macro block at their pitch, so the bus crosses the west column on M6,
+above the macros' M4 pins, and reaches the channel without a detour. Only the W + 1 symbols that
+replay selects leave the channel eastward. Every macro input needs about 55 ps of hold at every
+corner, which is why the channel keeps room for five hold buffers on each input.
+
+The three 128x64 macros sit against the east edge at x = 149.04 - 16.72 = 132.32, down to the
+site grid 132.30 um. The two preamble macros are centred on the mid-edge with one 2.16 um grid step
+between them (71.28 and 95.04 um), so that their facing supply pins share no vias, and the seed
+macro sits in the north-east corner at 185.76 - 21.60 = 164.16 um.
+
+Pins
+~~~~
+
+``smp_`` is on the west edge over the macro block in bit order, with ``clk_core`` and
+``rst_core_n`` at mid-edge. ``sched_``, ``apb_``, ``pclk`` and ``presetn`` are on the north edge,
+``est_`` on the east edge, and the test and scan ports on the south edge. The integration notes
+(:doc:`integration`) give every pin's edge, layer and place.
+
+Power grid
+~~~~~~~~~~
+
+The static drop is held to 2.5% of 0.70 V, 17.5 mV a rail. The grid is sized for the densest
+area, the sample-buffer block, where 32 mW of macros in about 7,500 um2 draw 4.5 W/mm2, nearly
+three times the die's average. Each bump of a rail serves a 50 x 50 um cell, so there it delivers
+4.5 W/mm2 x 2,500 um2 / 0.70 V = 16 mA.
+
+From a 16 um pad in the middle of its cell, a sheet of R ohms a square drops about 0.12 x I x R
+at the cell's far corner (a numerical solution of the square cell). M8 and M9 have 0.34 and
+0.36 ohm a square (the extraction rules' resistance at their 0.04 um width). Straps of 1.6 um at
+a sixth of the bump pitch, 8.33 um, make a sheet of 0.36 x 8.33 / 1.6 = 1.9 ohm a square, which
+drops 0.12 x 16 mA x 1.9 = 3.7 mV, about a fifth of the budget. A sixth of the bump pitch puts two
+straps of each rail under each of its pads and repeats the same pattern under the other rail's
+pads, half a pitch away.
+
+Each lower layer carries a strip's current only to the next strap above it, so its drop is
+:math:`i L^2 r / 8`, with i the current for each um of strap, L the distance between feeds and r the
+strap's resistance for each um. At 6.4 uA/um2 (4.5 W/mm2 at 0.70 V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps of each rail
+     - fed every
+     - drop
+   * - M8, M9
+     - 1.6 um every 8.33 um
+     - 50 um (bumps)
+     - 3.7 mV
+   * - M7
+     - 0.544 um every 5.4 um
+     - 8.33 um
+     - 0.2 mV
+   * - M6
+     - 0.288 um every 5.4 um
+     - 5.4 um
+     - 0.2 mV
+   * - M5
+     - 0.12 um every 5.4 um
+     - 5.4 um
+     - 0.5 mV
+   * - M1 and M2 rails
+     - 0.018 um every 0.54 um
+     - 5.4 um
+     - 0.4 mV
+   * - total
+     -
+     -
+     - 5.0 mV (0.7%)
+
+The strap pitch of 5.4 um (twenty rows) keeps the rails, whose drop grows as the square of the
+distance between feeds, below half a millivolt. The sum leaves out the vias and the crowding of the
+current into the two straps under each pad, which the sign-off's analysis includes. It reads 1.25%
+(8.8 mV) on the workload (r03). The 64x256 macros draw their 8 mW each through their M4 supply
+pins, so they get a grid of their own, 0.504 um M5 straps every 2.16 um, joined to the M6 straps
+above. The 128x64 macros, at 3 mW, get 0.12 um straps at the same pitch.
 
 Test
 ----

@@ -45,11 +45,10 @@ def snap(value):
 
 
 def main():
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     parser = argparse.ArgumentParser(description="Size the core from the synthesized netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--lef-dir", default=platform)
+    parser.add_argument("--lef-dir", required=True, help="the kit's LEF folder")
     args = parser.parse_args()
 
     lefs = [os.path.join(args.lef_dir, name) for name in (

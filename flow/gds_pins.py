@@ -2,7 +2,6 @@
 """Copy the top cell's pin shapes onto the drawn metal of each layer in a GDS file."""
 
 import argparse
-import os
 import re
 import sys
 
@@ -23,10 +22,9 @@ def layer_map(tech_path):
 
 
 def main():
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
-    parser.add_argument("--tech", default=os.path.join(platform, "KLayout", "asap7.lyt"))
+    parser.add_argument("--tech", required=True, help="the kit's KLayout technology file")
     args = parser.parse_args()
 
     layers = layer_map(args.tech)

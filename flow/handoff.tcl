@@ -1,29 +1,28 @@
 # Hand-off views of one corner
 
 set corner $::env(HANDOFF_CORNER)
-set output $::env(HANDOFF_OUTPUT)
 
 # Read this corner alone
-# Keep one corner to a session, because a timer with both loaded can give the fast model the slow
+# Keep one corner to a session, because a timer with both loaded gives the fast model the slow
 # corner's clock to output.
 switch $corner {
-    slow {set libraries $::env(SLOW_LIB_FILES)}
-    fast {set libraries $::env(FAST_LIB_FILES)}
+    ss {set libraries $::env(SLOW_LIB_FILES)}
+    ff {set libraries $::env(FAST_LIB_FILES)}
     default {error "unknown corner $corner"}
 }
 foreach library $libraries {
     read_liberty $library
 }
 
-# Load the final layout
+# Load the final layout, its extraction and the resolved constraints without driving cells
 read_db $::env(HANDOFF_DATABASE)
+read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(HANDOFF_SPEF)
 
 # Write the timing model
-write_timing_model -library_name ppe_$corner -cell_name ppe $output/ppe_$corner.lib
-puts "Timing model in $output/ppe_$corner.lib"
+write_timing_model -library_name ppe_$corner -cell_name ppe $::env(HANDOFF_LIBERTY)
+puts "Timing model in $::env(HANDOFF_LIBERTY)"
 
 # Write the abstract in one session only
 if {[info exists ::env(HANDOFF_LEF)] && $::env(HANDOFF_LEF) ne ""} {

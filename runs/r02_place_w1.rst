@@ -6,7 +6,8 @@ width, then the design was placed with scan flops, chains and clock gates in.
 
 .. code-block:: text
 
-   cells 9,332.3 um2 ... core (cells + 7,307.9 um2 of macros) / 0.54
+   standard cells 7,425.4 um2 in 51,228 instances, macros 7,307.9 um2 in 7
+   core area (7,425.4 + 7,307.9) / 0.54 = 27,283.8 um2
    die 151.20 x 189.00 um, core 146.88 x 183.60 um, 54.6% at the floorplan, 58.3% placed
 
    clock      period_ps     wns_ps     tns_ps  target_ps   failing  result

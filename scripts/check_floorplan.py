@@ -171,11 +171,10 @@ def bbox(component, sizes):
 
 
 def main():
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan rules.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--lef-dir", default=platform)
+    parser.add_argument("--lef-dir", required=True, help="the kit's LEF folder")
     args = parser.parse_args()
     check = Check()
 

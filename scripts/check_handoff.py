@@ -8,7 +8,8 @@ import subprocess
 import sys
 import tempfile
 
-CORNERS = ("slow", "fast")
+CORNERS = ("ss", "ff")
+MODES = ("func", "shift")
 MODEL_CLOCKS = {"clk_core", "pclk"}
 DIVIDED_CLOCKS = ("clk_half", "clk_qtr")
 # Clock of each functional port in the timing model
@@ -22,6 +23,11 @@ PORT_CLOCKS = [
 ]
 DELAY_TABLES = {"cell_rise", "cell_fall", "rise_constraint", "fall_constraint"}
 LENGTH_TOLERANCE = 0.0005
+DELAY_TOLERANCE = 0.011
+RESOLVED_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+-clock\s+(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.+)$")
+BUDGET_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.+)$")
+REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
+ARRIVAL_NOTE = re.compile(r"^#\s*Mean clock arrivals at (\w+):\s*(.+)$", re.M)
 
 
 class Check:
@@ -413,8 +419,8 @@ def check_gds(check, folder, ports, die):
 def check_corners(check, models):
     check.step("Corners")
     for clock in sorted(MODEL_CLOCKS):
-        slow = (models.get("slow") or {}).get((clock, "rising_edge"))
-        fast = (models.get("fast") or {}).get((clock, "rising_edge"))
+        slow = (models.get("ss") or {}).get((clock, "rising_edge"))
+        fast = (models.get("ff") or {}).get((clock, "rising_edge"))
         if check.test(slow and fast, f"no clock to output arcs of {clock} to compare"):
             check.test(fast[2] < slow[2], f"{clock}: fast clock to output {fast[2]:.1f} ps is not under the slow "
                        f"{slow[2]:.1f} ps, as if the slow corner were loaded too")
@@ -430,16 +436,142 @@ def check_spef(check, path, ports):
     print(f"  design {design}, {len(found)} ports, {nets} nets")
 
 
-def check_sdc(check, folder, mode, constraints):
-    path = os.path.join(folder, f"ppe_{mode}.sdc")
+def sdc_statements(text):
+    """Statements without comments, backslash continuations joined."""
+    found = []
+    pending = ""
+    for line in text.splitlines():
+        stripped = line.strip()
+        if not pending and (not stripped or stripped.startswith("#")):
+            continue
+        if stripped.endswith("\\"):
+            pending += stripped[:-1].strip() + " "
+            continue
+        found.append((pending + stripped).strip())
+        pending = ""
+    if pending:
+        raise ViewError("the constraints end inside a continued line")
+    return found
+
+
+def expected_statements(text, arrivals):
+    """The mode's statements as the hand-off must carry them: the helper gone, budgets resolved."""
+    references = {}
+    expected = []
+    for statement in sdc_statements(text):
+        reference = REFERENCE.match(statement)
+        if reference:
+            references[reference.group(1)] = reference.group(2)
+            continue
+        if re.match(r"^source\s+\S*/sdc\.tcl$", statement):
+            continue
+        budget = BUDGET_DELAY.match(statement)
+        if budget:
+            command, name, side, value, objects = budget.groups()
+            clock = references.get(name)
+            if clock not in arrivals:
+                raise ViewError(f"no stated arrival for the clock of ${name}")
+            sign = 1 if command == "set_input_delay" else -1
+            expected.append((command, clock, side, float(value) + sign * arrivals[clock], objects, float(value)))
+            continue
+        expected.append(statement)
+    return expected
+
+
+def sta_reads_sdc(path, netlist, kit_liberty):
+    """Have OpenSTA read the constraints on the netlist with no other file, as an integrator's timer would."""
+    marker = "netlist linked"
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write("".join(f"read_liberty {library}\n" for library in kit_liberty))
+        script.write(f"read_verilog {netlist}\nlink_design ppe\nputs \"{marker}\"\n"
+                     f"read_sdc {path}\nputs \"constraints read\"\n")
+    try:
+        result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script.name],
+                                capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ViewError(f"OpenSTA did not run on {path}: {error}")
+    finally:
+        os.unlink(script.name)
+    output = result.stdout + result.stderr
+    if marker not in output:
+        raise ViewError(f"OpenSTA did not link {netlist}: {output.strip()[-300:]}")
+    after = output.split(marker, 1)[1]
+    complaints = [line.strip() for line in after.splitlines() if re.match(r"\s*(Warning|Error)", line)]
+    return result.returncode == 0 and "constraints read" in after and not complaints, complaints
+
+
+def check_sdc(check, folder, mode, corner, constraints, kit_liberty):
+    name = f"ppe_{mode}_{corner}.sdc"
+    path = os.path.join(folder, name)
     check.step(f"SDC {path}")
     with open(path) as stream:
         text = stream.read()
+    statements = sdc_statements(text)
+
+    # Stand alone
+    helper = [statement for statement in statements
+              if re.search(r"at_mean_arrival|mean_clock_arrival|\{\*\}\$", statement)]
+    for statement in statements:
+        if statement.split()[0] == "source":
+            check.test(False, f"{name}: sources {statement.split()[-1]}, which the integrator does not have")
+    if helper:
+        check.test(False, f"{name}: {len(helper)} statements keep the budget helper, first '{helper[0][:60]}'")
+
+    # State the arrivals that the delays assume
+    arrivals = {}
+    note = ARRIVAL_NOTE.search(text)
+    if check.test(note, f"{name}: no note of the mean clock arrivals that the port delays assume"):
+        check.test(note.group(1).lower() == corner, f"{name}: the arrivals are stated at {note.group(1)}, not {corner}")
+        for clock, value in re.findall(r"(\w+)\s+(-?[\d.]+)\s*ps", note.group(2)):
+            arrivals[clock] = float(value)
+        check.test(arrivals, f"{name}: the arrival note lists no clock")
+
+    # Compare each statement with the mode's own, budgets resolved by the stated arrivals
     with open(os.path.join(constraints, f"ppe_{mode}.sdc")) as stream:
-        check.test(text == stream.read(), f"differs from {constraints}/ppe_{mode}.sdc")
+        expected = expected_statements(stream.read(), arrivals) if arrivals else []
+    check.test(not expected or len(expected) == len(statements),
+               f"{name}: {len(statements)} statements, the mode's constraints give {len(expected)}")
+    wrong = 0
+    resolved = 0
+    for want, found in zip(expected, statements):
+        if isinstance(want, str):
+            same = want == found
+            if not same and wrong < 4:
+                check.test(False, f"{name}: '{found[:70]}' where the mode has '{want[:70]}'")
+            wrong += not same
+            continue
+        command, clock, side, delay, objects, budget = want
+        match = RESOLVED_DELAY.match(found)
+        same = bool(match) and match.group(1) == command and match.group(2) == clock and match.group(3) == side \
+            and match.group(5) == objects and abs(float(match.group(4)) - delay) <= DELAY_TOLERANCE
+        if not same and wrong < 4:
+            check.test(False, f"{name}: '{found[:90]}' where the budget {budget:g} on {objects} against "
+                       f"{clock} gives {command} {side} {delay:.2f}")
+        wrong += not same
+        resolved += same
+    check.test(wrong <= 4, f"{name}: {wrong} statements differ in all")
+    check.test(resolved > 0, f"{name}: no port delay resolved from a budget")
+
     clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\w+)", text, re.M)
-    check.test(MODEL_CLOCKS <= set(clocks), f"clocks {clocks}")
-    print(f"  clocks {', '.join(clocks)}")
+    check.test(MODEL_CLOCKS <= set(clocks), f"{name}: clocks {clocks}")
+
+    # Read it in a timer with nothing else
+    readable, complaints = sta_reads_sdc(path, os.path.join(folder, "ppe.v"), kit_liberty)
+    check.test(readable, f"{name}: OpenSTA does not read it alone: {'; '.join(complaints[:3]) or 'no verdict'}")
+    listed = ", ".join(f"{clock} {value:.2f} ps" for clock, value in arrivals.items())
+    print(f"  clocks {', '.join(clocks)}; {resolved} port delays resolved with the mean arrivals {listed}")
+    return arrivals
+
+
+def check_arrivals(check, stated):
+    check.step("Clock arrivals")
+    for mode in MODES:
+        slow = stated.get((mode, "ss")) or {}
+        fast = stated.get((mode, "ff")) or {}
+        for clock in sorted(set(slow) & set(fast)):
+            check.test(fast[clock] < slow[clock], f"{mode}: {clock} arrives at {fast[clock]:.2f} ps at FF, "
+                       f"not before its {slow[clock]:.2f} ps at SS")
+            print(f"  {mode:5} {clock:9} {slow[clock]:8.2f} ps at SS {fast[clock]:8.2f} ps at FF")
 
 
 def check_view(check, function, *arguments):
@@ -457,7 +589,8 @@ def main():
     parser.add_argument("--rtl", default="rtl/ppe.sv")
     parser.add_argument("--outline", default="flow/outline.mk")
     parser.add_argument("--constraints", default="constraints")
-    parser.add_argument("--spef", nargs="+", default=["ppe.spef"], help="SPEF files in the folder")
+    parser.add_argument("--kit-liberty", nargs="+", required=True,
+                        help="the kit's Liberty files, for reading the constraints with the netlist")
     arguments = parser.parse_args()
     folder = arguments.folder
     check = Check()
@@ -478,10 +611,14 @@ def main():
         path = os.path.join(folder, f"ppe_{corner}.lib")
         models[corner] = check_view(check, check_liberty, path, corner, ports, unread)
     check_corners(check, models)
-    for name in arguments.spef:
-        check_view(check, check_spef, os.path.join(folder, name), ports)
-    for mode in ("func", "shift"):
-        check_view(check, check_sdc, folder, mode, arguments.constraints)
+    for corner in CORNERS:
+        check_view(check, check_spef, os.path.join(folder, f"ppe_{corner}.spef"), ports)
+    stated = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            stated[mode, corner] = check_view(check, check_sdc, folder, mode, corner, arguments.constraints,
+                                              arguments.kit_liberty)
+    check_arrivals(check, stated)
 
     if check.misses:
         print(f"Hand-off check FAILED: {check.misses} misses")

@@ -68,7 +68,7 @@ freeze: the bench, coverage, mutants, equivalence and every layout check pass on
 | `model/`, `tests/cases/` | the bit-exact Python model and the vectors it writes |
 | `tb/` | the self-checking testbench |
 | `constraints/` | the functional and scan shift constraints |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts; the floorplan and hand-off checks |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing and hand-off scripts; the floorplan and hand-off checks and the pin map generator |
 | `checks/` | the project's own sign-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
@@ -77,8 +77,11 @@ freeze: the bench, coverage, mutants, equivalence and every layout check pass on
 ## Building and testing
 
 The project needs the machine's EDA tools (see [tools/README.rst](tools/README.rst)),
-OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Python 3 with numpy and pytest, and
-the `signoff` command, which is the project's sign-off.
+OpenROAD-flow-scripts with the ASAP7 platform, Python 3 with numpy and pytest, and the `signoff`
+command, which is the project's sign-off. Set `FLOW_HOME` to the flow folder of
+OpenROAD-flow-scripts and `PYTHON_EXE` to a Python that imports klayout. [locations.mk](locations.mk)
+takes every tool and kit location from these and from `PATH`, and a target stops with the name of
+one that is missing.
 
 The test command, which CI runs, is:
 
@@ -91,7 +94,9 @@ placed netlist against the RTL, the early sign-off of the constraints and taps, 
 and scan check. It takes about 10 minutes.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the whole sign-off and then
-the own checks (`make own-checks`). `make handoff` writes the hand-off views (GDS, LEF, Liberty at
-SS and FF timed to clk_core and pclk, netlist, SPEF, both SDCs) into `build/handoff/`. Other
-targets: `make test`, `make cases`, `make bench`, `make synth`, `make flow-place`, `make flow-gds`,
-`make equivalence`.
+the own checks (`make own-checks`). `make handoff` then writes the hand-off views into
+`build/handoff/` from that database: GDS, LEF, Liberty at SS and FF timed to clk_core and pclk, the
+netlist, the sign-off's SPEF at SS and FF, and each mode's SDC at each corner with the port budgets
+resolved ([integration notes](doc/integration.rst)). Other targets: `make test`, `make cases`,
+`make bench`, `make synth`, `make flow-place`, `make flow-gds`, `make equivalence`,
+`make handoff-faulty` and `make pin-map`.
