@@ -33,6 +33,14 @@ def unreset_output(source, output):
     output.write_text(text)
 
 
+def partial_store_clear(source, output):
+    """The microcode store cleared by a core reset in its lower sixteen words only."""
+    text = replace_once(source.read_text(), ".enable      (rst || (store_write && store_address == 5'(entry))),",
+                        ".enable      ((rst && entry < 16) || (store_write && store_address == 5'(entry))),",
+                        "store")
+    output.write_text(text)
+
+
 def cut_scan_enable(source, output, order):
     """One flop in the middle of chain 3 with its scan enable tied low, so that it captures D."""
     flops = [line.split(None, 2)[2].strip() for line in order.read_text().splitlines() if line.startswith("3 ")]
@@ -83,8 +91,8 @@ def handoff_views(source, output, constraints):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "cut-scan-enable",
-                                         "broken-constraints", "handoff-views"])
+    parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "partial-store-clear",
+                                         "cut-scan-enable", "broken-constraints", "handoff-views"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--order", help="chain order written by scan_chains.py")
@@ -101,6 +109,8 @@ def main():
             misaligned_divider(source, output)
         elif options.kind == "unreset-output":
             unreset_output(source, output)
+        elif options.kind == "partial-store-clear":
+            partial_store_clear(source, output)
         elif options.kind == "cut-scan-enable":
             cut_scan_enable(source, output, pathlib.Path(options.order))
         elif options.kind == "handoff-views":

@@ -51,9 +51,14 @@ Testbench runs
      - a training swap requested in each of the four passes
    * - core_reset
      - a core reset in mid-traffic, accesses during the reset, accesses in test mode, a scan
-       shift, both resets at minimum length, reconfiguration and replay
+       shift, both resets at minimum length, reconfiguration and replay; then a burst start and a
+       schedule word in each cycle after a minimum core reset, and est_ready, a word and a burst
+       start in the first cycle after each reset
    * - reset_sweep
-     - a core reset in every cycle of a write and a read at four phases, both resets together
+     - a core reset in every cycle of a write and a read at four phases, both resets together;
+       then accesses starting in each pclk cycle around a core reset, a core reset in each
+       clk_core cycle of a write and a read, both resets at every offset, and writes in the first
+       pclk cycle after presetn
    * - program
      - sixteen bursts under the program that the case gives, with a halting word after each record,
        a different solve mask for each burst (all sixteen), a stop in pass 2 resumed at the solve
@@ -64,33 +69,148 @@ Every run compares each record in full with the model's, whatever the solve mask
 transfer for each record, ``est_valid`` at 0 in reset, the APB protocol and the counters. The
 exception is short_program, whose bursts the bench builds as it runs. It predicts each record
 itself, from the schedule word and the default estimate, because its program makes no pass, and a
-model test runs that program and confirms the rule. The twelve runs take about 12 s together in the
+model test runs that program and confirms the rule. The twelve runs take about 17 s together in the
 sign-off command's build.
+
+Resets
+------
+
+Each reset requirement of the specification (Resets) is covered by the runs below. A core reset
+and ``presetn`` are 16 ``clk_core`` and 4 ``pclk`` cycles long wherever the row says minimum
+length, and the bench asserts them at random points of a cycle unless the row names a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - requirement
+     - run
+     - what is checked
+   * - ``rst_core_n`` alone in mid-traffic
+     - core_reset, reset_sweep
+     - A core reset during a pass, with a read in flight, held for a few hundred cycles
+       (core_reset) or at minimum length (reset_sweep). Every register and store word then reads as
+       cleared, and no word or burst sent during the reset or its release is counted.
+   * - ``presetn`` alone in mid-traffic
+     - schedule
+     - Pulses of 4 to 12 ``pclk`` cycles while the case plays. Every record still matches the
+       model, and the configuration is kept.
+   * - APB access in the first cycle after ``rst_core_n``
+     - core_reset, reset_sweep
+     - Writes back to back from the first ``pclk`` cycle after ``rst_core_n`` rises are refused
+       until the core has left reset, and the first one taken acts. The flag sweep below starts
+       accesses in each ``pclk`` cycle around a minimum core reset.
+   * - APB access in the first cycle after ``presetn``
+     - reset_sweep
+     - Eight writes whose setup is sampled on the first ``pclk`` edge after ``presetn`` rises, at
+       four ``clk_qtr`` phases, are done and read back.
+   * - ``smp_`` and ``sched_`` in each cycle after ``rst_core_n``
+     - core_reset
+     - A burst start, or a schedule word with a burst 80 cycles after the reset, in each
+       ``clk_core`` cycle from 1 to 56 after ``rst_core_n`` rises, each after a minimum core reset
+       of its own. SEQ_NUMBER and DROP_NO_WORD show whether the input was taken. Both ports must
+       switch once, at the same cycle, from ignored to taken, between cycle 35 (two synchronizer
+       cycles and 8 ``clk_qtr`` cycles) and cycle 49. The RTL takes both from cycle 36.
+   * - ``est_ready`` after ``rst_core_n``
+     - core_reset
+     - ``est_ready`` is 1 from the fifth cycle of a minimum core reset on. Nothing leaves the port,
+       and the first record after the reset is transferred once.
+   * - a record waiting at the port through ``rst_core_n``
+     - check-record-reset
+     - The same with a record on the port as the reset falls. It must be dropped whole with
+       ``est_valid`` at 0 from the third edge. This fails (see below).
+   * - ``smp_``, ``sched_`` and ``est_ready`` in the first cycle after ``presetn``
+     - core_reset
+     - A record waiting at the port is taken by ``est_ready`` in the first ``clk_core`` cycle after
+       a minimum ``presetn``, and a schedule word or a burst start in that cycle gives its record.
+   * - ``rst_core_n`` alone at minimum length
+     - reset_sweep, core_reset
+     - Every core reset of the sweeps above and below.
+   * - ``presetn`` alone at minimum length
+     - schedule, reset_sweep, core_reset
+     - The ``presetn`` sweep, the first-cycle writes and the first-cycle data ports.
+   * - both resets together at minimum length
+     - reset_sweep, core_reset, check-reset-start
+     - ``presetn`` falls from 6 ``pclk`` cycles before to 8 after ``rst_core_n`` (15 trials). A
+       write in the first ``pclk`` cycle after ``presetn`` is refused with no effect or acts, and
+       STATUS, SYNC_LO and PRE_ADDR read as cleared. Both resets also follow the scan shift
+       (core_reset) and start every run from power-up (check-reset-start).
+   * - a random start state of every register
+     - check-reset-start, check-xprop, check-divider
+     - check-reset-start draws every register and memory word of ``ppe`` at random in two states
+       (three seeds), ends both power-up resets after their minimum number of edges, reads back
+       every register and all 32 store words as cleared, and then passes the reset_sweep and
+       workload runs. A store that clears only its lower 16 words fails it, and passes from the
+       zero start that the sign-off command's bench uses. check-xprop starts from unknown values in
+       four states, and check-divider from random counter states.
+   * - a core reset in each cycle of an APB transfer
+     - reset_sweep
+     - A minimum core reset in each of 90 ``clk_core`` cycles from the setup of a write and of a
+       read, which places one in every ``clk_qtr`` cycle of the request and of the acknowledge, and
+       one in each ``pclk`` cycle at four phases. A read gives ID or ``apb_pslverr``, the write's
+       register reads as cleared, and a write issued right after acts exactly when it is not
+       refused.
+   * - ``presetn`` in each cycle of an APB transfer
+     - schedule
+     - ``presetn`` in each ``pclk`` cycle of a write and a read, at eight ``clk_qtr`` phases. The
+       write is done whole or not at all, the read changes nothing, and the next access gets its
+       own data.
+   * - the core-in-reset flag in each cycle
+     - reset_sweep
+     - A write and a read starting in each ``pclk`` cycle from 2 before to 10 after a minimum core
+       reset falls, at four phases of the fall. An access that starts 4 or more ``pclk`` cycles
+       after the fall and before the domains can have left reset completes in its first access
+       cycle with ``apb_pslverr``. One that starts after the release and the flag's synchronizer is
+       taken, only one that started earlier may be cut, and a write acts exactly when it started
+       after the fall and was not refused.
+
+One reset requirement is missed. With a record waiting at the port, ``est_valid`` is still 1 after
+the third ``clk_core`` edge after ``rst_core_n`` falls, and drops after the fourth. The
+specification (Core reset) requires 0 from the third edge. The two-flop synchronizer asserts the
+synchronized reset after the second edge, the registered ``rst_core`` follows after the third, and
+the output register is cleared on the fourth, so an ``est_ready`` sampled on the third edge still
+completes a transfer. The RTL is frozen, so check-record-reset fails and stands on the pending
+list. It runs outside the sign-off command's bench, because a failing bench run stops the coverage
+and mutant checks.
 
 Coverage and mutants
 --------------------
 
-The sign-off command measures 98.5% of lines and 97.8% of branches, and catches 29 of 30 drawn
-mutants and 17 of 20 in control logic (bench commit of 03:10). The mutants that survive, and why no
-port can show them:
+The sign-off command measures 98.5% of lines and 97.8% of branches. Of its drawn mutants it catches
+30 of 30, and 18 of 20 in control logic. The design's own bench alone, which is what counts at a
+release, catches 29 of 30 and 17 of 20.
+
+The two mutants that the own bench misses, a sample-buffer macro's chip enable stuck at 1 and the
+training-store read enable set in reset, read a macro right after reset and change nothing else.
+The macro use checks in ``tb/ppe_tb_macros.sv`` catch both. They are bound into the macro models
+and fail on any macro read between the end of a core reset and the first burst start, because the
+specification lets only replay of a busy half read the sample buffer, only a pass read a training
+macro, and only a taken burst reach the seed table. The main bench may not reach inside the
+design, so these checks run as an extra bench of the sign-off configuration (the workload and
+reset_sweep runs again), which counts for coverage and mutants but not at a release.
+
+Two mutants survive, and no port, register read or bench assertion can show them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 35 65
 
    * - survivor
      - reason
-   * - a sample-buffer macro's chip enable stuck at 1
-     - it only adds reads at the address that replay already holds; the data is the same or unused
-   * - the record register loading on EMIT while full
-     - the sequencer never issues EMIT while the register is full, and the register's contents are
-       not read again before the next accepted EMIT reloads it
-   * - a training-store read enable set in reset
-     - it only adds reads of the active macro before the first pass, which no output uses and
-       which cannot meet a write
-   * - a burst start ignored in the capture's finish condition
-     - a capture finishes in the cycle that writes its 64th word, so a start cannot meet a
-       finished capture that has not yet ended; the guard is redundant
+   * - the record register loading on every EMIT (``emit && out_free`` stuck at 1 in
+       ``ppe_output``)
+     - The register is copied into a port slot on the first ``clk_core`` edge after its toggle,
+       which always comes before the next ``clk_qtr`` edge, and that copy is its only reader. While
+       it is full no toggle happens, so a record loaded by a refused EMIT is overwritten by the next
+       accepted one before anything reads it. The register's name does not survive into the
+       netlist that the mutant check simulates, so a bench assertion cannot reach it either.
+   * - a burst start ignored in the capture's finish condition (``!burst_start`` stuck at 1 in
+       ``ppe_capture``)
+     - With a burst start, the decision and the word write are both held off, so the mutant
+       finishes a capture only when it is live, has 64 words and has decided. The correlator
+       decides before the last word (the RTL assertion ``decision_before_last_word``), so every
+       capture finishes in the cycle that writes its 64th word and is no longer live afterwards.
+       The mutant changes no signal in any reachable state.
 
 Own checks
 ----------
@@ -122,6 +242,11 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
    * - check-xprop
      - no unknown control output after reset, from an unknown start, on the RTL and the
        synthesized netlist
+   * - check-reset-start
+     - the reset_sweep and workload runs in the simulator from three random two-state starts of
+       ``ppe``, with both power-up resets at minimum length and every cleared register read back
+   * - check-record-reset
+     - the core_reset run with a record waiting at the port as a minimum core reset falls
 
 ``make timing-triage`` counts the failing and near-critical paths (under 50 ps by default) of the
 sign-off command's path reports and of the crossing check's path files, by mode, corner, clock

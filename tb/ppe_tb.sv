@@ -226,21 +226,45 @@ module ppe_tb;
   endtask
 
   // Both resets from time 0, then wait for the core to answer
+  // With +minimum_power_on each reset ends right after its minimum number of clock edges, and
+  // everything that a core reset clears is read back, for runs from a random start state.
   task automatic power_on();
+    bit minimum;
+    minimum = $test$plusargs("minimum_power_on");
     rst_core_n = 1'b0;
     presetn = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    #(PCLK_PERIOD_NS * 8);
-    presetn = 1'b1;
-    rst_core_n = 1'b1;
+    if (minimum) begin
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+          #(core_clock_ns * 0.3);
+          rst_core_n = 1'b1;
+        end
+        begin
+          repeat (APB_RESET_CYCLES) @(posedge pclk);
+          #(PCLK_PERIOD_NS * 0.3);
+          presetn = 1'b1;
+        end
+      join
+    end else begin
+      #(PCLK_PERIOD_NS * 8);
+      presetn = 1'b1;
+      rst_core_n = 1'b1;
+    end
     u_apb.monitor_enable = 1'b1;
     wait_core_cycles(RELEASE_CYCLES + 4);
     u_records.armed = 1'b1;
     u_records.mode = RECORDS_NONE;
     wait_core_ready();
-    note("out of reset");
+    if (minimum) begin
+      check_cleared('0, '0);
+      note("out of minimum resets");
+    end else begin
+      note("out of reset");
+    end
   endtask
 
   task automatic wait_core_ready();
@@ -910,6 +934,10 @@ module ppe_tb;
     // The block works again from a new configuration, with seeds cleared
     configure();
     play_case(0);
+
+    // Each data port in the first cycle after each reset
+    release_input_checks();
+    ready_after_reset_checks();
   endtask
 
   // One presetn trial: cut a write or read in a given cycle
@@ -1098,10 +1126,473 @@ module ppe_tb;
     note($sformatf("core reset sweep: %0d of the cut accesses ended with apb_pslverr",
                    error_count));
 
+    // The core-in-reset flag and the bridge in each cycle, both resets together, presetn alone
+    flag_checks();
+    core_step_checks(longest);
+    both_resets_checks();
+    apb_first_cycle_checks();
+
     // The block works after all of them
     check_cleared('0, '0);
     configure();
     play_case(0);
+  endtask
+
+  // Reset edges at minimum length
+  localparam int RELEASE_INPUT_CYCLES = 56;
+  localparam int RELEASE_FIRST_MIN = 35;
+  localparam int HELD_EDGES = 33;
+  localparam int FLAG_FIRST_CYCLE = -2;
+  localparam int FLAG_LAST_CYCLE = 10;
+  localparam int FLAG_BINS = 4;
+  localparam int BOTH_FIRST_OFFSET = -6;
+  localparam int BOTH_LAST_OFFSET = 8;
+
+  // Minimum core reset at a random point of a cycle, giving the first edge after it
+  task automatic minimum_core_reset(output longint first_edge);
+    @(posedge clk_core);
+    #(core_clock_ns * $urandom_range(950, 50) / 1000.0);
+    rst_core_n = 1'b0;
+    #(core_clock_ns * CORE_RESET_CYCLES);
+    rst_core_n = 1'b1;
+    first_edge = cycle + 1;
+  endtask
+
+  // Minimum presetn ending 0.1 ns after a clk_core edge, giving the first edge after it
+  task automatic minimum_apb_reset_on_core_edge(output longint first_edge);
+    real lead_ns;
+    int edges;
+    @(posedge clk_core);
+    edges = int'($ceil(PCLK_PERIOD_NS * APB_RESET_CYCLES / core_clock_ns)) + 1;
+    lead_ns = core_clock_ns * edges - PCLK_PERIOD_NS * APB_RESET_CYCLES + 0.1;
+    #(lead_ns);
+    presetn = 1'b0;
+    #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
+    presetn = 1'b1;
+    first_edge = cycle + 1;
+  endtask
+
+  function automatic string access_kind(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic bit times_differ(real first_ns, real second_ns);
+    return first_ns - second_ns > 0.01 || second_ns - first_ns > 0.01;
+  endfunction
+
+  task automatic wait_core_answers(string what);
+    u_apb.poll(ADDR_ID, '1, ID_VALUE, 60, what);
+  endtask
+
+  task automatic wait_record_waiting(string what);
+    longint deadline;
+    deadline = cycle + 3000;
+    while (est_valid !== 1'b1 && cycle < deadline)
+      @(negedge clk_core);
+    if (est_valid !== 1'b1)
+      fail({what, ": no record reached the port"});
+  endtask
+
+  // Drive a schedule word or a one-cycle burst start that a given clk_core edge samples
+  task automatic drive_at_edge(longint sample_edge, bit word, logic [23:0] value);
+    if (cycle + 1 > sample_edge)
+      fail($sformatf("clk_core edge %0d has passed", sample_edge));
+    wait_until_cycle(sample_edge);
+    if (word) begin
+      u_stimulus.sched_valid = 1'b1;
+      u_stimulus.sched_data = value;
+    end else begin
+      u_stimulus.smp_valid = 1'b1;
+      u_stimulus.smp_start = 1'b1;
+    end
+    @(posedge clk_core);
+    @(negedge clk_core);
+    u_stimulus.sched_valid = 1'b0;
+    u_stimulus.smp_valid = 1'b0;
+    u_stimulus.smp_start = 1'b0;
+  endtask
+
+  // One input in clk_core cycle 'offset' after a minimum core reset: taken or ignored. A taken
+  // burst start adds to SEQ_NUMBER and, with no word, to DROP_NO_WORD. A taken word pairs with a
+  // burst that starts well after the release.
+  task automatic release_input_trial(bit word, int offset, output bit taken);
+    longint first_edge;
+    longint start_edge;
+    logic [31:0] sequence_number;
+    logic [31:0] no_word;
+    string port;
+    string what;
+
+    port = word ? "schedule word" : "burst start";
+    what = $sformatf("%s in cycle %0d after a core reset", port, offset);
+    minimum_core_reset(first_edge);
+    if (word) begin
+      drive_at_edge(first_edge + offset - 1, 1'b1, 24'($urandom()));
+      start_edge = first_edge + offset - 1 + 24;
+      if (start_edge < first_edge + 80)
+        start_edge = first_edge + 80;
+      drive_at_edge(start_edge, 1'b0, '0);
+    end else begin
+      drive_at_edge(first_edge + offset - 1, 1'b0, '0);
+    end
+    wait_core_answers(what);
+    u_apb.read(ADDR_SEQ_NUMBER, sequence_number);
+    u_apb.read(counter_address(2), no_word);
+    if (word) begin
+      taken = no_word == 32'd0;
+      if (sequence_number !== 32'd1 || no_word > 32'd1)
+        fail($sformatf("%s: SEQ_NUMBER %0d and DROP_NO_WORD %0d, expected 1 and 0 or 1", what,
+                       sequence_number, no_word));
+    end else begin
+      taken = sequence_number == 32'd1;
+      if (sequence_number > 32'd1 || no_word !== sequence_number)
+        fail($sformatf("%s: SEQ_NUMBER %0d and DROP_NO_WORD %0d, expected both 0 or both 1",
+                       what, sequence_number, no_word));
+    end
+  endtask
+
+  // smp_ and sched_ in each cycle after a minimum core reset: ignored until the domains leave
+  // reset, at least two synchronizer cycles and 8 clk_qtr cycles and at most 48 cycles after
+  // rst_core_n rises, and taken from the next cycle on
+  task automatic release_input_checks();
+    bit taken;
+    int first_taken [2];
+    string port;
+
+    u_records.mode = RECORDS_NONE;
+    u_records.ready_percent = 100;
+    for (int word = 0; word < 2; word++) begin
+      port = word ? "schedule word" : "burst start";
+      first_taken[word] = -1;
+      for (int offset = 1; offset <= RELEASE_INPUT_CYCLES; offset++) begin
+        release_input_trial(word[0], offset, taken);
+        if (taken && first_taken[word] < 0)
+          first_taken[word] = offset;
+        else if (!taken && first_taken[word] >= 0)
+          fail($sformatf("%s in cycle %0d after a core reset ignored, one in cycle %0d taken",
+                         port, offset, first_taken[word]));
+      end
+      note($sformatf("%s after a minimum core reset: ignored up to cycle %0d, taken from cycle %0d",
+                     port, first_taken[word] - 1, first_taken[word]));
+    end
+    if (first_taken[0] != first_taken[1])
+      fail($sformatf("burst starts are taken from cycle %0d and words from cycle %0d",
+                     first_taken[0], first_taken[1]));
+    if (first_taken[0] < RELEASE_FIRST_MIN || first_taken[0] > RELEASE_CYCLES + 1)
+      fail($sformatf("inputs taken from cycle %0d after rst_core_n rises, expected %0d to %0d",
+                     first_taken[0], RELEASE_FIRST_MIN, RELEASE_CYCLES + 1));
+  endtask
+
+  // Judge an access around a core reset from the times of its first cycle and of the reset
+  // An access in the first cycles after presetn is started late by the slave, so the rules on
+  // the length of a refused access are left out for it.
+  task automatic judge_access(bit write, bit after_presetn, logic [31:0] value, logic [31:0] data,
+                              logic error, real first_ns, real fall_ns, real rise_ns, string what,
+                              inout int outcomes [3]);
+    logic [31:0] stored;
+    bit held;
+    bit settled;
+
+    held = first_ns - fall_ns >= PCLK_PERIOD_NS * 4
+           && first_ns < rise_ns + core_clock_ns * HELD_EDGES;
+    settled = first_ns >= rise_ns + u_apb.core_release_ns();
+    if (error && u_apb.last_cycles == 1)
+      outcomes[0]++;
+    else if (error)
+      outcomes[1]++;
+    else
+      outcomes[2]++;
+    if (held && !after_presetn && !(error && u_apb.last_cycles == 1))
+      fail($sformatf("%s: the core is held, but the access took %0d cycles with apb_pslverr %b",
+                     what, u_apb.last_cycles, error));
+    if (error && !after_presetn && u_apb.last_cycles > 1
+        && first_ns - fall_ns >= PCLK_PERIOD_NS * 4)
+      fail($sformatf("%s: cut after %0d cycles, though it started after the reset was seen", what,
+                     u_apb.last_cycles));
+    if (settled && error)
+      fail($sformatf("%s: refused although the core left reset before it", what));
+    if (!write && !error && data !== ID_VALUE)
+      fail($sformatf("%s: ID read as %h", what, data));
+
+    // A write that started after the fall and was not refused acted after the release
+    wait_core_answers(what);
+    if (write) begin
+      u_apb.read(ADDR_PRE_DATA_LO, stored);
+      if (stored !== (!error && first_ns > fall_ns ? value : '0))
+        fail($sformatf("%s: PRE_DATA_LO reads %h, written %h, apb_pslverr %b", what, stored,
+                       value, error));
+      if (stored !== '0)
+        u_apb.write(ADDR_PRE_DATA_LO, '0);
+    end
+  endtask
+
+  // An access whose first cycle is pclk cycle 'start' from the one in which a minimum core reset
+  // falls, for the core-in-reset flag in each of its pclk cycles
+  task automatic flag_trial(bit write, int start, int bin, inout int outcomes [3]);
+    real base_ns;
+    real fall_ns;
+    real first_ns;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+
+    value = $urandom() | 32'h1;
+    @(posedge pclk);
+    base_ns = $realtime;
+    fall_ns = base_ns + PCLK_PERIOD_NS * (3.0 + (bin + 0.5) / FLAG_BINS);
+    first_ns = base_ns + PCLK_PERIOD_NS * (3 + start);
+    fork
+      begin
+        #(fall_ns - base_ns);
+        rst_core_n = 1'b0;
+        #(core_clock_ns * CORE_RESET_CYCLES);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(first_ns - base_ns - PCLK_PERIOD_NS + 1.0);
+        u_apb.access(write, write ? ADDR_PRE_DATA_LO : ADDR_ID, value, data, error, aborted);
+      end
+    join
+    if (times_differ(u_apb.last_start_ns + PCLK_PERIOD_NS / 2, first_ns))
+      fail($sformatf("flag trial: the access started at %0.3f ns, not %0.3f",
+                     u_apb.last_start_ns + PCLK_PERIOD_NS / 2, first_ns));
+    judge_access(write, 1'b0, value, data, error, first_ns, fall_ns,
+                 fall_ns + core_clock_ns * CORE_RESET_CYCLES,
+                 $sformatf("%s starting in pclk cycle %0d of a core reset, phase %0d",
+                           access_kind(write), start, bin), outcomes);
+  endtask
+
+  task automatic flag_checks();
+    int outcomes [3];
+    outcomes = '{0, 0, 0};
+    for (int write = 1; write >= 0; write--)
+      for (int start = FLAG_FIRST_CYCLE; start <= FLAG_LAST_CYCLE; start++)
+        for (int bin = 0; bin < FLAG_BINS; bin++)
+          flag_trial(write[0], start, bin, outcomes);
+    note($sformatf({"accesses from pclk cycle %0d to %0d of a minimum core reset: ",
+                    "%0d refused at once, %0d cut, %0d done"}, FLAG_FIRST_CYCLE, FLAG_LAST_CYCLE,
+                   outcomes[0], outcomes[1], outcomes[2]));
+  endtask
+
+  // A minimum core reset 'step' clk_core cycles after an access's setup, then an access at once
+  task automatic core_step_trial(bit write, int step, inout int error_count);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] probe;
+    logic error;
+    logic probe_error;
+    bit aborted;
+    string what;
+
+    what = $sformatf("core reset %0d clk_core cycles into a %s", step, access_kind(write));
+    value = $urandom() | 32'h1;
+    @(posedge pclk);
+    #(1.0);
+    fork
+      u_apb.access(write, write ? ADDR_PRE_DATA_LO : ADDR_ID, value, data, error, aborted);
+      begin
+        #(PCLK_PERIOD_NS / 2 - 1.0 + core_clock_ns * (step + 0.5));
+        rst_core_n = 1'b0;
+        #(core_clock_ns * CORE_RESET_CYCLES);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (error)
+      error_count++;
+    if (!write && !error && data !== ID_VALUE)
+      fail($sformatf("%s: ID read as %h", what, data));
+
+    // The next access must not take a stale acknowledge
+    probe = $urandom() | 32'h1;
+    u_apb.access(1'b1, ADDR_PRE_ADDR, probe, data, probe_error, aborted);
+    wait_core_answers(what);
+    u_apb.read_check(ADDR_PRE_DATA_LO, '0, what);
+    u_apb.read_check(ADDR_PRE_ADDR, probe_error ? '0 : probe & 32'h7F,
+                     $sformatf("%s: write right after it, apb_pslverr %b", what, probe_error));
+    u_apb.write(ADDR_PRE_ADDR, '0);
+  endtask
+
+  task automatic core_step_checks(int longest);
+    int steps;
+    int error_count;
+    steps = int'($ceil(PCLK_PERIOD_NS * (longest + 1) / core_clock_ns)) + 4;
+    error_count = 0;
+    for (int write = 1; write >= 0; write--)
+      for (int step = 0; step <= steps; step++)
+        core_step_trial(write[0], step, error_count);
+    note($sformatf("core reset in each of %0d clk_core cycles of a write and a read: %0d refused",
+                   steps + 1, error_count));
+  endtask
+
+  // Both resets at minimum length, presetn falling 'offset' pclk cycles after rst_core_n, and an
+  // access in the first pclk cycle after presetn
+  task automatic both_resets_trial(int offset, inout int outcomes [3]);
+    real base_ns;
+    real fall_ns;
+    real apb_fall_ns;
+    real first_ns;
+    logic [31:0] marker;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    string what;
+
+    what = $sformatf("presetn %0d pclk cycles after rst_core_n", offset);
+    marker = $urandom() | 32'h1;
+    value = $urandom() | 32'h1;
+    u_apb.write(ADDR_SYNC_LO, marker);
+    u_apb.write(ADDR_PRE_ADDR, 32'h55);
+    @(posedge pclk);
+    base_ns = $realtime;
+    fall_ns = base_ns + PCLK_PERIOD_NS * (8.0 + $urandom_range(950, 50) / 1000.0);
+    apb_fall_ns = base_ns + PCLK_PERIOD_NS * (8 + offset) + 1.0;
+    first_ns = apb_fall_ns - 1.0 + PCLK_PERIOD_NS * (APB_RESET_CYCLES + 1);
+    fork
+      begin
+        #(fall_ns - base_ns);
+        rst_core_n = 1'b0;
+        #(core_clock_ns * CORE_RESET_CYCLES);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(apb_fall_ns - base_ns);
+        presetn = 1'b0;
+        #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
+        presetn = 1'b1;
+        u_apb.access(1'b1, ADDR_PRE_DATA_LO, value, data, error, aborted);
+      end
+    join
+    if (aborted || times_differ(u_apb.last_start_ns + PCLK_PERIOD_NS / 2, first_ns))
+      fail($sformatf("%s: the access started at %0.3f ns, not %0.3f", what,
+                     u_apb.last_start_ns + PCLK_PERIOD_NS / 2, first_ns));
+    judge_access(1'b1, 1'b1, value, data, error, first_ns, fall_ns,
+                 fall_ns + core_clock_ns * CORE_RESET_CYCLES, what, outcomes);
+    u_apb.read_check(ADDR_STATUS, STATUS_AFTER_RESET, what);
+    u_apb.read_check(ADDR_SYNC_LO, '0, what);
+    u_apb.read_check(ADDR_PRE_ADDR, '0, what);
+  endtask
+
+  task automatic both_resets_checks();
+    int outcomes [3];
+    outcomes = '{0, 0, 0};
+    for (int offset = BOTH_FIRST_OFFSET; offset <= BOTH_LAST_OFFSET; offset++)
+      both_resets_trial(offset, outcomes);
+    note($sformatf({"both resets at minimum length, presetn %0d to %0d pclk cycles after ",
+                    "rst_core_n: %0d refused, %0d done"}, BOTH_FIRST_OFFSET, BOTH_LAST_OFFSET,
+                   outcomes[0] + outcomes[1], outcomes[2]));
+  endtask
+
+  // presetn alone at minimum length, with an access in the first pclk cycle after it
+  task automatic apb_first_cycle_checks();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    bit aborted;
+    real rise_ns;
+    for (int bin = 0; bin < 8; bin++) begin
+      value = $urandom();
+      wait_phase(bin % phase_bins);
+      #(1.0);
+      presetn = 1'b0;
+      #(PCLK_PERIOD_NS * APB_RESET_CYCLES);
+      presetn = 1'b1;
+      rise_ns = $realtime;
+      u_apb.access(1'b1, ADDR_PRE_DATA_LO, value, data, error, aborted);
+      if (aborted || error)
+        fail("write in the first pclk cycle after presetn ended with apb_pslverr");
+      if (times_differ(u_apb.last_start_ns, rise_ns + PCLK_PERIOD_NS / 2 - 1.0))
+        fail("write after presetn did not start in the first pclk cycle");
+      u_apb.read_check(ADDR_PRE_DATA_LO, value, "write in the first pclk cycle after presetn");
+    end
+    u_apb.write(ADDR_PRE_DATA_LO, '0);
+    note("writes in the first pclk cycle after a minimum presetn ok");
+  endtask
+
+  // est_ready, a schedule word and a burst start in the first clk_core cycle after each reset,
+  // with records from the short program
+  task automatic ready_after_reset_checks();
+    longint first_edge;
+    int taken_before;
+    logic [23:0] word;
+
+    u_records.mode = RECORDS_NONE;
+    minimum_core_reset(first_edge);
+    wait_core_answers("ID after a minimum core reset");
+    configure_short();
+    u_records.expect_direct();
+    short_sequence = 0;
+    foreach (short_counts[index])
+      short_counts[index] = 0;
+    build_shifted(0, 0);
+
+    // presetn alone: a waiting record taken by est_ready in the first cycle after it
+    u_records.ready_percent = 0;
+    short_burst(OUTCOME_RECORD);
+    wait_record_waiting("record before presetn");
+    wait_core_cycles(10);
+    taken_before = u_records.expected_index;
+    minimum_apb_reset_on_core_edge(first_edge);
+    u_records.ready_percent = 100;
+    @(posedge clk_core);
+    @(negedge clk_core);
+    if (u_records.expected_index != taken_before + 1)
+      fail("the record waiting at presetn was not taken in the first cycle after it");
+
+    // A schedule word in the first cycle after presetn
+    word = 24'($urandom());
+    minimum_apb_reset_on_core_edge(first_edge);
+    drive_at_edge(first_edge, 1'b1, word);
+    predict(word, OUTCOME_RECORD);
+    wait_core_cycles(20);
+    u_stimulus.send_custom(64, 1'b0);
+
+    // A burst start in the first cycle after presetn
+    word = 24'($urandom());
+    wait_core_cycles(200);
+    u_stimulus.send_word(word);
+    wait_core_cycles(20);
+    predict(word, OUTCOME_RECORD);
+    minimum_apb_reset_on_core_edge(first_edge);
+    @(negedge clk_core);
+    u_stimulus.send_custom(64, 1'b1);
+    wait_direct_records("records after presetn");
+    check_config_kept("configuration after presetn");
+    note("est_ready, a word and a burst start in the first cycle after presetn taken");
+
+    // est_ready 1 from a minimum core reset's fifth cycle on. With +record_through_reset a record
+    // waits at the port as the reset falls, and must be dropped whole with nothing leaving.
+    if ($test$plusargs("record_through_reset")) begin
+      u_records.ready_percent = 0;
+      short_burst(OUTCOME_RECORD);
+      wait_record_waiting("record before a core reset");
+      wait_core_cycles(10);
+    end
+
+    // The checker counts a record that is still valid in the reset's first cycles as new, so
+    // records are ignored until est_valid has fallen; est_valid itself is checked throughout.
+    u_records.ready_percent = 0;
+    u_records.mode = RECORDS_IGNORE;
+    @(posedge clk_core);
+    #(core_clock_ns * 0.3);
+    rst_core_n = 1'b0;
+    #(core_clock_ns * 4);
+    u_records.mode = RECORDS_NONE;
+    u_records.ready_percent = 100;
+    #(core_clock_ns * (CORE_RESET_CYCLES - 4));
+    rst_core_n = 1'b1;
+    wait_core_answers("ID after a core reset with est_ready 1");
+    wait_core_cycles(200);
+    note("est_ready 1 through a core reset and the first cycle after it, nothing left the port");
+
+    // The first record after the reset leaves once
+    configure_short();
+    u_records.expect_direct();
+    short_sequence = 0;
+    short_burst(OUTCOME_RECORD);
+    wait_direct_records("record after a core reset");
+    note("first record after a core reset taken once");
   endtask
 
   // Scan shift, then both resets at minimum length
