@@ -52,9 +52,11 @@ CHECK_VERILATOR_CELLS = $(foreach model,$(filter-out %SEQ_RVT_TT_220101_R.v %SEQ
 CHECK_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
     --x-initial unique --x-assign unique
 
-.PHONY: own-checks check-clock-tree check-crossings check-vt check-divider check-scan check-xprop
+.PHONY: own-checks check-clock-tree check-crossings check-vt check-divider check-scan check-xprop check-reset-start \
+    check-record-reset
 
-own-checks: check-vt check-divider check-xprop check-scan check-clock-tree check-crossings
+own-checks: check-vt check-divider check-xprop check-reset-start check-record-reset check-scan check-clock-tree \
+    check-crossings
 
 # Layout checks in openroad
 # Each mode and corner gets a session of its own, as in the sign-off, because a divided clock's
@@ -220,6 +222,45 @@ check-xprop: $(CHECK_CELLS)/done
 	if [ $$status -ne 0 ]; then echo "FAIL: four-state reset"; exit 1; fi; \
 	echo "PASS: four-state reset on the RTL and the netlist"
 
+# Minimum resets from random starts: testbench runs in two states with every register and memory
+# word of ppe drawn at random, both resets at their minimum length from power-up, and everything
+# that a core reset clears read back before the run goes on
+CHECK_RESET_SEEDS ?= 1 2 3
+CHECK_RESET_RUNS ?= reset_sweep workload
+CHECK_BENCH = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+check-reset-start: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_OUT_DIR)/reset_start
+	@status=0; \
+	for seed in $(CHECK_RESET_SEEDS); do \
+	    for run in $(CHECK_RESET_RUNS); do \
+	        log=$(CHECK_OUT_DIR)/reset_start/$$run.$$seed.log; \
+	        echo "Random start $$seed, run $$run"; \
+	        timeout 600 poppy sim --seed $$seed --two-state=random:$$seed --two-state-module ppe \
+	            $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) --top ppe_tb \
+	            +test=$$run +minimum_power_on +seed=$$seed +period_ns=0.9412 > $$log 2>&1 \
+	            && grep -q "^BENCH PASS" $$log || status=1; \
+	        grep -E "^bench: .*(minimum resets|error)|^BENCH" $$log | head -3; \
+	    done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL: minimum resets from random starts"; exit 1; fi; \
+	echo "PASS: minimum resets from random starts"
+
+# A record waiting at the port through a minimum core reset, with est_ready 1 from the reset's
+# fifth cycle: est_valid must be 0 from the third clk_core edge and nothing may leave. This run
+# stays out of the sign-off bench while it fails, because a failing run stops coverage and mutants.
+check-record-reset: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_OUT_DIR)/record_reset
+	@cd $(CURDIR); status=0; \
+	log=$(CHECK_OUT_DIR)/record_reset/core_reset.log; \
+	echo "Record waiting through a core reset, four states"; \
+	timeout 600 poppy sim --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) \
+	    --top ppe_tb +test=core_reset +record_through_reset +pclk_phase_ps=2500 +period_ns=0.9412 > $$log 2>&1 \
+	    && grep -q "^BENCH PASS" $$log || status=1; \
+	grep -E "^bench: .*(est_ready|error)|^BENCH" $$log | head -3; \
+	if [ $$status -ne 0 ]; then echo "FAIL: record through a core reset"; exit 1; fi; \
+	echo "PASS: record through a core reset"
+
 # Each check on a faulty input, which it must reject
 CHECK_FAULTY := $(CHECK_DIR)/faulty
 CHECK_FAULTY_PLACED ?= $(CHECK_RESULTS)/3_place.def
@@ -238,6 +279,8 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	python3 checks/bad_inputs.py misaligned-divider --source rtl/ppe_clock_reset.sv \
 	    --output $(CHECK_FAULTY)/ppe_clock_reset.sv
 	python3 checks/bad_inputs.py unreset-output --source rtl/ppe_output.sv --output $(CHECK_FAULTY)/ppe_output.sv
+	python3 checks/bad_inputs.py partial-store-clear --source rtl/ppe_sequencer.sv \
+	    --output $(CHECK_FAULTY)/ppe_sequencer.sv
 	python3 checks/scan_chains.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --record $(CHECK_SCAN_RECORD) \
 	    --output $(CHECK_FAULTY)/scan_chains.svh --order $(CHECK_FAULTY)/scan_chains.txt > /dev/null
 	python3 checks/bad_inputs.py cut-scan-enable --source $(CHECK_NETLIST) --order $(CHECK_FAULTY)/scan_chains.txt \
@@ -249,6 +292,10 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	$(call expect_failure,divider,check-divider CHECK_CLOCK_RESET=$(CHECK_FAULTY)/ppe_clock_reset.sv); \
 	$(call expect_failure,xprop,check-xprop \
 	    CHECK_RTL="$(filter-out %/ppe_output.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_output.sv"); \
+	$(call expect_failure,record_reset,check-record-reset \
+	    CHECK_RTL="$(filter-out %/ppe_output.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_output.sv"); \
+	$(call expect_failure,reset_start,check-reset-start \
+	    CHECK_RTL="$(filter-out %/ppe_sequencer.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_sequencer.sv"); \
 	$(call expect_failure,scan,check-scan CHECK_NETLIST=$(CHECK_FAULTY)/scan_cut.v); \
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED) CHECK_SIGNOFF_PARASITICS=); \
 	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
