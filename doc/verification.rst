@@ -118,7 +118,7 @@ length, and the bench asserts them at random points of a cycle unless the row na
    * - a record waiting at the port through ``rst_core_n``
      - check-record-reset
      - The same with a record on the port as the reset falls. It must be dropped whole with
-       ``est_valid`` at 0 from the third edge. This fails (see below).
+       ``est_valid`` at 0 from the third edge (see below).
    * - ``smp_``, ``sched_`` and ``est_ready`` in the first cycle after ``presetn``
      - core_reset
      - A record waiting at the port is taken by ``est_ready`` in the first ``clk_core`` cycle after
@@ -164,13 +164,14 @@ length, and the bench asserts them at random points of a cycle unless the row na
        taken, only one that started earlier may be cut, and a write acts exactly when it started
        after the fall and was not refused.
 
-One reset requirement is missed. With a record waiting at the port, ``est_valid`` is still 1 after
-the third ``clk_core`` edge after ``rst_core_n`` falls, and drops after the fourth. The
-specification (Core reset) requires 0 from the third edge. The two-flop synchronizer asserts the
-synchronized reset after the second edge, the registered ``rst_core`` follows after the third, and
-the output register is cleared on the fourth, so an ``est_ready`` sampled on the third edge still
-completes a transfer. The RTL is frozen, so check-record-reset fails and stands on the pending
-list. It runs outside the sign-off command's bench, because a failing bench run stops the coverage
+One reset requirement was missed by the frozen RTL and is now met. With a record waiting at the
+port, ``est_valid`` stayed 1 after the third ``clk_core`` edge after ``rst_core_n`` fell and dropped
+after the fourth, where the specification (Core reset) requires 0 from the third: the two-flop
+synchronizer asserts the synchronized reset after the second edge, the registered ``rst_core``
+follows after the third, and the output register was cleared on the fourth. The output register
+now clears ``est_valid`` from the synchronized reset itself, one edge ahead of ``rst_core``, and
+check-record-reset passes. It stays outside the sign-off command's bench, whose twelve runs are
+taken. It runs outside the sign-off command's bench, because a failing bench run stops the coverage
 and mutant checks.
 
 Coverage and mutants

@@ -42,6 +42,7 @@ module ppe #(
   logic clk_qtr;
   logic clk_lane;
   logic rst_core;
+  logic rst_core_due;
   logic rst_half;
   logic rst_qtr;
   logic core_phase_qtr;
@@ -183,6 +184,7 @@ module ppe #(
     .clk_half       (clk_half),
     .clk_qtr        (clk_qtr),
     .rst_core       (rst_core),
+    .rst_core_due   (rst_core_due),
     .rst_half       (rst_half),
     .rst_qtr        (rst_qtr),
     .core_phase_qtr (core_phase_qtr),
@@ -542,6 +544,7 @@ module ppe #(
     .rst_qtr        (rst_qtr),
     .clk_core       (clk_core),
     .rst_core       (rst_core),
+    .rst_core_due   (rst_core_due),
     .core_phase_qtr (core_phase_qtr),
     .emit           (emit),
     .record         (record),

@@ -7,6 +7,7 @@ module ppe_clock_reset (
   output logic clk_half,
   output logic clk_qtr,
   output logic rst_core,
+  output logic rst_core_due,
   output logic rst_half,
   output logic rst_qtr,
   output logic core_phase_qtr,
@@ -129,9 +130,11 @@ module ppe_clock_reset (
 
   // Register the domain resets
   // rst_core follows the request one cycle late, so all three leave reset on one clk_qtr edge.
+  assign rst_core_due = reset_pin_sync | divided_reset_request;
+
   always_ff @(posedge clk_core) begin
-    rst_core <= reset_pin_sync | divided_reset_request;
-    in_reset <= reset_pin_sync | divided_reset_request;
+    rst_core <= rst_core_due;
+    in_reset <= rst_core_due;
   end
 
   always_ff @(posedge clk_half) begin

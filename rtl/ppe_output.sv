@@ -5,6 +5,7 @@ module ppe_output (
   input  logic         rst_qtr,
   input  logic         clk_core,
   input  logic         rst_core,
+  input  logic         rst_core_due,
   input  logic         core_phase_qtr,
   input  logic         emit,
   input  logic [159:0] record,
@@ -104,6 +105,13 @@ module ppe_output (
       end else if (load_next) begin
         next_loaded <= 1'b1;
       end
+    end
+
+    // Take the record off the port one edge ahead of the rest of the reset
+    // est_valid must be 0 from the third clk_core edge after rst_core_n falls, and rst_core
+    // reaches the port's registers only on the fourth.
+    if (rst_core_due) begin
+      est_valid <= 1'b0;
     end
   end
 
