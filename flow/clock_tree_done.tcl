@@ -181,7 +181,8 @@ $tap_net setDoNotTouch 1
 # Delay a clock's tree at its root until its insertion at the slow corner lies in its window
 # The window is read as the clock-tree check reads insertion: the latest arrival of each register
 # clock pin, without the derates. Its mean must reach the floor and its latest sink must stay
-# under the cap, with 3 ps and 8 ps kept for the difference between this estimate and extraction.
+# under the cap, with 6 ps and 8 ps kept for the difference between this estimate and extraction
+# (the sign-off read the divided trees' means 4 to 5 ps earlier than this estimate in run r06).
 # Each step puts one more small buffer in front of the tree's first cells, in whichever of a few
 # cells lands best, or none where no step helps. A divided tree stops as soon as it lies in its
 # window, and clk_core goes on while the cap allows, so that clk_core's registers launch as late
@@ -210,7 +211,7 @@ proc remove_delay {inst} {
 
 proc pad_clock {clock load_pins fill} {
     lassign [dict get $::clock_targets $clock] cap floor
-    set floor [expr {$floor + 3.0}]
+    set floor [expr {$floor + 6.0}]
     set cap [expr {$cap - 8.0}]
     set db [ord::get_db]
     for {set step 0} {1} {incr step} {
@@ -263,6 +264,136 @@ proc pad_clock {clock load_pins fill} {
     }
 }
 
+# Speed up the branches of a tree's latest registers where they pass the cap
+# The tree builder balances a long branch with weak trunk cells. Each repeater on the clock path
+# of the registers within 5 ps of the latest one goes to low Vt and, if it is still late, to the
+# next drive size, so that the spread narrows from above. The padding cells stay as chosen.
+set ::buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+proc speed_late_branches {clock} {
+    lassign [dict get $::clock_targets $clock] cap floor
+    set cap [expr {$cap - 8.0}]
+    set db [ord::get_db]
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [late_summary $clock slow] lowest mean highest
+        if {$highest <= $cap} {
+            break
+        }
+
+        # Collect the repeaters on the latest registers' clock paths
+        set repeaters {}
+        foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+                continue
+            }
+            if {[get_property [$pin instance] is_memory] || [rise_arrival $pin $clock slow] < $highest - 5.0} {
+                continue
+            }
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            foreach path_pin [$path pins] {
+                if {[get_property $path_pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_full_name [$path_pin instance]]
+                if {[string match *_delay* $cell] || [dict exists $repeaters $cell]} {
+                    continue
+                }
+                set master [get_property [get_lib_cells -of_objects [$path_pin instance]] name]
+                if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([RL])$} $master -> size flavour]} {
+                    dict set repeaters $cell [list $size $flavour]
+                }
+            }
+        }
+
+        # Take each to low Vt, or else one size up
+        set changed 0
+        dict for {cell entry} $repeaters {
+            lassign $entry size flavour
+            set index [lsearch -exact $::buffer_sizes $size]
+            set next [expr {$index < 0 ? "" : [lindex $::buffer_sizes [expr {$index + 1}]]}]
+            if {$flavour eq "R"} {
+                set master ${size}_ASAP7_75t_L
+            } elseif {$next ne ""} {
+                set master ${next}_ASAP7_75t_L
+            } else {
+                continue
+            }
+            [[ord::get_db_block] findInst $cell] swapMaster [$db findMaster $master]
+            incr changed
+        }
+        estimate_parasitics -placement
+        puts "$clock: sped up $changed repeaters on the latest branches in round $round"
+        if {$changed == 0} {
+            break
+        }
+    }
+    lassign [late_summary $clock slow] lowest mean highest
+    puts [format "%s: latest arrival %.1f to %.1f ps, mean %.1f ps at the slow corner after speeding the latest branches" \
+        $clock $lowest $highest $mean]
+}
+
+# Delay the earliest leaves of a tree whose mean stays under its floor
+# Where a root step would push the latest sink over the cap, the tree's spread is too wide for its
+# window. A delay buffer in front of each early leaf driver, earliest leaves first, then raises
+# the mean and narrows the spread without moving the latest sink.
+proc lift_early_leaves {clock} {
+    lassign [dict get $::clock_targets $clock] cap floor
+    set floor [expr {$floor + 6.0}]
+    set cap [expr {$cap - 8.0}]
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [late_summary $clock slow] lowest mean highest
+        if {$mean >= $floor} {
+            break
+        }
+
+        # Group the registers by the repeater that drives their clock pins
+        set leaves {}
+        set sinks 0
+        foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} {
+                continue
+            }
+            set cell [$pin instance]
+            if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+                continue
+            }
+            incr sinks
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set driver_cell [get_cells -of_objects $driver]
+            if {![is_clock_repeater [get_property [get_lib_cells -of_objects $driver_cell] name]]} {
+                continue
+            }
+            dict lappend leaves [get_full_name $driver_cell] [rise_arrival $pin $clock slow]
+        }
+
+        # Lift the earliest leaves until the mean should reach the floor
+        set ranked {}
+        dict for {leaf arrivals} $leaves {
+            lappend ranked [list $leaf [tcl::mathfunc::max {*}$arrivals] [llength $arrivals] \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+        }
+        set wanted [expr {($floor - $mean) * $sinks}]
+        set lifted 0
+        foreach entry [lsort -real -index 3 $ranked] {
+            lassign $entry leaf latest count
+            if {$wanted <= 0 || $latest + 16.0 > $cap} {
+                continue
+            }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $leaf/A] -buffer_name ${clock}_leaf_delay \
+                -net_name ${clock}_leaf_delayed
+            set wanted [expr {$wanted - 13.0 * $count}]
+            incr lifted
+        }
+        estimate_parasitics -placement
+        puts "$clock: lifted $lifted early leaves in round $round"
+        if {$lifted == 0} {
+            break
+        }
+    }
+    lassign [late_summary $clock slow] lowest mean highest
+    puts [format "%s: latest arrival %.1f to %.1f ps, mean %.1f ps at the slow corner after lifting early leaves" \
+        $clock $lowest $highest $mean]
+}
+
 # Time the padding without the derates, as the check reads insertion
 # The constraints are read again below, which sets the derates back.
 unset_timing_derate
@@ -275,6 +406,8 @@ pad_clock clk_core $tree_pins 1
 foreach {clock mux_name} $::divided_roots {
     set root_net [get_nets -of_objects [get_pins $mux_name/Y]]
     pad_clock $clock [get_pins -of_objects $root_net -filter "direction == input"] 0
+    speed_late_branches $clock
+    lift_early_leaves $clock
 }
 
 # Hold each SRAM clock within the skew limit of its tree's latest register
