@@ -12,13 +12,13 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - commit
      - width
      - stage reached
-     - WNS clk_core / clk_half / clk_qtr / pclk (ps)
+     - WNS clk_core / clk_half / clk_qtr / pclk at SS (ps)
      - TNS (ps)
      - hold
      - overflow
      - DRC
      - cells
-     - utilization
+     - cell area (um2)
    * - :doc:`r01_width_trial`
      - a84ad0f
      - 2
@@ -29,7 +29,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - not run
      - not run
      - 69,477 placed
-     - 57.3% placed
+     - not recorded
    * - :doc:`r02_place_w1`
      - c4421c6
      - 1
@@ -40,18 +40,75 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - not run
      - not run
      - 55,465 placed
-     - 54.6% floorplan, 58.3% placed
-
+     - 7,425.4 synthesized
    * - :doc:`r03_first_full_pass`
      - 533bf7a
      - 1
-     - GDS, whole sign-off
-     - +25.7 / +172 / +209 / +5254 (SS, extracted)
+     - GDS, whole sign-off (OPEN)
+     - +25.7 / +172 / +209 / +5254
      - 0
      - +29.7 SS, +10.2 FF; shift +16.5 SS, +8.6 FF
-     - none (205 edges over adjusted capacity, all with free tracks)
+     - none
      - 0
      - 59,054 routed
-     - 59.6% routed
+     - 8,661.1
+   * - :doc:`r04_hold_structure`
+     - first versions of d5722f4 to 6bd70f2
+     - 1
+     - GDS, whole sign-off (FAIL: gatesim, record)
+     - +25.8 (worst group)
+     - 0
+     - +24.2 SS, +12.6 FF; shift +34.3 SS, +12.6 FF
+     - none
+     - 0
+     - 57,943 routed
+     - 8,545.7
+   * - :doc:`r05_delay_cells`
+     - as r04, with the cell list of 14ac703
+     - 1
+     - GDS, flow reports only
+     - +14.2 (flow, extracted)
+     - 0
+     - +2.5 before and +11.9 after the repair (flow)
+     - none
+     - not run
+     - not measured
+     - not measured
+   * - :doc:`r06_clock_window`
+     - 14ac703
+     - 1
+     - GDS, whole sign-off (FAIL: record)
+     - +21.1 (worst group)
+     - 0
+     - +15.5 SS, +8.7 FF; shift +36.5 SS, +10.7 FF
+     - none
+     - 0
+     - 56,994 routed
+     - 8,478.7
+   * - :doc:`r07_late_branch`
+     - 7876d07, with the leaf lifting of f9e85c6 alone
+     - 1
+     - GDS, flow reports only
+     - +19.3 (flow, extracted)
+     - 0
+     - +9.9 after the repair (flow)
+     - none
+     - not run
+     - not measured
+     - not measured
+   * - :doc:`r08_signoff_pass`
+     - f9e85c6
+     - 1
+     - GDS, whole sign-off (PASS)
+     - +28.9 / +125.9 / +185.6 / +582.0
+     - 0
+     - +29.0 SS, +10.0 FF; shift +29.0 SS, +8.6 FF
+     - none
+     - 0
+     - 57,837 routed
+     - 8,508.5
 
-"cells" counts placed standard cells without taps, fill and decap.
+"cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
+WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
+the crossing report on the sign-off's extraction. Runs r05 and r07 were judged on the flow's own
+extracted figures before the sign-off and were not signed off.
