@@ -38,8 +38,9 @@ bench run that covers it.
      - Divider clocked from an early trunk tap (at most 110 ps at SS), its flops are the divided
        trees' roots and are left out of ``clk_core``'s skew and mean. Phase flags come from a second
        counter on the balanced tree.
-     - Own clock-tree check on the routed layout (r03): divider tap 51 ps, clk_core skew 16 ps;
-       sign-off hold at FF +10.2 ps on every path. Passes.
+     - Own clock-tree check on the routed layout (r08): divider tap 72.9 ps, ``clk_core`` skew
+       52.0 ps at SS with the SRAM macros (clocked one level early) and 29.8 ps at FF; sign-off hold
+       at FF +10.0 ps on every path, and the phase-flag paths in the crossing report. Passes.
    * - R3
      - Over the sample-buffer block, 32 mW of macros in about 7,500 um2 (4.5 W/mm2) gave an
        estimated static drop of 3.7 to 3.9% against 2.5%.
@@ -47,7 +48,7 @@ bench run that covers it.
      - Straps over the west block sized for that density; drop analysed from the first floorplan
        with the bumps as sources.
      - IR analysis at the first floorplan (1.02%, r02) and sign-off ``ir`` fed at the bumps
-       (1.25%, r03). Passes.
+       (1.26%, r08). Passes.
    * - R4
      - ``presetn`` cleared the held APB address, data and direction while ``clk_qtr`` could still
        sample them, so a late ``clk_qtr`` edge acted on a cleared address with cleared data.
@@ -56,7 +57,7 @@ bench run that covers it.
        only the request and the slave's state.
      - Bench: ``presetn`` in each ``pclk`` cycle of a write and a read, at every ``clk_qtr`` phase;
        the access is done whole or not at all. Passes (schedule run with the ``presetn`` sweep at 8
-       phases, reset_sweep).
+       phases, reset_sweep; sign-off bench and gate-level runs of r08).
    * - R5
      - A synchronous crossing that meets timing can still act several times or not at all: one
        record left as up to four est transfers, a one-cycle ``clk_core`` decision was missed three
@@ -94,12 +95,15 @@ bench run that covers it.
      - low
      - Sequencer budgeted at 3,000 cells with a clock gate for each store entry.
      - Cell count for each unit at the first synthesis: the sequencer is 1,960 cells (run r01).
+       Passes.
    * - R10
      - Divided-to-core paths into a macro pin miss hold at FF by 23 ps, because the macro's 55 ps
        hold (with derate) does not shrink with the corner.
      - low
      - Room for up to five hold buffers on each of the 1,052 sample-buffer inputs.
-     - Hold at SS and FF in the first full pass (r03): sign-off slack passes, +10.2 ps at FF.
+     - Hold at SS and FF on every routed run: sign-off slack passes, +10.0 ps at FF (r08). The
+       SRAM clocks now run one tree level ahead of their registers, which took the macro inputs
+       from 963 hold buffers (r03) to 373 hold cells (r08); see runs r04 and r08.
    * - C1
      - The sign-bit correlator scored a burst rotated by 90 degrees like a random offset, and one
        rotated by 180 degrees as 0, so bursts with an unknown carrier phase or exchanged
