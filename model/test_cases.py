@@ -57,7 +57,10 @@ def fresh(tmp_path_factory):
 
 def test_committed_cases_are_current(fresh):
     assert CASES.is_dir(), "tests/cases is missing"
-    stale = differences(fresh, CASES) + differences(CASES, fresh)
+    # Compare only what the generator writes; other folders hold hand-written inputs of other checks
+    generated = set(make_cases.CASES) | {"README.rst"}
+    extra = [name for name in differences(CASES, fresh) if name.split("/")[0] in generated]
+    stale = differences(fresh, CASES) + extra
     assert not stale, f"regenerate with {make_cases.COMMAND}: {stale}"
 
 
