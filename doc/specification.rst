@@ -633,23 +633,24 @@ divider's clock to output and the bypass mux, plus the divided tree:
 
    * - part
      - plan at SS
-     - run r03 at SS
+     - run r08 at SS
    * - tap on the ``clk_core`` trunk
      - at most 110 ps
-     - 51 ps
+     - 73 ps
    * - divider flop and bypass mux (fast cells)
      - about 70 ps
-     - 89 ps (mux output at 140 ps)
+     - 94 ps to ``clk_half``, 105 ps to ``clk_qtr`` (mux outputs at 167 and 178 ps)
    * - divided tree, 2,100 to 2,700 sinks like ``clk_core``'s, five buffer levels of about 48 ps
      - about 240 ps
-     - 258 to 287 ps
+     - 172 to 236 ps
    * - latest sink
      - 420 ps
-     - 426.6 ps
+     - 403.0 ps
 
-The tap limit is the remainder, 420 - 70 - 240 = 110 ps. In run r03 the flow padded the divided
-roots with delay buffers until the mean reached its floor, which made the trees deeper than
-planned, and the latest ``clk_half`` sink ends 6.6 ps over the cap.
+The tap limit is the remainder, 420 - 70 - 240 = 110 ps. In run r08 the divider and its muxes take
+24 to 35 ps more than planned, which the shallower divided trees make up. The flow added no delay
+buffers at the divided roots. It sped up the repeaters on the latest ``clk_half`` branches and
+lifted its earliest leaves, so the latest divided sink ends 17 ps under the cap.
 
 The dividers are a 2-bit counter on ``clk_core``. clk_half and clk_qtr are its inverted bits, so
 both rise on the ``clk_core`` edge on which the count wraps to 0. Each passes a clock mux that
@@ -818,9 +819,9 @@ of 16.72 x 21.60 um). The core's edges lie on a 2.16 um grid, the smallest commo
      - 54.6%
 
 The run record *r02: floorplan and placement at width 1* fixed this outline (die 28,576.8 um2),
-and the locked limits hold the die area to at most 28,577 um2 as a goal. The netlist of run r03
-(51,342 cells, 7,446.9 um2) gives the same outline at 54.7%. Placement, the clock trees and hold repair
-then raised the utilization to 59.6% (r03).
+and the locked limits hold the die area to at most 28,577 um2 as a goal. The netlist of run r08
+(51,200 cells, 7,433.7 um2) gives the same outline at 54.7%. Placement, the clock trees and hold
+repair then raised the utilization to 59.0%, with 57,837 placed cells of 8,508.5 um2 (r08).
 
 Macro sites and the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -932,8 +933,8 @@ strap's resistance for each um. At 6.4 uA/um2 (4.5 W/mm2 at 0.70 V):
 
 The strap pitch of 5.4 um (twenty rows) keeps the rails, whose drop grows as the square of the
 distance between feeds, below half a millivolt. The sum leaves out the vias and the crowding of the
-current into the two straps under each pad, which the sign-off's analysis includes. It reads 1.25%
-(8.8 mV) on the workload (r03). The 64x256 macros draw their 8 mW each through their M4 supply
+current into the two straps under each pad, which the sign-off's analysis includes. It reads 1.26%
+(8.8 mV) on the workload (r08). The 64x256 macros draw their 8 mW each through their M4 supply
 pins, so they get a grid of their own, 0.504 um M5 straps every 2.16 um, joined to the M6 straps
 above. The 128x64 macros, at 3 mW, get 0.12 um straps at the same pitch.
 
