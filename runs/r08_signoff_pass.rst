@@ -197,9 +197,22 @@ Worst setup and hold slack for each clock pair with a path (ps), on the sign-off
    shift  ff  clk_core  clk_core      889.5       8.6
 
 The asynchronous pairs (``pclk`` with ``clk_core`` and ``clk_qtr``) have only the bounded setup
-paths; their hold is not timed by design. ``make timing-triage`` found no failing path in the
-sign-off's reports or the check's path files; its nearest groups are shift FF hold at
-``u_capture`` scan inputs (8.6 ps) and func SS setup in ``u_correlator`` (28.9 ps).
+paths; their hold is not timed by design.
+
+``make timing-triage`` found no failing path in the sign-off's reports or the check's path files;
+its nearest groups are shift FF hold at ``u_capture`` scan inputs (8.6 ps) and func SS setup in
+``u_correlator`` (28.9 ps). The first rows of its table on the sign-off's reports:
+
+.. code-block:: text
+
+   Sign-off reports: 140 paths, 0 failing, 65 under 50 ps
+
+   scene     check launch    capture   unit             endpoint class  paths  fail  worst ps
+   func FF   hold  clk_qtr   clk_qtr   u_sequencer      scan input          4     0      10.0
+   func FF   hold  clk_half  clk_half  u_accum          scan input          2     0      10.4
+   func FF   hold  pclk      pclk      u_apb/u_slave    other               5     0      10.7
+   func FF   hold  clk_half  clk_half  u_replay         scan input          2     0      11.1
+   func FF   hold  clk_core  clk_core  u_sched_queue    scan input          4     0      11.2
 
 Own checks
 ----------
