@@ -30,6 +30,8 @@ def unreset_output(source, output):
     """est_valid kept through the core reset, so that it starts unknown."""
     text = replace_once(source.read_text(), "      est_valid     <= 1'b0;\n", "      est_valid     <= est_valid;\n",
                         "output")
+    text = replace_once(text, "    if (rst_core_due) begin\n      est_valid <= 1'b0;\n", "    if (rst_core_due) begin\n",
+                        "output's early clear")
     output.write_text(text)
 
 
