@@ -107,6 +107,17 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,837 routed
      - 8,508.5
+   * - :doc:`r09_release`
+     - 3cc008d, clean checkout
+     - 1
+     - GDS, whole sign-off and release run (PASS)
+     - +28.9 / +125.9 / +185.6 / +582.0
+     - 0
+     - +29.0 SS, +10.0 FF; shift +29.0 SS, +8.6 FF
+     - none
+     - 0
+     - 57,837 routed
+     - 8,508.5
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

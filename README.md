@@ -5,9 +5,10 @@ receiver. For every dual-polarization QPSK burst it finds the sync word, replays
 times through an interpolator, a phase rotator and a Jones multiplier, and takes a Newton step on
 timing, frequency, phase and the 2x2 Jones matrix after each pass. The estimate leaves on a 160-bit
 valid/ready port. The block is one flat level, `ppe`, in ASAP7 at 1.0625 GHz, with seven SRAM
-macros. Release 1.0 of the block is signed off on run [r08](runs/r08_signoff_pass.rst): the sign-off
-command gives SIGNOFF PASS in both modes at SS and FF, every project check passes, and
-[signoff/pending](signoff/pending) is empty (see "Status").
+macros. Release 1.0 of the block is signed off on run [r08](runs/r08_signoff_pass.rst), and a clean
+checkout reproduced it in the release run [r09](runs/r09_release.rst): the sign-off command gives
+SIGNOFF PASS in both modes at SS and FF, also with `--release`, every project check passes, and
+[signoff/pending](signoff/pending) is empty (see "Status" and the [release note](doc/release.rst)).
 
 ![Routed layout of ppe (run r08): the sample buffer's four macros on the west side, the training and seed macros on the east edge](runs/r08_final.png)
 
@@ -98,10 +99,10 @@ It runs the model tests, the sign-off command's lock, design, bench, coverage an
 synthesis and the flow through placement (which stops on a constraint that names nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the equivalence proof of the
 placed netlist against the RTL, the early sign-off of the constraints and taps, and the floorplan
-and scan check. It takes about 10 minutes.
+and scan check. It takes about 8 minutes on this machine (a clean clone of commit 1a93651).
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the whole sign-off and then
-the own checks (`make own-checks`). `make handoff` then writes the hand-off views into
+the own checks (`make own-checks`), in about 27 minutes (run r09). `make handoff` then writes the hand-off views into
 `build/handoff/` from that database: GDS, LEF, Liberty at SS and FF timed to clk_core and pclk, the
 netlist, the sign-off's SPEF at SS and FF, and each mode's SDC at each corner with the port budgets
 resolved ([integration notes](doc/integration.rst)). Other targets: `make test`, `make cases`,
