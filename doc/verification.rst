@@ -190,7 +190,13 @@ macro, and only a taken burst reach the seed table. The main bench may not reach
 design, so these checks run as an extra bench of the sign-off configuration (the workload and
 reset_sweep runs again), which counts for coverage and mutants but not at a release.
 
-Two mutants survive, and no port, register read or bench assertion can show them:
+A second draw of mutants (``--seed 2``, for review only) was caught 25 of 30 times and 18 of 20
+in control logic, under the 85% bar. Its survivors (in ``ppe_clock_mux``, ``ppe_replay``,
+``ppe_solver_shift``, ``ppe_solver``, ``ppe_capture`` and ``ppe_correlator``, and the clock pin of a
+sample-buffer macro) have not yet been given better tests, and are open.
+
+Two mutants of the recorded draw survive, and no port, register read or bench assertion can show
+them:
 
 .. list-table::
    :header-rows: 1
