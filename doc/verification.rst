@@ -38,7 +38,9 @@ Testbench runs
    * - short_program
      - a program of its own: sync threshold at the peak and 2 above it in every lane, peaks on
        every real and imaginary term of the metric, held records, starts at the end of a capture,
-       a full queue, age-outs, EMIT into a full record register, sequence-number wrap
+       a full queue, age-outs, EMIT into a full record register, sequence-number wrap, and a
+       sync word placed only past position 447 with valid paused before the last word, which
+       must not be found
    * - schedule
      - missing, late, stale and doubled schedule words, five silent slots and a burst; ``presetn``
        in mid-traffic and in every ``pclk`` cycle of a write and a read at eight phases
@@ -183,20 +185,75 @@ release, catches 29 of 30 and 17 of 20.
 
 The two mutants that the own bench misses, a sample-buffer macro's chip enable stuck at 1 and the
 training-store read enable set in reset, read a macro right after reset and change nothing else.
-The macro use checks in ``tb/ppe_tb_macros.sv`` catch both. They are bound into the macro models
-and fail on any macro read between the end of a core reset and the first burst start, because the
-specification lets only replay of a busy half read the sample buffer, only a pass read a training
-macro, and only a taken burst reach the seed table. The main bench may not reach inside the
-design, so these checks run as an extra bench of the sign-off configuration (the workload and
-reset_sweep runs again), which counts for coverage and mutants but not at a release.
+The macro checks in ``tb/ppe_tb_macros.sv`` catch both. They are bound into the macro models, and
+the main bench may not reach inside the design, so they run as an extra bench of the sign-off
+configuration (the workload, reset_sweep and core_reset runs again), which counts for coverage and
+mutants but not at a release. Each check fails the run as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - fails on
+   * - macro reads after reset
+     - any macro read between the end of a core reset and the first burst start, because the
+       specification lets only replay of a busy half read the sample buffer, only a pass read a
+       training macro, and only a taken burst reach the seed table
+   * - sample-buffer read length
+     - more than 1,100 ``clk_core`` cycles of reads of one sample-buffer macro without a pause. A
+       pass reads its 512-symbol window at one symbol per ``clk_half`` cycle (1,024 cycles and the
+       fill, 1,028 in the bench), and the buffer is then idle until the next pass
+   * - macro clock edges
+     - a macro clock that rises while ``clk_core`` is low, outside the cycle in which
+       ``test_mode`` switches, because every macro runs on ``clk_core`` or a divided clock that
+       rises with it
+   * - macro clock gaps
+     - a macro clock that stays low for more than 40 ns outside a core reset. The slowest clock,
+       ``clk_qtr``, rises every 3.8 ns in function, and in test mode every divided clock is
+       ``clk_core`` at 10 ns
 
 A second draw of mutants (``--seed 2``, for review only) was caught 25 of 30 times and 18 of 20
-in control logic, under the 85% bar. Its survivors (in ``ppe_clock_mux``, ``ppe_replay``,
-``ppe_solver_shift``, ``ppe_solver``, ``ppe_capture`` and ``ppe_correlator``, and the clock pin of a
-sample-buffer macro) have not yet been given better tests, and are open.
+in control logic before the tests below were added. The survivors and what now shows them:
 
-Two mutants of the recorded draw survive, and no port, register read or bench assertion can show
-them:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - test
+   * - ``clk_core`` stuck at 0 at the ``clk_half`` mux (``ppe_clock_mux``), so that test mode
+       stops ``clk_half``
+     - macro clock gaps, in the core_reset run's test-mode accesses and scan shift, at the
+       training macros
+   * - the pass end taken in DRAIN instead of RUN for the read enable (``ppe_replay``), so that
+       replay reads the sample buffer until the next pass starts
+     - sample-buffer read length
+   * - the clock pin of sample-buffer macro ``u_sbuf_a0`` inverted
+     - macro clock edges
+   * - the correlator's search flag held at 1 after reset (``ppe_correlator``), so that the
+       search goes on past group 27 and decides again at valid cycle 60
+     - short_program's late sync word, whose valid pause lets that second decision reach the
+       capture before the last word
+   * - the capture's decision inverted (``ppe_capture``)
+     - none can show it (see the table of survivors below)
+   * - bit 10 of lane 3's shifter input stuck at 1 (``ppe_solver_shift``)
+     - open
+   * - bit 0 of the covariance exponent inverted (``ppe_solver``)
+     - open
+
+With these tests the second draw is caught 28 of 30 times and 19 of 20 in control logic, with one
+more control mutant proved equivalent. The design's own bench alone catches 25 of 30 and 19 of 20,
+because the first three tests above are macro checks of the extra bench. The two solver mutants
+are still open. Lane 3's shifter carries the imaginary part of the cross covariance and of two
+terms of the inverse, and bit 10 reaches the mantissa only where the shift is under 11. The
+exponent is set by the highest bit of the covariance, and an inverted bit 0 shifts the covariance
+one place too far or too short, which the determinant's own normalization may take up. Every
+burst of the cases comes from the model at one nominal amplitude, so both need bursts at other
+signal levels, which means new model cases, to be tried.
+
+Two mutants of the recorded draw and one of the second draw survive, and no port, register read
+or bench assertion can show them:
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +275,14 @@ them:
        decides before the last word (the RTL assertion ``decision_before_last_word``), so every
        capture finishes in the cycle that writes its 64th word and is no longer live afterwards.
        The mutant changes no signal in any reachable state.
+   * - the capture's decision inverted (``decision_now`` in ``ppe_capture``, second draw)
+     - The mutant sets ``decided`` in the first cycle after a burst start and copies the
+       correlator's found flag and position in every cycle but the one in which ``corr_done`` is
+       1, so after that cycle it holds the values that the design takes in it. The correlator
+       sets them with ``corr_done`` and keeps them until the next burst start. They are read only
+       when the capture finishes, at its 64th word, and ``corr_done`` comes through five
+       registers after the 28th valid cycle, so at least 25 valid cycles earlier. ``decided`` itself
+       gates only that finish, which cannot come before the 64th word either way.
 
 Own checks
 ----------

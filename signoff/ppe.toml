@@ -68,9 +68,9 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word aligned and the slave starts a transfer on psel and holds pready low until it completes (interface, APB)"
 
-# The testbench again with the macro use checks bound into the macro models, which the main
-# bench may not reach; these runs count for coverage and mutants, not at a release
+# The testbench again with the macro use and clock checks bound into the macro models, which the
+# main bench may not reach; these runs count for coverage and mutants, not at a release
 [[extra_bench]]
 top = "ppe_tb"
 files = ["tb/ppe_tb_pkg.sv", "tb/ppe_tb_apb.sv", "tb/ppe_tb_stimulus.sv", "tb/ppe_tb_records.sv", "tb/ppe_tb.sv", "tb/ppe_tb_macros.sv"]
-plusargs = ["+test=workload", "+test=reset_sweep +pclk_phase_ps=7300"]
+plusargs = ["+test=workload", "+test=reset_sweep +pclk_phase_ps=7300", "+test=core_reset +pclk_phase_ps=2500"]

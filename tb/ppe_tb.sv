@@ -1886,6 +1886,44 @@ module ppe_tb;
                    attempts));
   endtask
 
+  // A sync word that fits only at positions 448 to 959, past the 28 groups that the correlator
+  // tests, is not found. Valid pauses after the 62nd word, so that a decision taken from the
+  // later groups would still reach the capture before its last word.
+  task automatic late_sync_checks();
+    logic [63:0] sync;
+    logic [23:0] word;
+    int position;
+    int peak;
+    int found_at;
+
+    sync = quarter_sync(case_config[0]);
+    u_apb.write(ADDR_SYNC_LO, sync[31:0]);
+    u_apb.write(ADDR_SYNC_HI, sync[63:32]);
+    u_apb.write(ADDR_SYNC_THRESHOLD, 32'd128);
+    for (int trial = 0; trial < 4; trial++) begin
+      position = 16 * $urandom_range(28, 58) + $urandom_range(15);
+      for (int attempt = 0; attempt < 10; attempt++) begin
+        build_turned(sync, position, trial, trial + 1);
+        custom_peak(sync, peak, found_at);
+        if (peak < 128)
+          break;
+      end
+      if (peak >= 128)
+        fail($sformatf("late sync at %0d: random symbols peak at %0d", position, peak));
+      word = 24'($urandom());
+      u_stimulus.send_word(word);
+      wait_core_cycles(20);
+      predict(word, OUTCOME_NO_SYNC);
+      u_stimulus.send_paused(61, 12);
+      wait_core_cycles(100);
+    end
+
+    u_apb.write(ADDR_SYNC_LO, case_config[0][31:0]);
+    u_apb.write(ADDR_SYNC_HI, case_config[0][63:32]);
+    u_apb.write(ADDR_SYNC_THRESHOLD, case_config[1][31:0]);
+    note("sync word past position 447 not found, with valid paused before the last word");
+  endtask
+
   task automatic test_short_program();
     int peak;
     int position;
@@ -1940,6 +1978,7 @@ module ppe_tb;
     u_apb.write(ADDR_SYNC_THRESHOLD, case_config[1][31:0]);
     note("sync found at the threshold and not above it, in every lane");
     quarter_turn_checks();
+    late_sync_checks();
 
     // Starts up to three cycles after the 63rd and the 64th valid cycle
     build_shifted(0, 0);

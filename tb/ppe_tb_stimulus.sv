@@ -234,6 +234,24 @@ module ppe_tb_stimulus
     smp_start = 1'b0;
   endtask
 
+  // Send the 64 custom words with valid held low for pause_cycles after word pause_after
+  task automatic send_paused(input int pause_after, input int pause_cycles);
+    @(negedge clk_core);
+    for (int index = 0; index < 64; index++) begin
+      smp_valid = 1'b1;
+      smp_start = index == 0;
+      smp_data = custom_words[index];
+      @(negedge clk_core);
+      if (index == pause_after) begin
+        drive_idle();
+        smp_start = 1'b0;
+        repeat (pause_cycles) @(negedge clk_core);
+      end
+    end
+    drive_idle();
+    smp_start = 1'b0;
+  endtask
+
   task automatic send_burst(input int valid_cycles);
     @(negedge clk_core);
     for (int index = 0; index < valid_cycles; index++) begin
