@@ -59,9 +59,9 @@ Open, and listed as weaknesses rather than misses:
 - 57,837 placed cells against the 52,000 first planned. The rotation-invariant correlator alone is
   about 16,900 cells against 5,000, and 1,551 cells are hold delay cells, 986 of them on the
   `smp_data` inputs, whose capture registers sit late on their leaves.
-- Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst);
-  a second draw of mutants (`--seed 2`) scores 25 of 30, below the 85% bar, and its survivors have
-  not been worked on.
+- Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst).
+  A second draw of mutants (`--seed 2`) is now caught 28 of 30 times with the macro-check bench, but
+  25 of 30 by the main bench alone, under the 85% bar; two solver mutants of that draw are open.
 - The shift-mode port budgets count from a mean that falls between the `clk_core` tree and the
   later divided trees, so a few picoseconds of change can move the reference register and the
   scan ports' hold slack by over 20 ps.
