@@ -88,6 +88,22 @@ check-record-reset saw no fault. The generator of that faulty input now removes 
    triage: rejected, FAIL: .../tests/cases/timing_triage/unparsed_row.rpt:44: unknown row
    PASS: every check rejected its faulty input
 
+Release run after the second-draw tests
+---------------------------------------
+
+The tests for the second mutant draw (commit 8440cdb) change only the testbench, its extra bench
+and the verification chapter. The release run was repeated with them on the same layout, 17
+minutes, and passed again:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+check-reset-start and check-record-reset, which run the testbench, passed with it too.
+
 Not run
 -------
 
