@@ -107,6 +107,11 @@ input_ns = [0.0, 0.500]
 figure = "bench_latency_cycles"
 max = 4648
 
+# Sustained throughput at the closest burst spacing S_min = B(1) = 4,648 cycles, from the workload's FIGURE throughput_bursts_per_mcycle
+[[goal]]
+figure = "bench_throughput_bursts_per_mcycle"
+min = 215.0
+
 # Outline fixed at RTL freeze: 151.20 x 189.00 um, from 54% starting utilization
 [[goal]]
 figure = "die_area_um2"
