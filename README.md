@@ -5,10 +5,12 @@ receiver. For every dual-polarization QPSK burst it finds the sync word, replays
 times through an interpolator, a phase rotator and a Jones multiplier, and takes a Newton step on
 timing, frequency, phase and the 2x2 Jones matrix after each pass. The estimate leaves on a 160-bit
 valid/ready port. The block is one flat level, `ppe`, in ASAP7 at 1.0625 GHz, with seven SRAM
-macros. Release 1.0 of the block is signed off on run [r08](runs/r08_signoff_pass.rst), and a clean
-checkout reproduced it in the release run [r09](runs/r09_release.rst): the sign-off command gives
-SIGNOFF PASS in both modes at SS and FF, also with `--release`, every project check passes, and
-[signoff/pending](signoff/pending) is empty (see "Status" and the [release note](doc/release.rst)).
+macros. Release 1.0 of the block passes the sign-off command on run [r08](runs/r08_signoff_pass.rst),
+and a clean checkout reproduced it in the release run [r09](runs/r09_release.rst): SIGNOFF PASS in
+both modes at SS and FF, also with `--release`. One target of the specification is missed in that
+release, and no check judged it: in scan shift, clk_core's whole domain spreads 122.6 ps at SS
+against the 80 ps skew limit, and its latest sink is at 412.2 ps against clk_core's 350 ps cap (see
+"Status" and the [release note](doc/release.rst)).
 
 ![Routed layout of ppe (run r08): the sample buffer's four macros on the west side, the training and seed macros on the east edge](runs/r08_final.png)
 
@@ -26,7 +28,7 @@ Figures come from the whole sign-off run and the project's own checks on the rou
 | clk_core insertion at SS | at most 350 ps, mean at least 310 | registers 341.5 ps at most, mean 334.6 | met |
 | clk_half insertion at SS | at most 420 ps, mean at least 380 | 403.0 ps at most, mean 385.4 | met |
 | clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.2 ps at most, mean 391.5 | met |
-| skew within each clock, every corner and mode | at most 80 ps | at most 58.7 ps, SRAM macros included | met |
+| skew within each clock, every corner and mode | at most 80 ps | each tree at SS, SRAM macros included: clk_core 52.0 ps, clk_half 58.7, clk_qtr 45.7 (FF: 29.8, 31.7, 20.6); in scan shift, clk_core's whole domain (all three trees) spreads 122.6 ps at SS, 289.6 to 412.2 ps, with its latest sink over clk_core's 350 ps cap (58.0 ps at FF) | missed in shift |
 | divider tap | at most 110 ps at SS | 72.9 ps | met |
 | SLVT share of cells | at most 28% | 0% (LVT 26.0%, RVT 74.0%) | met |
 | static IR drop per rail, fed at the bumps | 2.5% | 1.26% (8.8 mV), estimate | met |
@@ -53,6 +55,12 @@ project's own checks pass (clock trees, crossings, Vt share, divider alignment, 
 resets from random starts, a record through a core reset, scan shift). The RTL was frozen at the
 first full pass and changed once since, for a failing check: `est_valid` now drops on the third
 `clk_core` edge of a core reset, as the specification requires (commit 7876d07).
+
+Missed: in scan shift the bypass muxes put the clk_half and clk_qtr registers on clk_core, so
+clk_core's domain in shift is all three trees, 7,208 register and SRAM clock pins. The own
+clock-tree check printed that domain as a figure only. At SS it spreads 122.6 ps (289.6 to
+412.2 ps) against the 80 ps skew limit, and its latest sink is 62 ps over clk_core's 350 ps cap.
+At FF it spreads 58.0 ps.
 
 Open, and listed as weaknesses rather than misses:
 
