@@ -18,6 +18,19 @@ if {[regexp -line {^\s*set_max_transition.*-clock_path} $sdc_text]} {
     exit 1
 }
 
+# Find the registers that the port budgets count from
+# The constraints name a reference register for each clock with ports, the one nearest the mean
+# arrival; the check prints it and its arrival with the trees' figures.
+set references {}
+foreach {clock variable} {clk_core core_reference pclk apb_reference} {
+    if {![info exists ::$variable] || [lsearch -exact [set ::$variable] -reference_pin] < 0} {
+        puts "FAIL: $check_sdc sets no reference register for $clock's port budgets"
+        exit 1
+    }
+    set reference [set ::$variable]
+    lappend references $clock [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
+}
+
 # Measure the tree without the OCV derates, which are a margin of the timing checks
 # Each pin's figure is its late clock arrival as the timer gives it, with the largest pin loads of
 # the Liberty and the constraints' driving cell at the clock port. The skew is the spread of these
@@ -139,21 +152,52 @@ foreach tree {clk_core clk_half clk_qtr pclk divider} {
     puts $row
 }
 
-# Whole clk_core in shift mode, for information
+# Whole clk_core domain in shift mode
+# In shift the bypass muxes pass clk_core to the divided trees, so clk_core's domain is all three
+# trees, SRAM clock pins included and the divider flops left out as above. The domain is held to
+# clk_core's own limits: every sink at most 350 ps at SS, and a spread of at most 80 ps at every
+# corner (Specification, Clocking).
 if {$check_mode eq "shift"} {
     set arrivals {}
     foreach tree {clk_core clk_half clk_qtr} {
         if {[dict exists $groups $tree]} {
             lappend arrivals {*}[lmap sink [dict get $groups $tree] {lindex $sink 1}]
+        } else {
+            lappend errors "no clock pins on $tree in the shift domain"
         }
     }
     if {[llength $arrivals]} {
-        set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-        set row [format "%-6s %-3s %-9s %6d %35s %7.1f  %-40s %s" $check_mode $check_corner all_core \
-            [llength $arrivals] "" $spread "three trees on clk_core" "figure only"]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set spread [expr {$latest - $earliest}]
+        set max_limit [lindex [dict get $insertion_limits clk_core] 0]
+        set limits "skew <= $skew_limit"
+        set misses {}
+        if {$spread > $skew_limit} {
+            lappend misses "skew"
+        }
+        if {$check_corner eq "ss"} {
+            append limits ", max <= $max_limit"
+            if {$latest > $max_limit} {
+                lappend misses "max"
+            }
+        }
+        set verdict [expr {[llength $misses] ? "MISS [join $misses ,]" : "ok"}]
+        if {[llength $misses]} {
+            incr failures
+        }
+        set row [format "%-6s %-3s %-9s %6d %8.1f %8.1f %8.1f %7.1f  %-40s %s" $check_mode $check_corner all_core \
+            [llength $arrivals] $earliest $mean $latest $spread $limits $verdict]
         puts $table $row
         puts $row
     }
+}
+foreach {clock pin} $references {
+    set row [format "%-6s %-3s port budgets of %s count from %s at %.1f ps" $check_mode $check_corner $clock \
+        [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    puts $table $row
+    puts $row
 }
 close $table
 

@@ -118,6 +118,17 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,837 routed
      - 8,508.5
+   * - :doc:`r10_shift_domain`
+     - f9e85c6 layout, check as committed with this record
+     - 1
+     - own clock-tree check on r08's layout (FAIL: shift domain)
+     - as r08
+     - 0
+     - as r08
+     - none
+     - 0
+     - 57,837 routed
+     - 8,508.5
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
