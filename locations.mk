@@ -15,7 +15,7 @@ KIT_LIB_DIR = $(KIT_DIR)/lib/NLDM
 KIT_CELL_MODEL_DIR = $(KIT_DIR)/verilog/stdcell
 KIT_LAYERS = $(KIT_DIR)/KLayout/asap7.lyt
 
-# Python with KLayout's module, for the scripts that edit or read a GDS
+# Python with KLayout's module, for the scripts that edit a GDS or draw the layout
 KLAYOUT_PYTHON = $(call location,PYTHON_EXE,a Python 3 that imports klayout)
 
 # The sign-off command's install, whose constraint helper the mode constraints source
