@@ -142,9 +142,7 @@ flow-check: $(FLOW_RESULTS)/3_place.odb
 # DEF views written beside the stages' databases
 $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb ;
 
-# Picture of the placed or final layout, drawn by openroad from the DEF
+# Picture of the placed or final layout, cells colored by unit, drawn by KLayout from the DEF
 PICTURE_STAGE ?= 3_place
-flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_WORK)/ppe_$(PICTURE_STAGE).png \
-	    $(FLOW_MAKE) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl \
-	    RUN_LOG_NAME_STEM=picture_$(PICTURE_STAGE)
+flow-picture: $(FLOW_RESULTS)/$(PICTURE_STAGE).def flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $< --lef-dir $(KIT_LEF_DIR) --output $(FLOW_WORK)/ppe_$(PICTURE_STAGE).png
