@@ -326,6 +326,19 @@ pair, unit and endpoint class (SRAM input, port, scan input, ``clk_core`` into a
 other). It judges no slack, but stops on a report that it cannot read whole, and
 ``make timing-triage-faulty`` shows it rejecting the faulty reports in ``tests/cases/timing_triage``.
 
+``make hold-buffers`` lists every hold cell on the sign-off command's extraction at FF in both
+modes, with its delay on the worst hold path through it, and counts the cells and their summed
+delay by stage, clock pair and endpoint class. The west port inputs (``smp_`` into the capture
+registers) and the capture registers' writes into the sample-buffer macros stand side by side for
+each stage. A stage is read from its DEF, or from a list of the hold cells that it added (one name
+a line), given ahead of the DEF that contains them. ``make capture-hold`` times each of the 514
+capture registers at SS and FF in both modes: the slack and hold-cell delay of its input path, and
+the slack and natural slack (without its hold cells) of its writes into the sample buffer. From
+these it gives, at FF, how far each register's clock could move earlier without new delay on its
+writes, within the port-register window and ``clk_core``'s skew limit at both corners, and what
+that would save on the inputs. ``make hold-checks-faulty`` shows both rejecting the faulty inputs
+in ``tests/cases/hold_breakdown``.
+
 Not run
 -------
 

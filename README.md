@@ -115,7 +115,8 @@ the own checks (`make own-checks`), in about 27 minutes (run r09). `make handoff
 netlist, the sign-off's SPEF at SS and FF, and each mode's SDC at each corner with the port budgets
 resolved ([integration notes](doc/integration.rst)). Other targets: `make test`, `make cases`,
 `make bench`, `make synth`, `make flow-place`, `make flow-gds`, `make equivalence`,
-`make handoff-faulty`, `make pin-map`, `make timing-triage` and `make hold-buffers`.
+`make handoff-faulty`, `make pin-map`, `make timing-triage`, `make hold-buffers` and
+`make capture-hold`.
 
 The flow after routing runs a scripted repair on the routed database (`flow/eco.tcl`), which
 repairs setup and hold on extracted wires in both modes and reports what it changed, or that
