@@ -114,16 +114,63 @@ check-crossings: $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,SS) $(c
 	$(call run_scenes,crossings,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
 	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
 
-# Hold buffers by stage, clock pair and endpoint class, on the functional mode at FF
+# Hold buffers by stage, clock pair and endpoint class, in both modes at FF
+# Each buffer takes the stage of the first file that names it, in the order given: a stage's DEF,
+# or a list of the buffers that a stage added (one name a line), given ahead of the DEF that holds
+# them. For example HOLD_STAGE_ARGS='--stage "shift hold, tree step=NAMES.txt" --stage "tree step=DEF"'.
+# Both listings use the crossing report's clock-gate views, so that gated registers keep their
+# clock in shift mode, as in the sign-off.
+HOLD_SCENES := func_ff shift_ff
 HOLD_STAGE_DEF ?= $(CHECK_RESULTS)/4_cts.def
-.PHONY: hold-buffers
+HOLD_STAGE_ARGS ?= --stage "tree step=$(HOLD_STAGE_DEF)"
+HOLD_LISTINGS ?= $(foreach scene,$(HOLD_SCENES),$(CHECK_OUT_DIR)/hold_buffers/listing_$(scene).txt)
+CHECK_GATE_FILES = $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,SS) $(call check_seq_views,FF))
+.PHONY: hold-buffers run-hold-buffers hold-buffers-table
 hold-buffers:
-	$(MAKE) --no-print-directory run-hold-buffers CHECK_SCENES=func_ff
-	python3 scripts/hold_buffers.py $(CHECK_OUT_DIR)/hold_buffers/listing_func_ff.txt --stage "tree step=$(HOLD_STAGE_DEF)"
+	$(MAKE) --no-print-directory run-hold-buffers CHECK_SCENES="$(HOLD_SCENES)"
+	$(MAKE) --no-print-directory hold-buffers-table
 
-.PHONY: run-hold-buffers
-run-hold-buffers:
-	$(call run_scenes,hold_buffers,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS))
+run-hold-buffers: $(CHECK_GATE_FILES)
+	$(call run_scenes,hold_buffers,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
+	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
+
+hold-buffers-table:
+	python3 scripts/hold_buffers.py $(HOLD_LISTINGS) $(HOLD_STAGE_ARGS)
+
+# West capture registers: hold on their port inputs and on their writes into the sample buffer
+# The hold figures are at FF in each mode. The SS sessions give the other corner of the clock
+# bounds (the port-register window and clk_core's skew). The margin is the flow's hold repair
+# margin.
+CAPTURE_HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+CAPTURE_HOLD_TABLES ?= $(foreach scene,$(CHECK_SCENES),$(CHECK_OUT_DIR)/capture_hold/capture_$(scene).txt)
+.PHONY: capture-hold run-capture-hold capture-hold-table
+capture-hold:
+	$(MAKE) --no-print-directory run-capture-hold
+	$(MAKE) --no-print-directory capture-hold-table
+
+run-capture-hold: $(CHECK_GATE_FILES)
+	$(call run_scenes,capture_hold,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
+	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
+
+capture-hold-table:
+	python3 scripts/capture_hold.py --margin "$(CAPTURE_HOLD_MARGIN)" $(CAPTURE_HOLD_TABLES) \
+	    --details $(CHECK_OUT_DIR)/capture_hold/registers.txt
+
+# Hold breakdowns of faulty inputs, each of which they must reject
+HOLD_CASES := $(CURDIR)/tests/cases/hold_breakdown
+.PHONY: hold-checks-faulty
+hold-checks-faulty:
+	@mkdir -p $(CHECK_FAULTY)
+	@status=0; \
+	$(call expect_failure,hold_stage_names,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/listing_func_ff.txt \
+	    HOLD_STAGE_ARGS='--stage "shift hold=$(HOLD_CASES)/unparsed_names.txt"'); \
+	$(call expect_failure,hold_listing,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/unparsed_listing.txt); \
+	$(call expect_failure,hold_parasitics,run-hold-buffers CHECK_SCENES=func_ff \
+	    CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
+	$(call expect_failure,capture_table,capture-hold-table CAPTURE_HOLD_TABLES=$(HOLD_CASES)/capture_func_ff.txt); \
+	$(call expect_failure,capture_parasitics,run-capture-hold CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
+	if [ $$status -ne 0 ]; then echo "FAIL: a hold breakdown passed a faulty input"; exit 1; fi; \
+	echo "PASS: the hold breakdowns rejected every faulty input"
 
 # Timing triage
 # The sign-off's path reports and the crossing check's path files, each set in a table of its own
@@ -301,5 +348,8 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
 	$(call expect_failure,crossings_parasitics,check-crossings CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
 	$(call expect_failure,triage,timing-triage TRIAGE_SIGNOFF_REPORTS=$(TRIAGE_CASES)/unparsed_row.rpt); \
+	$(call expect_failure,hold_stage_names,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/listing_func_ff.txt \
+	    HOLD_STAGE_ARGS='--stage "shift hold=$(HOLD_CASES)/unparsed_names.txt"'); \
+	$(call expect_failure,capture_hold,run-capture-hold CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
 	if [ $$status -ne 0 ]; then echo "FAIL: a check passed a faulty input"; exit 1; fi; \
 	echo "PASS: every check rejected its faulty input"
