@@ -113,8 +113,9 @@ foreach entry $::sram_clock_pins {
 # Clock the divider from an early tap of the clk_core trunk
 # The divider flops are the roots of the divided trees. On the balanced tree they would spend
 # about 300 ps of the divided clocks' 420 ps, so a buffer beside the tree's root, fed straight
-# from the clk_core pin, drives them and the muxes' test inputs, which carry clk_core in shift
-# mode. The trunk from it runs to the divider at the divided clocks' centroid.
+# from the clk_core pin, drives them. The trunk from the pin runs to the tree's root at the
+# divided clocks' centroid, beside the divider. The tap also drives the muxes' bypass inputs, so
+# that in shift the divided trees start as early as clk_core reaches the divider.
 set clock_net [[$block findBTerm clk_core] getNet]
 set tap_loads {}
 foreach inst [find_instances $::divider_pattern] {
@@ -148,34 +149,10 @@ puts [format "Early tap: clock_tap_buffer at %.1f %.1f um drives %d pins" $root_
 detailed_placement
 estimate_parasitics -placement
 
-# Feed the muxes' test inputs through a delay like the divider's own clock-to-output
-# In shift mode the muxes pass clk_core from the tap in place of the divider's outputs. Delayed
-# alike, the divided trees end as late in shift as in function, so that the functional hold
-# repair covers the shift paths between the clocks too, and the scan ports see one set of
-# clock arrivals.
-set muxes [lmap {clock mux_name} $::divided_roots {find_instance $mux_name}]
-set test_pins [lmap {clock mux_name} $::divided_roots {get_pins $mux_name/B1}]
-foreach inst $muxes {
-    $inst setDoNotTouch 0
-}
-for {set step 0} {$step < 8} {incr step} {
-    set wanted 0.0
-    foreach {clock mux_name} $::divided_roots {
-        set wanted [expr {max($wanted, [rise_arrival [get_pins $mux_name/A1] clk_core slow])}]
-    }
-    set reached [rise_arrival [lindex $test_pins 0] clk_core slow]
-    if {$reached >= $wanted - 10.0} {
-        break
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $test_pins -buffer_name test_clock_delay \
-        -net_name test_clock_delayed
-    estimate_parasitics -placement
-}
-puts [format "Test clock inputs: %d delay buffers, %.1f ps against %.1f ps at the divider's outputs" \
-    $step $reached $wanted]
-foreach inst [concat $muxes $tap] {
+foreach inst [lmap {clock mux_name} $::divided_roots {find_instance $mux_name}] {
     $inst setDoNotTouch 1
 }
+$tap setDoNotTouch 1
 $tap_net setDoNotTouch 1
 
 # Delay a clock's tree at its root until its insertion at the slow corner lies in its window
@@ -408,6 +385,25 @@ foreach {clock mux_name} $::divided_roots {
     pad_clock $clock [get_pins -of_objects $root_net -filter "direction == input"] 0
     speed_late_branches $clock
     lift_early_leaves $clock
+}
+
+# Estimate clk_core's whole domain in shift against clk_core's cap
+# The tree below each mux serves both modes, so in shift its latest register is the functional one
+# moved by the bypass input's lead on the divider's output. The bypass inputs hang on the early
+# tap itself, since a buffer of their own there lands some 16 ps later than the target, and one
+# on the clk_core pin's net loads that net and delays every clk_core sink by about 7 ps. The target
+# keeps 7 ps under the 350 ps cap for routing and extraction.
+set bypass_target 343.0
+foreach {clock mux_name} $::divided_roots {
+    lassign [late_summary $clock slow] lowest mean latest
+    set divided [rise_arrival [get_pins $mux_name/A1] clk_core slow]
+    set bypass [rise_arrival [get_pins $mux_name/B1] clk_core slow]
+    set shift_latest [expr {$latest + $bypass - $divided}]
+    puts [format "%s: bypass input at %.1f ps, divider output at %.1f ps, latest register %.1f ps in function and \
+        %.1f ps in shift at the slow corner (target %.1f)" $clock $bypass $divided $latest $shift_latest $bypass_target]
+    if {$shift_latest > $bypass_target + 3.0} {
+        puts [format "Warning: %s ends %.1f ps late in shift" $clock [expr {$shift_latest - $bypass_target}]]
+    }
 }
 
 # Hold each SRAM clock within the skew limit of its tree's latest register

@@ -13,6 +13,12 @@ read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 tool_step foretell_extraction
 
+# Note the cells present before the repair
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
+
 # Repair hold in shift, on the routed wires where there are some
 if {$::env(SHIFT_ROUTED)} {
     tool_step repair_routed 5
@@ -23,4 +29,16 @@ if {$::env(SHIFT_ROUTED)} {
     check_placement -verbose
 }
 report_worst_slack -min
+
+# List the cells that the repair added, for the hold-cell breakdown
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+set listing [open $::env(REPORTS_DIR)/${stage}_shift_hold_cells.txt w]
+puts $listing [join $added \n]
+close $listing
+puts "Shift hold repair added [llength $added] cells"
 write_db $::env(RESULTS_DIR)/$stage.odb
