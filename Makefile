@@ -18,8 +18,8 @@ help:
 	@echo "make handoff     the hand-off views from the final database: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make handoff-faulty  the hand-off check on faulty views, which it must reject"
 	@echo "make pin-map     the pin map of the integration notes, from the hand-off LEF"
-	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider, scan shift, four-state reset,"
-	@echo "                 resets from random starts, a record through a core reset"
+	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider on the RTL and the netlist,"
+	@echo "                 scan shift, four-state reset, resets from random starts, a record through a core reset"
 	@echo "make timing-triage  failing and near-critical paths by clock pair, unit and endpoint class"
 
 include locations.mk

@@ -59,6 +59,24 @@ def cut_scan_enable(source, output, order):
     print(f"Scan enable of {victim} tied low")
 
 
+def swapped_clock_mux(source, output):
+    """The clk_half mux with its divider and clk_core inputs swapped, so that clk_half runs at clk_core's
+    rate in the functional mode and stops in test mode."""
+    text = source.read_text()
+    start = text.find("\\u_clock_reset/u_half_mux/u_out ")
+    end = text.find(";", start)
+    if start < 0 or end < 0:
+        raise ValueError("the clk_half mux is not in the netlist")
+    statement = text[start:end]
+    pins = dict(re.findall(r"\.(A1|B1)\(([^()]*)\)", statement))
+    if set(pins) != {"A1", "B1"}:
+        raise ValueError("the clk_half mux has no A1 or B1 connection")
+    other = {"A1": "B1", "B1": "A1"}
+    statement = re.sub(r"\.(A1|B1)\([^()]*\)", lambda pin: f".{pin.group(1)}({pins[other[pin.group(1)]]})", statement)
+    output.write_text(text[:start] + statement + text[end:])
+    print(f"clk_half mux inputs swapped: A1 {pins['B1'].strip()}, B1 {pins['A1'].strip()}")
+
+
 def broken_constraints(source, output):
     """A constraint file that stops the timer."""
     output.write_text(source.read_text() + "\ncreate_clock -name broken -period [get_ports no_such_port]\nnot_a_command\n")
@@ -94,7 +112,8 @@ def handoff_views(source, output, constraints):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "partial-store-clear",
-                                         "cut-scan-enable", "broken-constraints", "handoff-views"])
+                                         "cut-scan-enable", "swapped-clock-mux", "broken-constraints",
+                                         "handoff-views"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--order", help="chain order written by scan_chains.py")
@@ -115,6 +134,8 @@ def main():
             partial_store_clear(source, output)
         elif options.kind == "cut-scan-enable":
             cut_scan_enable(source, output, pathlib.Path(options.order))
+        elif options.kind == "swapped-clock-mux":
+            swapped_clock_mux(source, output)
         elif options.kind == "handoff-views":
             handoff_views(source, output, pathlib.Path(options.constraints))
         else:

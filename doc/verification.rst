@@ -309,6 +309,11 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
    * - check-divider
      - both divided clocks first rise on one ``clk_core`` edge after every reset, from random
        states and after scan shift, in four-state and two-state simulation
+   * - check-divider-netlist
+     - the same trials on the final netlist, with the divided clocks read at register clock pins at
+       the ends of both trees and the scan chains shifting in test mode. The netlist has no delays,
+       so the check covers the divider's logic, its hold at count 3, the clock muxes and the tap's
+       wiring, and leaves their timing to the sign-off
    * - check-scan
      - a pattern shifted through all sixteen chains of the final netlist
    * - check-xprop
