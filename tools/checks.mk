@@ -49,14 +49,15 @@ $(CHECK_CELLS)/done: checks/cell_models.py
 CHECK_POPPY_CELLS = $(foreach model,$(wildcard $(CHECK_CELLS)/asap7sc7p5t_*.v $(CHECK_CELLS)/empty_*.v),-v $(model))
 CHECK_VERILATOR_CELLS = $(foreach model,$(filter-out %SEQ_RVT_TT_220101_R.v %SEQ_RVT_TT_220101_L.v \
     %SEQ_RVT_TT_220101_SL.v,$(wildcard $(CHECK_CELLS)/*.v)),-v $(model))
-CHECK_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+CHECK_VERILATOR_JOBS = $(CHECK_THREADS)
+CHECK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_VERILATOR_JOBS) \
     --x-initial unique --x-assign unique
 
-.PHONY: own-checks check-clock-tree check-crossings check-vt check-divider check-scan check-xprop check-reset-start \
-    check-record-reset
+.PHONY: own-checks check-clock-tree check-crossings check-vt check-divider check-divider-netlist check-scan check-xprop \
+    check-reset-start check-record-reset
 
-own-checks: check-vt check-divider check-xprop check-reset-start check-record-reset check-scan check-clock-tree \
-    check-crossings
+own-checks: check-vt check-divider check-divider-netlist check-xprop check-reset-start check-record-reset check-scan \
+    check-clock-tree check-crossings
 
 # Layout checks in openroad
 # Each mode and corner gets a session of its own, as in the sign-off, because a divided clock's
@@ -231,6 +232,48 @@ check-divider: $(CHECK_CELLS)/done
 	if [ $$status -ne 0 ]; then echo "FAIL: divider alignment"; exit 1; fi; \
 	echo "PASS: divider alignment in all three runs"
 
+# Divider alignment on the layout's netlist
+# The same testbench runs on a ppe_clock_reset that wraps the whole netlist (checks/divider_netlist.sv).
+# The netlist has no delays, so the runs cover the divider's logic, its hold at count 3, the muxes
+# and the clock tap's wiring, and leave the timing to the sign-off. The three runs go side by side,
+# within CHECK_THREADS. Verilator compiles the model unoptimized, which saves minutes of build for
+# seconds of run.
+CHECK_DIVIDER_NETLIST_SOURCES = $(CHECK_MACRO_MODELS) $(CHECK_NETLIST) $(CURDIR)/checks/divider_netlist.sv \
+    $(CURDIR)/checks/divider_tb.sv
+CHECK_DIVIDER_POPPY = poppy sim -nospecify --seed $(CHECK_SEED) --threads 1 --build-threads 1
+
+check-divider-netlist: CHECK_VERILATOR_JOBS = 2
+check-divider-netlist: $(CHECK_CELLS)/done
+	@mkdir -p $(CHECK_OUT_DIR)/divider_netlist
+	@cd $(CHECK_OUT_DIR)/divider_netlist; status=0; \
+	rm -rf obj *.log *.seconds; \
+	test -s $(CHECK_NETLIST) || { echo "FAIL: no netlist at $(CHECK_NETLIST)"; exit 1; }; \
+	echo "Divider alignment on $(CHECK_NETLIST): four states, random two-state start and Verilator"; \
+	( SECONDS=0; timeout 600 $(CHECK_DIVIDER_POPPY) $(CHECK_POPPY_CELLS) $(CHECK_DIVIDER_NETLIST_SOURCES) \
+	    --top divider_tb > four_state.log 2>&1; code=$$?; echo $$SECONDS > four_state.seconds; exit $$code ) & \
+	four_state=$$!; \
+	( SECONDS=0; timeout 600 $(CHECK_DIVIDER_POPPY) --two-state=random:$(CHECK_SEED) \
+	    --two-state-module ppe_clock_reset $(CHECK_POPPY_CELLS) $(CHECK_DIVIDER_NETLIST_SOURCES) \
+	    --top divider_tb > two_state.log 2>&1; code=$$?; echo $$SECONDS > two_state.seconds; exit $$code ) & \
+	two_state=$$!; \
+	echo "Four-state and two-state runs started, building the Verilator model"; \
+	SECONDS=0; \
+	timeout 900 $(CHECK_VERILATOR) -CFLAGS -O0 $(CHECK_VERILATOR_CELLS) $(CHECK_DIVIDER_NETLIST_SOURCES) \
+	    --top-module divider_tb -Mdir obj -o divider_tb > verilator_build.log 2>&1 \
+	    && timeout 300 obj/divider_tb +verilator+seed+$(CHECK_SEED) +verilator+rand+reset+2 > verilator.log 2>&1 \
+	    || { status=1; grep -E "%Error" verilator_build.log | head -5; }; \
+	echo $$SECONDS > verilator.seconds; \
+	echo "Verilator run done, waiting for the simulator's runs"; \
+	wait $$four_state || status=1; \
+	wait $$two_state || status=1; \
+	for run in four_state two_state verilator; do \
+	    grep -E "^(netlist: (start|[0-9])|[0-9]+ trials|PASS|FAIL)" $$run.log 2>/dev/null | sed "s/^/$$run: /"; \
+	    grep -q "^PASS" $$run.log 2>/dev/null && ! grep -q "^FAIL" $$run.log || status=1; \
+	    echo "$$run: $$(cat $$run.seconds 2>/dev/null) s, log $(CHECK_OUT_DIR)/divider_netlist/$$run.log"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL: divider alignment on the netlist"; exit 1; fi; \
+	echo "PASS: divider alignment on the netlist in all three runs"
+
 # Scan shift through every chain of the layout's netlist, in Verilator and in four states
 check-scan: $(CHECK_CELLS)/done
 	@mkdir -p $(CHECK_OUT_DIR)/scan
@@ -332,11 +375,13 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	    --output $(CHECK_FAULTY)/scan_chains.svh --order $(CHECK_FAULTY)/scan_chains.txt > /dev/null
 	python3 checks/bad_inputs.py cut-scan-enable --source $(CHECK_NETLIST) --order $(CHECK_FAULTY)/scan_chains.txt \
 	    --output $(CHECK_FAULTY)/scan_cut.v
+	python3 checks/bad_inputs.py swapped-clock-mux --source $(CHECK_NETLIST) --output $(CHECK_FAULTY)/mux_swapped.v
 	python3 checks/bad_inputs.py broken-constraints --source constraints/ppe_func.sdc \
 	    --output $(CHECK_FAULTY)/broken.sdc
 	@status=0; \
 	$(call expect_failure,vt,check-vt CHECK_DEF=$(CHECK_FAULTY)/slvt.def); \
 	$(call expect_failure,divider,check-divider CHECK_CLOCK_RESET=$(CHECK_FAULTY)/ppe_clock_reset.sv); \
+	$(call expect_failure,divider_netlist,check-divider-netlist CHECK_NETLIST=$(CHECK_FAULTY)/mux_swapped.v); \
 	$(call expect_failure,xprop,check-xprop \
 	    CHECK_RTL="$(filter-out %/ppe_output.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_output.sv"); \
 	$(call expect_failure,record_reset,check-record-reset \
