@@ -129,6 +129,17 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,837 routed
      - 8,508.5
+   * - :doc:`r11_bypass_tap`
+     - 8618880
+     - 1
+     - GDS, whole sign-off (PASS; setup under the release's 25 ps)
+     - +22.1 (worst group)
+     - 0
+     - +36.9 SS, +9.9 FF; shift +18.7 SS, +7.4 FF
+     - none
+     - 0
+     - 57,665 routed
+     - 8,498.3
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
