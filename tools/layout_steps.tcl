@@ -14,6 +14,7 @@ proc even_clock_trees {max_skew} {
 }
 
 # Repair setup and hold on the routed wires, routing and extracting again as needed
-proc repair_routed {hold_margin} {
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $::env(RCX_RULES)]
+proc repair_routed {hold_margin {setup_margin 0}} {
+    repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
 }
