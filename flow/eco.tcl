@@ -51,10 +51,12 @@ time_routed before
 set before [cell_map]
 
 # Repair setup and hold on the routed wires, fillers out of the way
-# The margin is small, because the tree step's repair has kept 5 ps and this extraction reads hold
-# within about a picosecond of the sign-off's.
+# The hold margin is small, because the tree step's repair has kept 5 ps and this extraction reads
+# hold within about a picosecond of the sign-off's. Setup reads about 12 ps worse here than in the
+# sign-off on the correlator's worst paths (10.6 against 22.1 ps in run r11), so the setup target
+# of 16 ps stands for a sign-off setup margin of 25 ps with 3 ps to spare.
 remove_fillers
-tool_step repair_routed 2
+tool_step repair_routed 2 16
 time_routed after
 
 # Repair shift-mode hold the same way
