@@ -141,3 +141,64 @@ bench run that covers it.
      - The swap is held pending and applied only between bursts, shown in ``STATUS``, and training
        writes are refused while it is pending.
      - Bench (swap case): a swap requested in each of the four passes. Passes.
+
+Release 1.1 change
+------------------
+
+Release 1.1 moves the divided trees earlier in scan shift, so that ``clk_core``'s whole domain in
+that mode keeps ``clk_core``'s insertion cap and skew limit, and weighs moving the west port
+registers' clocks. The change was reviewed by reading and arithmetic, with the requirements and the
+plan only, before the layout was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - Moving the ``smp_`` capture registers' clock earlier moves their hold delay onto their writes
+       into the sample buffer. A register moved 48 ps earlier gains about 50 ps of hold on its input
+       and loses about 46 ps on its two to four macro write pins, whose 55 ps hold does not shrink
+       at FF, so the total over both stages hardly changes.
+     - medium
+     - No hold-cell target from the move. The measure is the total over the port inputs and the
+       writes, at SS and FF in both modes, and a register moves only where its writes have natural
+       delay to spare.
+     - Hold-cell breakdown with the port and capture-to-SRAM classes side by side
+       (``make hold-buffers``) and the per-register analysis (``make capture-hold``) on r08 and
+       r12; sign-off hold in both modes at SS and FF (run r12).
+   * - S2
+     - With the divided trees about 65 ps earlier in shift, paths from ``clk_half`` and ``clk_qtr``
+       registers into ``clk_core`` registers and SRAM pins (the replay's address and enables into
+       the sample buffer, the record handshake, scan stitches across trees) lose about 53 ps of
+       hold at SS and 25 ps at FF.
+     - medium
+     - Shift-mode hold repair after the tree and after routing, with the new taps in place, at SS
+       and FF; its cells counted by class.
+     - Sign-off shift hold at SS and FF (+18.6 and +7.4 ps in r12); crossing report; hold-cell
+       breakdown, which gives 57 cells on ``clk_qtr`` paths into the output record, 18 on capture
+       writes and 4 on scan inputs (runs r11 and r12).
+   * - S3
+     - With the divider's count held at 0 in reset, ``clk_half`` would first rise two edges before
+       ``clk_qtr``, a reset entered at count 2 would make ``clk_qtr`` rise alone, and a
+       ``test_mode`` fall while held would make a rising edge.
+     - medium
+     - The count runs on to 3 in reset and is held there, with both divided clocks low. Both first
+       rise on the 3-to-0 edge, and a ``test_mode`` change can only make a falling edge.
+     - Divider alignment after reset and after shift, 200 trials of which 50 follow a scan shift,
+       in three simulations each on the RTL and on the 1.1 layout's netlist
+       (``make check-divider``, ``make check-divider-netlist``). Both pass on run r12.
+   * - S4
+     - The first form of the rule, every shift sink inside ``clk_core``'s own window, could not
+       hold, since ``clk_half``'s 58.7 ps spread does not fit ``clk_core``'s 51.9 ps, and the
+       smallest planned moves left the latest sink at 350.2 ps.
+     - low
+     - Two rules: every sink of the shift domain at most about 346 ps at SS, and its spread at
+       most 80 ps at SS and FF.
+     - Own clock-tree check on the whole shift domain: fails on the 1.0 layout (run r10, 412.2 ps
+       and 122.6 ps), passes on r11 and r12 (343.6 ps and 62.7 ps at SS in r12).
+

@@ -652,6 +652,58 @@ The tap limit is the remainder, 420 - 70 - 240 = 110 ps. In run r08 the divider 
 buffers at the divided roots. It sped up the repeaters on the latest ``clk_half`` branches and
 lifted its earliest leaves, so the latest divided sink ends 17 ps under the cap.
 
+Clock balance in scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift both muxes pass ``clk_core``, so ``clk_core``'s domain holds all three trees, 7,208
+register and SRAM clock pins. It keeps ``clk_core``'s own targets in that mode: every sink at most
+350 ps at SS, and a spread of at most 80 ps at every corner. The divided trees below the muxes are
+the same in both modes, so each tree's shift arrivals are its functional ones moved by the lead of
+the mux's bypass input (B1) over its divided input (A1):
+
+   shift latest = functional latest - (A1 arrival - B1 arrival)
+
+The bypass inputs hang on the early tap, the net that also clocks the divider flops, so their lead
+is the divider's clock to output and its wire to the mux. This sets a second cap on each divided
+tree's functional latest sink, under the 420 ps one: 350 ps less the 4 ps that you keep for routing
+and extraction, plus the lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part at SS
+     - ``clk_half``
+     - ``clk_qtr``
+   * - lead of the bypass input, clock-tree estimate of run r12
+     - 61.0 ps
+     - 60.6 ps
+   * - cap on the functional latest sink, 350 - 4 + lead
+     - 407 ps
+     - 406 ps
+   * - functional latest sink, run r12
+     - 403.0 ps
+     - 397.8 ps
+   * - shift latest sink, run r12
+     - 339.8 ps
+     - 334.4 ps
+
+The earliest sink of the shift domain is a ``clk_half`` SRAM (280.8 ps in run r12),
+and the latest a ``clk_core`` register (343.6 ps), so the domain spreads 62.7 ps at SS and 38.9 ps
+at FF. With one population, the register that the shift port budgets count from lies within a few
+picoseconds of the mean, whichever tree it sits in.
+
+A bypass input on a buffer of its own lands one cell level, about 16 ps, later than the divided
+trees need, and a buffer on the ``clk_core`` pin's net loads that net and delays every
+``clk_core`` sink. The early tap is therefore the only tap that is early enough at the muxes. A
+divided tree whose functional latest sink comes closer to its second cap than the estimate's
+margin needs its trunk below the mux made faster, and the same delay moved between the divider's
+output and the mux, so that its functional arrivals stay put.
+
+Moving the divided trees earlier in shift costs hold on paths from ``clk_half`` and ``clk_qtr``
+registers into ``clk_core`` registers and SRAM pins, and it moves the shift port reference earlier.
+The flow therefore repairs shift-mode hold in a session of its own after the tree and again after
+routing, at SS and FF.
+
 The dividers are a 2-bit counter on ``clk_core``. clk_half and clk_qtr are its inverted bits, so
 both rise on the ``clk_core`` edge on which the count wraps to 0. Each passes a clock mux that
 selects ``clk_core`` when ``test_mode`` is 1. When the synchronized core reset rises, the counter
@@ -946,7 +998,8 @@ chains 0 to 14 hold the flops of ``clk_core`` and its divided clocks (which are 
 shift), balanced within 10%, and chain 15 holds the ``pclk`` flops. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_out[i]`` is the chain's last output gated by
 ``scan_en``, so that it is 0 in function and starts no functional path. In shift mode ``test_mode``
-and ``scan_en`` are 1, and ``clk_core`` and ``pclk`` run at 100 MHz. Every data port then has an
-input or output budget of 4.0 ns from the mean clock arrival (on ``clk_core``, or ``pclk`` for the
-APB ports and chain 15): 40% of the period goes to the tester and the chip's scan routing, and the
-rest to the wire and buffers between the port and its register.
+and ``scan_en`` are 1, and ``clk_core`` and ``pclk`` run at 100 MHz, with ``clk_core``'s whole
+domain held to ``clk_core``'s insertion cap and skew limit (Clock balance in scan shift). Every
+data port then has an input or output budget of 4.0 ns from the mean clock arrival (on
+``clk_core``, or ``pclk`` for the APB ports and chain 15): 40% of the period goes to the tester and
+the chip's scan routing, and the rest to the wire and buffers between the port and its register.

@@ -17,7 +17,7 @@ UNITS = [
     ("replay", ["u_replay"], 0xEDC948),
     ("interpolator, rotator", ["u_interp", "u_rotator"], 0xB07AA1),
     ("Jones multiplier", ["u_jones"], 0x59A14F),
-    ("compare and accumulate, preamble store", ["u_accum", "u_preamble_store"], 0xE15759),
+    ("accumulate, preamble store", ["u_accum", "u_preamble_store"], 0xE15759),
     ("solver", ["u_solver"], 0x76B7B2),
     ("sequencer", ["u_sequencer"], 0xFF9DA7),
     ("APB, schedule queue", ["u_apb", "u_sched_queue"], 0x9C755F),
@@ -40,7 +40,7 @@ WIDE_NET = 64
 # Clock cells are drawn larger than life, since a buffer is about one pixel.
 CLOCK_MARK = 1.2
 CLOCK_WIRE = 0.35
-LEGEND_WIDTH = 100.0
+LEGEND_WIDTH = 108.0
 MARGIN = 3.0
 TEXT_HEIGHT = 4.2
 SCALE_BAR = 20.0
