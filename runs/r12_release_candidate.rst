@@ -39,12 +39,12 @@ trials on the layout's netlist and the whole shift domain included.
    * - figure
      - r08 (release 1.0)
      - r12
-   * - setup at SS, function
-     - +28.9 ps
-     - +28.4 ps
-   * - setup at SS, shift
-     - +582.0 ps
-     - +593.5 ps
+   * - setup at SS / TT / FF, function
+     - +28.9 / +212.8 / +262.0 ps
+     - +28.4 / +189.1 / +249.1 ps
+   * - setup at SS / TT / FF, shift
+     - +582.0 / +703.0 / +768.4 ps
+     - +593.5 / +709.7 / +772.6 ps
    * - hold at SS / TT / FF, function
      - +29.0 / +21.1 / +10.0 ps
      - +37.0 / +20.5 / +9.9 ps
