@@ -22,10 +22,11 @@ if {[regexp -line {^\s*set_max_transition.*-clock_path} $sdc_text]} {
 # The constraints name a reference register for each clock with ports, the one nearest the mean
 # arrival; the check prints it and its arrival with the trees' figures.
 set references {}
+set errors {}
 foreach {clock variable} {clk_core core_reference pclk apb_reference} {
     if {![info exists ::$variable] || [lsearch -exact [set ::$variable] -reference_pin] < 0} {
-        puts "FAIL: $check_sdc sets no reference register for $clock's port budgets"
-        exit 1
+        lappend errors "$check_sdc sets no reference register for $clock's port budgets"
+        continue
     }
     set reference [set ::$variable]
     lappend references $clock [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
@@ -54,7 +55,6 @@ proc finite {value} {
 # shift mode too, where both muxes pass clk_core.
 puts "Tracing the clock of every register and macro clock pin"
 set groups [dict create]
-set errors {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
@@ -205,7 +205,7 @@ foreach error [lrange $errors 0 19] {
     puts "  $error"
 }
 if {[llength $errors] || $failures} {
-    puts "FAIL: clock tree $check_mode $check_corner: $failures groups miss a limit, [llength $errors] pins unread"
+    puts "FAIL: clock tree $check_mode $check_corner: $failures groups miss a limit, [llength $errors] other errors"
     exit 1
 }
 puts "PASS: clock tree $check_mode $check_corner"
