@@ -1,5 +1,58 @@
+Releases
+========
+
+Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz. The
+integration notes (:doc:`integration`) tell you how to place, connect, time, test and power it,
+with the figures of the latest release.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the layout only: the RTL, the testbench and the outline are those of release
+1.0. Its figures come from run r12, and a clean checkout rebuilt and signed it off again in the
+release run (the run records *r10* to *r13*).
+
+In release 1.0 one target of the specification was missed, and no check judged it. In scan shift
+the clock muxes pass ``clk_core`` to both divided trees, so ``clk_core``'s domain is all three
+trees, and it spread 122.6 ps at SS with its latest sink at 412.2 ps, against 80 ps and
+``clk_core``'s 350 ps cap. In 1.1 the muxes' bypass inputs hang straight on the early tap that
+clocks the divider, so that in shift the divided trees end about 70 ps earlier, and the functional
+arrivals stay within 2.6 ps of 1.0's. The domain now spreads 62.7 ps at SS and 38.9 ps at FF, with
+its latest sink at 343.6 ps, and the own clock-tree check judges it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (r08)
+     - 1.1 (r12)
+   * - ``clk_core``'s whole domain in shift at SS
+     - 289.6 to 412.2 ps, 122.6 ps spread
+     - 280.8 to 343.6 ps, 62.7 ps spread
+   * - setup at SS, function
+     - +28.9 ps
+     - +28.4 ps
+   * - hold at FF, function / shift
+     - +10.0 / +8.6 ps
+     - +9.9 / +7.4 ps
+   * - placed cells (hold cells)
+     - 57,837 (1,551)
+     - 57,665 (1,596)
+   * - shift mean clock arrival at SS / FF (port budgets)
+     - 367.62 / 199.73 ps
+     - 320.30 / 175.91 ps
+
+What changes for you: in shift the block's clock arrivals are earlier, so the scan port delays
+that the hand-off constraints resolve move with the mean arrival. The views are the same kinds as
+in 1.0 (listed below), written from the 1.1 database.
+
+What was run: the whole sign-off on r12 and from a clean checkout with ``--release``, every own
+check (the clock trees with the whole shift domain, and the divider alignment trials on the
+layout's netlist too), and the hand-off check. What was not run is as for 1.0 below. The west port
+registers' clocks were weighed and not moved (run r12), and the weaknesses stand in the README.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz. Its
 figures come from run r08, and a clean checkout rebuilt and signed it off again in the release run
@@ -8,7 +61,7 @@ clean checkout*). The integration notes (:doc:`integration`) tell you how to pla
 test and power it.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes every view into ``build/handoff/`` from the signed-off database.
 
@@ -40,7 +93,7 @@ Views
      - function and scan shift
 
 What was run
-------------
+~~~~~~~~~~~~
 
 * The whole sign-off on run r08 (SIGNOFF PASS, 28 checks) and again from a clean checkout in the
   release run, with ``--release`` (run r09).
@@ -52,7 +105,7 @@ What was run
   (``make handoff-faulty``).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * No timing at the top: the Liberty views have not been read into a chip's timing, and the
   constraints assume the clock arrivals that they state.

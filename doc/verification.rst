@@ -299,7 +299,9 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
      - what it measures
    * - check-clock-tree
      - insertion delay from the pin to every sink and skew of each clock at SS and FF, in both
-       modes, with the divider flops left out of ``clk_core``'s figures; the divider tap
+       modes, with the divider flops left out of ``clk_core``'s figures; ``clk_core``'s whole
+       domain in shift (all three trees) against ``clk_core``'s cap at SS and its skew limit; the
+       divider tap; the register that each clock's port budgets count from
    * - check-crossings
      - the worst setup and hold slack for each pair of clocks at each corner and mode, on the
        sign-off command's own extraction of that corner, and the ten worst setup and hold paths of

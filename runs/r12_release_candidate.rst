@@ -238,13 +238,18 @@ all ``clk_core`` registers in function and 500 ps in shift. ``clk_core``'s 80 ps
 SRAMs allows any sink down to 255.7 ps at SS, so the window binds first (95 registers) and the
 write paths bind the rest (419).
 
-The capture registers were not moved. Their writes allow a median of 17.8 ps at FF, while the
-clock tree offers moves of one level (about 45 ps at SS and 25 ps at FF), which spends all of that
-room and puts the rest on the writes, or a faster leaf cell (about 4 ps at FF). Even the bounded
-move leaves 413 (function) and 454 (shift) of the registers needing input delay, and a hold cell
-is at least about 14 ps at FF, so the cell count over both stages would fall by a few tens at
-most, as finding S1 predicted. The bound is the write paths' natural slack into the sample
-buffer, whose 55 ps hold does not shrink at FF.
+The capture registers were not moved in this release. One by one, their writes allow a median of
+17.8 ps at FF, and moved by that much the input need falls by 40% (function) and 38% (shift). The
+tree moves whole leaves, though, and a leaf can move only as far as its tightest write allows: 0
+to 15 ps at FF on the 15 leaves that carry 22 to 30 capture registers each, with five of them at
+0 ps. Counted in cells of 13 ps, the least hold cell at FF, such moves would take the input cells
+that both modes need from 1,306 to about 1,028, an estimate from the per-register figures. A move
+of all capture registers together does not pay: past a few picoseconds each of a register's two
+to four write pins needs as much new delay as its input saves, as finding S1 says. The tree offers
+a whole level (about 25 ps at FF) or a faster leaf cell (about 4 ps) directly. Moves of 0 to 15 ps
+need a delayed branch from the level above for each leaf, which was not built in this release.
+The bound is the write paths' natural slack into the sample buffer, whose 55 ps hold does not
+shrink at FF.
 
 The placed delay (33.0 ns over both stages) is more than three times what the sign-off needs at
 FF (9.9 ns in function, 13.7 ns in shift). Part of that is the cells' size: a west port input

@@ -5,38 +5,38 @@ receiver. For every dual-polarization QPSK burst it finds the sync word, replays
 times through an interpolator, a phase rotator and a Jones multiplier, and takes a Newton step on
 timing, frequency, phase and the 2x2 Jones matrix after each pass. The estimate leaves on a 160-bit
 valid/ready port. The block is one flat level, `ppe`, in ASAP7 at 1.0625 GHz, with seven SRAM
-macros. Release 1.0 of the block passes the sign-off command on run [r08](runs/r08_signoff_pass.rst),
-and a clean checkout reproduced it in the release run [r09](runs/r09_release.rst): SIGNOFF PASS in
-both modes at SS and FF, also with `--release`. One target of the specification is missed in that
-release, and no check judged it: in scan shift, clk_core's whole domain spreads 122.6 ps at SS
-against the 80 ps skew limit, and its latest sink is at 412.2 ps against clk_core's 350 ps cap (see
-"Status" and the [release note](doc/release.rst)).
+macros. Release 1.1 of the block is signed off on run [r12](runs/r12_release_candidate.rst)
+(commit da95440), and a clean checkout reproduced it in the release run
+[r13](runs/r13_release.rst): the sign-off command gives SIGNOFF PASS in both modes at SS and FF,
+also with `--release`, every project check passes, and [signoff/pending](signoff/pending) is empty
+(see "Status" and the [release note](doc/release.rst)).
 
-![Routed layout of ppe (run r08): the sample buffer's four macros on the west side, the training and seed macros on the east edge](runs/r08_final.png)
+![Routed layout of ppe (run r12): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r12_final.png)
 
 ## Targets and results
 
 Figures come from the whole sign-off run and the project's own checks on the routed layout of run
-[r08](runs/r08_signoff_pass.rst) (commit f9e85c6), unless another run is named.
+[r12](runs/r12_release_candidate.rst) (commit da95440), unless another run is named.
 
 | target | limit | measured | result |
 |---|---|---|---|
-| setup at SS with 5% OCV, function | no negative slack | +28.9 ps (clk_core the worst) | met |
-| setup at SS, scan shift | no negative slack | +582.0 ps | met |
-| hold at SS / FF, function | no negative slack | +29.0 / +10.0 ps | met |
-| hold at SS / FF, scan shift | no negative slack | +29.0 / +8.6 ps | met |
-| clk_core insertion at SS | at most 350 ps, mean at least 310 | registers 341.5 ps at most, mean 334.6 | met |
-| clk_half insertion at SS | at most 420 ps, mean at least 380 | 403.0 ps at most, mean 385.4 | met |
-| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.2 ps at most, mean 391.5 | met |
-| skew within each clock, every corner and mode | at most 80 ps | each tree at SS, SRAM macros included: clk_core 52.0 ps, clk_half 58.7, clk_qtr 45.7 (FF: 29.8, 31.7, 20.6); in scan shift, clk_core's whole domain (all three trees) spreads 122.6 ps at SS, 289.6 to 412.2 ps, with its latest sink over clk_core's 350 ps cap (58.0 ps at FF) | missed in shift |
-| divider tap | at most 110 ps at SS | 72.9 ps | met |
-| SLVT share of cells | at most 28% | 0% (LVT 26.0%, RVT 74.0%) | met |
+| setup at SS with 5% OCV, function | no negative slack; the release keeps 25 ps | +28.4 ps (clk_core the worst) | met |
+| setup at SS, scan shift | no negative slack | +593.5 ps | met |
+| hold at SS / FF, function | no negative slack | +37.0 / +9.9 ps | met |
+| hold at SS / FF, scan shift | no negative slack | +18.6 / +7.4 ps | met |
+| clk_core insertion at SS | at most 350 ps, mean at least 310 | 343.6 ps at most, mean 336.4 | met |
+| clk_half insertion at SS | at most 420 ps, mean at least 380 | 403.0 ps at most, mean 384.5 | met |
+| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 397.8 ps at most, mean 393.0 | met |
+| clk_core's whole domain in scan shift (all three trees) | every sink at most 350 ps at SS | 343.6 ps at most (280.8 to 343.6) | met |
+| skew within each clock, every corner and mode | at most 80 ps | each tree at SS, SRAM macros included: clk_core 53.3 ps, clk_half 58.9, clk_qtr 46.5 (FF: 29.0, 31.5, 20.8); clk_core's whole domain in shift 62.7 ps at SS, 38.9 ps at FF | met |
+| divider tap | at most 110 ps at SS | 73.5 ps | met |
+| SLVT share of cells | at most 28% | 0% (LVT 23.1%, RVT 76.9%) | met |
 | static IR drop per rail, fed at the bumps | 2.5% | 1.26% (8.8 mV), estimate | met |
 | crossing report, each clock pair at each corner | report | `make check-crossings`, on the sign-off's extraction | written |
-| divider alignment after reset and after scan shift | every time | 200 of 200 trials in each of three simulations | met |
+| divider alignment after reset and after scan shift | every time | 200 of 200 trials in each of three simulations, on the RTL and on the layout's netlist | met |
 | burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 cycles | met |
-| sustained throughput at the closest spacing | every burst within the bound, none dropped | 215.1 bursts per million clk_core cycles | met |
-| standard cells, placed without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 57,837 routed, 1,551 of them hold cells | |
+| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | met |
+| standard cells, placed without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 57,665 routed, 1,596 of them hold cells | |
 | REPLAY_WIDTH | 1 to 3 | 1 ([r01](runs/r01_width_trial.rst)) | |
 | utilization at the first floorplan | 54% | 54.6%; 59.0% routed | |
 | outline | fixed at RTL freeze, at most 28,577 um2 | die 151.20 x 189.00 um (28,576.8 um2), core 146.88 x 183.60 um | met |
@@ -51,28 +51,55 @@ judge.
 ## Status
 
 Closed: the whole sign-off passes every check of the command in both modes at SS and FF, and the
-project's own checks pass (clock trees, crossings, Vt share, divider alignment, four-state reset,
-resets from random starts, a record through a core reset, scan shift). The RTL was frozen at the
-first full pass and changed once since, for a failing check: `est_valid` now drops on the third
-`clk_core` edge of a core reset, as the specification requires (commit 7876d07).
+project's own checks pass (clock trees with clk_core's whole domain in shift, crossings, Vt share,
+divider alignment on the RTL and the netlist, four-state reset, resets from random starts, a record
+through a core reset, scan shift). The RTL was frozen at the first full pass and changed once
+since, for a failing check: `est_valid` now drops on the third `clk_core` edge of a core reset, as
+the specification requires (commit 7876d07). Release 1.1 changed the layout only.
 
-Missed: in scan shift the bypass muxes put the clk_half and clk_qtr registers on clk_core, so
-clk_core's domain in shift is all three trees, 7,208 register and SRAM clock pins. The own
-clock-tree check printed that domain as a figure only. At SS it spreads 122.6 ps (289.6 to
-412.2 ps) against the 80 ps skew limit, and its latest sink is 62 ps over clk_core's 350 ps cap.
-At FF it spreads 58.0 ps.
+Changed since release 1.0 (commit 342bd29, figures of run r08):
+
+- In release 1.0 one target was missed and no check judged it: in scan shift, clk_core's whole
+  domain spread 122.6 ps at SS (289.6 to 412.2 ps), with its latest sink 62 ps over clk_core's
+  350 ps cap ([r10](runs/r10_shift_domain.rst)). The own clock-tree check now judges that domain.
+  The clock muxes' bypass inputs hang straight on the early tap, so that in shift the divided trees
+  end about 70 ps earlier while their functional arrivals stay put
+  ([r11](runs/r11_bypass_tap.rst)). The domain now spreads 62.7 ps at SS with its latest sink at
+  343.6 ps. The plan gave each bypass input a tap of its own; a buffer of their own lands about
+  16 ps too late, or delays every clk_core sink by 7 ps, so both share the divider's tap.
+- The shift port budgets' reference register no longer jumps between trees, since the three trees
+  overlap in shift (r12).
+- The repair after routing aims setup at 16 ps on the flow's extraction, which keeps the sign-off's
+  setup at SS above 25 ps (+28.4 ps).
+- The divider alignment trials also run on the layout's netlist, the hold-cell breakdown covers both
+  modes with the west port and capture-to-SRAM classes side by side, and the layout picture shows
+  the units and clock trees.
+
+Release 1.0 is rebuilt by `make signoff` in a clean checkout of commit 342bd29. The locked limits
+have since gained the throughput goal (which 1.0 meets at 215.1), so copy the present
+`signoff/ppe.limits.toml` into that checkout first, or the sign-off's lock check finds it changed.
+This rebuild was not run for release 1.1.
 
 Open, and listed as weaknesses rather than misses:
 
-- 57,837 placed cells against the 52,000 first planned. The rotation-invariant correlator alone is
-  about 16,900 cells against 5,000, and 1,551 cells are hold delay cells, 986 of them on the
-  `smp_data` inputs, whose capture registers sit late on their leaves.
+- 57,665 placed cells against the 52,000 first planned. The rotation-invariant correlator alone is
+  about 16,900 cells against 5,000, and 1,596 cells are hold delay cells, 978 of them on the
+  `smp_` inputs and 296 on the capture registers' writes into the sample buffer.
+- West port registers: their clocks were weighed and not moved. A leaf of 22 to 30 capture
+  registers can move only as far as its tightest write into the sample buffer allows (0 to 15 ps at
+  FF; the macros' 55 ps hold does not shrink with the corner), and moving all of them together
+  costs their two to four write pins as much as it saves on the inputs. Per-leaf moves were
+  estimated to cut the input hold cells from about 1,306 to 1,028 in cells of 13 ps; they need a
+  delayed branch for each leaf and were not built. The cells in place carry 33.0 ns of delay where
+  the sign-off needs about 10 ns (function) and 14 ns (shift) at FF: the tree step's repair reads
+  the writes on estimated wires and places cells of 13 to 45 ps where a register lacks about 20 to
+  30 ps ([r12](runs/r12_release_candidate.rst)).
+- Since release 1.1 the shift mode needs more hold delay on the `smp_` inputs than the function
+  mode, because the shift mean now includes the earlier divided trees (175.9 ps at FF against
+  199.7 ps in 1.0).
 - Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst).
   A second draw of mutants (`--seed 2`) is now caught 28 of 30 times with the macro-check bench, but
   25 of 30 by the main bench alone, under the 85% bar; two solver mutants of that draw are open.
-- The shift-mode port budgets count from a mean that falls between the `clk_core` tree and the
-  later divided trees, so a few picoseconds of change can move the reference register and the
-  scan ports' hold slack by over 20 ps.
 - SRAM timing and power rest on typical-only models derated by 10%.
 
 ## Layout of the repository
@@ -110,8 +137,9 @@ placed netlist against the RTL, the early sign-off of the constraints and taps, 
 and scan check. It takes about 8 minutes on this machine (a clean clone of commit 1a93651).
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the whole sign-off and then
-the own checks (`make own-checks`), in about 27 minutes (run r09). `make handoff` then writes the hand-off views into
-`build/handoff/` from that database: GDS, LEF, Liberty at SS and FF timed to clk_core and pclk, the
+the own checks (`make own-checks`), in about 30 minutes (run r13). `make handoff` then writes the
+hand-off views into `build/handoff/` from that database: GDS, LEF, Liberty at SS and FF timed to
+clk_core and pclk, the
 netlist, the sign-off's SPEF at SS and FF, and each mode's SDC at each corner with the port budgets
 resolved ([integration notes](doc/integration.rst)). Other targets: `make test`, `make cases`,
 `make bench`, `make synth`, `make flow-place`, `make flow-gds`, `make equivalence`,
