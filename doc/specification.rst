@@ -694,10 +694,10 @@ picoseconds of the mean, whichever tree it sits in.
 
 A bypass input on a buffer of its own lands one cell level, about 16 ps, later than the divided
 trees need, and a buffer on the ``clk_core`` pin's net loads that net and delays every
-``clk_core`` sink. The early tap is therefore the only tap that is early enough at the muxes. A
-divided tree whose functional latest sink comes closer to its second cap than the estimate's
-margin needs its trunk below the mux made faster, and the same delay moved between the divider's
-output and the mux, so that its functional arrivals stay put.
+``clk_core`` sink. The early tap is therefore the only tap that is early enough at the muxes. The
+clock-tree step estimates each divided tree's shift arrival and warns where it passes the target.
+The remedy for such a tree is a faster trunk below the mux, with the same delay moved between the
+divider's output and the mux, so that its functional arrivals stay put. No run has needed it.
 
 Moving the divided trees earlier in shift costs hold on paths from ``clk_half`` and ``clk_qtr``
 registers into ``clk_core`` registers and SRAM pins, and it moves the shift port reference earlier.
