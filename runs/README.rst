@@ -151,6 +151,17 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,665 routed
      - 8,498.2
+   * - :doc:`r13_release`
+     - 6dd80fc, clean checkout
+     - 1
+     - GDS, whole sign-off, record and release runs (PASS)
+     - +28.4 / +82.8 / +194.9 / +593.5
+     - 0
+     - +37.0 SS, +9.9 FF; shift +18.6 SS, +7.4 FF
+     - none
+     - 0
+     - 57,665 routed
+     - 8,498.2
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
