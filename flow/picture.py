@@ -10,6 +10,8 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
+from floorplan import read_sizes
+
 # Units in legend order: label, top-level instances, color
 UNITS = [
     ("correlator", ["u_correlator"], 0x4E79A7),
@@ -44,20 +46,6 @@ LEGEND_WIDTH = 108.0
 MARGIN = 3.0
 TEXT_HEIGHT = 4.2
 SCALE_BAR = 20.0
-
-
-def read_sizes(lef_dir):
-    sizes = {}
-    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                    sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
-    return sizes
 
 
 def statements(stream, section):
@@ -177,7 +165,7 @@ def main():
     args = parser.parse_args()
 
     print(f"Reading cell sizes from {args.lef_dir}")
-    sizes = read_sizes(args.lef_dir)
+    sizes = read_sizes(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
     print(f"Reading {args.def_path}")
     die, scale, components, nets = read_def(args.def_path)
     print(f"  {len(components)} components, {len(nets)} nets")
