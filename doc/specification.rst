@@ -873,7 +873,8 @@ of 16.72 x 21.60 um). The core's edges lie on a 2.16 um grid, the smallest commo
 The run record *r02: floorplan and placement at width 1* fixed this outline (die 28,576.8 um2),
 and the locked limits hold the die area to at most 28,577 um2 as a goal. The netlist of run r08
 (51,200 cells, 7,433.7 um2) gives the same outline at 54.7%. Placement, the clock trees and hold
-repair then raised the utilization to 59.0%, with 57,837 placed cells of 8,508.5 um2 (r08).
+repair then raised the utilization to 59.0%, with 57,837 placed cells of 8,508.5 um2 (r08), and
+57,665 cells of 8,498.2 um2 in release 1.1 (r12).
 
 Macro sites and the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
