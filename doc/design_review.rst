@@ -171,8 +171,8 @@ plan only, before the layout was changed.
      - Hold-cell breakdown with the port and capture-to-SRAM classes side by side
        (``make hold-buffers``) and the per-register analysis (``make capture-hold``) on r08 and
        r12; sign-off hold in both modes at SS and FF. A move of all capture registers together
-       does not lower the total, and per-leaf moves bounded by each leaf's tightest write were
-       estimated and not built (run r12).
+       does not lower the total. Per-leaf moves bounded by each leaf's tightest write were
+       estimated at about a hundred cells and not built (run r12).
    * - S2
      - With the divided trees about 65 ps earlier in shift, paths from ``clk_half`` and ``clk_qtr``
        registers into ``clk_core`` registers and SRAM pins (the replay's address and enables into

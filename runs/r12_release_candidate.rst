@@ -242,14 +242,17 @@ The capture registers were not moved in this release. One by one, their writes a
 17.8 ps at FF, and moved by that much the input need falls by 40% (function) and 38% (shift). The
 tree moves whole leaves, though, and a leaf can move only as far as its tightest write allows: 0
 to 15 ps at FF on the 15 leaves that carry 22 to 30 capture registers each, with five of them at
-0 ps. Counted in cells of 13 ps, the least hold cell at FF, such moves would take the input cells
-that both modes need from 1,306 to about 1,028, an estimate from the per-register figures. A move
-of all capture registers together does not pay: past a few picoseconds each of a register's two
-to four write pins needs as much new delay as its input saves, as finding S1 says. The tree offers
-a whole level (about 25 ps at FF) or a faster leaf cell (about 4 ps) directly. Moves of 0 to 15 ps
-need a delayed branch from the level above for each leaf, which was not built in this release.
-The bound is the write paths' natural slack into the sample buffer, whose 55 ps hold does not
-shrink at FF.
+0 ps. A move of all capture registers together does not pay: past a few picoseconds each of a
+register's two to four write pins needs as much new delay as its input saves, as finding S1 says.
+Counted in cells of 13 ps, the least hold cell at FF, the inputs need 1,306 cells in the worse of
+the two modes (an estimate from the per-register figures). The tree offers a faster leaf cell, a
+leaf fed from the level above through one delay cell, or a whole level, which were taken as about
+3.5, 12 and 25 ps at FF (estimates, not measured here). Those that fit each leaf's room (3.5 ps on
+eight leaves, 12 ps on one) would take the estimate to about 1,193 cells, and exact moves to
+1,137; leaves that carry other registers too would move those as well. For about a hundred cells,
+0.2% of the block, the release keeps the signed-off tree, and the moves are listed as open. The
+bound is the write paths' natural slack into the sample buffer, whose 55 ps hold does not shrink
+at FF.
 
 The placed delay (33.0 ns over both stages) is more than three times what the sign-off needs at
 FF (9.9 ns in function, 13.7 ns in shift). Part of that is the cells' size: a west port input

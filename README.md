@@ -88,11 +88,11 @@ Open, and listed as weaknesses rather than misses:
 - West port registers: their clocks were weighed and not moved. A leaf of 22 to 30 capture
   registers can move only as far as its tightest write into the sample buffer allows (0 to 15 ps at
   FF; the macros' 55 ps hold does not shrink with the corner), and moving all of them together
-  costs their two to four write pins as much as it saves on the inputs. Per-leaf moves were
-  estimated to cut the input hold cells from about 1,306 to 1,028 in cells of 13 ps; they need a
-  delayed branch for each leaf and were not built. The cells in place carry 33.0 ns of delay where
-  the sign-off needs about 10 ns (function) and 14 ns (shift) at FF: the tree step's repair reads
-  the writes on estimated wires and places cells of 13 to 45 ps where a register lacks about 20 to
+  costs their two to four write pins as much as it saves on the inputs. The moves that the tree
+  can make within each leaf's room were estimated to save about a hundred hold cells (1,306 to
+  1,193 in cells of 13 ps) and were not built. The cells in place carry 33.0 ns of delay where the
+  sign-off needs about 10 ns (function) and 14 ns (shift) at FF: the tree step's repair reads the
+  writes on estimated wires and places cells of 13 to 45 ps where a register lacks about 20 to
   30 ps ([r12](runs/r12_release_candidate.rst)).
 - Since release 1.1 the shift mode needs more hold delay on the `smp_` inputs than the function
   mode, because the shift mean now includes the earlier divided trees (175.9 ps at FF against
