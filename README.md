@@ -134,8 +134,7 @@ It runs the model tests, the sign-off command's lock, design, bench, coverage an
 synthesis and the flow through placement (which stops on a constraint that names nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the equivalence proof of the
 placed netlist against the RTL, the early sign-off of the constraints and taps, and the floorplan
-and scan check. It took under 10 minutes on this machine on a clean clone of commit a3dad4c, beside
-a sign-off run.
+and scan check. It takes about 7 minutes on this machine (a clean clone of commit fbd5b43).
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the whole sign-off and then
 the own checks (`make own-checks`), in about 30 minutes (run r13). `make handoff` then writes the
