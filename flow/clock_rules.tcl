@@ -36,6 +36,24 @@ set ::clock_slew_limit 60
 set ::divider_pattern {u_clock_reset/divider_count}
 set ::divided_roots {clk_half u_clock_reset/u_half_mux/u_out clk_qtr u_clock_reset/u_qtr_mux/u_out}
 
+# Latest register of each divided tree in scan shift, at the slow corner, in ps
+# The specification's windows (section "Clock balance in scan shift"): release 1.0's shift
+# arrivals less the planned moves, 67 to 70 ps for clk_half and 60 to 65 ps for clk_qtr.
+set ::shift_windows {clk_half {342.2 345.2} clk_qtr {339.4 344.4}}
+
+# Cells and places, in um west of the divider's tap, that the bypass taps may take
+# Only cells with a small input (0.5 to 0.6 fF), so that the taps' choice hardly moves the pin's
+# net. At the slow corner they span about 77 to 104 ps at the mux, in steps of 1 to 5 ps.
+set ::bypass_tap_cells {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set ::bypass_tap_offsets {0 3 6}
+
+# Whether the clock-tree step moves the west capture registers' leaves earlier (capture_leaves.tcl)
+# Off: in run r14 the moves, bounded by the hold of the paths that each leaf's registers launch,
+# did not lower the hold cells on the smp_ inputs and added 119 and 179 on the capture
+# registers' writes into the sample buffer in the two forms tried (see the run record).
+set ::move_capture_leaves 0
+
 proc plain_name {object} {
     return [string map {\\/ / \\[ [ \\] ]} [$object getName]]
 }

@@ -110,50 +110,71 @@ foreach entry $::sram_clock_pins {
         [plain_name $macro] $root_name [plain_name $best] $best_distance [$source getName]]
 }
 
-# Clock the divider from an early tap of the clk_core trunk
+# Clock the divider from an early tap of the clk_core trunk, and each mux's bypass input from a
+# tap of its own
 # The divider flops are the roots of the divided trees. On the balanced tree they would spend
 # about 300 ps of the divided clocks' 420 ps, so a buffer beside the tree's root, fed straight
 # from the clk_core pin, drives them. The trunk from the pin runs to the tree's root at the
-# divided clocks' centroid, beside the divider. The tap also drives the muxes' bypass inputs, so
-# that in shift the divided trees start as early as clk_core reaches the divider.
+# divided clocks' centroid, beside the divider and the muxes. Each mux's bypass input gets a small
+# buffer of its own on the pin's net, beside the divider's, so that in shift each divided tree
+# starts as early as its own budget asks (see the bypass taps below). The pin's net is a long wire
+# from the west edge, and every femtofarad at its end delays all clk_core sinks by about 3.6 ps
+# at the slow corner, so the three buffers together load it about as much as one BUFx12f did.
 set clock_net [[$block findBTerm clk_core] getNet]
 set tap_loads {}
 foreach inst [find_instances $::divider_pattern] {
     lappend tap_loads [$inst findITerm CLK]
 }
+set bypass_pins {}
 foreach {clock mux_name} $::divided_roots {
-    lappend tap_loads [[find_instance $mux_name] findITerm B1]
+    lappend bypass_pins $clock [[find_instance $mux_name] findITerm B1]
 }
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
-    if {![$iterm isOutputSignal] && [lsearch -exact $tap_loads $iterm] < 0} {
+    if {![$iterm isOutputSignal] && [lsearch -exact $tap_loads $iterm] < 0
+            && [lsearch -exact [dict values $bypass_pins] $iterm] < 0} {
         lappend tree_roots $iterm
     }
 }
 lassign [pin_place [lindex $tree_roots 0]] root_x root_y
-set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clock_tap_buffer]
-set tap_net [odb::dbNet_create $block clock_tap]
-$tap_net setSigType CLOCK
-[$tap findITerm A] connect $clock_net
-[$tap findITerm Y] connect $tap_net
-foreach iterm $tap_loads {
-    set inst [$iterm getInst]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $tap_net
-    $inst setDoNotTouch 1
+
+# Put a new buffer on the pin's net, driving the given pins on a net of its own, and place it
+proc tap_buffer {name cell net_name loads x y} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$block findBTerm clk_core] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch 1
+    }
+    $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
-$tap setLocation [expr {round($root_x * $unit)}] [expr {round(($root_y + 1.0) * $unit)}]
-$tap setPlacementStatus PLACED
-puts [format "Early tap: clock_tap_buffer at %.1f %.1f um drives %d pins" $root_x $root_y [llength $tap_loads]]
+set tap [tap_buffer clock_tap_buffer BUFx6f_ASAP7_75t_L clock_tap $tap_loads $root_x [expr {$root_y + 1.0}]]
+puts [format "Early tap: clock_tap_buffer at %.1f %.1f um drives %d divider flops" $root_x $root_y [llength $tap_loads]]
+set bypass_taps {}
+foreach {clock pin} $bypass_pins {
+    set buffer [tap_buffer ${clock}_bypass_tap [lindex $::bypass_tap_cells 0] ${clock}_bypass [list $pin] \
+        $root_x [expr {$root_y + 1.0}]]
+    lappend bypass_taps $clock $buffer
+}
 detailed_placement
 estimate_parasitics -placement
 
-foreach inst [lmap {clock mux_name} $::divided_roots {find_instance $mux_name}] {
+foreach inst [concat [lmap {clock mux_name} $::divided_roots {find_instance $mux_name}] $tap [dict values $bypass_taps]] {
     $inst setDoNotTouch 1
 }
-$tap setDoNotTouch 1
-$tap_net setDoNotTouch 1
+foreach net_name [concat clock_tap [lmap clock [dict keys $bypass_taps] {string cat $clock _bypass}]] {
+    [$block findNet $net_name] setDoNotTouch 1
+}
 
 # Delay a clock's tree at its root until its insertion at the slow corner lies in its window
 # The window is read as the clock-tree check reads insertion: the latest arrival of each register
@@ -387,22 +408,49 @@ foreach {clock mux_name} $::divided_roots {
     lift_early_leaves $clock
 }
 
-# Estimate clk_core's whole domain in shift against clk_core's cap
+# Time each bypass tap for the divided tree's latest register in shift
 # The tree below each mux serves both modes, so in shift its latest register is the functional one
-# moved by the bypass input's lead on the divider's output. The bypass inputs hang on the early
-# tap itself, since a buffer of their own there lands some 16 ps later than the target, and one
-# on the clk_core pin's net loads that net and delays every clk_core sink by about 7 ps. The target
-# keeps 7 ps under the 350 ps cap for routing and extraction.
-set bypass_target 343.0
-foreach {clock mux_name} $::divided_roots {
-    lassign [late_summary $clock slow] lowest mean latest
-    set divided [rise_arrival [get_pins $mux_name/A1] clk_core slow]
-    set bypass [rise_arrival [get_pins $mux_name/B1] clk_core slow]
-    set shift_latest [expr {$latest + $bypass - $divided}]
-    puts [format "%s: bypass input at %.1f ps, divider output at %.1f ps, latest register %.1f ps in function and \
-        %.1f ps in shift at the slow corner (target %.1f)" $clock $bypass $divided $latest $shift_latest $bypass_target]
-    if {$shift_latest > $bypass_target + 3.0} {
-        puts [format "Warning: %s ends %.1f ps late in shift" $clock [expr {$shift_latest - $bypass_target}]]
+# moved by the bypass input's lead on the divider's output. Each tap tries a few small cells, and
+# places west of the muxes, toward the pin, which lengthens only its own wire to the mux; it keeps
+# the cell and place whose shift estimate lands nearest its target. The targets are the shift
+# windows of the specification (section "Clock balance in scan shift") plus the estimate's lead on
+# the sign-off's extraction, about 2 ps for these trees (1.1 and 3.8 ps in run r12).
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set estimate_lead 2.0
+foreach {clock buffer} $bypass_taps {
+    set mux_name [dict get $::divided_roots $clock]
+    lassign [dict get $::shift_windows $clock] window_low window_high
+    set target [expr {($window_low + $window_high) / 2.0 + $estimate_lead}]
+    $buffer setDoNotTouch 0
+    lassign [$buffer getLocation] home_x home_y
+    set choice {}
+    foreach cell $::bypass_tap_cells {
+        foreach offset $::bypass_tap_offsets {
+            $buffer swapMaster [$db findMaster $cell]
+            $buffer setLocation [expr {$home_x - round($offset * $unit)}] $home_y
+            estimate_parasitics -placement
+            lassign [late_summary $clock slow] lowest mean latest
+            set divided [rise_arrival [get_pins $mux_name/A1] clk_core slow]
+            set bypass [rise_arrival [get_pins $mux_name/B1] clk_core slow]
+            set shift_latest [expr {$latest + $bypass - $divided}]
+            puts [format "%s: bypass tap %s %.1f um west: bypass input at %.1f ps, divider output at %.1f ps, latest \
+                register %.1f ps in function and %.1f ps in shift (target %.1f)" $clock $cell $offset $bypass $divided \
+                $latest $shift_latest $target]
+            if {$choice eq "" || abs($shift_latest - $target) < abs([lindex $choice 2] - $target)} {
+                set choice [list $cell $offset $shift_latest]
+            }
+        }
+    }
+    lassign $choice cell offset shift_latest
+    $buffer swapMaster [$db findMaster $cell]
+    $buffer setLocation [expr {$home_x - round($offset * $unit)}] $home_y
+    $buffer setDoNotTouch 1
+    estimate_parasitics -placement
+    puts [format "%s: bypass tap %s %.1f um west, latest register %.1f ps in shift at the slow corner (target %.1f, \
+        window %.1f to %.1f at sign-off)" $clock $cell $offset $shift_latest $target $window_low $window_high]
+    if {abs($shift_latest - $target) > ($window_high - $window_low) / 2.0} {
+        puts [format "Warning: %s lands %.1f ps from its shift target" $clock [expr {$shift_latest - $target}]]
     }
 }
 
@@ -434,6 +482,12 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Move the west capture registers' leaves earlier where the paths that they launch allow, if the
+# rules ask for it (they do not: see clock_rules.tcl)
+if {$::move_capture_leaves} {
+    source [file join [file dirname [info script]] capture_leaves.tcl]
+}
 
 # Repair setup and hold with the trees in, and legalize
 repair_timing_helper
