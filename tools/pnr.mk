@@ -30,7 +30,8 @@ FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl
-CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl tools/layout_steps.tcl
+CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl flow/capture_leaves.tcl \
+    tools/layout_steps.tcl
 
 .DELETE_ON_ERROR:
 
@@ -77,9 +78,13 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/resize_done.t
 	$(call FLOW_VIEWS,3_place)
 flow-place: $(FLOW_RESULTS)/3_place.odb
 
-# Clock trees, the SRAM clocks and the divider's tap, then repair with the trees in
+# Clock trees, the SRAM clocks, the divider's and the bypass inputs' taps, then repair with the
+# trees in
 # The shift mode's hold is repaired in a session of its own, whose port budgets count from the
-# shift clocks' arrivals alone.
+# shift clocks' arrivals alone. It comes after the functional repair, which weighs setup as it
+# places hold cells: the shift repair sees only shift's relaxed setup, and where it went first
+# its hold cells on paths that both modes share cost function 37 ps of setup on the sample
+# buffer's address (run r14).
 SHIFT_HOLD = $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(1)_shift_hold \
     SHIFT_STAGE=$(1) SHIFT_ROUTED=$(2)
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CLOCK_SCRIPTS) flow/shift_hold.tcl constraints/ppe_shift.sdc
