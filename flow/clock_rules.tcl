@@ -41,6 +41,12 @@ set ::divided_roots {clk_half u_clock_reset/u_half_mux/u_out clk_qtr u_clock_res
 # arrivals less the planned moves, 67 to 70 ps for clk_half and 60 to 65 ps for clk_qtr.
 set ::shift_windows {clk_half {342.2 345.2} clk_qtr {339.4 344.4}}
 
+# How much later the clock-tree step's estimate puts each divided tree's shift latest register
+# than the sign-off's extraction does, in ps at the slow corner: run r15 read 345.6 and 344.0 ps
+# at the tree step and 341.2 and 336.0 ps at sign-off. Most of it lies in the functional trees
+# below the muxes (389.4 and 400.9 ps estimated, 386.8 and 394.0 ps extracted).
+set ::shift_estimate_leads {clk_half 4.4 clk_qtr 8.0}
+
 # Cells and places, in um west of the divider's tap, that the bypass taps may take
 # Only cells with a small input (0.5 to 0.6 fF), so that the taps' choice hardly moves the pin's
 # net. At the slow corner they span about 77 to 104 ps at the mux, in steps of 1 to 5 ps.

@@ -412,16 +412,15 @@ foreach {clock mux_name} $::divided_roots {
 # The tree below each mux serves both modes, so in shift its latest register is the functional one
 # moved by the bypass input's lead on the divider's output. Each tap tries a few small cells, and
 # places west of the muxes, toward the pin, which lengthens only its own wire to the mux; it keeps
-# the cell and place whose shift estimate lands nearest its target. The targets are the shift
-# windows of the specification (section "Clock balance in scan shift") plus the estimate's lead on
-# the sign-off's extraction, about 2 ps for these trees (1.1 and 3.8 ps in run r12).
+# the cell and place whose shift estimate lands nearest its target. The targets are the middles of
+# the shift windows of the specification (section "Clock balance in scan shift") plus the
+# estimate's lead on the sign-off's extraction for each tree (clock_rules.tcl).
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set estimate_lead 2.0
 foreach {clock buffer} $bypass_taps {
     set mux_name [dict get $::divided_roots $clock]
     lassign [dict get $::shift_windows $clock] window_low window_high
-    set target [expr {($window_low + $window_high) / 2.0 + $estimate_lead}]
+    set target [expr {($window_low + $window_high) / 2.0 + [dict get $::shift_estimate_leads $clock]}]
     $buffer setDoNotTouch 0
     lassign [$buffer getLocation] home_x home_y
     set choice {}

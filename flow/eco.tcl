@@ -52,11 +52,12 @@ set before [cell_map]
 
 # Repair setup and hold on the routed wires, fillers out of the way
 # The hold margin is small, because the tree step's repair has kept 5 ps and this extraction reads
-# hold within about a picosecond of the sign-off's. Setup reads about 12 ps worse here than in the
-# sign-off on the correlator's worst paths (10.6 against 22.1 ps in run r11), so the setup target
-# of 16 ps stands for a sign-off setup margin of 25 ps with 3 ps to spare.
+# hold within about a picosecond of the sign-off's. Setup reads 7 to 12 ps worse here than in the
+# sign-off on the correlator's worst paths (10.6 against 22.1 ps in run r11, 18.6 against 25.5 ps
+# in run r15), so the setup target of 20 ps stands for a sign-off setup margin of 25 ps with 2 ps
+# to spare at the smaller gap.
 remove_fillers
-tool_step repair_routed 2 16
+tool_step repair_routed 2 20
 time_routed after
 
 # Repair shift-mode hold the same way

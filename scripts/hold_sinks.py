@@ -24,7 +24,7 @@ def read_def(path):
         sys.exit(f"FAIL: {path} has no NETS section")
     drives = {}
     for block in re.split(r"\n\s*- ", text[start:end])[1:]:
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split(";")[0])
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"[;+]", block)[0])
         drivers = [inst for inst, pin in pins if inst.startswith("hold") and pin == "Y"]
         if len(drivers) > 1:
             sys.exit(f"FAIL: a net in {path} has {len(drivers)} hold cell outputs")
