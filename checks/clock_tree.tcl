@@ -7,6 +7,10 @@ set insertion_limits {clk_core {350 310} clk_half {420 380} clk_qtr {420 380}}
 set skew_limit 80
 set divider_tap_limit 110
 
+# Latest sink of each divided tree in scan shift at SS, in ps: release 1.0's shift arrivals less the
+# planned moves (Specification, Clock balance in scan shift)
+set shift_windows {clk_half {342.2 345.2} clk_qtr {339.4 344.4}}
+
 # Refuse a clock-path slew limit
 # The constraints set none today. Once they do, this check must also read the slew at every
 # clock-tree pin, so a limit found here fails it until that table exists.
@@ -139,6 +143,13 @@ foreach tree {clk_core clk_half clk_qtr pclk divider} {
             }
             if {$mean < $mean_limit} {
                 lappend misses "mean"
+            }
+        }
+        if {[dict exists $shift_windows $tree] && $check_mode eq "shift" && $check_corner eq "ss"} {
+            lassign [dict get $shift_windows $tree] window_low window_high
+            append limits ", max $window_low to $window_high"
+            if {$latest < $window_low || $latest > $window_high} {
+                lappend misses "window"
             }
         }
     }
