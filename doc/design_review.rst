@@ -169,10 +169,13 @@ plan only, before the layout was changed.
        writes, at SS and FF in both modes, and a register moves only where its writes have natural
        delay to spare.
      - Hold-cell breakdown with the port and capture-to-SRAM classes side by side
-       (``make hold-buffers``) and the per-register analysis (``make capture-hold``) on r08 and
-       r12; sign-off hold in both modes at SS and FF. A move of all capture registers together
-       does not lower the total. Per-leaf moves bounded by each leaf's tightest write were
-       estimated at about a hundred cells and not built (run r12).
+       (``make hold-buffers``) and the per-register analysis (``make capture-hold``) on r08, r12
+       and r16; sign-off hold in both modes at SS and FF. A move of all capture registers together
+       does not lower the total (run r12). Per-leaf moves within the hold of the paths that each
+       leaf launches were built as a step of the clock-tree scripts and tried at the tree step in
+       two forms (run r14): both left the ``smp_`` input cells where they were (964 and 946
+       against 903 without moves) and raised the capture writes' cells (470 and 530 against 351),
+       so the step is off.
    * - S2
      - With the divided trees about 65 ps earlier in shift, paths from ``clk_half`` and ``clk_qtr``
        registers into ``clk_core`` registers and SRAM pins (the replay's address and enables into
@@ -181,9 +184,11 @@ plan only, before the layout was changed.
      - medium
      - Shift-mode hold repair after the tree and after routing, with the new taps in place, at SS
        and FF; its cells counted by class.
-     - Sign-off shift hold at SS and FF (+18.6 and +7.4 ps in r12); crossing report; hold-cell
-       breakdown, which gives 57 cells on ``clk_qtr`` paths into the output record, 18 on capture
-       writes and 4 on scan inputs (runs r11 and r12).
+     - Sign-off shift hold at SS and FF (+18.6 and +7.4 ps in r12, +36.2 and +9.4 ps in r16);
+       crossing report; hold-cell breakdown, which gives 57 cells on ``clk_qtr`` paths into the
+       output record, 18 on capture writes and 4 on scan inputs in r12, and 86 on divided-clock
+       paths into ``clk_core`` in r16, 82 of them from the repair after routing (runs r11, r12 and
+       r16).
    * - S3
      - With the divider's count held at 0 in reset, ``clk_half`` would first rise two edges before
        ``clk_qtr``, a reset entered at count 2 would make ``clk_qtr`` rise alone, and a
@@ -193,7 +198,7 @@ plan only, before the layout was changed.
        rise on the 3-to-0 edge, and a ``test_mode`` change can only make a falling edge.
      - Divider alignment after reset and after shift, 200 trials of which 50 follow a scan shift,
        in three simulations each on the RTL and on the 1.1 layout's netlist
-       (``make check-divider``, ``make check-divider-netlist``). Both pass on run r12.
+       (``make check-divider``, ``make check-divider-netlist``). Both pass on runs r12 and r16.
    * - S4
      - The first form of the rule, every shift sink inside ``clk_core``'s own window, could not
        hold, since ``clk_half``'s 58.7 ps spread does not fit ``clk_core``'s 51.9 ps, and the
@@ -202,5 +207,5 @@ plan only, before the layout was changed.
      - Two rules: every sink of the shift domain at most about 346 ps at SS, and its spread at
        most 80 ps at SS and FF.
      - Own clock-tree check on the whole shift domain: fails on the 1.0 layout (run r10, 412.2 ps
-       and 122.6 ps), passes on r11 and r12 (343.6 ps and 62.7 ps at SS in r12).
+       and 122.6 ps), passes on r11, r12, r15 and r16 (343.2 ps and 56.1 ps at SS in r16).
 

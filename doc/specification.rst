@@ -663,40 +663,57 @@ the mux's bypass input (B1) over its divided input (A1):
 
    shift latest = functional latest - (A1 arrival - B1 arrival)
 
-The bypass inputs hang on the early tap, the net that also clocks the divider flops, so their lead
-is the divider's clock to output and its wire to the mux. This sets a second cap on each divided
-tree's functional latest sink, under the 420 ps one: 350 ps less the 4 ps that you keep for routing
-and extraction, plus the lead.
+Each bypass input hangs on a small buffer of its own on the ``clk_core`` pin's net, beside the
+buffer that clocks the divider flops, so each lead is set by its own buffer. The lead sets a
+second cap on each divided tree's functional latest sink, under the 420 ps one: 350 ps less the
+4 ps that you keep for routing and extraction, plus the lead.
+
+The windows for the shift latest sink keep each divided tree inside ``clk_core``'s range in
+shift: release 1.0's shift latest sinks (412.2 ps for ``clk_half``, 404.4 ps for ``clk_qtr``, at SS)
+less a move of 67 to 70 ps and of 60 to 65 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - part at SS
+   * - at SS
      - ``clk_half``
      - ``clk_qtr``
-   * - lead of the bypass input, clock-tree estimate of run r12
-     - 61.0 ps
-     - 60.6 ps
+   * - window for the shift latest sink
+     - 342.2 to 345.2 ps
+     - 339.4 to 344.4 ps
+   * - bypass tap, clock-tree step of run r16
+     - BUFx2 (regular Vt), 6 um west of the divider's tap
+     - BUFx5 (low Vt), 6 um west
+   * - lead of the bypass input, functional less shift latest sink, run r16
+     - 44.0 ps
+     - 53.3 ps
    * - cap on the functional latest sink, 350 - 4 + lead
-     - 407 ps
-     - 406 ps
-   * - functional latest sink, run r12
-     - 403.0 ps
-     - 397.8 ps
-   * - shift latest sink, run r12
-     - 339.8 ps
-     - 334.4 ps
+     - 390.0 ps
+     - 399.3 ps
+   * - functional latest sink, run r16
+     - 387.2 ps
+     - 394.9 ps
+   * - shift latest sink, run r16 (move against release 1.0)
+     - 343.2 ps (69.0 ps)
+     - 341.6 ps (62.8 ps)
 
-The earliest sink of the shift domain is a ``clk_half`` SRAM (280.8 ps in run r12),
-and the latest a ``clk_core`` register (343.6 ps), so the domain spreads 62.7 ps at SS and 38.9 ps
-at FF. With one population, the register that the shift port budgets count from lies within a few
+The earliest sink of the shift domain is a ``clk_core`` sink (287.1 ps in run r16) and the
+latest a ``clk_half`` register (343.2 ps), so the domain spreads 56.1 ps at SS and 30.8 ps at FF.
+With one population, the register that the shift port budgets count from lies within a few
 picoseconds of the mean, whichever tree it sits in.
 
-A bypass input on a buffer of its own lands one cell level, about 16 ps, later than the divided
-trees need, and a buffer on the ``clk_core`` pin's net loads that net and delays every
-``clk_core`` sink. The early tap is therefore the only tap that is early enough at the muxes. The
-clock-tree step estimates each divided tree's shift arrival and warns where it passes the target.
-The remedy for such a tree is a faster trunk below the mux, with the same delay moved between the
+The clock-tree step chooses each tap by query. It finds the muxes and the divider flops, puts the
+divider's buffer and the two bypass buffers beside the tree's root, pads and balances the trees, and
+then tries eight small cells (BUFx2 to BUFx5, low and regular Vt) at three places along the pin's
+wire for each bypass buffer. It keeps the one whose estimated shift latest sink lands nearest the
+window's middle plus the estimate's lead on the sign-off's extraction for that tree (4.4 ps for
+``clk_half`` and 8.0 ps for ``clk_qtr``, measured in run r15), and warns where that lands outside
+half the window's width. The pin's net is a long wire from the west edge, and each femtofarad at its
+end delays every ``clk_core`` sink by about 3.6 ps at SS, so the three buffers are cells with small
+inputs that together load the net about as the one BUFx12f that drove the divider and both bypass
+inputs in run r12 did (2.1 to 2.3 fF against 2.26 fF). The buffers' reach at the muxes, 77 to 104 ps
+at SS, spans both windows with room; were a tree's functional arrivals ever to need a lead that no
+buffer gives, the remedy is a faster trunk below the mux, with the same delay moved between the
 divider's output and the mux, so that its functional arrivals stay put. No run has needed it.
 
 Moving the divided trees earlier in shift costs hold on paths from ``clk_half`` and ``clk_qtr``
@@ -874,7 +891,7 @@ The run record *r02: floorplan and placement at width 1* fixed this outline (die
 and the locked limits hold the die area to at most 28,577 um2 as a goal. The netlist of run r08
 (51,200 cells, 7,433.7 um2) gives the same outline at 54.7%. Placement, the clock trees and hold
 repair then raised the utilization to 59.0%, with 57,837 placed cells of 8,508.5 um2 (r08), and
-57,665 cells of 8,498.2 um2 in release 1.1 (r12).
+to 59.2% with 58,361 cells of 8,555.7 um2 in release 1.1 (r16).
 
 Macro sites and the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
