@@ -162,6 +162,50 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,665 routed
      - 8,498.2
+   * - :doc:`r14_tree_trials`
+     - 44dbb46 and trial variants in the record
+     - 1
+     - clock-tree stage only, five trials (not signed off)
+     - tree-step estimates only
+     - 0
+     - tree-step estimates only
+     - not run
+     - not run
+     - 1,492 to 1,795 hold cells at the tree step
+     - not recorded
+   * - :doc:`r15_bypass_taps`
+     - ec00861
+     - 1
+     - GDS, whole sign-off (PASS; shift windows missed by 1.0 and 3.4 ps)
+     - +25.5 (worst group)
+     - 0
+     - +37.6 SS, +9.8 FF; shift +32.2 SS, +9.8 FF
+     - none
+     - 0
+     - 58,081 routed
+     - 8,526.4
+   * - :doc:`r16_release_candidate`
+     - 072f90b
+     - 1
+     - GDS, whole sign-off (PASS)
+     - +30.5 / +105.7 / +200.9 / +592.6
+     - 0
+     - +36.2 SS, +9.4 FF; shift +36.2 SS, +9.4 FF
+     - none
+     - 0
+     - 58,361 routed
+     - 8,555.7
+   * - :doc:`r17_release`
+     - 072f90b, clean checkout (clock-tree check of 5b8d5b0)
+     - 1
+     - GDS, whole sign-off, record and release runs (PASS)
+     - +30.5 / +105.7 / +200.9 / +592.6
+     - 0
+     - +36.2 SS, +9.4 FF; shift +36.2 SS, +9.4 FF
+     - none
+     - 0
+     - 58,361 routed
+     - 8,555.7
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

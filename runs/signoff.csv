@@ -1,16 +1,16 @@
 name,figure,value
 ppe,bench_latency_cycles,4604
 ppe,bench_throughput_bursts_per_mcycle,215.1
-ppe,cell_area_um2,8498.17
+ppe,cell_area_um2,8555.69
 ppe,core_area_um2,26967.2
 ppe,die_area_um2,28576.8
 ppe,excepted_endpoints,324
 ppe,exceptions,29
-ppe,hold_slack_ns,0.007355
+ppe,hold_slack_ns,0.009369
 ppe,max_delays_ns,0.94117
 ppe,period_ns,0.94117
-ppe,power_mw,65.561
-ppe,setup_slack_ns,0.028404
+ppe,power_mw,65.5991
+ppe,setup_slack_ns,0.030487
 ppe,synth_cells,51200
 ppe,timed_endpoints,32154
-ppe,wire_length_um,446858
+ppe,wire_length_um,448238
