@@ -9,47 +9,59 @@ Release 1.1
 -----------
 
 Release 1.1 changes the layout only: the RTL, the testbench and the outline are those of release
-1.0. Its figures come from run r12, and a clean checkout rebuilt and signed it off again in the
-release run (the run records *r10* to *r13*).
+1.0. Its figures come from run r16, and a clean checkout rebuilt and signed it off again in the
+release run (the run records *r10* to *r17*). An earlier layout of 1.1 (runs r12 and r13) is
+superseded; it is described at the end of this section.
 
 In release 1.0 one target of the specification was missed, and no check judged it. In scan shift
 the clock muxes pass ``clk_core`` to both divided trees, so ``clk_core``'s domain is all three
 trees, and it spread 122.6 ps at SS with its latest sink at 412.2 ps, against 80 ps and
-``clk_core``'s 350 ps cap. In 1.1 the muxes' bypass inputs hang straight on the early tap that
-clocks the divider, so that in shift the divided trees end about 70 ps earlier, and the functional
-arrivals stay within 2.6 ps of 1.0's. The domain now spreads 62.7 ps at SS and 38.9 ps at FF, with
-its latest sink at 343.6 ps, and the own clock-tree check judges it.
+``clk_core``'s 350 ps cap. In 1.1 each mux's bypass input hangs on a small buffer of its own on the
+``clk_core`` pin's net, beside the divider's tap, timed so that in shift ``clk_half`` ends 69.0 ps
+and ``clk_qtr`` 62.8 ps earlier than in 1.0, inside the specification's windows (Clock balance in
+scan shift). The domain now spreads 56.1 ps at SS and 30.8 ps at FF, with its latest sink at
+343.2 ps, and the own clock-tree check judges it and the windows. The functional trees stay in
+their windows: ``clk_core`` and ``clk_qtr`` within 3.2 ps of 1.0's, and ``clk_half``'s latest sink
+15.8 ps earlier (387.2 ps) with its mean at 381.4 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.0 (r08)
-     - 1.1 (r12)
+     - 1.1 (r16)
    * - ``clk_core``'s whole domain in shift at SS
      - 289.6 to 412.2 ps, 122.6 ps spread
-     - 280.8 to 343.6 ps, 62.7 ps spread
+     - 287.1 to 343.2 ps, 56.1 ps spread
    * - setup at SS, function
      - +28.9 ps
-     - +28.4 ps
+     - +30.5 ps
    * - hold at FF, function / shift
      - +10.0 / +8.6 ps
-     - +9.9 / +7.4 ps
+     - +9.4 / +9.4 ps
    * - placed cells (hold cells)
      - 57,837 (1,551)
-     - 57,665 (1,596)
+     - 58,361 (2,038)
    * - shift mean clock arrival at SS / FF (port budgets)
      - 367.62 / 199.73 ps
-     - 320.30 / 175.91 ps
+     - 326.98 / 178.35 ps
 
 What changes for you: in shift the block's clock arrivals are earlier, so the scan port delays
 that the hand-off constraints resolve move with the mean arrival. The views are the same kinds as
 in 1.0 (listed below), written from the 1.1 database.
 
-What was run: the whole sign-off on r12 and from a clean checkout with ``--release``, every own
-check (the clock trees with the whole shift domain, and the divider alignment trials on the
-layout's netlist too), and the hand-off check. What was not run is as for 1.0 below. The west port
-registers' clocks were weighed and not moved (run r12), and the weaknesses stand in the README.
+What was run: the whole sign-off on r16 and from a clean checkout with ``--release``, every own
+check (the clock trees with the whole shift domain and the windows, and the divider alignment
+trials on the layout's netlist too), and the hand-off check. What was not run is as for 1.0
+below. The west port registers' clocks were not moved: the step that moves their leaves was tried
+and raised the hold cells (run r14). The weaknesses stand in the README; the hold cells grew by
+about 440 against the first 1.1 layout, most of them on the ``smp_`` inputs after routing.
+
+The first 1.1 layout (run r12, commit da95440; its clean checkout r13, commit 6dd80fc) hung both
+bypass inputs straight on the divider's tap. It also passed the sign-off, with its shift domain at
+280.8 to 343.6 ps, but it moved ``clk_half`` 72.4 ps and ``clk_qtr`` 70.0 ps in shift, outside the
+planned 67 to 70 and 60 to 65 ps, and it had 1,596 hold cells. Views written from it are replaced
+by those of r16.
 
 Release 1.0
 -----------
