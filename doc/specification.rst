@@ -736,6 +736,71 @@ counter with the same reset on the balanced ``clk_core`` tree: ``phase_count`` i
 ``clk_core`` cycle before a ``clk_qtr`` edge, and its bit 0 is 1 in the last cycle before a
 ``clk_half`` edge.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times: after the clock trees on placement estimates, first in function and
+then in shift, and after routing in both modes on the router's own extraction. Each repair pads only
+the ends that miss its margin. The stock repair also pads ends that meet the margin narrowly, and in
+run r16 that put a delay cell of about 40 ps on 262 sample-buffer writes that had 6 to 15 ps of hold
+in hand at the tree step.
+
+Each margin is the difference between the repair's timing and the sign-off's, measured on run r16's
+routed layout at FF over every end within 40 ps of hold slack, with the delay of the hold cells on
+its path taken out. The margin after routing covers the largest shortfall of the sign-off's reading
+against the router's extraction, so that an end that the repair leaves at its margin still holds at
+sign-off. The margin at the tree step adds what the placement estimates overrate hold by against the
+router's extraction at one end in twenty, and the ends beyond that are completed after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - timing read
+     - shortfall against the next reading: median, one end in 100, largest (ps)
+     - margin (ps)
+   * - after routing, function
+     - router's extraction
+     - 0.6, 3.3, 5.6 (sign-off)
+     - 6
+   * - after routing, shift
+     - router's extraction
+     - 0.7, 4.5, 7.0 (sign-off)
+     - 7
+   * - after the tree, function
+     - placement estimate
+     - one end in 20 loses 2.3 (router's extraction)
+     - 8.5
+   * - after the tree, shift
+     - placement estimate
+     - one end in 20 loses 2.4 (router's extraction)
+     - 9.5
+
+The router's extraction reads hold higher than the sign-off's on almost every end. The largest
+differences are on the sample-buffer inputs (2.0 ps at the median) and, in shift, on the sample-bus
+inputs (2.9 ps at the median), whose port budgets count from the mean clock arrival of each
+extraction.
+
+The delay cells come in four sizes at two threshold voltages, and the repair takes whole cells, so a
+path a few picoseconds short often gets 30 ps. Three steps fit the delay to the need:
+
+* After each repair at the tree step, every new hold cell steps down (HB4 to HB1, each size at
+  regular and then low Vt) while every path through it and every other load of its input net keeps
+  the margin at SS and FF.
+* Before the shift repair at the tree step, each end that misses shift's margin first steps the hold
+  cells on its path up to slower cells, nearest the end first. A step may spend the cell's functional
+  setup slack down to 50 ps. The repair then adds cells only where that is not enough.
+* After routing, the same step up is limited to regular Vt in place of low Vt, which keeps the cell's
+  footprint and its wires, and keeps 30 ps of setup slack.
+
+The Liberty of the scan flops has an unconditional hold arc on D beside the arcs conditioned on scan
+enable low, so the sign-off times the sample-bus inputs into the capture registers' D pins in shift
+too. Scan enable deselects D while shifting, so that need is not real. A hold false path from these
+inputs fails the sign-off's rule that a clocked port keeps its hold check (run r18), so the
+constraint stands, and shift governs the sample-bus inputs: the shift port budgets count from the
+mean over all registers, which lies about 4 ps earlier against the capture registers' clocks than
+the functional mean does.
+
 Crossings
 ~~~~~~~~~
 

@@ -16,6 +16,15 @@ proc tool_step {name args} {
     $name {*}$args
 }
 
+# Call a layout step of the tool's own, or else the given stock command
+proc tool_step_or {name stock args} {
+    if {[info commands $name] eq ""} {
+        puts "The layout tool offers no $name step: $stock in its place"
+        return [{*}$stock]
+    }
+    $name {*}$args
+}
+
 # Insertion delay from the pin at the slow corner: most and least mean, in ps
 # Skew at every corner is held to the same limit for every clock.
 set ::clock_targets {

@@ -489,7 +489,21 @@ if {$::move_capture_leaves} {
 }
 
 # Repair setup and hold with the trees in, and legalize
-repair_timing_helper
+# Only the ends that miss the hold margin are padded. The stock repair also pads ends that meet it
+# narrowly, and so put a whole delay cell (about 40 ps at FF beside a macro pin) on sample-buffer
+# writes that had 6 to 15 ps of hold in hand (run r18 record).
+tool_step_or repair_placed repair_timing_helper
+
+# Trim the hold cells to the delay that their paths need
+source [file join [file dirname [info script]] hold_trim.tcl]
+trim_hold_cells [hold_cell_names] $::env(HOLD_SLACK_MARGIN)
+
+# Note each hold cell's setup slack, which the shift session may spend on slower hold cells
+set listing [open $::env(REPORTS_DIR)/4_1_cts_hold_setup.txt w]
+dict for {name slack} [hold_setup_slacks] {
+    puts $listing "$name $slack"
+}
+close $listing
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -54,7 +54,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
 # Repair after the tree in the hook, once the constraints are read again with the trees built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
-export HOLD_SLACK_MARGIN = 5
+# The tree step's hold margins are the repair's margins after routing (6 ps in function, 7 ps in
+# shift) plus what its placement estimates overrate hold by against the repair's extraction at one
+# end in twenty (2.3 and 2.4 ps), rounded up to half a ps (specification, Hold margins).
+export HOLD_SLACK_MARGIN = 8.5
+export SHIFT_HOLD_SLACK_MARGIN = 9.5
 
 # Routing
 # Global routing repairs nothing: its wire estimates read hold some 10 ps worse than extraction

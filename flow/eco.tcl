@@ -51,14 +51,20 @@ time_routed before
 set before [cell_map]
 
 # Repair setup and hold on the routed wires, fillers out of the way
-# The hold margin is small, because the tree step's repair has kept 5 ps and this extraction reads
-# hold within about a picosecond of the sign-off's. Setup reads 7 to 12 ps worse here than in the
-# sign-off on the correlator's worst paths (10.6 against 22.1 ps in run r11, 18.6 against 25.5 ps
-# in run r15), so the setup target of 20 ps stands for a sign-off setup margin of 25 ps with 2 ps
-# to spare at the smaller gap.
+# The hold margins of 6 ps in function and 7 ps in shift cover the sign-off's extraction, which
+# reads hold up to 5.6 and 7.0 ps lower than this one (specification, Hold margins). Setup reads 7
+# to 12 ps worse here than in the sign-off on the correlator's worst paths (10.6 against 22.1 ps in
+# run r11, 18.6 against 25.5 ps in run r15), so the setup target of 20 ps stands for a sign-off
+# setup margin of 25 ps with 2 ps to spare at the smaller gap.
 remove_fillers
-tool_step repair_routed 2 20
+
+# Complete the ends a few ps short with slower hold cells of the same footprint, then repair
+# A step keeps the hold cell's setup slack at 30 ps or more.
+source [file join [file dirname [info script]] hold_trim.tcl]
+lift_hold_cells 6 30 1
+tool_step repair_routed 6 20
 time_routed after
+set setup_slacks [hold_setup_slacks]
 
 # Repair shift-mode hold the same way
 # The functional constraints are dropped with the mode, so that the shift constraints' port
@@ -68,7 +74,8 @@ read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 note "Shift mode"
 time_routed shift_before
-tool_step repair_routed 2
+lift_hold_cells 7 30 1 $setup_slacks
+tool_step repair_routed 7
 time_routed shift_after
 
 # Say plainly what the repair changed

@@ -24,7 +24,25 @@ if {$::env(SHIFT_ROUTED)} {
     tool_step repair_routed 5
 } else {
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+    # Complete the ends a few ps short with slower hold cells, then repair the rest
+    # A hold cell's step may spend its functional setup slack down to 50 ps.
+    source [file join [file dirname [info script]] hold_trim.tcl]
+    set setup_slacks {}
+    set listing [open $::env(REPORTS_DIR)/${stage}_hold_setup.txt]
+    while {[gets $listing line] >= 0} {
+        dict set setup_slacks {*}$line
+    }
+    close $listing
+    lift_hold_cells $::env(SHIFT_HOLD_SLACK_MARGIN) 50 0 $setup_slacks
+    tool_step_or repair_placed_hold [list repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -verbose] \
+        $::env(SHIFT_HOLD_SLACK_MARGIN)
+
+    # Trim this repair's hold cells, which the functional mode does not need
+    trim_hold_cells [lmap name [hold_cell_names] {expr {[dict exists $before $name] ? [continue] : $name}}] \
+        $::env(SHIFT_HOLD_SLACK_MARGIN)
+
+    # Legalize the new cells
     detailed_placement
     check_placement -verbose
 }
