@@ -1,7 +1,7 @@
 # Layout steps with laypnr's own commands
 
 # The flow's hooks call these procedures where they exist. Under another OpenROAD-based tool the
-# hooks leave the steps out and say so.
+# hooks leave the steps out and say so, and repair with the stock commands where a step repairs.
 
 # Have estimates foretell extraction by the platform's rules
 proc foretell_extraction {} {
@@ -14,7 +14,18 @@ proc even_clock_trees {max_skew} {
 }
 
 # Repair setup and hold on the routed wires, routing and extracting again as needed
+# Only the ends that miss the hold margin are padded.
 proc repair_routed {hold_margin {setup_margin 0}} {
     repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+        -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args [list -hold_missed_only]
+}
+
+# Repair setup and hold after the tree, padding only the ends that miss the hold margin
+proc repair_placed {} {
+    repair_timing_helper -hold_missed_only
+}
+
+# Repair hold alone after the tree, the same way
+proc repair_placed_hold {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 }

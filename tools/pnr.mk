@@ -31,7 +31,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flo
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl
 CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl flow/capture_leaves.tcl \
-    tools/layout_steps.tcl
+    flow/hold_trim.tcl tools/layout_steps.tcl
 
 .DELETE_ON_ERROR:
 
@@ -110,7 +110,7 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 # Detailed route and fill cells, then the repair after routing on extracted wires in both modes
 # The repair's database becomes the routed stage's, which the final stage and the sign-off read.
 # Its report says what it changed, or that nothing needed repair.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/eco.tcl constraints/ppe_shift.sdc \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/eco.tcl flow/hold_trim.tcl constraints/ppe_shift.sdc \
     tools/layout_steps.tcl
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
