@@ -59,6 +59,22 @@ def cut_scan_enable(source, output, order):
     print(f"Scan enable of {victim} tied low")
 
 
+def capture_scan_enable(source, output, register):
+    """One west bus capture register with its scan enable tied low, so that it takes smp_ in shift."""
+    if not re.fullmatch(r"u_capture/bus_(data\[\d+\]|valid|start)", register):
+        raise ValueError(f"{register} is not a capture register")
+    text = source.read_text()
+    match = re.search(r"^\s*SDF\w+\s+\\" + re.escape(register) + r"(\$\S*)?\s+\(", text, re.M)
+    if not match:
+        raise ValueError(f"{register} is not a scan flop in the netlist")
+    end = text.find(";", match.end())
+    statement, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b0)", text[match.start():end], count=1)
+    if not count:
+        raise ValueError(f"{register} has no scan enable")
+    output.write_text(text[:match.start()] + statement + text[end:])
+    print(f"Scan enable of {register} tied low")
+
+
 def swapped_clock_mux(source, output):
     """The clk_half mux with its divider and clk_core inputs swapped, so that clk_half runs at clk_core's
     rate in the functional mode and stops in test mode."""
@@ -80,6 +96,13 @@ def swapped_clock_mux(source, output):
 def broken_constraints(source, output):
     """A constraint file that stops the timer."""
     output.write_text(source.read_text() + "\ncreate_clock -name broken -period [get_ports no_such_port]\nnot_a_command\n")
+
+
+def unheld_sample_inputs(source, output):
+    """The sample bus without its minimum input delay, so that no hold path starts at it and no
+    exception says why."""
+    output.write_text(replace_once(source.read_text(), "set_input_delay {*}$core_reference -min 0 $sample_inputs\n",
+                                   "", "sample bus minimum delay"))
 
 
 def handoff_views(source, output, constraints):
@@ -112,11 +135,12 @@ def handoff_views(source, output, constraints):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "partial-store-clear",
-                                         "cut-scan-enable", "swapped-clock-mux", "broken-constraints",
-                                         "handoff-views"])
+                                         "cut-scan-enable", "capture-scan-enable", "swapped-clock-mux",
+                                         "broken-constraints", "unheld-sample-inputs", "handoff-views"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--order", help="chain order written by scan_chains.py")
+    parser.add_argument("--register", help="capture register for capture-scan-enable")
     parser.add_argument("--constraints", default="constraints", help="the mode constraints' folder")
     options = parser.parse_args()
 
@@ -134,8 +158,12 @@ def main():
             partial_store_clear(source, output)
         elif options.kind == "cut-scan-enable":
             cut_scan_enable(source, output, pathlib.Path(options.order))
+        elif options.kind == "capture-scan-enable":
+            capture_scan_enable(source, output, options.register or "")
         elif options.kind == "swapped-clock-mux":
             swapped_clock_mux(source, output)
+        elif options.kind == "unheld-sample-inputs":
+            unheld_sample_inputs(source, output)
         elif options.kind == "handoff-views":
             handoff_views(source, output, pathlib.Path(options.constraints))
         else:

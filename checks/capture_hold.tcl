@@ -106,9 +106,53 @@ if {[llength $macro_pins] == 0} {
     exit 1
 }
 
+# Read the false paths back from the timer
+# The timer writes each exception with full object names, whatever form the constraints gave it, and
+# a safe interpreter reads that copy with every other command ignored.
+set written $check_out/exceptions_${check_mode}_${check_corner}.sdc
+write_sdc -no_timestamp $written
+set reader [interp create -safe]
+$reader eval {
+    set false_paths {}
+    proc unknown {args} {}
+    foreach kind {port pin cell clock net} {
+        proc get_${kind}s {args} [format {lmap name [lindex $args end] {string cat %s: $name}} $kind]
+    }
+    proc set_false_path {args} {
+        set path {setup 1 hold 1 from {} through {} to {}}
+        for {set i 0} {$i < [llength $args]} {incr i} {
+            switch -regexp -- [lindex $args $i] {
+                {^-setup$} {dict set path hold 0}
+                {^-hold$} {dict set path setup 0}
+                {^-(rise_|fall_)?from$} {dict set path from [concat {*}[lindex $args [incr i]]]}
+                {^-(rise_|fall_)?through$} {dict lappend path through [concat {*}[lindex $args [incr i]]]}
+                {^-(rise_|fall_)?to$} {dict set path to [concat {*}[lindex $args [incr i]]]}
+                {^-(rise|fall)$} {}
+                {^-comment$} {incr i}
+                default {error "cannot read set_false_path [lindex $args $i]"}
+            }
+        }
+        lappend ::false_paths $path
+    }
+}
+if {[catch {$reader invokehidden source $written} error]} {
+    puts "FAIL: cannot read the exceptions back from $written: $error"
+    exit 1
+}
+set hold_false_paths {}
+foreach path [$reader eval {set false_paths}] {
+    if {[dict get $path hold] && [llength [dict get $path through]] == 0} {
+        lappend hold_false_paths $path
+    }
+}
+interp delete $reader
+puts "Hold false paths without -through: [llength $hold_false_paths], read from $written"
+
 # Time each register's input path and every path that it launches
-# A path's natural slack is its slack less the delay of the hold cells on it.
+# A path's natural slack is its slack less the delay of the hold cells on it. Each write into the
+# sample buffer gets a line of its own after its register's line.
 set done 0
+set untimed 0
 foreach name $registers {
     set clock_pin [get_pins -quiet $name/CLK]
     set data_pin [get_pins -quiet $name/D]
@@ -125,20 +169,48 @@ foreach name $registers {
     # Input path from the west port
     set path_ends [find_timing_paths -from $west_ports -to $data_pin -path_delay min -group_path_count 1 \
         -endpoint_path_count 1]
-    if {[llength $path_ends] == 0} {
-        puts "FAIL: no hold path from a west port into $name"
-        exit 1
+    if {[llength $path_ends] > 0} {
+        set path_end [lindex $path_ends 0]
+        set input_slack [get_property $path_end slack]
+        set input_delays [hold_cell_delays $path_end]
+        set port [get_full_name [get_property $path_end startpoint]]
+        set port_arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+    } else {
+        # Accept an untimed input only where a hold false path names its port and this register's D
+        # pin or the register, with no -through. Any other missing path is a fault of the layout or
+        # the constraints.
+        set path_ends [find_timing_paths -from $west_ports -to $data_pin -path_delay max -group_path_count 1 \
+            -endpoint_path_count 1]
+        if {[llength $path_ends] == 0} {
+            puts "FAIL: no path from a west port into $name"
+            exit 1
+        }
+        set port [get_full_name [get_property [lindex $path_ends 0] startpoint]]
+        set declared 0
+        foreach path $hold_false_paths {
+            set from [dict get $path from]
+            set to [dict get $path to]
+            if {[llength $from] + [llength $to] > 0 && ([llength $from] == 0 || "port:$port" in $from)
+                && ([llength $to] == 0 || "pin:$name/D" in $to || "cell:$name" in $to)} {
+                set declared 1
+                break
+            }
+        }
+        if {!$declared} {
+            puts "FAIL: no hold path from $port into $name, and no hold false path declares it"
+            exit 1
+        }
+        set input_slack untimed
+        set input_delays {}
+        set port_arrival -
+        incr untimed
     }
-    set path_end [lindex $path_ends 0]
-    set input_slack [get_property $path_end slack]
-    set input_delays [hold_cell_delays $path_end]
-    set port [get_full_name [get_property $path_end startpoint]]
-    set port_arrival [get_property [lindex [get_property $path_end points] 0] arrival]
 
     # Launched paths, split into macro writes and the rest
     set path_ends [find_timing_paths -from $clock_pin -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
         -unique_paths_to_endpoint]
     set write {pins 0 slack "" natural "" cells {}}
+    set write_rows {}
     set other {pins 0 slack "" natural "" cells {}}
     foreach path_end $path_ends {
         set slack [get_property $path_end slack]
@@ -148,8 +220,10 @@ foreach name $registers {
         }
         set delays [hold_cell_delays $path_end]
         set natural [expr {$slack - [delay_sum $delays]}]
-        if {[string match u_sample_buffer/u_sbuf_*/u_macro/* [get_full_name [$path_end pin]]]} {
+        set end [get_full_name [$path_end pin]]
+        if {[string match u_sample_buffer/u_sbuf_*/u_macro/* $end]} {
             set kind write
+            lappend write_rows [list write $name $end $slack $natural [cell_list $delays]]
         } else {
             set kind other
         }
@@ -178,11 +252,14 @@ foreach name $registers {
         }
     }
     puts $table [join $row]
+    foreach write_row $write_rows {
+        puts $table [join $write_row]
+    }
     incr done
     if {$done % 50 == 0} {
         puts "Timed $done capture registers"
     }
 }
 close $table
-puts "Wrote $done capture registers to $table_name"
+puts "Wrote $done capture registers to $table_name, $untimed of them with an input untimed by a hold false path"
 puts "PASS: capture registers timed in $check_mode $check_corner"

@@ -32,8 +32,8 @@ proc served_pins {inst} {
     return $pins
 }
 
-# Worst hold path through a pin: launch clock, capture clock, startpoint, endpoint and the delay of
-# each hold cell on it
+# Worst hold path through a pin: launch clock, capture clock, startpoint, endpoint, slack and the
+# delay of each hold cell on it
 proc hold_path {pin} {
     if {[dict exists $::paths $pin]} {
         return [dict get $::paths $pin]
@@ -42,7 +42,7 @@ proc hold_path {pin} {
     if {[llength $path_ends] == 0} {
         set path_ends [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
     }
-    set result {- - - - {}}
+    set result {- - - - - {}}
     if {[llength $path_ends] > 0} {
         set path_end [lindex $path_ends 0]
         set names {}
@@ -51,14 +51,15 @@ proc hold_path {pin} {
             lappend names [expr {$clock eq "" ? "none" : [get_name $clock]}]
         }
         lappend names [get_full_name [get_property $path_end startpoint]] [get_full_name [$path_end pin]]
-        lappend names [hold_cell_delays $path_end]
+        lappend names [get_property $path_end slack] [hold_cell_delays $path_end]
         set result $names
     }
     dict set ::paths $pin $result
     return $result
 }
 
-# One line for each hold buffer, with its delay in ps on that path
+# One line for each hold buffer, with its delay in ps on that path, the path's slack and the summed
+# delay of every hold cell on the path
 set ::paths {}
 set listing $check_out/listing_${check_mode}_${check_corner}.txt
 set out [open $listing w]
@@ -73,9 +74,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set pins [served_pins $inst]
     set first [lindex $pins 0]
     if {$first eq ""} {
-        puts $out "$name - - - - -"
+        puts $out "$name - - - - - - -"
     } else {
-        lassign [hold_path $first] launch capture start end delays
+        lassign [hold_path $first] launch capture start end slack delays
         if {[dict exists $delays $name]} {
             set delay [format %.2f [dict get $delays $name]]
         } else {
@@ -84,7 +85,12 @@ foreach inst [[ord::get_db_block] getInsts] {
                 incr off_path
             }
         }
-        puts $out "$name $launch $capture $start $end $delay"
+        if {$launch eq "-"} {
+            puts $out "$name - - - - - - -"
+        } else {
+            puts $out [format "%s %s %s %s %s %s %.2f %.2f" $name $launch $capture $start $end $delay $slack \
+                [delay_sum $delays]]
+        }
     }
     incr count
     if {$count % 250 == 0} {

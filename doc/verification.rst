@@ -317,7 +317,12 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
        so the check covers the divider's logic, its hold at count 3, the clock muxes and the tap's
        wiring, and leaves their timing to the sign-off
    * - check-scan
-     - a pattern shifted through all sixteen chains of the final netlist
+     - a pattern shifted through all sixteen chains of the final netlist, with ``smp_data``,
+       ``smp_valid`` and ``smp_start`` random on both ``clk_core`` edges, and every capture
+       register (``u_capture/bus_data``, ``bus_valid``, ``bus_start``) checked on every edge to
+       take its scan input, with any register that takes D named. It shows that D is deselected
+       while shifting, so the shift-mode hold need on the ``smp_`` inputs into D, which the
+       sign-off times, is not a real one (specification, Hold margins)
    * - check-xprop
      - no unknown control output after reset, from an unknown start, on the RTL and the
        synthesized netlist
@@ -333,18 +338,51 @@ pair, unit and endpoint class (SRAM input, port, scan input, ``clk_core`` into a
 other). It judges no slack, but stops on a report that it cannot read whole, and
 ``make timing-triage-faulty`` shows it rejecting the faulty reports in ``tests/cases/timing_triage``.
 
-``make hold-buffers`` lists every hold cell on the sign-off command's extraction at FF in both
-modes, with its delay on the worst hold path through it, and counts the cells and their summed
-delay by stage, clock pair and endpoint class. The west port inputs (``smp_`` into the capture
-registers) and the capture registers' writes into the sample-buffer macros stand side by side for
-each stage. A stage is read from its DEF, or from a list of the hold cells that it added (one name
-a line), given ahead of the DEF that contains them. ``make capture-hold`` times each of the 514
-capture registers at SS and FF in both modes: the slack and hold-cell delay of its input path, and
-the slack and natural slack (without its hold cells) of its writes into the sample buffer. From
-these it gives, at FF, how far each register's clock could move earlier without new delay on its
-writes, within the port-register window and ``clk_core``'s skew limit at both corners, and what
-that would save on the inputs. ``make hold-checks-faulty`` shows both rejecting the faulty inputs
-in ``tests/cases/hold_breakdown``.
+``make hold-buffers`` lists every hold cell on the sign-off command's extraction at SS and FF in
+both modes. Each line gives the cell's delay on the worst hold path through its first load, that
+path's slack and the summed delay of every hold cell on the path. The need of a path is the delay
+that it lacks, with its hold cells taken out, to reach 5 ps of hold slack: 5 ps less the path's
+natural slack (its slack less its hold-cell delay), or zero where that is negative. A path is
+named by its endpoint and counted once, at its governing scene, which is the scene where its need
+is largest. A path that a scene does not time (a scan input in the functional mode, or a path
+under a hold false path) needs nothing in that scene. A cell takes its endpoint class and its path
+from the first scene that times it, functional mode first, because in shift every register is on
+``clk_core``.
+
+The first table gives, by endpoint class and stage, the cells and their summed delay, the paths and
+their need, and the ratio of delay to need. A cell's delay is taken at FF in the mode of its path's
+governing scene, and the table says how many cells took it from each FF scene. A path whose cells
+come from several stages is counted in the stage that put the most delay on it. Two tables follow
+by endpoint class: how many paths each scene governs, with the paths that need nothing in any scene
+apart, and the need summed in each scene beside the governing sum, so that you can see why a scene
+governs. The cells by clock pair in each scene, the ten largest groups by endpoint class and unit,
+and the west port inputs (``smp_`` into the capture registers) beside the capture registers' writes
+into the sample-buffer macros, by stage and scene, come last. A stage is read from its DEF, or from
+a list of the hold cells that it added (one name a line), given ahead of the DEF that contains
+them. The table stops on a listing of the older form without the path's slack, on a missing scene
+and on listings that name different hold cells.
+
+``make capture-hold`` times each of the 514 capture registers at SS and FF in both modes: the slack
+and hold-cell delay of its input path, and the slack and natural slack (without its hold cells) of
+each of its writes into the sample buffer. An input with no hold path from its port fails the
+check, unless a hold false path of that scene's constraints names the port and the register's D
+pin (or the register), with no ``-through``. The check reads the exceptions back from the timer's
+own copy of the constraints, so lists, variables and wildcards in the constraints count, but an
+exception that names a clock in place of the port or the register does not. Such an input is
+reported as untimed and needs nothing in that scene. Each scene is reported on its own: cells, delay and need
+of the inputs and of the writes, each path once. From the worst write of each register it also
+gives how far each register's clock could move earlier without new delay on its writes, within
+the port-register window and ``clk_core``'s skew limit, and what that would save on the inputs. A
+move is shared by all four scenes as the same share of the register's clock arrival. The last
+table takes the inputs and the writes together, in each scene and at each path's governing scene.
+Its governing row takes each hold cell's delay at the governing scene of the neediest path through
+it, and the row below takes the same cells at FF in that scene's mode. Each row gives the ratio of
+the hold delay to the need, which is printed and not judged.
+
+``make hold-checks-faulty`` shows both rejecting the faulty inputs in ``tests/cases/hold_breakdown``,
+a missing listing, a missing extraction, and functional constraints without the sample bus's
+minimum input delay, which leave the inputs untimed with no exception to say why. Each case must
+fail for its stated reason, so an input that is rejected for another reason fails the target.
 
 Not run
 -------
