@@ -115,13 +115,19 @@ check-crossings: $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,SS) $(c
 	$(call run_scenes,crossings,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
 	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
 
-# Hold buffers by stage, clock pair and endpoint class, in both modes at FF
+# Hold buffers by stage, clock pair and endpoint class, with the need of their paths
+# Each scene lists every buffer with its delay, the slack of the worst hold path through its first
+# load and the summed delay of the hold cells on that path. The table counts the need of each path
+# (endpoint) once, at the scene where it is largest. The need is the delay that the path lacks,
+# without its hold cells, to reach 5 ps of hold slack on the sign-off's extraction, whatever margin
+# the flow's repair steps keep. A path that a scene does not time needs nothing there.
 # Each buffer takes the stage of the first file that names it, in the order given: a stage's DEF,
 # or a list of the buffers that a stage added (one name a line), given ahead of the DEF that holds
 # them. For example HOLD_STAGE_ARGS='--stage "shift hold, tree step=NAMES.txt" --stage "tree step=DEF"'.
-# Both listings use the crossing report's clock-gate views, so that gated registers keep their
+# The listings use the crossing report's clock-gate views, so that gated registers keep their
 # clock in shift mode, as in the sign-off.
-HOLD_SCENES := func_ff shift_ff
+HOLD_SCENES := $(CHECK_SCENES)
+HOLD_MARGIN ?= 5
 HOLD_STAGE_DEF ?= $(CHECK_RESULTS)/4_cts.def
 HOLD_STAGE_ARGS ?= --stage "tree step=$(HOLD_STAGE_DEF)"
 HOLD_LISTINGS ?= $(foreach scene,$(HOLD_SCENES),$(CHECK_OUT_DIR)/hold_buffers/listing_$(scene).txt)
@@ -136,13 +142,13 @@ run-hold-buffers: $(CHECK_GATE_FILES)
 	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
 
 hold-buffers-table:
-	python3 scripts/hold_buffers.py $(HOLD_LISTINGS) $(HOLD_STAGE_ARGS)
+	python3 scripts/hold_buffers.py --margin "$(HOLD_MARGIN)" $(HOLD_LISTINGS) $(HOLD_STAGE_ARGS)
 
 # West capture registers: hold on their port inputs and on their writes into the sample buffer
-# The hold figures are at FF in each mode. The SS sessions give the other corner of the clock
-# bounds (the port-register window and clk_core's skew). The margin is the flow's hold repair
-# margin.
-CAPTURE_HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+# Each mode is reported at SS and FF, and then the port inputs and the writes together, each path
+# at the scene where its need is largest, against the hold delay placed on them. The ratio is a
+# figure, not a limit. An input from a port with no hold path fails, unless a hold false path of the
+# scene's constraints names it, as one can in shift, where scan enable deselects D.
 CAPTURE_HOLD_TABLES ?= $(foreach scene,$(CHECK_SCENES),$(CHECK_OUT_DIR)/capture_hold/capture_$(scene).txt)
 .PHONY: capture-hold run-capture-hold capture-hold-table
 capture-hold:
@@ -154,22 +160,37 @@ run-capture-hold: $(CHECK_GATE_FILES)
 	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
 
 capture-hold-table:
-	python3 scripts/capture_hold.py --margin "$(CAPTURE_HOLD_MARGIN)" $(CAPTURE_HOLD_TABLES) \
+	python3 scripts/capture_hold.py --margin "$(HOLD_MARGIN)" $(CAPTURE_HOLD_TABLES) \
 	    --details $(CHECK_OUT_DIR)/capture_hold/registers.txt
 
-# Hold breakdowns of faulty inputs, each of which they must reject
+# Hold breakdowns of faulty inputs, each of which they must reject for the reason given
+# The case listings are of the older six-field form, which the table refuses as a whole. Their lines
+# are still read one by one first, so that the unparsed line fails at its own number. The cases on a
+# table's own input name no stage, so that a missing stage DEF cannot stop them first. The missing
+# hold path runs one functional scene on constraints without the sample bus's minimum delay.
 HOLD_CASES := $(CURDIR)/tests/cases/hold_breakdown
 .PHONY: hold-checks-faulty
 hold-checks-faulty:
 	@mkdir -p $(CHECK_FAULTY)
+	python3 checks/bad_inputs.py unheld-sample-inputs --source constraints/ppe_func.sdc \
+	    --output $(CHECK_FAULTY)/unheld_sample.sdc
 	@status=0; \
 	$(call expect_failure,hold_stage_names,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/listing_func_ff.txt \
-	    HOLD_STAGE_ARGS='--stage "shift hold=$(HOLD_CASES)/unparsed_names.txt"'); \
-	$(call expect_failure,hold_listing,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/unparsed_listing.txt); \
+	    HOLD_STAGE_ARGS='--stage "shift hold=$(HOLD_CASES)/unparsed_names.txt"',unparsed_names.txt:2: not one); \
+	$(call expect_failure,hold_listing,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/unparsed_listing.txt \
+	    HOLD_STAGE_ARGS=,unparsed_listing.txt:2: cannot read); \
+	$(call expect_failure,hold_older_listing,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/listing_func_ff.txt \
+	    HOLD_STAGE_ARGS=,listing_func_ff.txt:1: a line of the older six-field form); \
+	$(call expect_failure,hold_missing_listing,hold-buffers-table HOLD_STAGE_ARGS= \
+	    HOLD_LISTINGS=$(CHECK_FAULTY)/none/listing_func_ff.txt,cannot read $(CHECK_FAULTY)/none/listing_func_ff.txt); \
 	$(call expect_failure,hold_parasitics,run-hold-buffers CHECK_SCENES=func_ff \
-	    CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
-	$(call expect_failure,capture_table,capture-hold-table CAPTURE_HOLD_TABLES=$(HOLD_CASES)/capture_func_ff.txt); \
-	$(call expect_failure,capture_parasitics,run-capture-hold CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
+	    CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none,no parasitics for corner ff); \
+	$(call expect_failure,capture_table,capture-hold-table \
+	    CAPTURE_HOLD_TABLES=$(HOLD_CASES)/capture_func_ff.txt,capture_func_ff.txt:8: cannot read); \
+	$(call expect_failure,capture_parasitics,run-capture-hold \
+	    CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none,no parasitics for corner); \
+	$(call expect_failure,capture_untimed,run-capture-hold CHECK_SCENES=func_ff \
+	    CHECK_SDC=$(CHECK_FAULTY)/unheld_sample.sdc,and no hold false path declares it); \
 	if [ $$status -ne 0 ]; then echo "FAIL: a hold breakdown passed a faulty input"; exit 1; fi; \
 	echo "PASS: the hold breakdowns rejected every faulty input"
 
@@ -275,6 +296,8 @@ check-divider-netlist: $(CHECK_CELLS)/done
 	echo "PASS: divider alignment on the netlist in all three runs"
 
 # Scan shift through every chain of the layout's netlist, in Verilator and in four states
+# The west bus inputs change on both clk_core edges, and every capture register must still take SI.
+# The sign-off still times hold from smp_ into their D pins in shift, which this shows is not real.
 check-scan: $(CHECK_CELLS)/done
 	@mkdir -p $(CHECK_OUT_DIR)/scan
 	python3 checks/scan_chains.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) --record $(CHECK_SCAN_RECORD) \
@@ -287,14 +310,16 @@ check-scan: $(CHECK_CELLS)/done
 	    -o scan_shift_tb > verilator_build.log 2>&1 \
 	    && timeout 120 obj/scan_shift_tb +verilator+seed+$(CHECK_SEED) +verilator+rand+reset+2 > verilator.log 2>&1 \
 	    && grep -q "^PASS" verilator.log || status=1; \
-	grep -E "^(chain|PASS|FAIL)|%Error" verilator_build.log verilator.log | tail -18; \
+	grep -E "^(chain|capture|PASS|FAIL)|%Error" verilator_build.log verilator.log | tail -24; \
 	echo "Shifting in four states"; \
 	timeout 300 poppy sim -nospecify --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) \
 	    $(CHECK_NETLIST) $(CURDIR)/checks/scan_shift_tb.sv +incdir+$(CHECK_OUT_DIR)/scan --top scan_shift_tb \
 	    > four_state.log 2>&1 && grep -q "^PASS" four_state.log || status=1; \
-	grep -E "^(PASS|FAIL)|error" four_state.log | tail -3; \
-	if [ $$status -ne 0 ]; then echo "FAIL: scan shift"; exit 1; fi; \
-	echo "PASS: scan shift in both simulators"
+	grep -E "^(capture|PASS|FAIL)|error" four_state.log | tail -6; \
+	takers=$$(sed -n 's/^capture register \([^ ]*\) took D.*/\1/p' verilator.log four_state.log 2>/dev/null \
+	    | sort -u | paste -sd ' '); \
+	if [ $$status -ne 0 ]; then echo "FAIL: scan shift$${takers:+, D taken in shift by $$takers}"; exit 1; fi; \
+	echo "PASS: scan shift in both simulators, every capture register took SI"
 
 # Four-state reset on the RTL and the synthesized netlist
 check-xprop: $(CHECK_CELLS)/done
@@ -354,13 +379,20 @@ check-record-reset: $(CHECK_CELLS)/done
 # Each check on a faulty input, which it must reject
 CHECK_FAULTY := $(CHECK_DIR)/faulty
 CHECK_FAULTY_PLACED ?= $(CHECK_RESULTS)/3_place.def
+# The scan check must name this capture register and no other. Capture registers after it on its
+# chain shift what it took, and must still pass.
+CHECK_FAULTY_CAPTURE := u_capture/bus_data[239]
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+# A third argument, where given, is a piece of text that a FAIL line must hold, so that a faulty
+# input rejected for some other reason does not count.
 expect_failure = if $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $(2) CHECK_OUT_DIR=$(CHECK_FAULTY) \
         > $(CHECK_FAULTY)/$(1).log 2>&1; \
     then echo "$(1): the check passed a faulty input"; status=1; \
-    elif grep -qE '^FAIL' $(CHECK_FAULTY)/$(1).log; \
-    then echo "$(1): rejected, $$(grep -E '^FAIL' $(CHECK_FAULTY)/$(1).log | tail -1)"; \
-    else echo "$(1): stopped without a verdict, see $(CHECK_FAULTY)/$(1).log"; status=1; fi
+    elif ! grep -qE '^FAIL' $(CHECK_FAULTY)/$(1).log; \
+    then echo "$(1): stopped without a verdict, see $(CHECK_FAULTY)/$(1).log"; status=1; \
+    elif ! grep -E 'FAIL' $(CHECK_FAULTY)/$(1).log | grep -qF -- '$(strip $(3))'; \
+    then echo "$(1): rejected for another reason than '$(strip $(3))', see $(CHECK_FAULTY)/$(1).log"; status=1; \
+    else echo "$(1): rejected, $$(grep -E 'FAIL' $(CHECK_FAULTY)/$(1).log | grep -F -- '$(strip $(3))' | tail -1)"; fi
 
 .PHONY: own-checks-faulty
 own-checks-faulty: $(CHECK_CELLS)/done
@@ -375,6 +407,8 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	    --output $(CHECK_FAULTY)/scan_chains.svh --order $(CHECK_FAULTY)/scan_chains.txt > /dev/null
 	python3 checks/bad_inputs.py cut-scan-enable --source $(CHECK_NETLIST) --order $(CHECK_FAULTY)/scan_chains.txt \
 	    --output $(CHECK_FAULTY)/scan_cut.v
+	python3 checks/bad_inputs.py capture-scan-enable --source $(CHECK_NETLIST) --register '$(CHECK_FAULTY_CAPTURE)' \
+	    --output $(CHECK_FAULTY)/scan_capture.v
 	python3 checks/bad_inputs.py swapped-clock-mux --source $(CHECK_NETLIST) --output $(CHECK_FAULTY)/mux_swapped.v
 	python3 checks/bad_inputs.py broken-constraints --source constraints/ppe_func.sdc \
 	    --output $(CHECK_FAULTY)/broken.sdc
@@ -389,12 +423,19 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	$(call expect_failure,reset_start,check-reset-start \
 	    CHECK_RTL="$(filter-out %/ppe_sequencer.sv,$(CHECK_RTL)) $(CHECK_FAULTY)/ppe_sequencer.sv"); \
 	$(call expect_failure,scan,check-scan CHECK_NETLIST=$(CHECK_FAULTY)/scan_cut.v); \
+	$(call expect_failure,scan_capture,check-scan CHECK_NETLIST=$(CHECK_FAULTY)/scan_capture.v, \
+	    D taken in shift by $(CHECK_FAULTY_CAPTURE)); \
+	for run in verilator four_state; do \
+	    grep -qxF 'FAIL: scan shift, D taken in shift by $(CHECK_FAULTY_CAPTURE)' $(CHECK_FAULTY)/scan/$$run.log \
+	        || { echo "scan_capture: the $$run run does not name $(CHECK_FAULTY_CAPTURE) alone"; status=1; }; \
+	done; \
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED) CHECK_SIGNOFF_PARASITICS=); \
 	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
 	$(call expect_failure,crossings_parasitics,check-crossings CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
 	$(call expect_failure,triage,timing-triage TRIAGE_SIGNOFF_REPORTS=$(TRIAGE_CASES)/unparsed_row.rpt); \
 	$(call expect_failure,hold_stage_names,hold-buffers-table HOLD_LISTINGS=$(HOLD_CASES)/listing_func_ff.txt \
-	    HOLD_STAGE_ARGS='--stage "shift hold=$(HOLD_CASES)/unparsed_names.txt"'); \
-	$(call expect_failure,capture_hold,run-capture-hold CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
+	    HOLD_STAGE_ARGS='--stage "shift hold=$(HOLD_CASES)/unparsed_names.txt"',unparsed_names.txt:2: not one); \
+	$(call expect_failure,capture_hold,run-capture-hold \
+	    CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none,no parasitics for corner); \
 	if [ $$status -ne 0 ]; then echo "FAIL: a check passed a faulty input"; exit 1; fi; \
 	echo "PASS: every check rejected its faulty input"
