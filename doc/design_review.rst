@@ -103,7 +103,9 @@ bench run that covers it.
      - Room for up to five hold buffers on each of the 1,052 sample-buffer inputs.
      - Hold at SS and FF on every routed run: sign-off slack passes, +10.0 ps at FF (r08). The
        SRAM clocks now run one tree level ahead of their registers, which took the macro inputs
-       from 963 hold buffers (r03) to 373 hold cells (r08); see runs r04 and r08.
+       from 963 hold buffers (r03) to 373 hold cells (r08); see runs r04 and r08. In release 1.2
+       (r22) the macro inputs carry 85 hold cells (40 on SRAM inputs, 45 on the sample-buffer
+       writes), and hold at FF passes at +5.6 ps in function and +3.1 ps in shift.
    * - C1
      - The sign-bit correlator scored a burst rotated by 90 degrees like a random offset, and one
        rotated by 180 degrees as 0, so bursts with an unknown carrier phase or exchanged

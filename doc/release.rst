@@ -5,6 +5,62 @@ Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0
 integration notes (:doc:`integration`) tell you how to place, connect, time, test and power it,
 with the figures of the latest release.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the layout's hold repair only: the RTL, the testbench, the constraints, the
+outline and the scan chains are those of release 1.1, and the clock trees, built again, lie within
+1.5 ps of its. Its figures come from run
+r22 (commit bbb8cdc), and a clean checkout of that commit rebuilt it byte for byte and signed it
+off again in the release run (the run records *r18* to *r23*).
+
+Release 1.1 placed 2,038 hold cells, most of them where no path needed them: the repairs padded
+ends that already met their margins, 262 cells on writes into the sample buffer at the tree step
+and 922 cells after routing where two ends were under the margin. In 1.2 every repair pads only the
+ends that miss its margin, each margin is derived from the measured difference between the
+repair's timing and the sign-off's (specification, Hold margins), the tree step trims its new cells
+to the delay that their paths need, and ends a few picoseconds short first get a slower cell in
+place of one already on their path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (r16)
+     - 1.2 (r22)
+   * - hold cells
+     - 2,038
+     - 748
+   * - capture stage hold delay at FF against its need
+     - 36.5 against 12.0 ns
+     - 14.85 against 11.61 ns
+   * - placed cells, cell area
+     - 58,361, 8,555.7 um2
+     - 57,071, 8,479.7 um2
+   * - setup at SS, function
+     - +30.5 ps
+     - +32.5 ps
+   * - hold at FF, function / shift
+     - +9.4 / +9.4 ps
+     - +5.6 / +3.1 ps
+   * - power at TT
+     - 65.6 mW
+     - 65.6 mW
+   * - ``smp_data`` hold at the pins in the timing model, SS / FF
+     - 60.0 to 226.7 / 61.7 to 141.1 ps
+     - 71.1 to 259.2 / 69.5 to 149.7 ps
+
+What changes for you: with fewer delay cells on the input ports, the timing model asks more hold
+at the ``smp_``, ``sched_`` and ``est_ready`` pins and less setup (:doc:`integration`, Port
+timing). The port budgets and the hand-off constraints count from the same mean clock arrival as
+before, within 1.1 ps. Hold at FF keeps less slack than in 1.1, as the margins intend.
+
+What was run: the whole sign-off on r22 and from a clean checkout with ``--release``, every own
+check, the hold breakdowns (``make hold-buffers``, ``make capture-hold``) and the hand-off check.
+What was not run is as for 1.0 below, and release 1.1 was not rebuilt. The weaknesses stand in the
+README: the ``smp_`` inputs still carry 1.17 times their need, and the margins rest on one layout's
+measurement.
+
 Release 1.1
 -----------
 

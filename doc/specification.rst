@@ -956,7 +956,8 @@ The run record *r02: floorplan and placement at width 1* fixed this outline (die
 and the locked limits hold the die area to at most 28,577 um2 as a goal. The netlist of run r08
 (51,200 cells, 7,433.7 um2) gives the same outline at 54.7%. Placement, the clock trees and hold
 repair then raised the utilization to 59.0%, with 57,837 placed cells of 8,508.5 um2 (r08), and
-to 59.2% with 58,361 cells of 8,555.7 um2 in release 1.1 (r16).
+to 59.2% with 58,361 cells of 8,555.7 um2 in release 1.1 (r16). Release 1.2 (r22), with 1,290
+fewer hold cells, stands at 58.9% with 57,071 cells of 8,479.7 um2.
 
 Macro sites and the channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

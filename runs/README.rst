@@ -206,6 +206,50 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,361 routed
      - 8,555.7
+   * - :doc:`r18_hold_causes`
+     - first versions of 4f268a4 and 3648b9e, with a shift hold exception
+     - 1
+     - GDS, whole sign-off (FAIL: constrained, exceptions, record)
+     - +31.9 (worst group)
+     - 0
+     - +20.0 SS, +5.7 FF; shift +21.6 SS, +5.7 FF (sample-bus inputs untimed in shift)
+     - none
+     - 0
+     - 57,040 routed
+     - 8,478.9
+   * - :doc:`r19_missed_ends`
+     - first versions of 4f268a4 and 3648b9e
+     - 1
+     - GDS, whole sign-off (PASS)
+     - +29.9 (worst group)
+     - 0
+     - +20.4 SS, +4.8 FF; shift +17.0 SS, +4.3 FF
+     - none
+     - 0
+     - 57,058 routed
+     - 8,480.0
+   * - :doc:`r20_fitted_delay` (r20, r21)
+     - first versions of 4f268a4 and 3648b9e
+     - 1
+     - GDS, the flow's repair after routing (not signed off)
+     - flow: +23.7 (r20), +22.7 (r21)
+     - 0
+     - flow: +6.1 (both modes)
+     - none
+     - not run
+     - 868 and 720 hold cells
+     - not recorded
+   * - :doc:`r22_release_candidate`
+     - bbb8cdc
+     - 1
+     - GDS, whole sign-off (PASS)
+     - +32.5 / +104.3 / +203.4 / +594.9
+     - 0
+     - +24.5 SS, +5.6 FF; shift +26.7 SS, +3.1 FF
+     - none
+     - 0
+     - 57,071 routed
+     - 8,479.7
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
