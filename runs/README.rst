@@ -250,6 +250,17 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,071 routed
      - 8,479.7
+   * - :doc:`r23_release`
+     - bbb8cdc, clean checkout
+     - 1
+     - GDS, whole sign-off, record and release runs (PASS)
+     - +32.5 / +104.3 / +203.4 / +594.9
+     - 0
+     - +24.5 SS, +5.6 FF; shift +26.7 SS, +3.1 FF
+     - none
+     - 0
+     - 57,071 routed
+     - 8,479.7
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

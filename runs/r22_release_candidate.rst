@@ -118,6 +118,67 @@ in that scene's mode.
      - 748
      - 18.90 / 13.50
 
+By endpoint class and stage, as ``make hold-buffers`` prints them (delay in ps at FF, need in ps at
+each path's governing scene, each path counted in the stage that put most delay on it), r16 before
+and r22 after:
+
+.. code-block:: text
+
+   r16
+     class                  stage                     cells   delay ps  paths    need ps delay/need
+     west port              shift hold, tree step       116     1550.7     10       57.8      26.83
+     west port              tree step                   480    13275.6    417    10674.5       1.24
+     west port              later                       672     9270.2     56      834.3      11.11
+     west port              all stages                 1268    24096.5    483    11566.6       2.08
+     capture to SRAM        shift hold, tree step        56     2101.8     56        0.0          -
+     capture to SRAM        tree step                   262    10252.4    262      388.6      26.38
+     capture to SRAM        all stages                  318    12354.2    318      388.6      31.79
+     SRAM input             shift hold, tree step        41     1415.6     41       21.7      65.12
+     SRAM input             tree step                    27      684.3     21       88.7       7.71
+     SRAM input             later                        20      685.2     20      270.9       2.53
+     SRAM input             all stages                   88     2785.2     82      381.4       7.30
+     scan input             shift hold, tree step        13      204.4     11        5.4      38.06
+     scan input             tree step                    30      791.3     24      438.0       1.81
+     scan input             later                        82     1315.0     76        4.4     296.83
+     scan input             all stages                  125     2310.6    111      447.8       5.16
+     other port             shift hold, tree step         8      194.8      6      137.5       1.42
+     other port             tree step                    27      661.0     17      274.6       2.41
+     other port             later                        59      882.0     20      162.1       5.44
+     other port             all stages                   94     1737.8     43      574.2       3.03
+     clk_core into divided  tree step                    52     1924.5     51      453.8       4.24
+     clk_core into divided  later                         2       28.3      0        0.0          -
+     clk_core into divided  all stages                   54     1952.8     51      453.8       4.30
+     divided into clk_core  shift hold, tree step         4       52.0      2        0.0          -
+     divided into clk_core  later                        82     1164.6     81        0.0          -
+     divided into clk_core  all stages                   86     1216.6     83        0.0          -
+     other                  later                         5       63.4      5        0.0          -
+     all classes            all stages                 2038    46517.1   1176    13812.4       3.37
+
+   r22
+     class                  stage                     cells   delay ps  paths    need ps delay/need
+     west port              shift hold, tree step         5       82.3      4       39.1       2.10
+     west port              tree step                   485    12981.9    442    11373.9       1.14
+     west port              later                        21      317.2      4       45.8       6.93
+     west port              all stages                  511    13381.4    450    11458.7       1.17
+     capture to SRAM        shift hold, tree step        13      433.5     13       31.1      13.96
+     capture to SRAM        tree step                    32     1035.5     32      115.3       8.98
+     capture to SRAM        all stages                   45     1469.0     45      146.3      10.04
+     SRAM input             shift hold, tree step        21      639.0     21       62.8      10.18
+     SRAM input             tree step                    19      562.2     19      202.3       2.78
+     SRAM input             all stages                   40     1201.2     40      265.1       4.53
+     scan input             shift hold, tree step        15      198.9     15        7.0      28.37
+     scan input             tree step                    34      612.0     28      486.3       1.26
+     scan input             later                         1       13.2      0        0.0          -
+     scan input             all stages                   50      824.2     43      493.3       1.67
+     other port             shift hold, tree step         7      144.7      6      121.4       1.19
+     other port             tree step                    26      575.2     24      394.1       1.46
+     other port             later                         7      162.9      6       63.2       2.58
+     other port             all stages                   40      882.8     36      578.7       1.53
+     clk_core into divided  tree step                    59     1098.5     50      556.8       1.97
+     divided into clk_core  shift hold, tree step         2       22.4      2        0.0          -
+     other                  tree step                     1       22.8      1        0.0          -
+     all classes            all stages                  748    18902.1    667    13499.0       1.40
+
 By stage, the tree step's functional session holds 656 of the cells, its shift session 63 and the
 repairs after routing 29 (r16: 878, 238 and 922). Shift governs 421 of the 450
 inputs in need and the functional SS scene the other 29; the function at FF governs the writes.
