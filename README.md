@@ -154,7 +154,7 @@ It runs the model tests, the sign-off command's lock, design, bench, coverage an
 synthesis and the flow through placement (which stops on a constraint that names nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply), the equivalence proof of the
 placed netlist against the RTL, the early sign-off of the constraints and taps, and the floorplan
-and scan check. It takes about 7 minutes on this machine (402 s on a clean clone of commit 21778f5,
+and scan check. It takes about 6 minutes on this machine (352 s on a clean clone of commit 0b95dc7,
 with an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout to GDS, runs the whole sign-off and then
