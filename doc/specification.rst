@@ -1074,6 +1074,90 @@ current into the two straps under each pad, which the sign-off's analysis includ
 pins, so they get a grid of their own, 0.504 um M5 straps every 2.16 um, joined to the M6 straps
 above. The 128x64 macros, at 3 mW, get 0.12 um straps at the same pitch.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries clusters of spare cells, so that a late change of function can be made in the
+metal and via masks alone. A cluster holds the gates that small fixes are made of, each with its
+inputs tied and its output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - count
+   * - inverters
+     - INVx2, INVx4
+     - 2
+   * - buffers
+     - BUFx2, BUFx4
+     - 2
+   * - two-input gates
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 4
+   * - four-input gates
+     - NAND4xp25, NOR4xp25
+     - 2 each
+   * - complex gates
+     - AOI22xp5, OAI22xp5
+     - 2
+   * - parity
+     - XOR2xp5, XNOR2xp5
+     - 2
+   * - hold delay
+     - HB1xp67
+     - 1
+   * - tie cells
+     - TIEHIx1, TIELOx1
+     - 2
+   * - scan flop, in every other cluster
+     - SDFHx1
+     - 1
+
+A cluster is 19 cells, or 20 with the flop, all RVT, 6.4 um of row width without the flop. Every
+spare's name begins with ``spare_``, followed by the cluster's number and the cell's role
+(``spare_012_nand4_1``). The gates are kept from every repair (dont_touch), and so are their tie
+nets. The flop has its clock, D, scan input and scan enable on its cluster's low tie net, so it is
+on no chain and no clock tree. It is not dont_touch, because the tree builder stops on a
+dont_touch register.
+
+The typical late fix is a 16-bit compare against a constant and a gate on an enable. With
+four-input gates it takes four gates of the first level, one of the second and a two-input gate,
+and since a scan flop has only QN, the first level is NAND4 or NOR4 as the constant's bits fall.
+Two such fixes near one register take eight four-input gates of each kind in the worst case,
+which is four clusters. The plan therefore sets three rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - a cluster near every register
+     - within 15 um of its centre
+   * - capacity near every register
+     - four clusters within 30 um
+   * - grid pitch
+     - 20 um, and 16 um in tiles where control logic is a quarter of the cells or more
+
+Control logic is the capture unit's control and counters (its sample registers aside), the
+schedule queue, the APB bridge and configuration, the sequencer and the output unit, where late
+changes fall. The step runs after the first global placement, once its check that every endpoint
+is timed has passed, and before the clock trees. It reads the rows and the macros with their
+halos from the database, puts each grid point's cluster on the nearest pair of stacked rows that
+clears every macro halo (the channel between the sample-buffer columns included), drops a point
+within half a pitch of one already placed, and then adds a cluster beside the register that is
+farthest from one, or has the fewest within reach, until every register meets both rules. Detailed
+placement then legalizes the clusters with the rest.
+
+The capacity rule sets the count. On the base layout's first global placement (run r24), 62 grid
+clusters and 13 added beside registers met both rules: 75 clusters of 1,463 cells, every register
+within 14.8 um of a cluster and with four clusters or more within 30 um. A 20 um grid alone
+(55 clusters) left 464 registers with fewer than four within 30 um. In the routed layout the
+spares are 2.4% of the 60,122 cells and 1.5% of their area (134.1 of 8,729.2 um2), above the
+plan's 1.5% of the cells, because the capacity rule counts both kinds of four-input gate in the
+worst case.
+
 Test
 ----
 

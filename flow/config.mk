@@ -40,6 +40,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+
+# Spare cell clusters, placed after the first global placement (specification, Spare cells)
+# A 20 um grid keeps every register within about 15 um of a cluster, 16 um over control logic, and
+# clusters beside any register still farther, or with fewer than four clusters within 30 um.
+export SPARE_PITCH = 20.0
+export SPARE_CONTROL_PITCH = 16.0
+export SPARE_NEAREST = 15.0
+export SPARE_REACH = 30.0
+export SPARE_CLUSTERS_IN_REACH = 4
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_done.tcl
 
 # Routing layers

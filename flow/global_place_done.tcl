@@ -7,3 +7,5 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks]
     error "the constraints leave endpoints or clocks untimed"
 }
 puts "Every endpoint is constrained"
+
+source [file join [file dirname [info script]] spare_cells.tcl]
