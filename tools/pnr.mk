@@ -29,7 +29,7 @@ FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
-GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl
+GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl flow/capture_leaves.tcl \
     flow/hold_trim.tcl tools/layout_steps.tcl
 
