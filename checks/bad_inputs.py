@@ -75,6 +75,96 @@ def capture_scan_enable(source, output, register):
     print(f"Scan enable of {register} tied low")
 
 
+def def_net_statements(text):
+    """Each net of a DEF's NETS section with the span of its statement."""
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError("no NETS section")
+    return [(match.group(1), match.start() + section.start(1), match.end() + section.start(1))
+            for match in re.finditer(r"^    - (\S+)(.*?);[ \t]*\n", section.group(1), re.M | re.S)]
+
+
+def live_spare_def(source, output, register, pin):
+    """A spare flop whose pin joins the net of the same pin on the nearest other scan flop."""
+    text = source.read_text()
+    places = {name: (int(x), int(y)) for name, x, y in
+              re.findall(r"^    - (\S+) SDFH\S* .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
+    if register not in places:
+        raise ValueError(f"{register} is not a placed scan flop")
+    nets = def_net_statements(text)
+    pin_nets = {}
+    for net, start, end in nets:
+        for instance, instance_pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text[start:end].split("+")[0]):
+            pin_nets[(instance, instance_pin)] = (net, start, end)
+    if (register, pin) not in pin_nets:
+        raise ValueError(f"{register}/{pin} is on no net")
+    x, y = places[register]
+    others = [name for name in places if not name.startswith("spare_") and (name, pin) in pin_nets]
+    if not others:
+        raise ValueError(f"no other scan flop has a {pin} net")
+    neighbour = min(others, key=lambda name: (places[name][0] - x) ** 2 + (places[name][1] - y) ** 2)
+    old_net, old_start, old_end = pin_nets[(register, pin)]
+    new_net, new_start, _ = pin_nets[(neighbour, pin)]
+    reference = f" ( {register} {pin} )"
+    statement = text[old_start:old_end]
+    if reference not in statement:
+        raise ValueError(f"{register}/{pin} not found in {old_net}")
+    header = f"    - {new_net}"
+    if not text.startswith(header, new_start):
+        raise ValueError(f"cannot find the statement of {new_net}")
+    edits = [(old_start, old_end, statement.replace(reference, "", 1)),
+             (new_start + len(header), new_start + len(header), reference)]
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    output.write_text(text)
+    print(f"{register}/{pin} moved from {old_net} to {new_net}, the {pin} net of {neighbour}")
+
+
+def live_spare_netlist(source, output, register, pin):
+    """A spare flop whose pin joins the net of the same pin on the first other scan flop."""
+    text = source.read_text()
+    match = re.search(r"^\s*SDFH\w*\s+" + re.escape(register) + r"\s+\(", text, re.M)
+    if not match:
+        raise ValueError(f"{register} is not a scan flop in the netlist")
+    end = text.find(";", match.end())
+    for other in re.finditer(r"^\s*SDFH\w*\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if other.group(1).strip().lstrip("\\").startswith("spare_"):
+            continue
+        net = re.search(r"\." + pin + r"\(([^()]*)\)", other.group(2))
+        if net and net.group(1).strip():
+            break
+    else:
+        raise ValueError(f"no other scan flop has a {pin} net")
+    statement, count = re.subn(r"\." + pin + r"\([^()]*\)", f".{pin}({net.group(1)})", text[match.start():end], count=1)
+    if not count:
+        raise ValueError(f"{register} has no {pin} connection")
+    output.write_text(text[:match.start()] + statement + text[end:])
+    print(f"{register}/{pin} moved to {net.group(1).strip()}, the {pin} net of {other.group(1).strip()}")
+
+
+def stripped_spares(source, output):
+    """A layout with every spare cell and spare net taken out."""
+    text = source.read_text()
+    components = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        raise ValueError("no COMPONENTS section")
+    kept = [line for line in components.group(2).splitlines(keepends=True) if not line.startswith("    - spare_")]
+    removed = components.group(2).count("\n") - len(kept)
+    if not removed:
+        raise ValueError("the layout has no spare cells")
+    text = (text[:components.start()] + f"COMPONENTS {int(components.group(1)) - removed} ;\n" + "".join(kept)
+            + text[components.end(2):])
+    nets = def_net_statements(text)
+    spare_nets = [(start, end) for net, start, end in nets if net.startswith("spare_")]
+    for start, end in reversed(spare_nets):
+        text = text[:start] + text[end:]
+    text = re.sub(r" \( spare_\S+ \S+ \)", "", text)
+    count = re.search(r"^NETS (\d+) ;", text, re.M)
+    text = text[:count.start()] + f"NETS {int(count.group(1)) - len(spare_nets)} ;" + text[count.end():]
+    output.write_text(text)
+    print(f"Took out {removed} spare cells and {len(spare_nets)} spare nets")
+
+
 def swapped_clock_mux(source, output):
     """The clk_half mux with its divider and clk_core inputs swapped, so that clk_half runs at clk_core's
     rate in the functional mode and stops in test mode."""
@@ -136,11 +226,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "partial-store-clear",
                                          "cut-scan-enable", "capture-scan-enable", "swapped-clock-mux",
-                                         "broken-constraints", "unheld-sample-inputs", "handoff-views"])
+                                         "broken-constraints", "unheld-sample-inputs", "handoff-views",
+                                         "live-spare-flop", "stripped-spares"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--order", help="chain order written by scan_chains.py")
-    parser.add_argument("--register", help="capture register for capture-scan-enable")
+    parser.add_argument("--register", help="capture register for capture-scan-enable, spare flop for live-spare-flop")
+    parser.add_argument("--pin", choices=["CLK", "D", "SI", "SE"], default="SE", help="live pin for live-spare-flop")
     parser.add_argument("--constraints", default="constraints", help="the mode constraints' folder")
     options = parser.parse_args()
 
@@ -164,6 +256,12 @@ def main():
             swapped_clock_mux(source, output)
         elif options.kind == "unheld-sample-inputs":
             unheld_sample_inputs(source, output)
+        elif options.kind == "live-spare-flop" and source.suffix == ".def":
+            live_spare_def(source, output, options.register or "", options.pin)
+        elif options.kind == "live-spare-flop":
+            live_spare_netlist(source, output, options.register or "", options.pin)
+        elif options.kind == "stripped-spares":
+            stripped_spares(source, output)
         elif options.kind == "handoff-views":
             handoff_views(source, output, pathlib.Path(options.constraints))
         else:

@@ -54,14 +54,68 @@ proc finite {value} {
     return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
 
+# A net that tie cells alone drive
+proc tie_net {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {![regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+                return 0
+            }
+            incr drivers
+        }
+    }
+    return [expr {$drivers > 0}]
+}
+
+# Set aside the spare flops
+# A spare has the prefix and its clock, D, SI and SE all on tie nets, so it is no sink of any tree.
+# A prefixed flop with one live pin is a register like any other.
+set block [ord::get_db_block]
+set registers {}
+set spare_count 0
+set live_spares {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set instance_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[string match spare_* $instance_name]} {
+        set inst [$block findInst $instance_name]
+        set live {}
+        foreach tied_pin {CLK D SI SE} {
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $tied_pin]}]
+            if {$iterm eq "NULL" || ![tie_net [$iterm getNet]]} {
+                lappend live $tied_pin
+            }
+        }
+        if {![llength $live]} {
+            incr spare_count
+            continue
+        }
+        lappend live_spares "$instance_name ([join $live {, }] live)"
+    }
+    lappend registers $pin
+}
+set spares_set_aside "$spare_count spare flops (prefix spare_, clock, D, SI and SE tied)"
+puts "Set aside $spares_set_aside"
+if {[llength $live_spares]} {
+    puts "  [llength $live_spares] flops with the prefix are not set aside: [join [lrange $live_spares 0 4] {, }]"
+}
+
 # Sort the clock pins of registers and macros by clock and tree
 # A divided sink is told by the bypass mux on its clock path, so the trees keep their names in
 # shift mode too, where both muxes pass clk_core.
 puts "Tracing the clock of every register and macro clock pin"
 set groups [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin $registers {
     set name [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] == 0} {
+        lappend errors "$name has no clock"
+        continue
+    }
     if {[llength $clocks] != 1} {
         lappend errors "$name has [llength $clocks] clocks: $clocks"
         continue
@@ -210,13 +264,15 @@ foreach {clock pin} $references {
     puts $table $row
     puts $row
 }
+puts $table "$check_mode $check_corner set aside $spares_set_aside"
 close $table
 
 foreach error [lrange $errors 0 19] {
     puts "  $error"
 }
 if {[llength $errors] || $failures} {
-    puts "FAIL: clock tree $check_mode $check_corner: $failures groups miss a limit, [llength $errors] other errors"
+    set first [expr {[llength $errors] ? ", the first: [lindex $errors 0]" : ""}]
+    puts "FAIL: clock tree $check_mode $check_corner: $failures groups miss a limit, [llength $errors] other errors$first"
     exit 1
 }
 puts "PASS: clock tree $check_mode $check_corner"

@@ -80,15 +80,25 @@ puts "Parasitics $parasitics"
 
 # Guard the annotation
 # A SPEF of another layout leaves most drivers bare. The few bare ones of a matching SPEF are
-# dangling adder outputs and a few input ports.
+# dangling adder outputs and a few input ports. Output pins on no net, such as the open outputs
+# of the spare cells, have no wire to annotate, so they are left out of the count.
 if {$spef ne ""} {
     with_output_to_variable annotation {report_parasitic_annotation}
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
         puts "FAIL: cannot read the parasitic annotation of $spef"
         exit 1
     }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    set bare [expr {$bare - $open}]
     set drivers [llength [get_nets *]]
-    puts "Unannotated drivers: $bare of $drivers nets"
+    puts "Unannotated drivers: $bare of $drivers nets ($open open outputs left out)"
     if {$bare > 0.01 * $drivers} {
         puts "FAIL: $spef leaves $bare drivers unannotated, so it does not match $check_def"
         exit 1

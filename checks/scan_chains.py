@@ -13,6 +13,9 @@ PASS_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_")
 GATE_CELL = re.compile(r"^AND2x\d+\w*_ASAP7_75t_")
 CAPTURE_REGISTER = re.compile(r"^(u_capture/bus_(?:data\[\d+\]|valid|start))(?:\$\S*)?$")
 CAPTURE_REGISTERS = [f"u_capture/bus_data[{bit}]" for bit in range(512)] + ["u_capture/bus_valid", "u_capture/bus_start"]
+TIE_CELL = re.compile(r"^TIE(HI|LO)x\d+\w*_ASAP7_75t_")
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
 
 
 class Unreadable(Exception):
@@ -180,10 +183,39 @@ def main():
         inverts.append(inversions % 2)
         print(f"  chain {chain:2d}: {len(flops):5d} flops, {'inverts' if inversions % 2 else 'keeps polarity'}")
 
+    # Set aside the spare flops, and find every other scan flop on a chain
+    # A spare has the prefix and its clock, D, SI and SE all on nets that tie cells alone drive.
+    drivers = collections.defaultdict(list)
+    for master, name, pins in instances:
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "OUTPUT" and net:
+                drivers[net].append(master)
+    tie_nets = {net for net, masters in drivers.items() if all(TIE_CELL.match(master) for master in masters)}
+    chained = {flop for flops in orders for flop in flops}
+    spares, live_spares, unchained = [], [], []
+    for master, name, pins in instances:
+        if not SCAN_FLOP.match(master):
+            continue
+        if name.startswith(SPARE_PREFIX):
+            live = [f"{pin} on {pins.get(pin) or 'no net'}" for pin in SPARE_TIED_PINS if pins.get(pin) not in tie_nets]
+            if not live:
+                spares.append(name)
+                continue
+            live_spares.append(f"{name} ({', '.join(live)})")
+        if name not in chained:
+            unchained.append(name)
+    print(f"Set aside {len(spares)} spare flops (prefix {SPARE_PREFIX}, clock, D, SI and SE tied)")
+    if live_spares:
+        print(f"{len(live_spares)} flops with the prefix have a live pin and are not set aside: "
+              f"{', '.join(live_spares[:5])}")
+    if unchained:
+        failures.append(f"{len(unchained)} scan flops are on no chain: {', '.join(unchained[:5])}")
+
     for failure in failures:
         print(f"  {failure}")
     if failures:
-        print(f"FAIL: {len(failures)} chain faults")
+        more = f" and {len(failures) - 3} more" if len(failures) > 3 else ""
+        print(f"FAIL: {len(failures)} chain faults: {'; '.join(failures[:3])}{more}")
         return 1
 
     # Find the west bus capture registers on the chains

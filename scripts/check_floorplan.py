@@ -13,6 +13,8 @@ UTILIZATION = (0.50, 0.70)
 ASPECT = 1.25
 # Largest fanout of any net in the scan_en buffer tree
 MAX_ENABLE_FANOUT = 128
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
 CORE_CLOCKS = {"clk_core", "clk_half", "clk_qtr"}
 PIN_SIDES = [
     (r"smp_(data\[\d+\]|valid|start)$", "west"),
@@ -35,12 +37,12 @@ MACROS = {
 
 class Check:
     def __init__(self):
-        self.misses = 0
+        self.misses = []
 
     def test(self, condition, message):
         if not condition:
             print(f"  MISS {message}")
-            self.misses += 1
+            self.misses.append(message)
         return condition
 
     def step(self, title):
@@ -404,6 +406,28 @@ def main():
                f"scan_en has no buffer tree: a net of it drives {max(fanouts, default=0)} pins")
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+
+    # Set aside the spare flops
+    # A flop is a spare only with the prefix and its clock, D, SI and SE all on tie nets, so a
+    # prefixed flop with one live pin is held to the chain and enable rules like any other.
+    tie_nets = {net for net, sources in drivers.items()
+                if all(instance != "PIN" and re.match(r"TIE(HI|LO)", components[instance]["master"])
+                       for instance, pin in sources)}
+    spares, live_spares = set(), []
+    for name in sorted(flops):
+        if not plain(name).startswith(SPARE_PREFIX):
+            continue
+        live = [f"{pin} on {plain(pin_net[(name, pin)]) if (name, pin) in pin_net else 'no net'}"
+                for pin in SPARE_TIED_PINS if pin_net.get((name, pin)) not in tie_nets]
+        if live:
+            live_spares.append(f"{plain(name)} ({', '.join(live)})")
+        else:
+            spares.add(name)
+    print(f"  Set aside {len(spares)} spare flops (prefix {SPARE_PREFIX}, clock, D, SI and SE tied)")
+    if live_spares:
+        print(f"  {len(live_spares)} flops with the prefix have a live pin and are not set aside: "
+              f"{', '.join(live_spares[:5])}")
+    flops -= spares
     others = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL)", component["master"])]
     check.test(not others, f"{len(others)} flops have no scan form, such as {others[0] if others else ''}")
     chained, lengths = set(), {}
@@ -442,7 +466,8 @@ def main():
             check.test("sync_stage0" not in plain(members[-1]), f"chain {chain} ends on a synchronizer's first stage {members[-1]}")
         print(f"  chain {chain:2d}: {len(members):5d} flops, clocks {', '.join(sorted(sources)) or 'none'}, "
               f"{'to scan_out' if ended else 'open'}")
-    check.test(chained == flops, f"{len(flops - chained)} scan flops are on no chain")
+    unchained = sorted(plain(name) for name in flops - chained)
+    check.test(not unchained, f"{len(unchained)} scan flops are on no chain: {', '.join(unchained[:5])}")
     core_lengths = [lengths[chain] for chain in range(15) if chain in lengths]
     if core_lengths:
         shortest, longest = min(core_lengths), max(core_lengths)
@@ -450,12 +475,14 @@ def main():
         print(f"  core chains {shortest} to {longest} flops, chain 15 {lengths.get(15, 0)} pclk flops")
     gates = {name for name, component in components.items() if component["master"].startswith("ICG")}
     missing = (flops | gates) - scan_enables
-    check.test(not missing, f"{len(missing)} scan flops or clock gates have SE off scan_en")
+    check.test(not missing, f"{len(missing)} scan flops or clock gates have SE off scan_en: "
+                            f"{', '.join(sorted(plain(name) for name in missing)[:5])}")
     print(f"  scan_en reaches the SE pins of {len(flops & scan_enables)} flops and {len(gates & scan_enables)} clock gates "
           f"through {len(fanouts)} nets of at most {max(fanouts, default=0)} pins")
 
     if check.misses:
-        print(f"FAIL: {check.misses} misses")
+        more = f" and {len(check.misses) - 3} more" if len(check.misses) > 3 else ""
+        print(f"FAIL: {len(check.misses)} misses: {'; '.join(check.misses[:3])}{more}")
         return 1
     print("PASS: floorplan and scan rules hold")
     return 0
