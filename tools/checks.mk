@@ -82,7 +82,7 @@ define run_scenes
 	rm -f $(CHECK_OUT_DIR)/$(1).rpt; \
 	for scene in $(CHECK_SCENES); do \
 	    cat $(CHECK_OUT_DIR)/$(1)/$(1)_$$scene.txt >> $(CHECK_OUT_DIR)/$(1).rpt 2>/dev/null; \
-	    grep -E "^(Parasitics|Unannotated|Wrote|PASS|FAIL)|^  " $(CHECK_OUT_DIR)/$(1)/$$scene.log | head -12 \
+	    grep -E "^(Parasitics|Unannotated|Set aside|Wrote|PASS|FAIL)|^  " $(CHECK_OUT_DIR)/$(1)/$$scene.log | head -12 \
 	        | sed "s/^/$$scene: /"; \
 	    grep -qE "^(PASS|FAIL)" $(CHECK_OUT_DIR)/$(1)/$$scene.log \
 	        || { echo "$$scene: no verdict, see $(CHECK_OUT_DIR)/$(1)/$$scene.log"; status=1; }; \
@@ -219,6 +219,13 @@ timing-triage-faulty:
 	$(call expect_failure,triage_none,timing-triage TRIAGE_SIGNOFF_REPORTS=); \
 	if [ $$status -ne 0 ]; then echo "FAIL: the triage passed a faulty report"; exit 1; fi; \
 	echo "PASS: the triage rejected every faulty report"
+
+# Floorplan and scan rules on a placed DEF, as CI holds the flow's placement to them
+# CI runs the same script through the flow's own target. This one takes any DEF and builds nothing.
+CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_place.def
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) --config flow/config.mk --lef-dir $(KIT_LEF_DIR)
 
 # Cell count and utilization
 check-vt:
@@ -394,6 +401,40 @@ expect_failure = if $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $(2) CHECK
     then echo "$(1): rejected for another reason than '$(strip $(3))', see $(CHECK_FAULTY)/$(1).log"; status=1; \
     else echo "$(1): rejected, $$(grep -E 'FAIL' $(CHECK_FAULTY)/$(1).log | grep -F -- '$(strip $(3))' | tail -1)"; fi
 
+# Spare flops with one live pin, which the scan and clock-tree checks must not set aside
+# The flop of the first cluster gets its SE from the nearest scan flop's enable net, and in the
+# placed layout once more its clock from that flop's clock net. The scan checks must then find it
+# on no chain, and the clock-tree check without a clock.
+CHECK_FAULTY_SPARE := spare_000_flop
+define spare_faulty_inputs
+	python3 checks/bad_inputs.py live-spare-flop --register $(CHECK_FAULTY_SPARE) --pin SE \
+	    --source $(CHECK_FAULTY_PLACED) --output $(CHECK_FAULTY)/live_spare_placed.def
+	python3 checks/bad_inputs.py live-spare-flop --register $(CHECK_FAULTY_SPARE) --pin CLK \
+	    --source $(CHECK_FAULTY_PLACED) --output $(CHECK_FAULTY)/live_spare_clock.def
+	python3 checks/bad_inputs.py live-spare-flop --register $(CHECK_FAULTY_SPARE) --pin SE \
+	    --source $(CHECK_NETLIST) --output $(CHECK_FAULTY)/live_spare.v
+	python3 checks/bad_inputs.py live-spare-flop --register $(CHECK_FAULTY_SPARE) --pin SE \
+	    --source $(CHECK_DEF) --output $(CHECK_FAULTY)/live_spare.def
+endef
+spare_faulty_cases = \
+	$(call expect_failure,floorplan_spare,check-floorplan CHECK_PLACED_DEF=$(CHECK_FAULTY)/live_spare_placed.def, \
+	    on no chain: $(CHECK_FAULTY_SPARE)); \
+	$(call expect_failure,floorplan_spare_clock,check-floorplan \
+	    CHECK_PLACED_DEF=$(CHECK_FAULTY)/live_spare_clock.def,on no chain: $(CHECK_FAULTY_SPARE)); \
+	$(call expect_failure,scan_spare,check-scan CHECK_NETLIST=$(CHECK_FAULTY)/live_spare.v, \
+	    on no chain: $(CHECK_FAULTY_SPARE)); \
+	$(call expect_failure,clock_tree_spare,check-clock-tree CHECK_DEF=$(CHECK_FAULTY)/live_spare.def, \
+	    $(CHECK_FAULTY_SPARE)/CLK has no clock)
+
+.PHONY: spare-checks-faulty
+spare-checks-faulty:
+	@mkdir -p $(CHECK_FAULTY)
+	$(spare_faulty_inputs)
+	@status=0; \
+	$(spare_faulty_cases); \
+	if [ $$status -ne 0 ]; then echo "FAIL: a check set aside a spare flop with a live pin"; exit 1; fi; \
+	echo "PASS: the scan and clock-tree checks rejected every spare flop with a live pin"
+
 .PHONY: own-checks-faulty
 own-checks-faulty: $(CHECK_CELLS)/done
 	@mkdir -p $(CHECK_FAULTY)
@@ -412,6 +453,7 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	python3 checks/bad_inputs.py swapped-clock-mux --source $(CHECK_NETLIST) --output $(CHECK_FAULTY)/mux_swapped.v
 	python3 checks/bad_inputs.py broken-constraints --source constraints/ppe_func.sdc \
 	    --output $(CHECK_FAULTY)/broken.sdc
+	$(spare_faulty_inputs)
 	@status=0; \
 	$(call expect_failure,vt,check-vt CHECK_DEF=$(CHECK_FAULTY)/slvt.def); \
 	$(call expect_failure,divider,check-divider CHECK_CLOCK_RESET=$(CHECK_FAULTY)/ppe_clock_reset.sv); \
@@ -430,6 +472,7 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	        || { echo "scan_capture: the $$run run does not name $(CHECK_FAULTY_CAPTURE) alone"; status=1; }; \
 	done; \
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED) CHECK_SIGNOFF_PARASITICS=); \
+	$(spare_faulty_cases); \
 	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
 	$(call expect_failure,crossings_parasitics,check-crossings CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
 	$(call expect_failure,triage,timing-triage TRIAGE_SIGNOFF_REPORTS=$(TRIAGE_CASES)/unparsed_row.rpt); \
