@@ -51,10 +51,11 @@ set ::divided_roots {clk_half u_clock_reset/u_half_mux/u_out clk_qtr u_clock_res
 set ::shift_windows {clk_half {342.2 345.2} clk_qtr {339.4 344.4}}
 
 # How much later the clock-tree step's estimate puts each divided tree's shift latest register
-# than the sign-off's extraction does, in ps at the slow corner: run r15 read 345.6 and 344.0 ps
-# at the tree step and 341.2 and 336.0 ps at sign-off. Most of it lies in the functional trees
-# below the muxes (389.4 and 400.9 ps estimated, 386.8 and 394.0 ps extracted).
-set ::shift_estimate_leads {clk_half 4.4 clk_qtr 8.0}
+# than the sign-off's extraction does, in ps at the slow corner. Run r15 read 345.6 and 344.0 ps at
+# the tree step and 341.2 and 336.0 ps at sign-off, most of it in the functional trees below the
+# muxes. Run r25, the first layout with spare cells, read 350.3 and 350.1 ps at the tree step and
+# 341.7 and 344.7 ps at sign-off, and missed both windows with r15's leads.
+set ::shift_estimate_leads {clk_half 8.6 clk_qtr 5.4}
 
 # Cells and places, in um west of the divider's tap, that the bypass taps may take
 # Only cells with a small input (0.5 to 0.6 fF), so that the taps' choice hardly moves the pin's

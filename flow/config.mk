@@ -43,11 +43,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 
 # Spare cell clusters, placed after the first global placement (specification, Spare cells)
 # A 20 um grid keeps every register within about 15 um of a cluster, 16 um over control logic, and
-# clusters beside any register still farther, or with fewer than four clusters within 30 um.
+# clusters go beside any register still farther, or with fewer than four clusters within 30 um.
+# The step aims 0.5 and 1 um inside those bounds, since detailed placement still moves registers.
 export SPARE_PITCH = 20.0
 export SPARE_CONTROL_PITCH = 16.0
-export SPARE_NEAREST = 15.0
-export SPARE_REACH = 30.0
+export SPARE_NEAREST = 14.5
+export SPARE_REACH = 29.0
 export SPARE_CLUSTERS_IN_REACH = 4
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_done.tcl
 

@@ -3,7 +3,7 @@
 # Load the routed and filled layout with the trees built
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_rules.tcl]
-load_design 5_3_fillcell.odb 1_2_yosys.sdc
+load_design 5_3_shift_windows.odb 1_2_yosys.sdc
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
@@ -46,7 +46,7 @@ proc time_routed {label} {
 }
 
 # Time the routed layout before the repair
-note "Repair after routing on [file tail $::env(RESULTS_DIR)]/5_3_fillcell.odb, functional mode, both corners"
+note "Repair after routing on [file tail $::env(RESULTS_DIR)]/5_3_shift_windows.odb, functional mode, both corners"
 time_routed before
 set before [cell_map]
 

@@ -9,28 +9,31 @@ set spare_db [ord::get_db]
 set spare_unit [$spare_block getDbUnitsPerMicron]
 
 # Cluster contents
-# Each entry is a role and a master. The flop goes into every other cluster.
+# Each entry is a role and a master. The flop goes into every other cluster. The gates are LVT
+# and the four-input gates of the stronger size, because a late fix joins paths that are already
+# built, over wires of up to 30 um: NOR4xp25 took 200 ps on such a wire at SS. The other gates are
+# small, to keep the spares under 2% of the cell area.
 set spare_roles {
-    tie_low  TIELOx1_ASAP7_75t_R
-    tie_high TIEHIx1_ASAP7_75t_R
-    inv_x2   INVx2_ASAP7_75t_R
-    inv_x4   INVx4_ASAP7_75t_R
-    buf_x2   BUFx2_ASAP7_75t_R
-    buf_x4   BUFx4_ASAP7_75t_R
-    nand2    NAND2x1_ASAP7_75t_R
-    nor2     NOR2x1_ASAP7_75t_R
-    and2     AND2x2_ASAP7_75t_R
-    or2      OR2x2_ASAP7_75t_R
-    nand4_0  NAND4xp25_ASAP7_75t_R
-    nand4_1  NAND4xp25_ASAP7_75t_R
-    nor4_0   NOR4xp25_ASAP7_75t_R
-    nor4_1   NOR4xp25_ASAP7_75t_R
-    aoi22    AOI22xp5_ASAP7_75t_R
-    oai22    OAI22xp5_ASAP7_75t_R
-    xor2     XOR2xp5_ASAP7_75t_R
-    xnor2    XNOR2xp5_ASAP7_75t_R
-    hold     HB1xp67_ASAP7_75t_R
-    flop     SDFHx1_ASAP7_75t_R
+    tie_low   TIELOx1_ASAP7_75t_R
+    tie_high  TIEHIx1_ASAP7_75t_R
+    inv_small INVx1_ASAP7_75t_L
+    inv_large INVx3_ASAP7_75t_L
+    buf_small BUFx2_ASAP7_75t_L
+    buf_large BUFx3_ASAP7_75t_L
+    nand2     NAND2xp5_ASAP7_75t_L
+    nor2      NOR2xp33_ASAP7_75t_L
+    and2      AND2x2_ASAP7_75t_L
+    or2       OR2x2_ASAP7_75t_L
+    nand4_0   NAND4xp75_ASAP7_75t_L
+    nand4_1   NAND4xp75_ASAP7_75t_L
+    nor4_0    NOR4xp75_ASAP7_75t_L
+    nor4_1    NOR4xp75_ASAP7_75t_L
+    aoi22     AOI22xp5_ASAP7_75t_L
+    oai22     OAI22xp5_ASAP7_75t_L
+    xor2      XOR2xp5_ASAP7_75t_L
+    xnor2     XNOR2xp5_ASAP7_75t_L
+    hold      HB1xp67_ASAP7_75t_R
+    flop      SDFHx1_ASAP7_75t_R
 }
 
 # Units whose control logic gets the finer grid
