@@ -110,9 +110,22 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 # Detailed route and fill cells, then the repair after routing on extracted wires in both modes
 # The repair's database becomes the routed stage's, which the final stage and the sign-off read.
 # Its report says what it changed, or that nothing needed repair.
+# Ahead of the repair, the divided trees' clock cells are set for the shift windows in openroad,
+# whose extraction with the kit's via resistances equals the sign-off's. The router's own reads the
+# trees' latest sinks 4 ps later (346.0 against 341.7 ps on clk_half in run r25), against windows
+# of 3 and 5 ps.
+WINDOWS_OUT = $(FLOW_WORK)/reports/asap7/ppe/base/5_3_shift_windows
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/eco.tcl flow/hold_trim.tcl constraints/ppe_shift.sdc \
-    tools/layout_steps.tcl
+    tools/layout_steps.tcl flow/shift_windows.tcl flow/shift_windows_apply.tcl
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
+	$(call FLOW_VIEWS,5_3_fillcell)
+	mkdir -p $(dir $(WINDOWS_OUT))
+	WINDOWS_DEF=$(FLOW_RESULTS)/5_3_fillcell.def WINDOWS_LEFS="$(CHECK_LEFS)" WINDOWS_LIBS="$(call check_libs,SS)" \
+	WINDOWS_RC=$(KIT_DIR)/setRC.tcl WINDOWS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules WINDOWS_SDC=constraints/ppe_shift.sdc \
+	WINDOWS_OUT=$(WINDOWS_OUT) timeout 1800 openroad -exit -no_init -no_splash -threads 4 flow/shift_windows.tcl \
+	    > $(FLOW_LOGS)/5_3_shift_windows.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_shift_windows.log; exit 1; }
+	cat $(WINDOWS_OUT).rpt
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_windows_apply.tcl RUN_LOG_NAME_STEM=5_3_shift_windows_apply
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cat $(FLOW_WORK)/reports/asap7/ppe/base/5_4_eco.rpt
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
