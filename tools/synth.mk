@@ -1,7 +1,7 @@
 # Synthesis with gatesyn
 
 REPLAY_WIDTH ?= $(shell sed -n "s/.*parameter int REPLAY_WIDTH = \([0-9]\).*/\1/p" rtl/ppe.sv)
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_THREADS := 4
 SYNTH_NETLIST := $(SYNTH_DIR)/ppe_synth.v
 SYNTH_SDC := constraints/ppe_func.sdc
@@ -22,8 +22,10 @@ SYNTH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
     $(foreach macro,$(SYNTH_MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 
-# RTL from design.json. The macro models stay out, because the Liberty views stand for them.
-design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json")).get(sys.argv[1]) or []))' $(1))
+# RTL from design.json, or from the design description that SYNTH_DESIGN names. The macro models
+# stay out, because the Liberty views stand for them.
+SYNTH_DESIGN ?= design.json
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[2])).get(sys.argv[1]) or []))' $(1) $(SYNTH_DESIGN))
 SYNTH_SOURCES ?= $(filter-out macros/%,$(call design_field,files))
 SYNTH_INCLUDE ?= $(call design_field,inc)
 SYNTH_DEFINES ?= $(call design_field,defines)
@@ -36,7 +38,7 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" | cmp -s - $@ || echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard design.json) $(SYNTH_SOURCES) $(SYNTH_DIR)/settings.txt
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard $(SYNTH_DESIGN)) $(SYNTH_SOURCES) $(SYNTH_DIR)/settings.txt
 	@echo "Synthesizing ppe at REPLAY_WIDTH=$(REPLAY_WIDTH) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/stages
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) REPLAY_WIDTH=$(REPLAY_WIDTH) \
