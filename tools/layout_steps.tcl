@@ -29,3 +29,15 @@ proc repair_placed {} {
 proc repair_placed_hold {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
 }
+
+# Route the nets that have no wire, with every other net held as special wiring
+# Antennas are cured by metal bridges alone, so that the route adds no cell, and the held design
+# carries no timing.
+proc route_eco_nets {seed drc_report} {
+    detailed_route -or_seed $seed -bridge_antennas -no_timing -verbose 1 -output_drc $drc_report
+}
+
+# Count the wiring's opens, dead ends and rings by metal alone
+proc count_wiring_faults {} {
+    return [check_wiring -verbose]
+}
