@@ -13,8 +13,10 @@ SPARE_NAME = re.compile(r"^spare_(\d{3})_(\w+)$")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 # Components that are not counted as standard cells
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
-# Spares for one patch, a 16-bit all-ones compare and its gate, by function
-PATCH = {"NAND4": 4, "NOR4": 1, "AND2": 1, "INV": 1}
+# Spares for one patch, a 16-bit compare and its gate, by function
+# The first level is four NAND4 or four NOR4 as the constant's bits and the register's output fall,
+# and the second one of the other kind, so a patch of either kind needs four of each.
+PATCH = {"NAND4": 4, "NOR4": 4, "AND2": 1, "INV": 1}
 FUNCTIONS = [(function, re.compile(rf"^{function}x")) for function in PATCH]
 PATCHES_IN_REACH = 2
 COUNTERS = ["u_capture/drop_overrun", "u_capture/drop_no_word", "u_capture/drop_short", "u_capture/drop_no_sync",
@@ -93,7 +95,7 @@ def main():
     parser.add_argument("--output", help="file for the report, which is also printed")
     parser.add_argument("--nearest", type=float, default=15.0, help="largest register to cluster distance, um")
     parser.add_argument("--reach", type=float, default=30.0, help="reach of the capacity rule, um")
-    parser.add_argument("--cell-share", type=float, nargs=2, default=(1.0, 2.5), metavar=("LOW", "HIGH"),
+    parser.add_argument("--cell-share", type=float, nargs=2, default=(1.0, 3.0), metavar=("LOW", "HIGH"),
                         help="bounds of the spares' share of the standard cells, %%")
     parser.add_argument("--area-share", type=float, default=2.0, help="bound of the spares' share of cell area, %%")
     options = parser.parse_args()
