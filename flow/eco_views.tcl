@@ -1,4 +1,4 @@
-# Netlist and parasitics of an ECO's routed DEF, as the final report writes them
+# Netlist, parasitics and database of an ECO's routed DEF, as the final report writes them
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -26,3 +26,6 @@ write_verilog $::env(ECO_FINAL_VERILOG) -remove_cells [find_physical_only_master
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_FINAL_SPEF)
+
+# Save the database for the hand-off views
+write_db $::env(ECO_FINAL_ODB)
