@@ -2,8 +2,10 @@
 
 CHECK_DIR := $(CURDIR)/build/checks
 CHECK_THREADS := 4
-CHECK_RESULTS := $(CURDIR)/build/flow/results/asap7/ppe/base
-CHECK_LOGS := $(CURDIR)/build/flow/logs/asap7/ppe/base
+CHECK_RESULTS ?= $(CURDIR)/build/flow/results/asap7/ppe/base
+CHECK_LOGS ?= $(CURDIR)/build/flow/logs/asap7/ppe/base
+# The design description whose RTL and bench the simulations read (an ECO's patched copy has its own)
+CHECK_DESIGN ?= design.json
 CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
 CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -30,7 +32,7 @@ CHECK_GATE_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT
     $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_$(group).v) $(KIT_CELL_MODEL_DIR)/empty.v
 CHECK_FLOP_MODELS = $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_MACRO_MODELS := $(foreach macro,$(CHECK_MACROS),$(CURDIR)/macros/$(macro).sv)
-CHECK_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+CHECK_RTL = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN)))
 CHECK_CELLS := $(CHECK_DIR)/cells
 
 # Run-time cell models: the kit's models for every threshold (four-state simulator), and for
@@ -349,7 +351,7 @@ check-xprop: $(CHECK_CELLS)/done
 # that a core reset clears read back before the run goes on
 CHECK_RESET_SEEDS ?= 1 2 3
 CHECK_RESET_RUNS ?= reset_sweep workload
-CHECK_BENCH = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+CHECK_BENCH = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN)))
 
 check-reset-start: $(CHECK_CELLS)/done
 	@mkdir -p $(CHECK_OUT_DIR)/reset_start

@@ -45,13 +45,13 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def flow/gds_pins.py script
 	$(KLAYOUT_PYTHON) scripts/gds_via_check.py --def $< --gds $@ | tee $(ECO1_REPORTS)/eco1_gds_vias.rpt
 eco1-gds: $(ECO1_RESULTS)/6_final.gds
 
-# Netlist and parasitics as the final report writes them
+# Netlist and parasitics as the final report writes them, and the database for the hand-off
 $(ECO1_RESULTS)/6_final.v: $(ECO1_RESULTS)/6_final.def flow/eco_views.tcl
 	$(ECO1_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_views.tcl RUN_LOG_NAME_STEM=eco1_views \
 	    ECO_FINAL_DEF=$(CURDIR)/$< ECO_FINAL_VERILOG=$(CURDIR)/$(ECO1_RESULTS)/6_final.v \
-	    ECO_FINAL_SPEF=$(CURDIR)/$(ECO1_RESULTS)/6_final.spef
-$(ECO1_RESULTS)/6_final.spef: $(ECO1_RESULTS)/6_final.v ;
-eco1-views: $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef
+	    ECO_FINAL_SPEF=$(CURDIR)/$(ECO1_RESULTS)/6_final.spef ECO_FINAL_ODB=$(CURDIR)/$(ECO1_RESULTS)/6_final.odb
+$(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.v ;
+eco1-views: $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final.odb
 
 # The comparison and the layout check on faults planted in copies of the routed DEF, each of which
 # they must reject for the reason given in the case list
