@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/ppe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test cases bench early signoff pin-map clean
+.PHONY: help ci test cases bench early signoff eco1-layout handoff-eco1 pin-map clean
 
 help:
 	@echo "make ci          what CI runs: model tests, bench, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -14,13 +14,21 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make flow-place  floorplan and placement"
 	@echo "make equivalence prove the last netlist equal to the RTL"
-	@echo "make signoff     the layout to GDS, the whole sign-off and the project's own checks"
+	@echo "make signoff     the base layout to GDS, its sign-off, own checks and spare report, then ECO 1's"
+	@echo "                 layout on it, its sign-off, own checks and counter proof"
+	@echo "make eco1-layout ECO 1 on the base's routed layout: patched copy, synthesis, patch, route, views"
+	@echo "make handoff-eco1  the hand-off views of ECO 1's layout, which ships"
+	@echo "make eco1-bench  ECO 1's function checks of the sign-off on the patched copy"
+	@echo "make eco1-proof  the formal proof of the five loss counters on the patched RTL"
 	@echo "make handoff     the hand-off views from the final database: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make handoff-faulty  the hand-off check on faulty views, which it must reject"
 	@echo "make pin-map     the pin map of the integration notes, from the hand-off LEF"
 	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider on the RTL and the netlist,"
 	@echo "                 scan shift, four-state reset, resets from random starts, a record through a core reset"
 	@echo "make timing-triage  failing and near-critical paths by clock pair, unit and endpoint class"
+	@echo "make spare-report  spare clusters and cells, register distances and capacity on the placed and routed layout"
+	@echo "make eco1-route  ECO 1: route the patch's nets with every other net held, splice them into the patched DEF"
+	@echo "make eco1-gds eco1-views  ECO 1: GDS, netlist and parasitics of the routed DEF"
 
 include locations.mk
 include tools/synth.mk
@@ -28,6 +36,11 @@ include tools/equivalence.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/handoff.mk
+include flow/spares.mk
+include tools/eco_route.mk
+include eco/eco1_proof.mk
+include eco/eco1.mk
+include eco/eco1_patch.mk
 
 # Model and vectors
 test:
@@ -44,10 +57,35 @@ bench:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off: every result rebuilt to GDS, the sign-off command, then the project's own checks
+# Whole sign-off of the base and of ECO 1
+# The base is rebuilt to GDS and signed off with the project's own checks and the spare report.
+# ECO 1 is then made on the base's routed layout, metal only, and signed off with its own
+# configuration and the own checks on its layout. Every step runs; make fails if any failed.
+ECO1_SIGNOFF_CONFIG := signoff/ppe_eco1.toml
+ECO1_CHECKS = CHECK_RESULTS=$(CURDIR)/build/eco1/results CHECK_SYNTH_NETLIST=$(CURDIR)/build/eco1/synth/ppe_synth.v \
+    CHECK_SIGNOFF_OUT=$(CURDIR)/$(SIGNOFF_OUT)/eco1 CHECK_DESIGN=build/eco1/design.json \
+    CHECK_OUT_DIR=$(CURDIR)/build/checks/eco1
 signoff: flow-final flow-gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) -k own-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) spare-report || status=1; \
+	$(MAKE) eco1-layout || exit 1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco1 || status=1; \
+	$(MAKE) -k own-checks $(ECO1_CHECKS) || status=1; \
+	$(MAKE) eco1-proof || status=1; \
+	exit $$status
+
+# ECO 1's layout from the base's: the patched copy synthesised, the committed patch checked against
+# the base and applied, its nets routed with the rest held, and the GDS, netlist and parasitics
+eco1-layout: flow-final
+	$(MAKE) eco1-source eco1-synth
+	$(MAKE) eco1-patch-file
+	$(MAKE) eco1-apply eco1-route eco1-gds eco1-views
+
+# Hand-off views of ECO 1's layout, which is what ships
+handoff-eco1:
+	$(MAKE) handoff HANDOFF_LAYOUT=$(CURDIR)/build/eco1/results/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1
 
 # Pin map table of the integration notes
 pin-map:
@@ -56,6 +94,9 @@ pin-map:
 ci: test bench flow-ci
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
 	$(MAKE) early
+	$(MAKE) eco1-source
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_ci
+	$(MAKE) eco1-proof
 
 clean:
-	rm -rf build/synth build/flow build/signoff
+	rm -rf build/synth build/flow build/signoff build/eco1 build/eco1_route_work build/eco1_patch_work build/eco1_proof
