@@ -706,15 +706,32 @@ The clock-tree step chooses each tap by query. It finds the muxes and the divide
 divider's buffer and the two bypass buffers beside the tree's root, pads and balances the trees, and
 then tries eight small cells (BUFx2 to BUFx5, low and regular Vt) at three places along the pin's
 wire for each bypass buffer. It keeps the one whose estimated shift latest sink lands nearest the
-window's middle plus the estimate's lead on the sign-off's extraction for that tree (4.4 ps for
-``clk_half`` and 8.0 ps for ``clk_qtr``, measured in run r15), and warns where that lands outside
-half the window's width. The pin's net is a long wire from the west edge, and each femtofarad at its
+window's middle plus the estimate's lead on the sign-off's extraction for that tree, and warns
+where that lands outside half the window's width. Run r15 measured leads of 4.4 ps for
+``clk_half`` and 8.0 ps for ``clk_qtr``. The spare cells of release 1.3 moved the trees, and run
+r25 measured 8.6 and 5.4 ps, with which it had missed both windows by 0.5 and 0.3 ps, so the
+leads are r25's. The pin's net is a long wire from the west edge, and each femtofarad at its
 end delays every ``clk_core`` sink by about 3.6 ps at SS, so the three buffers are cells with small
 inputs that together load the net about as the one BUFx12f that drove the divider and both bypass
 inputs in run r12 did (2.1 to 2.3 fF against 2.26 fF). The buffers' reach at the muxes, 77 to 104 ps
 at SS, spans both windows with room; were a tree's functional arrivals ever to need a lead that no
 buffer gives, the remedy is a faster trunk below the mux, with the same delay moved between the
 divider's output and the mux, so that its functional arrivals stay put. No run has needed it.
+
+The leads still vary by about 2 ps from one layout to the next, against windows of 3 and 5 ps: run
+r27 missed ``clk_half``'s window by 0.9 ps with r25's leads. The flow therefore sets the windows
+again on the routed wires, after the fill and ahead of the repair after routing. It extracts the
+layout with the kit's resistance of each cut layer, which reproduces the sign-off's clock arrivals,
+measures each divided tree's latest shift sink as the clock-tree check does, and swaps clock cells
+on the latest sinks' paths, from the bypass tap down to the leaves, to their twin in the other
+threshold voltage. The twin shares the footprint and pins, so no wire moves. It tries each cell
+alone, each group of cells on one net, and for a tree that ends too late all the leaf cells of its
+late sinks together, and it pairs a swap that overshoots with one the other way. It keeps the
+change that lands inside the window, 0.3 ps from each edge, and moves the tree's mean least, and
+it keeps ``clk_half``'s functional mean at 380 ps or more, as its shift mean plus the divided
+input's lead at the mux. In run r29 it made four ``clk_half`` leaves LVT, which took the latest
+shift sink from 346.1 to 344.7 ps and left the functional mean at 382.0 ps, and left ``clk_qtr``
+(341.7 ps) as it was.
 
 Moving the divided trees earlier in shift costs hold on paths from ``clk_half`` and ``clk_qtr``
 registers into ``clk_core`` registers and SRAM pins, and it moves the shift port reference earlier.
@@ -1088,16 +1105,16 @@ inputs tied and its output open:
      - cell
      - count
    * - inverters
-     - INVx2, INVx4
+     - INVx1, INVx3
      - 2
    * - buffers
-     - BUFx2, BUFx4
+     - BUFx2, BUFx3
      - 2
    * - two-input gates
-     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - NAND2xp5, NOR2xp33, AND2x2, OR2x2
      - 4
    * - four-input gates
-     - NAND4xp25, NOR4xp25
+     - NAND4xp75, NOR4xp75
      - 2 each
    * - complex gates
      - AOI22xp5, OAI22xp5
@@ -1115,18 +1132,21 @@ inputs tied and its output open:
      - SDFHx1
      - 1
 
-A cluster is 19 cells, or 20 with the flop, all RVT, 6.4 um of row width without the flop. Every
-spare's name begins with ``spare_``, followed by the cluster's number and the cell's role
-(``spare_012_nand4_1``). The gates are kept from every repair (dont_touch), and so are their tie
-nets. The flop has its clock, D, scan input and scan enable on its cluster's low tie net, so it is
-on no chain and no clock tree. It is not dont_touch, because the tree builder stops on a
-dont_touch register.
+A cluster is 19 cells, or 20 with the flop. The gates are LVT, because a late fix joins paths that
+are already built, over wires of up to 30 um, and the four-input gates are of the stronger size for
+the same reason: on ECO 1's counter paths a NOR4xp25 took about 200 ps at SS to drive such a wire.
+The other gates are small, to keep the spares under 2% of the cell area. The tie cells, the hold
+cell and the flop are RVT. Every spare's name begins with ``spare_``, followed by the cluster's
+number and the cell's role (``spare_012_nand4_1``). The gates and their tie nets are kept from
+every repair (dont_touch). The flop has its clock, D, scan input and scan enable on its cluster's
+low tie net, so it is on no chain and no clock tree. It is not dont_touch, because the tree builder
+stops on a dont_touch register.
 
 The typical late fix is a 16-bit compare against a constant and a gate on an enable. With
-four-input gates it takes four gates of the first level, one of the second and a two-input gate,
-and since a scan flop has only QN, the first level is NAND4 or NOR4 as the constant's bits fall.
-Two such fixes near one register take eight four-input gates of each kind in the worst case,
-which is four clusters. The plan therefore sets three rules:
+four-input gates it takes four gates of the first level, one of the second and a two-input gate.
+Since a scan flop has only QN, the first level is NAND4 or NOR4 as the constant's bits fall, so two
+such fixes near one register take eight four-input gates of each kind in the worst case, which is
+four clusters. The plan sets three rules:
 
 .. list-table::
    :header-rows: 1
@@ -1136,7 +1156,7 @@ which is four clusters. The plan therefore sets three rules:
    * - a cluster near every register
      - within 15 um of its centre
    * - capacity near every register
-     - four clusters within 30 um
+     - eight NAND4, eight NOR4, two AND2 and two inverters within 30 um (four clusters)
    * - grid pitch
      - 20 um, and 16 um in tiles where control logic is a quarter of the cells or more
 
@@ -1147,16 +1167,20 @@ is timed has passed, and before the clock trees. It reads the rows and the macro
 halos from the database, puts each grid point's cluster on the nearest pair of stacked rows that
 clears every macro halo (the channel between the sample-buffer columns included), drops a point
 within half a pitch of one already placed, and then adds a cluster beside the register that is
-farthest from one, or has the fewest within reach, until every register meets both rules. Detailed
-placement then legalizes the clusters with the rest.
+farthest from one, or has the fewest within reach, until every register meets both rules. It aims
+0.5 um inside the distance and 1 um inside the reach, because detailed placement still moves the
+registers (without that margin, run r25 ended with one register 15.11 um from a cluster and two
+with three clusters in reach). Detailed placement then legalizes the clusters with the rest.
 
-The capacity rule sets the count. On the base layout's first global placement (run r24), 62 grid
-clusters and 13 added beside registers met both rules: 75 clusters of 1,463 cells, every register
-within 14.8 um of a cluster and with four clusters or more within 30 um. A 20 um grid alone
-(55 clusters) left 464 registers with fewer than four within 30 um. In the routed layout the
-spares are 2.4% of the 60,122 cells and 1.5% of their area (134.1 of 8,729.2 um2), above the
-plan's 1.5% of the cells, because the capacity rule counts both kinds of four-input gate in the
-worst case.
+The capacity rule sets the count. In the base layout of release 1.3 (run r29), 62 grid clusters
+and 16 added beside registers make 78 clusters of 1,521 cells. The spare report measures every
+register within 13.98 um of a cluster and at least eight NAND4 and eight NOR4 within 30 um of each.
+A 20 um grid alone (55 clusters) would leave 464 registers with fewer than four clusters within
+30 um. The spares are 2.60% of the routed layout's 58,579 cells and 1.94% of their area (167.7 of
+8,625.6 um2). That is above the plan's estimate of 1.5% of the cells, which counted 42 clusters of
+18 cells on a 20 um grid. The distance rule alone needs about 55 clusters on this floorplan, and
+the capacity rule counts both kinds of four-input gate in the worst case. The spare report holds
+the share to 3% of the cells and 2% of the area.
 
 Test
 ----
