@@ -211,3 +211,89 @@ plan only, before the layout was changed.
      - Own clock-tree check on the whole shift domain: fails on the 1.0 layout (run r10, 412.2 ps
        and 122.6 ps), passes on r11, r12, r15 and r16 (343.2 ps and 56.1 ps at SS in r16).
 
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds spare cells to the layout and makes the first change of function in the metal
+alone, ECO 1, which stops the five loss counters at 0xFFFF and raises the revision in ``ID``. Its
+plan was reviewed in the same way, with the requirements and the plan only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The bench may not reach inside the design, so presetting a counter by a deposit breaks the
+       sign-off's bench rules, and the gate simulation cannot even build, because the RTL's register
+       names are gone from the netlist. Real events are too slow for most counters.
+       ``DROP_OVERRUN`` and ``DROP_SHORT`` need about 262,000 cycles to reach the top,
+       ``DROP_NO_SYNC`` about 4.3 million (ten times the watchdog) and ``BURSTS_DONE`` 305 million,
+       against at most twelve runs, all of them taken, and 40 s for them together.
+     - high
+     - No deposit. ``DROP_NO_WORD`` and ``WORDS_LOST``, which can gain 1 in every cycle, are driven
+       to 0xFFFF by real events in two of the existing runs, held there, cleared at 0xFFFF and
+       cleared in a cycle with an increment. A formal proof on the patched RTL covers saturation,
+       holding at 0xFFFF, the clear's priority and the step of 2 for all five counters.
+       ``BURSTS_DONE``'s logic is unchanged, and its wrap is not simulated.
+     - ECO 1's bench (``make eco1-bench``): twelve runs, of which drops and onu_repeat take
+       ``DROP_NO_WORD`` and ``WORDS_LOST`` to saturation. The proof (``make eco1-proof``) passes,
+       and fails on ``DROP_SHORT`` alone when that counter is planted to wrap
+       (``make eco1-proof-faulty``). The proof also shows that an age-out and a refused word never
+       meet in one cycle, so ``WORDS_LOST`` never gains 2 at once in the design. The step of 2 is
+       therefore covered by the proof with the increment cut free (0 to 2), and not by the bench,
+       which takes two losses in consecutive cycles from 0xFFFE.
+   * - E2
+     - A spare scan flop with its clock tied and off the chains fails the project's own checks.
+       The scan check in CI requires every scan flop on a chain and every scan enable on
+       ``scan_en``, and the clock-tree check requires one clock on every register clock pin, so
+       every landing of the base would fail.
+     - high
+     - Every spare's name begins with ``spare_``. The checks that count registers set aside
+       exactly the flops with that prefix whose clock, D, SI and SE are all on tie nets, print how
+       many, and still fail on any other flop that is unchained or unclocked. The spare step runs
+       after the placement step's setup check.
+     - The scan check in CI (``check-floorplan``), the chain tracer of the scan shift simulation
+       (``check-scan``) and the clock-tree check pass on the base and print the spare flops set
+       aside. Each fails on a spare flop with one live pin (faulty cases floorplan_spare,
+       floorplan_spare_clock, scan_spare and clock_tree_spare in ``make own-checks-faulty`` and
+       ``make spare-checks-faulty``).
+   * - E3
+     - A cluster of about a dozen two-input cells cannot carry ECO 1 near the counters. A 16-bit
+       all-ones detect is 15 two-input gates in four levels plus the gate, so the four capture
+       counters need about 64 gates, where a cluster offers about four. Counted over the rows that
+       may hold logic (about 17,000 of the 26,967 um2 core), a 20 um pitch gives about 42 clusters,
+       not 60 to 70, and the channel between the sample-buffer macros, where the 514 capture
+       registers lie, had none.
+     - medium
+     - Each cluster adds NAND4, NOR4, AND2 and OR2 gates, so a detect and its gate take about 7
+       cells in three levels. Clusters go into the channel's free rows, and the grid is finer over
+       control logic. Every register has spares for two such patches within 30 um. Clusters are
+       counted over the allowed rows only.
+     - ``make spare-report`` on the base's placed and routed layouts of run r29: clusters and
+       cells by type, the largest distance from a register to a cluster, and for each loss counter
+       the spares within 30 um against the patch's need. The record of run r30 gives each spare
+       that ECO 1 uses with its distance to the logic that it joins.
+   * - E4
+     - An incremental detailed route does not reroute only the nets whose pins change. It also
+       moves neighbouring wires and clock trunks, and the frozen check's clock-tree item compares
+       cells, places and sinks only. Release 1.2's shift windows have 1.3 and 1.7 ps to
+       spare and its shift hold at FF +3.1 ps, and the plan measured the clocks nowhere after the
+       change.
+     - medium
+     - The patch's nets are routed in a session of their own with every other net held as fixed
+       special wiring, and only their wiring is spliced into the base. M8 and M9 are frozen layers.
+       Every own check runs again on the ECO's layout, the clock-tree check among them, and the
+       ECO's configuration requires the rerouted nets to be exactly the nets that the patch
+       touches.
+     - The ECO route (``make eco1-route``) with its comparison report, which holds every other net
+       and section of the DEF unchanged and keeps new wiring off M8, M9, V7 and V8, and which
+       rejects planted faults (``make eco1-route-faulty``). The frozen check's figures in run r30
+       (cells added, removed, moved and resized, and nets rerouted against the patch's nets). The
+       own clock-tree check and the hold figures of the crossing check on the ECO's layout in run
+       r30.

@@ -322,8 +322,8 @@ Where requests meet
    * - schedule queue
      - a word and a burst start in one cycle: the word is queued and is not paired with that burst,
        and it may take the entry that the pairing frees. An age-out frees its entry for a word that
-       arrives in the next cycle. An age-out and a refused word in one cycle add 2 to
-       ``WORDS_LOST``
+       arrives in the same cycle, so a word is never refused in a cycle with an age-out, and
+       ``WORDS_LOST`` gains at most 1 a cycle
    * - halves
      - a half freed in a cycle (by a release, a short burst or a drop) can be taken by a burst that
        starts in the same cycle

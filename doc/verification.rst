@@ -384,8 +384,217 @@ a missing listing, a missing extraction, and functional constraints without the 
 minimum input delay, which leave the inputs untimed with no exception to say why. Each case must
 fail for its stated reason, so an input that is rejected for another reason fails the target.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare cells (specification, Spare cells). The spare flops are
+on no chain and no clock tree, so the three checks that count registers set aside exactly the
+flops whose names begin with ``spare_`` and whose clock, D, SI and SE are all on tie nets. Each
+prints how many it set aside, names any flop with the prefix that has a live pin, and still fails
+on every other flop that is unchained or unclocked. Each faulty case joins one pin of
+``spare_000_flop`` to the net of the same pin on the nearest scan flop, so that the flop is no
+longer set aside. The cases run in ``make own-checks-faulty``, and alone in
+``make spare-checks-faulty``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 30 28
+
+   * - check
+     - input
+     - faulty case
+     - must fail with
+   * - floorplan and scan check of CI (``check-floorplan``)
+     - placed layout
+     - floorplan_spare (SE live), floorplan_spare_clock (clock live)
+     - ``on no chain: spare_000_flop``
+   * - chain tracer of ``check-scan``
+     - final netlist
+     - scan_spare (SE live)
+     - ``on no chain: spare_000_flop``
+   * - ``check-clock-tree``
+     - final layout
+     - clock_tree_spare (SE live, so the flop's tied clock pin is checked)
+     - ``spare_000_flop/CLK has no clock``
+
+``make spare-report`` measures the spares on the placed layout and, where it exists, on the routed
+one. It fails on a layout that it cannot read whole and on any rule below that the layout misses.
+``make spare-report-faulty`` shows it rejecting the placed layout with every spare cell and spare
+net taken out, for the reason ``no spare cells``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - rule
+   * - names
+     - every instance with the prefix is named ``spare_<NNN>_<role>``
+   * - share
+     - spares are 1.0 to 3.0% of the standard cells (macros, tap, filler and decap cells aside) and
+       under 2.0% of their area
+   * - distance
+     - every register, the spare flops aside, lies within 15 um of a cluster's centre
+   * - capacity
+     - within 30 um of every register lie spares for two patches of a 16-bit compare and its gate,
+       8 NAND4, 8 NOR4, 2 AND2 and 2 inverters
+   * - loss counters
+     - the spares within 30 um of any bit of each loss counter against one patch, and of the four
+       capture counters together against four, which the report prints and does not judge
+
+Shift windows after routing
+---------------------------
+
+A stage of the flow sets the divided trees' latest shift sinks inside their windows on the routed
+wires, by swapping clock cells to their twin in the other threshold voltage (specification, Clock
+balance in scan shift). It prints every trial and warns where no swap lands a tree inside its
+window, but it judges nothing. It stops when the extraction rules give no via resistance, and the
+step that applies the swaps stops on a cell without a twin of the same footprint. The verdict is
+the clock-tree check's on the final layout, which fails a tree whose latest sink in shift at SS lies
+outside its window.
+
+ECO 1
+-----
+
+ECO 1's RTL, model and test changes are a patch that ``make eco1-source`` applies to a copy of the
+project in ``build/eco1/source/``. The base keeps the locked bench and vectors, and every check of
+the base stays as it is. The patch leaves the vectors unchanged.
+
+The patched bench keeps the twelve runs of the design description and their 40 s limit. Every run
+reads ``ID`` as 0x50504502. Two runs drive a loss counter to 0xFFFF by real events after their
+case, chosen by a plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - run
+     - counter
+     - events
+   * - drops ``+saturate=no_word``
+     - ``DROP_NO_WORD``
+     - a burst start in every cycle, with no schedule word
+   * - onu_repeat ``+saturate=words_lost``
+     - ``WORDS_LOST``
+     - a schedule word in every cycle into a full queue, each one refused or taking the entry of a
+       word that ages out
+
+Each of the two clears the counters, drives its counter to 0xFFFE and then to 0xFFFF, sends 1,000
+more events and checks that the counter holds, and clears it at 0xFFFF. It then drives the counter
+to 0xFFFF again and clears it with a write in the middle of a stream that adds 1 in every cycle.
+The value read afterwards tells which event the clear removed last, and that event must lie within
+the cycles of the write, so no event before the clear is left and none after it is lost. All
+seven counters are read and checked after every step. In onu_repeat the step from 0xFFFE is a
+word that the full queue refuses one cycle before its oldest word ages out, so the counter takes
+two losses in consecutive cycles.
+
+``make eco1-bench`` runs the sign-off command's lock, design, bench, coverage and mutant checks on
+the copy, and CI runs its lock, design and bench checks. ECO 1's whole sign-off runs the patched
+bench on ECO 1's netlist in its gate simulation. ``make eco1-test`` runs the copy's model tests,
+which check the counters' top, the clear and the step of 2 in the model, that ``WORDS_LOST`` stops
+at 0xFFFF while ``BURSTS_DONE`` counts on, and that the vectors regenerate byte for byte.
+
+``make eco1-proof`` proves the five loss counters on the patched RTL from a free start state and
+without a bound (PDR and k-induction), with covers that show each case is reached. The proof's
+notes (Loss counter proof) list its properties. It reads ``ppe_capture`` and
+``ppe_sched_queue`` with free inputs and proves that, in every cycle, the count is the old count
+plus the increment up to 0xFFFF, stays at 0xFFFF, becomes 0 after a clear whatever the increment,
+and leaves 0xFFFF only by a clear. A third harness cuts ``WORDS_LOST``'s increment free (0 to 2) and
+proves that a step of 2 from 0xFFFD, 0xFFFE or 0xFFFF gives 0xFFFF. The target fails unless every
+property is proved and every cover reached, so an undecided or timed-out task fails it. ``make
+eco1-proof-faulty`` plants a ``DROP_SHORT`` that wraps (``tests/cases/eco1_proof``) and passes only
+if the proof fails on ``DROP_SHORT`` and on no other counter. CI runs the proof on every landing.
+
+The change in the metal is checked at each step of its build, and each check rejects faulty
+inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - step
+     - check
+     - faulty inputs
+   * - ``eco1-patch-file``
+     - the patch regenerated from the change description and the base's routed DEF equals the
+       committed one
+     - none
+   * - ``eco1-apply``
+     - the netlist edit refuses any cell added, removed, moved or resized, and any moved pin whose
+       old net is not the one that it is on in the base
+     - ``make eco1-apply-faulty``: an unknown instance, a wrong old net and an unknown net
+       (``tests/cases/eco1_patch``), each of which must stop the edit with the message that its
+       file gives
+   * - ``eco1-route``
+     - every touched net of two pins or more routed with no router DRC violation; every section of
+       the DEF but the nets, and every held net, byte for byte as in the patched DEF; the touched
+       nets' connections unchanged and their new wiring off M8, M9, V7 and V8; no DRC, antenna or
+       wiring fault in the whole layout
+     - ``make eco1-route-faulty``: ten faults planted in copies of the routed DEF (below)
+   * - ``eco1-gds``
+     - every via of the DEF found in the GDS
+     - ``make eco1-gds-faulty``: a GDS streamed from another folder, whose signal vias are lost,
+       must fail with ``lacks vias``
+
+.. list-table:: Faults planted in the routed DEF (``tests/cases/eco_route``)
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - fault
+     - rejected by
+     - failure must hold
+   * - held-wire-moved
+     - comparison
+     - ``held net``
+   * - held-net-dropped
+     - comparison
+     - ``other nets``
+   * - component-moved
+     - comparison
+     - ``section COMPONENTS``
+   * - pin-moved
+     - comparison
+     - ``section PINS``
+   * - power-wire-moved
+     - comparison
+     - ``section SPECIALNETS``
+   * - patch-unrouted
+     - comparison
+     - ``not routed``
+   * - patch-on-m8
+     - comparison
+     - ``frozen layers M8``
+   * - patch-reconnected
+     - comparison
+     - ``connections``
+   * - patch-short
+     - layout check
+     - ``DRC violations``
+   * - patch-open
+     - layout check
+     - ``wiring faults``
+
+ECO 1's own sign-off configuration then runs the frozen check against the base's routed DEF, with
+its goals of no cell added, removed, moved or resized and exactly the patch's nets rerouted (the
+integration notes, Metal-only changes), and ``make signoff`` runs every own check again on ECO 1's
+layout.
+
 Not run
 -------
 
 The testbench has not run on the final netlist outside the sign-off command's gate-level check.
 The four-state simulation covers reset only, not a workload.
+
+ECO 1 leaves these gaps:
+
+* ``WORDS_LOST`` never gains 2 in one cycle in the design, so the step of 2 cannot be reached in
+  simulation. The proof covers the update's step of 2 only with the increment cut free.
+* The proof covers ``ppe_capture`` and ``ppe_sched_queue`` alone, with free inputs, and the queue
+  at its default ``LMAX`` of 2,048 (``REPLAY_WIDTH`` 1). It does not cover the register reads.
+* ``DROP_OVERRUN``, ``DROP_NO_SYNC`` and ``DROP_SHORT`` reach 0xFFFF in no simulation, on the RTL or
+  a netlist. On the gate level they rest on the sign-off's equivalence of ECO 1's layout with the
+  patched synthesis.
+* ``BURSTS_DONE``'s wrap is not simulated, since its logic is unchanged.
+* The regenerated patch file and the shift window stage have no faulty case of their own. The
+  stage is judged by the clock-tree check's window rule on the final layout.
+* The spare report's counter table lists the five loss counters only.
