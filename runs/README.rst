@@ -261,6 +261,83 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 57,071 routed
      - 8,479.7
+   * - :doc:`r24_first_spares`
+     - 3a90f0a
+     - 1
+     - GDS, whole sign-off (record failed)
+     - +38.4 (worst of all groups)
+     - 0
+     - +21.0 SS, +5.4 FF; shift +21.0 SS, +6.1 FF
+     - none
+     - 0
+     - 60,122 routed (1,463 spares)
+     - 8,729.2
+   * - :doc:`r25_spare_lvt`
+     - working tree after 2963e70
+     - 1
+     - GDS, whole sign-off (PASS); shift windows and spare report missed
+     - +27.1 (worst of all groups)
+     - 0
+     - +5.6 least
+     - none
+     - 0
+     - 58,168 routed (1,463 spares)
+     - 8,604.7
+   * - :doc:`r26_leads`
+     - working tree after 2963e70
+     - 1
+     - GDS; clock trees on the sign-off's extraction
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - not recorded
+     - not recorded
+   * - :doc:`r27_spare_margins`
+     - working tree after 2963e70
+     - 1
+     - GDS; clk_half shift window missed
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 58,579 routed (1,521 spares)
+     - 8,625.6
+   * - :doc:`r28_shift_windows`
+     - working tree after 2963e70
+     - 1
+     - GDS; clk_half functional mean missed
+     - not run
+     - not run
+     - not run
+     - none
+     - 0
+     - 58,579 routed (1,521 spares)
+     - not recorded
+   * - :doc:`r29_base`
+     - 090cdfa
+     - 1
+     - GDS, whole sign-off (PASS), base of release 1.3
+     - +29.3 / +72.4 / +179.8 / +593.5
+     - 0
+     - +17.6 SS, +4.2 FF; shift +13.9 SS, +3.5 FF
+     - none
+     - 0
+     - 58,579 routed (1,521 spares)
+     - 8,625.6
+   * - :doc:`r30_eco1`
+     - f0178ff
+     - 1
+     - ECO 1 on r29, metal only; whole sign-off of ppe-eco1 (PASS but record)
+     - +29.3 (worst of all groups)
+     - 0
+     - +17.8 SS, +4.1 FF; shift +16.1 SS, +3.4 FF
+     - none
+     - 0
+     - 58,579 routed (36 spares used)
+     - 8,625.6
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
