@@ -5,6 +5,79 @@ Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0
 integration notes (:doc:`integration`) tell you how to place, connect, time, test and power it,
 with the figures of the latest release.
 
+Release 1.3
+-----------
+
+Release 1.3 is two layouts. The base is release 1.2's RTL, testbench and constraints with spare
+cells in the layout: 78 clusters of 19 or 20 cells (run r29, commit 090cdfa). ECO 1 is then made on
+the base's routed layout in the metal and via masks alone (run r30, commit f0178ff). ECO 1's layout
+is the one that ships. Its function changes the five loss counters, which now saturate at 0xFFFF,
+and the ID, which reads 0x50504502 (integration notes, Counters and ID in release 1.3).
+
+In the base, the spare clusters sit on a 20 um grid, 16 um over control logic, with clusters added
+beside registers until every register has one within 15 um and four within 30 um (specification,
+Spare cells). The clusters moved the divided clock trees, and the tree step's estimate could no
+longer place their latest shift sinks in their windows of 3 and 5 ps. A stage after routing now
+measures the trees on an extraction equal to the sign-off's and swaps clock cells to their other
+threshold voltage until each tree lies in its window (specification, Clock balance in scan shift).
+
+ECO 1's RTL and test changes are a patch (``eco/eco1.patch``) that make applies to a copy. The
+patched RTL is synthesised, and the logic difference is mapped onto 36 named spare gates and one
+spare tie cell (``eco/eco1_patch.tsv``). The patch's 146 nets are routed with every other net held
+and spliced into the base. ECO 1 has its own sign-off configuration with the same limits, a frozen
+table on the base and goals of no cell added, removed, moved or resized and exactly the patch's
+nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (r22)
+     - 1.3 base (r29)
+     - 1.3 ECO 1 (r30)
+   * - setup at SS, function
+     - +32.5 ps
+     - +29.3 ps
+     - +29.3 ps
+   * - hold at SS / FF, function
+     - +24.5 / +5.6 ps
+     - +17.6 / +4.2 ps
+     - +17.8 / +4.1 ps
+   * - hold at SS / FF, shift
+     - +26.7 / +3.1 ps
+     - +13.9 / +3.5 ps
+     - +16.1 / +3.4 ps
+   * - shift latest sink, clk_half / clk_qtr
+     - 343.9 / 342.7 ps
+     - 344.7 / 341.7 ps
+     - as the base (clock nets not touched)
+   * - hold cells
+     - 748
+     - 689
+     - 689
+   * - capture stage hold delay against its need at FF
+     - 1.28
+     - 1.27
+     - 1.27
+   * - cells, cell area
+     - 57,071, 8,479.7 um2
+     - 58,579 (1,521 spares), 8,625.6 um2
+     - the same cells, 36 spares in use
+   * - spares' share of cells and of cell area
+     -
+     - 2.60%, 1.94%
+     - 2.60%, 1.94%
+   * - power, static IR drop
+     - 65.6 mW, 1.26%
+     - 65.5 mW, 1.26%
+     - 65.5 mW, 1.26%
+
+The spares are 2.60% of the cells where the plan estimated about 1.5%, because the distance and
+capacity rules need 78 clusters on this floorplan. This miss is listed in ``signoff/pending``.
+Timing of the loss counters after ECO 1 is in run r30's record (worst setup at SS +50.3 ps, on
+WORDS_LOST). A bench run cannot show WORDS_LOST's step of 2 at 0xFFFE, because an age-out and a
+refused word never meet in one cycle; the formal proof covers it with the increment cut free.
+
 Release 1.2
 -----------
 

@@ -5,49 +5,50 @@ receiver. For every dual-polarization QPSK burst it finds the sync word, replays
 times through an interpolator, a phase rotator and a Jones multiplier, and takes a Newton step on
 timing, frequency, phase and the 2x2 Jones matrix after each pass. The estimate leaves on a 160-bit
 valid/ready port. The block is one flat level, `ppe`, in ASAP7 at 1.0625 GHz, with seven SRAM
-macros. Release 1.2 of the block is signed off on run [r22](runs/r22_release_candidate.rst)
-(commit bbb8cdc), and a clean checkout of that commit reproduced it byte for byte in the release
-run [r23](runs/r23_release.rst): the sign-off command gives SIGNOFF PASS in both modes at SS and
-FF, also with `--release`, every project check passes, and [signoff/pending](signoff/pending) is
-empty (see "Status" and the [release note](doc/release.rst)). Release 1.2 changes the layout's
-hold repair only: 748 hold cells where release 1.1 (run [r16](runs/r16_release_candidate.rst),
-commit 072f90b) placed 2,038.
+macros. Release 1.3 is two layouts: a base with 78 clusters of spare cells (run
+[r29](runs/r29_base.rst), commit 090cdfa), and ECO 1 made on that base's routed layout in the metal
+and via masks alone (run [r30](runs/r30_eco1.rst), commit f0178ff). ECO 1's layout ships: its five
+loss counters saturate at 0xFFFF and its ID reads 0x50504502. Both are signed off with SIGNOFF
+PASS in both modes at SS and FF and pass every project check; the base's spares are 2.60% of its
+cells against the plan's estimate of 1.5%, which [signoff/pending](signoff/pending) lists (see
+"Status" and the [release note](doc/release.rst)).
 
-![Routed layout of ppe (run r22): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r22_final.png)
+![Routed layout of ppe (run r29): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r29_final.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off run and the project's own checks on the routed layout of run
-[r22](runs/r22_release_candidate.rst) (commit bbb8cdc), unless another run is named.
+Figures come from the whole sign-off runs and the project's own checks on the routed layouts of
+run [r29](runs/r29_base.rst) (base, commit 090cdfa) and run [r30](runs/r30_eco1.rst) (ECO 1,
+commit f0178ff), unless another run is named.
 
-| target | limit | measured | result |
-|---|---|---|---|
-| setup at SS with 5% OCV, function | no negative slack; the release keeps 25 ps | +32.5 ps (clk_core the worst) | met |
-| setup at SS, scan shift | no negative slack | +594.9 ps | met |
-| hold at SS / FF, function | no negative slack | +24.5 / +5.6 ps | met |
-| hold at SS / FF, scan shift | no negative slack | +26.7 / +3.1 ps | met |
-| hold cells | at most 1,400 | 748 (2,038 in release 1.1) | met |
-| hold delay on the capture stage (`smp_` inputs and their writes into the sample buffer) | at most 1.5 times the need, each path at its governing scene | 14.85 ns at FF against 11.61 ns, 1.28 times (1.37 with each cell at its governing scene) | met |
-| clk_core insertion at SS | at most 350 ps, mean at least 310 | 340.8 ps at most, mean 333.6 | met |
-| clk_half insertion at SS | at most 420 ps, mean at least 380 | 387.9 ps at most, mean 382.5 | met |
-| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.9 ps at most, mean 392.3 | met |
-| clk_core's whole domain in scan shift (all three trees) | every sink at most 350 ps at SS | 343.9 ps at most (287.7 to 343.9) | met |
-| divided trees' latest sink in scan shift (the specification's windows) | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | clk_half 343.9 ps, clk_qtr 342.7 ps (moves of 68.3 and 61.7 ps from release 1.0) | met |
-| skew within each clock, every corner and mode | at most 80 ps | each tree at SS, SRAM macros included: clk_core 53.2 ps, clk_half 43.8, clk_qtr 45.7 (FF: 28.9, 26.2, 20.4); clk_core's whole domain in shift 56.2 ps at SS, 30.8 ps at FF | met |
-| divider tap | at most 110 ps at SS | 72.8 ps | met |
-| SLVT share of cells | at most 28% | 0% (LVT 26.4%, RVT 73.6%) | met |
-| static IR drop per rail, fed at the bumps | 2.5% | 1.26% (8.8 mV), estimate | met |
-| crossing report, each clock pair at each corner | report | `make check-crossings`, on the sign-off's extraction | written |
-| divider alignment after reset and after scan shift | every time | 200 of 200 trials in each of three simulations, on the RTL and on the layout's netlist | met |
-| burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 cycles | met |
-| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | met |
-| standard cells, placed without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 57,071 routed, 748 of them hold cells (cell area 8,479.7 um2) | |
-| REPLAY_WIDTH | 1 to 3 | 1 ([r01](runs/r01_width_trial.rst)) | |
-| utilization at the first floorplan | 54% | 54.6%; 58.9% routed | |
-| outline | fixed at RTL freeze, at most 28,577 um2 | die 151.20 x 189.00 um (28,576.8 um2), core 146.88 x 183.60 um | met |
-| DRC, LVS, routing | clean | 0 router and 0 DRC violations, LVS clean | met |
-| power on the workload (TT) | | 65.6 mW, 56.9 of it in the macros, estimate | |
-| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 with the macro-use bench, 29 of 30 and 17 of 20 by the main bench alone | met |
+| target | limit | base (r29) | ECO 1 (r30) | result |
+|---|---|---|---|---|
+| setup at SS with 5% OCV, function | at least +25 ps | +29.3 ps (clk_core) | +29.3 ps; the loss counters at +50.3 ps or more | met |
+| setup at SS, scan shift | no negative slack | +593.5 ps | +589.3 ps | met |
+| hold at SS / FF, function | positive | +17.6 / +4.2 ps | +17.8 / +4.1 ps | met |
+| hold at SS / FF, scan shift | positive | +13.9 / +3.5 ps | +16.1 / +3.4 ps | met |
+| hold cells | at most 900 | 689 (748 in 1.2) | 689 | met |
+| hold delay on the capture stage against its need at FF | at most 1.5 times | 13.58 ns against 10.65 ns, 1.27 | the same cells | met |
+| clk_core insertion at SS | at most 350 ps, mean at least 310 | 341.8 ps at most, mean 327.0 | clock nets not touched; own check passes | met |
+| clk_half insertion at SS | at most 420 ps, mean at least 380 | 388.4 ps at most, mean 382.0 | as the base | met |
+| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.0 ps at most, mean 383.5 | as the base | met |
+| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 282.7 to 344.7 ps (62.0), 35.3 ps at FF | as the base | met |
+| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.7 and 341.7 ps | as the base | met |
+| skew within each clock, every corner and mode | at most 80 ps | clk_core 59.1, clk_half 54.7, clk_qtr 42.1 ps at SS | as the base | met |
+| SLVT share of cells | at most 28% | 0% (LVT 26.8%) | 0% | met |
+| static IR drop per rail, fed at the bumps | 2.5% | 1.26%, estimate | 1.26%, estimate | met |
+| a spare cluster near every register | about 15 um | 13.98 um at most | | met |
+| spares for two 16-bit compares near every register | 8 NAND4, 8 NOR4, 2 AND2, 2 inverters within 30 um | at least 8, 8, 4 and 8 | | met |
+| spares' share of cells / of cell area | about 1.5% / under 2% | 2.60% / 1.94% | | cells missed, area met |
+| ECO 1 in metal only | no cell added, removed, moved or resized; rerouted nets equal the patch's | | 0, 0, 0, 0; 146 of 146; masks V1 to M7 changed, M1 and M8 to M9 not | met |
+| ECO 1's function | the five loss counters saturate, the clear wins, ID 0x50504502 | | equivalence with the patched RTL's synthesis; bench; proof of all five counters | met |
+| burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 cycles | 4,604 | met |
+| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | 215.1 | met |
+| standard cells without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 58,579 routed, 1,521 spares and 689 hold cells (8,625.6 um2) | the same | |
+| outline | at most 28,577 um2 | die 151.20 x 189.00 um, core 146.88 x 183.60 um | the same | met |
+| DRC, LVS, routing | clean | clean | clean | met |
+| power on the workload (TT) | | 65.5 mW, estimate | 65.5 mW | |
+| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 (29 and 17 by the main bench alone) | 98.5%, 97.9%; 30 of 30, 18 of 20 | met |
 
 Figures that rest on the SRAM models, which have a typical-only Liberty derated by 10%, are
 estimates. `ppe` is one flat level, so the sign-off's flat timing across a hierarchy has nothing to
@@ -55,71 +56,62 @@ judge.
 
 ## Status
 
-Closed: the whole sign-off passes every check of the command in both modes at SS and FF, and the
-project's own checks pass (clock trees with clk_core's whole domain and the divided trees' windows
-in shift, crossings, Vt share, divider alignment on the RTL and the netlist, four-state reset,
-resets from random starts, a record through a core reset, scan shift). The RTL was frozen at the
-first full pass and changed once since, for a failing check: `est_valid` now drops on the third
-`clk_core` edge of a core reset, as the specification requires (commit 7876d07). Releases 1.1 and
-1.2 changed the layout only.
+Closed: both sign-offs pass every check of the command in both modes at SS and FF, and the
+project's own checks pass on both layouts (clock trees with the shift windows, crossings, Vt share,
+divider alignment, four-state reset, resets from random starts, a record through a core reset, scan
+shift), with the spare report and the counter proof. The base's RTL is release 1.2's; ECO 1's RTL
+and test changes live in `eco/eco1.patch`, which make applies to a copy in `build/eco1/source`.
 
-Changed since release 1.1 (commit 072f90b, figures of run r16):
+Changed since release 1.2 (commit bbb8cdc, figures of run r22):
 
-- Every hold repair pads only the ends that miss its margin. The stock repair also padded ends that
-  met it narrowly: that put 262 cells of about 40 ps on sample-buffer writes that had 6 to 15 ps in
-  hand at the tree step, and 922 cells after routing where two ends were under the margin
-  ([r18](runs/r18_hold_causes.rst)).
-- Each repair's margin is derived from the measured difference between its timing and the
-  sign-off's (specification, "Hold margins"): 6 ps in function and 7 ps in shift after routing,
-  8.5 and 9.5 ps at the tree step.
-- The tree step trims its new hold cells to smaller or low-Vt delay cells while their paths keep
-  the margin, and the ends a few picoseconds short in shift and after routing first step the hold
-  cells already on their paths up to slower ones ([r20](runs/r20_fitted_delay.rst),
-  [r22](runs/r22_release_candidate.rst)).
-- Hold cells fall from 2,038 to 748 and the capture stage's hold delay from 36.5 to 14.85 ns at FF,
-  against a need of about 11.6 ns. Placed cells fall from 58,361 to 57,071 and cell area from
-  8,555.7 to 8,479.7 um2; power stays at 65.6 mW. Hold at FF is now +5.6 ps in function and +3.1 ps
-  in shift (+9.4 ps in 1.1), as the margins intend.
-- The hold-cell breakdown (`make hold-buffers`) gives every hold cell's path need at SS and FF in
-  both modes, and `make capture-hold` reports both corners and the capture stage's delay against
-  its need. The scan shift check drives the sample bus on both clock edges while shifting and
-  asserts that every capture register takes its scan input.
-- The sample-bus inputs' hold into the capture registers' D pins is still timed in shift, although
-  scan enable deselects D there: a hold false path fails the sign-off's rule that a clocked port
-  keeps its hold check ([r18](runs/r18_hold_causes.rst)), so shift governs those inputs.
+- Spare cells: 78 clusters of 19 or 20 tied cells, placed after the first global placement on a
+  20 um grid, 16 um over control logic, with clusters added where a register was farther than
+  14.5 um from one or had fewer than four within 29 um (specification, Spare cells). The gates are
+  LVT, and the four-input gates NAND4xp75 and NOR4xp75, because NOR4xp25 spares were 200 ps too
+  slow for ECO 1 ([r24](runs/r24_first_spares.rst)).
+- The shift windows of the divided trees are set again after routing, on an extraction equal to
+  the sign-off's, by threshold-voltage swaps of clock cells, since the tree step's estimate varies
+  by 2 ps against windows of 3 and 5 ps ([r25](runs/r25_spare_lvt.rst) to
+  [r28](runs/r28_shift_windows.rst)).
+- The scan check of CI, the chain tracer and the clock-tree check set aside the spare flops whose
+  clock, D, SI and SE are tied, and still fail on any other unchained or unclocked flop.
+- ECO 1 (integration notes, Counters and ID in release 1.3; [r30](runs/r30_eco1.rst)): the patch,
+  its copy and synthesis, 36 spares, 146 nets routed with the rest held, and its sign-off
+  configuration `signoff/ppe_eco1.toml`.
+- The interface no longer says that an age-out and a refused word can meet in one cycle: the
+  counter proof shows WORDS_LOST gains at most 1 a cycle.
 
-Release 1.1 is rebuilt by `make signoff` in a clean checkout of commit 072f90b, as run
-[r17](runs/r17_release.rst) did (its DEF equalled r16's). Release 1.0 is rebuilt the same way from
-commit 342bd29; the locked limits have since gained the throughput goal (which 1.0 meets at 215.1),
-so copy the present `signoff/ppe.limits.toml` into that checkout first, or the sign-off's lock check
-finds it changed. Neither rebuild was run for release 1.2.
+Release 1.2 is rebuilt by `make signoff` in a clean checkout of commit bbb8cdc, as run
+[r23](runs/r23_release.rst) did; release 1.1 from commit 072f90b ([r17](runs/r17_release.rst)) and
+1.0 from 342bd29, with the present `signoff/ppe.limits.toml` copied in. None of these rebuilds was
+run for release 1.3.
 
-Open, and listed as weaknesses rather than misses:
+Open, and listed as misses or weaknesses:
 
-- 57,071 placed cells against the 52,000 first planned. The rotation-invariant correlator alone is
-  about 16,900 cells against 5,000, and 748 cells are hold delay cells, 511 of them on the `smp_`
-  inputs.
-- The `smp_` inputs carry 1.17 times their need, because the tree step pads to 8.5 and 9.5 ps on
-  placement estimates where the need counts to 5 ps on the sign-off's extraction. No step takes a
-  hold cell out after routing; taking cells out at the tree step was tried and dropped, because
-  joining a cell's loads to its input net cost the net's other loads hold ([r20](runs/r20_fitted_delay.rst)).
-- The hold margins rest on one layout's measurement (r16). The sign-off's extraction read shift
-  hold up to 7.0 ps under the router's there; r22's worst hold at FF is +3.1 ps. A layout whose
-  difference is larger could miss hold at sign-off; the sign-off would then fail, not pass it.
-- The capture registers' clocks were not moved ([r14](runs/r14_tree_trials.rst)).
+- The spares are 2.60% of the cells against the plan's about 1.5% (signoff/pending). On this
+  floorplan the 15 um distance alone needs about 55 clusters, and eight NAND4 and eight NOR4 within
+  30 um of every register need 78; three other mixes were tried (run records r24 and r27, and the
+  specification).
+- WORDS_LOST's step of 2 at 0xFFFE cannot be shown by the bench: an age-out frees its entry for
+  the word of the same cycle, so a refusal and an age-out never meet. The proof covers the step
+  with the increment cut free, on the two counter modules with free inputs (LMAX 2,048).
+  DROP_OVERRUN, DROP_SHORT and DROP_NO_SYNC reach 0xFFFF only in the proof; BURSTS_DONE's wrap is
+  not simulated.
+- The five detects needed 20 NOR4 near the counters, so most came from 20 to 31 um away; the
+  farthest cell a spare joins is 49.7 um off.
+- The shift window stage runs in openroad, not the router, because the router's extraction reads
+  the trees 4 ps later than the sign-off's; it has no faulty case of its own, and the patch-file
+  check has none either.
+- 58,579 cells against the 52,000 first planned (the correlator alone is about 16,900).
+- The `smp_` inputs carry more delay than their need at SS in shift (2.05 times with each cell at
+  its governing scene), because the tree step pads to its margins on placement estimates.
+- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +3.4 ps.
 - In shift the own clock-tree check names another register nearest the mean than the sign-off
-  does (r22: `lane_counts[129]` at 334.9 ps against `bus_data[41]` at 335.0 ps at SS), within 1 ps;
-  the cause was not traced.
-- The bypass taps' aim rests on the tree step's estimate lead measured in run r15 (4.4 and 8.0 ps);
-  a change upstream of the trees can move the shift latest sinks out of their windows by a few
-  picoseconds, and the own clock-tree check then fails, as it does on r15's layout.
+  does, within 1 ps; not traced.
 - The hold-breakdown case notes in `tests/cases/hold_breakdown` still call `listing_func_ff.txt` a
-  well-formed listing; the breakdown now refuses it as the older six-field form, and the case
-  folder is locked.
-- Mutant survivors 91 and 109 have written arguments in
-  [doc/verification.rst](doc/verification.rst). A second draw of mutants (`--seed 2`) is caught
-  28 of 30 times with the macro-check bench, but 25 of 30 by the main bench alone, under the 85%
-  bar; two solver mutants of that draw are open.
+  well-formed listing; the case folder is locked.
+- Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst);
+  a second draw (`--seed 2`) is caught 25 of 30 times by the main bench alone.
 - SRAM timing and power rest on typical-only models derated by 10%.
 
 ## Layout of the repository
@@ -140,8 +132,9 @@ Open, and listed as weaknesses rather than misses:
 ## Building and testing
 
 The project needs the machine's EDA tools (see [tools/README.rst](tools/README.rst)),
-OpenROAD-flow-scripts with the ASAP7 platform, Python 3 with numpy and pytest, and the `signoff`
-command, which is the project's sign-off. Set `FLOW_HOME` to the flow folder of
+OpenROAD-flow-scripts with the ASAP7 platform, openroad (the shift window stage), SymbiYosys with
+Yosys and Yices (the counter proof), Python 3 with numpy and pytest, and the `signoff` command,
+which is the project's sign-off. Set `FLOW_HOME` to the flow folder of
 OpenROAD-flow-scripts and `PYTHON_EXE` to a Python that imports klayout. [locations.mk](locations.mk)
 takes every tool and kit location from these and from `PATH`, and a target stops with the name of
 one that is missing.
@@ -151,21 +144,27 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the sign-off command's lock, design, bench, coverage and mutant checks,
-synthesis and the flow through placement (which stops on a constraint that names nothing, an
-unconstrained endpoint, an illegal macro or an unconnected supply), the equivalence proof of the
-placed netlist against the RTL, the early sign-off of the constraints and taps, and the floorplan
-and scan check. It takes about 6 minutes on this machine (352 s on a clean clone of commit 0b95dc7,
-with an empty HOME).
+synthesis and the flow through placement with its spare clusters (which stops on a constraint that
+names nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
+equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and
+taps, the floorplan and scan check, ECO 1's patched copy with the sign-off's lock, design and bench
+checks on it (`signoff/ppe_eco1.toml`), and the counter proof.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, runs the whole sign-off and then
-the own checks (`make own-checks`), in about 28 minutes (run r23). `make handoff` then writes the
-hand-off views into `build/handoff/` from that database: GDS, LEF, Liberty at SS and FF timed to
-clk_core and pclk, the
-netlist, the sign-off's SPEF at SS and FF, and each mode's SDC at each corner with the port budgets
-resolved ([integration notes](doc/integration.rst)). Other targets: `make test`, `make cases`,
-`make bench`, `make synth`, `make flow-place`, `make flow-gds`, `make equivalence`,
-`make handoff-faulty`, `make pin-map`, `make timing-triage`, `make hold-buffers` and
-`make capture-hold`.
+`make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
+checks and the spare report, then ECO 1's layout on the base's routed database (`make eco1-layout`),
+its sign-off, the own checks on its layout and the counter proof. `make handoff-eco1` then writes
+the hand-off views of ECO 1's layout, which ships, into `build/handoff/`: GDS, LEF, Liberty at SS
+and FF timed to clk_core and pclk, the netlist, the sign-off's SPEF at SS and FF, and each mode's
+SDC at each corner with the port budgets resolved ([integration notes](doc/integration.rst));
+`make handoff` writes the base's. Other targets: `make test`, `make cases`, `make bench`,
+`make synth`, `make flow-place`, `make flow-gds`, `make equivalence`, `make handoff-faulty`,
+`make pin-map`, `make timing-triage`, `make hold-buffers`, `make capture-hold`,
+`make spare-report`, `make eco1-bench`, `make eco1-proof`, and the faulty cases
+`make own-checks-faulty`, `make spare-report-faulty`, `make eco1-proof-faulty`,
+`make eco1-apply-faulty`, `make eco1-route-faulty` and `make eco1-gds-faulty`.
+
+To make the next metal-only change, follow ECO 1: the integration notes ("Metal-only changes")
+give the steps.
 
 The flow after routing runs a scripted repair on the routed database (`flow/eco.tcl`), which
 repairs setup and hold on extracted wires in both modes and reports what it changed, or that
