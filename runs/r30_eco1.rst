@@ -136,4 +136,7 @@ simulation, mutant and coverage checks among them, 17 minutes. The record item f
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=146
 
 Setup at SS in function (+29.3 ps) is the base's, on a correlator path that the change does not
-touch.
+touch. Every own check passed on ECO 1's layout (``make own-checks`` with the layout, netlist,
+synthesis, sign-off folder and design description of ECO 1): the clock trees with the shift
+windows, crossings, Vt share, divider alignment on the netlist, four-state reset, resets from
+random starts and a record through a core reset with the patched bench, and scan shift.
