@@ -6,11 +6,11 @@ HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss ff
 HANDOFF_SCENES := func_ss func_ff shift_ss shift_ff
 
-# The routed database and the sign-off run that extracted it
-# Another database (an ECO's, for example) can be handed off with its own .odb, .def, .v and .gds
-# and the output folder of its own sign-off run.
-HANDOFF_LAYOUT ?= $(FLOW_RESULTS)/6_final
-HANDOFF_SIGNOFF ?= $(CURDIR)/$(SIGNOFF_OUT)/full
+# The routed database and the sign-off run that extracted it: ECO 1's layout, which ships
+# Another database (the base's, for example) can be handed off with its own .odb, .def, .v and
+# .gds and the output folder of its own sign-off run.
+HANDOFF_LAYOUT ?= $(CURDIR)/build/eco1/results/6_final
+HANDOFF_SIGNOFF ?= $(CURDIR)/$(SIGNOFF_OUT)/eco1
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT).,odb def v gds) $(HANDOFF_SIGNOFF)/layout/final.def \
     $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef
 
