@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/ppe.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test cases bench early signoff eco1-layout handoff-eco1 pin-map clean
+.PHONY: help ci test cases bench early signoff eco1-layout handoff-base pin-map clean
 
 help:
 	@echo "make ci          what CI runs: model tests, bench, flow to global placement, equivalence, early sign-off, floorplan check"
@@ -17,10 +17,10 @@ help:
 	@echo "make signoff     the base layout to GDS, its sign-off, own checks and spare report, then ECO 1's"
 	@echo "                 layout on it, its sign-off, own checks and counter proof"
 	@echo "make eco1-layout ECO 1 on the base's routed layout: patched copy, synthesis, patch, route, views"
-	@echo "make handoff-eco1  the hand-off views of ECO 1's layout, which ships"
+	@echo "make handoff-base  the hand-off views of the base's layout (make handoff writes ECO 1's, which ships)"
 	@echo "make eco1-bench  ECO 1's function checks of the sign-off on the patched copy"
 	@echo "make eco1-proof  the formal proof of the five loss counters on the patched RTL"
-	@echo "make handoff     the hand-off views from the final database: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make handoff     the hand-off views of ECO 1's layout, which ships: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make handoff-faulty  the hand-off check on faulty views, which it must reject"
 	@echo "make pin-map     the pin map of the integration notes, from the hand-off LEF"
 	@echo "make own-checks  the project's own checks: clock trees, crossings, Vt share, divider on the RTL and the netlist,"
@@ -83,9 +83,9 @@ eco1-layout: flow-final
 	$(MAKE) eco1-patch-file
 	$(MAKE) eco1-apply eco1-route eco1-gds eco1-views
 
-# Hand-off views of ECO 1's layout, which is what ships
-handoff-eco1:
-	$(MAKE) handoff HANDOFF_LAYOUT=$(CURDIR)/build/eco1/results/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/eco1
+# Hand-off views of the base's layout; make handoff writes ECO 1's, which is what ships
+handoff-base:
+	$(MAKE) handoff HANDOFF_LAYOUT=$(FLOW_RESULTS)/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/full
 
 # Pin map table of the integration notes
 pin-map:

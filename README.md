@@ -11,7 +11,8 @@ and via masks alone (run [r30](runs/r30_eco1.rst), commit f0178ff). ECO 1's layo
 loss counters saturate at 0xFFFF and its ID reads 0x50504502. Both are signed off with SIGNOFF
 PASS in both modes at SS and FF and pass every project check; the base's spares are 2.60% of its
 cells against the plan's estimate of 1.5%, which [signoff/pending](signoff/pending) lists (see
-"Status" and the [release note](doc/release.rst)).
+"Status" and the [release note](doc/release.rst)). A clean checkout rebuilt both layouts byte for
+byte and signed them off again, with `--release` too, in run [r31](runs/r31_release.rst).
 
 ![Routed layout of ppe (run r29): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r29_final.png)
 
@@ -153,11 +154,12 @@ machine (430 s on a clean clone of commit e1fec47, with an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
 checks and the spare report, then ECO 1's layout on the base's routed database (`make eco1-layout`),
-its sign-off, the own checks on its layout and the counter proof. `make handoff-eco1` then writes
+its sign-off, the own checks on its layout and the counter proof, in about an hour (63 minutes in
+run [r31](runs/r31_release.rst)). `make handoff` then writes
 the hand-off views of ECO 1's layout, which ships, into `build/handoff/`: GDS, LEF, Liberty at SS
 and FF timed to clk_core and pclk, the netlist, the sign-off's SPEF at SS and FF, and each mode's
 SDC at each corner with the port budgets resolved ([integration notes](doc/integration.rst));
-`make handoff` writes the base's. Other targets: `make test`, `make cases`, `make bench`,
+`make handoff-base` writes the base's. Other targets: `make test`, `make cases`, `make bench`,
 `make synth`, `make flow-place`, `make flow-gds`, `make equivalence`, `make handoff-faulty`,
 `make pin-map`, `make timing-triage`, `make hold-buffers`, `make capture-hold`,
 `make spare-report`, `make eco1-bench`, `make eco1-proof`, and the faulty cases
