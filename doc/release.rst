@@ -12,7 +12,9 @@ Release 1.3 is two layouts. The base is release 1.2's RTL, testbench and constra
 cells in the layout: 78 clusters of 19 or 20 cells (run r29, commit 090cdfa). ECO 1 is then made on
 the base's routed layout in the metal and via masks alone (run r30, commit f0178ff). ECO 1's layout
 is the one that ships. Its function changes the five loss counters, which now saturate at 0xFFFF,
-and the ID, which reads 0x50504502 (integration notes, Counters and ID in release 1.3).
+and the ID, which reads 0x50504502 (integration notes, Counters and ID in release 1.3). A clean
+checkout rebuilt both layouts byte for byte and signed them off again in the release run (the run
+records *r24* to *r31*).
 
 In the base, the spare clusters sit on a 20 um grid, 16 um over control logic, with clusters added
 beside registers until every register has one within 15 um and four within 30 um (specification,

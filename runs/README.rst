@@ -338,6 +338,17 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,579 routed (36 spares used)
      - 8,625.6
+   * - :doc:`r31_release`
+     - 4582211, clean checkout
+     - 1
+     - base and ECO 1 to GDS, whole sign-offs, record and release runs (PASS)
+     - +29.3 / +72.4 / +179.8 / +593.5
+     - 0
+     - base +17.6 SS, +4.2 FF; shift +13.9 SS, +3.5 FF
+     - none
+     - 0
+     - 58,579 routed (1,521 spares)
+     - 8,625.6
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

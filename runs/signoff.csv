@@ -1,16 +1,31 @@
 name,figure,value
 ppe,bench_latency_cycles,4604
 ppe,bench_throughput_bursts_per_mcycle,215.1
-ppe,cell_area_um2,8479.73
+ppe,cell_area_um2,8625.56
 ppe,core_area_um2,26967.2
 ppe,die_area_um2,28576.8
 ppe,excepted_endpoints,324
 ppe,exceptions,29
-ppe,hold_slack_ns,0.003101
+ppe,hold_slack_ns,0.00351
 ppe,max_delays_ns,0.94117
 ppe,period_ns,0.94117
-ppe,power_mw,65.5939
-ppe,setup_slack_ns,0.032544
+ppe,power_mw,65.4855
+ppe,setup_slack_ns,0.029294
 ppe,synth_cells,51200
 ppe,timed_endpoints,32154
-ppe,wire_length_um,446655
+ppe,wire_length_um,449743
+ppe-eco1,bench_latency_cycles,4604
+ppe-eco1,bench_throughput_bursts_per_mcycle,215.1
+ppe-eco1,cell_area_um2,8625.56
+ppe-eco1,core_area_um2,26967.2
+ppe-eco1,die_area_um2,28576.8
+ppe-eco1,excepted_endpoints,324
+ppe-eco1,exceptions,29
+ppe-eco1,hold_slack_ns,0.003436
+ppe-eco1,max_delays_ns,0.94117
+ppe-eco1,period_ns,0.94117
+ppe-eco1,power_mw,65.4868
+ppe-eco1,setup_slack_ns,0.029294
+ppe-eco1,synth_cells,51667
+ppe-eco1,timed_endpoints,32154
+ppe-eco1,wire_length_um,451804
