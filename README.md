@@ -150,7 +150,7 @@ names nothing, an unconstrained endpoint, an illegal macro or an unconnected sup
 equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and
 taps, the floorplan and scan check, ECO 1's patched copy with the sign-off's lock, design and bench
 checks on it (`signoff/ppe_eco1.toml`), and the counter proof. It takes about 7 minutes on this
-machine (430 s on a clean clone of commit e1fec47, with an empty HOME).
+machine (376 s on a clean clone of commit b5d1ced, with an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
 checks and the spare report, then ECO 1's layout on the base's routed database (`make eco1-layout`),
