@@ -1,8 +1,10 @@
 # Marigold-PPE functional mode
 
 # Core clock
-# Use 1.0625 GHz rounded down to 941.17 ps, so that four periods stay within clk_qtr's 3764.7 ps.
-create_clock -name clk_core -period 941.17 [get_ports clk_core]
+# Take the period from the speed grade's PPE_CORE_PERIOD, 888.88 ps at 1.125 GHz. Without it the
+# period is 1.0625 GHz rounded down to 941.17 ps. Both keep four periods within clk_qtr's period.
+set core_period [expr {[info exists ::env(PPE_CORE_PERIOD)] ? $::env(PPE_CORE_PERIOD) : 941.17}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -89,34 +91,34 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 # Bound each reset pin to its synchronizer by one clk_core period and skip hold, because the
 # pin is asynchronous and only the synchronizer's first stage samples it.
-set_max_delay -ignore_clock_latency 941.17 -from [get_ports {rst_core_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
 # pclk to clk_qtr
 # Bound the bridge request into its first synchronizer stage by one clk_core period and skip hold,
 # because pclk and clk_qtr are asynchronous.
 set request_stage [get_pins {u_apb/u_config/u_request_sync/sync_stage0*/D}]
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks pclk] -to $request_stage
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to $request_stage
 set_false_path -hold -from [get_clocks pclk] -to $request_stage
 # Bound the held address, data and direction the same way. They load only when a transfer starts
 # and stay still until clk_qtr has seen the synchronized request.
 set held_command [get_cells {u_apb/u_slave/held_*}]
-set_max_delay -ignore_clock_latency 941.17 -from $held_command -to [get_clocks clk_qtr]
+set_max_delay -ignore_clock_latency $core_period -from $held_command -to [get_clocks clk_qtr]
 set_false_path -hold -from $held_command -to [get_clocks clk_qtr]
 
 # clk_qtr to pclk
 # Bound the acknowledge into its first synchronizer stage the same way.
 set acknowledge_stage [get_pins {u_apb/u_slave/u_acknowledge_sync/sync_stage0*/D}]
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks clk_qtr] -to $acknowledge_stage
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_qtr] -to $acknowledge_stage
 set_false_path -hold -from [get_clocks clk_qtr] -to $acknowledge_stage
 # Bound the read data and error the same way. They load with the acknowledge and stay still until
 # the request falls.
 set held_result [get_cells {u_apb/u_config/read_data* u_apb/u_config/error*}]
-set_max_delay -ignore_clock_latency 941.17 -from $held_result -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from $held_result -to [get_clocks pclk]
 set_false_path -hold -from $held_result -to [get_clocks pclk]
 
 # clk_core to pclk
 # Bound the core-in-reset flag into its first synchronizer stage the same way.
 set core_reset_stage [get_pins {u_apb/u_slave/u_in_reset_sync/sync_stage0*/D}]
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks clk_core] -to $core_reset_stage
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $core_reset_stage
 set_false_path -hold -from [get_clocks clk_core] -to $core_reset_stage

@@ -88,6 +88,10 @@ set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_reference -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_reference -min 0 [get_ports {scan_out[15]}]
 
+# Functional clk_core period
+# Bound the asynchronous paths by the speed grade's functional period, as the functional mode does.
+set core_period [expr {[info exists ::env(PPE_CORE_PERIOD)] ? $::env(PPE_CORE_PERIOD) : 941.17}]
+
 # Asynchronous resets
 # Give each reset pin a zero input delay, only so that the timer counts its synchronizer as a timed
 # endpoint. The maximum delay below is the real bound.
@@ -95,30 +99,30 @@ set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
 # Bound each reset pin to its synchronizer by one functional clk_core period and skip hold, because
 # the pin is asynchronous and only the synchronizer's first stage samples it.
-set_max_delay -ignore_clock_latency 941.17 -from [get_ports {rst_core_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
 # pclk to clk_core
 # Bound the bridge request into its first synchronizer stage as in the functional mode and skip
 # hold, because pclk and clk_core stay asynchronous while shifting.
 set request_stage [get_pins {u_apb/u_config/u_request_sync/sync_stage0*/D}]
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks pclk] -to $request_stage
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to $request_stage
 set_false_path -hold -from [get_clocks pclk] -to $request_stage
 # Bound the held address, data and direction the same way, as they stay still while sampled.
 set held_command [get_cells {u_apb/u_slave/held_*}]
-set_max_delay -ignore_clock_latency 941.17 -from $held_command -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from $held_command -to [get_clocks clk_core]
 set_false_path -hold -from $held_command -to [get_clocks clk_core]
 
 # clk_core to pclk
 # Bound the acknowledge into its first synchronizer stage the same way.
 set acknowledge_stage [get_pins {u_apb/u_slave/u_acknowledge_sync/sync_stage0*/D}]
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks clk_core] -to $acknowledge_stage
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $acknowledge_stage
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_stage
 # Bound the read data and error the same way, as they stay still while sampled.
 set held_result [get_cells {u_apb/u_config/read_data* u_apb/u_config/error*}]
-set_max_delay -ignore_clock_latency 941.17 -from $held_result -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from $held_result -to [get_clocks pclk]
 set_false_path -hold -from $held_result -to [get_clocks pclk]
 # Bound the core-in-reset flag into its first synchronizer stage the same way.
 set core_reset_stage [get_pins {u_apb/u_slave/u_in_reset_sync/sync_stage0*/D}]
-set_max_delay -ignore_clock_latency 941.17 -from [get_clocks clk_core] -to $core_reset_stage
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $core_reset_stage
 set_false_path -hold -from [get_clocks clk_core] -to $core_reset_stage
