@@ -126,10 +126,15 @@ proc chain_order {flops} {
     }
 
     # End on no synchronizer's first stage
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match *sync_stage0* [[lindex $order $last 0] getName]]} {
-        set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
-        incr last -1
+    # Each pass moves the last flop to the front. A pass can leave another first stage at the end,
+    # where two of them closed the order, so the passes go on until a flop of another kind ends it.
+    for {set pass 0} {$pass < [llength $order] && [string match *sync_stage0* [[lindex $order end 0] getName]]} \
+        {incr pass} {
+        set last [expr {[llength $order] - 1}]
+        while {$last > 0 && [string match *sync_stage0* [[lindex $order $last 0] getName]]} {
+            set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
+            incr last -1
+        }
     }
     if {[string match *sync_stage0* [[lindex $order end 0] getName]]} {
         error "chain ends on a synchronizer's first stage: every flop is one"
