@@ -1172,15 +1172,18 @@ farthest from one, or has the fewest within reach, until every register meets bo
 registers (without that margin, run r25 ended with one register 15.11 um from a cluster and two
 with three clusters in reach). Detailed placement then legalizes the clusters with the rest.
 
-The capacity rule sets the count. In the base layout of release 1.3 (run r29), 62 grid clusters
-and 16 added beside registers make 78 clusters of 1,521 cells. The spare report measures every
-register within 13.98 um of a cluster and at least eight NAND4 and eight NOR4 within 30 um of each.
-A 20 um grid alone (55 clusters) would leave 464 registers with fewer than four clusters within
-30 um. The spares are 2.60% of the routed layout's 58,579 cells and 1.94% of their area (167.7 of
-8,625.6 um2). That is above the plan's estimate of 1.5% of the cells, which counted 42 clusters of
-18 cells on a 20 um grid. The distance rule alone needs about 55 clusters on this floorplan, and
-the capacity rule counts both kinds of four-input gate in the worst case. The spare report holds
-the share to 3% of the cells and 2% of the area.
+The capacity rule sets the count, and the spares are planned at about 2.6% of the cells and under
+2% of their area. The 15 um distance alone needs about 55 clusters on this floorplan, but eight
+NAND4 and eight NOR4 within 30 um of every register need 75 to 78 (runs r24 and r29), because the
+rule counts both kinds of four-input gate in the worst case. The first estimate of release 1.3,
+about 1.5% of the cells, counted only 42 clusters of 18 cells on a 20 um grid.
+
+In the base layout of release 1.3 (run r29), 62 grid clusters and 16 added beside registers make
+78 clusters of 1,521 cells. The spare report measures every register within 13.98 um of a cluster
+and at least eight NAND4 and eight NOR4 within 30 um of each. A 20 um grid alone (55 clusters)
+would leave 464 registers with fewer than four clusters within 30 um. The spares are 2.60% of the
+routed layout's 58,579 cells and 1.94% of their area (167.7 of 8,625.6 um2). The spare report
+holds the share of the cells between 2% and 3% and the share of the area under 2%.
 
 Test
 ----

@@ -19,6 +19,8 @@ NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP|fakeram)")
 PATCH = {"NAND4": 4, "NOR4": 4, "AND2": 1, "INV": 1}
 FUNCTIONS = [(function, re.compile(rf"^{function}x")) for function in PATCH]
 PATCHES_IN_REACH = 2
+# The plan's share of the standard cells, in %
+PLANNED_CELL_SHARE = 2.6
 COUNTERS = ["u_capture/drop_overrun", "u_capture/drop_no_word", "u_capture/drop_short", "u_capture/drop_no_sync",
             "u_sched_queue/words_lost"]
 WORST_LISTED = 10
@@ -95,7 +97,7 @@ def main():
     parser.add_argument("--output", help="file for the report, which is also printed")
     parser.add_argument("--nearest", type=float, default=15.0, help="largest register to cluster distance, um")
     parser.add_argument("--reach", type=float, default=30.0, help="reach of the capacity rule, um")
-    parser.add_argument("--cell-share", type=float, nargs=2, default=(1.0, 3.0), metavar=("LOW", "HIGH"),
+    parser.add_argument("--cell-share", type=float, nargs=2, default=(2.0, 3.0), metavar=("LOW", "HIGH"),
                         help="bounds of the spares' share of the standard cells, %%")
     parser.add_argument("--area-share", type=float, default=2.0, help="bound of the spares' share of cell area, %%")
     options = parser.parse_args()
@@ -165,8 +167,9 @@ def main():
     area_share = 100.0 * spare_area / cell_area
     low, high = options.cell_share
     say("Share of the standard cells (every component but macros, tap, filler and decap cells)")
-    say(f"  cells {len(spares)} of {len(counted)}: {cell_share:.2f}% (target {low:.1f} to {high:.1f}%)")
-    say(f"  area {spare_area:.1f} of {cell_area:.1f} um2: {area_share:.2f}% (target under {options.area_share:.1f}%)")
+    say(f"  cells {len(spares)} of {len(counted)}: {cell_share:.2f}% (plan about {PLANNED_CELL_SHARE:.1f}%, "
+        f"bounds {low:.1f} to {high:.1f}%)")
+    say(f"  area {spare_area:.1f} of {cell_area:.1f} um2: {area_share:.2f}% (plan under {options.area_share:.1f}%)")
     if not low <= cell_share <= high:
         failures.append(f"spares are {cell_share:.2f}% of the standard cells, outside {low:.1f} to {high:.1f}%")
     if area_share >= options.area_share:
