@@ -12,6 +12,8 @@ CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_SYNTH_NETLIST ?= $(CURDIR)/build/synth/ppe_synth.v
 CHECK_SCAN_RECORD ?= $(CHECK_LOGS)/3_3_place_gp.log
 CHECK_SEED ?= 1
+# The bench's clk_core period in ns, as the design description gives it
+CHECK_PERIOD_NS ?= 0.9412
 CHECK_OUT_DIR ?= $(CHECK_DIR)
 CHECK_SIGNOFF_OUT ?= $(CURDIR)/build/signoff/full
 CHECK_SIGNOFF_PARASITICS ?= $(CHECK_SIGNOFF_OUT)/parasitics
@@ -222,6 +224,46 @@ timing-triage-faulty:
 	if [ $$status -ne 0 ]; then echo "FAIL: the triage passed a faulty report"; exit 1; fi; \
 	echo "PASS: the triage rejected every faulty report"
 
+# Setup slack by setup relation, func mode at SS
+# The sign-off lists the five worst endpoints of each path group, so only each group's worst
+# relation is exact there. setup-relations-exact first times the sign-off's layout on its own
+# extraction with the crossing report, whose paths of every clock pair make each relation exact.
+SIGNOFF_OUT_DIR ?= $(CHECK_SIGNOFF_OUT)
+RELATION_PERIOD ?= $(GRADE1125_PERIOD)
+RELATION_REPORTS ?= $(SIGNOFF_OUT_DIR)/timing/func/SS/setup.rpt
+RELATION_PAIR_REPORTS ?=
+RELATION_OUT_DIR ?= $(CHECK_OUT_DIR)/relations
+
+.PHONY: setup-relations setup-relations-exact setup-relations-faulty
+setup-relations:
+	python3 scripts/setup_relations.py --period $(RELATION_PERIOD) $(RELATION_REPORTS) \
+	    $(if $(strip $(RELATION_PAIR_REPORTS)),--pairs $(RELATION_PAIR_REPORTS))
+
+setup-relations-exact:
+	$(MAKE) --no-print-directory check-crossings CHECK_SCENES=func_ss CHECK_OUT_DIR=$(RELATION_OUT_DIR) \
+	    CHECK_DEF=$(SIGNOFF_OUT_DIR)/layout/final.def CHECK_SIGNOFF_PARASITICS=$(SIGNOFF_OUT_DIR)/parasitics
+	$(MAKE) --no-print-directory setup-relations RELATION_PAIR_REPORTS=$(RELATION_OUT_DIR)/crossings/paths_func_ss.rpt
+
+# Relation tables of faulty reports, each of which it must reject for the reason given
+# The well-formed report comes first and must pass, so that each rejection is the fault's.
+RELATION_CASES := $(CURDIR)/tests/cases/setup_relations
+setup-relations-faulty:
+	@mkdir -p $(CHECK_FAULTY)
+	$(MAKE) --no-print-directory setup-relations RELATION_REPORTS=$(RELATION_CASES)/whole_func_ss.rpt
+	@status=0; \
+	$(call expect_failure,relations_cut,setup-relations RELATION_REPORTS=$(RELATION_CASES)/cut_path_func_ss.rpt, \
+	    ends before its slack); \
+	$(call expect_failure,relations_section,setup-relations \
+	    RELATION_REPORTS=$(RELATION_CASES)/no_qtr_group_func_ss.rpt,missing report section); \
+	$(call expect_failure,relations_span,setup-relations RELATION_REPORTS=$(RELATION_CASES)/short_span_func_ss.rpt, \
+	    not 2 x 941.17 ps); \
+	$(call expect_failure,relations_open,setup-relations RELATION_REPORTS=$(RELATION_CASES)/undecided_func_ss.rpt, \
+	    not decided by these reports); \
+	$(call expect_failure,relations_missing,setup-relations SIGNOFF_OUT_DIR=$(CHECK_FAULTY)/none,cannot read); \
+	$(call expect_failure,relations_none,setup-relations RELATION_REPORTS=,no group report); \
+	if [ $$status -ne 0 ]; then echo "FAIL: the relation table passed a faulty report"; exit 1; fi; \
+	echo "PASS: the relation table rejected every faulty report"
+
 # Floorplan and scan rules on a placed DEF, as CI holds the flow's placement to them
 # CI runs the same script through the flow's own target. This one takes any DEF and builds nothing.
 CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_place.def
@@ -362,7 +404,7 @@ check-reset-start: $(CHECK_CELLS)/done
 	        echo "Random start $$seed, run $$run"; \
 	        timeout 600 poppy sim --seed $$seed --two-state=random:$$seed --two-state-module ppe \
 	            $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) --top ppe_tb \
-	            +test=$$run +minimum_power_on +seed=$$seed +period_ns=0.9412 > $$log 2>&1 \
+	            +test=$$run +minimum_power_on +seed=$$seed +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1 \
 	            && grep -q "^BENCH PASS" $$log || status=1; \
 	        grep -E "^bench: .*(minimum resets|error)|^BENCH" $$log | head -3; \
 	    done; \
@@ -379,7 +421,7 @@ check-record-reset: $(CHECK_CELLS)/done
 	log=$(CHECK_OUT_DIR)/record_reset/core_reset.log; \
 	echo "Record waiting through a core reset, four states"; \
 	timeout 600 poppy sim --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) \
-	    --top ppe_tb +test=core_reset +record_through_reset +pclk_phase_ps=2500 +period_ns=0.9412 > $$log 2>&1 \
+	    --top ppe_tb +test=core_reset +record_through_reset +pclk_phase_ps=2500 +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1 \
 	    && grep -q "^BENCH PASS" $$log || status=1; \
 	grep -E "^bench: .*(est_ready|error)|^BENCH" $$log | head -3; \
 	if [ $$status -ne 0 ]; then echo "FAIL: record through a core reset"; exit 1; fi; \

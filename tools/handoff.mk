@@ -68,19 +68,27 @@ handoff:
 	set -o pipefail; $(KLAYOUT_PYTHON) scripts/check_handoff.py --folder $(HANDOFF_DIR) \
 	    --kit-liberty $(call check_libs,SS) | tee $(HANDOFF_WORK)/check.txt
 
-# The view check on a faulty copy of the views, which it must reject
+# The view check on a faulty copy of the views, and the LEF comparison on a faulty copy of the LEF,
+# which they must reject
 HANDOFF_FAULTY := $(HANDOFF_DIR)/faulty
 handoff-faulty:
 	@test -s $(HANDOFF_DIR)/ppe_ss.lib || { echo "handoff-faulty: no views in $(HANDOFF_DIR); run make handoff"; exit 1; }
 	rm -rf $(HANDOFF_FAULTY)
 	python3 checks/bad_inputs.py handoff-views --source $(HANDOFF_DIR) --output $(HANDOFF_FAULTY)
+	python3 checks/bad_inputs.py lef-pins --source $(HANDOFF_DIR)/ppe.lef --output $(HANDOFF_FAULTY)/lef/ppe.lef
 	@if $(KLAYOUT_PYTHON) scripts/check_handoff.py --folder $(HANDOFF_FAULTY) --kit-liberty $(call check_libs,SS) \
 	    > $(HANDOFF_FAULTY)/check.txt 2>&1; then \
 	    echo "FAIL: the hand-off check passed the faulty views in $(HANDOFF_FAULTY)"; exit 1; \
 	fi; \
+	if python3 scripts/compare_lef.py --reference $(HANDOFF_DIR)/ppe.lef --lef $(HANDOFF_FAULTY)/lef/ppe.lef \
+	    >> $(HANDOFF_FAULTY)/check.txt 2>&1; then \
+	    echo "FAIL: the LEF comparison passed the faulty LEF in $(HANDOFF_FAULTY)/lef"; exit 1; \
+	fi; \
 	grep -E "MISS|FAILED" $(HANDOFF_FAULTY)/check.txt; \
-	for fault in "as if the slow corner were loaded" "sources" "ppe_shift_ff.sdc: .*est_ready"; do \
+	for fault in "as if the slow corner were loaded" "sources" "read the environment" "ppe_shift_ff.sdc: .*est_ready" \
+	    "outline .* where the reference has" "pins of the reference that are missing .*sched_valid" \
+	    "pin est_ready: shape" "pin smp_start: layers"; do \
 	    grep -qE "MISS.*$$fault" $(HANDOFF_FAULTY)/check.txt \
-	        || { echo "FAIL: the hand-off check missed the fault '$$fault'"; exit 1; }; \
+	        || { echo "FAIL: the hand-off checks missed the fault '$$fault'"; exit 1; }; \
 	done; \
-	echo "PASS: the hand-off check rejected each faulty view"
+	echo "PASS: the hand-off check and the LEF comparison rejected each fault"

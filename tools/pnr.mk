@@ -5,13 +5,14 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/ppe/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/ppe/base
 FLOW_NETLIST ?= build/synth/ppe_synth.v
 FLOW_SDC ?= constraints/ppe_func.sdc
+FLOW_CONFIG ?= flow/config.mk
 FLOW_THREADS := 8
 LAYPNR = $(call command_path,laypnr)
 
 # Each stage runs through the flow's do- targets, so that make here alone decides what is stale, and
 # leaves a database, a DEF and a netlist. The tree builder spends skew on timing unless -max_skew
 # bounds it, and the hooks take the tool's own commands from the layout steps file.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     CTS_ARGS="-max_skew 40 -max_slew 60" LAYOUT_STEPS_TCL=$(CURDIR)/tools/layout_steps.tcl
 
@@ -27,8 +28,8 @@ FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def
     ODB_FILE=$(FLOW_RESULTS)/$(1).odb VERILOG_FILE=$(FLOW_RESULTS)/$(1).v \
     $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/write_verilog.tcl > $(FLOW_LOGS)/$(1)_verilog.log
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
+FLOORPLAN_SCRIPTS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.mk flow/floorplan_rules.tcl flow/pins.tcl \
+    flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl
 GLOBAL_PLACE_SCRIPTS := flow/global_place_done.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
 CLOCK_SCRIPTS := flow/clock_rules.tcl flow/clock_tree_setup.tcl flow/clock_tree_done.tcl flow/capture_leaves.tcl \
     flow/hold_trim.tcl tools/layout_steps.tcl
@@ -102,6 +103,16 @@ flow-clocks: $(FLOW_RESULTS)/$(CLOCK_DATABASE).odb
 	        RUN_LOG_NAME_STEM=clocks_$(CLOCK_DATABASE)_$$corner || failed=1; \
 	done; exit $$failed
 
+# Clock period and set_max_delay bounds of each mode as a stage reads them
+CONSTRAINTS_DATABASE ?= 3_3_place_gp
+.PHONY: flow-constraints
+flow-constraints: $(FLOW_RESULTS)/$(CONSTRAINTS_DATABASE).odb
+	for mode in func shift; do \
+	    CONSTRAINTS_MODE=$$mode CONSTRAINTS_DATABASE=$(CONSTRAINTS_DATABASE) $(FLOW_MAKE) run \
+	        RUN_SCRIPT=$(CURDIR)/flow/constraints_report.tcl RUN_LOG_NAME_STEM=constraints_$(CONSTRAINTS_DATABASE)_$$mode \
+	        || exit 1; \
+	done
+
 # Global route with repair on its parasitics
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_setup.tcl
 	$(FLOW_MAKE) do-5_1_grt
@@ -115,15 +126,18 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 # trees' latest sinks 4 ps later (346.0 against 341.7 ps on clk_half in run r25), against windows
 # of 3 and 5 ps.
 WINDOWS_OUT = $(FLOW_WORK)/reports/asap7/ppe/base/5_3_shift_windows
+# The stage's session: $(call SHIFT_WINDOWS,DEF,OUT,LOG) writes OUT.rpt and the swap list OUT.txt
+SHIFT_WINDOWS = WINDOWS_DEF=$(1) WINDOWS_LEFS="$(CHECK_LEFS)" WINDOWS_LIBS="$(call check_libs,SS)" \
+    WINDOWS_RC=$(KIT_DIR)/setRC.tcl WINDOWS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+    WINDOWS_SDC=constraints/ppe_shift.sdc WINDOWS_OUT=$(2) \
+    timeout 1800 openroad -exit -no_init -no_splash -threads 4 flow/shift_windows.tcl > $(3) 2>&1
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/eco.tcl flow/hold_trim.tcl constraints/ppe_shift.sdc \
     tools/layout_steps.tcl flow/shift_windows.tcl flow/shift_windows_apply.tcl
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell
 	$(call FLOW_VIEWS,5_3_fillcell)
 	mkdir -p $(dir $(WINDOWS_OUT))
-	WINDOWS_DEF=$(FLOW_RESULTS)/5_3_fillcell.def WINDOWS_LEFS="$(CHECK_LEFS)" WINDOWS_LIBS="$(call check_libs,SS)" \
-	WINDOWS_RC=$(KIT_DIR)/setRC.tcl WINDOWS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules WINDOWS_SDC=constraints/ppe_shift.sdc \
-	WINDOWS_OUT=$(WINDOWS_OUT) timeout 1800 openroad -exit -no_init -no_splash -threads 4 flow/shift_windows.tcl \
-	    > $(FLOW_LOGS)/5_3_shift_windows.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_shift_windows.log; exit 1; }
+	$(call SHIFT_WINDOWS,$(FLOW_RESULTS)/5_3_fillcell.def,$(WINDOWS_OUT),$(FLOW_LOGS)/5_3_shift_windows.log) \
+	    || { tail -20 $(FLOW_LOGS)/5_3_shift_windows.log; exit 1; }
 	cat $(WINDOWS_OUT).rpt
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/shift_windows_apply.tcl RUN_LOG_NAME_STEM=5_3_shift_windows_apply
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -131,6 +145,37 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb flow/eco.tcl flow/hold_
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
 	$(FLOW_MAKE) do-5_route.sdc
 flow-route: $(FLOW_RESULTS)/5_route.odb
+
+# The shift window stage on a filled layout whose clk_qtr tree starts with a much weaker cell, which
+# it must report outside its window
+# The weaker cell is a hold delay cell with the buffer's footprint and pin places, so that the routed
+# wires still reach its pins. The stage only warns where no swap lands a tree inside its window (the
+# clock-tree check on the final layout gives the verdict), so its message decides here, whatever
+# its status.
+WINDOWS_FAULTY_SOURCE ?= $(FLOW_RESULTS)/5_3_fillcell.def
+WINDOWS_FAULTY ?= $(FLOW_WORK)/faulty/shift_windows
+WINDOWS_FAULTY_TREE := clk_qtr
+WINDOWS_FAULTY_DRIVER := u_clock_reset/u_qtr_mux/u_out
+WINDOWS_FAULTY_CELL := HB3xp67_ASAP7_75t_L
+.PHONY: shift-windows-faulty
+shift-windows-faulty:
+	python3 checks/bad_inputs.py weak-clock-buffer --source $(WINDOWS_FAULTY_SOURCE) --instance $(WINDOWS_FAULTY_DRIVER) \
+	    --master $(WINDOWS_FAULTY_CELL) --output $(WINDOWS_FAULTY)/weak_buffer.def
+	@log=$(WINDOWS_FAULTY)/weak_buffer.log; \
+	echo "Running the shift window stage on $(WINDOWS_FAULTY)/weak_buffer.def"; \
+	$(call SHIFT_WINDOWS,$(WINDOWS_FAULTY)/weak_buffer.def,$(WINDOWS_FAULTY)/weak_buffer,$$log); \
+	status=$$?; \
+	message=$$(grep -E "$(WINDOWS_FAULTY_TREE) ends at [0-9.]+ ps in shift, outside its window" $$log); \
+	if [ -z "$$message" ] && [ $$status -eq 0 ]; then \
+	    echo "FAIL: the shift window stage passed $(WINDOWS_FAULTY_TREE) with a weaker cell"; exit 1; \
+	fi; \
+	if [ -z "$$message" ]; then \
+	    tail -5 $$log; echo "FAIL: the shift window stage stopped without its message (see $$log)"; exit 1; \
+	fi; \
+	grep -E "^$(WINDOWS_FAULTY_TREE): latest sink" $$log; \
+	echo "$$message"; \
+	echo "The stage ended with status $$status"; \
+	echo "PASS: the shift window stage found $(WINDOWS_FAULTY_TREE) outside its window with a weaker cell"
 
 # Final database, DEF, netlist and report
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_report_setup.tcl
