@@ -195,6 +195,81 @@ def unheld_sample_inputs(source, output):
                                    "", "sample bus minimum delay"))
 
 
+def moved_spare(source, output, instance, distance):
+    """A layout with one spare cell moved along its row, toward the die's centre, by whole sites."""
+    text = source.read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    site = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY 1 STEP (\d+) 0 ;", text, re.M)
+    if not units or not die or not site:
+        raise ValueError("no UNITS, DIEAREA or ROW line")
+    place = re.search(r"^    - " + re.escape(instance) + r" \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) ", text, re.M)
+    if not place:
+        raise ValueError(f"{instance} is not a placed component")
+    step = int(site.group(1))
+    shift = round(distance * int(units.group(1)) / step) * step
+    x = int(place.group(1))
+    if x > (int(die.group(1)) + int(die.group(3))) // 2:
+        shift = -shift
+    output.write_text(text[:place.start(1)] + str(x + shift) + text[place.end(1):])
+    print(f"{instance} moved from x {x} to {x + shift} (DEF units)")
+
+
+def weak_clock_buffer(source, output, driver, master):
+    """A layout in which the cell that a clock driver feeds is replaced by a much weaker cell."""
+    text = source.read_text()
+    driven = []
+    for net, start, end in def_net_statements(text):
+        pins = [(name.replace("\\", ""), pin) for name, pin in
+                re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text[start:end].split("+")[0])]
+        if (driver, "Y") in pins:
+            driven = [name for name, pin in pins if pin == "A"]
+            break
+    else:
+        raise ValueError(f"{driver}/Y drives no net")
+    if len(driven) != 1:
+        raise ValueError(f"{driver}/Y drives {len(driven)} cells, not one")
+    escaped = driven[0].replace("/", "\\/")
+    place = re.search(r"^    - " + re.escape(escaped) + r" (\S+) ", text, re.M)
+    if not place:
+        raise ValueError(f"{driven[0]} is not a component")
+    output.write_text(text[:place.start(1)] + master + text[place.end(1):])
+    print(f"{driven[0]} on {driver}/Y made {master}, was {place.group(1)}")
+
+
+def lef_pin(text, name):
+    """The span of one pin's statement in a LEF."""
+    found = re.search(r"^\s*PIN " + re.escape(name) + r"\n.*?^\s*END " + re.escape(name) + r"\n", text, re.M | re.S)
+    if not found:
+        raise ValueError(f"no pin {name}")
+    return found.start(), found.end()
+
+
+def lef_pins(source, output):
+    """A block LEF with four faults: the outline 0.216 um wider, pin sched_valid renamed, est_ready's
+    first shape 0.144 um further along its edge and smp_start's shapes one metal layer up."""
+    text = source.read_text()
+    size = re.search(r"^\s*SIZE ([\d.]+) BY", text, re.M)
+    if not size:
+        raise ValueError("no SIZE")
+    text = text[:size.start(1)] + f"{float(size.group(1)) + 0.216:g}" + text[size.end(1):]
+
+    start, end = lef_pin(text, "sched_valid")
+    text = text[:start] + text[start:end].replace("sched_valid", "sched_valid_renamed") + text[end:]
+
+    start, end = lef_pin(text, "est_ready")
+    rectangle = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text[start:end])
+    if not rectangle:
+        raise ValueError("pin est_ready has no RECT")
+    x0, y0, x1, y1 = (float(value) for value in rectangle.groups())
+    moved = f"RECT  {x0:g} {y0 + 0.144:g} {x1:g} {y1 + 0.144:g}"
+    text = text[:start + rectangle.start()] + moved + text[start + rectangle.end():]
+
+    start, end = lef_pin(text, "smp_start")
+    raised = re.sub(r"LAYER M(\d)", lambda layer: f"LAYER M{int(layer.group(1)) + 1}", text[start:end])
+    output.write_text(text[:start] + raised + text[end:])
+
+
 def handoff_views(source, output, constraints):
     """Hand-off views with three faults: the slow timing model passed as the fast one, the functional
     constraints at SS still sourcing the budget helper, and est_ready's setup budget at FF in shift
@@ -227,13 +302,17 @@ def main():
     parser.add_argument("kind", choices=["slvt-layout", "misaligned-divider", "unreset-output", "partial-store-clear",
                                          "cut-scan-enable", "capture-scan-enable", "swapped-clock-mux",
                                          "broken-constraints", "unheld-sample-inputs", "handoff-views",
-                                         "live-spare-flop", "stripped-spares"])
+                                         "live-spare-flop", "stripped-spares", "lef-pins", "moved-spare",
+                                         "weak-clock-buffer"])
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--order", help="chain order written by scan_chains.py")
     parser.add_argument("--register", help="capture register for capture-scan-enable, spare flop for live-spare-flop")
     parser.add_argument("--pin", choices=["CLK", "D", "SI", "SE"], default="SE", help="live pin for live-spare-flop")
     parser.add_argument("--constraints", default="constraints", help="the mode constraints' folder")
+    parser.add_argument("--instance", help="spare cell for moved-spare, clock driver for weak-clock-buffer")
+    parser.add_argument("--distance", type=float, default=10.0, help="how far moved-spare moves the cell, um")
+    parser.add_argument("--master", help="the weaker cell for weak-clock-buffer")
     options = parser.parse_args()
 
     source = pathlib.Path(options.source)
@@ -262,6 +341,12 @@ def main():
             live_spare_netlist(source, output, options.register or "", options.pin)
         elif options.kind == "stripped-spares":
             stripped_spares(source, output)
+        elif options.kind == "moved-spare":
+            moved_spare(source, output, options.instance or "", options.distance)
+        elif options.kind == "weak-clock-buffer":
+            weak_clock_buffer(source, output, options.instance or "", options.master or "")
+        elif options.kind == "lef-pins":
+            lef_pins(source, output)
         elif options.kind == "handoff-views":
             handoff_views(source, output, pathlib.Path(options.constraints))
         else:
