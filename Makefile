@@ -15,7 +15,8 @@ help:
 	@echo "make flow-place  floorplan and placement"
 	@echo "make equivalence prove the last netlist equal to the RTL"
 	@echo "make signoff     the base layout to GDS, its sign-off, own checks and spare report, then ECO 1's"
-	@echo "                 layout on it, its sign-off, own checks and counter proof"
+	@echo "                 layout on it, its sign-off, own checks and counter proof, then the 1.125 GHz grade's"
+	@echo "                 layout, its sign-off, own checks and spare report, and the counter proof on its copy"
 	@echo "make eco1-layout ECO 1 on the base's routed layout: patched copy, synthesis, patch, route, views"
 	@echo "make handoff-base  the hand-off views of the base's layout (make handoff writes ECO 1's, which ships)"
 	@echo "make eco1-bench  ECO 1's function checks of the sign-off on the patched copy"
@@ -29,6 +30,18 @@ help:
 	@echo "make spare-report  spare clusters and cells, register distances and capacity on the placed and routed layout"
 	@echo "make eco1-route  ECO 1: route the patch's nets with every other net held, splice them into the patched DEF"
 	@echo "make eco1-gds eco1-views  ECO 1: GDS, netlist and parasitics of the routed DEF"
+	@echo "make eco1-patch-file-faulty  the patch check on a base with one of the patch's spares moved, which it must reject"
+	@echo "make shift-windows-faulty  the shift window stage on a layout with a weaker clk_qtr buffer, which it must report"
+	@echo "make grade1125-source  the 1.125 GHz grade's copy: ECO 1's copy with the patches of grade/series"
+	@echo "make grade1125-synth   synthesis of the grade's copy at $(GRADE1125_PERIOD) ps"
+	@echo "make grade1125-global-place  the grade's flow through global placement, and each mode's period and"
+	@echo "                 bounds as its netlist and placement read them"
+	@echo "make grade1125-place grade1125-layout  the grade's placement; its layout to GDS"
+	@echo "make grade1125-early   the sign-off's early check of the grade's placed layout"
+	@echo "make grade1125-checks  the own checks and the spare report on the grade's layout"
+	@echo "make grade1125-bench   the grade's function checks of the sign-off on its copy"
+	@echo "make grade1125-proof   the counter proof on the grade's copy, if its patches change the counters' RTL"
+	@echo "make handoff-grade1125  the grade's hand-off views, and its LEF against release 1.3's"
 
 include locations.mk
 include tools/synth.mk
@@ -41,6 +54,7 @@ include tools/eco_route.mk
 include eco/eco1_proof.mk
 include eco/eco1.mk
 include eco/eco1_patch.mk
+include grade/grade1125.mk
 
 # Model and vectors
 test:
@@ -57,10 +71,12 @@ bench:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off of the base and of ECO 1
+# Whole sign-off of the base, of ECO 1 and of the 1.125 GHz grade
 # The base is rebuilt to GDS and signed off with the project's own checks and the spare report.
 # ECO 1 is then made on the base's routed layout, metal only, and signed off with its own
-# configuration and the own checks on its layout. Every step runs; make fails if any failed.
+# configuration and the own checks on its layout. The grade is laid out from its own synthesis and
+# signed off with its own configuration, the own checks and the spare report on its layout.
+# Every step runs; make fails if any failed.
 ECO1_SIGNOFF_CONFIG := signoff/ppe_eco1.toml
 ECO1_CHECKS = CHECK_RESULTS=$(CURDIR)/build/eco1/results CHECK_SYNTH_NETLIST=$(CURDIR)/build/eco1/synth/ppe_synth.v \
     CHECK_SIGNOFF_OUT=$(CURDIR)/$(SIGNOFF_OUT)/eco1 CHECK_DESIGN=build/eco1/design.json \
@@ -74,6 +90,13 @@ signoff: flow-final flow-gds
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco1 || status=1; \
 	$(MAKE) -k own-checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) eco1-proof || status=1; \
+	if $(MAKE) grade1125-layout; then \
+	    signoff run $(GRADE1125_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/grade1125 || status=1; \
+	    $(MAKE) grade1125-checks || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	$(MAKE) grade1125-proof || status=1; \
 	exit $$status
 
 # ECO 1's layout from the base's: the patched copy synthesised, the committed patch checked against
@@ -97,6 +120,10 @@ ci: test bench flow-ci
 	$(MAKE) eco1-source
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_ci
 	$(MAKE) eco1-proof
+	$(MAKE) grade1125-source
+	signoff run $(GRADE1125_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/grade1125_ci
+	$(MAKE) grade1125-early GRADE1125_EARLY_STAGE=3_3_place_gp
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/eco1 build/eco1_route_work build/eco1_patch_work build/eco1_proof
+	rm -rf build/synth build/flow build/signoff build/eco1 build/eco1_route_work build/eco1_patch_work build/eco1_proof \
+	    build/grade1125

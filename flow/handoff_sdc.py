@@ -2,12 +2,15 @@
 """Hand-off constraints of one mode and corner, with the port budgets resolved."""
 
 import argparse
+import os
 import re
 import sys
 
 HELPER = re.compile(r"^source\s+\S*/sdc\.tcl$")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
 DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.+)$")
+SETTING = re.compile(r"^set\s+(\w+)\s+\[expr\s+\{\[info\s+exists\s+::env\((\w+)\)\]\s*\?\s*\$::env\(\2\)\s*:\s*"
+                     r"(-?[\d.]+)\}\]$")
 
 
 class ResolveError(Exception):
@@ -82,6 +85,15 @@ def resolve(text, arrivals, corner, keep_driving_cells):
 
         if REFERENCE.match(joined):
             continue
+
+        # Resolve a setting from the environment, as a speed grade's clk_core period, to its value here
+        match = SETTING.match(joined)
+        if match:
+            name, variable, default = match.groups()
+            kept.append(f"set {name} {os.environ.get(variable, default)}")
+            continue
+        if not joined.startswith("#") and "::env(" in joined:
+            raise ResolveError(f"'{joined}' reads the environment in a form that this script does not resolve")
 
         if command == "set_driving_cell" and not keep_driving_cells:
             dropped += 1

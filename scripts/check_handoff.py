@@ -27,6 +27,8 @@ DELAY_TOLERANCE = 0.011
 RESOLVED_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+-clock\s+(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.+)$")
 BUDGET_DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[\d.]+)\s+(.+)$")
 REFERENCE = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
+SETTING = re.compile(r"^set\s+(\w+)\s+\[expr\s+\{\[info\s+exists\s+::env\((\w+)\)\]\s*\?\s*\$::env\(\2\)\s*:\s*"
+                     r"(-?[\d.]+)\}\]$")
 ARRIVAL_NOTE = re.compile(r"^#\s*Mean clock arrivals at (\w+):\s*(.+)$", re.M)
 
 
@@ -116,7 +118,7 @@ def outline_die(path):
 
 
 def lef_macro(path):
-    """Size and pins (direction, use and rectangles) of the one macro in a LEF file."""
+    """Size and pins (direction, use, and rectangles alone and with their layers) of the one macro in a LEF file."""
     with open(path) as stream:
         lines = [line.split("#", 1)[0].strip() for line in stream]
     macros = [line.split()[1] for line in lines if line.startswith("MACRO ")]
@@ -135,15 +137,20 @@ def lef_macro(path):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
-            pins[pin] = {"direction": None, "use": "SIGNAL", "rectangles": []}
+            layer = None
+            pins[pin] = {"direction": None, "use": "SIGNAL", "rectangles": [], "shapes": []}
         elif words[0] == "END" and pin and words[1:] == [pin]:
             pin = None
         elif pin and words[0] == "DIRECTION":
             pins[pin]["direction"] = words[1].lower()
         elif pin and words[0] == "USE":
             pins[pin]["use"] = words[1]
+        elif pin and words[0] == "LAYER":
+            layer = words[1]
         elif pin and words[0] == "RECT":
-            pins[pin]["rectangles"].append(tuple(float(value) for value in words[1:5]))
+            rectangle = tuple(float(value) for value in words[1:5])
+            pins[pin]["rectangles"].append(rectangle)
+            pins[pin]["shapes"].append((layer,) + rectangle)
     if size is None:
         raise ViewError(f"{path}: no SIZE")
     if pin is not None:
@@ -455,7 +462,8 @@ def sdc_statements(text):
 
 
 def expected_statements(text, arrivals):
-    """The mode's statements as the hand-off must carry them: the helper gone, budgets resolved."""
+    """The mode's statements as the hand-off must carry them: the helper gone, budgets resolved, and each
+    setting from the environment at its value in this one."""
     references = {}
     expected = []
     for statement in sdc_statements(text):
@@ -464,6 +472,11 @@ def expected_statements(text, arrivals):
             references[reference.group(1)] = reference.group(2)
             continue
         if re.match(r"^source\s+\S*/sdc\.tcl$", statement):
+            continue
+        setting = SETTING.match(statement)
+        if setting:
+            name, variable, default = setting.groups()
+            expected.append(f"set {name} {os.environ.get(variable, default)}")
             continue
         budget = BUDGET_DELAY.match(statement)
         if budget:
@@ -516,6 +529,10 @@ def check_sdc(check, folder, mode, corner, constraints, kit_liberty):
             check.test(False, f"{name}: sources {statement.split()[-1]}, which the integrator does not have")
     if helper:
         check.test(False, f"{name}: {len(helper)} statements keep the budget helper, first '{helper[0][:60]}'")
+    environment = [statement for statement in statements if "::env(" in statement]
+    if environment:
+        check.test(False, f"{name}: {len(environment)} statements read the environment, which the integrator "
+                   f"does not set, first '{environment[0][:60]}'")
 
     # State the arrivals that the delays assume
     arrivals = {}

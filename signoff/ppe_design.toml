@@ -1,4 +1,5 @@
-# Marigold-PPE sign-off settings shared by the base and its ECOs
+# Marigold-PPE sign-off settings of the base and its ECOs
+include = ["signoff/ppe_common.toml"]
 
 # Modes
 [[mode]]
@@ -8,22 +9,6 @@ sdc = ["constraints/ppe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ppe_shift.sdc"]
-
-# Macros with project models
-[[macro]]
-name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.sv"]
-
-# Scan added after synthesis
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 # Shift mode: 40% of the 100 MHz period to the tester and the chip's scan routing, in and out
 [[timing.port]]
@@ -35,27 +20,3 @@ input_ns = [0.0, 4.0]
 name = ["est_data", "est_valid", "apb_prdata", "apb_pready", "apb_pslverr", "scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
-
-# Crossings between pclk and the core clocks, and the reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer (specification, Resets)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.u_slave.request", "u_apb.u_config.acknowledge", "u_clock_reset.in_reset"]
-gated_by = ["u_clock_reset.rst_qtr"]
-reason = "four-phase request and acknowledge of the APB bridge, and the core-in-reset flag into pclk (specification, Crossings); the request synchronizer is cleared by the clk_qtr domain's own reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.u_slave.held_address", "u_apb.u_slave.held_write_data", "u_apb.u_slave.held_write", "u_apb.u_config.read_data", "u_apb.u_config.error"]
-reason = "held in the source domain and captured only on the synchronized request or acknowledge (specification, Crossings)"
-
-# Inputs that the slave does not read
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "registers are word aligned and the slave starts a transfer on psel and holds pready low until it completes (interface, APB)"
