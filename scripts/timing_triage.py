@@ -101,6 +101,7 @@ def parse_block(lines, name, first, scale):
 
     # Read the rows
     clocks = []
+    edges = []
     pins = []
     arrival = required = slack = None
     slack_text = ""
@@ -120,6 +121,7 @@ def parse_block(lines, name, first, scale):
         bare = description[2:] if description[:2] in ("^ ", "v ") else description
         if edge:
             clocks.append(edge.group(1))
+            edges.append((edge.group(1), value * scale))
         elif pin:
             if not arrived:
                 pins.append((pin.group(2), pin.group(3)))
@@ -149,6 +151,7 @@ def parse_block(lines, name, first, scale):
     path["launch"] = launch.group(1) if launch else (clocks[0] if clocks else "none")
     path["capture"] = capture.group(1) if capture else (clocks[-1] if len(clocks) > 1 else "none")
     path["end_pin"], path["end_cell"] = pins[-1]
+    path["edges"] = edges
     path["slack"] = slack * scale
     return path, offset
 
