@@ -230,13 +230,15 @@ timing-triage-faulty:
 # extraction with the crossing report, whose paths of every clock pair make each relation exact.
 SIGNOFF_OUT_DIR ?= $(CHECK_SIGNOFF_OUT)
 RELATION_PERIOD ?= $(GRADE1125_PERIOD)
+RELATION_REPORT_PERIOD ?= 941.17
 RELATION_REPORTS ?= $(SIGNOFF_OUT_DIR)/timing/func/SS/setup.rpt
 RELATION_PAIR_REPORTS ?=
 RELATION_OUT_DIR ?= $(CHECK_OUT_DIR)/relations
 
 .PHONY: setup-relations setup-relations-exact setup-relations-faulty
 setup-relations:
-	python3 scripts/setup_relations.py --period $(RELATION_PERIOD) $(RELATION_REPORTS) \
+	python3 scripts/setup_relations.py --period $(RELATION_PERIOD) --report-period $(RELATION_REPORT_PERIOD) \
+	    $(RELATION_REPORTS) \
 	    $(if $(strip $(RELATION_PAIR_REPORTS)),--pairs $(RELATION_PAIR_REPORTS))
 
 setup-relations-exact:

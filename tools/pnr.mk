@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$
 # command line, because the platform's settings overwrite the design's.
 FLOW_WEAK_CELLS = $(shell grep -ohE '^MACRO [A-Za-z0-9]*x1?p[A-Za-z0-9_]*' \
     $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef | cut -d' ' -f2)
-FLOW_DONT_USE = $(filter-out HB%,$(FLOW_WEAK_CELLS)) SDF* ICG*
+FLOW_DONT_USE = $(strip $(filter-out HB%,$(FLOW_WEAK_CELLS)) SDF* ICG* $(FLOW_MORE_DONT_USE))
 FLOW_VIEWS = ODB_FILE=$(FLOW_RESULTS)/$(1).odb DEF_FILE=$(FLOW_RESULTS)/$(1).def \
     $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_DIR)/scripts/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log && \
     ODB_FILE=$(FLOW_RESULTS)/$(1).odb VERILOG_FILE=$(FLOW_RESULTS)/$(1).v \
@@ -113,6 +113,17 @@ flow-constraints: $(FLOW_RESULTS)/$(CONSTRAINTS_DATABASE).odb
 	        || exit 1; \
 	done
 
+# Setup slack by setup relation at the slow corner of a stage: ideal clocks with the planned
+# latencies before the tree (RELATION_IDEAL=1 leaves those out), the trees after it
+RELATION_STAGE ?= 3_place
+RELATION_IDEAL ?= 0
+.PHONY: flow-relations
+flow-relations: $(FLOW_RESULTS)/$(RELATION_STAGE).odb
+	RELATION_STAGE=$(RELATION_STAGE) RELATION_IDEAL=$(RELATION_IDEAL) \
+	RELATION_SUFFIX=$(if $(filter 1,$(RELATION_IDEAL)),_ideal) $(FLOW_MAKE) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/relation_slack.tcl RUN_LOG_NAME_STEM=relations_$(RELATION_STAGE)
+	cat $(FLOW_WORK)/reports/asap7/ppe/base/$(RELATION_STAGE)_relations$(if $(filter 1,$(RELATION_IDEAL)),_ideal).txt
+
 # Global route with repair on its parasitics
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/global_route_setup.tcl
 	$(FLOW_MAKE) do-5_1_grt
@@ -127,7 +138,7 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 # of 3 and 5 ps.
 WINDOWS_OUT = $(FLOW_WORK)/reports/asap7/ppe/base/5_3_shift_windows
 # The stage's session: $(call SHIFT_WINDOWS,DEF,OUT,LOG) writes OUT.rpt and the swap list OUT.txt
-SHIFT_WINDOWS = WINDOWS_DEF=$(1) WINDOWS_LEFS="$(CHECK_LEFS)" WINDOWS_LIBS="$(call check_libs,SS)" \
+SHIFT_WINDOWS = WINDOWS_DEF=$(1) $(if $(WINDOWS_SLVT),WINDOWS_SLVT=$(WINDOWS_SLVT) )WINDOWS_LEFS="$(CHECK_LEFS)" WINDOWS_LIBS="$(call check_libs,SS)" \
     WINDOWS_RC=$(KIT_DIR)/setRC.tcl WINDOWS_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
     WINDOWS_SDC=constraints/ppe_shift.sdc WINDOWS_OUT=$(2) \
     timeout 1800 openroad -exit -no_init -no_splash -threads 4 flow/shift_windows.tcl > $(3) 2>&1
