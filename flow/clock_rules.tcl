@@ -56,6 +56,10 @@ set ::shift_windows {clk_half {342.2 345.2} clk_qtr {339.4 344.4}}
 # muxes. Run r25, the first layout with spare cells, read 350.3 and 350.1 ps at the tree step and
 # 341.7 and 344.7 ps at sign-off, and missed both windows with r15's leads.
 set ::shift_estimate_leads {clk_half 8.6 clk_qtr 5.4}
+# A layout of other logic sets its own measured leads in SHIFT_ESTIMATE_LEADS.
+if {[info exists ::env(SHIFT_ESTIMATE_LEADS)]} {
+    set ::shift_estimate_leads $::env(SHIFT_ESTIMATE_LEADS)
+}
 
 # Cells and places, in um west of the divider's tap, that the bypass taps may take
 # Only cells with a small input (0.5 to 0.6 fF), so that the taps' choice hardly moves the pin's

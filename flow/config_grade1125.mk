@@ -14,4 +14,27 @@ $(error PPE_CORE_PERIOD is unset: lay out the grade through its make targets (ma
 endif
 export PPE_CORE_PERIOD
 
-# Timing closure
+# Placement
+# Time the timing-driven placement and the repair after it against the trees' planned latencies,
+# which ideal clocks leave out: the divided trees end about 70 ps after clk_core's, and the sample
+# buffer's macros are clocked about 44 ps ahead of its mean.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/planned_latency.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/planned_latency.tcl
+export PLANNED_DIVIDED_LATENCY = 70
+export PLANNED_MACRO_LATENCY = -44
+
+# Clock trees
+# The tree step's shift estimate of each divided tree's latest register runs ahead of the routed
+# extraction by 3.8 and 6.5 ps on this logic (first trial at this period) and by 5.0 and 3.7 ps on
+# the base (run r29), so the bypass taps aim with the means of the two.
+export SHIFT_ESTIMATE_LEADS = clk_half 4.4 clk_qtr 5.1
+
+# SLVT views
+# Load them for the shift window stage after routing, which may take a clock cell one step past
+# LVT. The make targets keep SLVT out of every repair and of the tree step.
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# Fill beside an SLVT cell takes SLVT fill. The platform adds the LVT fill to this list.
+export FILL_CELLS = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)

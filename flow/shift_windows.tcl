@@ -105,14 +105,25 @@ proc tree_figures {tree} {
     return [list [tree_latest $sinks] [tree_mean $sinks]]
 }
 
-# The same cell in the other threshold voltage, or "" where there is none
+# The same cell one threshold voltage faster or slower, or "" where there is none
+# SLVT is the ladder's fastest step only where WINDOWS_SLVT is 1, since a layout that has no SLVT
+# views loaded can't take it.
+set ::vt_ladder {_R _L}
+if {[info exists ::env(WINDOWS_SLVT)] && $::env(WINDOWS_SLVT)} {
+    lappend ::vt_ladder _SL
+}
 proc vt_twin {inst faster} {
     set name [[$inst getMaster] getName]
-    if {$faster && [regsub {_R$} $name _L twin] || !$faster && [regsub {_L$} $name _R twin]} {
-        set master [[ord::get_db] findMaster $twin]
-        if {$master ne "NULL"} {
-            return $master
-        }
+    if {![regexp {^(.*)(_[A-Z]+)$} $name -> stem suffix]} {
+        return ""
+    }
+    set step [expr {[lsearch -exact $::vt_ladder $suffix] + ($faster ? 1 : -1)}]
+    if {[lsearch -exact $::vt_ladder $suffix] < 0 || $step < 0 || $step >= [llength $::vt_ladder]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $stem[lindex $::vt_ladder $step]]
+    if {$master ne "NULL"} {
+        return $master
     }
     return ""
 }

@@ -17,7 +17,7 @@ GRADE1125_PATCHES = $(addprefix grade/,$(shell sed 's/#.*//' $(GRADE1125_SERIES)
 GRADE1125_SIGNOFF_CONFIG := signoff/ppe_grade1125.toml
 
 .PHONY: grade1125-source grade1125-synth grade1125-global-place grade1125-place grade1125-layout grade1125-early \
-    grade1125-checks grade1125-bench grade1125-proof handoff-grade1125
+    grade1125-checks grade1125-bench grade1125-proof handoff-grade1125 grade1125-relations
 
 grade1125-source: $(GRADE1125_DESIGN)
 
@@ -77,12 +77,14 @@ grade1125-synth: $(GRADE1125_DESIGN)
 
 # Layout in the grade's own flow folder, with the grade's flow settings
 # Each stage that reads the constraints, the hooks and the shift window stage included, takes the
-# period from the environment that these targets give.
+# period from the environment that these targets give. SLVT stays out of the repairs and the tree
+# step, and only the shift window stage may take a clock cell to it.
 GRADE1125_WORK := $(CURDIR)/$(GRADE1125_BUILD)/flow
 GRADE1125_RESULTS := $(GRADE1125_WORK)/results/asap7/ppe/base
 GRADE1125_LOGS := $(GRADE1125_WORK)/logs/asap7/ppe/base
 GRADE1125_FLOW = $(GRADE1125_ENVIRONMENT) $(MAKE) --no-print-directory FLOW_WORK=$(GRADE1125_WORK) \
-    FLOW_NETLIST=$(GRADE1125_SYNTH)/ppe_synth.v FLOW_CONFIG=flow/config_grade1125.mk
+    FLOW_NETLIST=$(GRADE1125_SYNTH)/ppe_synth.v FLOW_CONFIG=flow/config_grade1125.mk \
+    'FLOW_MORE_DONT_USE=*_SL' WINDOWS_SLVT=1
 
 # Global placement, then the period and bounds of each mode as the netlist and the placement read them
 grade1125-global-place: grade1125-synth
@@ -149,3 +151,7 @@ handoff-grade1125:
 	$(GRADE1125_ENVIRONMENT) $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(GRADE1125_HANDOFF_DIR) \
 	    HANDOFF_LAYOUT=$(GRADE1125_RESULTS)/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/grade1125
 	python3 scripts/compare_lef.py --reference $(GRADE1125_REFERENCE_LEF) --lef $(GRADE1125_HANDOFF_DIR)/ppe.lef
+
+# Setup slack by setup relation of a stage of the grade's layout
+grade1125-relations: grade1125-synth
+	$(GRADE1125_FLOW) flow-relations
