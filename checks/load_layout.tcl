@@ -133,9 +133,10 @@ if {$spef ne ""} {
 }
 
 # Guard the time unit
-# Every figure below is in ps, as the kit's Liberty and the constraints are.
+# Every figure below is in ps, as the kit's Liberty and the constraints are. Each grade's clk_core
+# period is some 900 ps and would read under 1 in ns.
 set core_period [get_property [get_clocks clk_core] period]
-if {$core_period < 900 || $check_mode eq "shift" && $core_period < 9000} {
+if {$core_period < 500 || $check_mode eq "shift" && $core_period < 9000} {
     puts "FAIL: clk_core period reads $core_period, not in ps"
     exit 1
 }
