@@ -297,3 +297,109 @@ plan was reviewed in the same way, with the requirements and the plan only.
        (cells added, removed, moved and resized, and nets rerouted against the patch's nets). The
        own clock-tree check and the hold figures of the crossing check on the ECO's layout in run
        r30.
+
+
+Release 1.4 change
+------------------
+
+Release 1.4 adds a second speed grade at 1.125 GHz, laid out again from synthesis as a drop-in for
+release 1.3's block (:doc:`specification`, 1.125 GHz grade). Its plan and the grade's locked limits
+were reviewed in the same way, with the requirements, the plan and the project's run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The budget named the correlator as the worst group and took one loss for each clock. A
+       ``clk_half`` to ``clk_half`` path spans two ``clk_core`` periods and loses 2 x 52.3 =
+       104.6 ps, so r29's worst ``clk_half`` path, +72.4 ps (the Jones multiply into the
+       accumulator), ends at -32.2 ps, under the correlator's -23.0 ps and 42.2 ps short of the
+       +10 ps target. The worst ``clk_qtr`` paths are crossings that lose 52.3 or 104.6 ps, not
+       209.2 ps. The ``clk_half`` group had also fallen from +104.3 ps (r22) to +72.4 ps (r29) with
+       no cause recorded.
+     - high
+     - The budget is stated by setup relation (52.3, 104.6 and 209.2 ps), the ``clk_half`` lane
+       group is named first to close, and the cause of its loss since r22 is traced first.
+     - The relation table (``make setup-relations``) of r29 at 941.17 and 888.88 ps
+       (specification, 1.125 GHz grade), and run r32's sign-off at 888.88 ps: +28.5 ps at worst
+       (``clk_qtr`` to ``clk_core``), ``clk_half`` to ``clk_half`` +67.6 ps, ``clk_half`` to
+       ``clk_qtr`` +114.1 ps.
+       The traced cause has two parts. The shift window stage made the leaf clkbuf_leaf_7 LVT, and
+       54 of its 55 registers are u_accum/stage_gradient, whose captures moved 9.2 ps earlier. This
+       cost 10.9 ps, since with the leaf back at RVT the group reads +83.3 ps. About 21 ps came from
+       the tree and repair rebuilt on the spare-cell placement, which a breakdown of the path shows.
+       ``clk_half``'s 58 leaves of BUFx4 and BUFx5 with 17 to 26 registers (r22) became 23 leaves of
+       BUFx12f and BUFx16f with 45 to 64 (r29), the worst path's registers no longer share a
+       level-2 buffer (effective skew from -8.9 to -17.9 ps), and the repair left the launch flop
+       u_jones/rotated_aligned[24] driving 8 loads in place of one buffer (clock to output from
+       88.4 to 124.8 ps). Placement is not the cause, because the registers moved 0.5 um or less
+       and the wire delay fell from 23.4 to 18.4 ps.
+   * - G2
+     - Placement timing uses ideal clocks, so judging the means at placement misreads the
+       crossings. The ``clk_qtr`` sync word into the correlator's lane counts loses about 57 ps to
+       the divided tree's late launch, about +34 ps at placement and about -23 ps after the tree
+       at 888.88 ps (r12: -23.9 ps), so a rule of SLVT on what fails at placement skips it. Writes
+       into the sample buffer read about 44 ps too good, since the macros are clocked early.
+     - high
+     - Placement is timed and judged with the trees' planned latencies on the clocks (divided
+       clocks +70 ps, sample-buffer macros -44 ps) and confirmed after the tree with propagated
+       clocks. Useful skew is judged only after the tree.
+     - Run r32 timed after placement with the latencies: the sync word into the lane counts reads
+       -42.7 ps, against +27.3 ps with ideal clocks. Run r33 places with the latencies, and its
+       relation tables of the placed and the post-tree stages (``make grade1125-relations``) give
+       both classes path by path, the ``clk_qtr`` to ``clk_core`` crossings and the writes into the
+       sample buffer.
+   * - G3
+     - Moving the correlator toward the sample pins changes neither failing correlator path. One
+       is a carry chain inside the unit (r11), and the other comes from the configuration registers
+       in the north-east. Two cheap RTL changes fix them: a register stage between the lane counts
+       and the metric, and a ``clk_core`` copy of the sync word loaded on the phase flag.
+     - medium
+     - Both changes come ahead of placement work on the correlator, each as a patch of the grade's
+       own with its reason from r08, r11 and r16, applied after ECO 1's.
+     - The grade's two patches (``make grade1125-source``), with the changed behaviour in the
+       grade's copy of the specification. On the grade's copy the sign-off's bench, coverage and
+       mutant checks pass (``make grade1125-bench``), with a worst latency of 4,603 cycles,
+       215.1 bursts a million cycles and the same two mutant survivors as the base (91 and 109).
+       The grade's whole sign-off (run r33) runs its equivalence and rtl checks on the patched
+       RTL. Run r32 closed setup without the patches.
+   * - G4
+     - The period less the slack is the zero-slack period only for paths over one ``clk_core``
+       period. For r29 it gives 911.9 ps from ``clk_core``, but the ``clk_half`` group's
+       zero-slack period is 941.17 - 72.4 / 2 = 905.0 ps.
+     - low
+     - The zero-slack period is the largest, over the setup relations, of the period less the
+       relation's slack divided by the ``clk_core`` periods that it spans.
+     - The relation table prints it with the relation that sets it, and rejects reports that cannot
+       decide it (``make setup-relations-faulty``). The run records give it for both grades:
+       911.9 ps for r29 and r30 (``clk_core`` to ``clk_core``), 908.7 ps for r22 (``clk_qtr`` to
+       ``clk_core``) and 860.4 ps for the grade's first trial, r32. Note that 905.0 ps is
+       ``clk_half``'s own figure. The largest over the relations in r29 is 911.9 ps, so r29 is not a
+       case that the old rule gets wrong.
+   * - G5
+     - The counter proof reads only the capture unit and the schedule queue. If the grade's patch
+       touches either, the shipped RTL is left unproven.
+     - low
+     - The proof runs again on the grade's copy whenever a patch of the grade touches either file.
+     - ``make grade1125-proof`` reads the files from the patches' headers and runs ECO 1's proof on
+       the grade's copy when one of them is ``rtl/ppe_capture.sv`` or ``rtl/ppe_sched_queue.sv``.
+       The grade's two patches change ``rtl/ppe_correlator.sv``, ``rtl/ppe.sv`` and documents only,
+       so the target states that ECO 1's proof holds for the grade.
+   * - G6
+     - The locked limits held no bound on ``set_max_delay``, so a grade's constraints that kept the
+       base's 941.17 ps crossing bounds would pass. The shift mode's port budgets live in the
+       project's own settings, which name the base's constraints.
+     - low
+     - The grade's locked limits hold ``max_delay_ns`` = 0.8889, and the bounds follow the grade's
+       period in both modes from the one setting ``PPE_CORE_PERIOD``. The shift budgets stay the
+       project's own setting, and the grade has its own mode settings.
+     - The grade's sign-off with its own mode settings. Run r32's sign-off at 888.88 ps passed its
+       sdc check, and the grade's whole sign-off (run r33) runs the sdc and exceptions checks with
+       the bound. ``make grade1125-global-place`` prints each mode's period and bounds as the
+       netlist and the placement read them.

@@ -6,10 +6,10 @@ terminal. For every upstream burst it estimates the symbol timing, the carrier f
 and the 2x2 polarization (Jones) matrix from the burst's preamble, and hands the estimate to the
 payload equalizer as a 160-bit record. One instance serves one upstream port.
 
-The block is one flat level, ``ppe``, in ASAP7 at 1.0625 GHz. The ports and registers are
-specified in the interface description (:doc:`interface`). This document specifies the function,
-the arithmetic, the clocking, the resets and the physical plan. The solver's arithmetic has its own
-chapter (:doc:`solver`).
+The block is one flat level, ``ppe``, in ASAP7 at 1.0625 GHz, with a second speed grade at
+1.125 GHz (:ref:`grade1125`). The ports and registers are specified in the interface description
+(:doc:`interface`). This document specifies the function, the arithmetic, the clocking, the resets
+and the physical plan. The solver's arithmetic has its own chapter (:doc:`solver`).
 
 .. contents::
    :local:
@@ -1198,3 +1198,343 @@ domain held to ``clk_core``'s insertion cap and skew limit (Clock balance in sca
 data port then has an input or output budget of 4.0 ns from the mean clock arrival (on
 ``clk_core``, or ``pclk`` for the APB ports and chain 15): 40% of the period goes to the tester and
 the chip's scan routing, and the rest to the wire and buffers between the port and its register.
+
+.. _grade1125:
+
+1.125 GHz grade
+---------------
+
+Some line cards run the chip's clock generator at 1.125 GHz, so that the same 16 symbols a cycle
+carry up to 18 GBd. For them the block has a second speed grade. It is a mask set of its own, laid
+out again from synthesis, and it drops into the same place on the chip as release 1.3's block. A new
+mask set carries the function that ships, so the grade is ECO 1's RTL (the loss counters stop at
+0xFFFF and ``ID`` reads 0x50504502) with two changes to the correlator, each a patch applied after
+ECO 1's. Release 1.3's base and ECO 1 stay as they are and keep their sign-off.
+
+The grade is built in a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - make target
+     - what it does
+   * - ``grade1125-source``
+     - copies ECO 1's patched copy and applies the grade's patches in the order of the grade's
+       series, refusing any hunk that needs fuzz
+   * - ``grade1125-synth``
+     - synthesizes the copy at the grade's period with the base's synthesis script
+   * - ``grade1125-layout``
+     - lays the grade out to GDS with the grade's layout settings
+   * - ``grade1125-checks``
+     - runs the own checks and the spare report on the grade's layout
+   * - ``handoff-grade1125``
+     - writes the grade's hand-off views and compares its LEF with release 1.3's
+
+``make signoff`` lays the grade out after ECO 1 and signs it off with the grade's sign-off
+configuration. That configuration includes the grade's locked limits, which stand on their own
+with the grade's periods, every port budget, the goals and the macros' power at the grade's clock.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+   * - clk_core
+     - 888.88 ps (1.125 GHz)
+     - 28 / 8 ps
+   * - clk_half
+     - 1,777.76 ps
+     - 56 / 8 ps
+   * - clk_qtr
+     - 3,555.52 ps
+     - 112 / 8 ps
+   * - pclk
+     - 10 ns
+     - 300 / 8 ps
+
+The constraints use 888.88 ps, 1.125 GHz rounded down, so that four periods fit within the
+3,555.6 ps of ``clk_qtr``. The uncertainties are those of release 1.3, because they come from the
+clock generator's jitter and the divider and not from the period. Scan shift does not change.
+
+Every stage that reads the constraints takes ``clk_core``'s period from one setting,
+``PPE_CORE_PERIOD``, which the grade's make targets and its sign-off configuration give as
+888.88 ps. Without it the constraints time the base's 941.17 ps, and the grade's layout settings
+stop the flow. The ``set_max_delay`` bounds of the ``pclk`` crossings and of the reset pins follow
+the same setting, so they are one period of the grade in both modes, and the grade's locked limits
+hold the longest ``set_max_delay`` to 0.8889 ns.
+
+The port budgets stay the same in picoseconds, so that the neighbours' port timing does not
+change. Inside the block a port path then has the period less its budget and ``clk_core``'s
+setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - inside the block at 1.0625 GHz
+     - at 1.125 GHz
+   * - smp_data, smp_valid, smp_start
+     - input 400 ps
+     - 513.2 ps
+     - 460.9 ps
+   * - sched_data, sched_valid
+     - input 350 ps
+     - 563.2 ps
+     - 510.9 ps
+   * - est_ready
+     - input 500 ps
+     - 413.2 ps
+     - 360.9 ps
+   * - est_data, est_valid
+     - output 450 ps
+     - 463.2 ps
+     - 410.9 ps
+
+The shift mode's port budgets of 4.0 ns stay the project's own setting, as in the base, and the
+grade has mode settings of its own, which also give each mode the grade's period. The insertion
+delays, means and skew of the trees, ``clk_core``'s whole domain in shift and the divided trees'
+shift windows keep the limits of release 1.3 (Tree targets, Clock balance in scan shift).
+
+Setup budget
+~~~~~~~~~~~~
+
+A setup path loses the period's change, 52.3 ps, once for each ``clk_core`` period that it spans
+from its launch edge to its capture edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup relation
+     - span
+     - loss
+   * - into ``clk_core``, and from ``clk_core`` into a divided clock
+     - 1
+     - 52.3 ps
+   * - ``clk_half`` to ``clk_half`` or ``clk_qtr``, ``clk_qtr`` to ``clk_half``
+     - 2
+     - 104.6 ps
+   * - ``clk_qtr`` to ``clk_qtr``
+     - 4
+     - 209.2 ps
+
+Release 1.3's base (run r29) at SS in function, and the same paths at 888.88 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 7 13 13 45
+
+   * - launch
+     - capture
+     - span
+     - r29 at 941.17 ps
+     - at 888.88 ps
+     - worst path
+   * - clk_half
+     - clk_half
+     - 2
+     - +72.4 ps
+     - -32.2 ps
+     - u_jones/rotated_aligned to u_accum/stage_gradient
+   * - clk_core
+     - clk_core
+     - 1
+     - +29.3 ps
+     - -23.0 ps
+     - u_correlator/lane_counts to u_correlator/metric
+   * - clk_qtr
+     - clk_core
+     - 1
+     - +31.7 ps
+     - -20.6 ps
+     - u_apb/u_config/sync_word to u_correlator/lane_counts
+   * - clk_half
+     - clk_qtr
+     - 2
+     - +179.8 ps
+     - +75.2 ps
+     -
+   * - clk_half
+     - clk_core
+     - 1
+     - +225.4 ps
+     - +173.1 ps
+     -
+   * - clk_qtr
+     - clk_half
+     - 2
+     - +285.8 ps
+     - +181.2 ps
+     -
+   * - clk_core
+     - clk_qtr
+     - 1
+     - +245.6 ps
+     - +193.3 ps
+     -
+   * - clk_qtr
+     - clk_qtr
+     - 4
+     - +1,001.7 ps
+     - +792.5 ps
+     -
+
+The ``clk_half`` lane group (the Jones multiply into the accumulator's gradient registers) is
+therefore the first to close, and the two correlator groups come next. The worst ``clk_qtr`` paths
+are crossings from ``clk_half``, which lose 104.6 ps and not 209.2 ps. The grade's target is setup
+at SS in function of at least +10 ps, the room that a later metal ECO needs, and hold above zero at
+SS and FF in both modes.
+
+The ``clk_core`` period at which the worst path at SS in function would have zero slack is the
+largest, over the setup relations, of the period less the relation's worst slack divided by its
+span. The period less the slack alone is right only for a span of 1. The run records give it for
+both grades from the sign-off's reports, with no sweep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - zero-slack period
+     - from
+   * - r22, release 1.2
+     - 908.7 ps
+     - clk_qtr to clk_core
+   * - r29 and r30, release 1.3
+     - 911.9 ps
+     - clk_core to clk_core (``clk_half``'s own is 905.0 ps)
+   * - r32, the grade's first trial
+     - 860.4 ps
+     - clk_qtr to clk_core
+
+Closing setup
+~~~~~~~~~~~~~
+
+Placement timing uses ideal clocks, which misread the crossings. The divided trees end about 70 ps
+after ``clk_core``'s, so a ``clk_qtr`` to ``clk_core`` path, such as the sync word into the lane
+counts, loses about 57 ps after the tree, which placement does not see. The sample buffer's macros
+are clocked about 44 ps ahead of ``clk_core``'s mean, so the writes into them read too good. The
+grade's layout settings therefore set these planned latencies on the clocks before global
+placement and before the repair after it (``clk_half`` and ``clk_qtr`` +70 ps, the sample-buffer
+macros' clock pins -44 ps), and the clock-tree step's propagated clocks replace them. Placement is
+judged with the latencies and confirmed after the tree with propagated clocks.
+``make grade1125-relations`` prints the setup relations of a stage, with the latencies before the
+tree, and the worst ends of those two classes beside them.
+
+The means of closing setup come in this order:
+
+1. Synthesis at the grade's period, with the base's script.
+2. The threshold-voltage budget (below).
+3. The two correlator changes in the RTL (below), ahead of any placement work on the correlator.
+4. Placement, with the floorplan's regions and macro sites refined within the same outline and pins.
+5. Useful skew within the trees' limits, judged only after the tree.
+
+An RTL change for the ``clk_half`` lane group needs a report that the other means cannot close it.
+The locked burst latency of 4,648 cycles and throughput of 215.0 bursts a million cycles hold for
+the grade, so the four passes can gain at most 44 cycles a burst, and one more ``clk_half`` stage
+in the lanes costs 8 of them.
+
+Run r32, the grade's first trial, synthesized ECO 1's copy at 888.88 ps, without the grade's
+patches, and laid it out with the base's flow and settings unchanged. Synthesis at the grade's
+period closed setup on its own, with no SLVT on any data path, so the later means were not needed
+for setup. Its sign-off ran the slack, clocks and sdc checks only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - run r32
+     - figure
+   * - synthesis
+     - 51,616 cells, worst path estimated at -129 ps on fan-out wires
+   * - placement, ideal clocks
+     - clk_core -11.4 ps, clk_half +105.1 ps, clk_qtr +212.5 ps
+   * - placement, planned latencies
+     - sync word into the lane counts -42.7 ps (+27.3 ps with ideal clocks)
+   * - repair after routing, flow's extraction
+     - setup +21.8 ps
+   * - sign-off at SS in function
+     - setup +28.5 ps (clk_qtr to clk_core, sync word into the lane counts), clk_half to clk_half
+       +67.6 ps, clk_half to clk_qtr +114.1 ps
+   * - sign-off hold
+     - +4.7 ps
+   * - clk_half latest sink in shift
+     - 348.7 ps against its window of 342.2 to 345.2 ps
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the grade to RVT and LVT cells, as it does the base, which has no SLVT and 26.8% LVT
+(r29). At most 28% of the standard cells may be SLVT, which the own Vt check measures. The grade's
+make targets keep SLVT out of every repair and of the clock-tree step. Only the shift window stage
+after routing may take a clock cell one step past LVT, to SLVT, and the layout loads the SLVT views
+for it. SLVT would go on a data path only on a cone that still fails after synthesis, and none
+does, so the grade's data paths carry none.
+
+The SLVT step is there because run r32 missed ``clk_half``'s shift window. Every clock cell near
+the late sinks was already LVT, so the stage had no faster twin left. Note that the stage judges
+only the shift latest sink and the functional mean, not functional setup, and a swap on a leaf
+moves every register on it. In r29 its LVT leaf over the accumulator's gradient registers cost the
+``clk_half`` lane group 10.9 ps (:doc:`design_review`, G1).
+
+The tree step aims the bypass taps with the grade's own shift estimate leads, 4.4 ps for
+``clk_half`` and 5.1 ps for ``clk_qtr``. They are the means of the leads measured in run r32 (3.8
+and 6.5 ps) and in the base's run r29 (5.0 and 3.7 ps). In run r33, the grade as make builds it,
+the shift window stage took ``clk_half``'s latest shift sink from 352.8 to 343.8 ps and
+``clk_qtr``'s from 338.1 to 340.0 ps, inside both windows. The run record gives the SLVT share by
+unit and the leakage that it costs.
+
+Correlator changes
+~~~~~~~~~~~~~~~~~~
+
+Two RTL changes remove the two correlator groups. Each is a patch of the grade, with its reason
+from runs r08, r11 and r16:
+
+* A register stage between the lane counts and the metric splits the carry chain that added eight
+  magnitudes in one ``clk_core`` cycle, the worst path inside a unit in r08, r11 and r16. The
+  decision reaches the capture one cycle later, still before the last preamble word, so the burst
+  latency does not change.
+* A ``clk_core`` copy of the sync word, loaded on the registered phase flag, takes the divided
+  tree's late launch out of the lane counts' paths. Only the copy's input is still a ``clk_qtr`` to
+  ``clk_core`` path, a plain one-cycle crossing with no exception.
+
+Run r32 closed setup without them, with the sync word into the lane counts as its worst path. The
+grade's copy of this specification (Decision timing, Crossings) and of the interface description
+(Where requests meet) gives the changed behaviour.
+
+Drop-in
+~~~~~~~
+
+The grade keeps release 1.3's outline of 151.20 x 189.00 um, its pins in the same places on the
+same layers, and the power grid on M8 and M9 under the same bumps. The grade's sign-off runs the
+frozen check with the base's routed layout of release 1.3 as its start. It keeps the ports, pins
+and outline and holds M8, V8 and M9 as frozen layers, so the sign-off itself shows that the grade
+drops into the same place. It sets no goal on cells, because the placement is new. The spare-cell
+plan and its checks are the base's (Spare cells), and the spare report runs on the grade's placed
+layout.
+
+``make handoff-grade1125`` writes the grade's hand-off views into ``build/handoff_grade1125/`` and
+compares its LEF with release 1.3's: the outline, the pin names, and each pin's layers and shapes.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by about 6%, and SLVT adds leakage. The IR analysis takes
+8.5 mW for each 64x256 macro and 3.2 mW for each 128x64 macro, release 1.3's 8 and 3 mW scaled to
+1.125 GHz, and the static drop must stay within 2.5% a rail. Every current of the estimate in
+Power grid rises by about the same 6%, so its drop becomes about 5.3 mV (0.8%), and the grid stays
+as it is.
+Release 1.3's base draws 65.5 mW on the workload with a static drop of 1.26% (r29). The grade's run
+record gives its power at TT on the workload, with the leakage part.
+
+Hold
+~~~~
+
+The grade keeps the base's hold margins and repairs (Hold margins). SLVT and LVT cells are faster
+at FF too, so a cone that gains them loses hold margin, and hold at FF in shift is only +3.5 ps in
+release 1.3's base (r29) and +3.4 ps in ECO 1 (r30). The hold cells stay at most 900 (689 in r29),
+and the capture stage's hold delay at most 1.5 times its need at FF (1.27 times in r29).

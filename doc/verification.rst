@@ -431,8 +431,8 @@ net taken out, for the reason ``no spare cells``.
    * - names
      - every instance with the prefix is named ``spare_<NNN>_<role>``
    * - share
-     - spares are 1.0 to 3.0% of the standard cells (macros, tap, filler and decap cells aside) and
-       under 2.0% of their area
+     - spares are 2.0 to 3.0% of the standard cells (macros, tap, filler and decap cells aside),
+       where the plan's figure is about 2.6%, and under 2.0% of their area
    * - distance
      - every register, the spare flops aside, lies within 15 um of a cluster's centre
    * - capacity
@@ -446,12 +446,20 @@ Shift windows after routing
 ---------------------------
 
 A stage of the flow sets the divided trees' latest shift sinks inside their windows on the routed
-wires, by swapping clock cells to their twin in the other threshold voltage (specification, Clock
-balance in scan shift). It prints every trial and warns where no swap lands a tree inside its
-window, but it judges nothing. It stops when the extraction rules give no via resistance, and the
-step that applies the swaps stops on a cell without a twin of the same footprint. The verdict is
-the clock-tree check's on the final layout, which fails a tree whose latest sink in shift at SS lies
-outside its window.
+wires, by swapping clock cells to their twin in the next threshold voltage (specification, Clock
+balance in scan shift). The twins run from RVT to LVT, and in the 1.125 GHz grade on to SLVT. The
+stage prints every trial, and where no swap lands a tree inside its window it warns and still ends
+with status 0, so it judges nothing. It stops when the extraction rules give no via resistance, and
+the step that applies the swaps stops on a cell without a twin of the same footprint. The verdict
+is the clock-tree check's on the final layout, which fails a tree whose latest sink in shift at SS
+lies outside its window.
+
+``make shift-windows-faulty`` runs the stage on the filled layout with the cell that the
+``clk_qtr`` mux drives replaced by a hold delay cell (HB3xp67) of the same footprint and pin
+places, so that the routed wires still reach its pins and the tree ends far too late. Because the
+stage only warns, the target judges its message and not its status. It passes only when the log
+holds ``clk_qtr ends at ... ps in shift, outside its window``, and it fails when the stage ends
+with status 0 and no such message, or stops without it.
 
 ECO 1
 -----
@@ -518,7 +526,9 @@ inputs.
    * - ``eco1-patch-file``
      - the patch regenerated from the change description and the base's routed DEF equals the
        committed one
-     - none
+     - ``make eco1-patch-file-faulty``: the base's routed DEF with spare_055_nor4_1, one of the
+       patch's spares, moved 10 um along its row, which must fail with the check's verdict and a
+       difference that names that spare
    * - ``eco1-apply``
      - the netlist edit refuses any cell added, removed, moved or resized, and any moved pin whose
        old net is not the one that it is on in the base
@@ -579,6 +589,155 @@ its goals of no cell added, removed, moved or resized and exactly the patch's ne
 integration notes, Metal-only changes), and ``make signoff`` runs every own check again on ECO 1's
 layout.
 
+1.125 GHz grade
+---------------
+
+The grade's copy is ECO 1's patched copy with the grade's two correlator patches applied after it
+(specification, 1.125 GHz grade). It keeps ECO 1's patched bench and vectors, the twelve runs of
+the design description and their 40 s limit, and every RTL assertion. The capture unit's assertion
+that the correlator decides before the last preamble word (``decision_before_last_word``) covers
+the metric stage. The sync word copy adds two assertions in the correlator: the copy holds after
+every cycle without the phase flag, and after a cycle with the flag it holds the word of that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - check
+     - run by
+     - what it covers
+   * - lock, design, bench, coverage and mutants of the sign-off
+     - ``make grade1125-bench``, and lock and design in CI
+     - the patched bench on the grade's RTL, with the macro checks as the extra bench
+   * - gate simulation
+     - the grade's whole sign-off
+     - the patched bench on the grade's synthesized and final netlists
+   * - equivalence
+     - the grade's whole sign-off
+     - the final netlist against the grade's own synthesis of its copy
+   * - rtl
+     - the grade's whole sign-off
+     - the final netlist against the grade's RTL
+   * - frozen
+     - the grade's whole sign-off
+     - the ports, pins and outline of release 1.3's base layout, and M8, V8 and M9 unchanged
+   * - sdc and exceptions
+     - the grade's whole sign-off
+     - the grade's periods and port budgets, and every ``set_max_delay`` within 0.8889 ns
+   * - own checks, spare report
+     - ``make grade1125-checks``
+     - the same checks as on the base, at the grade's period
+   * - early check
+     - CI, on the grade's global placement
+     - the grade's constraints and taps before routing
+
+On the grade's copy the bench passes with a worst burst latency of 4,603 cycles and 215.1 bursts a
+million ``clk_core`` cycles, and the same two mutants survive as on the base (numbers 91 and 109).
+
+The loss counter proof reads ``ppe_capture`` and ``ppe_sched_queue`` alone. ``make
+grade1125-proof`` takes the changed files from the headers of the grade's patches and runs ECO 1's
+proof on the grade's copy when a patch changes either module's file. Otherwise it states that ECO
+1's proof holds for the grade. It fails when it cannot read the headers. The two patches change
+the correlator, the top level and the documents only, so the proof is not run again.
+
+Setup slack by relation
+-----------------------
+
+``make setup-relations`` reads the sign-off's setup report of the functional mode at SS and prints
+the worst slack of each setup relation with its span in ``clk_core`` periods, the slack that each
+would have at another ``clk_core`` period, and the zero-slack period with the relation that sets
+it (specification, 1.125 GHz grade). ``RELATION_REPORT_PERIOD`` is the period of the reports
+(941.17 ps unless you give another) and ``RELATION_PERIOD`` the other period (the grade's 888.88 ps
+unless you give another). The sign-off lists the five worst endpoints of each path group, so only
+each group's worst path is exact there, and the table gives the other relations as bounds. ``make
+setup-relations-exact`` first times the layout on the sign-off's extraction with the crossing
+check, whose paths of every clock pair make every relation exact.
+
+The table fails on a report that it cannot read whole, on a missing group of ``clk_core``,
+``clk_half`` or ``clk_qtr``, on a path of a clock pair that is no setup relation of the block, on a
+path whose launch and capture edges are not its relation's span apart, and on a zero-slack period
+that the reports cannot decide. ``make setup-relations-faulty`` runs it on the reports in
+``tests/cases/setup_relations``, which carry r29's worst slacks. The well-formed report must pass
+and each other case must fail for its stated reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - input
+     - fault
+     - failure must hold
+   * - whole_func_ss.rpt
+     - none (it passes with zero slack at 911.9 ps, from ``clk_core`` to ``clk_core``)
+     -
+   * - cut_path_func_ss.rpt
+     - the ``clk_qtr`` path stops at its capture clock pin, before its slack
+     - ``ends before its slack``
+   * - no_qtr_group_func_ss.rpt
+     - no ``clk_qtr`` group
+     - ``missing report section``
+   * - short_span_func_ss.rpt
+     - the ``clk_half`` path captured one ``clk_core`` period after its launch
+     - ``not 2 x 941.17 ps``
+   * - undecided_func_ss.rpt
+     - the ``clk_qtr`` group's worst path at +50.0 ps, so an unlisted ``clk_qtr`` to ``clk_qtr``
+       path could reach zero slack at up to 928.7 ps
+     - ``not decided by these reports``
+   * - a sign-off folder with no report
+     -
+     - ``cannot read``
+   * - no report at all
+     -
+     - ``no group report``
+
+``make flow-relations`` (``make grade1125-relations`` for the grade) prints the same table for a
+stage of the flow at the slow corner, ``3_place`` unless ``RELATION_STAGE`` names another. Before
+the tree it times ideal clocks, with the planned latencies where the layout settings give them, as
+the grade's do (``RELATION_IDEAL=1`` leaves them out), and after it the built trees. It also lists
+the twenty worst ends of the two classes that ideal clocks misread, the ``clk_qtr`` to ``clk_core``
+crossings and the writes into the sample buffer, so that you can compare placed and post-tree timing
+path by path. It is a report for the run records and judges nothing.
+
+Hand-off views
+--------------
+
+``make handoff`` checks the views that it writes. ``make handoff-grade1125`` then compares the
+grade's LEF with release 1.3's (``scripts/compare_lef.py``). The outline must be the same, every pin
+of release 1.3 must be there with no pin added, and each pin must have the same layers and the same
+shapes, to half a nanometre. ``make handoff-faulty`` gives the view check a faulty copy of the views
+and the LEF comparison a faulty copy of the LEF, and passes only when each fault is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - fault
+     - rejected by
+     - failure must hold
+   * - the slow timing model in place of the fast one
+     - view check
+     - ``as if the slow corner were loaded``
+   * - the functional constraints at SS left unresolved, still sourcing the budget helper and
+       reading the environment
+     - view check
+     - ``sources``, ``read the environment``
+   * - ``est_ready``'s setup budget at FF in shift 10 ps off its resolved value
+     - view check
+     - ``ppe_shift_ff.sdc: ... est_ready``
+   * - the outline 0.216 um wider
+     - LEF comparison
+     - ``outline ... where the reference has``
+   * - ``sched_valid`` renamed
+     - LEF comparison
+     - ``pins of the reference that are missing ... sched_valid``
+   * - ``est_ready``'s first shape 0.144 um further along its edge
+     - LEF comparison
+     - ``pin est_ready: shape``
+   * - ``smp_start``'s shapes one metal layer up
+     - LEF comparison
+     - ``pin smp_start: layers``
+
 Not run
 -------
 
@@ -595,6 +754,12 @@ ECO 1 leaves these gaps:
   a netlist. On the gate level they rest on the sign-off's equivalence of ECO 1's layout with the
   patched synthesis.
 * ``BURSTS_DONE``'s wrap is not simulated, since its logic is unchanged.
-* The regenerated patch file and the shift window stage have no faulty case of their own. The
-  stage is judged by the clock-tree check's window rule on the final layout.
 * The spare report's counter table lists the five loss counters only.
+
+The 1.125 GHz grade leaves these gaps:
+
+* The stage relation tables (``make flow-relations``) judge nothing and have no faulty case.
+* ``make grade1125-proof`` has no faulty case. No committed input shows it running the proof when a
+  patch touches the capture unit or the schedule queue.
+* The counter proof is not run on the grade's copy, because its patches touch neither file that
+  the proof reads.
