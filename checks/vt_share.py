@@ -13,6 +13,11 @@ PHYSICAL_CLASSES = (("fill", r"^FILLER"), ("tap", r"^TAPCELL"), ("decap", r"^DEC
 THRESHOLDS = (("SLVT", "_SL"), ("LVT", "_L"), ("RVT", "_R"), ("SRAM", "_SRAM"))
 
 
+# Cells that the flow adds, by name prefix
+UNIT_PREFIXES = (("clkbuf", "clock trees"), ("clk_", "clock trees"), ("sram_clock", "clock trees"),
+                 ("hold", "hold cells"), ("spare_", "spares"))
+
+
 class Unreadable(Exception):
     pass
 
@@ -56,6 +61,19 @@ def read_def(path):
     return rows, components
 
 
+def unit_of(name):
+    """Unit of an instance: its first level of hierarchy, or the kind of cell the flow added."""
+    first = re.split(r"\\?/", name)[0]
+    if first.endswith("_clock_buffer"):
+        return "clock trees"
+    if first.startswith("u_"):
+        return first
+    for prefix, unit in UNIT_PREFIXES:
+        if first.startswith(prefix):
+            return unit
+    return "top and repair"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -86,11 +104,12 @@ def main():
 
     # Sort the instances
     cells_by_threshold = collections.Counter()
+    units = collections.defaultdict(collections.Counter)
     physical = collections.Counter()
     macros = collections.Counter()
     used_area = 0.0
     unknown = set()
-    for _, master in components:
+    for name, master in components:
         if master not in sizes:
             unknown.add(master)
             continue
@@ -110,6 +129,7 @@ def main():
             unknown.add(master)
             continue
         cells_by_threshold[threshold] += 1
+        units[unit_of(name)][threshold] += 1
         used_area += width * height
     if unknown:
         print(f"FAIL: {len(unknown)} masters have no size or no threshold: {', '.join(sorted(unknown)[:10])}")
@@ -124,6 +144,12 @@ def main():
     for threshold, _ in THRESHOLDS:
         count = cells_by_threshold[threshold]
         print(f"  {threshold:5s} {count:7d}  {100.0 * count / cells:5.1f}%")
+    print("Share by unit:")
+    print(f"  {'unit':22s} {'cells':>7s} {'LVT':>7s} {'SLVT':>6s} {'SLVT %':>7s}")
+    for unit in sorted(units):
+        counts = units[unit]
+        total = sum(counts.values())
+        print(f"  {unit:22s} {total:7d} {counts['LVT']:7d} {counts['SLVT']:6d} {100.0 * counts['SLVT'] / total:7.2f}")
     print("Left out of the count: " + ", ".join(f"{kind} {physical[kind]}" for kind, _ in PHYSICAL_CLASSES))
     print("Macros: " + ", ".join(f"{count} {master}" for master, count in sorted(macros.items())))
     utilization = used_area / core_area

@@ -68,7 +68,7 @@ set class_file [open $::env(REPORTS_DIR)/${stage}_classes$::env(RELATION_SUFFIX)
 set classes [list clk_qtr_to_clk_core [list -from [get_clocks clk_qtr] -to [get_clocks clk_core]] \
     sample_buffer_writes [list -to [get_pins -of_objects [get_cells u_sample_buffer/*/u_macro] -filter "direction == input"]]]
 foreach {class selection} $classes {
-    foreach path_end [find_timing_paths {*}$selection -path_delay max -sort_by_slack -group_path_count 20 \
+    foreach path_end [find_timing_paths {*}$selection -path_delay max -sort_by_slack -group_path_count 200 \
             -endpoint_path_count 1] {
         set line [format "%-22s %9.1f  %s -> %s" $class [get_property $path_end slack] \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
