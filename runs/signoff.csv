@@ -29,3 +29,18 @@ ppe-eco1,setup_slack_ns,0.029294
 ppe-eco1,synth_cells,51667
 ppe-eco1,timed_endpoints,32154
 ppe-eco1,wire_length_um,451804
+ppe-grade1125,bench_latency_cycles,4603
+ppe-grade1125,bench_throughput_bursts_per_mcycle,215.1
+ppe-grade1125,cell_area_um2,8756.21
+ppe-grade1125,core_area_um2,26967.2
+ppe-grade1125,die_area_um2,28576.8
+ppe-grade1125,excepted_endpoints,324
+ppe-grade1125,exceptions,29
+ppe-grade1125,hold_slack_ns,0.003287
+ppe-grade1125,max_delays_ns,0.88888
+ppe-grade1125,period_ns,0.88888
+ppe-grade1125,power_mw,70.0111
+ppe-grade1125,setup_slack_ns,0.03037
+ppe-grade1125,synth_cells,51896
+ppe-grade1125,timed_endpoints,33206
+ppe-grade1125,wire_length_um,442368
