@@ -349,6 +349,29 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,579 routed (1,521 spares)
      - 8,625.6
+   * - :doc:`r32_grade_synthesis`
+     - working tree after 1d57bf8
+     - 1
+     - 1.125 GHz grade, ECO 1's copy at 888.88 ps with the base's flow; GDS, sign-off's timing
+       checks only (PASS); clk_half shift window missed
+     - +28.5 / +67.6 / +114.1 / +560.2
+     - 0
+     - +16.4 SS, +4.7 FF; shift +14.5 SS, +6.9 FF
+     - none
+     - not run
+     - 59,323 routed
+     - not recorded
+   * - :doc:`r33_grade`
+     - 5471584, with the patches of 5d804d6 (equal netlist)
+     - 1
+     - 1.125 GHz grade to GDS, whole sign-off (PASS with --record), own checks and spare report
+     - +30.4 / +147.0 / +172.1 / +521.6
+     - 0
+     - +14.1 SS, +3.3 FF; shift +10.2 SS, +3.7 FF
+     - none
+     - 0
+     - 58,917 routed (1,502 spares)
+     - 8,756.2
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
