@@ -17,9 +17,11 @@ HANDOFF_INPUTS = $(addprefix $(HANDOFF_LAYOUT).,odb def v gds) $(HANDOFF_SIGNOFF
 HANDOFF_VIEWS := ppe.gds ppe.lef ppe.v $(foreach corner,$(HANDOFF_CORNERS),ppe_$(corner).lib ppe_$(corner).spef) \
     $(foreach scene,$(HANDOFF_SCENES),ppe_$(scene).sdc)
 
-# Each session runs through the flow's run target, which gives the script the platform's library
-# lists for the slow and the fast corner.
-HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# Each session runs through the flow's run target, which gives the script the library lists for the
+# slow and the fast corner from the layout's own settings. A layout with SLVT cells needs settings
+# that list the SLVT views, or its sessions read those cells without timing.
+HANDOFF_CONFIG ?= $(CURDIR)/flow/config.mk
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(HANDOFF_CONFIG) \
     WORK_HOME=$(HANDOFF_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-faulty
