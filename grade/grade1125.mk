@@ -150,7 +150,8 @@ handoff-grade1125:
 	@test -s $(GRADE1125_REFERENCE_LEF) || \
 	    { echo "FAIL: no LEF of release 1.3 at $(GRADE1125_REFERENCE_LEF); make handoff writes it"; exit 1; }
 	$(GRADE1125_ENVIRONMENT) $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(GRADE1125_HANDOFF_DIR) \
-	    HANDOFF_LAYOUT=$(GRADE1125_RESULTS)/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/grade1125
+	    HANDOFF_LAYOUT=$(GRADE1125_RESULTS)/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/grade1125 \
+	    HANDOFF_CONFIG=$(CURDIR)/flow/config_grade1125.mk
 	python3 scripts/compare_lef.py --reference $(GRADE1125_REFERENCE_LEF) --lef $(GRADE1125_HANDOFF_DIR)/ppe.lef
 
 # Setup slack by setup relation of a stage of the grade's layout
