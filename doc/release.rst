@@ -1,9 +1,178 @@
 Releases
 ========
 
-Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz. The
-integration notes (:doc:`integration`) tell you how to place, connect, time, test and power it,
-with the figures of the latest release.
+Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz, and from
+release 1.4 also as a second speed grade at 1.125 GHz. The integration notes (:doc:`integration`)
+tell you how to place, connect, time, test and power it, with the figures of the latest release.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a second speed grade of ``ppe`` for line cards whose clock generator runs at
+1.125 GHz (``clk_core`` 888.88 ps). The grade is a mask set of its own: ECO 1's RTL with two
+changes in the correlator, synthesised at the grade's period and laid out again, as a drop-in for
+release 1.3's block with the same outline, pins, power grid and port budgets. It has its own sign-off
+configuration, ``signoff/ppe_grade1125.toml``, with locked limits of its own. Release 1.3's base
+and ECO 1 stay as they are, and ECO 1's layout still ships at 1.0625 GHz. The grade's figures come
+from run r33 (the run records *r32* and *r33*).
+
+The grade is built from ECO 1's patched copy with the patches of ``grade/series`` (specification,
+1.125 GHz grade). A register stage splits the correlator's metric, and a ``clk_core`` copy of the
+sync word takes the divided tree's late launch out of the lane counts' paths. Synthesis at the
+grade's period closed setup on its own, with no SLVT on any data path (r32). The grade's layout
+settings time placement against the trees' planned latencies, aim the bypass taps with the grade's
+own shift estimate leads (4.4 ps for ``clk_half`` and 5.1 ps for ``clk_qtr``), and let the shift
+window stage after routing take a clock cell to SLVT. The grade's sign-off runs the frozen check
+with the base's routed layout as its start, keeping the ports, pins and outline and holding M8, V8
+and M9 unchanged.
+
+Other changes since release 1.3:
+
+* The specification takes about 2.6% of the cells as the spare-cell plan's figure, since the reach
+  and capacity rules need 78 clusters on this floorplan, and the spare share has left
+  ``signoff/pending``.
+* The patch-file check and the shift window stage have faulty cases (``make
+  eco1-patch-file-faulty``, ``make shift-windows-faulty``), both seen failing on run r29's layout.
+* ``make setup-relations`` gives the worst setup slack of each setup relation, its span in
+  ``clk_core`` periods and the zero-slack period from the sign-off's reports, and it has faulty
+  reports of its own.
+* The own clock-tree and crossing checks take a ``clk_core`` period under 500 ps for nanoseconds,
+  where they took any period under 900 ps, which stopped them on the grade's 888.88 ps.
+* The scan stitch no longer ends a chain on a synchronizer's first stage when two first stages
+  close its order. The grade's netlist stopped global placement there, and the base's chains are
+  as before.
+* ``make handoff-grade1125`` compares the grade's LEF with release 1.3's (the outline, pin names,
+  and each pin's layers and shapes), and ``make handoff-faulty`` shows the comparison failing on a
+  LEF with moved pins.
+* The hand-off sessions read the library lists of the layout's own settings, so that the grade's
+  SLVT cells are timed in its views. With the base's lists the grade's ``clk_qtr`` tree, whose root
+  buffer is SLVT, had no arrival, and the target stopped.
+* The functional period and the ``set_max_delay`` bounds of both modes come from one setting,
+  941.17 ps unless the grade's targets give 888.88 ps. The base rebuilt with it gives run r29's
+  routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 base (r29)
+     - 1.4 grade (r33)
+   * - ``clk_core`` period
+     - 941.17 ps
+     - 888.88 ps
+   * - zero-slack period, from the worst relation
+     - 911.9 ps (clk_core to clk_core)
+     - 858.5 ps (clk_core to clk_core)
+   * - setup at SS, function
+     - +29.3 ps
+     - +30.4 ps
+   * - hold at SS / FF, function
+     - +17.6 / +4.2 ps
+     - +14.1 / +3.3 ps
+   * - hold at SS / FF, shift
+     - +13.9 / +3.5 ps
+     - +10.2 / +3.7 ps
+   * - shift latest sink, clk_half / clk_qtr
+     - 344.7 / 341.7 ps
+     - 343.8 / 340.1 ps
+   * - hold cells
+     - 689
+     - 788
+   * - capture stage hold delay against its need at FF
+     - 1.27
+     - 1.38
+   * - cells (spares), cell area
+     - 58,579 (1,521), 8,625.6 um2
+     - 58,917 (1,502), 8,756.2 um2
+   * - threshold voltage
+     - no SLVT, LVT 26.8%
+     - 3 SLVT cells, LVT 27.9%
+   * - power at TT on the workload, leakage
+     - 65.5 mW, 0.92 mW
+     - 70.0 mW, 0.93 mW
+   * - static IR drop
+     - 1.26%
+     - 1.33%
+   * - worst burst latency, throughput
+     - 4,604 cycles, 215.1 bursts a million cycles
+     - 4,603 cycles, 215.1 bursts a million cycles
+
+Power and IR drop are estimates, because the macros' share rests on their typical-only models.
+
+What changes for you: a chip that runs ``clk_core`` at 1.125 GHz places the grade where it would
+place release 1.3's block, with the same neighbour budgets, and times it with the grade's own views.
+Inside the block each port path has 52.3 ps less, and the reset and ``pclk`` bounds are 888.88 ps.
+A write of the sync word reaches the correlator one ``clk_qtr`` cycle after the register changes,
+still before the access completes. The scan chains are those of the grade's netlist, with 497 or
+498 flops in chains 0 to 14 (integration notes, The 1.125 GHz grade).
+
+``make handoff-grade1125`` writes the grade's views into ``build/handoff_grade1125/`` from the
+grade's routed database and its sign-off's extraction, and then compares its LEF with release 1.3's
+in ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - view
+     - corners
+     - modes
+   * - GDS (``ppe.gds``) and abstract LEF (``ppe.lef``)
+     - none
+     - none
+   * - Liberty (``ppe_ss.lib``, ``ppe_ff.lib``), timed to ``clk_core`` at 888.88 ps and ``pclk``
+     - SS and FF, each written alone
+     - function
+   * - netlist (``ppe.v``)
+     - none
+     - both
+   * - SPEF (``ppe_ss.spef``, ``ppe_ff.spef``), the grade's sign-off extraction
+     - SS and FF
+     - none
+   * - constraints (``ppe_func_ss.sdc``, ``ppe_func_ff.sdc``, ``ppe_shift_ss.sdc``,
+       ``ppe_shift_ff.sdc``), with the grade's period and port budgets resolved to numbers
+     - SS and FF
+     - function and scan shift
+
+What was run:
+
+* Run r32, the grade's first trial: ECO 1's copy without the grade's patches, synthesised at
+  888.88 ps and laid out with the base's flow. Its sign-off ran the slack, clocks and sdc checks
+  (PASS), and its ``clk_half`` shift window was missed.
+* Run r33, the grade as make builds it: the whole sign-off with ``--record`` (SIGNOFF PASS, 29
+  checks), every own check (clock trees with the shift windows, crossings, Vt share, divider
+  alignment on the RTL and the netlist, four-state reset, resets from random starts, a record
+  through a core reset, scan shift), the spare report, the hold breakdowns and the setup relations
+  at each stage.
+
+What was not run:
+
+* The counter proof was not run on the grade's copy, because the grade's patches touch neither the
+  capture unit nor the schedule queue. ``make grade1125-proof`` reads the patches and says so.
+* The grade's views have not been read into a chip's timing, and nothing at the top has been timed
+  at 1.125 GHz.
+* The rest is as for 1.0 below: no ATPG, no silicon, and SRAM models with a typical corner only.
+
+Weaknesses of the grade:
+
+* The shift window stage warns and exits with success when it cannot bring a tree into its window,
+  so only the own clock-tree check on the final layout fails on a missed window.
+* The tree step's estimate of the latest shift sink runs ahead of the routed extraction by an
+  amount that varies from layout to layout: 5.0 and 3.7 ps (``clk_half``, ``clk_qtr``) in r29, 3.8
+  and 6.5 ps in r32, and 2.8 and 9.1 ps in r33 (its tree step's log against the shift window
+  stage's first reading). The grade's layout therefore needed one SLVT clock cell on each divided
+  tree to land in the windows of 3 and 5 ps.
+* The repair after routing may take a cell to SLVT on a path under its setup target, as it did
+  with one full adder of the correlator in r33.
+* The setup relation tables of a stage (``make grade1125-relations``) only print, and judge
+  nothing.
+* ``make grade1125-proof`` has no faulty case of its own.
+* A sync word copy that loads in every cycle is caught only by the correlator's assertions, not at
+  the ports.
+* The grade's zero-slack period rests on the flow's and the sign-off's reports of one layout.
+
+The other weaknesses of release 1.3 stand in the README, apart from the spare share, which is no
+longer a miss. The shift window stage and the patch file now have faulty cases.
 
 Release 1.3
 -----------
@@ -75,7 +244,8 @@ nets rerouted.
      - 65.5 mW, 1.26%
 
 The spares are 2.60% of the cells where the plan estimated about 1.5%, because the distance and
-capacity rules need 78 clusters on this floorplan. This miss is listed in ``signoff/pending``.
+capacity rules need 78 clusters on this floorplan. This was listed in ``signoff/pending`` as a miss
+until release 1.4, which takes about 2.6% as the plan's figure.
 Timing of the loss counters after ECO 1 is in run r30's record (worst setup at SS +50.3 ps, on
 WORDS_LOST). A bench run cannot show WORDS_LOST's step of 2 at 0xFFFE, because an age-out and a
 refused word never meet in one cycle; the formal proof covers it with the increment cut free.

@@ -172,6 +172,11 @@ one SLVT clock cell:
      clkbuf_0__05237_ BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL
      latest sink 340.0 ps
 
+The tree step's estimates ran ahead of the routed extraction by 2.8 ps on ``clk_half`` (355.6
+against 352.8 ps) and 9.1 ps on ``clk_qtr`` (347.2 against 338.1 ps), where the grade's leads are
+4.4 and 5.1 ps, so the leads vary by several ps from one layout to the next, and the SLVT step
+closed what the taps missed.
+
 The repair after routing took one full adder of the correlator (``u_correlator/_36804_``) to SLVT
 by its own threshold-voltage step, on a path under its setup target. No other data cell is SLVT. The
 three SLVT cells add about 0.08 uW of leakage at TT over their LVT twins (the kit's Liberty, averaged
@@ -278,6 +283,10 @@ governing scene, which is shift at SS for 172 of them).
    * - static IR drop
      - 1.26%
      - 1.33%
+
+The worst burst takes 4,603 cycles at 888.88 ps, one less than at 941.17 ps (r29 and r30). ECO 1's
+copy without the grade's patches gives 4,603 cycles at 888.88 ps too, so the cycle comes from the
+bench's clocks at the new period and not from the patches.
 
 Power and IR drop are estimates, since the macros' share rests on their typical-only models: the
 macros account for 60.4 of r33's 70.0 mW (56.9 of r29's 65.5 mW).
