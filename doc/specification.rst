@@ -1470,10 +1470,12 @@ Threshold voltages
 
 Synthesis maps the grade to RVT and LVT cells, as it does the base, which has no SLVT and 26.8% LVT
 (r29). At most 28% of the standard cells may be SLVT, which the own Vt check measures. The grade's
-make targets keep SLVT out of every repair and of the clock-tree step. Only the shift window stage
-after routing may take a clock cell one step past LVT, to SLVT, and the layout loads the SLVT views
-for it. SLVT would go on a data path only on a cone that still fails after synthesis, and none
-does, so the grade's data paths carry none.
+make targets keep SLVT out of placement, the clock-tree step and their repairs, and the layout
+loads the SLVT views for two steps after routing. The shift window stage may take a clock cell one
+step past LVT, to SLVT. The repair after routing may take a cell on a path under its setup target to
+SLVT by its own threshold-voltage step, the plan's way for a cone that still fails. No cone failed
+after synthesis at the grade's period, and in r33 that repair took a single full adder of the
+correlator to SLVT.
 
 The SLVT step is there because run r32 missed ``clk_half``'s shift window. Every clock cell near
 the late sinks was already LVT, so the stage had no faster twin left. Note that the stage judges
