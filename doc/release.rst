@@ -144,6 +144,11 @@ What was run:
   alignment on the RTL and the netlist, four-state reset, resets from random starts, a record
   through a core reset, scan shift), the spare report, the hold breakdowns and the setup relations
   at each stage.
+* Run r34, the release run: ``make signoff`` in a clean checkout of commit dc0289a, 90 minutes
+  without a stop, which rebuilt the base, ECO 1 and the grade with routed DEFs equal to r29's, r30's
+  and r33's, and gave SIGNOFF PASS for all three with every own check passing on each layout. Each
+  configuration then passed with ``--release``, and ``make handoff``, ``make handoff-grade1125`` (with
+  the LEF comparison) and ``make handoff-faulty`` passed.
 
 What was not run:
 

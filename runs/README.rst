@@ -372,6 +372,18 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,917 routed (1,502 spares)
      - 8,756.2
+   * - :doc:`r34_release`
+     - dc0289a, clean checkout
+     - 1
+     - base, ECO 1 and the grade to GDS, whole sign-offs and release runs (PASS); DEFs equal to
+       r29, r30 and r33
+     - grade: +30.4 / +147.0 / +172.1 / +521.6
+     - 0
+     - grade +14.1 SS, +3.3 FF; shift +10.2 SS, +3.7 FF
+     - none
+     - 0
+     - 58,917 routed (1,502 spares)
+     - 8,756.2
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

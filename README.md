@@ -4,52 +4,58 @@ Marigold-PPE is the burst preamble processor of a 50G-class coherent PON line te
 receiver. For every dual-polarization QPSK burst it finds the sync word, replays the preamble four
 times through an interpolator, a phase rotator and a Jones multiplier, and takes a Newton step on
 timing, frequency, phase and the 2x2 Jones matrix after each pass. The estimate leaves on a 160-bit
-valid/ready port. The block is one flat level, `ppe`, in ASAP7 at 1.0625 GHz, with seven SRAM
-macros. Release 1.3 is two layouts: a base with 78 clusters of spare cells (run
-[r29](runs/r29_base.rst), commit 090cdfa), and ECO 1 made on that base's routed layout in the metal
-and via masks alone (run [r30](runs/r30_eco1.rst), commit f0178ff). ECO 1's layout ships: its five
-loss counters saturate at 0xFFFF and its ID reads 0x50504502. Both are signed off with SIGNOFF
-PASS in both modes at SS and FF and pass every project check; the base's spares are 2.60% of its
-cells against the plan's estimate of 1.5%, which [signoff/pending](signoff/pending) lists (see
-"Status" and the [release note](doc/release.rst)). A clean checkout rebuilt both layouts byte for
-byte and signed them off again, with `--release` too, in run [r31](runs/r31_release.rst).
+valid/ready port. The block is one flat level, `ppe`, in ASAP7 with seven SRAM macros.
 
-![Routed layout of ppe (run r29): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r29_final.png)
+Release 1.4 is three layouts. Release 1.3's two stay as they were at 1.0625 GHz: a base with 78
+clusters of spare cells (run [r29](runs/r29_base.rst)), and ECO 1 made on it in the metal and via
+masks alone (run [r30](runs/r30_eco1.rst)), whose five loss counters saturate and whose ID reads
+0x50504502. The new one is a second speed grade at 1.125 GHz (run [r33](runs/r33_grade.rst)): a
+mask set of its own that carries ECO 1's function with two correlator changes, laid out again from
+synthesis as a drop-in with the same outline, pins, power grid and port budgets. All three are
+signed off with SIGNOFF PASS in both modes at SS and FF and pass every project check. A clean
+checkout rebuilt the three byte for byte and signed them off again, with `--release` too, in run
+[r34](runs/r34_release.rst).
+
+![Routed layout of the 1.125 GHz grade (run r33): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r33_final.png)
 
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's own checks on the routed layouts of
-run [r29](runs/r29_base.rst) (base, commit 090cdfa) and run [r30](runs/r30_eco1.rst) (ECO 1,
-commit f0178ff), unless another run is named.
+run [r29](runs/r29_base.rst) (base, commit 090cdfa), run [r30](runs/r30_eco1.rst) (ECO 1, commit
+f0178ff) and run [r33](runs/r33_grade.rst) (1.125 GHz grade, commit 5471584 with the patches of
+5d804d6), unless another run is named. The grade keeps every target of release 1.3 but setup, whose
+margin at SS is +10 ps at 888.88 ps.
 
-| target | limit | base (r29) | ECO 1 (r30) | result |
-|---|---|---|---|---|
-| setup at SS with 5% OCV, function | at least +25 ps | +29.3 ps (clk_core) | +29.3 ps; the loss counters at +50.3 ps or more | met |
-| setup at SS, scan shift | no negative slack | +593.5 ps | +589.3 ps | met |
-| hold at SS / FF, function | positive | +17.6 / +4.2 ps | +17.8 / +4.1 ps | met |
-| hold at SS / FF, scan shift | positive | +13.9 / +3.5 ps | +16.1 / +3.4 ps | met |
-| hold cells | at most 900 | 689 (748 in 1.2) | 689 | met |
-| hold delay on the capture stage against its need at FF | at most 1.5 times | 13.58 ns against 10.65 ns, 1.27 | the same cells | met |
-| clk_core insertion at SS | at most 350 ps, mean at least 310 | 341.8 ps at most, mean 327.0 | clock nets not touched; own check passes | met |
-| clk_half insertion at SS | at most 420 ps, mean at least 380 | 388.4 ps at most, mean 382.0 | as the base | met |
-| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.0 ps at most, mean 383.5 | as the base | met |
-| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 282.7 to 344.7 ps (62.0), 35.3 ps at FF | as the base | met |
-| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.7 and 341.7 ps | as the base | met |
-| skew within each clock, every corner and mode | at most 80 ps | clk_core 59.1, clk_half 54.7, clk_qtr 42.1 ps at SS | as the base | met |
-| SLVT share of cells | at most 28% | 0% (LVT 26.8%) | 0% | met |
-| static IR drop per rail, fed at the bumps | 2.5% | 1.26%, estimate | 1.26%, estimate | met |
-| a spare cluster near every register | about 15 um | 13.98 um at most | | met |
-| spares for two 16-bit compares near every register | 8 NAND4, 8 NOR4, 2 AND2, 2 inverters within 30 um | at least 8, 8, 4 and 8 | | met |
-| spares' share of cells / of cell area | about 1.5% / under 2% | 2.60% / 1.94% | | cells missed, area met |
-| ECO 1 in metal only | no cell added, removed, moved or resized; rerouted nets equal the patch's | | 0, 0, 0, 0; 146 of 146; masks V1 to M7 changed, M1 and M8 to M9 not | met |
-| ECO 1's function | the five loss counters saturate, the clear wins, ID 0x50504502 | | equivalence with the patched RTL's synthesis; bench; proof of all five counters | met |
-| burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 cycles | 4,604 | met |
-| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | 215.1 | met |
-| standard cells without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 58,579 routed, 1,521 spares and 689 hold cells (8,625.6 um2) | the same | |
-| outline | at most 28,577 um2 | die 151.20 x 189.00 um, core 146.88 x 183.60 um | the same | met |
-| DRC, LVS, routing | clean | clean | clean | met |
-| power on the workload (TT) | | 65.5 mW, estimate | 65.5 mW | |
-| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 (29 and 17 by the main bench alone) | 98.5%, 97.9%; 30 of 30, 18 of 20 | met |
+| target | limit | base (r29) | ECO 1 (r30) | grade (r33) | result |
+|---|---|---|---|---|---|
+| setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +29.3 ps (clk_core) | +29.3 ps; the loss counters at +50.3 ps or more | +30.4 ps (clk_core) | met |
+| clk_core period at which the worst path at SS would have zero slack | | 911.9 ps (clk_core to clk_core) | 911.9 ps | 858.5 ps (clk_core to clk_core) | |
+| setup at SS, scan shift | no negative slack | +593.5 ps | +589.3 ps | +521.6 ps | met |
+| hold at SS / FF, function | positive | +17.6 / +4.2 ps | +17.8 / +4.1 ps | +14.1 / +3.3 ps | met |
+| hold at SS / FF, scan shift | positive | +13.9 / +3.5 ps | +16.1 / +3.4 ps | +10.2 / +3.7 ps | met |
+| hold cells | at most 900 | 689 | 689 | 788 | met |
+| hold delay on the capture stage against its need at FF | at most 1.5 times | 13.58 ns against 10.65 ns, 1.27 | the same cells | 16.15 ns against 11.69 ns, 1.38 | met |
+| clk_core insertion at SS | at most 350 ps, mean at least 310 | 341.8 ps at most, mean 327.0 | clock nets not touched; own check passes | 344.7 ps at most, mean 330.4 | met |
+| clk_half insertion at SS | at most 420 ps, mean at least 380 | 388.4 ps at most, mean 382.0 | as the base | 401.0 ps at most, mean 384.5 | met |
+| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.0 ps at most, mean 383.5 | as the base | 388.3 ps at most, mean 382.3 | met |
+| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 282.7 to 344.7 ps (62.0), 35.3 ps at FF | as the base | 278.2 to 344.7 ps (66.5), 42.1 ps at FF | met |
+| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.7 and 341.7 ps | as the base | 343.8 and 340.1 ps | met |
+| skew within each clock, every corner and mode | at most 80 ps | clk_core 59.1, clk_half 54.7, clk_qtr 42.1 ps at SS | as the base | 66.5, 41.5 and 44.7 ps at SS | met |
+| SLVT share of cells | at most 28% | 0% (LVT 26.8%) | 0% | 3 cells, two clock buffers and a full adder (LVT 27.9%) | met |
+| static IR drop per rail, fed at the bumps | 2.5% | 1.26%, estimate | 1.26%, estimate | 1.33%, estimate, with the macros at 8.5 and 3.2 mW | met |
+| a spare cluster near every register | about 15 um | 13.98 um at most | | 13.92 um at most (77 clusters) | met |
+| spares for two 16-bit compares near every register | 8 NAND4, 8 NOR4, 2 AND2, 2 inverters within 30 um | at least 8, 8, 4 and 8 | | at least 8, 8, 4 and 8 | met |
+| spares' share of cells / of cell area | about 2.6% / under 2% | 2.60% / 1.94% | | 2.55% / 1.89% | met |
+| ECO 1 in metal only | no cell added, removed, moved or resized; rerouted nets equal the patch's | | 0, 0, 0, 0; 146 of 146; masks V1 to M7 changed, M1 and M8 to M9 not | | met |
+| drop-in of the grade | ports, pins and outline of the base's layout; M8, V8 and M9 unchanged; LEF outline, pins and layers of release 1.3 | | | frozen check passes; LEF comparison passes | met |
+| function | ECO 1: the five loss counters saturate, the clear wins, ID 0x50504502 | | equivalence with the patched RTL's synthesis; bench; proof of all five counters | ECO 1's bench and the grade's patches; equivalence with the grade's synthesis; the proof holds, since the patches touch neither counter file | met |
+| burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 cycles | 4,604 | 4,603 | met |
+| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | 215.1 | 215.1 | met |
+| standard cells without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 58,579 routed, 1,521 spares and 689 hold cells (8,625.6 um2) | the same | 58,917 routed, 1,502 spares and 788 hold cells (8,756.2 um2) | |
+| outline | at most 28,577 um2 | die 151.20 x 189.00 um, core 146.88 x 183.60 um | the same | the same | met |
+| DRC, LVS, routing | clean | clean | clean | clean | met |
+| power on the workload (TT), leakage | | 65.5 mW, 0.92 mW, estimate | 65.5 mW | 70.0 mW, 0.93 mW, estimate | |
+| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 (29 and 17 by the main bench alone) | 98.5%, 97.9%; 30 of 30, 18 of 20 | 98.5%, 97.9%; 96.7% and 85.0% by the main bench alone | met |
 
 Figures that rest on the SRAM models, which have a typical-only Liberty derated by 10%, are
 estimates. `ppe` is one flat level, so the sign-off's flat timing across a hierarchy has nothing to
@@ -57,56 +63,70 @@ judge.
 
 ## Status
 
-Closed: both sign-offs pass every check of the command in both modes at SS and FF, and the
-project's own checks pass on both layouts (clock trees with the shift windows, crossings, Vt share,
-divider alignment, four-state reset, resets from random starts, a record through a core reset, scan
-shift), with the spare report and the counter proof. The base's RTL is release 1.2's; ECO 1's RTL
-and test changes live in `eco/eco1.patch`, which make applies to a copy in `build/eco1/source`.
+Closed: the three sign-offs pass every check of the command in both modes at SS and FF, and the
+project's own checks pass on the three layouts (clock trees with the shift windows, crossings, Vt
+share, divider alignment, four-state reset, resets from random starts, a record through a core
+reset, scan shift), with the spare report on the base and on the grade, and the counter proof. The
+base's RTL is release 1.2's. ECO 1's RTL and test changes live in `eco/eco1.patch`, and the grade's
+two correlator changes in the patches that `grade/series` lists, which make applies after ECO 1's
+to a copy in `build/grade1125/source`. `signoff/pending` lists nothing.
 
-Changed since release 1.2 (commit bbb8cdc, figures of run r22):
+Changed since release 1.3 (commits 090cdfa and f0178ff, figures of runs r29 and r30):
 
-- Spare cells: 78 clusters of 19 or 20 tied cells, placed after the first global placement on a
-  20 um grid, 16 um over control logic, with clusters added where a register was farther than
-  14.5 um from one or had fewer than four within 29 um (specification, Spare cells). The gates are
-  LVT, and the four-input gates NAND4xp75 and NOR4xp75, because NOR4xp25 spares were 200 ps too
-  slow for ECO 1 ([r24](runs/r24_first_spares.rst)).
-- The shift windows of the divided trees are set again after routing, on an extraction equal to
-  the sign-off's, by threshold-voltage swaps of clock cells, since the tree step's estimate varies
-  by 2 ps against windows of 3 and 5 ps ([r25](runs/r25_spare_lvt.rst) to
-  [r28](runs/r28_shift_windows.rst)).
-- The scan check of CI, the chain tracer and the clock-tree check set aside the spare flops whose
-  clock, D, SI and SE are tied, and still fail on any other unchained or unclocked flop.
-- ECO 1 (integration notes, Counters and ID in release 1.3; [r30](runs/r30_eco1.rst)): the patch,
-  its copy and synthesis, 36 spares, 146 nets routed with the rest held, and its sign-off
-  configuration `signoff/ppe_eco1.toml`.
-- The interface no longer says that an age-out and a refused word can meet in one cycle: the
-  counter proof shows WORDS_LOST gains at most 1 a cycle.
+- The 1.125 GHz grade (specification, 1.125 GHz grade): clk_core 888.88 ps from one setting of
+  the constraints, `PPE_CORE_PERIOD`, which also sets the `set_max_delay` bounds of both modes; its
+  own design description, mode settings, build folder `build/grade1125`, sign-off configuration
+  `signoff/ppe_grade1125.toml` and hand-off target `make handoff-grade1125`.
+- Closure, in the plan's order ([r32](runs/r32_grade_synthesis.rst), [r33](runs/r33_grade.rst)).
+  Synthesis at the grade's period closed setup on its own (+28.5 ps, with no SLVT on any data path,
+  where the plan's budget expected -32.2 ps on clk_half). The grade's patches then add a register
+  stage between the correlator's lane counts and its metric and a clk_core copy of the sync word
+  (design review G3), and placement is timed against the trees' planned latencies (G2). The
+  worst setup slack by setup relation is recorded before and after each step, with the traced
+  cause of clk_half's loss from r22 to r29 (G1).
+- The grade's shift windows: the tree step's estimate leads vary by several ps from one layout to
+  the next (2.8 to 9.1 ps in r33), so the grade's shift window stage may take a clock cell one
+  step past LVT. r33 has one SLVT clock buffer on each divided tree.
+- Release 1.3's review: the plan's spare share is about 2.6% of the cells (it had counted 42
+  clusters), the patch-file check and the shift window stage have faulty cases, and this README's
+  rebuilds of older releases copy in every locked limits file.
+- `make setup-relations` gives each setup relation's worst slack and the zero-slack period from
+  the sign-off's reports; `make grade1125-relations` the same of a flow stage.
+- The own checks' time-unit guard no longer takes 888.88 ps for ns, the scan stitch no longer
+  ends a chain on a synchronizer's first stage when two first stages close its order, and the Vt
+  check gives the share by unit. The base and ECO 1 rebuild byte for byte with these changes.
 
-Release 1.2 is rebuilt by `make signoff` in a clean checkout of commit bbb8cdc, as run
-[r23](runs/r23_release.rst) did; release 1.1 from commit 072f90b ([r17](runs/r17_release.rst)) and
-1.0 from 342bd29, with the present `signoff/ppe.limits.toml` copied in. None of these rebuilds was
-run for release 1.3.
+Release 1.3 is rebuilt by `make signoff` in a clean checkout of commit 4582211, as run
+[r31](runs/r31_release.rst) did; release 1.2 from commit bbb8cdc ([r23](runs/r23_release.rst)),
+1.1 from 072f90b ([r17](runs/r17_release.rst)) and 1.0 from 342bd29. Before you run one, copy in
+every locked limits file of the present project (`signoff/ppe.limits.toml` and
+`signoff/ppe_grade1125.limits.toml`), since the sign-off's lock check fails while any locked file
+is missing. None of these rebuilds was run for release 1.4.
 
-Open, and listed as misses or weaknesses:
+Open, and listed as weaknesses:
 
-- The spares are 2.60% of the cells against the plan's about 1.5% (signoff/pending). On this
-  floorplan the 15 um distance alone needs about 55 clusters, and eight NAND4 and eight NOR4 within
-  30 um of every register need 78; three other mixes were tried (run records r24 and r27, and the
-  specification).
+- The shift window stage only warns when no swap lands a tree inside its window, and the flow
+  goes on; the own clock-tree check on the final layout is what fails.
+- The repair after routing sets no cell list of its own, so on the grade it may take a cell on a
+  failing path to SLVT (one full adder in r33).
 - WORDS_LOST's step of 2 at 0xFFFE cannot be shown by the bench: an age-out frees its entry for
   the word of the same cycle, so a refusal and an age-out never meet. The proof covers the step
   with the increment cut free, on the two counter modules with free inputs (LMAX 2,048).
   DROP_OVERRUN, DROP_SHORT and DROP_NO_SYNC reach 0xFFFF only in the proof; BURSTS_DONE's wrap is
   not simulated.
-- The five detects needed 20 NOR4 near the counters, so most came from 20 to 31 um away; the
-  farthest cell a spare joins is 49.7 um off.
-- The shift window stage runs in openroad, not the router, because the router's extraction reads
-  the trees 4 ps later than the sign-off's; it has no faulty case of its own, and the patch-file
-  check has none either.
-- 58,579 cells against the 52,000 first planned (the correlator alone is about 16,900).
-- The `smp_` inputs carry more delay than their need at SS in shift (2.05 times with each cell at
-  its governing scene), because the tree step pads to its margins on placement estimates.
-- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +3.4 ps.
+- The five detects of ECO 1 needed 20 NOR4 near the counters, so most came from 20 to 31 um away;
+  the farthest cell a spare joins is 49.7 um off.
+- A mutant that loads the grade's sync copy every cycle changes nothing at the ports, so only the
+  RTL assertion `sync_copy_held` would catch it; it was not drawn.
+- `make grade1125-proof` has no faulty case of its own, and the flow stage relation tables judge
+  nothing.
+- 58,917 cells in the grade and 58,579 in the base against the 52,000 first planned (the correlator
+  alone is about 17,000).
+- The `smp_` inputs carry more delay than their need at SS in shift (1.65 times in the grade with
+  each cell at its governing scene, 2.05 in the base), because the tree step pads to its margins on
+  placement estimates.
+- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +3.3 ps in the
+  grade.
 - In shift the own clock-tree check names another register nearest the mean than the sign-off
   does, within 1 ps; not traced.
 - The hold-breakdown case notes in `tests/cases/hold_breakdown` still call `listing_func_ff.txt` a
@@ -119,15 +139,16 @@ Open, and listed as misses or weaknesses:
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface, the solver chapter, verification, the design review, integration notes |
+| `doc/` | the specification, the interface, the solver chapter, verification, the design review, integration notes, the release note |
 | `rtl/`, `macros/` | the RTL (one module per file) and behavioural models of the two SRAM macros |
 | `model/`, `tests/cases/` | the bit-exact Python model and the vectors it writes |
 | `tb/` | the self-checking testbench |
-| `constraints/` | the functional and scan shift constraints |
-| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, repair after routing and hand-off scripts; the floorplan and hand-off checks, the timing triage, the hold-cell breakdown and counter, the timing-model ranges and the pin map generator |
+| `constraints/` | the functional and scan shift constraints of both grades |
+| `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, repair after routing and hand-off scripts, the grade's settings; the floorplan and hand-off checks, the timing triage, the setup relation table, the hold-cell breakdown and counter, the timing-model ranges and the pin map generator |
+| `eco/`, `grade/` | ECO 1's patch, its spare-cell patch file and scripts; the grade's patches and make targets |
 | `checks/` | the project's own sign-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configurations, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each |
 
 ## Building and testing
@@ -149,22 +170,30 @@ synthesis and the flow through placement with its spare clusters (which stops on
 names nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), the
 equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints and
 taps, the floorplan and scan check, ECO 1's patched copy with the sign-off's lock, design and bench
-checks on it (`signoff/ppe_eco1.toml`), and the counter proof. It takes about 7 minutes on this
-machine (376 s on a clean clone of commit b5d1ced, with an empty HOME).
+checks on it (`signoff/ppe_eco1.toml`) and the counter proof, and the grade's copy with its lock and
+design checks, its synthesis and flow through global placement and the early sign-off on that. It
+takes about 10 minutes on this machine (626 s on a clean clone of commit 0a408e0, with
+an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
-checks and the spare report, then ECO 1's layout on the base's routed database (`make eco1-layout`),
-its sign-off, the own checks on its layout and the counter proof, in about an hour (63 minutes in
-run [r31](runs/r31_release.rst)). `make handoff` then writes
-the hand-off views of ECO 1's layout, which ships, into `build/handoff/`: GDS, LEF, Liberty at SS
-and FF timed to clk_core and pclk, the netlist, the sign-off's SPEF at SS and FF, and each mode's
-SDC at each corner with the port budgets resolved ([integration notes](doc/integration.rst));
-`make handoff-base` writes the base's. Other targets: `make test`, `make cases`, `make bench`,
-`make synth`, `make flow-place`, `make flow-gds`, `make equivalence`, `make handoff-faulty`,
-`make pin-map`, `make timing-triage`, `make hold-buffers`, `make capture-hold`,
-`make spare-report`, `make eco1-bench`, `make eco1-proof`, and the faulty cases
-`make own-checks-faulty`, `make spare-report-faulty`, `make eco1-proof-faulty`,
-`make eco1-apply-faulty`, `make eco1-route-faulty` and `make eco1-gds-faulty`.
+checks and the spare report; ECO 1's layout on the base's routed database (`make eco1-layout`), its
+sign-off, the own checks on its layout and the counter proof; then the grade's layout from its own
+synthesis (`make grade1125-layout`), its sign-off, the own checks and the spare report on its
+layout, and the counter proof on its copy where its patches touch the counters. It took
+90 minutes in run [r34](runs/r34_release.rst). `make handoff` then writes the hand-off
+views of ECO 1's layout, which ships at 1.0625 GHz, into `build/handoff/`: GDS, LEF, Liberty at SS
+and FF timed to clk_core and pclk, the netlist, the sign-off's SPEF at SS and FF, and each mode's SDC
+at each corner with the port budgets resolved ([integration notes](doc/integration.rst)).
+`make handoff-grade1125` writes the grade's into `build/handoff_grade1125/` and compares its LEF
+with release 1.3's, and `make handoff-base` writes the base's. Other targets: `make test`,
+`make cases`, `make bench`, `make synth`, `make flow-place`, `make flow-gds`, `make equivalence`,
+`make handoff-faulty`, `make pin-map`, `make timing-triage`, `make setup-relations`,
+`make hold-buffers`, `make capture-hold`, `make spare-report`, `make eco1-bench`, `make eco1-proof`,
+`make grade1125-synth`, `make grade1125-place`, `make grade1125-bench`, `make grade1125-checks`,
+`make grade1125-relations`, and the faulty cases `make own-checks-faulty`, `make spare-report-faulty`,
+`make setup-relations-faulty`, `make eco1-proof-faulty`, `make eco1-apply-faulty`,
+`make eco1-patch-file-faulty`, `make eco1-route-faulty`, `make eco1-gds-faulty` and
+`make shift-windows-faulty`.
 
 To make the next metal-only change, follow ECO 1: the integration notes ("Metal-only changes")
 give the steps.
