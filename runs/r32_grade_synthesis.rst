@@ -7,6 +7,13 @@ flow and settings unchanged apart from the period (``PPE_CORE_PERIOD=888.88`` th
 It was built from the working tree after commit 1d57bf8 into a trial folder, and its sign-off ran
 the timing checks alone (``--only slack,clocks,sdc``).
 
+.. image:: r32_final.png
+   :alt: Routed layout of run r32 with the cells colored by unit and the clock trees in black
+
+The trial folder was cleared before the release run, so the picture is drawn from a rebuild of the
+same inputs with commit ae7f410's scripts, whose reports read as r32's (clk_half's shift latest
+sink 348.7 ps, setup +21.8 ps after the repair after routing).
+
 Before: release 1.3's base at the grade's period
 ------------------------------------------------
 
