@@ -31,8 +31,8 @@ export SHIFT_ESTIMATE_LEADS = clk_half 4.4 clk_qtr 5.1
 
 # SLVT views
 # Load them for the shift window stage after routing, which may take a clock cell one step past
-# LVT, and for the repair after routing, which may use them on a path under its setup target. The
-# make targets keep SLVT out of placement, the tree step and their repairs.
+# LVT. The make targets keep SLVT out of placement, the tree step and every repair, the one after
+# routing included, since all of them read the same cell list.
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 # Fill beside an SLVT cell takes SLVT fill. The platform adds the LVT fill to this list.

@@ -78,8 +78,8 @@ grade1125-synth: $(GRADE1125_DESIGN)
 # Layout in the grade's own flow folder, with the grade's flow settings
 # Each stage that reads the constraints, the hooks and the shift window stage included, takes the
 # period from the environment that these targets give. SLVT stays out of placement, the tree step
-# and their repairs. The shift window stage may take a clock cell to it, and the repair after
-# routing may take a cell on a path that misses its setup target.
+# and every repair, the one after routing included. The shift window stage alone may take a clock
+# cell to it.
 GRADE1125_WORK := $(CURDIR)/$(GRADE1125_BUILD)/flow
 GRADE1125_RESULTS := $(GRADE1125_WORK)/results/asap7/ppe/base
 GRADE1125_LOGS := $(GRADE1125_WORK)/logs/asap7/ppe/base
