@@ -129,8 +129,6 @@ Open, and listed as weaknesses:
   grade.
 - In shift the own clock-tree check names another register nearest the mean than the sign-off
   does, within 1 ps; not traced.
-- The hold-breakdown case notes in `tests/cases/hold_breakdown` still call `listing_func_ff.txt` a
-  well-formed listing; the case folder is locked.
 - Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst);
   a second draw (`--seed 2`) is caught 25 of 30 times by the main bench alone.
 - SRAM timing and power rest on typical-only models derated by 10%.
