@@ -41,6 +41,7 @@ help:
 	@echo "make grade1125-checks  the own checks and the spare report on the grade's layout"
 	@echo "make grade1125-bench   the grade's function checks of the sign-off on its copy"
 	@echo "make grade1125-proof   the counter proof on the grade's copy, if its patches change the counters' RTL"
+	@echo "make grade1125-proof-faulty  the grade's proof target with a wrapping counter planted in its series, which must run the proof and fail"
 	@echo "make handoff-grade1125  the grade's hand-off views, and its LEF against release 1.3's"
 
 include locations.mk

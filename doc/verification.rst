@@ -641,6 +641,14 @@ proof on the grade's copy when a patch changes either module's file. Otherwise i
 1's proof holds for the grade. It fails when it cannot read the headers. The two patches change
 the correlator, the top level and the documents only, so the proof is not run again.
 
+``make grade1125-proof-faulty`` shows the decision and the proof acting on a series that changes
+the capture unit. It appends ``tests/cases/grade1125_proof/series`` to the grade's series, which
+plants a ``DROP_OVERRUN`` that wraps at 0xFFFF, builds a copy of the grade with that series in
+``build/grade1125_proof_faulty`` and runs ``make grade1125-proof`` on it. The case passes only if
+the target decides that the proof must run, the target then fails, and the proof's PDR tasks fail
+on ``DROP_OVERRUN`` and on no other counter. Given a planted patch that changes only the
+correlator, the case fails and reports that the decision skipped the proof.
+
 Setup slack by relation
 -----------------------
 
@@ -759,7 +767,8 @@ ECO 1 leaves these gaps:
 The 1.125 GHz grade leaves these gaps:
 
 * The stage relation tables (``make flow-relations``) judge nothing and have no faulty case.
-* ``make grade1125-proof`` has no faulty case. No committed input shows it running the proof when a
-  patch touches the capture unit or the schedule queue.
+* ``make grade1125-proof-faulty`` judges the PDR tasks of its proof alone. Induction stops at the
+  first failure and leaves the other counters undecided, and the wrapping counter's cover stays
+  unreached, so those tasks say nothing by counter.
 * The counter proof is not run on the grade's copy, because its patches touch neither file that
   the proof reads.

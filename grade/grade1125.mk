@@ -142,6 +142,59 @@ grade1125-proof: $(GRADE1125_DESIGN)
 	        "$(lastword $(GRADE1125_PROOF_FILES)), so ECO 1's loss counter proof holds for the grade"; \
 	fi
 
+# The same target on the grade's series with a loss counter planted to wrap in ppe_capture.sv
+# The case's series is appended to the grade's, and the copy and the proof are made in a build folder
+# of their own. The verdict is taken from the PDR tasks alone, as in eco1-proof-faulty, because
+# induction stops at its first failure and leaves the other properties undecided, and a wrapping
+# counter is never held at 0xFFFF against an increment, so its cover stays unreached.
+GRADE1125_PROOF_FAULTY_BUILD ?= build/grade1125_proof_faulty
+GRADE1125_PROOF_FAULTY_CASE ?= tests/cases/grade1125_proof/series
+GRADE1125_PROOF_FAULTY_FILE := rtl/ppe_capture.sv
+GRADE1125_PROOF_FAULTY_COUNTER := DROP_OVERRUN
+GRADE1125_PROOF_FAULTY_SERIES = $(GRADE1125_PROOF_FAULTY_BUILD)/series
+GRADE1125_PROOF_FAULTY_LOG = $(GRADE1125_PROOF_FAULTY_BUILD)/proof.log
+GRADE1125_PROOF_FAULTY_STATUS = $(GRADE1125_PROOF_FAULTY_BUILD)/proof/proof/status.csv
+GRADE1125_PROOF_FAULTY_CHECK = $(GRADE1125_PROOF_FAULTY_BUILD)/check.log
+.PHONY: grade1125-proof-faulty
+grade1125-proof-faulty:
+	@test -s $(GRADE1125_PROOF_FAULTY_CASE) || { echo "FAIL: no planted series at $(GRADE1125_PROOF_FAULTY_CASE)"; exit 1; }
+	@mkdir -p $(GRADE1125_PROOF_FAULTY_BUILD)
+	@rm -rf $(GRADE1125_PROOF_FAULTY_BUILD)/proof
+	@cat $(GRADE1125_SERIES) $(GRADE1125_PROOF_FAULTY_CASE) > $(GRADE1125_PROOF_FAULTY_SERIES)
+	@echo "Running make grade1125-proof on $(GRADE1125_PROOF_FAULTY_SERIES) in $(GRADE1125_PROOF_FAULTY_BUILD)"
+	@log=$(GRADE1125_PROOF_FAULTY_LOG); \
+	$(MAKE) --no-print-directory grade1125-proof GRADE1125_BUILD=$(GRADE1125_PROOF_FAULTY_BUILD) \
+	    GRADE1125_SERIES=$(GRADE1125_PROOF_FAULTY_SERIES) > $$log 2>&1; \
+	status=$$?; \
+	grep -E "^Applying " $$log; \
+	decision=$$(grep -E "^The grade's patches (change|touch neither) " $$log); \
+	if [ -z "$$decision" ]; then \
+	    tail -5 $$log; echo "FAIL: make grade1125-proof stopped before its decision (see $$log)"; exit 1; \
+	fi; \
+	echo "$$decision"; \
+	touched=$$(echo "$$decision" | sed -n "s/^The grade's patches change \(.*\), so the loss counter proof runs on .*/\1/p"); \
+	if [ -z "$$touched" ]; then \
+	    echo "FAIL: the decision skipped the proof on the planted series, which is meant to change" \
+	        "$(GRADE1125_PROOF_FAULTY_FILE)"; exit 1; \
+	fi; \
+	if [[ " $$touched " != *" $(GRADE1125_PROOF_FAULTY_FILE) "* ]]; then \
+	    echo "FAIL: the decision names $$touched but not $(GRADE1125_PROOF_FAULTY_FILE)"; exit 1; \
+	fi; \
+	grep -E "^Proof tasks took|FAILED in" $$log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "FAIL: make grade1125-proof passed with $(GRADE1125_PROOF_FAULTY_COUNTER) planted to wrap"; exit 1; \
+	fi; \
+	echo "make grade1125-proof ended with status $$status; judging $(ECO1_PROOF_FAULTY_TASKS)"; \
+	python3 eco/proof/check_proof.py $(GRADE1125_PROOF_FAULTY_STATUS) $(ECO1_PROOF_FAULTY_TASKS) \
+	    --expect-failure $(GRADE1125_PROOF_FAULTY_COUNTER) > $(GRADE1125_PROOF_FAULTY_CHECK); \
+	verdict=$$?; \
+	grep -E "^(PASS|FAIL)" $(GRADE1125_PROOF_FAULTY_CHECK); \
+	if [ $$verdict -ne 0 ]; then \
+	    echo "FAIL: the grade's proof did not fail on $(GRADE1125_PROOF_FAULTY_COUNTER) alone (see $$log)"; exit 1; \
+	fi; \
+	echo "PASS: make grade1125-proof ran the proof on a series that changes $(GRADE1125_PROOF_FAULTY_FILE)," \
+	    "and failed on the planted $(GRADE1125_PROOF_FAULTY_COUNTER)"
+
 # Hand-off views of the grade's layout, and its LEF against release 1.3's
 # Release 1.3 ships ECO 1's views, which make handoff writes into build/handoff.
 GRADE1125_HANDOFF_DIR := $(CURDIR)/build/handoff_grade1125

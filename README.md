@@ -118,8 +118,8 @@ Open, and listed as weaknesses:
   the farthest cell a spare joins is 49.7 um off.
 - A mutant that loads the grade's sync copy every cycle changes nothing at the ports, so only the
   RTL assertion `sync_copy_held` would catch it; it was not drawn.
-- `make grade1125-proof` has no faulty case of its own, and the flow stage relation tables judge
-  nothing.
+- The flow stage relation tables judge nothing. `make grade1125-proof-faulty` judges only the PDR
+  tasks of its planted proof, since induction stops at the first failure.
 - 58,917 cells in the grade and 58,579 in the base against the 52,000 first planned (the correlator
   alone is about 17,000).
 - The `smp_` inputs carry more delay than their need at SS in shift (1.65 times in the grade with
@@ -190,8 +190,8 @@ with release 1.3's, and `make handoff-base` writes the base's. Other targets: `m
 `make grade1125-synth`, `make grade1125-place`, `make grade1125-bench`, `make grade1125-checks`,
 `make grade1125-relations`, and the faulty cases `make own-checks-faulty`, `make spare-report-faulty`,
 `make setup-relations-faulty`, `make eco1-proof-faulty`, `make eco1-apply-faulty`,
-`make eco1-patch-file-faulty`, `make eco1-route-faulty`, `make eco1-gds-faulty` and
-`make shift-windows-faulty`.
+`make eco1-patch-file-faulty`, `make eco1-route-faulty`, `make eco1-gds-faulty`,
+`make shift-windows-faulty` and `make grade1125-proof-faulty`.
 
 To make the next metal-only change, follow ECO 1: the integration notes ("Metal-only changes")
 give the steps.
