@@ -4,9 +4,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_rules.tcl]
 load_design 5_3_shift_windows.odb 1_2_yosys.sdc
-# The layout's own cell list: the repair keeps out what placement and the tree step keep out, so
-# that each layout's settings alone decide where a threshold voltage may go
-set_dont_use $::env(DONT_USE_CELLS)
+# Keep out the threshold voltages that the layout's settings hold back from placement and the tree
+# step, so that the repair puts a cell only where those settings allow it
+if {$::env(REPAIR_DONT_USE) ne ""} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+}
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]

@@ -7,8 +7,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_rules.tcl]
 set stage $::env(SHIFT_STAGE)
 load_design $stage.odb 1_2_yosys.sdc
-# The layout's own cell list, as in the tree step's session
-set_dont_use $::env(DONT_USE_CELLS)
+# Keep out the threshold voltages that the layout's settings hold back from placement and the tree
+# step, so that the repair puts a cell only where those settings allow it
+if {$::env(REPAIR_DONT_USE) ne ""} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+}
 set_mode shift
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
