@@ -14,12 +14,14 @@ LAYPNR = $(call command_path,laypnr)
 # bounds it, and the hooks take the tool's own commands from the layout steps file.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-    CTS_ARGS="-max_skew 40 -max_slew 60" LAYOUT_STEPS_TCL=$(CURDIR)/tools/layout_steps.tcl
+    REPAIR_DONT_USE="$(FLOW_MORE_DONT_USE)" CTS_ARGS="-max_skew 40 -max_slew 60" LAYOUT_STEPS_TCL=$(CURDIR)/tools/layout_steps.tcl
 
 # Cells kept out of the layout: the platform's weak cells (x1p and xp in the name) but the hold
 # delay cells HB*, which pad a hold path with one cell where buffers take two or three, and the scan
 # flops and clock gates, which the hooks and the netlist place themselves. The list goes on the
-# command line, because the platform's settings overwrite the design's.
+# command line, because the platform's settings overwrite the design's. A layout's own settings add
+# the threshold voltages that they hold back (FLOW_MORE_DONT_USE), and the hold repair in shift and
+# the repair after routing, which run in sessions of their own, keep those out as well.
 FLOW_WEAK_CELLS = $(shell grep -ohE '^MACRO [A-Za-z0-9]*x1?p[A-Za-z0-9_]*' \
     $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef | cut -d' ' -f2)
 FLOW_DONT_USE = $(strip $(filter-out HB%,$(FLOW_WEAK_CELLS)) SDF* ICG* $(FLOW_MORE_DONT_USE))
@@ -211,7 +213,7 @@ flow-ir: $(FLOW_RESULTS)/$(IR_DATABASE).odb
 	IR_DATABASE=$(IR_DATABASE) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=ir_$(IR_DATABASE)
 
 flow-check: $(FLOW_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk --lef-dir $(KIT_LEF_DIR)
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config $(FLOW_CONFIG) --lef-dir $(KIT_LEF_DIR)
 
 # DEF views written beside the stages' databases
 $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb ;
