@@ -36,18 +36,52 @@ foreach {clock variable} {clk_core core_reference pclk apb_reference} {
     lappend references $clock [lindex $reference [expr {[lsearch -exact $reference -reference_pin] + 1}]]
 }
 
+# Free scan_en in shift mode
+# With the kit's clock-gate views the timer passes no clock edge through a gate whose test enable
+# is held at 1, which would leave every gated register without an arrival. The gate's delay does
+# not depend on that pin.
+if {$check_mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Confirm each reference with every register clocked
+# The constraints chose it among the registers that had a clock while they were read. Under views
+# that stop the clock at the gates in shift, that mean leaves out the gated registers, which the
+# sign-off counts. The derates stay on here, as in the sign-off. Registers within a few femtoseconds
+# of the mean can still trade places between two sessions, so the reference may lie up to 0.1 ps
+# further from the mean than the nearest one.
+proc midway {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+set reference_tolerance 0.1
+foreach {clock pin} $references {
+    if {[catch {list [mean_clock_arrival $clock] [at_mean_arrival $clock]} found]} {
+        lappend errors "cannot measure $clock's mean again: $found"
+        continue
+    }
+    lassign $found mean words
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        lappend errors "no register nearest $clock's mean with every register clocked"
+        continue
+    }
+    set nearest [lindex $words $at+1]
+    set reference_off [expr {abs([midway $pin] - $mean)}]
+    set nearest_off [expr {abs([midway $nearest] - $mean)}]
+    puts [format "%s mean %.3f ps with every register clocked: reference %s %.3f ps off, nearest %s %.3f ps off" \
+        $clock $mean [get_full_name $pin] $reference_off [get_full_name $nearest] $nearest_off]
+    if {$reference_off > $nearest_off + $reference_tolerance} {
+        lappend errors [format "%s's port budgets count from %s, %.3f ps from the mean with every register\
+            clocked, but %s lies %.3f ps from it" $clock [get_full_name $pin] $reference_off \
+            [get_full_name $nearest] $nearest_off]
+    }
+}
+
 # Measure the tree without the OCV derates, which are a margin of the timing checks
 # Each pin's figure is its late clock arrival as the timer gives it, with the largest pin loads of
 # the Liberty and the constraints' driving cell at the clock port. The skew is the spread of these
 # figures within a clock.
 unset_timing_derate
-
-# Free scan_en in shift mode
-# The timer passes no clock edge through a clock gate whose test enable is held at 1, which would
-# leave every gated register without an arrival. The gate's delay does not depend on that pin.
-if {$check_mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 
 # A timer value that is a number and not an infinite arrival
 proc finite {value} {

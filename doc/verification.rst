@@ -301,7 +301,8 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
      - insertion delay from the pin to every sink and skew of each clock at SS and FF, in both
        modes, with the divider flops left out of ``clk_core``'s figures; ``clk_core``'s whole
        domain in shift (all three trees) against ``clk_core``'s cap at SS and its skew limit; the
-       divider tap; the register that each clock's port budgets count from
+       divider tap; the register that each clock's port budgets count from, measured again with
+       every register clocked
    * - check-crossings
      - the worst setup and hold slack for each pair of clocks at each corner and mode, on the
        sign-off command's own extraction of that corner, and the ten worst setup and hold paths of
@@ -331,6 +332,20 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
        ``ppe``, with both power-up resets at minimum length and every cleared register read back
    * - check-record-reset
      - the core_reset run with a record waiting at the port as a minimum core reset falls
+
+In scan shift the constraints choose the register that the port budgets count from while they are
+read, among the registers that then have a clock. The kit's clock-gate views make the gate's
+open-gate arc depend on the test enable, so with ``scan_en`` held at 1 the timer passes no clock
+through the 33 clock gates. In run r34 the clock-tree check therefore read its reference from the
+register nearest the mean of the 4,377 ungated ``clk_core`` registers (320.013 ps at SS), while
+the sign-off, whose gate views carry no such condition, counted from the register nearest the mean
+of all 7,203 (320.489 ps). The two references lay 0.48 ps apart at SS and 1.05 ps at FF. The check
+now reads the same clock-gate views as the crossing report and measures each reference again with
+every register clocked, and it fails where the reference lies more than 0.1 ps further from the
+mean than the nearest register. ``own-checks-faulty`` runs it on the kit's views in shift at SS,
+where it must fail. The check prints a register's late arrival without derates and the sign-off
+the midpoint of its early and late arrival with derates, so one register's two figures differ by
+about 10 ps (330.7 and 320.5 ps for ``u_solver/work[3][11]`` at SS).
 
 ``make timing-triage`` counts the failing and near-critical paths (under 50 ps by default) of the
 sign-off command's path reports and of the crossing check's path files, by mode, corner, clock

@@ -127,8 +127,6 @@ Open, and listed as weaknesses:
   placement estimates.
 - The hold margins rest on one layout's measurement (r16); the worst hold at FF is +3.3 ps in the
   grade.
-- In shift the own clock-tree check names another register nearest the mean than the sign-off
-  does, within 1 ps; not traced.
 - Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst);
   a second draw (`--seed 2`) is caught 25 of 30 times by the main bench alone.
 - SRAM timing and power rest on typical-only models derated by 10%.
