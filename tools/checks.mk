@@ -96,10 +96,6 @@ define run_scenes
 	echo "PASS: $(1)"
 endef
 
-# Clock trees on the sign-off's parasitics, as the crossing report reads them
-check-clock-tree:
-	$(call run_scenes,clock_tree,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS))
-
 # Crossing report on the sign-off's parasitics
 # Each corner reads the sign-off's extraction of that corner, so that the figures can be compared
 # with its slack, and stops where the file is missing. The sequential views are copies whose clock
@@ -117,6 +113,14 @@ CROSSING_LIBS_SS = $(call crossing_libs,SS)
 CROSSING_LIBS_FF = $(call crossing_libs,FF)
 check-crossings: $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,SS) $(call check_seq_views,FF))
 	$(call run_scenes,crossings,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
+	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
+
+# Clock trees on the sign-off's parasitics and clock-gate views, as the crossing report reads them
+# In shift the constraints pick the port reference from the registers that are clocked while they
+# are read. The kit's gate views stop the clock there with scan_en at 1, which would leave every
+# gated register out of that mean.
+check-clock-tree: $(addprefix $(CHECK_GATE_VIEWS)/,$(call check_seq_views,SS) $(call check_seq_views,FF))
+	$(call run_scenes,clock_tree,CHECK_SPEF= CHECK_SPEF_DIR=$(CHECK_SIGNOFF_PARASITICS) \
 	    CHECK_LIBS_SS="$(CROSSING_LIBS_SS)" CHECK_LIBS_FF="$(CROSSING_LIBS_FF)")
 
 # Hold buffers by stage, clock pair and endpoint class, with the need of their paths
@@ -518,6 +522,8 @@ own-checks-faulty: $(CHECK_CELLS)/done
 	        || { echo "scan_capture: the $$run run does not name $(CHECK_FAULTY_CAPTURE) alone"; status=1; }; \
 	done; \
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_DEF=$(CHECK_FAULTY_PLACED) CHECK_SIGNOFF_PARASITICS=); \
+	$(call expect_failure,clock_tree_gate_views,check-clock-tree CHECK_SCENES=shift_ss \
+	    CROSSING_LIBS_SS='$(call check_libs,SS)' CROSSING_LIBS_FF='$(call check_libs,FF)',from the mean with every register); \
 	$(spare_faulty_cases); \
 	$(call expect_failure,crossings,check-crossings CHECK_SDC=$(CHECK_FAULTY)/broken.sdc); \
 	$(call expect_failure,crossings_parasitics,check-crossings CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none); \
