@@ -60,7 +60,7 @@ def read_make_settings(path, seen=None):
     with open(path) as stream:
         for raw in stream:
             line = raw.split("#", 1)[0].strip()
-            include = re.match(r"include\s+\$\(FLOW_DIR\)/(\S+)$", line)
+            include = re.match(r"include\s+\$\((?:FLOW_DIR|dir \$\(lastword \$\(MAKEFILE_LIST\)\))\)/?(\S+)$", line)
             if include:
                 settings.update(read_make_settings(os.path.join(folder, include.group(1))))
                 continue
@@ -220,8 +220,14 @@ def main():
                if not re.match(r"(FILLER|DECAP)", c["master"]))
     utilization = used / core_area
     print(f"  utilization {100 * utilization:.1f}% (cells, taps and macros over {core_area:.0f} um2 of core)")
-    check.test(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-               f"utilization {100 * utilization:.1f}% outside {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+    window = UTILIZATION
+    if "FLOORPLAN_UTILIZATION" in settings:
+        window = tuple(float(value) for value in settings["FLOORPLAN_UTILIZATION"].split())
+        if len(window) != 2 or not 0 < window[0] < window[1] < 1:
+            print(f"error: FLOORPLAN_UTILIZATION '{settings['FLOORPLAN_UTILIZATION']}' is not a window")
+            return 2
+    check.test(window[0] <= utilization <= window[1],
+               f"utilization {100 * utilization:.1f}% outside {100 * window[0]:.0f} to {100 * window[1]:.0f}%")
 
     # Macros
     check.step("Macro sites and orientation")
