@@ -16,7 +16,8 @@ help:
 	@echo "make equivalence prove the last netlist equal to the RTL"
 	@echo "make signoff     the base layout to GDS, its sign-off, own checks and spare report, then ECO 1's"
 	@echo "                 layout on it, its sign-off, own checks and counter proof, then the 1.125 GHz grade's"
-	@echo "                 layout, its sign-off, own checks and spare report, and the counter proof on its copy"
+	@echo "                 layout, its sign-off, own checks and spare report, and the counter proof on its copy,"
+	@echo "                 then the compact derivative's layout, its sign-off, own checks and spare report"
 	@echo "make eco1-layout ECO 1 on the base's routed layout: patched copy, synthesis, patch, route, views"
 	@echo "make handoff-base  the hand-off views of the base's layout (make handoff writes ECO 1's, which ships)"
 	@echo "make eco1-bench  ECO 1's function checks of the sign-off on the patched copy"
@@ -43,6 +44,14 @@ help:
 	@echo "make grade1125-proof   the counter proof on the grade's copy, if its patches change the counters' RTL"
 	@echo "make grade1125-proof-faulty  the grade's proof target with a wrapping counter planted in its series, which must run the proof and fail"
 	@echo "make handoff-grade1125  the grade's hand-off views, and its LEF against release 1.3's"
+	@echo "make compact-source    the compact derivative's design description, from the grade's"
+	@echo "make compact-place compact-layout  the derivative's placement; its layout to GDS, from the grade's netlist"
+	@echo "make compact-floorplan-check  the floorplan and scan check on the derivative's placed layout"
+	@echo "make compact-ir        the static drop of both rails on a stage of the derivative (COMPACT_IR_STAGE)"
+	@echo "make compact-early     the sign-off's early check of the derivative's placed layout"
+	@echo "make compact-checks    the own checks and the spare report on the derivative's layout"
+	@echo "make compact-bench     the derivative's function checks of the sign-off"
+	@echo "make handoff-compact   the derivative's hand-off views, and its LEF's pins against release 1.3's"
 
 include locations.mk
 include tools/synth.mk
@@ -56,6 +65,7 @@ include eco/eco1_proof.mk
 include eco/eco1.mk
 include eco/eco1_patch.mk
 include grade/grade1125.mk
+include compact/compact.mk
 
 # Model and vectors
 test:
@@ -72,11 +82,13 @@ bench:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off of the base, of ECO 1 and of the 1.125 GHz grade
+# Whole sign-off of the base, of ECO 1, of the 1.125 GHz grade and of the compact derivative
 # The base is rebuilt to GDS and signed off with the project's own checks and the spare report.
 # ECO 1 is then made on the base's routed layout, metal only, and signed off with its own
 # configuration and the own checks on its layout. The grade is laid out from its own synthesis and
-# signed off with its own configuration, the own checks and the spare report on its layout.
+# signed off with its own configuration, the own checks and the spare report on its layout. The
+# compact derivative is laid out from the grade's netlist in its own outline and signed off the same
+# way.
 # Every step runs; make fails if any failed.
 ECO1_SIGNOFF_CONFIG := signoff/ppe_eco1.toml
 ECO1_CHECKS = CHECK_RESULTS=$(CURDIR)/build/eco1/results CHECK_SYNTH_NETLIST=$(CURDIR)/build/eco1/synth/ppe_synth.v \
@@ -98,6 +110,12 @@ signoff: flow-final flow-gds
 	    status=1; \
 	fi; \
 	$(MAKE) grade1125-proof || status=1; \
+	if $(MAKE) compact-layout; then \
+	    signoff run $(COMPACT_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/compact || status=1; \
+	    $(MAKE) compact-checks || status=1; \
+	else \
+	    status=1; \
+	fi; \
 	exit $$status
 
 # ECO 1's layout from the base's: the patched copy synthesised, the committed patch checked against
@@ -124,7 +142,11 @@ ci: test bench flow-ci
 	$(MAKE) grade1125-source
 	signoff run $(GRADE1125_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/grade1125_ci
 	$(MAKE) grade1125-early GRADE1125_EARLY_STAGE=3_3_place_gp
+	$(MAKE) compact-source
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/compact_ci
+	$(MAKE) compact-floorplan-check
+	$(MAKE) compact-early
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/eco1 build/eco1_route_work build/eco1_patch_work build/eco1_proof \
-	    build/grade1125
+	    build/grade1125 build/compact

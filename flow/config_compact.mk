@@ -1,0 +1,33 @@
+# Marigold-PPE layout settings of the compact derivative
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Netlist of the 1.125 GHz grade's synthesis
+# The derivative is laid out from the grade's own netlist, synthesised at 888.88 ps, and timed at
+# the base's 941.17 ps, which the constraints take when PPE_CORE_PERIOD is unset.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/grade1125/synth/ppe_synth.v
+ifneq ($(strip $(PPE_CORE_PERIOD)),)
+$(error PPE_CORE_PERIOD is set to $(PPE_CORE_PERIOD): the derivative is laid out at the base's period)
+endif
+
+# Outline
+# Fixed, not generated from the netlist: the first floorplan's arithmetic at 64% starting
+# utilization with the core width rounded down to the 2.16 um grid (specification, Compact
+# derivative). The outline generator rounds to the nearest step, which gives a die over the goal.
+export CORE_AREA = 2.16 2.16 136.08 170.64
+export DIE_AREA = 0 0 138.24 172.80
+# Placed utilization window of the floorplan check: cells, taps and macros over the core
+FLOORPLAN_UTILIZATION = 0.60 0.73
+
+# Placement
+# The rows outside the macros and their keep-outs hold about 14,170 um2, which the placed cells fill
+# to about 61%. The tree, the hold cells and the repairs add 7 to 9 points, so the target density
+# leaves them that room.
+export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/planned_latency.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/planned_latency.tcl
+export PLANNED_DIVIDED_LATENCY = 70
+export PLANNED_MACRO_LATENCY = -44
+
+# Power grid feed points for the sign-off's IR analysis
+export IR_SOURCES_TOML = $(FLOW_DIR)/power_sources_compact.toml
