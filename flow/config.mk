@@ -76,6 +76,8 @@ export SHIFT_HOLD_SLACK_MARGIN = 9.5
 # wires, mends what the tree step's repair leaves.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after routing leaves the scan-enable tree's limits alone unless a layout asks for it
+export REPAIR_SCAN_ENABLE_LIMITS = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl

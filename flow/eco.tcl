@@ -83,6 +83,19 @@ lift_hold_cells 7 30 1 $setup_slacks
 tool_step repair_routed 7
 time_routed shift_after
 
+# Repair the scan-enable tree's slew
+# Both modes hold scan_en constant, so no repair above sees the slew on its nets, which the sign-off
+# judges all the same. Where the layout's settings ask for it, scan_en is freed in shift and only
+# the slew and capacitance limits are repaired, with hold left as it stands.
+if {$::env(REPAIR_SCAN_ENABLE_LIMITS)} {
+    unset_case_analysis [get_ports scan_en]
+    note "Shift mode with scan_en free, slew and capacitance limits alone"
+    report_check_types -max_slew -max_capacitance -violators
+    tool_step repair_routed_limits
+    report_check_types -max_slew -max_capacitance -violators
+    time_routed shift_limits
+}
+
 # Say plainly what the repair changed
 set after [cell_map]
 set added {}

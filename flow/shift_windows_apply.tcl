@@ -18,7 +18,11 @@ while {[gets $listing line] >= 0} {
     if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
         error "shift windows: $master_name does not share the footprint of [$old getName] at $name"
     }
+    # The bypass taps are kept from every repair, but their threshold voltage is the stage's to set
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster $master
+    $inst setDoNotTouch $held
     puts "$name: [$old getName] to $master_name"
     incr count
 }
