@@ -20,6 +20,12 @@ proc repair_routed {hold_margin {setup_margin 0}} {
         -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args [list -hold_missed_only]
 }
 
+# Repair slew and capacitance alone on the routed wires, 5% inside the limits, with no hold repair
+proc repair_routed_limits {} {
+    repair_routed_timing -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -design_args [list -slew_margin 5 -cap_margin 5]
+}
+
 # Repair setup and hold after the tree, padding only the ends that miss the hold margin
 proc repair_placed {} {
     repair_timing_helper -hold_missed_only
