@@ -12,11 +12,11 @@ COMPACT_NETLIST := $(GRADE1125_SYNTH)/ppe_synth.v
 
 .PHONY: compact-source compact-floorplan compact-global-place compact-place compact-layout compact-early \
     compact-floorplan-check compact-ir compact-relations compact-clocks compact-picture compact-checks \
-    compact-bench compact-density handoff-compact
+    compact-bench compact-density handoff-compact pin-map-compact
 
 # Design description
-# The grade's description with clk_core at the base's period, the synthesis target left at the
-# grade's, and the derivative's flow settings
+# The grade's description with clk_core's period and target at the base's, since the target is
+# the shortest period that the constraints time, and the derivative's flow settings
 compact-source: $(COMPACT_DESIGN)
 
 $(COMPACT_DESIGN): $(GRADE1125_DESIGN) compact/compact.mk
@@ -34,7 +34,7 @@ design = json.load(sys.stdin)
 cores = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
 if len(cores) != 1:
     sys.exit("the grade's design description does not list clk_core once")
-cores[0]["period_ns"] = float(sys.argv[1])
+cores[0].update(period_ns=float(sys.argv[1]), target_ns=float(sys.argv[1]))
 design["flow"]["config"] = sys.argv[2]
 print(json.dumps(design, indent=2))
 endef
@@ -122,3 +122,7 @@ compact-density:
 	for def in $(COMPACT_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.def; do \
 	    python3 scripts/region_density.py --def $$def --lef-dir $(KIT_LEF_DIR) || exit 1; \
 	done
+
+# Pin map of the derivative in the integration notes, from its hand-off LEF
+pin-map-compact:
+	python3 scripts/pin_map.py --lef $(COMPACT_HANDOFF_DIR)/ppe.lef --doc doc/integration.rst --layout "the compact derivative"

@@ -29,5 +29,18 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/planned_latency.tcl
 export PLANNED_DIVIDED_LATENCY = 70
 export PLANNED_MACRO_LATENCY = -44
 
+# Clock trees
+# The tree step's shift estimate of each divided tree's latest register ran ahead of the routed
+# extraction by 6.5 and 9.7 ps on this floorplan (first trial, run r36), so the bypass taps aim with
+# these leads and not with the base's.
+export SHIFT_ESTIMATE_LEADS = clk_half 6.5 clk_qtr 9.7
+
+# Routing
+# Both modes hold scan_en constant, so the repairs never see the slew of its buffer tree. In the
+# first trials, inverters of it that timing-driven placement had put in drove 20 scan enables over
+# up to 18 um, at 343 ps against the 320 ps limit at sign-off, so the repair after routing mends the
+# tree's limits with scan_en freed.
+export REPAIR_SCAN_ENABLE_LIMITS = 1
+
 # Power grid feed points for the sign-off's IR analysis
 export IR_SOURCES_TOML = $(FLOW_DIR)/power_sources_compact.toml

@@ -161,7 +161,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="the hand-off LEF")
     parser.add_argument("--doc", required=True, help="the document whose generated pin map is replaced")
+    parser.add_argument("--layout", help="the layout whose pin map this is, where a document holds several")
     arguments = parser.parse_args()
+    begin, end_marker = BEGIN, END
+    if arguments.layout:
+        begin = BEGIN.replace(".. Pin map", f".. Pin map of {arguments.layout}")
+        end_marker = END.replace("the generated pin map", f"{arguments.layout}'s generated pin map")
 
     try:
         size, pins = read_pins(arguments.lef)
@@ -171,13 +176,13 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"pin_map: {error}")
         return 1
-    start = text.find(BEGIN)
-    end = text.find(END)
+    start = text.find(begin)
+    end = text.find(end_marker)
     if start < 0 or end < start:
-        print(f"pin_map: {arguments.doc} has no generated pin map between '{BEGIN}' and '{END}'")
+        print(f"pin_map: {arguments.doc} has no generated pin map between '{begin}' and '{end_marker}'")
         return 1
 
-    block = [BEGIN, ""] + table(runs) + [""]
+    block = [begin, ""] + table(runs) + [""]
     with open(arguments.doc, "w") as stream:
         stream.write(text[:start] + "\n".join(block) + "\n" + text[end:])
     print(f"pin_map: {len(pins)} pins in {len(runs)} runs written into {arguments.doc}")
