@@ -1470,12 +1470,13 @@ Threshold voltages
 
 Synthesis maps the grade to RVT and LVT cells, as it does the base, which has no SLVT and 26.8% LVT
 (r29). At most 28% of the standard cells may be SLVT, which the own Vt check measures. The grade's
-make targets keep SLVT out of placement, the clock-tree step and their repairs, and the layout
-loads the SLVT views for two steps after routing. The shift window stage may take a clock cell one
-step past LVT, to SLVT. The repair after routing may take a cell on a path under its setup target to
-SLVT by its own threshold-voltage step, the plan's way for a cone that still fails. No cone failed
-after synthesis at the grade's period, and in r33 that repair took a single full adder of the
-correlator to SLVT.
+make targets keep SLVT out of placement, the clock-tree step and every repair, the repair after
+routing included, and the layout loads the SLVT views for the shift window stage alone, which may
+take a clock cell one step past LVT, to SLVT. No cone failed after synthesis at the grade's period.
+Before release 1.5 the repair after routing ran without the layout's list and took one full adder of
+the correlator to SLVT in r33. The grade's setting does not allow it, so in r35, with the repair
+holding to the list, that adder stays LVT, the grade has two SLVT cells, both clock buffers, and
+setup at SS in function reads +29.8 ps against r33's +30.4 ps.
 
 The SLVT step is there because run r32 missed ``clk_half``'s shift window. Every clock cell near
 the late sinks was already LVT, so the stage had no faster twin left. Note that the stage judges
@@ -1540,3 +1541,144 @@ The grade keeps the base's hold margins and repairs (Hold margins). SLVT and LVT
 at FF too, so a cone that gains them loses hold margin, and hold at FF in shift is only +3.5 ps in
 release 1.3's base (r29) and +3.4 ps in ECO 1 (r30). The hold cells stay at most 900 (689 in r29),
 and the capture stage's hold delay at most 1.5 times its need at FF (1.27 times in r29).
+
+Compact derivative
+------------------
+
+The chip's cost-reduced eight-port line terminal has less room for the eight instances, so the
+block has a derivative in an outline 16.4% smaller: 138.24 x 172.80 um (23,887.9 um2) in place of
+151.20 x 189.00 um. It keeps the function that ships (ECO 1's RTL with the grade's two correlator
+patches, ``ID`` 0x50504502), the clocks at 1.0625 GHz, the pin edges, pin order and pin layers,
+the port budgets and the power grid's design. It is a new mask set and a new LEF, so it does not
+drop into release 1.3's place, and the chip takes its outline and pin map from the integration
+notes (:doc:`integration`). Release 1.3's base and ECO 1 and the 1.125 GHz grade stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make target
+     - what it does
+   * - ``compact-source``
+     - writes the derivative's design description from the grade's, with ``clk_core`` at 0.9412 ns
+   * - ``compact-place``, ``compact-layout``
+     - places the grade's netlist in the derivative's outline; lays it out to GDS
+   * - ``compact-floorplan-check``
+     - the floorplan and scan check on the placed layout, with the derivative's window
+   * - ``compact-ir``, ``compact-density``
+     - the static drop of both rails on a stage; the cell density by region against the base's
+   * - ``compact-checks``
+     - the own checks and the spare report on the derivative's layout
+   * - ``handoff-compact``
+     - writes the hand-off views and holds the LEF's pins to release 1.3's edges, order and layers
+
+Netlist
+~~~~~~~
+
+The derivative is laid out from the grade's own netlist, which the grade's synthesis target builds
+at 888.88 ps, and it is placed, routed and signed off at 941.17 ps, the periods of release 1.3
+(0.9412, 1.8824 and 3.7647 ns). Its equivalence check compares the layout with that netlist. The
+room comes from synthesis at the shorter period and not from the grade's patches, which are worth
+about 2 ps: ECO 1's copy synthesised at 888.88 ps already has a zero-slack period of 860.4 ps
+(run r32), against 911.9 ps for the base synthesised at 941.17 ps (run r29). The base's +29.3 ps
+would leave 4.3 ps over the +25 ps target for a denser layout to lose. The grade's cells are about
+1.5% larger in area than the base's (8,756 against 8,626 um2 as routed). The derivative plans no RTL
+change of its own. The grade's patches touch neither counter file, so ECO 1's counter proof holds
+for it.
+
+Outline
+~~~~~~~
+
+The outline follows the first floorplan's arithmetic (Outline) at 64% starting utilization, with
+the same width-1 netlist and macros, the same 1.25 aspect and the same 2.16 um grid and margins,
+but with the core width rounded down to the grid. Rounded to the nearest step, as the outline
+generator does, the width becomes 136.08 um and the die 140.40 x 175.50 um (24,640.2 um2), over
+the goal, and the generator also sizes from whatever netlist it is given. The derivative's outline
+is therefore written as fixed in its layout settings (core 2.16 2.16 136.08 170.64, die 0 0 138.24
+172.80).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - arithmetic
+     - result
+   * - core area
+     - (7,425.4 + 7,307.9) / 0.64
+     - 23,020.8 um2
+   * - core width
+     - sqrt(23,020.8 / 1.25) = 135.71, down to the grid
+     - 133.92 um
+   * - die
+     - 133.92 + 2 x 2.16 wide, 1.25 x 138.24 tall
+     - 138.24 x 172.80 um
+   * - core height
+     - 172.80 - 2 x 2.16
+     - 168.48 um
+   * - die area
+     - 138.24 x 172.80
+     - 23,887.9 um2, 16.4% under 28,576.8
+   * - starting utilization
+     - 14,733.3 / (133.92 x 168.48)
+     - 65.3%
+
+The locked limits hold the die area to at most 23,888 um2. Release 1.3's base as placed (about
+8,556 um2 of cells with its spares, about 77 um2 of taps and 7,307.9 um2 of macros) would fill 70.7%
+of this core, above the 50 to 70% window of the base's floorplan check, so the derivative's check
+has a window of its own, 60 to 73%.
+
+Macro sites, bands and density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan keeps its structure, and the base's scripts derive it from the new core box. The
+sample buffer stays a 2x2 block against the west edge, centred at mid-edge (lower row at 38.88 um,
+upper row at 86.40 um, top at 133.20 um), with the same 20.52 um channel, because the channel's
+hold room is set by the 1,052 macro inputs and not by the outline. The east column ends at
+89.14 um. The preamble pair stays at the east mid-edge (64.80 and 88.56 um) and the seed macro in
+the north-east corner, at x = 136.08 - 16.72 = 119.36 um, down to the site grid 119.34 um.
+
+What shrinks is the logic around the macros. The band between the sample-buffer block and the east
+macros narrows from about 43 to about 30 um, and the north and south bands from about 44 and 45 um
+to about 37 um each, over a width of 133.92 um in place of 146.88 um. The rows left outside the
+macros and their keep-outs hold 14,179 um2 (18,583 um2 in the base), so placement fills about 61%
+of them, against about 46% in the base. The flow's placement density is set from that figure, 0.70
+in place of the base's 0.60, which leaves room for the 7 to 9 points that the trees, the hold cells
+and the repairs add.
+
+Pins
+~~~~
+
+The pins keep their edges, order and layers: ``smp_`` on the west over the macro block's 94.32 um
+at the same 0.18 um pitch, with ``clk_core`` and ``rst_core_n`` at mid-edge (86.40 um), ``sched_``,
+``apb_``, ``pclk`` and ``presetn`` on the north edge, now 138.24 um long, ``est_`` on the east edge,
+and the test and scan ports on the south edge. The places are new, and the integration notes give
+the pin map. ``make handoff-compact`` compares the derivative's LEF with release 1.3's: each pin's
+edge, its place in the order along that edge, its layers and its shape sizes.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's (Power grid): the bump lattice on the 50 um pitch, centred on the die, with
+the same straps and macro grids. The lattice now has 5 x 7 places, which give 12 VDD and 6 VSS
+bumps against 12 and 9 in the base, so VSS feeds the block from two thirds of the bumps, each
+serving about 4,000 um2 of die on average, against about 3,200 um2 in the base and 2,500 um2 inside
+the lattice. The sample-buffer block keeps its 4.5 W/mm2, and the rest of the die, 16,388 um2 in
+place of 21,077 um2, draws about 30% more per area. The densest load is the three 128x64 macros on
+the east edge (3 mW in 361 um2, 8.3 W/mm2). In the base a VSS bump column lies over them at
+x = 138.1 um, but the compact die has no VSS bump east of x = 94.12 um, 17 to 42 um from them, so
+VSS over the east macros is the place to watch. A resistor estimate of the M8 and M9 mesh puts
+VSS's worst point at the north-east corner at about 12 mV (1.7%), within the 2.5% limit.
+
+Targets
+~~~~~~~
+
+The clocks, uncertainties, port budgets and tree limits are release 1.3's (Clocks, Tree targets,
+Clock balance in scan shift, Hold margins). The smaller die gives shorter natural trees, so the
+trees reach their mean floors with more inserted delay, and the bypass taps' leads are measured
+again for this layout. Setup at SS in function keeps the margin of at least +25 ps, setup in shift
+is positive and hold is positive at SS and FF in both modes. Hold cells stay at most 900 and the
+capture stage's hold delay at most 1.5 times its need at FF. SLVT stays at most 28% of the cells,
+with none planned on data paths. The spare plan's rules (Spare cells) apply on the new outline,
+with the share that they take. Burst latency stays at most 4,648 cycles and throughput at least
+215.0 bursts a million cycles, and scan keeps 16 chains stitched by location, within 10% of each
+other.

@@ -384,6 +384,18 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,917 routed (1,502 spares)
      - 8,756.2
+   * - :doc:`r35_grade_repair_vt`
+     - 387f199
+     - 1
+     - 1.125 GHz grade again with the repairs held to its threshold voltages; whole sign-off (PASS
+       with --record), own checks and spare report; the full adder stays LVT
+     - +29.8 / +147.0 / +172.1 / +521.6
+     - 0
+     - +14.1 SS, +3.3 FF; shift +10.2 SS, +3.7 FF
+     - none
+     - 0
+     - 58,917 routed (1,502 spares)
+     - 8,756.2
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

@@ -40,7 +40,7 @@ ppe-grade1125,hold_slack_ns,0.003287
 ppe-grade1125,max_delays_ns,0.88888
 ppe-grade1125,period_ns,0.88888
 ppe-grade1125,power_mw,70.0111
-ppe-grade1125,setup_slack_ns,0.03037
+ppe-grade1125,setup_slack_ns,0.029754
 ppe-grade1125,synth_cells,51896
 ppe-grade1125,timed_endpoints,33206
-ppe-grade1125,wire_length_um,442368
+ppe-grade1125,wire_length_um,442367

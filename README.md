@@ -107,8 +107,6 @@ Open, and listed as weaknesses:
 
 - The shift window stage only warns when no swap lands a tree inside its window, and the flow
   goes on; the own clock-tree check on the final layout is what fails.
-- The repair after routing sets no cell list of its own, so on the grade it may take a cell on a
-  failing path to SLVT (one full adder in r33).
 - WORDS_LOST's step of 2 at 0xFFFE cannot be shown by the bench: an age-out frees its entry for
   the word of the same cycle, so a refusal and an age-out never meet. The proof covers the step
   with the increment cut free, on the two counter modules with free inputs (LMAX 2,048).
