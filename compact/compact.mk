@@ -12,7 +12,7 @@ COMPACT_NETLIST := $(GRADE1125_SYNTH)/ppe_synth.v
 
 .PHONY: compact-source compact-floorplan compact-global-place compact-place compact-layout compact-early \
     compact-floorplan-check compact-ir compact-relations compact-clocks compact-picture compact-checks \
-    compact-bench compact-density handoff-compact pin-map-compact
+    compact-bench compact-density compact-congestion-map handoff-compact pin-map-compact
 
 # Design description
 # The grade's description with clk_core's period and target at the base's, since the target is
@@ -126,3 +126,11 @@ compact-density:
 # Pin map of the derivative in the integration notes, from its hand-off LEF
 pin-map-compact:
 	python3 scripts/pin_map.py --lef $(COMPACT_HANDOFF_DIR)/ppe.lef --doc doc/integration.rst --layout "the compact derivative"
+
+# Congestion map: the placed cells after the tree with the global route's cells over their adjusted
+# capacity, for the derivative and for the base
+compact-congestion-map:
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(COMPACT_RESULTS)/4_cts.def --lef-dir $(KIT_LEF_DIR) \
+	    --congestion $(COMPACT_REPORTS)/congestion.rpt --output $(COMPACT_WORK)/ppe_congestion.png
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_RESULTS)/4_cts.def --lef-dir $(KIT_LEF_DIR) \
+	    --congestion $(FLOW_WORK)/reports/asap7/ppe/base/congestion.rpt --output $(FLOW_WORK)/ppe_congestion.png

@@ -28,6 +28,7 @@ UNITS = [
 ]
 OTHER = len(UNITS) - 1
 CLOCK = ("clock trees", 0x000000)
+CONGESTION = ("congested (global route)", 0xD00000)
 MACRO_FILL = 0xFFFFFF
 DIE_FILL = 0xF4F4F4
 
@@ -42,6 +43,7 @@ WIDE_NET = 64
 # Clock cells are drawn larger than life, since a buffer is about one pixel.
 CLOCK_MARK = 1.2
 CLOCK_WIRE = 0.35
+CONGESTION_MARK = 1.0
 LEGEND_WIDTH = 108.0
 MARGIN = 3.0
 TEXT_HEIGHT = 4.2
@@ -146,6 +148,23 @@ def clock_cells(components, nets):
     return cells
 
 
+def read_congestion(path):
+    """Global-route cells over their adjusted capacity, as boxes, from the router's congestion report."""
+    boxes, entries = [], 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("violation type:"):
+                entries += 1
+            elif line.strip().startswith("bbox"):
+                found = re.match(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                if not found:
+                    raise ValueError(f"{path}:{number}: unreadable box '{line.strip()}'")
+                boxes.append(db.DBox(*(float(value) for value in found.groups())))
+    if len(boxes) != entries:
+        raise ValueError(f"{path}: {entries} entries but {len(boxes)} boxes")
+    return boxes
+
+
 def add_text(cell, layer, text, x, y, height, centre=False):
     generator = db.TextGenerator.default_generator()
     dbu = cell.layout().dbu
@@ -162,7 +181,13 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="the kit's LEF folder")
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=780, help="picture width in pixels")
+    parser.add_argument("--congestion", help="the global router's congestion report, drawn over the cells")
     args = parser.parse_args()
+    congestion = []
+    if args.congestion:
+        print(f"Reading {args.congestion}")
+        congestion = read_congestion(args.congestion)
+        print(f"  {len(congestion)} global-route cells over their adjusted capacity")
 
     print(f"Reading cell sizes from {args.lef_dir}")
     sizes = read_sizes(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))))
@@ -183,6 +208,9 @@ def main():
     label_layer = layout.layer(3, 0)
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
     clock_layer = layout.layer(9, 0)
+    congestion_layer = layout.layer(8, 0)
+    for box in congestion:
+        top.shapes(congestion_layer).insert(box.enlarged(CONGESTION_MARK / 2, CONGESTION_MARK / 2))
     top.shapes(die_layer).insert(die)
 
     # Draw cells and macros
@@ -222,6 +250,8 @@ def main():
     y = die.top - TEXT_HEIGHT * 1.5
     entries = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
     entries.append((CLOCK[0], clock_layer))
+    if congestion:
+        entries.append((CONGESTION[0], congestion_layer))
     for name, layer in entries:
         top.shapes(layer).insert(db.DBox(x, y, x + TEXT_HEIGHT * 1.4, y + TEXT_HEIGHT * 1.2))
         add_text(top, label_layer, name, x + TEXT_HEIGHT * 2.2, y + TEXT_HEIGHT * 0.1, TEXT_HEIGHT)
@@ -243,7 +273,8 @@ def main():
     view.clear_layers()
     styles = [(die_layer, DIE_FILL, 0x606060, 1), (macro_layer, MACRO_FILL, 0x000000, 2)]
     styles += [(layer, color, color, 0) for layer, (_, _, color) in zip(unit_layers, UNITS)]
-    styles += [(clock_layer, CLOCK[1], CLOCK[1], 0), (label_layer, 0x000000, 0x000000, 0)]
+    styles += [(clock_layer, CLOCK[1], CLOCK[1], 0), (congestion_layer, CONGESTION[1], CONGESTION[1], 0),
+               (label_layer, 0x000000, 0x000000, 0)]
     for layer, fill, frame, line_width in styles:
         info = layout.get_info(layer)
         properties = lay.LayerProperties()
