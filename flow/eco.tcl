@@ -63,6 +63,21 @@ set before [cell_map]
 # setup margin of 25 ps with 2 ps to spare at the smaller gap.
 remove_fillers
 
+# Repair the scan-enable tree's slew first
+# Both modes hold scan_en constant, so the repairs below never see the slew on its nets, which the
+# sign-off judges all the same. Where the layout's settings ask for it, scan_en is freed and only
+# the slew and capacitance limits are repaired. This comes ahead of the hold repairs, so that they
+# see the wires that its routing moves (run r38 lost 10 ps of hold at FF with it last).
+if {$::env(REPAIR_SCAN_ENABLE_LIMITS)} {
+    unset_case_analysis [get_ports scan_en]
+    note "Scan-enable tree with scan_en free: slew and capacitance limits alone"
+    report_check_types -max_slew -max_capacitance -violators
+    tool_step repair_routed_limits
+    report_check_types -max_slew -max_capacitance -violators
+    set_case_analysis 0 [get_ports scan_en]
+    time_routed limits
+}
+
 # Complete the ends a few ps short with slower hold cells of the same footprint, then repair
 # A step keeps the hold cell's setup slack at 30 ps or more.
 source [file join [file dirname [info script]] hold_trim.tcl]
@@ -82,19 +97,6 @@ time_routed shift_before
 lift_hold_cells 7 30 1 $setup_slacks
 tool_step repair_routed 7
 time_routed shift_after
-
-# Repair the scan-enable tree's slew
-# Both modes hold scan_en constant, so no repair above sees the slew on its nets, which the sign-off
-# judges all the same. Where the layout's settings ask for it, scan_en is freed in shift and only
-# the slew and capacitance limits are repaired, with hold left as it stands.
-if {$::env(REPAIR_SCAN_ENABLE_LIMITS)} {
-    unset_case_analysis [get_ports scan_en]
-    note "Shift mode with scan_en free, slew and capacitance limits alone"
-    report_check_types -max_slew -max_capacitance -violators
-    tool_step repair_routed_limits
-    report_check_types -max_slew -max_capacitance -violators
-    time_routed shift_limits
-}
 
 # Say plainly what the repair changed
 set after [cell_map]
