@@ -17,7 +17,8 @@ help:
 	@echo "make signoff     the base layout to GDS, its sign-off, own checks and spare report, then ECO 1's"
 	@echo "                 layout on it, its sign-off, own checks and counter proof, then the 1.125 GHz grade's"
 	@echo "                 layout, its sign-off, own checks and spare report, and the counter proof on its copy,"
-	@echo "                 then the compact derivative's layout, its sign-off, own checks and spare report"
+	@echo "                 then the compact derivative's layout, its sign-off, own checks and spare report;"
+	@echo "                 SIGNOFF_ARGS=--release applies the release bars to the four sign-offs"
 	@echo "make eco1-layout ECO 1 on the base's routed layout: patched copy, synthesis, patch, route, views"
 	@echo "make handoff-base  the hand-off views of the base's layout (make handoff writes ECO 1's, which ships)"
 	@echo "make eco1-bench  ECO 1's function checks of the sign-off on the patched copy"
@@ -89,29 +90,31 @@ early: $(FLOW_RESULTS)/3_place.odb
 # signed off with its own configuration, the own checks and the spare report on its layout. The
 # compact derivative is laid out from the grade's netlist in its own outline and signed off the same
 # way.
-# Every step runs; make fails if any failed.
+# Every step runs; make fails if any failed. SIGNOFF_ARGS=--release applies the release bars to
+# each of the four sign-offs.
 ECO1_SIGNOFF_CONFIG := signoff/ppe_eco1.toml
+SIGNOFF_ARGS ?=
 ECO1_CHECKS = CHECK_RESULTS=$(CURDIR)/build/eco1/results CHECK_SYNTH_NETLIST=$(CURDIR)/build/eco1/synth/ppe_synth.v \
     CHECK_SIGNOFF_OUT=$(CURDIR)/$(SIGNOFF_OUT)/eco1 CHECK_DESIGN=build/eco1/design.json \
     CHECK_OUT_DIR=$(CURDIR)/build/checks/eco1
 signoff: flow-final flow-gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) eco1-layout || exit 1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/eco1 || status=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
 	$(MAKE) -k own-checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) eco1-proof || status=1; \
 	if $(MAKE) grade1125-layout; then \
-	    signoff run $(GRADE1125_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/grade1125 || status=1; \
+	    signoff run $(GRADE1125_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grade1125 || status=1; \
 	    $(MAKE) grade1125-checks || status=1; \
 	else \
 	    status=1; \
 	fi; \
 	$(MAKE) grade1125-proof || status=1; \
 	if $(MAKE) compact-layout; then \
-	    signoff run $(COMPACT_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/compact || status=1; \
+	    signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/compact || status=1; \
 	    $(MAKE) compact-checks || status=1; \
 	else \
 	    status=1; \
