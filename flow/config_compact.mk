@@ -42,5 +42,11 @@ export SHIFT_ESTIMATE_LEADS = clk_half 6.5 clk_qtr 9.7
 # tree's limits with scan_en freed.
 export REPAIR_SCAN_ENABLE_LIMITS = 1
 
+# Spare cell clusters
+# Detailed placement at this density spreads a cluster's cells further than in the base: in run
+# r39 a capture register that had four clusters within 29 um at placement kept only seven NAND4 and
+# seven NOR4 within 30 um. The step aims 2 um inside the reach here.
+export SPARE_REACH = 28.0
+
 # Power grid feed points for the sign-off's IR analysis
 export IR_SOURCES_TOML = $(FLOW_DIR)/power_sources_compact.toml
