@@ -12,7 +12,7 @@ COMPACT_NETLIST := $(GRADE1125_SYNTH)/ppe_synth.v
 
 .PHONY: compact-source compact-floorplan compact-global-place compact-place compact-layout compact-early \
     compact-floorplan-check compact-ir compact-relations compact-clocks compact-picture compact-checks \
-    compact-bench compact-density compact-congestion-map handoff-compact pin-map-compact
+    compact-bench compact-density compact-congestion-map compact-hold-tables handoff-compact pin-map-compact
 
 # Design description
 # The grade's description with clk_core's period and target at the base's, since the target is
@@ -134,3 +134,7 @@ compact-congestion-map:
 	    --congestion $(COMPACT_REPORTS)/congestion.rpt --output $(COMPACT_WORK)/ppe_congestion.png
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_RESULTS)/4_cts.def --lef-dir $(KIT_LEF_DIR) \
 	    --congestion $(FLOW_WORK)/reports/asap7/ppe/base/congestion.rpt --output $(FLOW_WORK)/ppe_congestion.png
+
+# Hold cells by stage and the capture stage's hold delay against its need, on the derivative's layout
+compact-hold-tables: $(COMPACT_DESIGN)
+	env -u PPE_CORE_PERIOD $(MAKE) --no-print-directory hold-buffers capture-hold $(COMPACT_CHECKS)
