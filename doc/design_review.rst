@@ -390,7 +390,9 @@ were reviewed in the same way, with the requirements, the plan and the project's
      - ``make grade1125-proof`` reads the files from the patches' headers and runs ECO 1's proof on
        the grade's copy when one of them is ``rtl/ppe_capture.sv`` or ``rtl/ppe_sched_queue.sv``.
        The grade's two patches change ``rtl/ppe_correlator.sv``, ``rtl/ppe.sv`` and documents only,
-       so the target states that ECO 1's proof holds for the grade.
+       so the target states that ECO 1's proof holds for the grade. ``make grade1125-proof-faulty``
+       appends a patch that plants a wrapping ``DROP_OVERRUN`` in ``rtl/ppe_capture.sv``: the
+       target decides that the proof must run, and fails on that counter alone.
    * - G6
      - The locked limits held no bound on ``set_max_delay``, so a grade's constraints that kept the
        base's 941.17 ps crossing bounds would pass. The shift mode's port budgets live in the
@@ -403,3 +405,65 @@ were reviewed in the same way, with the requirements, the plan and the project's
        sdc check, and the grade's whole sign-off (run r33) runs the sdc and exceptions checks with
        the bound. ``make grade1125-global-place`` prints each mode's period and bounds as the
        netlist and the placement read them.
+
+Release 1.5 change
+------------------
+
+Release 1.5 adds a compact derivative of the block in an outline 16.4% smaller, laid out from the
+1.125 GHz grade's netlist at 1.0625 GHz (:doc:`specification`, Compact derivative). Its plan and
+locked limits were reviewed by reading and arithmetic, with the requirements, the plan, the locked
+limits and the project's scripts and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The outline generator rounds the core width to the nearest 2.16 um step. At 64% the width
+       of 135.71 um is 62.83 steps and rounds to 136.08 um, a die of 140.40 x 175.50 um
+       (24,640.2 um2), 752 um2 over the locked goal of 23,888 um2. The generator also sizes from
+       the netlist that it is given, which for the derivative is not the width-1 netlist.
+     - medium
+     - The width is rounded down, and the outline is written as fixed in the derivative's layout
+       settings (core 2.16 2.16 136.08 170.64, die 0 0 138.24 172.80), not generated.
+     - The derivative's sign-off meets the die-area goal (23,888 of at most 23,888 um2, run r40).
+       The floorplan check reads the die from the placed DEF and fails where it differs from the
+       settings' ``DIE_AREA``; it passes in every trial and in CI.
+   * - D2
+     - The floorplan check holds the placed utilization of cells, taps and macros to 50 to 70%.
+       Release 1.3's placed cells (about 8,556 um2), taps (77 um2) and macros (7,307.9 um2) give
+       70.7% of the new core, so the check would fail every landing, and a density of 0.57 left
+       out the macros' row keep-outs.
+     - medium
+     - The derivative's floorplan check has its own window, 60 to 73%, set in its layout settings,
+       and the placement density is set from the rows left outside the keep-outs (14,179 um2,
+       filled to about 61%), at 0.70.
+     - CI runs ``make compact-floorplan-check`` on the derivative's placed layout: 71.1% in r36 to
+       r40. ``make compact-density`` gives the density by region, 60.6 to 62.1% in r40 against 45.0
+       to 48.8% in the base (run records *r36* and *r40*).
+   * - D3
+     - The plan counted on the grade's patches for the setup room, but they are worth about 2 ps
+       (r32 already read 860.4 ps). Synthesised at 941.17 ps, the derivative would start from
+       r29's +29.3 ps, 4.3 ps over its target, which a denser layout can lose.
+     - medium
+     - The derivative is laid out from the grade's own netlist, synthesised at 888.88 ps, and
+       placed, routed and signed off at 941.17 ps, with equivalence against that netlist.
+     - Relation tables at placement, after the tree and at sign-off (``make compact-relations``,
+       ``make setup-relations``): clk_core to clk_core reads +69.3 ps at placement, +23.7 ps after the tree and +41.7 ps at
+       sign-off in r40 (zero-slack periods 871.9, 917.5 and 899.5 ps), against r29's +29.3 ps. The sign-off's equivalence check
+       proves the routed netlist equal to the grade's synthesis (7,551 of 7,551 registers).
+   * - D4
+     - The plan said that the die outside the sample buffer draws about a fifth more per area; it
+       is about 30% more (21,077 to 16,388 um2). The three 128x64 macros draw 8.3 W/mm2 on the east
+       edge, where the base has a VSS bump column and the derivative has none east of x = 94.1 um.
+     - low
+     - The plan gives the 30% and names VSS over the east macros as the area to watch.
+     - ``make compact-ir`` on the first placed layout (r36): VDD 0.55% at ``u_pre_1``, VSS 1.49%
+       at ``u_seed``, north-east. The sign-off's IR check on r40: VDD 0.79% (5.6 mV) over ``u_pre_1``, VSS 1.79% (12.5 mV)
+       over the seed macro in the north-east corner, near the plan's 1.7%; the base reads 1.26% and
+       1.17%.

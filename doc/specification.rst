@@ -1682,3 +1682,29 @@ with none planned on data paths. The spare plan's rules (Spare cells) apply on t
 with the share that they take. Burst latency stays at most 4,648 cycles and throughput at least
 215.0 bursts a million cycles, and scan keeps 16 chains stitched by location, within 10% of each
 other.
+
+Spare cells and the hold budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan's rules take 69 clusters on this outline (run r40): 50 on the grid, 20 um apart and
+16 um over control logic, and 19 beside registers for the capacity rule. They are 2.27% of the
+routed cells and 1.69% of their area, under the base's 2.6% because the die is smaller. Detailed
+placement at 61% density moves a cluster's cells further than in the base, so the spare step aims
+2 um inside the 30 um reach on the derivative, where the base aims 1 um inside (run r39 ended with
+one register short of a NAND4 and a NOR4 at 1 um).
+
+The derivative's sample inputs reach their capture registers over shorter wires, and their natural
+hold slack is lower than on the grade's floorplan (median -24.8 ps in shift at SS, against -19.2 ps).
+The shift mode then governs 483 of the 521 inputs in need, and the tree step pads each to its shift
+need. In r40 that gives 910 hold cells, over the target of 900, and a capture-stage hold delay of
+1.75 times the functional need at FF, over the target of 1.5 (1.41 times against the shift need).
+Both misses are open.
+
+Scan enable
+~~~~~~~~~~~
+
+Both modes hold ``scan_en`` constant, so the flow's repairs see no slew on its buffer tree, while
+the sign-off judges it. On the derivative, inverters that timing-driven placement puts into the tree
+drove scan enables at up to 343 ps against the 320 ps limit (run r37). The derivative's repair after
+routing therefore frees ``scan_en`` and repairs the tree's slew and capacitance alone, 5% inside the
+limits, ahead of its hold repairs (``REPAIR_SCAN_ENABLE_LIMITS`` in its layout settings).

@@ -761,6 +761,45 @@ and the LEF comparison a faulty copy of the LEF, and passes only when each fault
      - LEF comparison
      - ``pin smp_start: layers``
 
+Compact derivative
+------------------
+
+The derivative carries the grade's netlist, so its function checks are the grade's: the sign-off
+configuration ``signoff/ppe_compact.toml`` runs the grade's bench on the grade's copy, with gate
+simulation, mutants and coverage, and proves the routed netlist equal to the grade's synthesis at
+888.88 ps. Its own checks are the base's, run on its layout by ``make compact-checks`` with the
+spare report, and ``make compact-hold-tables`` gives the hold-cell breakdown and the capture
+stage's table.
+
+These checks and tools were added for it, each seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - check
+     - bad input
+     - must fail with
+   * - floorplan check with the window of the layout's settings (``FLOORPLAN_UTILIZATION``)
+     - a window of 0.73 0.60; the base's upper bound of 70% on r40's placed layout
+     - ``is not a window``; ``utilization 71.1% outside 60 to 70%``
+   * - LEF comparison of a new outline (``scripts/compare_lef.py --outline``)
+     - release 1.3's LEF with ``smp_data[3]`` and ``smp_data[4]`` swapped; the same LEF against
+       the derivative's outline
+     - ``the west edge's pins differ in order``; ``outline 151.2 x 189 um, not the 138.24 x 172.8 um given``
+   * - density by region (``scripts/region_density.py``)
+     - an empty DEF; a placed DEF without the sample-buffer macros
+     - ``cannot read the inputs``; ``no sample-buffer macro``
+   * - congestion map (``flow/picture.py --congestion``)
+     - a congestion report with an unreadable box
+     - ``unreadable box``
+   * - the clock-tree check's port reference (own checks)
+     - the kit's clock-gate views in shift at SS (``own-checks-faulty``)
+     - ``from the mean with every register``
+
+These bad inputs were run by hand once, on copies of the settings and views, and are not make
+targets.
+
 Not run
 -------
 
@@ -787,3 +826,11 @@ The 1.125 GHz grade leaves these gaps:
   unreached, so those tasks say nothing by counter.
 * The counter proof is not run on the grade's copy, because its patches touch neither file that
   the proof reads.
+
+The compact derivative leaves these gaps:
+
+* Its hold budget misses two targets (910 hold cells; the capture stage at 1.75 times its
+  functional need at FF), listed in ``signoff/pending``.
+* The scan-enable tree's limits are repaired on the derivative alone; no check of the project reads
+  the slew of that tree on the base or the grade, whose sign-offs pass it with 54 and 17 ps to spare.
+* The counter proof is not run on the derivative, which carries the grade's netlist.

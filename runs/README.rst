@@ -396,6 +396,78 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,917 routed (1,502 spares)
      - 8,756.2
+   * - :doc:`r36_compact_first_trial`
+     - 0ed52b3
+     - 1
+     - compact derivative, first trial: routed; stopped at the shift window stage (both windows
+       missed with the base's leads, bypass tap dont_touch)
+     - not signed off; after the tree +13.4 (flow's estimate)
+     - not run
+     - not run
+     - 106 edges over adjusted capacity, none short of tracks
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - :doc:`r37_compact_second_trial`
+     - de173f9
+     - 1
+     - compact derivative with its own leads: GDS, whole sign-off FAIL (scan-enable slew, the
+       description's target, no record row)
+     - +35.6 (sign-off's worst)
+     - 0
+     - +19.9 SS, +4.9 FF; shift +9.1 SS, +5.2 FF
+     - 127 over adjusted capacity, none short
+     - 0
+     - 59,263 routed
+     - 8,790.0
+   * - :doc:`r38_compact_scan_enable`
+     - 311b1de
+     - 1
+     - compact derivative with the scan-enable limits repaired last: sign-off stopped after its
+       slack check failed hold at FF (-6.8 func, -4.0 shift)
+     - not read
+     - not read
+     - -6.8 FF; shift -4.0 FF
+     - 127 over adjusted capacity, none short
+     - 0
+     - not recorded
+     - not recorded
+   * - :doc:`r39_compact_fourth_trial`
+     - 8523553
+     - 1
+     - compact derivative, scan-enable repair first: whole sign-off PASS (--record), own checks
+       pass, spare report FAIL (one register short of 8 NAND4 and 8 NOR4)
+     - +35.6 / +106.4 / +215.5 / +619.5
+     - 0
+     - +19.8 SS, +2.4 FF; shift +10.3 SS, +4.2 FF
+     - 127 over adjusted capacity, none short
+     - 0
+     - 59,275 routed (1,248 spares)
+     - 8,790.8
+   * - :doc:`r40_compact`
+     - 077a224
+     - 1
+     - compact derivative as released: whole sign-off PASS (--record), own checks and spare report
+       pass; 910 hold cells and capture stage 1.75 at FF, both over target
+     - +41.7 / +178.3 / +251.1 / +602.0
+     - 0
+     - +20.7 SS, +4.8 FF; shift +15.3 SS, +3.8 FF
+     - 100 over adjusted capacity, none short
+     - 0
+     - 59,394 routed (1,346 spares)
+     - 8,783.6
+   * - :doc:`r42_r43_compact_hold_trials`
+     - 077a224 with make's command line
+     - 1
+     - compact derivative without HB1xp67 in the repairs, to the repair after routing: 634 and 654
+       hold cells, shift windows missed
+     - not signed off
+     - not run
+     - not run
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
