@@ -56,7 +56,7 @@ compact-global-place: grade1125-synth
 compact-place: grade1125-synth
 	$(COMPACT_FLOW) flow-place
 
-compact-layout: grade1125-synth
+compact-layout: grade1125-synth $(COMPACT_DESIGN)
 	$(COMPACT_FLOW) flow-final flow-gds
 
 # Floorplan and scan rules on the placed layout, with the derivative's utilization window
