@@ -21,6 +21,8 @@ HANDOFF_VIEWS := ppe.gds ppe.lef ppe.v $(foreach corner,$(HANDOFF_CORNERS),ppe_$
 # slow and the fast corner from the layout's own settings. A layout with SLVT cells needs settings
 # that list the SLVT views, or its sessions read those cells without timing.
 HANDOFF_CONFIG ?= $(CURDIR)/flow/config.mk
+# Settings file whose DIE_AREA the views' outline must match
+HANDOFF_OUTLINE ?= flow/outline.mk
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile DESIGN_CONFIG=$(HANDOFF_CONFIG) \
     WORK_HOME=$(HANDOFF_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(HANDOFF_THREADS)
 
@@ -68,7 +70,7 @@ handoff:
 	done
 
 	set -o pipefail; $(KLAYOUT_PYTHON) scripts/check_handoff.py --folder $(HANDOFF_DIR) \
-	    --kit-liberty $(call check_libs,SS) | tee $(HANDOFF_WORK)/check.txt
+	    --outline $(HANDOFF_OUTLINE) --kit-liberty $(call check_libs,SS) | tee $(HANDOFF_WORK)/check.txt
 
 # The view check on a faulty copy of the views, and the LEF comparison on a faulty copy of the LEF,
 # which they must reject
