@@ -113,7 +113,7 @@ handoff-compact:
 	    { echo "FAIL: no LEF of release 1.3 at $(COMPACT_REFERENCE_LEF); make handoff writes it"; exit 1; }
 	env -u PPE_CORE_PERIOD $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) \
 	    HANDOFF_LAYOUT=$(COMPACT_RESULTS)/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/compact \
-	    HANDOFF_CONFIG=$(CURDIR)/$(COMPACT_CONFIG)
+	    HANDOFF_CONFIG=$(CURDIR)/$(COMPACT_CONFIG) HANDOFF_OUTLINE=$(COMPACT_CONFIG)
 	python3 scripts/compare_lef.py --reference $(COMPACT_REFERENCE_LEF) --lef $(COMPACT_HANDOFF_DIR)/ppe.lef \
 	    --outline $(COMPACT_OUTLINE)
 
