@@ -1,9 +1,122 @@
 Releases
 ========
 
-Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz, and from
-release 1.4 also as a second speed grade at 1.125 GHz. The integration notes (:doc:`integration`)
+Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz, from
+release 1.4 also as a second speed grade at 1.125 GHz, and from release 1.5 also as a compact
+derivative in a smaller outline. The integration notes (:doc:`integration`)
 tell you how to place, connect, time, test and power it, with the figures of the latest release.
+
+Release 1.5
+-----------
+
+Release 1.5 adds a compact derivative of ``ppe`` for the chip's cost-reduced eight-port line
+terminal: the function that ships at 1.0625 GHz in an outline of 138.24 x 172.80 um, 16.4% under
+release 1.3's 151.20 x 189.00 um, with the same pin edges, pin order and pin layers, port budgets
+and power grid design. It is a new mask set and a new LEF, not a drop-in. Release 1.3's base and
+ECO 1 and release 1.4's grade stay as they are and keep their sign-off. The derivative's figures
+come from run r40, and the release run r41 rebuilt all four layouts (the run records *r35* to
+*r43*).
+
+The derivative is laid out from the grade's own netlist, synthesised at 888.88 ps, and placed,
+routed and signed off at 941.17 ps (specification, Compact derivative). Its outline is fixed in its
+settings, with the core width rounded down to the grid, and the base's floorplan, macro, pin, power
+grid and spare scripts derive everything else from the new core box. Its floorplan check has a
+window of 60 to 73%, and its placement density is 0.70 over the rows left outside the macros'
+keep-outs. Its own bypass-tap leads aim the trees at the shift windows, and its repair after
+routing mends the scan-enable tree's slew, which no repair had seen because both modes hold
+``scan_en`` constant.
+
+Other changes since release 1.4:
+
+* The hold repair in shift and the repair after routing keep out the threshold voltages that the
+  layout's settings hold back, so the grade has no SLVT data cell. The grade was laid out again
+  (r35): its full adder is LVT, setup at SS in function reads +29.8 ps, and its other figures are
+  r33's.
+* ``make grade1125-proof-faulty`` shows the grade's proof target running the counter proof on a
+  series that changes the capture unit, and failing on the planted counter.
+* The own clock-tree check reads the clock-gate views of the crossing report, so in shift it names
+  the sign-off's port reference register, and it fails where the reference is not nearest the mean
+  with every register clocked.
+* The shift window stage may set a bypass tap's threshold voltage.
+* ``make signoff SIGNOFF_ARGS=--release`` applies the release bars in the one run.
+
+.. list-table:: Figures of the derivative (r40) against release 1.3's base (r29)
+   :header-rows: 1
+
+   * - figure
+     - base
+     - derivative
+   * - die
+     - 151.20 x 189.00 um, 28,576.8 um2
+     - 138.24 x 172.80 um, 23,887.9 um2
+   * - placed utilization; density of the free rows
+     - 59.2%; 46.5%
+     - 71.1%; 61.5%
+   * - setup at SS in function; zero-slack period
+     - +29.3 ps; 911.9 ps
+     - +41.7 ps; 899.5 ps
+   * - hold at FF, function / shift
+     - +4.2 / +3.5 ps
+     - +4.8 / +3.8 ps
+   * - hold cells; capture stage at FF in function
+     - 689; 1.27
+     - 910; 1.75 (both over their targets)
+   * - cells; cell area
+     - 58,579; 8,625.6 um2
+     - 59,394; 8,783.6 um2
+   * - wire length
+     - 449,743 um
+     - 422,098 um
+   * - global-route usage
+     - 24.6%
+     - 29.3%
+   * - static IR, VDD / VSS
+     - 1.26% / 1.17%
+     - 0.79% / 1.79% (over the seed macro)
+   * - power on the workload at TT, leakage
+     - 65.5 mW, 0.92 mW
+     - 66.0 mW, 0.92 mW
+
+What was run:
+
+* Runs r36 to r40, the derivative's trials, each judged at placement and global route before
+  detailed routing: r36 stopped at the shift window stage; r37's sign-off failed the scan-enable
+  slew and the design description's target; r38's repair cost hold at FF; r39 passed the sign-off
+  and missed the spare report; r40 passed the sign-off (with ``--record``), every own check and the
+  spare report.
+* Runs r42 and r43, two trials on the hold budget without the fastest delay cell, each to the
+  repair after routing; both missed a shift window.
+* Run r35, the grade with the repair held to its threshold voltages: the whole sign-off with
+  ``--record``, every own check and the spare report.
+* Run r41, the release run: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
+  f1e4c6e, 105 minutes without a stop, rebuilt the four layouts with routed DEFs equal to r29's,
+  r30's, r35's and r40's, and passed the base, ECO 1 and the grade with the release bars, every own
+  check on each, the spare reports and the proofs. The derivative's sign-off in that run stopped on
+  every check, because ``make compact-layout`` did not write its design description (fixed in commit
+  50a13f9). In the same build it was then signed off with the release bars, its own checks ran on
+  that extraction, and ``make handoff-compact`` wrote and compared its views once the hand-off check
+  read the derivative's outline (commit a75b7ac); ``make handoff``, ``make handoff-grade1125`` and
+  ``make handoff-faulty`` passed in the run. The base's release sign-off in ``make signoff`` had no
+  lock beside the checkout to compare, and passed again with it afterwards.
+
+What was not run:
+
+* The derivative's views have not been read into a chip's timing or floorplan.
+* The counter proof was not run on the derivative, which carries the grade's netlist; the grade's
+  patches touch neither file that the proof reads.
+* The rest is as for 1.0 below: no ATPG, no silicon, and SRAM models with a typical corner only.
+
+Weaknesses of the derivative:
+
+* Two targets of the hold budget are missed and listed in ``signoff/pending``: 910 hold cells
+  against at most 900, and the capture stage's hold delay at 1.75 times its functional need at FF
+  against 1.5. The sample inputs need more hold in scan shift than in function on this floorplan,
+  and the tree step pads them to the shift need.
+* The tree step's leads vary between layouts of the same floorplan (6.4 and 9.7 ps in r37, 2.5
+  and 2.2 ps in r40), and r40's trees reached their windows by the window stage's swaps.
+* The repair of the scan-enable tree's limits is a setting of the derivative alone; the base and
+  the grade keep 54 and 17 ps of slew margin there, which no repair of theirs watches.
+* The spare step's 2 um margin in the reach rests on one layout (r39).
 
 Release 1.4
 -----------

@@ -456,6 +456,19 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 59,394 routed (1,346 spares)
      - 8,783.6
+   * - :doc:`r41_release`
+     - f1e4c6e, clean checkout (hand-off at a75b7ac)
+     - 1
+     - base, ECO 1, grade and derivative to GDS; release sign-offs PASS for the first three in make
+       signoff; the derivative's, its checks and hand-off passed in the same build afterwards; DEFs
+       equal to r29, r30, r35 and r40
+     - compact: +41.7 / +178.3 / +251.1 / +602.0
+     - 0
+     - compact +20.7 SS, +4.8 FF; shift +15.3 SS, +3.8 FF
+     - none
+     - 0
+     - 59,394 routed (1,346 spares)
+     - 8,783.6
    * - :doc:`r42_r43_compact_hold_trials`
      - 077a224 with make's command line
      - 1
