@@ -86,6 +86,9 @@ What was run:
   spare report.
 * Runs r42 and r43, two trials on the hold budget without the fastest delay cell, each to the
   repair after routing; both missed a shift window.
+* Run r45, a third trial on the hold budget with the grade's SLVT step in the shift window stage,
+  to GDS: 712 hold cells and the capture stage at 1.48 at FF, with the sign-off's slack,
+  electrical, clocks and IR checks alone (all passed); not signed off whole.
 * Run r35, the grade with the repair held to its threshold voltages: the whole sign-off with
   ``--record``, every own check and the spare report.
 * Run r41, the release run: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
@@ -111,7 +114,8 @@ Weaknesses of the derivative:
 * Two targets of the hold budget are missed and listed in ``signoff/pending``: 910 hold cells
   against at most 900, and the capture stage's hold delay at 1.75 times its functional need at FF
   against 1.5. The sample inputs need more hold in scan shift than in function on this floorplan,
-  and the tree step pads them to the shift need.
+  and the tree step pads them to the shift need. Run r45 met both on a partial sign-off, with
+  HB1xp67 kept out of the repairs and the grade's SLVT step in the shift window stage.
 * The tree step's leads vary between layouts of the same floorplan (6.4 and 9.7 ps in r37, 2.5
   and 2.2 ps in r40), and r40's trees reached their windows by the window stage's swaps.
 * The repair of the scan-enable tree's limits is a setting of the derivative alone; the base and

@@ -481,6 +481,18 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0 (router)
      - not recorded
      - not recorded
+   * - :doc:`r45_compact_hold_slvt_windows`
+     - 1ec1728 with a settings file of its own
+     - 1
+     - compact derivative without HB1xp67 and with the grade's SLVT window step, to GDS; sign-off's
+       slack, electrical, clocks and IR only (PASS); 712 hold cells, capture stage 1.48
+     - +31.4 (sign-off's worst)
+     - 0
+     - +25.0 SS, +6.8 FF; shift +14.7 SS, +5.1 FF
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

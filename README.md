@@ -89,7 +89,11 @@ against at most 900, and its capture stage's hold delay is 1.75 times its functi
 against at most 1.5. On the compact floorplan the sample inputs need more hold in scan shift than in
 function, and the tree step pads them to the shift need (run [r40](runs/r40_compact.rst)). Runs
 [r42 and r43](runs/r42_r43_compact_hold_trials.rst) kept the fastest delay cell out of the repairs:
-the hold cells fell to 634 and 654, but the divided trees then missed their shift windows.
+the hold cells fell to 634 and 654, but the divided trees then missed their shift windows. Run
+[r45](runs/r45_compact_hold_slvt_windows.rst) added the grade's SLVT step to the shift window
+stage: 712 hold cells, the capture stage at 1.48, both windows met and setup at +31.4 ps, on a
+sign-off of its timing, clocks and IR alone. It came too late for a release run, so release 1.5
+ships r40, and r45's settings are the fix to take first.
 
 Changed since release 1.4 (commits dc0289a and 5471584, figures of runs r33 and r34):
 
