@@ -31,6 +31,15 @@ def unmatched(shapes, others):
     return missing
 
 
+def compare_names(check, pins, reference_pins):
+    check.step("Pin names")
+    missing = sorted(set(reference_pins) - set(pins))
+    added = sorted(set(pins) - set(reference_pins))
+    check.test(not missing, f"pins of the reference that are missing ({len(missing)}): {', '.join(missing[:SHOWN])}")
+    check.test(not added, f"pins that the reference lacks ({len(added)}): {', '.join(added[:SHOWN])}")
+    print(f"  {len(pins)} pins, {len(reference_pins)} in the reference")
+
+
 def compare(check, reference_path, path):
     reference_size, reference_pins = lef_macro(reference_path)
     size, pins = lef_macro(path)
@@ -41,12 +50,7 @@ def compare(check, reference_path, path):
                f"{reference_size[1]:g} um")
     print(f"  {size[0]:g} x {size[1]:g} um")
 
-    check.step("Pin names")
-    missing = sorted(set(reference_pins) - set(pins))
-    added = sorted(set(pins) - set(reference_pins))
-    check.test(not missing, f"pins of the reference that are missing ({len(missing)}): {', '.join(missing[:SHOWN])}")
-    check.test(not added, f"pins that the reference lacks ({len(added)}): {', '.join(added[:SHOWN])}")
-    print(f"  {len(pins)} pins, {len(reference_pins)} in the reference")
+    compare_names(check, pins, reference_pins)
 
     check.step("Pin layers and shapes")
     differing = []
@@ -100,12 +104,7 @@ def compare_edges(check, reference_path, path, outline):
                f"outline {size[0]:g} x {size[1]:g} um, not the {outline[0]:g} x {outline[1]:g} um given")
     print(f"  {size[0]:g} x {size[1]:g} um, the reference {reference_size[0]:g} x {reference_size[1]:g} um")
 
-    check.step("Pin names")
-    missing = sorted(set(reference_pins) - set(pins))
-    added = sorted(set(pins) - set(reference_pins))
-    check.test(not missing, f"pins of the reference that are missing ({len(missing)}): {', '.join(missing[:SHOWN])}")
-    check.test(not added, f"pins that the reference lacks ({len(added)}): {', '.join(added[:SHOWN])}")
-    print(f"  {len(pins)} pins, {len(reference_pins)} in the reference")
+    compare_names(check, pins, reference_pins)
 
     check.step("Pin edges, order, layers and shape sizes")
     placed, order = pin_edges(size, pins)
