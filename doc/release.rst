@@ -14,8 +14,8 @@ terminal: the function that ships at 1.0625 GHz in an outline of 138.24 x 172.80
 release 1.3's 151.20 x 189.00 um, with the same pin edges, pin order and pin layers, port budgets
 and power grid design. It is a new mask set and a new LEF, not a drop-in. Release 1.3's base and
 ECO 1 and release 1.4's grade stay as they are and keep their sign-off. The derivative's figures
-come from run r40, and the release run r41 rebuilt all four layouts (the run records *r35* to
-*r43*).
+come from run r40, and the release runs r41 and r44 rebuilt all four layouts (the run records
+*r35* to *r45*).
 
 The derivative is laid out from the grade's own netlist, synthesised at 888.88 ps, and placed,
 routed and signed off at 941.17 ps (specification, Compact derivative). Its outline is fixed in its
@@ -101,6 +101,10 @@ What was run:
   read the derivative's outline (commit a75b7ac); ``make handoff``, ``make handoff-grade1125`` and
   ``make handoff-faulty`` passed in the run. The base's release sign-off in ``make signoff`` had no
   lock beside the checkout to compare, and passed again with it afterwards.
+* Run r44, the release run again from a clean checkout of commit 1ec1728, with both fixes:
+  ``make signoff SIGNOFF_ARGS=--release`` passed the four sign-offs with the release bars and every
+  own check on each layout without a stop (125 minutes), with the four DEFs equal to r29's, r30's,
+  r35's and r40's, and the four hand-off targets and ``make handoff-faulty`` passed.
 
 What was not run:
 

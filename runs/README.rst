@@ -481,6 +481,18 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0 (router)
      - not recorded
      - not recorded
+   * - :doc:`r44_release_rerun`
+     - 1ec1728, clean checkout
+     - 1
+     - base, ECO 1, grade and derivative to GDS in one make signoff with the release bars (PASS x4),
+       every own check and the four hand-offs; DEFs equal to r29, r30, r35 and r40
+     - compact: +41.7 / +178.3 / +251.1 / +602.0
+     - 0
+     - compact +20.7 SS, +4.8 FF; shift +15.3 SS, +3.8 FF
+     - none
+     - 0
+     - 59,394 routed (1,346 spares)
+     - 8,783.6
    * - :doc:`r45_compact_hold_slvt_windows`
      - 1ec1728 with a settings file of its own
      - 1

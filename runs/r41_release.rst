@@ -93,8 +93,7 @@ What this run does not show
 
 The four layouts were rebuilt and signed off in one build, but the derivative's sign-off, its
 clock-tree and crossing checks and its hand-off passed only after ``make signoff`` had ended, and
-the base's release sign-off with the lock compared ran after it too. A ``make signoff`` of commit
-50a13f9 or later, which writes the derivative's description with its layout, has not run
-uninterrupted from a clean checkout in this session. The hold breakdowns and the setup relation
+the base's release sign-off with the lock compared ran after it too. Run r44 then ran ``make
+signoff`` of commit 1ec1728, with both fixes, uninterrupted from a clean checkout. The hold breakdowns and the setup relation
 tables were not run again: the layouts are those of r29, r30, r35 and r40 byte for byte, and those
 runs' figures stand.

@@ -22,7 +22,9 @@ whose `make signoff` passed the base, ECO 1 and the grade with `--release`; the 
 sign-off in that run stopped for want of its design description, which the layout target did not
 write (fixed in commit 50a13f9), and passed with `--release` in the same build afterwards, as did
 its own checks and its hand-off once the hand-off check took the derivative's outline (commit
-a75b7ac).
+a75b7ac). Run [r44](runs/r44_release_rerun.rst) then rebuilt the four byte for byte from a clean
+checkout of commit 1ec1728 and passed all four sign-offs with `--release`, every own check and the
+four hand-offs in one `make signoff` without a stop.
 
 ![Routed layout of the compact derivative (run r40): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r40_final.png)
 
@@ -216,7 +218,7 @@ synthesis (`make grade1125-layout`), its sign-off, the own checks and the spare 
 layout, and the counter proof on its copy where its patches touch the counters; then the compact
 derivative from the grade's netlist (`make compact-layout`), its sign-off, the own checks and the
 spare report. `make signoff SIGNOFF_ARGS=--release` applies the release bars to the four
-sign-offs. It took 105 minutes in run [r41](runs/r41_release.rst). `make handoff` then writes the hand-off
+sign-offs. It took 125 minutes in run [r44](runs/r44_release_rerun.rst), with a trial beside it. `make handoff` then writes the hand-off
 views of ECO 1's layout, which ships at 1.0625 GHz, into `build/handoff/`: GDS, LEF, Liberty at SS
 and FF timed to clk_core and pclk, the netlist, the sign-off's SPEF at SS and FF, and each mode's SDC
 at each corner with the port budgets resolved ([integration notes](doc/integration.rst)).
