@@ -30,10 +30,23 @@ export PLANNED_DIVIDED_LATENCY = 70
 export PLANNED_MACRO_LATENCY = -44
 
 # Clock trees
-# The tree step's shift estimate of each divided tree's latest register ran ahead of the routed
-# extraction by 6.5 and 9.7 ps on this floorplan (first trial, run r36), so the bypass taps aim with
-# these leads and not with the base's.
-export SHIFT_ESTIMATE_LEADS = clk_half 6.5 clk_qtr 9.7
+# With the fastest delay cell HB1xp67 kept out of the tree step and every repair (the make targets
+# do that), the routed extraction read each divided tree's latest register in shift later than the
+# tree step's estimate, by 4.1 ps on clk_half and 8.6 ps on clk_qtr (run r42), so the bypass taps
+# aim with these leads and not with the base's.
+export SHIFT_ESTIMATE_LEADS = clk_half -4.1 clk_qtr -8.6
+
+# SLVT views
+# Load them for the shift window stage after routing, which may take a clock cell one step past
+# LVT, as the grade's settings do: without that step the window stage could not bring clk_half into
+# its window once HB1xp67 was out (runs r42 and r43). The make targets keep SLVT out of placement,
+# the tree step and every repair, the one after routing included.
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# Fill beside an SLVT cell takes SLVT fill. The platform adds the LVT fill to this list.
+export FILL_CELLS = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 
 # Routing
 # Both modes hold scan_en constant, so the repairs never see the slew of its buffer tree. In the
