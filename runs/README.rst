@@ -505,6 +505,18 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0 (router)
      - not recorded
      - not recorded
+   * - :doc:`r46_compact`
+     - ceb369e
+     - 1
+     - compact derivative with r45's settings committed (DEF equal to r45's): whole sign-off PASS
+       (--record), own checks and spare report pass; 712 hold cells, capture stage 1.48 at FF
+     - +31.4 / +118.8 / +197.1 / +603.6
+     - 0
+     - +25.0 SS, +6.8 FF; shift +14.7 SS, +5.1 FF
+     - 57 over adjusted capacity, none short
+     - 0
+     - 58,536 routed (1,326 spares)
+     - 8,741.1
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from

@@ -16,19 +16,19 @@ ppe,timed_endpoints,32154
 ppe,wire_length_um,449743
 ppe-compact,bench_latency_cycles,4604
 ppe-compact,bench_throughput_bursts_per_mcycle,215.1
-ppe-compact,cell_area_um2,8783.6
+ppe-compact,cell_area_um2,8741.1
 ppe-compact,core_area_um2,22562.8
 ppe-compact,die_area_um2,23887.9
 ppe-compact,excepted_endpoints,324
 ppe-compact,exceptions,29
-ppe-compact,hold_slack_ns,0.003849
+ppe-compact,hold_slack_ns,0.005116
 ppe-compact,max_delays_ns,0.94117
 ppe-compact,period_ns,0.94117
-ppe-compact,power_mw,66.0406
-ppe-compact,setup_slack_ns,0.041682
+ppe-compact,power_mw,65.9452
+ppe-compact,setup_slack_ns,0.03137
 ppe-compact,synth_cells,51896
 ppe-compact,timed_endpoints,33206
-ppe-compact,wire_length_um,422098
+ppe-compact,wire_length_um,415834
 ppe-eco1,bench_latency_cycles,4604
 ppe-eco1,bench_throughput_bursts_per_mcycle,215.1
 ppe-eco1,cell_area_um2,8625.56
