@@ -431,7 +431,7 @@ limits and the project's scripts and run records.
      - medium
      - The width is rounded down, and the outline is written as fixed in the derivative's layout
        settings (core 2.16 2.16 136.08 170.64, die 0 0 138.24 172.80), not generated.
-     - The derivative's sign-off meets the die-area goal (23,888 of at most 23,888 um2, run r40).
+     - The derivative's sign-off meets the die-area goal (23,888 of at most 23,888 um2, runs r40 and r46).
        The floorplan check reads the die from the placed DEF and fails where it differs from the
        settings' ``DIE_AREA``; it passes in every trial and in CI.
    * - D2
@@ -444,8 +444,8 @@ limits and the project's scripts and run records.
        and the placement density is set from the rows left outside the keep-outs (14,179 um2,
        filled to about 61%), at 0.70.
      - CI runs ``make compact-floorplan-check`` on the derivative's placed layout: 71.1% in r36 to
-       r40. ``make compact-density`` gives the density by region, 60.6 to 62.1% in r40 against 45.0
-       to 48.8% in the base (run records *r36* and *r40*).
+       r40, 71.5% in r46. ``make compact-density`` gives the density by region, 60.5 to 62.4% in
+       r46 against 45.0 to 48.8% in the base (run records *r36*, *r40* and *r46*).
    * - D3
      - The plan counted on the grade's patches for the setup room, but they are worth about 2 ps
        (r32 already read 860.4 ps). Synthesised at 941.17 ps, the derivative would start from
@@ -455,7 +455,8 @@ limits and the project's scripts and run records.
        placed, routed and signed off at 941.17 ps, with equivalence against that netlist.
      - Relation tables at placement, after the tree and at sign-off (``make compact-relations``,
        ``make setup-relations``): clk_core to clk_core reads +69.3 ps at placement, +23.7 ps after the tree and +41.7 ps at
-       sign-off in r40 (zero-slack periods 871.9, 917.5 and 899.5 ps), against r29's +29.3 ps. The sign-off's equivalence check
+       sign-off in r40 (zero-slack periods 871.9, 917.5 and 899.5 ps), and +26.1, +9.4 and
+       +31.4 ps in r46 (915.1, 931.8 and 909.8 ps), against r29's +29.3 ps. The sign-off's equivalence check
        proves the routed netlist equal to the grade's synthesis (7,551 of 7,551 registers).
    * - D4
      - The plan said that the die outside the sample buffer draws about a fifth more per area; it
@@ -465,5 +466,5 @@ limits and the project's scripts and run records.
      - The plan gives the 30% and names VSS over the east macros as the area to watch.
      - ``make compact-ir`` on the first placed layout (r36): VDD 0.55% at ``u_pre_1``, VSS 1.49%
        at ``u_seed``, north-east. The sign-off's IR check on r40: VDD 0.79% (5.6 mV) over ``u_pre_1``, VSS 1.79% (12.5 mV)
-       over the seed macro in the north-east corner, near the plan's 1.7%; the base reads 1.26% and
+       over the seed macro (r46: 0.79% and 1.77%, 12.4 mV, at the same places) in the north-east corner, near the plan's 1.7%; the base reads 1.26% and
        1.17%.

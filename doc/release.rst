@@ -14,15 +14,17 @@ terminal: the function that ships at 1.0625 GHz in an outline of 138.24 x 172.80
 release 1.3's 151.20 x 189.00 um, with the same pin edges, pin order and pin layers, port budgets
 and power grid design. It is a new mask set and a new LEF, not a drop-in. Release 1.3's base and
 ECO 1 and release 1.4's grade stay as they are and keep their sign-off. The derivative's figures
-come from run r40, and the release runs r41 and r44 rebuilt all four layouts (the run records
-*r35* to *r45*).
+come from run r46, and the release run r47 rebuilt all four layouts (the run records *r35* to
+*r47*).
 
 The derivative is laid out from the grade's own netlist, synthesised at 888.88 ps, and placed,
 routed and signed off at 941.17 ps (specification, Compact derivative). Its outline is fixed in its
 settings, with the core width rounded down to the grid, and the base's floorplan, macro, pin, power
 grid and spare scripts derive everything else from the new core box. Its floorplan check has a
 window of 60 to 73%, and its placement density is 0.70 over the rows left outside the macros'
-keep-outs. Its own bypass-tap leads aim the trees at the shift windows, and its repair after
+keep-outs. The fastest delay cell, HB1xp67, stays out of its placement, tree step and repairs,
+which keeps its hold cells within budget, and the SLVT views are loaded for its shift window stage,
+as on the grade. Its own bypass-tap leads aim the trees at the shift windows, and its repair after
 routing mends the scan-enable tree's slew, which no repair had seen because both modes hold
 ``scan_en`` constant.
 
@@ -40,7 +42,7 @@ Other changes since release 1.4:
 * The shift window stage may set a bypass tap's threshold voltage.
 * ``make signoff SIGNOFF_ARGS=--release`` applies the release bars in the one run.
 
-.. list-table:: Figures of the derivative (r40) against release 1.3's base (r29)
+.. list-table:: Figures of the derivative (r46) against release 1.3's base (r29)
    :header-rows: 1
 
    * - figure
@@ -51,31 +53,31 @@ Other changes since release 1.4:
      - 138.24 x 172.80 um, 23,887.9 um2
    * - placed utilization; density of the free rows
      - 59.2%; 46.5%
-     - 71.1%; 61.5%
+     - 71.5%; 61.4%
    * - setup at SS in function; zero-slack period
      - +29.3 ps; 911.9 ps
-     - +41.7 ps; 899.5 ps
+     - +31.4 ps; 909.8 ps
    * - hold at FF, function / shift
      - +4.2 / +3.5 ps
-     - +4.8 / +3.8 ps
+     - +6.8 / +5.1 ps
    * - hold cells; capture stage at FF in function
      - 689; 1.27
-     - 910; 1.75 (both over their targets)
+     - 712; 1.48
    * - cells; cell area
      - 58,579; 8,625.6 um2
-     - 59,394; 8,783.6 um2
+     - 58,536; 8,741.1 um2
    * - wire length
      - 449,743 um
-     - 422,098 um
+     - 415,834 um
    * - global-route usage
      - 24.6%
-     - 29.3%
+     - 28.7%
    * - static IR, VDD / VSS
      - 1.26% / 1.17%
-     - 0.79% / 1.79% (over the seed macro)
+     - 0.79% / 1.77% (over the seed macro)
    * - power on the workload at TT, leakage
      - 65.5 mW, 0.92 mW
-     - 66.0 mW, 0.92 mW
+     - 65.9 mW, 0.92 mW
 
 What was run:
 
@@ -83,12 +85,16 @@ What was run:
   detailed routing: r36 stopped at the shift window stage; r37's sign-off failed the scan-enable
   slew and the design description's target; r38's repair cost hold at FF; r39 passed the sign-off
   and missed the spare report; r40 passed the sign-off (with ``--record``), every own check and the
-  spare report.
+  spare report, and missed two targets of the hold budget (910 hold cells, the capture stage at
+  1.75).
 * Runs r42 and r43, two trials on the hold budget without the fastest delay cell, each to the
   repair after routing; both missed a shift window.
 * Run r45, a third trial on the hold budget with the grade's SLVT step in the shift window stage,
   to GDS: 712 hold cells and the capture stage at 1.48 at FF, with the sign-off's slack,
-  electrical, clocks and IR checks alone (all passed); not signed off whole.
+  electrical, clocks and IR checks alone (all passed).
+* Run r46, r45's settings committed: ``make compact-layout`` rebuilt r45's DEF, and the whole
+  sign-off (with ``--record``), every own check, the spare report and the hold tables passed, with
+  712 hold cells and the capture stage at 1.48.
 * Run r35, the grade with the repair held to its threshold voltages: the whole sign-off with
   ``--record``, every own check and the spare report.
 * Run r41, the release run: ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
@@ -105,6 +111,11 @@ What was run:
   ``make signoff SIGNOFF_ARGS=--release`` passed the four sign-offs with the release bars and every
   own check on each layout without a stop (125 minutes), with the four DEFs equal to r29's, r30's,
   r35's and r40's, and the four hand-off targets and ``make handoff-faulty`` passed.
+* Run r47, the release run of the derivative's settings from a clean checkout of commit c683643:
+  ``make signoff SIGNOFF_ARGS=--release`` passed the four sign-offs with the release bars and every
+  own check on each layout without a stop (118 minutes), with the four DEFs equal to r29's, r30's,
+  r35's and r46's, and the four hand-off targets and ``make handoff-faulty`` passed. The
+  derivative's figures equal r46's rows of ``runs/signoff.csv``.
 
 What was not run:
 
@@ -115,13 +126,15 @@ What was not run:
 
 Weaknesses of the derivative:
 
-* Two targets of the hold budget are missed and listed in ``signoff/pending``: 910 hold cells
-  against at most 900, and the capture stage's hold delay at 1.75 times its functional need at FF
-  against 1.5. The sample inputs need more hold in scan shift than in function on this floorplan,
-  and the tree step pads them to the shift need. Run r45 met both on a partial sign-off, with
-  HB1xp67 kept out of the repairs and the grade's SLVT step in the shift window stage.
+* The capture stage's hold delay is 1.48 times its functional need at FF, close under the bound
+  of 1.5. The sample inputs need more hold in scan shift than in function on this floorplan, and
+  the tree step pads them to the shift need, so a layout whose inputs need a little more hold in
+  shift may cross the bound again.
 * The tree step's leads vary between layouts of the same floorplan (6.4 and 9.7 ps in r37, 2.5
-  and 2.2 ps in r40), and r40's trees reached their windows by the window stage's swaps.
+  and 2.2 ps in r40, -4.1 and -8.6 ps in r42 without HB1xp67), and the trees reach their windows
+  by the window stage's swaps (one in r46).
+* Why r45's tree step came nearer its targets than r43's was not traced: their global placements
+  differ, though their settings differ only in the SLVT views loaded and kept out.
 * The repair of the scan-enable tree's limits is a setting of the derivative alone; the base and
   the grade keep 54 and 17 ps of slew margin there, which no repair of theirs watches.
 * The spare step's 2 um margin in the reach rests on one layout (r39).

@@ -1686,9 +1686,10 @@ other.
 Spare cells and the hold budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare plan's rules take 69 clusters on this outline (run r40): 50 on the grid, 20 um apart and
-16 um over control logic, and 19 beside registers for the capacity rule. They are 2.27% of the
-routed cells and 1.69% of their area, under the base's 2.6% because the die is smaller. Detailed
+The spare plan's rules take 68 clusters on this outline (run r46; 69 in r40): 50 on the grid,
+20 um apart and 16 um over control logic, and 18 beside registers for the capacity rule. They are
+2.27% of the routed cells and 1.67% of their area, under the base's 2.6% because the die is
+smaller. Detailed
 placement at 61% density moves a cluster's cells further than in the base, so the spare step aims
 2 um inside the 30 um reach on the derivative, where the base aims 1 um inside (run r39 ended with
 one register short of a NAND4 and a NOR4 at 1 um).
@@ -1696,9 +1697,17 @@ one register short of a NAND4 and a NOR4 at 1 um).
 The derivative's sample inputs reach their capture registers over shorter wires, and their natural
 hold slack is lower than on the grade's floorplan (median -24.8 ps in shift at SS, against -19.2 ps).
 The shift mode then governs 483 of the 521 inputs in need, and the tree step pads each to its shift
-need. In r40 that gives 910 hold cells, over the target of 900, and a capture-stage hold delay of
-1.75 times the functional need at FF, over the target of 1.5 (1.41 times against the shift need).
-Both misses are open.
+need. In r40 that gave 910 hold cells, over the target of 900, and a capture-stage hold delay of
+1.75 times the functional need at FF, over the target of 1.5, with 331 of the hold cells the
+fastest delay cell, HB1xp67, which the repairs use to trim a path a few ps short. The derivative's
+layout therefore keeps HB1xp67 out of placement, the tree step and every repair, so that the
+repairs pad with the larger delay cells, and fewer of them. Without it the divided trees came out
+later in shift than the tree step estimates (by 4.1 and 8.6 ps), so the bypass taps aim with those
+leads, and the shift window stage has the grade's SLVT step (SLVT views loaded for it alone). In
+r46 shift governs all 438 inputs in need, and the layout has 712 hold cells and a capture-stage
+hold delay of 1.48 times the functional need at FF (1.24 times against the shift need), both within
+their targets; the window stage brought ``clk_half`` into its window with one swap from RVT to LVT
+and used no SLVT.
 
 Scan enable
 ~~~~~~~~~~~

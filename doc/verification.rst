@@ -829,8 +829,10 @@ The 1.125 GHz grade leaves these gaps:
 
 The compact derivative leaves these gaps:
 
-* Its hold budget misses two targets (910 hold cells; the capture stage at 1.75 times its
-  functional need at FF), listed in ``signoff/pending``.
+* Its hold budget is met in run r46 (712 hold cells; the capture stage at 1.48 times its
+  functional need at FF against at most 1.5). The ratio is read by ``make compact-hold-tables``,
+  which no make target of the sign-off runs and which judges nothing: it is a table, and the
+  bound is held by reading it.
 * The scan-enable tree's limits are repaired on the derivative alone; no check of the project reads
   the slew of that tree on the base or the grade, whose sign-offs pass it with 54 and 17 ps to spare.
 * The counter proof is not run on the derivative, which carries the grade's netlist.

@@ -517,6 +517,18 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,536 routed (1,326 spares)
      - 8,741.1
+   * - :doc:`r47_release`
+     - c683643, clean checkout
+     - 1
+     - base, ECO 1, grade and derivative to GDS in one make signoff with the release bars (PASS x4),
+       every own check and the four hand-offs; DEFs equal to r29, r30, r35 and r46
+     - compact: +31.4 / +118.8 / +197.1 / +603.6
+     - 0
+     - compact +25.0 SS, +6.8 FF; shift +14.7 SS, +5.1 FF
+     - none
+     - 0
+     - 58,536 routed (1,326 spares)
+     - 8,741.1
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
