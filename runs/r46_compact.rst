@@ -1,5 +1,5 @@
 r46: the compact derivative with its hold budget met
-===================================================
+====================================================
 
 Run r46 lays out the derivative from the committed settings of commit ceb369e, which take run r45's
 uncommitted ones: the fastest delay cell HB1xp67 and SLVT stay out of placement, the tree step and
