@@ -67,6 +67,7 @@ include eco/eco1.mk
 include eco/eco1_patch.mk
 include grade/grade1125.mk
 include compact/compact.mk
+include lowpower/lowpower.mk
 
 # Model and vectors
 test:
