@@ -236,3 +236,19 @@ proc late_summary {clock scene} {
     return [list [tcl::mathfunc::min {*}$lates] [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}] \
         [tcl::mathfunc::max {*}$lates]]
 }
+
+# The clock gate that drives a macro's clock net and nothing else, or an empty string
+proc sram_clock_gate {net} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set gate $inst
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            return ""
+        }
+    }
+    return $gate
+}

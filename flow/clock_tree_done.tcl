@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set net [$output getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [sram_clock_gate $net] ne ""} {
         continue
     }
     set repeaters 0
@@ -50,9 +50,19 @@ tool_step even_clock_trees 15
 # place of hold buffers. The clock-tree check measures the macros' arrivals with the registers'.
 # The 25 fF pin would slow a leaf down if joined to it directly.
 foreach entry $::sram_clock_pins {
-    lassign $entry macro_name root_name
+    lassign $entry macro_name root_name gate_name
     set macro [$block findInst $macro_name]
     set clock_pin [$macro findITerm clk]
+
+    # Put a macro's gate at the macro pin, and hang the gate in the macro's place
+    # The legalization below takes the gate out of the macro's halo to the nearest free site.
+    if {$gate_name ne ""} {
+        lassign [pin_place $clock_pin] pin_x pin_y
+        set gate [$block findInst $gate_name]
+        $gate setLocation [expr {round($pin_x * $unit)}] [expr {round($pin_y * $unit)}]
+        $gate setPlacementStatus PLACED
+        set clock_pin [$gate findITerm CLK]
+    }
     lassign [pin_place $clock_pin] pin_x pin_y
     set best ""
     set best_distance 1e9
@@ -89,6 +99,25 @@ foreach entry $::sram_clock_pins {
         set source [[$parent findITerm A] getNet]
     } else {
         puts "Leaf [plain_name $best] has no repeater above it: [plain_name $macro] hangs beside the leaf"
+    }
+
+    # Feed a gated macro from higher up the tree
+    # The gate adds a stage in front of the pin, which the levels climbed here give back.
+    if {$gate_name ne ""} {
+        for {set level 0} {$level < $::env(SRAM_GATE_TAP_LEVELS)} {incr level} {
+            set above ""
+            foreach iterm [$source getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set above [$iterm getInst]
+                }
+            }
+            if {$above eq "" || ![is_clock_repeater [[$above getMaster] getName]]} {
+                break
+            }
+            incr inversions [is_inverter [[$above getMaster] getName]]
+            set source [[$above findITerm A] getNet]
+            set parent $above
+        }
     }
     set role [lindex [split [plain_name $macro] /] end-1]
     set cell [expr {$inversions % 2 ? "INVx8_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]
@@ -460,13 +489,19 @@ foreach {clock buffer} $bypass_taps {
 foreach entry $::sram_clock_pins {
     set pin [get_pins [lindex $entry 0]/clk]
     set clock [get_name [lindex [get_property $pin clocks] 0]]
+
+    # Delay a gated macro in front of its gate, where a small buffer makes a finer step
+    set load_pin $pin
+    if {[lindex $entry 2] ne ""} {
+        set load_pin [get_pins [lindex $entry 2]/CLK]
+    }
     lassign [late_summary $clock slow] lowest mean highest
     for {set step 0} {$step < 8} {incr step} {
         set arrival [rise_arrival $pin $clock slow]
         if {$arrival >= $highest - 65.0} {
             break
         }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name sram_clock_delay \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load_pin -buffer_name sram_clock_delay \
             -net_name sram_clock_delayed
         estimate_parasitics -placement
     }

@@ -26,6 +26,17 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         error "macro [plain_name $inst] has no clock"
     }
+
+    # Take a macro's own clock gate off the tree in its place
+    # The gate stays beside the macro pin and takes a stronger drive for the pin's 25 fF.
+    set gate [sram_clock_gate $net]
+    if {$gate ne ""} {
+        set gate_clock [$gate findITerm CLK]
+        lappend ::sram_clock_pins [list [$inst getName] [[$gate_clock getNet] getName] [$gate getName]]
+        $gate swapMaster [$db findMaster $::env(SRAM_GATE_CELL)]
+        $gate_clock disconnect
+        continue
+    }
     lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
     $clock_pin disconnect
 }
