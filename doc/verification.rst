@@ -332,6 +332,14 @@ figures and a PASS or FAIL line, fails on anything that it cannot read, and reje
        ``ppe``, with both power-up resets at minimum length and every cleared register read back
    * - check-record-reset
      - the core_reset run with a record waiting at the port as a minimum core reset falls
+   * - check-hold-budget
+     - the specification's hold budget on the layout: the hold cells in the final DEF, and the
+       capture stage's hold delay at FF in the functional mode against its functional need at FF.
+       The stage is the ``smp_`` inputs and the capture registers' writes into the sample buffer,
+       each path once, timed as ``make capture-hold`` times them on the sign-off command's
+       extraction. The ratio against the shift need at FF is printed and not judged. A first step
+       writes the figures to a file and a second judges them, and ``make hold-budget-faulty`` shows
+       the judge passing run r46's figures and failing run r40's on each bound
 
 In scan shift the constraints choose the register that the port budgets count from while they are
 read, among the registers that then have a clock. The kit's clock-gate views make the gate's

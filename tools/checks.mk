@@ -61,7 +61,7 @@ CHECK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j
     check-reset-start check-record-reset
 
 own-checks: check-vt check-divider check-divider-netlist check-xprop check-reset-start check-record-reset check-scan \
-    check-clock-tree check-crossings
+    check-clock-tree check-crossings check-hold-budget
 
 # Layout checks in openroad
 # Each mode and corner gets a session of its own, as in the sign-off, because a divided clock's
@@ -201,6 +201,50 @@ hold-checks-faulty:
 	    CHECK_SDC=$(CHECK_FAULTY)/unheld_sample.sdc,and no hold false path declares it); \
 	if [ $$status -ne 0 ]; then echo "FAIL: a hold breakdown passed a faulty input"; exit 1; fi; \
 	echo "PASS: the hold breakdowns rejected every faulty input"
+
+# Hold budget: the hold cells, and the capture stage's hold delay at FF against its functional need
+# The capture registers are timed at FF in both modes on the sign-off's extraction, as capture-hold
+# times them, in a folder of their own. The figures go to a file that the judging step reads, and
+# the bounds stand in scripts/hold_budget.py alone.
+HOLD_BUDGET_DIR = $(CHECK_OUT_DIR)/hold_budget
+HOLD_BUDGET_TABLES ?= $(foreach scene,func_ff shift_ff,$(HOLD_BUDGET_DIR)/capture_hold/capture_$(scene).txt)
+HOLD_BUDGET_FIGURES ?= $(HOLD_BUDGET_DIR)/hold_budget.txt
+.PHONY: check-hold-budget hold-budget-figures hold-budget-judge hold-budget-faulty
+check-hold-budget: $(CHECK_GATE_FILES)
+	@rm -f $(HOLD_BUDGET_FIGURES)
+	$(MAKE) --no-print-directory run-capture-hold CHECK_SCENES="func_ff shift_ff" CHECK_OUT_DIR=$(HOLD_BUDGET_DIR)
+	$(MAKE) --no-print-directory hold-budget-figures
+	$(MAKE) --no-print-directory hold-budget-judge
+
+hold-budget-figures:
+	python3 scripts/hold_budget.py measure --def $(CHECK_DEF) --margin $(HOLD_MARGIN) $(HOLD_BUDGET_TABLES) \
+	    --output $(HOLD_BUDGET_FIGURES)
+
+hold-budget-judge:
+	python3 scripts/hold_budget.py judge $(HOLD_BUDGET_FIGURES)
+
+# Hold budget of faulty figures and inputs, each of which it must reject for the reason given
+# Run r46's figures come first and must pass. Run r40's must fail on each bound.
+HOLD_BUDGET_CASES := $(CURDIR)/tests/cases/hold_budget
+hold-budget-faulty: $(CHECK_GATE_FILES)
+	@mkdir -p $(CHECK_FAULTY)
+	$(MAKE) --no-print-directory hold-budget-judge HOLD_BUDGET_FIGURES=$(HOLD_BUDGET_CASES)/r46_hold_budget.txt
+	@status=0; \
+	$(call expect_failure,hold_budget_cells,hold-budget-judge \
+	    HOLD_BUDGET_FIGURES=$(HOLD_BUDGET_CASES)/r40_hold_budget.txt,910 hold cells); \
+	$(call expect_failure,hold_budget_capture,hold-budget-judge \
+	    HOLD_BUDGET_FIGURES=$(HOLD_BUDGET_CASES)/r40_hold_budget.txt,1.752 times its functional need at FF); \
+	$(call expect_failure,hold_budget_unparsed,hold-budget-judge \
+	    HOLD_BUDGET_FIGURES=$(HOLD_BUDGET_CASES)/unparsed_hold_budget.txt,unparsed_hold_budget.txt:5: cannot read); \
+	$(call expect_failure,hold_budget_missing,hold-budget-judge \
+	    HOLD_BUDGET_FIGURES=$(CHECK_FAULTY)/none/hold_budget.txt,cannot read $(CHECK_FAULTY)/none/hold_budget.txt); \
+	$(call expect_failure,hold_budget_table,hold-budget-figures HOLD_BUDGET_FIGURES=$(CHECK_FAULTY)/hold_budget.txt \
+	    HOLD_BUDGET_TABLES="$(CHECK_FAULTY)/none/capture_func_ff.txt $(CHECK_FAULTY)/none/capture_shift_ff.txt", \
+	    cannot read $(CHECK_FAULTY)/none/capture_func_ff.txt); \
+	$(call expect_failure,hold_budget_parasitics,check-hold-budget CHECK_SIGNOFF_PARASITICS=$(CHECK_FAULTY)/none, \
+	    no parasitics for corner ff); \
+	if [ $$status -ne 0 ]; then echo "FAIL: the hold budget passed a faulty input"; exit 1; fi; \
+	echo "PASS: the hold budget rejected every faulty input"
 
 # Timing triage
 # The sign-off's path reports and the crossing check's path files, each set in a table of its own
