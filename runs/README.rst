@@ -48,7 +48,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +25.7 / +172 / +209 / +5254
      - 0
      - +29.7 SS, +10.2 FF; shift +16.5 SS, +8.6 FF
-     - none
+     - 205 over adjusted capacity, none short
      - 0
      - 59,054 routed
      - 8,661.1
@@ -59,7 +59,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +25.8 (worst group)
      - 0
      - +24.2 SS, +12.6 FF; shift +34.3 SS, +12.6 FF
-     - none
+     - not recorded
      - 0
      - 57,943 routed
      - 8,545.7
@@ -70,7 +70,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +14.2 (flow, extracted)
      - 0
      - +2.5 before and +11.9 after the repair (flow)
-     - none
+     - not recorded
      - not run
      - not measured
      - not measured
@@ -81,7 +81,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +21.1 (worst group)
      - 0
      - +15.5 SS, +8.7 FF; shift +36.5 SS, +10.7 FF
-     - none
+     - not recorded
      - 0
      - 56,994 routed
      - 8,478.7
@@ -92,7 +92,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +19.3 (flow, extracted)
      - 0
      - +9.9 after the repair (flow)
-     - none
+     - not recorded
      - not run
      - not measured
      - not measured
@@ -103,7 +103,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +28.9 / +125.9 / +185.6 / +582.0
      - 0
      - +29.0 SS, +10.0 FF; shift +29.0 SS, +8.6 FF
-     - none
+     - not recorded
      - 0
      - 57,837 routed
      - 8,508.5
@@ -114,7 +114,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +28.9 / +125.9 / +185.6 / +582.0
      - 0
      - +29.0 SS, +10.0 FF; shift +29.0 SS, +8.6 FF
-     - none
+     - not recorded
      - 0
      - 57,837 routed
      - 8,508.5
@@ -125,7 +125,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - as r08
      - 0
      - as r08
-     - none
+     - not recorded
      - 0
      - 57,837 routed
      - 8,508.5
@@ -136,7 +136,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +22.1 (worst group)
      - 0
      - +36.9 SS, +9.9 FF; shift +18.7 SS, +7.4 FF
-     - none
+     - not recorded
      - 0
      - 57,665 routed
      - 8,498.3
@@ -147,7 +147,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +28.4 / +82.8 / +194.9 / +593.5
      - 0
      - +37.0 SS, +9.9 FF; shift +18.6 SS, +7.4 FF
-     - none
+     - not recorded
      - 0
      - 57,665 routed
      - 8,498.2
@@ -158,7 +158,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +28.4 / +82.8 / +194.9 / +593.5
      - 0
      - +37.0 SS, +9.9 FF; shift +18.6 SS, +7.4 FF
-     - none
+     - not recorded
      - 0
      - 57,665 routed
      - 8,498.2
@@ -180,7 +180,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +25.5 (worst group)
      - 0
      - +37.6 SS, +9.8 FF; shift +32.2 SS, +9.8 FF
-     - none
+     - not recorded
      - 0
      - 58,081 routed
      - 8,526.4
@@ -191,7 +191,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +30.5 / +105.7 / +200.9 / +592.6
      - 0
      - +36.2 SS, +9.4 FF; shift +36.2 SS, +9.4 FF
-     - none
+     - not recorded
      - 0
      - 58,361 routed
      - 8,555.7
@@ -202,7 +202,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +30.5 / +105.7 / +200.9 / +592.6
      - 0
      - +36.2 SS, +9.4 FF; shift +36.2 SS, +9.4 FF
-     - none
+     - not recorded
      - 0
      - 58,361 routed
      - 8,555.7
@@ -213,7 +213,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +31.9 (worst group)
      - 0
      - +20.0 SS, +5.7 FF; shift +21.6 SS, +5.7 FF (sample-bus inputs untimed in shift)
-     - none
+     - not recorded
      - 0
      - 57,040 routed
      - 8,478.9
@@ -224,7 +224,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +29.9 (worst group)
      - 0
      - +20.4 SS, +4.8 FF; shift +17.0 SS, +4.3 FF
-     - none
+     - not recorded
      - 0
      - 57,058 routed
      - 8,480.0
@@ -235,7 +235,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - flow: +23.7 (r20), +22.7 (r21)
      - 0
      - flow: +6.1 (both modes)
-     - none
+     - not recorded
      - not run
      - 868 and 720 hold cells
      - not recorded
@@ -246,7 +246,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +32.5 / +104.3 / +203.4 / +594.9
      - 0
      - +24.5 SS, +5.6 FF; shift +26.7 SS, +3.1 FF
-     - none
+     - not recorded
      - 0
      - 57,071 routed
      - 8,479.7
@@ -257,7 +257,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +32.5 / +104.3 / +203.4 / +594.9
      - 0
      - +24.5 SS, +5.6 FF; shift +26.7 SS, +3.1 FF
-     - none
+     - not recorded
      - 0
      - 57,071 routed
      - 8,479.7
@@ -268,7 +268,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +38.4 (worst of all groups)
      - 0
      - +21.0 SS, +5.4 FF; shift +21.0 SS, +6.1 FF
-     - none
+     - not recorded
      - 0
      - 60,122 routed (1,463 spares)
      - 8,729.2
@@ -279,7 +279,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +27.1 (worst of all groups)
      - 0
      - +5.6 least
-     - none
+     - not recorded
      - 0
      - 58,168 routed (1,463 spares)
      - 8,604.7
@@ -290,7 +290,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - not run
      - not run
      - not run
-     - none
+     - not recorded
      - 0
      - not recorded
      - not recorded
@@ -301,7 +301,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - not run
      - not run
      - not run
-     - none
+     - not recorded
      - 0
      - 58,579 routed (1,521 spares)
      - 8,625.6
@@ -312,7 +312,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - not run
      - not run
      - not run
-     - none
+     - not recorded
      - 0
      - 58,579 routed (1,521 spares)
      - not recorded
@@ -323,7 +323,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +29.3 / +72.4 / +179.8 / +593.5
      - 0
      - +17.6 SS, +4.2 FF; shift +13.9 SS, +3.5 FF
-     - none
+     - 83 over adjusted capacity (record of r36)
      - 0
      - 58,579 routed (1,521 spares)
      - 8,625.6
@@ -334,7 +334,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +29.3 (worst of all groups)
      - 0
      - +17.8 SS, +4.1 FF; shift +16.1 SS, +3.4 FF
-     - none
+     - not recorded
      - 0
      - 58,579 routed (36 spares used)
      - 8,625.6
@@ -345,7 +345,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +29.3 / +72.4 / +179.8 / +593.5
      - 0
      - base +17.6 SS, +4.2 FF; shift +13.9 SS, +3.5 FF
-     - none
+     - base 83 over adjusted capacity (DEF equal to r29)
      - 0
      - 58,579 routed (1,521 spares)
      - 8,625.6
@@ -357,7 +357,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +28.5 / +67.6 / +114.1 / +560.2
      - 0
      - +16.4 SS, +4.7 FF; shift +14.5 SS, +6.9 FF
-     - none
+     - not recorded
      - not run
      - 59,323 routed
      - not recorded
@@ -368,7 +368,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +30.4 / +147.0 / +172.1 / +521.6
      - 0
      - +14.1 SS, +3.3 FF; shift +10.2 SS, +3.7 FF
-     - none
+     - not recorded
      - 0
      - 58,917 routed (1,502 spares)
      - 8,756.2
@@ -380,7 +380,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - grade: +30.4 / +147.0 / +172.1 / +521.6
      - 0
      - grade +14.1 SS, +3.3 FF; shift +10.2 SS, +3.7 FF
-     - none
+     - grade: not recorded
      - 0
      - 58,917 routed (1,502 spares)
      - 8,756.2
@@ -392,7 +392,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +29.8 / +147.0 / +172.1 / +521.6
      - 0
      - +14.1 SS, +3.3 FF; shift +10.2 SS, +3.7 FF
-     - none
+     - not recorded
      - 0
      - 58,917 routed (1,502 spares)
      - 8,756.2
@@ -465,7 +465,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - compact: +41.7 / +178.3 / +251.1 / +602.0
      - 0
      - compact +20.7 SS, +4.8 FF; shift +15.3 SS, +3.8 FF
-     - none
+     - compact: 100 over adjusted capacity, none short
      - 0
      - 59,394 routed (1,346 spares)
      - 8,783.6
@@ -489,7 +489,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - compact: +41.7 / +178.3 / +251.1 / +602.0
      - 0
      - compact +20.7 SS, +4.8 FF; shift +15.3 SS, +3.8 FF
-     - none
+     - compact: 100 over adjusted capacity, none short
      - 0
      - 59,394 routed (1,346 spares)
      - 8,783.6
@@ -501,7 +501,7 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - +31.4 (sign-off's worst)
      - 0
      - +25.0 SS, +6.8 FF; shift +14.7 SS, +5.1 FF
-     - not recorded
+     - 57 over adjusted capacity, none short (DEF equal to r46's)
      - 0 (router)
      - not recorded
      - not recorded
@@ -525,10 +525,16 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - compact: +31.4 / +118.8 / +197.1 / +603.6
      - 0
      - compact +25.0 SS, +6.8 FF; shift +14.7 SS, +5.1 FF
-     - none
+     - compact: 57 over adjusted capacity, none short
      - 0
      - 58,536 routed (1,326 spares)
      - 8,741.1
+
+"overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
+the router reports them, and "none short" means that every such edge still had free tracks. A run
+whose record does not give the figure reads "not recorded", and one that stopped before the global
+route "not run". A row of a rebuild gives the figure of the run whose DEF it equals, for the layout
+that its other columns name.
 
 "cells" counts placed standard cells without taps, fill and decap, and "cell area" their area. The
 WNS of r04 and r06 is the sign-off's worst over all groups; from r08 on each group's worst comes from
