@@ -1717,3 +1717,197 @@ the sign-off judges it. On the derivative, inverters that timing-driven placemen
 drove scan enables at up to 343 ps against the 320 ps limit (run r37). The derivative's repair after
 routing therefore frees ``scan_en`` and repairs the tree's slew and capacitance alone, 5% inside the
 limits, ahead of its hold repairs (``REPAIR_SCAN_ENABLE_LIMITS`` in its layout settings).
+
+Low-power derivative
+--------------------
+
+The low-power derivative is the compact derivative with each SRAM macro clocked only on the edges
+that access it. It keeps the compact derivative's function at the ports cycle for cycle, its
+registers (``ID`` stays 0x50504502), its clocks, outline, pins and power grid, so it drops into the
+compact derivative's place. Each fakeram7 macro's Liberty charges 1.345 pJ on every clock edge,
+rising and falling, whether ``ce`` is asserted or not. The seven macro clock pins therefore take
+about 15.0 mW of the 65.9 mW that the compact derivative draws on the workload at TT (run r46),
+although a burst needs only a few hundred macro accesses. The derivative's locked goal is at most
+54.0 mW on the same workload.
+
+Its source is the compact derivative's with the patches of the low-power series applied after the
+grade's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - patch
+     - what it changes
+   * - ``macro_reads.patch``
+     - replay requests one sample-buffer word and one training word at a time, and the clock and
+       reset unit gives the sample buffer the flag ``core_half_start``
+   * - ``macro_clock_gates.patch``
+     - a clock gate in each SRAM wrapper, ``scan_en`` to the sample buffer, the training store and
+       the seed table, and the macro enables masked by the domain resets
+   * - ``macro_edge_checks.patch``
+     - the extra bench's macro checks for gated clocks, and the workload's clock edge counts
+
+``make lowpower-source`` copies the grade's copy into ``build/lowpower/source`` and applies the
+series in order, refusing any hunk that needs fuzz, and ``make lowpower-bench`` runs the sign-off
+command's function checks on the copy. No patch of the series touches the capture unit or the
+schedule queue, so ECO 1's counter proof holds for the derivative.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``ppe_sram_64x256``, ``ppe_sram_128x64``) places a clock gate of its own
+(``u_clock_gate``, the ``ppe_clock_gate`` wrapper) in front of its macro's clock pin, so that the
+gate sits beside the pin and the tree balances through it. The gate's enable is the macro's ``ce``,
+which stays connected to the macro, and its test enable is ``scan_en``. No register bank is gated
+beyond the lane gate (Lane clock gate).
+
+A gated macro holds its outputs between its edges, so a word may be read ahead of the load that
+takes it, as long as the address holds from the read to the load. Capture, the training loads and
+the seed table already assert ``ce`` only on the edges that write or read. Replay held both of its
+read enables for the whole pass, and now requests each word on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - macros
+     - clock
+     - enabled edges
+   * - u_sbuf_a0, u_sbuf_a1, u_sbuf_b0, u_sbuf_b1
+     - clk_core
+     - each capture write, and each replay read on the ``clk_core`` edge halfway through the
+       ``clk_half`` cycle that ends with the word's load, one ``clk_core`` cycle ahead of the load
+   * - u_pre_0, u_pre_1
+     - clk_half
+     - each read of the active macro on the ``clk_half`` edge before the load's edge, one
+       ``clk_half`` cycle ahead of the load, and each training load of the loading macro
+   * - u_seed
+     - clk_qtr
+     - the two words of each seed read and of each seed write
+
+Replay's sample-buffer request ``rd_en`` is true in each ``clk_half`` cycle at whose end a word is
+loaded: both cycles of the fill and every 16th cycle of the run at W = 1, which is 34 words a pass.
+The sample buffer takes it in the first ``clk_core`` cycle of that ``clk_half`` cycle, which
+``core_half_start`` marks. The flag is a register on the balanced ``clk_core`` tree, loaded from the
+mirrored phase counter as ``core_phase_qtr`` is, so a request acts exactly once in ``clk_core``.
+Note that this slow-to-fast control acts in the faster clock's first cycle of the slower cycle, not
+in its last (Crossings): a read on the last ``clk_core`` edge, which is the load's own edge, would
+reach the macro outputs after replay has sampled them. The request and the address leave
+``clk_half`` registers and reach the gate and the macro pins within one ``clk_core`` period, the
+same relation as the address had before.
+
+The training request ``pre_rd_en`` is true in the ``clk_half`` cycle before each load, so the active
+macro is read on the edge that starts the load's cycle, 33 words a pass. Its address is held for at
+least these two cycles.
+
+Each load takes the same word in the same cycle as before, so the ports see the compact
+derivative's behaviour cycle for cycle. Assertions in the copy's RTL check that
+``core_half_start`` marks the first ``clk_core`` cycle of each ``clk_half`` cycle, that each
+sample-buffer request reads once with its half and address held to the load, and that each training
+load takes the word read on the edge before it with its address unchanged.
+
+Resets and scan shift
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's latch holds an unknown until its enable is known in a low phase of its clock. Replay's
+registers take no edge while the dividers are held, so a request that a core reset catches at 1
+would keep a sample-buffer gate open for the whole reset, or unknown after power-up. Each macro's
+enable is therefore masked by its own clock domain's reset (``rst_core``, ``rst_half`` or
+``rst_qtr``), which closes the gate from the first edge on which that reset is asserted, one edge
+before the registers behind the enable are cleared. The masks drop only accesses that the reset
+makes void, because a core reset frees every half, clears the seed valid flags and ends every pass.
+A training load is not masked, because it completes an APB write that the bridge may already have
+acknowledged. A load that a core reset holds therefore lands on the first ``clk_half`` edge after
+the release, as in the compact derivative.
+
+At power-up the divided domain resets take their first edge when the divided clocks first rise, on
+the fourth ``clk_core`` edge after ``rst_core_n`` rises. In a four-state simulation the training and
+seed macros' clock pins may therefore be unknown on that edge, and the seed macro's until
+``clk_qtr`` falls on the sixth. This happens inside the domains' reset, before software has loaded
+any training sequence, and the same reset clears every seed valid flag.
+
+In scan shift ``scan_en`` opens every gate, so the macro clocks run as before, and the shift windows
+and ``clk_core``'s whole domain in shift count the macro pins through their gates.
+
+Clock edges
+~~~~~~~~~~~
+
+The macro checks count each macro's clock edges in the workload run, from its first burst start to
+its last record (8 bursts, 37,203 ``clk_core`` cycles). The compact derivative's counts come from the
+same checks on the grade's copy, run with ``+keep_going`` past the check that fails on its idle
+edges. The clock-pin power below is estimated from these counts with the Liberty's 1.345 pJ an
+edge at 215.1 bursts a million cycles, and is not a power analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 13 13 13 13
+
+   * - macro
+     - accesses, derivative
+     - edges a burst, compact
+     - edges a burst, derivative
+     - clock-pin power, compact
+     - clock-pin power, derivative
+   * - each sample-buffer macro
+     - 64 writes and 136 reads a burst of its half
+     - 4,650.4
+     - 100.0
+     - 11.44 mW for the four
+     - 0.25 mW for the four
+   * - active training macro
+     - 132 reads a burst
+     - 2,325.1
+     - 132.0
+     - 1.43 mW
+     - 0.08 mW
+   * - loading training macro
+     - none in the workload
+     - 2,325.1
+     - 0
+     - 1.43 mW
+     - 0
+   * - seed macro
+     - 2 reads and 2 writes a burst
+     - 1,162.6
+     - 3.9
+     - 0.72 mW
+     - under 0.01 mW
+
+The gated macro clocks take about 0.33 mW in place of 15.0 mW. The seed macro's count is 31 edges
+for the 8 bursts because the last burst's second seed word is written after its record has left.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench runs unchanged on the derivative's copy. The macro checks of the extra bench
+(:doc:`verification`, Coverage and mutants) change with the gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - fails on
+   * - macro clock edges without ``ce``
+     - a macro clock edge in function mode without ``ce``, from the first release on. A gate enable
+       stuck at 1 changes nothing at the ports and shows only here;
+       ``tests/cases/lowpower_edges/stuck_enable.patch`` plants one in the sample buffer
+   * - sample-buffer read phase
+     - a sample-buffer read an even number of ``clk_core`` cycles after the last training or seed
+       macro edge, which is a ``clk_half`` edge
+   * - sample-buffer clocks in reset
+     - a sample-buffer macro clock edge from the fourth ``clk_core`` edge of a core reset, the
+       power-up reset included, until 32 edges after its release
+   * - macro clock gaps
+     - a macro clock that stays low for more than 40 ns in scan shift, where ``scan_en`` opens every
+       gate. In function mode a stopped macro clock is what the gates are for
+
+The four-state reset check (check-xprop) watches every macro clock pin, those of the ``clk_core``
+macros from the fourth edge of the first reset and those of the divided-clock macros from the
+seventh edge after its release, and every macro's ``ce`` and ``we`` on each clock edge once the
+domains have left reset. It then runs passes on a burst of zeros and applies a minimum core reset
+that arrives in each ``clk_core`` cycle from three before a sample-buffer read to two after it. A
+gated sample buffer must take that read exactly when the reset arrives after it, take no clock edge
+from the fourth edge of the reset until 32 edges after its release, and read again in the next
+pass.
