@@ -14,11 +14,13 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make flow-place  floorplan and placement"
 	@echo "make equivalence prove the last netlist equal to the RTL"
-	@echo "make signoff     the base layout to GDS, its sign-off, own checks and spare report, then ECO 1's"
-	@echo "                 layout on it, its sign-off, own checks and counter proof, then the 1.125 GHz grade's"
-	@echo "                 layout, its sign-off, own checks and spare report, and the counter proof on its copy,"
-	@echo "                 then the compact derivative's layout, its sign-off, own checks and spare report;"
-	@echo "                 SIGNOFF_ARGS=--release applies the release bars to the four sign-offs"
+	@echo "make signoff     clears the build folders and checks the free space, then the base layout to GDS, its"
+	@echo "                 sign-off, own checks and spare report, then ECO 1's layout on it, its sign-off, own"
+	@echo "                 checks and counter proof, then the 1.125 GHz grade's layout, its sign-off, own checks"
+	@echo "                 and spare report, and the counter proof on its copy, then the compact derivative's and"
+	@echo "                 the low-power derivative's layouts, each with its sign-off, own checks and spare report,"
+	@echo "                 and the port comparison of the low-power copy against the grade's;"
+	@echo "                 SIGNOFF_ARGS=--release applies the release bars to the five sign-offs"
 	@echo "make eco1-layout ECO 1 on the base's routed layout: patched copy, synthesis, patch, route, views"
 	@echo "make handoff-base  the hand-off views of the base's layout (make handoff writes ECO 1's, which ships)"
 	@echo "make eco1-bench  ECO 1's function checks of the sign-off on the patched copy"
@@ -53,6 +55,13 @@ help:
 	@echo "make compact-checks    the own checks and the spare report on the derivative's layout"
 	@echo "make compact-bench     the derivative's function checks of the sign-off"
 	@echo "make handoff-compact   the derivative's hand-off views, and its LEF's pins against release 1.3's"
+	@echo "make lowpower-source   the low-power derivative's copy: the grade's copy with the patches of lowpower/series"
+	@echo "make lowpower-synth    synthesis of the low-power copy at $(GRADE1125_PERIOD) ps"
+	@echo "make lowpower-place lowpower-layout  the low-power derivative's placement; its layout to GDS"
+	@echo "make lowpower-floorplan-check lowpower-early  its floorplan and scan check; the sign-off's early check"
+	@echo "make lowpower-checks   the own checks and the spare report on the low-power derivative's layout"
+	@echo "make lowpower-bench    the low-power derivative's function checks of the sign-off"
+	@echo "make handoff-lowpower  its hand-off views, and its LEF against the compact derivative's"
 
 include locations.mk
 include tools/synth.mk
@@ -68,6 +77,7 @@ include eco/eco1_patch.mk
 include grade/grade1125.mk
 include compact/compact.mk
 include lowpower/lowpower.mk
+include tools/port_compare.mk
 
 # Model and vectors
 test:
@@ -84,21 +94,23 @@ bench:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off of the base, of ECO 1, of the 1.125 GHz grade and of the compact derivative
+# Whole sign-off of the base, of ECO 1, of the 1.125 GHz grade and of both derivatives
 # The base is rebuilt to GDS and signed off with the project's own checks and the spare report.
 # ECO 1 is then made on the base's routed layout, metal only, and signed off with its own
 # configuration and the own checks on its layout. The grade is laid out from its own synthesis and
 # signed off with its own configuration, the own checks and the spare report on its layout. The
 # compact derivative is laid out from the grade's netlist in its own outline and signed off the same
-# way.
+# way, and the low-power derivative from its own copy's synthesis in the same outline, followed by
+# the port comparison of its copy against the grade's.
 # Every step runs; make fails if any failed. SIGNOFF_ARGS=--release applies the release bars to
-# each of the four sign-offs.
+# each of the five sign-offs.
 ECO1_SIGNOFF_CONFIG := signoff/ppe_eco1.toml
 SIGNOFF_ARGS ?=
 ECO1_CHECKS = CHECK_RESULTS=$(CURDIR)/build/eco1/results CHECK_SYNTH_NETLIST=$(CURDIR)/build/eco1/synth/ppe_synth.v \
     CHECK_SIGNOFF_OUT=$(CURDIR)/$(SIGNOFF_OUT)/eco1 CHECK_DESIGN=build/eco1/design.json \
     CHECK_OUT_DIR=$(CURDIR)/build/checks/eco1
-signoff: flow-final flow-gds
+signoff: signoff-start
+	$(MAKE) flow-final flow-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -120,7 +132,27 @@ signoff: flow-final flow-gds
 	else \
 	    status=1; \
 	fi; \
+	if $(MAKE) lowpower-layout; then \
+	    signoff run $(LOWPOWER_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lowpower || status=1; \
+	    $(MAKE) lowpower-checks || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	$(MAKE) lowpower-ports || status=1; \
 	exit $$status
+
+# Clear the build folders of earlier runs, and check the free space first
+# A whole run writes about 40 GB: five layouts, their sign-offs and the own checks on each.
+SIGNOFF_FREE_GB ?= 60
+.PHONY: signoff-start
+signoff-start: clean
+	@mkdir -p build
+	@free=$$(df -P -BG build/ | awk 'NR == 2 { sub("G", "", $$4); print $$4 }'); \
+	if [ -z "$$free" ]; then echo "FAIL: cannot read the free space under build/"; exit 1; fi; \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	    echo "FAIL: $$free GB free under build/, and a whole run needs $(SIGNOFF_FREE_GB) GB"; exit 1; \
+	fi; \
+	echo "Cleared the build folders; $$free GB free under build/ (at least $(SIGNOFF_FREE_GB) GB needed)"
 
 # ECO 1's layout from the base's: the patched copy synthesised, the committed patch checked against
 # the base and applied, its nets routed with the rest held, and the GDS, netlist and parasitics
@@ -150,7 +182,12 @@ ci: test bench flow-ci
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/compact_ci
 	$(MAKE) compact-floorplan-check
 	$(MAKE) compact-early
+	$(MAKE) lowpower-source
+	signoff run $(LOWPOWER_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/lowpower_ci
+	$(MAKE) lowpower-floorplan-check
+	$(MAKE) lowpower-early LOWPOWER_EARLY_STAGE=3_3_place_gp
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/eco1 build/eco1_route_work build/eco1_patch_work build/eco1_proof \
-	    build/grade1125 build/compact
+	    build/grade1125 build/grade1125_proof_faulty build/compact build/lowpower build/checks build/spares \
+	    build/handoff build/handoff_grade1125 build/handoff_compact build/handoff_lowpower
