@@ -1747,6 +1747,8 @@ grade's:
        the seed table, and the macro enables masked by the domain resets
    * - ``macro_edge_checks.patch``
      - the extra bench's macro checks for gated clocks, and the workload's clock edge counts
+   * - ``macro_reset_test.patch``
+     - the bench run ``burst_reset``, a minimum core reset while capture writes a burst
 
 ``make lowpower-source`` copies the grade's copy into ``build/lowpower/source`` and applies the
 series in order, refusing any hunk that needs fuzz, and ``make lowpower-bench`` runs the sign-off
@@ -1911,3 +1913,13 @@ that arrives in each ``clk_core`` cycle from three before a sample-buffer read t
 gated sample buffer must take that read exactly when the reset arrives after it, take no clock edge
 from the fourth edge of the reset until 32 edges after its release, and read again in the next
 pass.
+
+The extra bench adds the run ``burst_reset``. It asserts a minimum core reset 8 to 40 cycles into
+a burst while capture writes it, on the case's first burst, on its second, which goes to the other
+half, and on the burst that follows its predecessor most closely, which is written while replay
+reads the predecessor. After each reset every register, counter and microcode word must read as
+cleared and no record may leave the port, and the case then plays in full from a new
+configuration. With the sample buffer's reset mask taken off a half's enable, the macro checks
+fail on that half's clock edge in the reset. The read term under a reset is not reached by this
+run: in its trials no sample-buffer read request was pending when the reset arrived, and the
+four-state reset check's sweep covers it.

@@ -25,4 +25,4 @@ layers = ["M8", "V8", "M9"]
 top = "ppe_tb"
 files = ["build/lowpower/source/tb/ppe_tb_pkg.sv", "build/lowpower/source/tb/ppe_tb_apb.sv", "build/lowpower/source/tb/ppe_tb_stimulus.sv", "build/lowpower/source/tb/ppe_tb_records.sv", "build/lowpower/source/tb/ppe_tb.sv", "build/lowpower/source/tb/ppe_tb_macros.sv"]
 defines = ["PPE_CASE_FOLDER=\"build/lowpower/source/tests/cases/\""]
-plusargs = ["+test=workload", "+test=reset_sweep +pclk_phase_ps=7300", "+test=core_reset +pclk_phase_ps=2500"]
+plusargs = ["+test=workload", "+test=reset_sweep +pclk_phase_ps=7300", "+test=core_reset +pclk_phase_ps=2500", "+test=burst_reset"]
