@@ -1,6 +1,9 @@
 # The project's own checks with openroad, poppy and Verilator
 
 CHECK_DIR := $(CURDIR)/build/checks
+# Own checks that run side by side on a layout: each layout check runs up to four timing sessions
+# of about 3 GB, and each simulation check builds with four threads
+OWN_CHECK_JOBS ?= 3
 CHECK_THREADS := 4
 CHECK_RESULTS ?= $(CURDIR)/build/flow/results/asap7/ppe/base
 CHECK_LOGS ?= $(CURDIR)/build/flow/logs/asap7/ppe/base
