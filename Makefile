@@ -113,11 +113,11 @@ signoff: signoff-start
 	$(MAKE) flow-final flow-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j$(OWN_CHECK_JOBS) own-checks || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) eco1-layout || exit 1; \
 	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
-	$(MAKE) -k own-checks $(ECO1_CHECKS) || status=1; \
+	$(MAKE) -k -j$(OWN_CHECK_JOBS) own-checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) eco1-proof || status=1; \
 	if $(MAKE) grade1125-layout; then \
 	    signoff run $(GRADE1125_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/grade1125 || status=1; \

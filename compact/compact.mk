@@ -95,7 +95,7 @@ COMPACT_CHECKS = CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_LOGS=$(COMPACT_LOGS) \
     CHECK_OUT_DIR=$(CURDIR)/build/checks/compact
 compact-checks: $(COMPACT_DESIGN)
 	@status=0; \
-	env -u PPE_CORE_PERIOD $(MAKE) -k own-checks $(COMPACT_CHECKS) || status=1; \
+	env -u PPE_CORE_PERIOD $(MAKE) -k -j$(OWN_CHECK_JOBS) own-checks $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) spare-report SPARE_DEF=$(COMPACT_RESULTS)/3_place.def SPARE_DIR=$(CURDIR)/build/spares/compact \
 	    || status=1; \
 	exit $$status

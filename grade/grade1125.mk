@@ -113,7 +113,7 @@ GRADE1125_CHECKS = CHECK_RESULTS=$(GRADE1125_RESULTS) CHECK_LOGS=$(GRADE1125_LOG
     CHECK_PERIOD_NS=$(GRADE1125_PERIOD_NS) CHECK_OUT_DIR=$(CURDIR)/build/checks/grade1125
 grade1125-checks: $(GRADE1125_DESIGN)
 	@status=0; \
-	$(GRADE1125_ENVIRONMENT) $(MAKE) -k own-checks $(GRADE1125_CHECKS) || status=1; \
+	$(GRADE1125_ENVIRONMENT) $(MAKE) -k -j$(OWN_CHECK_JOBS) own-checks $(GRADE1125_CHECKS) || status=1; \
 	$(MAKE) spare-report SPARE_DEF=$(GRADE1125_RESULTS)/3_place.def SPARE_DIR=$(CURDIR)/build/spares/grade1125 \
 	    || status=1; \
 	exit $$status

@@ -116,7 +116,7 @@ LOWPOWER_CHECKS = CHECK_RESULTS=$(LOWPOWER_RESULTS) CHECK_LOGS=$(LOWPOWER_LOGS) 
     CHECK_OUT_DIR=$(CURDIR)/build/checks/lowpower
 lowpower-checks: $(LOWPOWER_DESIGN)
 	@status=0; \
-	env -u PPE_CORE_PERIOD $(MAKE) -k own-checks $(LOWPOWER_CHECKS) || status=1; \
+	env -u PPE_CORE_PERIOD $(MAKE) -k -j$(OWN_CHECK_JOBS) own-checks $(LOWPOWER_CHECKS) || status=1; \
 	$(MAKE) spare-report SPARE_DEF=$(LOWPOWER_RESULTS)/3_place.def SPARE_DIR=$(CURDIR)/build/spares/lowpower \
 	    || status=1; \
 	exit $$status
