@@ -14,3 +14,13 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/lowpower/synth/ppe_synth.v
 # delay does not take the macro's early clock away from its inputs' hold.
 export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_R
 export SRAM_GATE_TAP_LEVELS = 1
+
+# Hold margins of the tree step
+# The compact derivative's margins (8.5 ps in function, 9.5 ps in shift) are the repair's margins
+# after routing plus what the placement estimates overrate hold by at one end in twenty. On this
+# layout the capture inputs need about 10 ps each, and the repair pads them with whole cells of 20
+# ps or more, so the capture stage's hold delay came to 1.63 times its need in run r48. The tree
+# step pads to the repair's margins after routing alone, and the repair after routing completes
+# the few ends that its extraction finds short.
+export HOLD_SLACK_MARGIN = 6.0
+export SHIFT_HOLD_SLACK_MARGIN = 7.0
