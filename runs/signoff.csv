@@ -59,3 +59,18 @@ ppe-grade1125,setup_slack_ns,0.029754
 ppe-grade1125,synth_cells,51896
 ppe-grade1125,timed_endpoints,33206
 ppe-grade1125,wire_length_um,442367
+ppe-lowpower,bench_latency_cycles,4604
+ppe-lowpower,bench_throughput_bursts_per_mcycle,215.1
+ppe-lowpower,cell_area_um2,8722.11
+ppe-lowpower,core_area_um2,22562.8
+ppe-lowpower,die_area_um2,23887.9
+ppe-lowpower,excepted_endpoints,324
+ppe-lowpower,exceptions,29
+ppe-lowpower,hold_slack_ns,0.003546
+ppe-lowpower,max_delays_ns,0.94117
+ppe-lowpower,period_ns,0.94117
+ppe-lowpower,power_mw,51.0737
+ppe-lowpower,setup_slack_ns,0.036163
+ppe-lowpower,synth_cells,52061
+ppe-lowpower,timed_endpoints,33216
+ppe-lowpower,wire_length_um,422537
