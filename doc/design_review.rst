@@ -468,3 +468,67 @@ limits and the project's scripts and run records.
        at ``u_seed``, north-east. The sign-off's IR check on r40: VDD 0.79% (5.6 mV) over ``u_pre_1``, VSS 1.79% (12.5 mV)
        over the seed macro (r46: 0.79% and 1.77%, 12.4 mV, at the same places) in the north-east corner, near the plan's 1.7%; the base reads 1.26% and
        1.17%.
+
+Release 1.6 change
+------------------
+
+Release 1.6 adds a low-power derivative: the compact derivative with each SRAM macro's clock gated
+to the edges that access it (:doc:`specification`, Low-power derivative). Its plan was reviewed by
+reading and arithmetic, with the requirements and the plan. The power arithmetic and the hold of
+the gate enables held when recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - A register bank written as "clear on reset, else load on enable" clears on every reset edge
+       whatever its enable. Gated by its load enable alone, such a bank would keep its old value
+       through a core reset, and stay unknown after power-up until the first burst.
+     - medium
+     - A gated bank's gate opens on its load enable or on the domain's synchronized reset. No
+       register bank is gated in the derivative: the largest candidate, the correlator's
+       ``lane_counts`` (768 flops), takes 0.93 mW on the workload (run r46), and the power goal is
+       met without it.
+     - The port comparison against the grade's copy passes on every bench run, the core reset and
+       reset sweep runs among them (``make lowpower-ports``, 12 of 12 runs equal), and the four-state
+       reset check passes on the RTL and the netlist with no unknown control output or macro pin
+       after reset (runs r48 and r50).
+   * - L2
+     - One rule, "the read enable is held for the clk_half cycle before each load", served both
+       reads. The training macro runs on ``clk_half``, so its gate would pass the load's own edge,
+       and each group would be compared with the word before it.
+     - medium
+     - Each macro's enabled edge comes one of its own clock edges before the load's edge, with the
+       address stable: the sample buffer on the ``clk_core`` edge halfway through the ``clk_half``
+       cycle of the load, the training macro on the ``clk_half`` edge before the load's.
+     - The port comparison on every bench run (all equal), and fails at ``est_data`` with the
+       training read one cycle late (``make lowpower-ports-faulty``). Assertions in the copy check
+       that each training load takes the word read on the edge before it with its address
+       unchanged, and that each sample-buffer request reads once with its address held to the load.
+   * - L3
+     - The sample buffer's enables carry replay's ``clk_half`` request, which takes no edge during
+       a core reset, so at power-up the busy half's gates would see an unknown enable through the
+       reset, and a reset during a request would leave the half read on every edge.
+     - low
+     - The sample-buffer wrapper masks its enables with the synchronized ``clk_core`` reset, and
+       the training and seed enables are masked by their own domains' resets.
+     - The four-state reset check: no unknown clock at any macro pin after reset, and a minimum core
+       reset in each ``clk_core`` cycle from three before a sample-buffer read to two after it. The
+       bench run ``burst_reset`` resets the block while capture writes a burst, and kills the mutant
+       that takes the mask off.
+   * - L4
+     - The table counted two ``clk_core`` edges for each replay read, so a ``clk_half`` control
+       would act twice in ``clk_core``, against the design's rule for slow-to-fast controls.
+     - low
+     - The read request is qualified by the ``clk_core`` phase flag ``core_half_start``, so the gate
+       passes one edge a word.
+     - Assertions on the read request (once a request, with the flag aligned to ``clk_half``), and
+       each macro's clock edges a burst on the workload against the plan's table (run r48 record):
+       100 a burst for each sample-buffer macro, 132 for the active training macro, 3.9 for the
+       seed macro. The sign-off's power check reads 0.20 mW on the seven macro clock pins.
