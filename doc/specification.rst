@@ -1923,3 +1923,42 @@ configuration. With the sample buffer's reset mask taken off a half's enable, th
 fail on that half's clock edge in the reset. The read term under a reset is not reached by this
 run: in its trials no sample-buffer read request was pending when the reset arrived, and the
 four-state reset check's sweep covers it.
+
+Layout and targets
+~~~~~~~~~~~~~~~~~~
+
+The copy is synthesised at 888.88 ps by the grade's synthesis, as the compact derivative's netlist
+is, and placed, routed and signed off at 941.17 ps with the compact derivative's settings, its
+floorplan, macro places, pins, power grid and spare plan (``make lowpower-layout``, build folder
+``build/lowpower``). Its own settings add three things. The tree step takes each macro's gate off
+the tree in the macro's place, swaps it to ICGx8DC, which drives the 25 fF macro pin within the
+clock slew limit, puts it at the macro pin and feeds it one tree level above the tap that an
+ungated macro gets, so that the gate's delay does not take the macro's early clock from its
+inputs' hold. A gated macro more than 65 ps ahead of its tree's latest register is delayed in
+front of its gate. The tree step pads hold to the margins of the repair after routing (6.0 ps in
+function, 7.0 ps in shift), because the derivative's capture inputs need about 10 ps each and the
+compact derivative's margins left the capture stage at 1.63 times its need (run r48).
+
+The sign-off configuration ``signoff/ppe_lowpower.toml`` (``ppe-lowpower``) takes the compact
+derivative's locked limits with the power goal, and its frozen check takes the compact
+derivative's routed layout as its start, keeping ports, pins and outline, with M8, V8 and M9 as
+frozen layers. The targets are every target of the compact derivative at 941.17 ps and these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - target
+     - bound
+   * - power on the workload at TT
+     - at most 54.0 mW
+   * - setup at SS in function, the gates' clock-gating checks included
+     - at least +25 ps
+   * - trees, macro pins counted through their gates
+     - the compact derivative's limits
+   * - hold cells; capture stage's hold delay at FF
+     - at most 900; at most 1.5 times its functional need
+   * - SLVT share by unit
+     - at most 28%, none on data paths
+   * - the port comparison against the grade's copy
+     - every output port equal on every ``clk_core`` edge of every bench run

@@ -808,6 +808,59 @@ These checks and tools were added for it, each seen to fail on a bad input:
 These bad inputs were run by hand once, on copies of the settings and views, and are not make
 targets.
 
+Low-power derivative
+--------------------
+
+The low-power derivative's copy is the grade's with the patches of the low-power series, so the
+locked bench runs on it unchanged, and the sign-off configuration ``signoff/ppe_lowpower.toml``
+runs it with gate simulation, mutants and coverage, and proves the routed netlist equal to the
+copy's own synthesis at 888.88 ps. Its extra bench runs the copy's testbench with the macro checks
+bound into the macro models and the run ``burst_reset`` (specification, Low-power derivative,
+Verification). Its own checks are the base's, run on its layout by ``make lowpower-checks`` with
+the spare report.
+
+Two checks show that the gates change nothing but power:
+
+* ``make lowpower-ports`` runs every bench run of the design descriptions on the grade's copy and
+  on the derivative's in four-state simulation, with a trace module bound into ``ppe`` that writes
+  every output port after every rising ``clk_core`` edge, and compares the traces cycle for cycle.
+  Both copies run at the derivative's ``clk_core`` period. It fails on the first difference, naming
+  the run, the cycle and the port, and on a missing, empty or unfinished trace, a run that ends
+  without BENCH PASS, or traces of different length. On the derivative of r50 all 12 runs are equal
+  (1,409,781 ``clk_core`` cycles).
+* The macro checks count each macro's clock edges and fail on an edge without ``ce`` in function
+  mode, which is where a gate enable stuck at 1 shows, since it changes nothing at the ports.
+
+These checks were added for it, each seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - check
+     - bad input
+     - must fail with
+   * - port comparison (``make lowpower-ports-faulty``)
+     - the training read request one ``clk_half`` cycle late
+     - a first difference at ``est_data`` (11 of 12 runs)
+   * - macro clock edges without ``ce`` (extra bench)
+     - a sample-buffer gate enable stuck at 1 (``tests/cases/lowpower_edges``)
+     - ``clock edge ... without ce``, and a clock edge in a core reset
+   * - the run ``burst_reset`` (extra bench)
+     - the reset mask taken off half A's enable, or half B's
+     - a sample-buffer clock edge in a core reset
+   * - four-state reset check on gated macros
+     - the sample buffer's reset mask removed; no sample-buffer read at all
+     - edges in the reset and unknown samples; the watchdog
+   * - hold budget (``make hold-budget-faulty``)
+     - run r40's figures; a figures file cut short
+     - 910 hold cells; 1.752 times the functional need; ``cannot read``
+
+The sign-off's mutant check on the derivative's copy catches 30 of 30 mutants and 18 of 20 in
+control logic (run r50). The mutant that takes the sample buffer's reset mask off half A's enable
+survived the first draw and is caught by the run ``burst_reset``; the two control survivors are
+those of the compact derivative (``ppe_output`` and ``ppe_capture``).
+
 Not run
 -------
 
@@ -838,9 +891,20 @@ The 1.125 GHz grade leaves these gaps:
 The compact derivative leaves these gaps:
 
 * Its hold budget is met in run r46 (712 hold cells; the capture stage at 1.48 times its
-  functional need at FF against at most 1.5). The ratio is read by ``make compact-hold-tables``,
-  which no make target of the sign-off runs and which judges nothing: it is a table, and the
-  bound is held by reading it.
+  functional need at FF against at most 1.5), and the hold budget check of the own checks now
+  judges it on every layout.
 * The scan-enable tree's limits are repaired on the derivative alone; no check of the project reads
   the slew of that tree on the base or the grade, whose sign-offs pass it with 54 and 17 ps to spare.
 * The counter proof is not run on the derivative, which carries the grade's netlist.
+
+The low-power derivative leaves these gaps:
+
+* The port comparison covers the bench runs of the design descriptions. The extra bench's runs,
+  ``burst_reset`` among them, exist on the derivative's copy alone and are not compared. Input
+  ports and values between ``clk_core`` edges are not traced, and unknown values are compared as
+  they are.
+* The read term of the sample buffer's reset mask is reached by the four-state reset check's
+  sweep alone; in the trials of ``burst_reset`` no read request was pending when the reset came.
+* The clock edges a burst are counted on the workload run only.
+* The counter proof is not run on the derivative's copy, because its patches touch neither file
+  that the proof reads.
