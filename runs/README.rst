@@ -529,6 +529,42 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,536 routed (1,326 spares)
      - 8,741.1
+   * - :doc:`r48_lowpower`
+     - cee2fcb
+     - 1
+     - low-power derivative, first layout: whole sign-off passes but the record (no row yet), 51.07 mW;
+       own checks pass but the hold budget (capture stage 1.63 at FF, 516 hold cells)
+     - +38.5 / +159.8 / +178.5 / +609.3
+     - 0
+     - +9.0 SS, +5.0 FF; shift +3.1 SS, +4.2 FF
+     - 105 over adjusted capacity, none short
+     - 0
+     - 58,366 routed (1,326 spares)
+     - 8,725.9
+   * - :doc:`r49_r50_lowpower_hold` (r49)
+     - cee2fcb with BUFx2 out of the repairs
+     - 1
+     - low-power derivative: whole sign-off passes, 51.02 mW; hold budget missed (capture stage 1.89,
+       702 hold cells); not taken further
+     - +25.9 (clk_core)
+     - 0
+     - shift +3.1 SS
+     - not recorded
+     - 0
+     - not measured
+     - 8,811.1
+   * - :doc:`r49_r50_lowpower_hold` (r50)
+     - 443d725
+     - 1
+     - low-power derivative with the tree step's hold margins at the repair's: whole sign-off PASS
+       (--record), every own check and the spare report pass; 473 hold cells, capture stage 1.47
+     - +36.2 / +160.3 / +179.4 / +608.5
+     - 0
+     - +12.3 SS, +3.5 FF; shift +4.3 SS, +4.6 FF
+     - 105 over adjusted capacity, none short
+     - 0
+     - 58,323 routed (1,326 spares)
+     - 8,722.1
 
 "overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
 the router reports them, and "none short" means that every such edge still had free tracks. A run
