@@ -93,6 +93,17 @@ The zero-slack period of ``clk_core`` to ``clk_core`` is 905.0 ps (r46: 909.8 ps
 .. image:: r50_congestion.png
    :alt: Congestion map of r50: the global route's cells over their adjusted capacity at the sample buffer's pin edges and channel
 
+.. code-block:: text
+
+   layer   usage r50   usage r48   usage r46
+   M2        19.44%      19.51%      19.10%
+   M3        32.84%      32.85%      32.47%
+   M4        34.42%      34.41%      34.06%
+   M5        25.85%      25.90%      24.78%
+   M6        33.58%      33.56%      33.16%
+   M7        26.94%      26.78%      26.44%
+   total     29.21%      29.21%      28.69%
+
 r50's global route ends with 105 edges over the adjusted capacity and none short of tracks, the
 same count as r48 (the placement is the same), and its detailed routing ran 6,786, 1,657, 584,
 180, 70 and then 0 violations, with an empty DRC report. r48's record gives the channel's cause,
