@@ -141,5 +141,11 @@ the bypass taps landed both divided trees inside their windows (344.4 and 341.3 
 ``make lowpower-ports`` on r50's copy: every output port equal on every ``clk_core`` edge of the
 12 bench runs.
 
+The bypass taps aimed with the compact derivative's leads (``clk_half`` -4.1 ps, ``clk_qtr``
+-8.6 ps). On r50 the tree step's estimate read the latest registers in shift at 342.3 and 338.7
+ps, and the sign-off's extraction at 344.4 and 341.3 ps, so this layout's own leads are -2.1 and
+-2.6 ps. Both trees landed in their windows, 0.8 ps under the top of ``clk_half``'s, and the
+derivative's settings do not yet take the measured leads, since that moves the taps and the DEF.
+
 Not checked in these runs: r49's own checks other than the hold budget, and r49's and r50's
 overflow beyond the counts given.
