@@ -128,7 +128,8 @@ lowpower-bench: $(LOWPOWER_DESIGN)
 
 # Hand-off views of the derivative's layout, and its LEF against the compact derivative's
 # The derivative is a drop-in for the compact derivative, so its LEF keeps that outline and every
-# pin in the same place and layer.
+# pin in the same place and layer. The hand-off check reads the outline from the compact
+# derivative's settings, which the derivative's own settings include.
 LOWPOWER_HANDOFF_DIR := $(CURDIR)/build/handoff_lowpower
 LOWPOWER_REFERENCE_LEF ?= $(COMPACT_HANDOFF_DIR)/ppe.lef
 handoff-lowpower:
@@ -136,7 +137,7 @@ handoff-lowpower:
 	    { echo "FAIL: no LEF of the compact derivative at $(LOWPOWER_REFERENCE_LEF); make handoff-compact writes it"; exit 1; }
 	env -u PPE_CORE_PERIOD $(MAKE) --no-print-directory handoff HANDOFF_DIR=$(LOWPOWER_HANDOFF_DIR) \
 	    HANDOFF_LAYOUT=$(LOWPOWER_RESULTS)/6_final HANDOFF_SIGNOFF=$(CURDIR)/$(SIGNOFF_OUT)/lowpower \
-	    HANDOFF_CONFIG=$(CURDIR)/$(LOWPOWER_CONFIG) HANDOFF_OUTLINE=$(LOWPOWER_CONFIG)
+	    HANDOFF_CONFIG=$(CURDIR)/$(LOWPOWER_CONFIG) HANDOFF_OUTLINE=$(COMPACT_CONFIG)
 	python3 scripts/compare_lef.py --reference $(LOWPOWER_REFERENCE_LEF) --lef $(LOWPOWER_HANDOFF_DIR)/ppe.lef
 
 # Congestion map: the placed cells after the tree with the global route's cells over their adjusted
