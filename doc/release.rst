@@ -2,9 +2,93 @@ Releases
 ========
 
 Each release hands ``ppe`` to chip integration as one flat block in ASAP7 at 1.0625 GHz, from
-release 1.4 also as a second speed grade at 1.125 GHz, and from release 1.5 also as a compact
-derivative in a smaller outline. The integration notes (:doc:`integration`)
+release 1.4 also as a second speed grade at 1.125 GHz, from release 1.5 also as a compact
+derivative in a smaller outline, and from release 1.6 also as a low-power derivative of it. The integration notes (:doc:`integration`)
 tell you how to place, connect, time, test and power it, with the figures of the latest release.
+
+Release 1.6
+-----------
+
+Release 1.6 adds a low-power derivative of the compact derivative: the same function at the ports,
+register map and ID, outline, pins and power grid, with each SRAM macro's clock gated to the edges
+that access it, as a drop-in for release 1.5's derivative. It draws 51.1 mW on the workload at TT
+against the compact derivative's 65.9 mW, under the goal of 54.0 mW. The base, ECO 1, the grade and
+the compact derivative stay as they are and keep their sign-off. The derivative's figures come from
+run r50, and the release run r51 rebuilt all five layouts byte for byte and passed the five
+sign-offs with the release bars (the run records *r48* to *r51*). Its hand-off target of the
+low-power derivative needed a fix to the settings file that it reads the outline from, and then
+passed on the same build.
+
+Each SRAM wrapper places a clock gate of its own in front of its macro, enabled by the macro's
+``ce`` and opened by ``scan_en`` in shift. Replay requests each sample-buffer and training word
+once, one of the macro's own clock edges before the load that takes it, and the sample buffer
+takes its request on the ``clk_core`` edge that a new phase flag marks. Each enable is masked by
+its clock domain's reset (specification, Low-power derivative). The copy is the grade's with the
+four patches of the low-power series, synthesised at 888.88 ps and laid out at 941.17 ps with the
+compact derivative's settings. The tree step hangs each gate in its macro's place, at the macro
+pin, one tree level higher, and pads hold to the margins of the repair after routing. A port
+comparison runs every bench run on the grade's copy and the derivative's and finds every output
+port equal on every ``clk_core`` edge.
+
+Other changes since release 1.5:
+
+* The hold budget (at most 900 hold cells, the capture stage at most 1.5 times its functional
+  need at FF) is an own check that ``make signoff`` runs on every layout; r40's figures fail it.
+* The runs table's overflow column counts the gcell edges over their adjusted capacity, and the
+  rows of r41, r44 and r47 give the derivative's.
+* ``make signoff`` clears the build folders and checks the free space first, builds the five
+  layouts, and runs each layout's own checks three at a time.
+* The four-state reset check watches every macro clock pin, ``ce`` and ``we``, and sweeps a core
+  reset across a sample-buffer read.
+
+.. list-table:: Figures of the low-power derivative (r50) against the compact derivative (r46)
+   :header-rows: 1
+
+   * - figure
+     - compact
+     - low-power
+   * - power on the workload at TT; in the macros; leakage
+     - 65.9 mW; 56.9 mW; 0.92 mW
+     - 51.1 mW; 42.1 mW; 0.92 mW
+   * - setup at SS in function; zero-slack period
+     - +31.4 ps; 909.8 ps
+     - +36.2 ps; 905.0 ps
+   * - hold at FF, function / shift
+     - +6.8 / +5.1 ps
+     - +3.5 / +4.6 ps
+   * - hold cells; capture stage at FF in function
+     - 712; 1.48
+     - 473; 1.47
+   * - trees at SS, latest sink (clk_core, clk_half, clk_qtr)
+     - 342.9, 402.1, 396.7 ps
+     - 333.2, 404.2, 400.4 ps
+   * - clk_core's whole domain in shift, spread at SS
+     - 57.9 ps
+     - 76.5 ps
+   * - cells; cell area; wire length
+     - 58,536; 8,741.1 um2; 415,834 um
+     - 58,323; 8,722.1 um2; 422,540 um
+   * - global-route edges over their adjusted capacity
+     - 57
+     - 105
+   * - static IR, VDD / VSS
+     - 0.79% / 1.77%
+     - 0.57% / 1.38%
+
+Open in release 1.6:
+
+* The capture stage reads 1.47 times its functional need at FF against the bound of 1.5, and the
+  need moves with each placement (r48 1.63, r49 1.89, r50 1.47).
+* ``clk_core``'s whole domain in shift spreads over 76.5 ps at SS against 80, its earliest sinks
+  the gated sample-buffer macros.
+* The global route leaves 105 gcell edges over their adjusted capacity in the sample buffer's
+  block, none short of tracks, and detailed routing ends clean. The cause is the half A over half B
+  placement of the sample buffer; the macro swap that removes it costs hold cells and is left to a
+  later release (run record *r48*).
+* The port comparison covers the bench runs of the design description; the extra bench's runs,
+  ``burst_reset`` among them, exist on the derivative's copy alone and are not compared.
+* No register bank is gated, and the read term of the sample buffer's reset mask is exercised by
+  the four-state reset check's sweep, not by a bench run.
 
 Release 1.5
 -----------

@@ -565,6 +565,19 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,323 routed (1,326 spares)
      - 8,722.1
+   * - :doc:`r51_release`
+     - 4fde555, clean checkout
+     - 1
+     - base, ECO 1, grade and both derivatives to GDS in one make signoff with the release bars
+       (PASS x5), every own check with the hold budget, port comparison; DEFs equal to r29, r30,
+       r35, r46 and r50; handoff-lowpower passed at 1f5f57a after a fix to its outline file
+     - low-power: +36.2 / +160.3 / +179.4 / +608.5
+     - 0
+     - low-power +12.3 SS, +3.5 FF; shift +4.3 SS, +4.6 FF
+     - low-power: 105 over adjusted capacity, none short
+     - 0
+     - 58,323 routed (1,326 spares)
+     - 8,722.1
 
 "overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
 the router reports them, and "none short" means that every such edge still had free tracks. A run
