@@ -213,15 +213,15 @@ diff -ruN a/rtl/ppe_config.sv b/rtl/ppe_config.sv
 diff -ruN a/rtl/ppe_sched_queue.sv b/rtl/ppe_sched_queue.sv
 --- a/rtl/ppe_sched_queue.sv
 +++ b/rtl/ppe_sched_queue.sv
-@@ -142,6 +142,8 @@
-   always_ff @(posedge clk) begin
+@@ -109,7 +109,7 @@
      if (rst || clear_pending) begin
        words_lost <= '0;
-+    end else if (words_lost[15:1] == 15'h7FFF && lost_increment != 2'd0) begin
-+      words_lost <= 16'hFFFF;
      end else begin
-       words_lost <= words_lost + 16'(lost_increment);
+-      words_lost <= words_lost + 16'(lost);
++      words_lost <= words_lost + 16'(lost && words_lost != 16'hFFFF);
      end
+   end
+ 
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 --- a/tb/ppe_tb.sv
 +++ b/tb/ppe_tb.sv

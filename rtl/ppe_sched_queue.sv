@@ -15,29 +15,23 @@ module ppe_sched_queue #(
   output logic [15:0] words_lost
 );
 
-  localparam int unsigned DEPTH = 4;
-
   // Arrival times wrap at 4,096 cycles, which is above every age that the queue keeps.
   localparam int unsigned TIME_BITS = 12;
 
   localparam int unsigned LEAD_MIN = 16;
 
-  logic [23:0]                     input_word;
-  logic                            input_valid;
-  logic [TIME_BITS-1:0]            now;
-  logic [DEPTH-1:0]                entry_valid;
-  logic [DEPTH-1:0][23:0]          entry_word;
-  logic [DEPTH-1:0][TIME_BITS-1:0] entry_time;
-  logic [TIME_BITS-1:0]            head_age;
-  logic                            head_paired;
-  logic                            head_expired;
-  logic                            head_removed;
-  logic [DEPTH-1:0]                kept_valid;
-  logic [DEPTH-1:0][23:0]          kept_word;
-  logic [DEPTH-1:0][TIME_BITS-1:0] kept_time;
-  logic                            refused;
-  logic                            clear_pending;
-  logic [1:0]                      lost_increment;
+  logic [23:0]          input_word;
+  logic                 input_valid;
+  logic [TIME_BITS-1:0] now;
+  logic                 held_valid;
+  logic [23:0]          held_word;
+  logic [TIME_BITS-1:0] held_time;
+  logic [TIME_BITS-1:0] held_age;
+  logic                 held_paired;
+  logic                 held_expired;
+  logic                 held_kept;
+  logic                 lost;
+  logic                 clear_pending;
 
   // Register the north port
   always_ff @(posedge clk) begin
@@ -61,55 +55,29 @@ module ppe_sched_queue #(
     end
   end
 
-  // Judge the head entry
-  // Entries stay in arrival order, so the head is the oldest word and the only one that can
-  // pair or expire. Its age equals the lead that a burst starting in this cycle would have.
-  assign head_age     = now - entry_time[0];
-  assign head_paired  = entry_valid[0] && burst_start && head_age >= TIME_BITS'(LEAD_MIN);
-  assign head_expired = entry_valid[0] && !head_paired && head_age == TIME_BITS'(LMAX);
-  assign head_removed = head_paired || head_expired;
+  // Judge the held word
+  // A word is sent no earlier than the previous slot's start, so at a burst start the held word belongs to
+  // this burst or to an earlier slot, and a newer word means that the held one is stale. The held
+  // word therefore leaves at every burst start, paired or lost, and an arriving word replaces it.
+  assign held_age     = now - held_time;
+  assign held_paired  = held_valid && burst_start && held_age >= TIME_BITS'(LEAD_MIN);
+  assign held_expired = held_age == TIME_BITS'(LMAX);
+  assign held_kept    = held_valid && !burst_start && !held_expired;
+  assign lost         = held_valid && !held_paired && (burst_start || held_expired || input_valid);
 
-  // Shift out the removed head
-  always_comb begin
-    kept_valid = entry_valid;
-    kept_word  = entry_word;
-    kept_time  = entry_time;
-    if (head_removed) begin
-      for (int index = 0; index < DEPTH - 1; index++) begin
-        kept_valid[index] = entry_valid[index + 1];
-        kept_word[index]  = entry_word[index + 1];
-        kept_time[index]  = entry_time[index + 1];
-      end
-      kept_valid[DEPTH - 1] = 1'b0;
-    end
-  end
-
-  // Append an arriving word after the removal
-  assign refused = input_valid && kept_valid[DEPTH - 1];
-
+  // Take an arriving word after the burst start of the same cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
+      held_valid <= 1'b0;
     end else begin
-      entry_valid <= kept_valid;
-      if (input_valid) begin
-        for (int index = 0; index < DEPTH; index++) begin
-          if (!kept_valid[index] && (index == 0 || kept_valid[index - 1])) begin
-            entry_valid[index] <= 1'b1;
-          end
-        end
-      end
+      held_valid <= input_valid || held_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_word <= kept_word;
-    entry_time <= kept_time;
-    for (int index = 0; index < DEPTH; index++) begin
-      if (!kept_valid[index] && (index == 0 || kept_valid[index - 1])) begin
-        entry_word[index] <= input_word;
-        entry_time[index] <= now;
-      end
+    if (input_valid) begin
+      held_word <= input_word;
+      held_time <= now;
     end
   end
 
@@ -118,12 +86,12 @@ module ppe_sched_queue #(
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= head_paired;
+      pair_valid <= held_paired;
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_word <= entry_word[0];
+    pair_word <= held_word;
   end
 
   // Count lost words
@@ -137,13 +105,11 @@ module ppe_sched_queue #(
     end
   end
 
-  assign lost_increment = {1'b0, head_expired} + {1'b0, refused};
-
   always_ff @(posedge clk) begin
     if (rst || clear_pending) begin
       words_lost <= '0;
     end else begin
-      words_lost <= words_lost + 16'(lost_increment);
+      words_lost <= words_lost + 16'(lost);
     end
   end
 
@@ -156,7 +122,7 @@ module ppe_sched_queue #(
 
   property paired_lead_in_window;
     @(posedge clk) disable iff (rst !== 1'b0)
-      head_paired |-> head_age >= TIME_BITS'(LEAD_MIN) && head_age <= TIME_BITS'(LMAX);
+      held_paired |-> held_age >= TIME_BITS'(LEAD_MIN) && held_age <= TIME_BITS'(LMAX);
   endproperty
 
   clear_acts_once_check: assert property (clear_acts_once);

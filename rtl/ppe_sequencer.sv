@@ -69,6 +69,7 @@ module ppe_sequencer (
   logic        word_end;
   logic        start;
   logic        stop;
+  logic        halt_now;
   logic        burst_ready_sampled;
   logic        take_delayed;
   logic        ready_now;
@@ -199,6 +200,10 @@ module ppe_sequencer (
 
   assign word_end  = !halted && wait_met && !store_read;
   assign stop      = word_flow == FLOW_HALT || !run;
+
+  // Stop a wait for a burst before it is met
+  // The word has not run, so the halt keeps it as the word to resume at and leaves the loop count.
+  assign halt_now  = !run && word_wait == WAIT_READY && !(ready_now && !taking);
   assign start     = halted && run && !store_read;
   assign run_clear = word_end && word_flow == FLOW_HALT;
 
@@ -216,6 +221,7 @@ module ppe_sequencer (
       entering <= 1'b1;
     end else if (word_end && stop) begin
       halted   <= 1'b1;
+      pc       <= halt_now ? pc : next_pc;
       entering <= 1'b0;
     end else if (word_end) begin
       pc       <= next_pc;
@@ -230,7 +236,7 @@ module ppe_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       loop_count <= '0;
-    end else if (word_end && word_flow == FLOW_LOOP && effective_count != 6'd0) begin
+    end else if (word_end && !halt_now && word_flow == FLOW_LOOP && effective_count != 6'd0) begin
       loop_count <= effective_count - 6'd1;
     end else if (entering && word_load) begin
       loop_count <= word_count;
