@@ -154,8 +154,9 @@ The formats of symbols, schedule words and records are in :doc:`specification`. 
 a cycle with ``smp_valid`` and ``smp_start`` both 1, and its preamble is its first 64 valid cycles.
 ``smp_valid`` may fall at any cycle; only valid cycles count. The schedule word for a burst must
 arrive 16 to L_max ``clk_core`` cycles before the burst's start (L_max is 2,048 at W = 1 or 2 and
-1,792 at W = 3). A word in the same cycle as a burst start has a lead of 0 and is not paired with
-it.
+1,792 at W = 3), and no earlier than the start cycle of the slot scheduled before it, whether that
+slot's burst comes or not. A word in the same cycle as a burst start has a lead of 0 and is not
+paired with it, and waits for the next burst.
 
 Estimate port
 -------------
@@ -281,7 +282,8 @@ All registers are cleared by a core reset. ``presetn`` changes none of them.
    * - 0x054
      - WORDS_LOST
      - RO
-     - [15:0] schedule words aged out or refused by a full queue
+     - [15:0] schedule words that no burst paired (replaced by a newer word, removed at a burst
+       start or aged out)
    * - 0x058
      - SEQ_NUMBER
      - RO
@@ -320,10 +322,9 @@ Where requests meet
    * - record register
      - EMIT with the register full is ignored; the default program waits for the register first
    * - schedule queue
-     - a word and a burst start in one cycle: the word is queued and is not paired with that burst,
-       and it may take the entry that the pairing frees. An age-out frees its entry for a word that
-       arrives in the same cycle, so a word is never refused in a cycle with an age-out, and
-       ``WORDS_LOST`` gains at most 1 a cycle
+     - a word and a burst start in one cycle: the held word is paired or removed first, and the
+       arriving word is held for the next burst. A word that arrives in the cycle of an age-out is
+       held, and ``WORDS_LOST`` gains at most 1 a cycle
    * - halves
      - a half freed in a cycle (by a release, a short burst or a drop) can be taken by a burst that
        starts in the same cycle

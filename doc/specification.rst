@@ -59,7 +59,7 @@ time.
      - four 64x256 macros as two halves
    * - ppe_sched_queue
      - clk_core
-     - four schedule words with their ages
+     - one schedule word with its age
    * - ppe_replay
      - clk_half
      - reads the window, gives ``REPLAY_WIDTH`` + 1 consecutive symbols a cycle
@@ -258,8 +258,9 @@ Schedule words
 --------------
 
 The MAC sends each burst's schedule word at least 16 and at most L_max ``clk_core`` cycles before
-the burst's ``smp_start`` (the lead, counted between the two ports' cycles). L_max depends on W so
-that it stays below the closest burst spacing S_min (see :ref:`latency`):
+the burst's ``smp_start`` (the lead, counted between the two ports' cycles), and no earlier than the
+``smp_start`` cycle of the slot scheduled before it, whether that slot's burst comes or not. L_max
+depends on W so that it stays below the closest burst spacing S_min (see :ref:`latency`):
 
 .. math::
 
@@ -281,18 +282,23 @@ that it stays below the closest burst spacing S_min (see :ref:`latency`):
      - 1,920
      - 1,792
 
-The schedule queue holds four words, each with its age in ``clk_core`` cycles since the cycle in
-which it arrived (age 0 in that cycle's successor counts as a lead of 1).
+The schedule queue holds one word, with its age in ``clk_core`` cycles since the cycle in which it
+arrived (age 0 in that cycle's successor counts as a lead of 1).
 
-* A word whose age exceeds L_max is removed at once and counted as lost.
-* A word that arrives while four are queued is counted as lost.
-* At a burst start, the oldest word whose lead lies within 16 to L_max is paired with the burst and
-  removed. Younger words stay. A word with a lead under 16 stays, and ages out later.
-* A burst start with no word in its window is dropped and counted. It still takes a sequence
-  number.
+* At a burst start, the held word is paired with the burst if its lead lies within 16 to L_max. The
+  held word leaves at every burst start, and one with a lead under 16 is counted as lost.
+* A burst start with no paired word is dropped and counted. It still takes a sequence number.
+* A word that arrives while another is held replaces it, and the replaced word is counted as lost.
+  A word that arrives in the cycle of a burst start is taken after that burst has been paired or
+  dropped, so it waits for the next burst.
+* A word that no burst has paired by its lead of L_max is removed in that cycle and counted as lost.
 
-Because L_max is below S_min, a word can never be paired with a later burst than its own, so a
-missing or late word affects only its own burst.
+Because of the MAC's rule, a word that arrived before a burst start belongs to that burst or to an
+earlier slot, and a word that arrives after it belongs to a later slot. A word whose burst does not
+come (a silent slot) is therefore replaced by the next slot's word, removed at the next burst start
+or aged out, and a missing or late word leaves only its own burst without a word. One case cannot be
+told from a normal one: when a slot's word is missing and the previous slot's burst did not come,
+the burst is paired with the previous slot's word, unless that word has aged out.
 
 .. _drops:
 
@@ -521,9 +527,12 @@ first, so it never issues one.
 
 ``CTRL.RUN`` set to 1 starts the sequencer at the address in ``SEQ_PC``. Cleared, the sequencer
 halts at the end of the current word (when its wait condition is true), or at once when the word
-waits for a burst (WAIT 1), and ``STATUS.HALTED`` rises. ``STATUS.PC`` then shows the word at which
-it halted, and ``SEQ_PC`` keeps the value last written, so software that resumes a program
-mid-burst writes ``SEQ_PC`` with the word to run next.
+waits for a burst (WAIT 1), and ``STATUS.HALTED`` rises. After a halt at the end of a word,
+``STATUS.PC`` shows the word that the FLOW field picked, with the loop counter updated as for a word
+that goes on (for FLOW 3, the next address). After a halt at once, it shows the waiting word, whose
+actions a resume issues again. Either way it is the word to run next, so you resume a program by
+writing ``SEQ_PC`` with ``STATUS.PC`` and then ``CTRL.RUN`` = 1. ``SEQ_PC`` keeps the value last
+written.
 While halted, ``SEQ_PC`` may be written and the store may be loaded. After a core reset the store
 holds zeros, the sequencer is halted and ``SEQ_PC`` is 0.
 

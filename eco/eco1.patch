@@ -27,7 +27,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -201,7 +201,7 @@
+@@ -202,7 +202,7 @@
     * - 0x000
       - ID
       - RO
@@ -36,7 +36,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - CTRL
       - RW
-@@ -261,27 +261,27 @@
+@@ -262,28 +262,28 @@
     * - 0x040
       - BURSTS_DONE
       - RO
@@ -65,12 +65,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x054
       - WORDS_LOST
       - RO
--     - [15:0] schedule words aged out or refused by a full queue
-+     - [15:0] schedule words aged out or refused by a full queue, stops at 0xFFFF
+      - [15:0] schedule words that no burst paired (replaced by a newer word, removed at a burst
+-       start or aged out)
++       start or aged out), stops at 0xFFFF
     * - 0x058
       - SEQ_NUMBER
       - RO
-@@ -316,7 +316,7 @@
+@@ -318,7 +318,7 @@
       - when an APB write and a halting word (FLOW 3) meet in one ``clk_qtr`` cycle, the APB write
         decides the value
     * - counters
@@ -82,17 +83,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -324,7 +324,12 @@
+@@ -330,7 +330,11 @@
       - ``BURSTS_DONE``
       - the record is handed to the output
  
 -Lost schedule words count in ``WORDS_LOST``. Each counter is 16 bits and wraps.
 +Lost schedule words count in ``WORDS_LOST``. Each counter is 16 bits. The five loss counters
 +(``DROP_NO_WORD``, ``DROP_OVERRUN``, ``DROP_SHORT``, ``DROP_NO_SYNC`` and ``WORDS_LOST``) stop at
-+0xFFFF instead of wrapping, so 0xFFFF means 65,535 or more losses since the last clear. If
-+``WORDS_LOST`` gains 2 in one cycle at 0xFFFE, it reads 0xFFFF. ``BURSTS_DONE`` wraps, and you read
-+it as the difference of two reads. ``COUNTER_CLEAR`` sets every counter to 0, and wins over an
-+increment in the same cycle, at 0xFFFF too.
++0xFFFF instead of wrapping, so 0xFFFF means 65,535 or more losses since the last clear.
++``BURSTS_DONE`` wraps, and you read it as the difference of two reads. ``COUNTER_CLEAR`` sets every
++counter to 0, and wins over an increment in the same cycle, at 0xFFFF too.
  
  Refinement pass
  ---------------
