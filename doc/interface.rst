@@ -184,7 +184,13 @@ An access ends with ``apb_pslverr`` and has no effect when:
 * it writes a read-only register;
 * it writes ``UCODE_ADDR``, ``UCODE_LO``, ``UCODE_HI`` or ``SEQ_PC`` while ``STATUS.HALTED`` is 0;
 * it writes ``PRE_DATA_HI`` while ``STATUS.SWAP_PENDING`` is 1;
-* the core side is in reset (then the access completes in its first access cycle).
+* it starts 4 or more ``pclk`` cycles after ``rst_core_n`` falls and no more than 2 ``pclk``
+  cycles after the core side has left reset (then it completes in its first access cycle).
+
+An access starts at the ``pclk`` rising edge that ends its setup cycle. The core side leaves reset
+at most 48 ``clk_core`` cycles after ``rst_core_n`` rises (:doc:`specification`, Core reset). An
+access that starts 3 or more ``pclk`` cycles after that is served, and one that starts between 2
+and 3 ``pclk`` cycles after it may be refused or served.
 
 Registers
 ~~~~~~~~~

@@ -876,9 +876,15 @@ sequence number, the schedule queue, every half, the seed valid flags and the re
 halts the sequencer at address 0 and makes macro 0 the active training macro. It leaves the macros'
 contents as they were. From the third ``clk_core`` rising edge after ``rst_core_n`` falls (the
 synchronizer's delay) until all three domains have left reset, the ``smp_``, ``sched_`` and
-``est_ready`` inputs are ignored and ``est_valid`` is 0. An APB access that starts 4 or more
-``pclk`` cycles after ``rst_core_n`` falls, and before the domains have left reset, completes in
-its first access cycle with ``apb_pslverr`` and no effect. A transfer that the reset
+``est_ready`` inputs are ignored and ``est_valid`` is 0.
+
+The APB slave learns of the core reset through a two-flop ``pclk`` synchronizer of the in-reset
+flag, so on the ``pclk`` side the reset starts and ends one to two ``pclk`` cycles late. Counted
+from the ``pclk`` rising edge that ends its setup cycle, an APB access that starts 4 or more
+``pclk`` cycles after ``rst_core_n`` falls, and no more than 2 ``pclk`` cycles after the domains
+have left reset, completes in its first access cycle with ``apb_pslverr`` and no effect. An access
+that starts 3 or more ``pclk`` cycles after the domains have left reset is served, and one that
+starts between 2 and 3 ``pclk`` cycles after may be refused or served. A transfer that the reset
 cuts is either done whole or not at all; a waiting APB access ends with ``apb_pslverr``.
 
 APB reset
