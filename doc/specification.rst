@@ -893,10 +893,12 @@ APB reset
 ``presetn`` passes a two-flop synchronizer on ``pclk`` and must be held low for at least 4
 ``pclk`` cycles. It resets only the APB slave and the bridge's ``pclk`` side (the request, the
 acknowledge synchronizer and the slave's state), never the held address, data and direction. While
-it is asserted ``apb_pready`` is 0 from the second ``pclk`` rising edge on, once the synchronizer
-has passed the reset; an APB master keeps its bus idle while its own reset is asserted. An access that it cuts is either done whole (when the request
-had already reached ``clk_qtr``) or not at all. The configuration and the rest of the block keep
-running.
+it is asserted ``apb_pready`` is 0 from the third ``pclk`` rising edge on. The synchronizer passes
+the reset on the second edge and the slave's registers clear on the third, so an access that the
+second edge completes still shows ``apb_pready`` at 1, with a read's data on ``apb_prdata``, in the
+cycle after it. An APB master keeps its bus idle while its own reset is asserted. An access that
+the reset cuts is either done whole (when the request had already reached ``clk_qtr``) or not at
+all. The configuration and the rest of the block keep running.
 
 .. _latency:
 
