@@ -173,10 +173,11 @@ APB
 The slave follows AMBA APB (version 2 signals with ``pready`` and ``pslverr``). Addresses are byte
 addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored. The slave starts a transfer on
 ``apb_psel`` and inserts wait states until it completes, so it reads no ``apb_penable``: a master
-that follows the protocol has ``apb_penable`` at 1 in every cycle in which ``apb_pready`` can be
-1. Every access has at least one wait
-state, and ``apb_pready`` rises within 12 ``pclk`` cycles of the first access cycle while the core
-side is out of reset. ``apb_prdata`` is 0 except in the cycle that completes a read without error.
+that follows the protocol has ``apb_penable`` at 1 in every cycle in which ``apb_pready`` can be 1.
+An access that a core reset neither refuses nor cuts has 4 wait states when two or more idle
+``pclk`` cycles come before its setup cycle, 4 or 5 after one idle cycle, and 5 or 6 after none,
+because the bridge first waits for the previous access's acknowledge to clear. ``apb_prdata`` is 0
+except in the cycle that completes a read without error.
 
 An access ends with ``apb_pslverr`` and has no effect when:
 

@@ -27,7 +27,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -208,7 +208,7 @@
+@@ -209,7 +209,7 @@
     * - 0x000
       - ID
       - RO
@@ -36,7 +36,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - CTRL
       - RW
-@@ -268,28 +268,28 @@
+@@ -269,28 +269,28 @@
     * - 0x040
       - BURSTS_DONE
       - RO
@@ -71,7 +71,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x058
       - SEQ_NUMBER
       - RO
-@@ -324,7 +324,7 @@
+@@ -325,7 +325,7 @@
       - when an APB write and a halting word (FLOW 3) meet in one ``clk_qtr`` cycle, the APB write
         decides the value
     * - counters
