@@ -756,11 +756,12 @@ clocks therefore rise first on the same ``clk_core`` edge, the one that takes th
 any state and after scan shift.
 
 The divider flops are clocked from an early tap of the ``clk_core`` trunk. They drive clocks only,
-start and end no data path, and are the roots of the divided trees, so they are left out of
-``clk_core``'s skew and mean insertion delay. The logic's phase flags come from a second 2-bit
-counter with the same reset on the balanced ``clk_core`` tree: ``phase_count`` is 3 in the last
-``clk_core`` cycle before a ``clk_qtr`` edge, and its bit 0 is 1 in the last cycle before a
-``clk_half`` edge.
+take as data only their own count and the synchronized core reset, and are the roots of the
+divided trees, so they are left out of ``clk_core``'s skew and mean insertion delay. The reset and
+its aged copy come from flops on the balanced tree, so those paths are timed against the tap's
+early arrival. The logic's phase flags come from a second 2-bit counter with the same reset on the
+balanced ``clk_core`` tree: ``phase_count`` is 3 in the last ``clk_core`` cycle before a
+``clk_qtr`` edge, and its bit 0 is 1 in the last cycle before a ``clk_half`` edge.
 
 Hold margins
 ~~~~~~~~~~~~
