@@ -269,7 +269,7 @@ All registers are cleared by a core reset. ``presetn`` changes none of them.
    * - 0x040
      - BURSTS_DONE
      - RO
-     - [15:0] records handed to the output
+     - [15:0] records loaded into the record register by EMIT
    * - 0x044
      - DROP_OVERRUN
      - RO

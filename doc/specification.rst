@@ -328,7 +328,7 @@ below. The checks are made in the order listed.
      - M(p*) below the threshold
    * - estimate
      - ``BURSTS_DONE``
-     - the record is handed to the output
+     - EMIT loads the record into the record register
 
 Lost schedule words count in ``WORDS_LOST``. Each counter is 16 bits and wraps.
 

@@ -40,8 +40,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x040
       - BURSTS_DONE
       - RO
--     - [15:0] records handed to the output
-+     - [15:0] records handed to the output, wraps
+-     - [15:0] records loaded into the record register by EMIT
++     - [15:0] records loaded into the record register by EMIT, wraps
     * - 0x044
       - DROP_OVERRUN
       - RO
@@ -85,7 +85,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -330,7 +330,11 @@
       - ``BURSTS_DONE``
-      - the record is handed to the output
+      - EMIT loads the record into the record register
  
 -Lost schedule words count in ``WORDS_LOST``. Each counter is 16 bits and wraps.
 +Lost schedule words count in ``WORDS_LOST``. Each counter is 16 bits. The five loss counters
