@@ -313,11 +313,21 @@ Where requests meet
    * - seed table entry
      - only the sequencer reads and writes it, one access at a time, in program order; a read after
        a write of the same ONU returns the written estimate. SEED_CLEAR in the same ``clk_qtr`` cycle
-       as a seed write clears first, so the written ONU stays valid
+       as a seed write, or as the first cycle of a seed read, clears first, so the written ONU stays
+       valid and the read gives the default estimate
    * - training macros
      - APB writes go only to the loading macro and passes read only the active one. A swap takes
        effect only between bursts; while it is pending, writes of ``PRE_DATA_HI`` are refused. A
        swap requested while one is pending is merged with it
+   * - sync word
+     - a write of ``SYNC_LO`` or ``SYNC_HI`` reaches the correlator before the access completes, so
+       a burst that starts after the access has completed is searched with the new word. A burst
+       whose search (valid cycles 1 to 28) overlaps the write may have groups tested against either
+       word
+   * - SYNC_THRESHOLD
+     - the correlator reads it once, at a burst's decision, so a burst that starts after a write has
+       completed is judged with the new value. A burst whose decision comes while the write is in
+       progress may be judged with either value
    * - microcode store
      - written only while halted, so the sequencer never fetches a word being written; an APB read
        may meet a fetch and both see the stored word

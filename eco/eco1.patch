@@ -71,7 +71,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x058
       - SEQ_NUMBER
       - RO
-@@ -325,7 +325,7 @@
+@@ -335,7 +335,7 @@
       - when an APB write and a halting word (FLOW 3) meet in one ``clk_qtr`` cycle, the APB write
         decides the value
     * - counters
