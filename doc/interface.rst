@@ -213,7 +213,9 @@ All registers are cleared by a core reset. ``presetn`` changes none of them.
    * - 0x004
      - CTRL
      - RW
-     - [0] RUN: 1 starts the sequencer at ``SEQ_PC``, 0 halts it at the end of the current word
+     - [0] RUN: 1 starts the halted sequencer at ``SEQ_PC``, 0 halts it at the end of the current
+       word. A write of 1 while ``STATUS.HALTED`` is 0 does not restart the program, and only
+       cancels a halt that has not yet taken effect
    * - 0x008
      - STATUS
      - RO

@@ -469,8 +469,8 @@ Word format
      - branch target
    * - 6:5
      - FLOW
-     - 0 go to the next address; 1 go to NEXT; 2 loop: if the loop counter is not 0, decrement it
-       and go to NEXT, else go to the next address; 3 halt (clears ``CTRL.RUN``)
+     - 0 go to the next address (31 is followed by 0); 1 go to NEXT; 2 loop: if the loop counter is
+       not 0, decrement it and go to NEXT, else go to the next address; 3 halt (clears ``CTRL.RUN``)
    * - 9:7
      - WAIT
      - 0 none; 1 a burst is ready; 2 seed access done; 3 pass done; 4 solve done; 5 output free;
@@ -522,7 +522,10 @@ carries the estimate that was written. SEED_READ, SEED_WRITE, PASS and SOLVE sta
 bit order but do not wait for each other, so a word should start at most one of them. An action
 whose unit cannot act is ignored: TAKE with no ready burst or with a burst already taken, EMIT with
 the record register full, PASS or SOLVE with no burst taken or while the previous one runs,
-SEED_READ or SEED_WRITE while a seed access runs, and RELEASE of a burst taken in the same word. The default program waits
+SEED_READ or SEED_WRITE while a seed access runs, and RELEASE of a burst taken in the same word.
+EMIT, SEED_READ and SEED_WRITE with no burst taken are not ignored. They act on the ONU and fields
+of the last burst taken (zeros after a core reset), and such an EMIT sends a record and counts in
+``BURSTS_DONE``, so a program must issue them only while a burst is taken. The default program waits
 first, so it never issues one.
 
 ``CTRL.RUN`` set to 1 starts the sequencer at the address in ``SEQ_PC``. Cleared, the sequencer

@@ -36,7 +36,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x004
       - CTRL
       - RW
-@@ -269,28 +269,28 @@
+@@ -271,28 +271,28 @@
     * - 0x040
       - BURSTS_DONE
       - RO
@@ -71,7 +71,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x058
       - SEQ_NUMBER
       - RO
-@@ -335,7 +335,7 @@
+@@ -337,7 +337,7 @@
       - when an APB write and a halting word (FLOW 3) meet in one ``clk_qtr`` cycle, the APB write
         decides the value
     * - counters
