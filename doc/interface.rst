@@ -346,4 +346,10 @@ Where requests meet
        held, and ``WORDS_LOST`` gains at most 1 a cycle
    * - halves
      - a half freed in a cycle (by a release, a short burst or a drop) can be taken by a burst that
-       starts in the same cycle
+       starts in the same cycle. A burst whose sync word is not found frees its half for a burst
+       that starts in the cycle after its 64th valid cycle. The default program releases a half
+       with the EMIT of its burst's record, so when ``est_valid`` is 0 as that record arrives, a
+       burst that starts two cycles before ``est_valid`` rises with the record, or later, finds the
+       half free, and one that starts earlier is dropped as an overrun if the other half is taken.
+       Otherwise the release is tied to no cycle at the ports, and a burst that starts near the end
+       of a refinement may find the half free or not
