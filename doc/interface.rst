@@ -214,13 +214,14 @@ All registers are cleared by a core reset. ``presetn`` changes none of them.
      - CTRL
      - RW
      - [0] RUN: 1 starts the halted sequencer at ``SEQ_PC``, 0 halts it at the end of the current
-       word. A write of 1 while ``STATUS.HALTED`` is 0 does not restart the program, and only
+       word, or at once on a word that waits for a burst. A write of 1 while ``STATUS.HALTED`` is 0 does not restart the program, and only
        cancels a halt that has not yet taken effect
    * - 0x008
      - STATUS
      - RO
      - [0] HALTED, [1] SWAP_PENDING, [2] ACTIVE_BANK (the active training macro), [3] BUSY (a burst is
-       taken and not yet released), [4] HALF_A_FREE, [5] HALF_B_FREE, [12:8] PC (the current word)
+       taken and not yet released), [4] HALF_A_FREE, [5] HALF_B_FREE, [12:8] PC (the word being run,
+       and once halted the word to run next)
    * - 0x00C
      - COMMAND
      - WO
