@@ -208,8 +208,8 @@ foreach net_name [concat clock_tap [lmap clock [dict keys $bypass_taps] {string 
 # Delay a clock's tree at its root until its insertion at the slow corner lies in its window
 # The window is read as the clock-tree check reads insertion: the latest arrival of each register
 # clock pin, without the derates. Its mean must reach the floor and its latest sink must stay
-# under the cap, with 6 ps and 8 ps kept for the difference between this estimate and extraction
-# (the sign-off read the divided trees' means 4 to 5 ps earlier than this estimate in run r06).
+# under the cap, with TREE_MEAN_MARGIN and 8 ps kept for the difference between this estimate and
+# extraction.
 # Each step puts one more small buffer in front of the tree's first cells, in whichever of a few
 # cells lands best, or none where no step helps. A divided tree stops as soon as it lies in its
 # window, and clk_core goes on while the cap allows, so that clk_core's registers launch as late
@@ -238,7 +238,7 @@ proc remove_delay {inst} {
 
 proc pad_clock {clock load_pins fill} {
     lassign [dict get $::clock_targets $clock] cap floor
-    set floor [expr {$floor + 6.0}]
+    set floor [expr {$floor + $::env(TREE_MEAN_MARGIN)}]
     set cap [expr {$cap - 8.0}]
     set db [ord::get_db]
     for {set step 0} {1} {incr step} {
@@ -364,7 +364,7 @@ proc speed_late_branches {clock} {
 # the mean and narrows the spread without moving the latest sink.
 proc lift_early_leaves {clock} {
     lassign [dict get $::clock_targets $clock] cap floor
-    set floor [expr {$floor + 6.0}]
+    set floor [expr {$floor + $::env(TREE_MEAN_MARGIN)}]
     set cap [expr {$cap - 8.0}]
     for {set round 0} {$round < 4} {incr round} {
         lassign [late_summary $clock slow] lowest mean highest

@@ -64,6 +64,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
 # Repair after the tree in the hook, once the constraints are read again with the trees built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
+# The tree step lifts each tree's mean insertion this far over its floor, since its estimate reads
+# the mean later than the sign-off's extraction does (by 4.5 ps on clk_half and 7.9 ps on clk_qtr
+# in run r52, whose margin was 6 ps).
+export TREE_MEAN_MARGIN = 10.0
 # The tree step's hold margins are the repair's margins after routing (6 ps in function, 7 ps in
 # shift) plus what its placement estimates overrate hold by against the repair's extraction at one
 # end in twenty (2.3 and 2.4 ps), rounded up to half a ps (specification, Hold margins).

@@ -35,6 +35,8 @@ export PLANNED_MACRO_LATENCY = -44
 # tree step's estimate, by 4.1 ps on clk_half and 8.6 ps on clk_qtr (run r42), so the bypass taps
 # aim with these leads and not with the base's.
 export SHIFT_ESTIMATE_LEADS = clk_half -4.1 clk_qtr -8.6
+# This layout's divided trees reach their mean floors at the sign-off with a tree-step margin of 6 ps
+export TREE_MEAN_MARGIN = 6.0
 
 # SLVT views
 # Load them for the shift window stage after routing, which may take a clock cell one step past
