@@ -93,7 +93,7 @@ function = "NAND4"
 inputs = ["u_capture/_0089_", "eco1_drop_overrun_ones0", "eco1_drop_overrun_ones1",
           "eco1_drop_overrun_upper_not_full"]
 output = "eco1_drop_overrun_carry_n"
-moves = ["u_capture/_0545_/A", "u_capture/_0547_/A", "remap10934/A"]
+moves = ["u_capture/_0545_/A", "u_capture/_0547_/A"]
 
 [[gate]]
 name = "DROP_SHORT upper not full"
