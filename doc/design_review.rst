@@ -79,7 +79,9 @@ bench run that covers it.
      - A missing schedule word with the next word already queued paired every later burst one word
        off.
      - medium
-     - Words carry their ages and pair only within their lead window; older words age out.
+     - Words carry their ages and pair only within their lead window. The MAC sends each word no
+       earlier than the previous slot's start, and the queue holds one word, which a burst start
+       pairs or removes and a newer word replaces.
      - Bench (schedule case): missing word with the next queued, late word, stale word, two words in
        one window. Passes (schedule).
    * - R8
@@ -119,7 +121,8 @@ bench run that covers it.
      - Words of four scheduled but silent bursts filled the queue, so the next real burst's word
        was refused and the burst dropped.
      - medium
-     - A word is removed and counted as lost as soon as its age passes the window.
+     - A word that no burst has paired is removed and counted as lost by its lead of L_max, and
+       a newer word replaces it at once.
      - Bench (schedule case): five silent slots followed by a burst that must be processed.
        Passes.
    * - C3
