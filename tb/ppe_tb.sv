@@ -1370,9 +1370,10 @@ module ppe_tb;
       for (int start = FLAG_FIRST_CYCLE; start <= FLAG_LAST_CYCLE; start++)
         for (int bin = 0; bin < FLAG_BINS; bin++)
           flag_trial(write[0], start, bin, outcomes);
-    note($sformatf({"accesses from pclk cycle %0d to %0d of a minimum core reset: ",
-                    "%0d refused at once, %0d cut, %0d done"}, FLAG_FIRST_CYCLE, FLAG_LAST_CYCLE,
-                   outcomes[0], outcomes[1], outcomes[2]));
+    note({$sformatf("accesses from pclk cycle %0d to %0d of a minimum core reset: ",
+                    FLAG_FIRST_CYCLE, FLAG_LAST_CYCLE),
+          $sformatf("%0d refused at once, %0d cut, %0d done", outcomes[0], outcomes[1],
+                    outcomes[2])});
   endtask
 
   // A minimum core reset 'step' clk_core cycles after an access's setup, then an access at once
@@ -1479,9 +1480,9 @@ module ppe_tb;
     outcomes = '{0, 0, 0};
     for (int offset = BOTH_FIRST_OFFSET; offset <= BOTH_LAST_OFFSET; offset++)
       both_resets_trial(offset, outcomes);
-    note($sformatf({"both resets at minimum length, presetn %0d to %0d pclk cycles after ",
-                    "rst_core_n: %0d refused, %0d done"}, BOTH_FIRST_OFFSET, BOTH_LAST_OFFSET,
-                   outcomes[0] + outcomes[1], outcomes[2]));
+    note({$sformatf("both resets at minimum length, presetn %0d to %0d pclk cycles after ",
+                    BOTH_FIRST_OFFSET, BOTH_LAST_OFFSET),
+          $sformatf("rst_core_n: %0d refused, %0d done", outcomes[0] + outcomes[1], outcomes[2])});
   endtask
 
   // presetn alone at minimum length, with an access in the first pclk cycle after it
@@ -1777,14 +1778,19 @@ module ppe_tb;
         u_stimulus.send_custom(64, 1'b0);
         wait_core_cycles(100);
 
-        // The second burst in half B, the third starting as it ends
+        // The second burst in half B, the third starting as it ends, its word sent after the
+        // second start
         u_stimulus.send_word(words[1]);
-        if (third_word)
-          u_stimulus.send_word(words[2]);
         wait_core_cycles(20);
         predict(words[1], outcome_second);
         build_edge(second_found, found_bursts[1], threshold);
-        u_stimulus.send_custom(short_second ? 63 : 64, 1'b0);
+        fork
+          u_stimulus.send_custom(short_second ? 63 : 64, 1'b0);
+          if (third_word) begin
+            wait_core_cycles(20);
+            u_stimulus.send_word(words[2]);
+          end
+        join
         predict(third_word ? words[2] : '0, outcome_third);
         build_edge(1'b1, found_bursts[0], threshold);
         wait_core_cycles(gap);
@@ -1924,12 +1930,24 @@ module ppe_tb;
     note("sync word past position 447 not found, with valid paused before the last word");
   endtask
 
+  // A schedule word, or a burst of the custom words with its prediction, from a given port cycle
+  task automatic word_at(longint port_cycle, logic [23:0] word);
+    wait_until_cycle(port_cycle - 1);
+    u_stimulus.send_word(word);
+  endtask
+
+  task automatic burst_at(longint port_cycle, logic [23:0] word, int outcome);
+    wait_until_cycle(port_cycle - 1);
+    predict(word, outcome);
+    u_stimulus.send_custom(64, 1'b0);
+  endtask
+
   task automatic test_short_program();
     int peak;
     int position;
     int shift;
     longint base;
-    logic [23:0] words [8];
+    logic [23:0] words [9];
     logic [31:0] status;
 
     configure_short();
@@ -1980,20 +1998,28 @@ module ppe_tb;
     quarter_turn_checks();
     late_sync_checks();
 
-    // Starts up to three cycles after the 63rd and the 64th valid cycle
+    // Starts up to three cycles after the 63rd and the 64th valid cycle, the second word sent
+    // after the first start
     build_shifted(0, 0);
     for (int gap = 0; gap < 4; gap++)
       for (int pair = 0; pair < 2; pair++) begin
         words[0] = 24'($urandom());
         words[1] = 24'($urandom());
         u_stimulus.send_word(words[0]);
-        u_stimulus.send_word(words[1]);
         wait_core_cycles(20);
         predict(words[0], pair == 0 ? OUTCOME_SHORT : OUTCOME_RECORD);
         predict(words[1], OUTCOME_RECORD);
-        u_stimulus.send_custom(63 + pair, 1'b0);
-        wait_core_cycles(gap);
-        u_stimulus.send_custom(64, 1'b1);
+        fork
+          begin
+            u_stimulus.send_custom(63 + pair, 1'b0);
+            wait_core_cycles(gap);
+            u_stimulus.send_custom(64, 1'b1);
+          end
+          begin
+            wait_core_cycles(20);
+            u_stimulus.send_word(words[1]);
+          end
+        join
         wait_core_cycles(300);
       end
     note("starts right after a burst ok");
@@ -2011,45 +2037,42 @@ module ppe_tb;
     end
     wait_direct_records("records after the sequence wrap");
 
-    // Queue: full, a refused word, pairing of the oldest in the window, and an age-out
+    // Schedule queue: a replaced word, a late word removed at its burst's start, a word sent in
+    // a start cycle, an age-out in the cycle of a new word, and bursts at leads L_max and
+    // L_max + 1. Four words are lost and three bursts find none.
     @(negedge clk_core);
-    base = cycle + 1;
+    base = cycle + 10;
     foreach (words[index])
       words[index] = 24'($urandom());
     fork
       begin
-        wait_until_cycle(base);
-        u_stimulus.send_word(words[0]);
-        wait_until_cycle(base + 40);
-        u_stimulus.send_word(words[1]);
-        wait_until_cycle(base + 80);
-        u_stimulus.send_word(words[2]);
-        wait_until_cycle(base + 120);
-        u_stimulus.send_word(words[3]);
-        wait_until_cycle(base + 160);
-        u_stimulus.send_word(words[4]);
-        short_counts[5]++;
-        wait_until_cycle(base + 450);
-        u_stimulus.send_word(words[5]);
-        wait_until_cycle(base + 1290);
-        u_stimulus.send_word(words[6]);
-        wait_until_cycle(base + 2000);
-        u_stimulus.send_word(words[7]);
-        short_counts[5]++;
+        word_at(base, words[0]);
+        word_at(base + 40, words[1]);
+        word_at(base + 592, words[2]);
+        word_at(base + 700, words[3]);
+        word_at(base + 1200, words[4]);
+        word_at(base + 1600, words[5]);
+        word_at(base + 1600 + L_MAX, words[6]);
+        word_at(base + 1710 + L_MAX, words[7]);
+        word_at(base + 1720 + 2 * L_MAX, words[8]);
+        short_counts[5] += 4;
       end
       begin
-        for (int burst = 0; burst < 6; burst++) begin
-          wait_until_cycle(base + 400 + 300 * burst);
-          predict(words[burst < 4 ? burst : burst + 1], OUTCOME_RECORD);
-          u_stimulus.send_custom(64, 1'b0);
-        end
+        burst_at(base + 300, words[1], OUTCOME_RECORD);
+        burst_at(base + 600, '0, OUTCOME_NO_WORD);
+        burst_at(base + 900, words[3], OUTCOME_RECORD);
+        burst_at(base + 1200, '0, OUTCOME_NO_WORD);
+        burst_at(base + 1500, words[4], OUTCOME_RECORD);
+        burst_at(base + 1700 + L_MAX, words[6], OUTCOME_RECORD);
+        burst_at(base + 1710 + 2 * L_MAX, words[7], OUTCOME_RECORD);
+        burst_at(base + 1721 + 3 * L_MAX, '0, OUTCOME_NO_WORD);
       end
     join
     wait_direct_records("records of the queue test");
     note("schedule queue pairing ok");
 
-    // Counters, once the last word has aged out
-    wait_until_cycle(base + 2000 + L_MAX + 100);
+    // Counters, once every loss has been counted
+    wait_core_cycles(200);
     for (int index = 0; index < COUNTER_COUNT; index++)
       u_apb.read_check(counter_address(index),
                        index == COUNTER_COUNT - 1 ? 32'(short_sequence & 255)

@@ -116,6 +116,7 @@ module ppe_tb_records
 
   task automatic check_record(logic [159:0] record);
     logic [159:0] expected;
+    logic [23:0] own;
     int burst;
     longint latency;
 
@@ -137,6 +138,14 @@ module ppe_tb_records
                      record[143:136] - previous_sequence - 8'd1, burst));
     previous_sequence = record[143:136];
     record_cycle[burst] = appear_cycle;
+
+    // The tag, slot and ONU must be those of the burst's own schedule word
+    own = event_word(burst);
+    if (record[159:144] !== own[23:8] || record[135:128] !== own[7:0])
+      fail({$sformatf("record %0d (burst %0d) carries tag %h slot %0d onu %0d, ", expected_index,
+                      burst, record[159:144], record[135:134], record[133:128]),
+            $sformatf("but its burst's word has tag %h slot %0d onu %0d", own[23:8], own[7:6],
+                      own[5:0])});
     if (record !== expected) begin
       note($sformatf("  got      %s", describe_record(record)));
       note($sformatf("  expected %s", describe_record(expected)));
