@@ -60,10 +60,13 @@ class Builder:
         self.limit = max_lead(width)
         self.gap = self.limit + 200
 
-    def word(self, onu, slot):
-        tag = int(self.rng.integers(0, 1 << 16))
-        while tag in self.tags:
+    def word(self, onu, slot, tag=None):
+        if tag is None:
             tag = int(self.rng.integers(0, 1 << 16))
+            while tag in self.tags:
+                tag = int(self.rng.integers(0, 1 << 16))
+        elif tag in self.tags:
+            raise ValueError(f"tag {tag:#06x} is used twice")
         self.tags.add(tag)
         return ScheduleWord(onu=onu, slot=slot, tag=tag).pack()
 
@@ -76,7 +79,7 @@ class Builder:
                           noise=rng.uniform(0.03, 0.12) if noise is None else noise)
 
     def burst(self, spacing, onu, slot, lead, impairment=None, valid_cycles=64, note="",
-              training=None, word=True):
+              training=None, word=True, tag=None):
         training = self.training if training is None else training
         slot_words = training[32 * slot:32 * slot + 32]
         impairment = impairment or self.impairment()
@@ -92,7 +95,7 @@ class Builder:
             self.redraws += 1
             impairment = replace(impairment, phase=self.rng.uniform(0.0, 2.0 * np.pi))
 
-        schedule = self.word(onu, slot) if word else 0
+        schedule = self.word(onu, slot, tag) if word else 0
         self.events.append(Event(spacing=spacing, word=schedule, lead=lead, samples=samples,
                                  valid_cycles=valid_cycles, note=note))
         self.truth.append((position, impairment))
@@ -105,8 +108,9 @@ class Builder:
         self.truth.append(None)
         return len(self.events) - 1
 
-    def silent(self, spacing, onu, slot, lead, note=""):
-        self.events.append(Event(spacing=spacing, word=self.word(onu, slot), lead=lead, note=note))
+    def silent(self, spacing, onu, slot, lead, note="", tag=None):
+        self.events.append(Event(spacing=spacing, word=self.word(onu, slot, tag), lead=lead,
+                                 note=note))
         self.truth.append(None)
         return len(self.events) - 1
 
@@ -148,33 +152,51 @@ def workload(width):
 def schedule(width):
     builder = Builder(seed=2, threshold=64, width=width)
     rng = builder.rng
-    gap, limit = builder.gap, builder.limit
+    gap, limit, spacing = builder.gap, builder.limit, builder.spacing
 
     def slot():
         return int(rng.integers(0, 4))
 
     builder.burst(gap, onu=3, slot=slot(), lead=1000, note="normal")
-    builder.burst(gap, onu=4, slot=slot(), lead=0, note="missing word, the next word is already queued")
-    builder.burst(1000, onu=5, slot=slot(), lead=1008, note="word queued before the previous burst")
-    builder.burst(gap, onu=6, slot=slot(), lead=8, note="late word (lead 8), aged out later")
-    builder.burst(gap, onu=7, slot=slot(), lead=500, note="normal")
-    builder.burst(limit + 452, onu=8, slot=slot(), lead=limit + 252,
-                  note="stale word, aged out before the start")
-    builder.burst(builder.spacing, onu=9, slot=slot(), lead=1500,
-                  note="two words in one window, the older pairs")
-    builder.burst(300, onu=10, slot=slot(), lead=1200, note="the younger word pairs with the next burst")
-    for count in range(5):
+    builder.burst(gap, onu=4, slot=slot(), lead=0, note="missing word")
+    builder.burst(1000, onu=5, slot=slot(), lead=900,
+                  note="word sent after the start of the burst with the missing word")
+    builder.burst(gap, onu=6, slot=slot(), lead=8,
+                  note="late word (lead 8), removed at the start and lost")
+    builder.burst(1000, onu=7, slot=slot(), lead=500, note="own word, not the late word before it")
+    builder.burst(gap, onu=8, slot=slot(), lead=limit + 1,
+                  note="stale word (lead L_max + 1), aged out the cycle before the start")
+    builder.burst(gap, onu=9, slot=slot(), lead=limit, note="lead L_max, pairs")
+
+    # a silent slot between two bursts at the closest spacing, its word 1,100 cycles before the
+    # next burst's start
+    builder.burst(spacing, onu=30, slot=0, lead=100, tag=0x7000, note="normal")
+    builder.burst(spacing, onu=31, slot=1, lead=100, tag=0x7001, note="normal")
+    builder.silent(spacing - 1000, onu=40, slot=3, lead=100, tag=0x7EEE,
+                   note="silent slot, its word replaced by the next slot's")
+    builder.burst(1000, onu=32, slot=0, lead=100, tag=0x7002,
+                  note="own word, not the silent slot's")
+    builder.burst(spacing, onu=33, slot=1, lead=100, tag=0x7003, note="normal")
+
+    for count in range(2):
         builder.silent(gap, onu=20 + count, slot=slot(), lead=500, note="silent slot, word ages out")
-    builder.burst(gap, onu=11, slot=slot(), lead=500, note="real burst after five silent slots")
-    builder.burst(gap, onu=12, slot=slot(), lead=0, note="missing word, the next word arrives in the start cycle")
+    builder.silent(gap, onu=22, slot=slot(), lead=1000,
+                   note="silent slot, its word ages out as the next word arrives")
+    builder.burst(limit - 1000 + 500, onu=11, slot=slot(), lead=500,
+                  note="word sent in the cycle in which the silent slot's word ages out")
+    builder.burst(gap, onu=12, slot=slot(), lead=0,
+                  note="missing word, the next word arrives in the start cycle")
     builder.burst(1500, onu=13, slot=slot(), lead=1500, note="word sent in the previous burst's start cycle")
-    text = ("Schedule word pairing: a missing word while the next burst's word is already queued "
-            "(lead 8 at the missing burst's start), a late word (lead 8), a stale word (lead over "
-            "L_max), two words in one window (the older pairs, the younger stays for the next "
-            "burst), five silent slots whose words age out, and a word that arrives in the cycle "
-            "of another burst's start. A silent slot sends only its schedule word. Most events "
-            f"are L_max + 200 ({cycles(gap)}) cycles apart, so a word left in the queue has aged "
-            "out by the next event's start.")
+    text = ("Schedule word pairing with the one held word. Each word is sent no earlier than the "
+            "previous slot's start. A missing word, a late word (lead 8, removed and lost at its "
+            "burst's start) 1,000 cycles before the next burst, a stale word (lead L_max + 1) and "
+            "a word at lead L_max exactly. Bursts 7 to 11 are four bursts at the closest spacing "
+            "with a silent slot 1,000 cycles before the third, whose word (tag 7eee) is sent "
+            "1,100 cycles before the third burst and replaced by that burst's own word (tag "
+            "7002). Three silent slots whose words age out, the last in the cycle in which the "
+            "next burst's word arrives, and a missing word whose burst's start cycle carries the "
+            "next burst's word. A silent slot sends only its schedule word. Other events are "
+            f"L_max + 200 ({cycles(gap)}) cycles apart.")
     return builder, builder.config(), text
 
 
@@ -187,13 +209,14 @@ def drops(width):
         return builder.impairment(timing=rng.uniform(-0.15, 0.15), noise=0.03)
 
     builder.burst(builder.gap, onu=30, slot=0, lead=600, impairment=quiet(), note="takes one half")
-    builder.burst(200, onu=31, slot=1, lead=700, impairment=quiet(), note="takes the other half")
-    builder.burst(200, onu=32, slot=2, lead=600, impairment=quiet(), note="no free half: overrun")
+    builder.burst(200, onu=31, slot=1, lead=150, impairment=quiet(), note="takes the other half")
+    builder.burst(200, onu=32, slot=2, lead=120, impairment=quiet(), note="no free half: overrun")
     builder.burst(spacing, onu=33, slot=3, lead=600, impairment=quiet(), valid_cycles=30,
                   note="short: 30 valid cycles, cut by the next start")
     builder.random_burst(spacing, onu=34, slot=1, lead=600, note="random data: no sync")
     builder.burst(spacing, onu=30, slot=0, lead=600, impairment=quiet(), note="normal, ONU of burst 0")
-    text = ("Drops: three bursts start 200 cycles apart and the third finds no free half, a burst "
+    text = ("Drops: three bursts start 200 cycles apart, each word sent after the previous start, "
+            "and the third finds no free half, a burst "
             "is cut after 30 valid cycles by the next start, and a burst of random samples has no "
             "sync word at a threshold of 92. A normal burst of the first ONU follows.")
     return builder, builder.config(), text
@@ -214,7 +237,7 @@ def onu_repeat(width):
                   note="starts from the previous estimate, another slot")
     builder.burst(spacing, onu=40, slot=1, lead=900, note="another ONU")
     builder.burst(spacing, onu=17, slot=1, lead=900, impairment=same_channel(), note="ONU 17 again")
-    builder.burst(300, onu=17, slot=1, lead=900, impairment=same_channel(),
+    builder.burst(300, onu=17, slot=1, lead=250, impairment=same_channel(),
                   note="300 cycles later: waits, then reads the estimate just written")
     text = ("Back-to-back bursts of one ONU over one channel (the carrier phase differs from burst "
             "to burst). Each burst starts from the estimate that the previous burst of the ONU "
@@ -399,12 +422,17 @@ def check_case(name, builder, result):
     if result.last_word_out > earliest_last_record:
         raise ValueError(f"{name}: a word ages out after the last record")
 
-    # the first words must come after configuration
+    # the first words must come after configuration, and every word no earlier than the
+    # previous slot's start
     start = 0
-    for event in builder.events:
+    for index, event in enumerate(builder.events):
+        previous = start
         start += event.spacing
         if event.lead and start - event.lead <= 0:
             raise ValueError(f"{name}: a schedule word is due before configuration ends")
+        if event.lead and index and start - event.lead < previous:
+            raise ValueError(f"{name}: the word of event {index} comes before the previous "
+                             "slot's start")
 
 
 def write_case(name, root, width):
@@ -523,10 +551,10 @@ writes the store and ``SEQ_PC`` only while the sequencer is halted. A case witho
 ``program.memh`` runs the default program, loaded at address 0 and started with ``SEQ_PC`` 0.
 
 Build the whole timeline before you play a case. Event i starts at the sum of the spacings up to
-and including its own, and its schedule word goes out ``lead`` cycles earlier. A word can
-therefore be due before the previous event's start, or in its start cycle. A silent slot is a
-scheduled slot in which the ONU sends nothing: only its schedule word is sent, there is no
-``smp_start``, and it takes no sequence number.
+and including its own, and its schedule word goes out ``lead`` cycles earlier, never before the
+previous event's start but possibly in its start cycle. A silent slot is a scheduled slot in
+which the ONU sends nothing: only its schedule word is sent, there is no ``smp_start``, and it
+takes no sequence number.
 
 The cases are written for the replay width W = {width} of the block (the default of
 ``REPLAY_WIDTH``), at which the closest burst spacing S_min is {spacing} ``clk_core`` cycles and

@@ -11,7 +11,6 @@ from model.datapath import pass_sums
 from model.formats import DEFAULT_ESTIMATE, Record, ScheduleWord
 from model.sequencer import DEFAULT_STEPS, ProgramError, play
 
-SCHEDULE_QUEUE = 4
 MIN_LEAD = 16
 
 # Idle cycles a bench may add inside a preamble, and the guard kept around each uncertain time
@@ -117,45 +116,50 @@ def start_cycles(events):
 
 
 class ScheduleQueue:
+    """The one held schedule word and the count of lost words.
+
+    A burst start pairs the held word when its lead is 16 to L_max, and otherwise removes it as
+    lost. A newer word replaces it, and it ages out after its lead of L_max. A word that arrives
+    in a burst's start cycle is taken after that start. last_out is the latest cycle by which a
+    loss has been counted.
+    """
+
     def __init__(self, limit):
         self.limit = limit
-        self.words = []
+        self.held = None
         self.lost = 0
         self.last_out = 0
 
+    def _lose(self, cycle):
+        self.lost += 1
+        self.last_out = max(self.last_out, cycle)
+
     def age_out(self, cycle):
-        # a word is kept through age L_max, which is the cycle arrival + L_max + 1
-        kept = []
-        for arrival, word in self.words:
-            if cycle >= arrival + self.limit + 2:
-                self.lost += 1
-                self.last_out = max(self.last_out, arrival + self.limit + 2)
-            else:
-                kept.append((arrival, word))
-        self.words = kept
+        if self.held is not None and cycle - self.held[0] > self.limit:
+            self._lose(self.held[0] + self.limit + 2)
+            self.held = None
 
     def arrive(self, cycle, word):
         self.age_out(cycle)
-        if len(self.words) >= SCHEDULE_QUEUE:
-            self.lost += 1
-            self.last_out = max(self.last_out, cycle)
-        else:
-            self.words.append((cycle, word))
+        if self.held is not None:
+            self._lose(cycle + 2)
+        self.held = (cycle, word)
 
     def pair(self, cycle):
         self.age_out(cycle)
-        for entry in sorted(self.words):
-            lead = cycle - entry[0]
-            if MIN_LEAD <= lead <= self.limit:
-                self.words.remove(entry)
-                return entry[1]
+        if self.held is None:
+            return None
+        arrival, word = self.held
+        self.held = None
+        if cycle - arrival >= MIN_LEAD:
+            return word
+        self._lose(cycle + 2)
         return None
 
     def finish(self):
-        for arrival, _ in self.words:
-            self.lost += 1
-            self.last_out = max(self.last_out, arrival + self.limit + 2)
-        self.words = []
+        if self.held is not None:
+            self._lose(self.held[0] + self.limit + 2)
+            self.held = None
 
 
 class Half:

@@ -170,11 +170,8 @@ class Sequencer:
             elif wait == WAIT_OUTPUT:
                 self.output_free = True
 
-            # halt or next word
+            # next word, also where a halt at the end of this word leaves the PC
             flow = fields["flow"]
-            if stopping or flow == FLOW_HALT:
-                self.halted = True
-                return Halt(self.pc, self.burst is not None, self.records)
             if flow == FLOW_JUMP:
                 self.pc = fields["next"]
             elif flow == FLOW_LOOP and self.loop:
@@ -182,6 +179,9 @@ class Sequencer:
                 self.pc = fields["next"]
             else:
                 self.pc = (self.pc + 1) % STORE_SIZE
+            if stopping or flow == FLOW_HALT:
+                self.halted = True
+                return Halt(self.pc, self.burst is not None, self.records)
             steps += 1
             if steps > STEP_LIMIT:
                 raise ProgramError(f"{STEP_LIMIT} words run without a wait for a burst")
@@ -271,9 +271,6 @@ class Sequencer:
         if fields["wait"] != WAIT_PASS:
             raise ProgramError(f"pass {pass_number} of burst {burst} starts at word {pc}, "
                                "which does not wait for it, so a stop there depends on timing")
-        if fields["flow"] == FLOW_LOOP:
-            raise ProgramError(f"a stop at word {pc} ends a loop word, and whether its loop "
-                               "counter then steps is not specified")
         return True
 
     def _finish(self):

@@ -80,7 +80,7 @@ def test_halting_word_and_restart():
     played, _ = play(units, steps_for(halting_program(), halt(), run(), halt()))
     halts = [step for step in played if step.kind == sequencer.STEP_HALT]
     print(halts)
-    assert [(step.pc, step.busy, step.records) for step in halts] == [(5, 0, 1), (5, 0, 2)]
+    assert [(step.pc, step.busy, step.records) for step in halts] == [(6, 0, 1), (6, 0, 2)]
     assert units.log == ONE_BURST * 2
 
 
@@ -92,7 +92,7 @@ def test_stop_and_resume(pass_number, resume, solves):
                                       seq_pc(resume), run(), halt()))
     stopped = next(step for step in played if step.kind == sequencer.STEP_STOP)
     print(f"stop in pass {pass_number}, resume at {resume}: {units.log}")
-    assert (stopped.pc, stopped.busy, stopped.records) == (2, 1, 0)
+    assert (stopped.pc, stopped.busy, stopped.records) == (3, 1, 0)
     assert units.log.count("solve 15") == solves
     assert units.log.count("seed_read") == (2 if resume == 1 else 1)
     assert units.log[-3:] == ["seed_write", "emit", "release"]
@@ -198,9 +198,9 @@ def test_program_case_halts(program_case):
                                                              sequencer.STEP_STOP)]
     print(f"{len(halts)} halts, {len(result.steps)} steps")
     assert [step.records for step in halts if step.kind == sequencer.STEP_HALT] == list(range(1, 17))
-    assert all((step.pc, step.busy) == (5, 0) for step in halts if step.kind == sequencer.STEP_HALT)
+    assert all((step.pc, step.busy) == (6, 0) for step in halts if step.kind == sequencer.STEP_HALT)
     assert [(step.burst, step.pass_number, step.pc, step.busy) for step in halts
-            if step.kind == sequencer.STEP_STOP] == [(1, 2, 2, 1), (9, 4, 2, 1)]
+            if step.kind == sequencer.STEP_STOP] == [(1, 2, 3, 1), (9, 4, 3, 1)]
 
 
 def test_program_case_masks(program_case):
