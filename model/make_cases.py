@@ -270,9 +270,16 @@ EMIT_WORD = 5
 PROGRAM_MASKS = (15, 9, 8, 7, 1, 6, 0, 14, 2, 13, 4, 11, 3, 12, 5, 10)
 PROGRAM_HOLD = 1500
 STOP_HOLD = 600
+IDLE_HOLD = 300
 
-# (record, pass during which the bench clears CTRL.RUN, word at which it resumes)
-PROGRAM_STOPS = ((1, 2, SOLVE_WORD), (9, 4, SOLVE_WORD + 1))
+# Record: where the bench clears CTRL.RUN (in a pass, in the solve after it, or while the
+# sequencer waits for the burst), the pass, and the word at which it resumes (None for STATUS.PC)
+PROGRAM_STOPS = {1: ("pass", 2, None), 3: ("solve", 1, None), 5: ("solve", 2, None),
+                 7: ("solve", 3, None), 9: ("pass", 4, SOLVE_WORD + 1), 11: ("solve", 4, None),
+                 13: ("idle", 0, None)}
+
+# Bursts whose ONU the next burst repeats, so that it starts from the seed they wrote
+PROGRAM_SEEDED = (3, 5, 7, 11)
 
 
 def with_field(word, name, value):
@@ -281,11 +288,10 @@ def with_field(word, name, value):
 
 
 def program_steps(records):
-    """Default program with a halting word, a solve mask for each record and two stops."""
+    """Default program with a halting word, a solve mask for each record and the stops."""
     steps = sequencer.load_steps(DEFAULT_PROGRAM)
     steps.append(sequencer.store(EMIT_WORD, with_field(DEFAULT_PROGRAM[EMIT_WORD], "flow",
                                                        FLOW_HALT)))
-    stops = {record: (pass_number, resume) for record, pass_number, resume in PROGRAM_STOPS}
     mask = DEFAULT_PROGRAM[SOLVE_WORD] >> FIELDS["mask"][0] & 0xF
     start = 0
     for record, burst in enumerate(records):
@@ -297,10 +303,21 @@ def program_steps(records):
             start = 0
             steps.append(sequencer.seq_pc(0))
         steps.append(sequencer.run())
-        if record in stops:
-            pass_number, start = stops[record]
-            steps += [sequencer.stop(burst, pass_number, hold=STOP_HOLD), sequencer.seq_pc(start),
-                      sequencer.run()]
+        if record in PROGRAM_STOPS:
+            where, pass_number, resume_at = PROGRAM_STOPS[record]
+            if where == "idle":
+                steps.append(sequencer.stop_idle(hold=IDLE_HOLD))
+            elif where == "pass":
+                steps.append(sequencer.stop(burst, pass_number, hold=STOP_HOLD))
+            else:
+                steps.append(sequencer.stop_solve(burst, pass_number, hold=STOP_HOLD))
+            if resume_at is None:
+                steps.append(sequencer.resume())
+                start = None
+            else:
+                steps.append(sequencer.seq_pc(resume_at))
+                start = resume_at
+            steps.append(sequencer.run())
         steps.append(sequencer.halt())
     return tuple(steps)
 
@@ -308,23 +325,32 @@ def program_steps(records):
 def program(width):
     builder = Builder(seed=12, threshold=64, width=width)
     rng = builder.rng
+    distinct = iter(int(onu) for onu in rng.choice(64, 16, replace=False))
+    onus = []
+    for index in range(16):
+        onus.append(onus[-1] if index - 1 in PROGRAM_SEEDED else next(distinct))
     for index in range(16):
         exchange = index % 4 == 3
         builder.burst(spacing=builder.spacing + PROGRAM_HOLD if index else builder.gap,
-                      onu=int(rng.integers(0, 64)), slot=int(rng.integers(0, 4)),
+                      onu=onus[index], slot=int(rng.integers(0, 4)),
                       lead=int(rng.integers(16, builder.limit + 1)),
                       impairment=builder.impairment(exchange=exchange),
                       note="exchanged polarizations" if exchange else "")
     config = builder.config(steps=program_steps(list(range(16))), hold=PROGRAM_HOLD)
     text = (f"Sixteen bursts {cycles(PROGRAM_HOLD)} cycles further apart than the closest "
-            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random ONUs "
-            "and slots, with random leads and impairments; every fourth burst has its "
-            "polarizations exchanged. The bench runs the program that program.memh gives: the "
-            "default program with a halting word after each record and a new solve mask for "
-            "each burst, a stop in pass 2 of burst 1 resumed at the solve, and a stop in pass 4 "
-            "of burst 9 resumed after the solve, so that its record carries three solves. The "
-            f"bench may hold the sequencer halted for up to {cycles(PROGRAM_HOLD)} cycles in each "
-            "burst. The bursts reach solver products whose low bits change a record.")
+            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random slots, "
+            "with random leads and impairments; every fourth burst has its polarizations "
+            "exchanged. The bench runs the program that program.memh gives: the default program "
+            "with a halting word after each record and a new solve mask for each burst. It stops "
+            "the program in pass 2 of burst 1 and resumes at STATUS.PC (the solve), stops it in "
+            "the solve after pass 1, 2, 3 and 4 of bursts 3, 5, 7 and 11 (STATUS.PC 2, 2, 2 and "
+            "4) and resumes at STATUS.PC, and stops it in pass 4 of burst 9 and resumes after "
+            "the solve, so that that record carries three solves. It also stops the program "
+            "while it waits for burst 13, which halts at once, and resumes at STATUS.PC (0). "
+            "Bursts 4, 6, 8 and 12 repeat the ONU of the burst before them and start from its "
+            f"seed. The bench may hold the sequencer halted for up to {cycles(PROGRAM_HOLD)} "
+            "cycles in each burst. The bursts reach solver products whose low bits change a "
+            "record.")
     return builder, config, text
 
 
@@ -399,10 +425,15 @@ def describe_step(step):
         return f"SEQ_PC = {step.address}"
     if step.kind == sequencer.STEP_RUN:
         return "set CTRL.RUN"
+    if step.kind == sequencer.STEP_RESUME:
+        return f"SEQ_PC = STATUS.PC ({step.pc})"
     expected = f"PC {step.pc}, BUSY {step.busy}, {step.records} records"
     if step.kind == sequencer.STEP_HALT:
         return f"halts by itself: {expected}"
-    return (f"clear CTRL.RUN in pass {step.pass_number} of burst {step.burst}: {expected}, "
+    if step.kind == sequencer.STEP_STOP_IDLE:
+        return f"clear CTRL.RUN while waiting for a burst: {expected}, held {step.hold} cycles"
+    where = "pass" if step.kind == sequencer.STEP_STOP else "the solve after pass"
+    return (f"clear CTRL.RUN in {where} {step.pass_number} of burst {step.burst}: {expected}, "
             f"held {step.hold} cycles")
 
 
@@ -544,8 +575,16 @@ bench.
    * - 5
      - clear ``CTRL.RUN`` in the middle of pass 47:40 of burst 39:32, then keep the sequencer
        halted for 59:48 ``clk_core`` cycles
+   * - 6
+     - clear ``CTRL.RUN`` in the middle of the solve after pass 47:40 of burst 39:32, then keep
+       the sequencer halted for 59:48 ``clk_core`` cycles
+   * - 7
+     - clear ``CTRL.RUN`` at once, while the sequencer waits for a burst that has not come, then
+       keep it halted for 59:48 ``clk_core`` cycles
+   * - 8
+     - read ``STATUS.PC``, which must equal bits 4:0, and write it to ``SEQ_PC``
 
-Steps 4 and 5 also carry what the model expects once the sequencer has halted: ``STATUS.PC`` in
+Steps 4 to 7 also carry what the model expects once the sequencer has halted: ``STATUS.PC`` in
 bits 4:0, ``STATUS.BUSY`` in bit 8 and the number of records emitted in bits 31:16. The bench
 writes the store and ``SEQ_PC`` only while the sequencer is halted. A case without
 ``program.memh`` runs the default program, loaded at address 0 and started with ``SEQ_PC`` 0.

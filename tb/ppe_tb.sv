@@ -11,6 +11,9 @@ module ppe_tb;
   localparam real SHIFT_PERIOD_NS = 10.0;
   localparam int  SHIFT_CYCLES = 700;
 
+  // clk_core cycles from the start of an APB write until the sequencer sees it, about
+  localparam int  CTRL_WRITE_CYCLES = 20;
+
   // Clocks
   logic clk_core;
   logic pclk;
@@ -764,11 +767,31 @@ module ppe_tb;
     u_apb.read_check(ADDR_SEQ_PC, 32'(seq_pc), {"SEQ_PC after ", what});
   endtask
 
+  // Port cycle of the last CTRL.RUN write of the program steps
+  longint run_cycle;
+
+  // Hold the sequencer halted after a stop, and check that it stays so
+  task automatic hold_halted(logic [63:0] step, int records, string what);
+    logic [31:0] status;
+    wait_core_cycles(int'(step[59:48]));
+    u_apb.read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
+      fail($sformatf("%s: STATUS %h %0d cycles into the halt", what, status, step[59:48]));
+    if (u_records.expected_index != records)
+      fail($sformatf("%s: a record came while halted", what));
+    note($sformatf("%s: halted with PC %0d for %0d cycles", what, status[12:STATUS_PC],
+                   step[59:48]));
+  endtask
+
   task automatic run_steps(int first, int last, inout int seq_pc);
     logic [63:0] step;
     logic [31:0] status;
     int burst;
+    int pass;
     int records;
+    int latency;
+    longint start;
+    longint request;
     string what;
 
     for (int index = first; index <= last; index++) begin
@@ -780,29 +803,61 @@ module ppe_tb;
           seq_pc = int'(step[4:0]);
           u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
         end
-        STEP_RUN: u_apb.write(ADDR_CTRL, 32'h1);
+        STEP_RUN: begin
+          run_cycle = cycle + 1;
+          u_apb.write(ADDR_CTRL, 32'h1);
+        end
         STEP_HALT: begin
           while (u_records.expected_index < records)
             @(negedge clk_core);
           check_halted(int'(step[4:0]), seq_pc, step[8],
                        $sformatf("step %0d, the halt after %0d records", index, records));
         end
-        STEP_STOP: begin
-          // Clear RUN in the given pass: the sequencer stops once that pass is done
+        STEP_STOP, STEP_STOP_SOLVE: begin
+          // Clear RUN in the given pass, or in the solve after it: the sequencer stops once that
+          // pass or solve is done. Refinement starts once the burst is captured and the program
+          // runs. The solve lasts about 80 cycles, so it is timed by the first record's latency,
+          // and the write starts early by its own delay.
           burst = int'(step[39:32]);
+          pass = int'(step[47:40]);
           while (burst_last_cycle[burst] == 0)
             @(negedge clk_core);
-          wait_until_cycle(burst_last_cycle[burst] + pass_middle(int'(step[47:40])));
+          start = burst_last_cycle[burst];
+          if (run_cycle + CTRL_WRITE_CYCLES > start)
+            start = run_cycle + CTRL_WRITE_CYCLES;
+          if (int'(step[63:60]) == STEP_STOP) begin
+            request = start + pass_middle(pass);
+            what = $sformatf("step %0d, a stop in pass %0d of burst %0d", index, pass, burst);
+          end else begin
+            latency = u_records.first_latency > 0 ? u_records.first_latency : BUDGET_TOTAL;
+            request = start + longint'(solve_middle(pass)) * latency / BUDGET_TOTAL
+                      - CTRL_WRITE_CYCLES;
+            what = $sformatf("step %0d, a stop in the solve after pass %0d of burst %0d", index,
+                             pass, burst);
+          end
+          wait_until_cycle(request);
           u_apb.write(ADDR_CTRL, '0);
-          what = $sformatf("step %0d, a stop in pass %0d of burst %0d", index, step[47:40], burst);
           check_halted(int'(step[4:0]), seq_pc, step[8], what);
-          wait_core_cycles(int'(step[59:48]));
+          hold_halted(step, records, what);
+        end
+        STEP_STOP_IDLE: begin
+          // Clear RUN while the program waits for the next burst, before that burst is ready
+          what = $sformatf("step %0d, a stop while waiting for a burst", index);
+          if (records < record_count && burst_last_cycle[record_burst[records]] != 0)
+            fail($sformatf("%s: burst %0d had already been sent", what, record_burst[records]));
+          u_apb.write(ADDR_CTRL, '0);
+          check_halted(int'(step[4:0]), seq_pc, step[8], what);
+          hold_halted(step, records, what);
+        end
+        STEP_RESUME: begin
+          // Resume where the halted program goes on: SEQ_PC from STATUS.PC
           u_apb.read(ADDR_STATUS, status);
-          if (status[0] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
-            fail($sformatf("%s: STATUS %h %0d cycles into the halt", what, status, step[59:48]));
-          if (u_records.expected_index != records)
-            fail($sformatf("%s: a record came while halted", what));
-          note($sformatf("%s: halted at word %0d for %0d cycles", what, step[4:0], step[59:48]));
+          if (status[STATUS_HALTED] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
+            fail($sformatf("step %0d: STATUS %h before the resume, expected PC %0d", index,
+                           status, step[4:0]));
+          seq_pc = int'(status[12:STATUS_PC]);
+          u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
+          note($sformatf("step %0d: SEQ_PC written with STATUS.PC %0d", index, seq_pc));
         end
         default: fail($sformatf("program step %0d of case %s is %h", index, case_name, step));
       endcase
@@ -820,6 +875,7 @@ module ppe_tb;
 
     // Load and start the program before the first burst, then take the rest as the case plays
     seq_pc = 0;
+    run_cycle = 0;
     setup = 1;
     while (setup < step_count && int'(case_steps[setup][63:60]) != STEP_RUN)
       setup++;
@@ -831,7 +887,7 @@ module ppe_tb;
       u_stimulus.play();
       run_steps(setup + 1, step_count, seq_pc);
     join
-    note("program steps done: halting words, stops in mid-burst, resumes and solve masks");
+    note("program steps done: halting words, stops, resumes and solve masks");
     finish_case(0);
   endtask
 

@@ -26,6 +26,7 @@ module ppe_tb_records
   int  transfers;
   int  worst_latency;
   int  worst_burst;
+  int  first_latency;
   int  held_cycles_seen;
 
   // Port state of the previous cycle
@@ -56,6 +57,7 @@ module ppe_tb_records
     transfers = 0;
     worst_latency = 0;
     worst_burst = -1;
+    first_latency = 0;
     held_cycles_seen = 0;
     direct_count = 0;
     previous_valid = 1'b0;
@@ -76,6 +78,7 @@ module ppe_tb_records
     expected_index = 0;
     worst_latency = 0;
     worst_burst = -1;
+    first_latency = 0;
     foreach (record_cycle[index])
       record_cycle[index] = 0;
   endfunction
@@ -156,6 +159,8 @@ module ppe_tb_records
         worst_latency = int'(latency);
         worst_burst = burst;
       end
+      if (burst_last_cycle[burst] > 0 && expected_index == 0)
+        first_latency = int'(latency);
       note($sformatf("burst %0d record ok (seq %0d, latency %0d cycles)", burst,
                      record[143:136], latency));
     end
