@@ -13,6 +13,9 @@ from model.sequencer import DEFAULT_STEPS, ProgramError, play
 
 MIN_LEAD = 16
 
+# Passes a burst gets from the default program
+PASSES = 4
+
 # Idle cycles a bench may add inside a preamble, and the guard kept around each uncertain time
 IDLE_ALLOWANCE = 100
 GUARD = 64
@@ -26,19 +29,20 @@ class Outcome(IntEnum):
     NO_SYNC = 4
 
 
-def burst_bound(width):
-    return 4 * -(-1024 // width) + 552
+def burst_bound(width, passes=PASSES):
+    # each pass adds its replay, fill and drain (24) and its solve (80) to a fixed 136
+    return passes * (-(-1024 // width) + 104) + 136
 
 
 def max_lead(width):
     return min(2048, 128 * ((burst_bound(width) - 64) // 128))
 
 
-def latency_range(width, hold=0):
+def latency_range(width, hold=0, passes=PASSES):
     # Accept any refinement time from 85% of the bound up to the bound, counted from a burst's
     # last preamble cycle, so that no case depends on the exact pass and solver timing. A bench
     # that holds the sequencer halted adds up to its hold to each burst.
-    bound = burst_bound(width)
+    bound = burst_bound(width, passes)
     return (bound * 85 // 100, bound + hold)
 
 
@@ -71,6 +75,7 @@ class Config:
     training_next: list = None
     steps: tuple = DEFAULT_STEPS
     hold: int = 0
+    passes: int = PASSES
 
 
 @dataclass
@@ -250,7 +255,7 @@ class Refinement:
 def run_case(config, events):
     """Play a case through the block; every outcome must hold for any latency in its range."""
     limit = max_lead(config.width)
-    latency = latency_range(config.width, config.hold)
+    latency = latency_range(config.width, config.hold, config.passes)
     starts = start_cycles(events)
     queue = ScheduleQueue(limit)
     halves = [Half("A"), Half("B")]
@@ -337,6 +342,10 @@ def run_case(config, events):
     steps, _ = play(refinement, config.steps)
     if refinement.waiting:
         raise ProgramError(f"{len(refinement.waiting)} bursts are never taken")
+    for result in ready:
+        if len(result.sums) != config.passes:
+            raise ProgramError(f"burst {result.index} runs {len(result.sums)} passes, and the "
+                               f"case's latency range is for {config.passes}")
     records = refinement.records
 
     queue.finish()

@@ -24,6 +24,7 @@ PURPOSES = {
     "onu_repeat": [R] * 5,
     "swap": [R] * 4,
     "program": [R] * 16,
+    "missing_word": [R, R, NW, R, R, R, R, R, R, R, R, NW, R, R, R, R],
 }
 
 
@@ -159,6 +160,13 @@ def test_cases_keep_their_purpose(width):
     assert sum(event.silent for event in builder.events) == 4
     assert result.counters["WORDS_LOST"] == 6
     assert [record.tag for record in result.records[4:8]] == [0x7000, 0x7001, 0x7002, 0x7003]
+
+    # the missing word case: every record carries its own burst's word
+    builder, _, _, result = make_cases.build_case("missing_word", width)
+    for burst in result.bursts:
+        if burst.record is not None:
+            assert burst.word.pack() == builder.events[burst.index].word
+    assert result.counters["DROP_NO_WORD"] == 2 and result.counters["WORDS_LOST"] == 0
 
 
 def test_wider_spacing_is_needed_at_width_1():

@@ -351,6 +351,6 @@ def test_short_program_emits_the_seed():
     assert units.log == ["take", "seed_read", "emit", "release"] * 3
 
     builder, config, _, _ = make_cases.build_case("onu_repeat", WIDTH)
-    result = run_case(replace(config, steps=tuple(steps_for(program))), builder.events)
+    result = run_case(replace(config, steps=tuple(steps_for(program)), passes=0), builder.events)
     assert [record.estimate for record in result.records] == [DEFAULT_ESTIMATE] * 5
     assert all(len(burst.sums) == 0 for burst in result.bursts)

@@ -864,7 +864,7 @@ module ppe_tb;
     end
   endtask
 
-  task automatic test_program();
+  task automatic play_program_case(int seq_offset);
     int seq_pc;
     int setup;
 
@@ -882,13 +882,27 @@ module ppe_tb;
     run_steps(1, setup, seq_pc);
     note($sformatf("program of case %s loaded and started", case_name));
     u_records.ready_percent = 100;
-    u_records.expect_case(0);
+    u_records.expect_case(seq_offset);
     fork
       u_stimulus.play();
       run_steps(setup + 1, step_count, seq_pc);
     join
-    note("program steps done: halting words, stops, resumes and solve masks");
-    finish_case(0);
+    note($sformatf("program steps of case %s done", case_name));
+    finish_case(seq_offset);
+  endtask
+
+  // The case's program steps, then those of +next_case with cleared seeds and counters
+  task automatic test_program();
+    string next_case;
+    logic [31:0] sequence_number;
+
+    play_program_case(0);
+    if ($value$plusargs("next_case=%s", next_case)) begin
+      u_apb.read(ADDR_SEQ_NUMBER, sequence_number);
+      u_apb.write(ADDR_COMMAND, COMMAND_SEED_CLEAR | COMMAND_COUNTER_CLEAR);
+      load_case(next_case, 1'b0);
+      play_program_case(int'(sequence_number));
+    end
   endtask
 
   function automatic int record_index_of(int burst);
