@@ -99,9 +99,9 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 diff -ruN a/model/ppe_model.py b/model/ppe_model.py
 --- a/model/ppe_model.py
 +++ b/model/ppe_model.py
-@@ -14,6 +14,10 @@
- SCHEDULE_QUEUE = 4
- MIN_LEAD = 16
+@@ -16,6 +16,10 @@
+ # Passes a burst gets from the default program
+ PASSES = 4
  
 +# The loss counters stop at their top value, BURSTS_DONE wraps
 +COUNTER_TOP = 0xFFFF
@@ -110,7 +110,7 @@ diff -ruN a/model/ppe_model.py b/model/ppe_model.py
  # Idle cycles a bench may add inside a preamble, and the guard kept around each uncertain time
  IDLE_ALLOWANCE = 100
  GUARD = 64
-@@ -43,6 +47,15 @@
+@@ -46,6 +50,15 @@
      return (bound * 85 // 100, bound + hold)
  
  
@@ -126,7 +126,7 @@ diff -ruN a/model/ppe_model.py b/model/ppe_model.py
  def newton_step(estimate, sums, mask):
      return solver.solve(estimate, sums, mask)
  
-@@ -344,6 +357,6 @@
+@@ -357,6 +370,6 @@
      counters["WORDS_LOST"] = queue.lost
      counters["SEQ_NUMBER"] = sequence
      for name in counters:
@@ -148,7 +148,7 @@ diff -ruN a/model/test_ppe_model.py b/model/test_ppe_model.py
  from model.stimulus import random_samples
  
  RNG = np.random.default_rng(12)
-@@ -91,6 +91,31 @@
+@@ -154,6 +154,31 @@
                                 "DROP_NO_SYNC": 0, "DROP_SHORT": 1, "WORDS_LOST": 0, "SEQ_NUMBER": 6}
  
  
@@ -169,8 +169,8 @@ diff -ruN a/model/test_ppe_model.py b/model/test_ppe_model.py
 +
 +def test_words_lost_stops_at_top():
 +    print("checking that WORDS_LOST stops at 0xFFFF and BURSTS_DONE keeps counting")
-+    # silent slots every 3 cycles, whose words are all refused or aged out
-+    events = [Event(spacing=3, word=word(n % 64), lead=20) for n in range(COUNTER_TOP + 10)]
++    # silent slots 3 cycles apart, each word replacing the one before
++    events = [Event(spacing=3, word=word(n % 64), lead=2) for n in range(COUNTER_TOP + 10)]
 +    events.append(burst(FIRST, 500))
 +    result = run(events)
 +    assert result.counters["WORDS_LOST"] == COUNTER_TOP
@@ -225,14 +225,14 @@ diff -ruN a/rtl/ppe_sched_queue.sv b/rtl/ppe_sched_queue.sv
 diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 --- a/tb/ppe_tb.sv
 +++ b/tb/ppe_tb.sv
-@@ -2061,6 +2061,167 @@
+@@ -2154,6 +2154,166 @@
      emit_full_checks();
    endtask
  
 +  // Loss counters driven to 0xFFFF by real events
 +  // Back-to-back burst starts with no schedule word add 1 to DROP_NO_WORD in every cycle. Back-to-
-+  // back words into a full queue add 1 to WORDS_LOST in every cycle, as a refusal or as the age-out
-+  // whose entry the arriving word takes, and the four words left queued age out later.
++  // back words each replace the word before and add 1 to WORDS_LOST in every cycle, and the last
++  // word ages out later.
 +  localparam longint STREAM_TAIL = 600;
 +  localparam int CLEAR_SLACK = 4;
 +
@@ -264,29 +264,24 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    saturation_events[index] += count;
 +  endtask
 +
-+  // From 0xFFFE, a word that the full queue refuses one cycle before its oldest word ages out: two
-+  // losses in consecutive cycles
++  // From 0xFFFD, a word that ages out in the cycle in which the next word arrives: one loss. The
++  // next word's own age-out then takes the counter to the top.
 +  task automatic words_lost_step_checks();
 +    longint base;
-+    logic [31:0] value;
 +
 +    @(negedge clk_core);
 +    base = cycle + 10;
-+    for (int index = 0; index < 4; index++) begin
-+      wait_until_cycle(base + 300 * index - 1);
-+      u_stimulus.send_word(24'(index));
-+    end
-+    wait_until_cycle(base + L_MAX - 2);
++    wait_until_cycle(base - 1);
++    u_stimulus.send_word(24'h000001);
++    wait_until_cycle(base + L_MAX - 1);
 +    u_stimulus.send_word(24'hABCDEF);
 +    wait_core_cycles(5);
-+    saturation_events[COUNTER_WORDS_LOST] += 2;
-+    u_apb.read_check(counter_address(COUNTER_WORDS_LOST),
-+                     counter_value(COUNTER_WORDS_LOST, saturation_events[COUNTER_WORDS_LOST]),
-+                     "WORDS_LOST after a refusal and an age-out from 0xFFFE");
++    saturation_events[COUNTER_WORDS_LOST] += 1;
++    check_saturation("after an age-out in the cycle of a new word, from 0xFFFD");
 +    wait_core_cycles(L_MAX);
-+    saturation_events[COUNTER_WORDS_LOST] += 3;
-+    check_saturation("after the step from 0xFFFE");
-+    note("WORDS_LOST took a refusal and an age-out from 0xFFFE to 0xFFFF");
++    saturation_events[COUNTER_WORDS_LOST] += 1;
++    check_saturation("after the age-out of the new word");
++    note("WORDS_LOST counted one loss for an age-out in the cycle of a new word");
 +  endtask
 +
 +  // Clear while the stream adds 1 in every cycle: every event after the clear counts, none before
@@ -328,9 +323,10 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    cleared = u_stimulus.stream_last_cycle - longint'(value);
 +    if (value == 0 || value >= 32'hFFFF || cleared < write_first - CLEAR_SLACK
 +        || cleared > write_last)
-+      fail($sformatf({"%s reads %0d after a clear in mid-stream, so the clear removed the ",
-+                      "events up to cycle %0d, and the write ran from cycle %0d to %0d"},
-+                     counter_name(index), value, cleared, write_first, write_last));
++      fail({$sformatf("%s reads %0d after a clear in mid-stream, so the clear removed the ",
++                      counter_name(index), value),
++            $sformatf("events up to cycle %0d, and the write ran from cycle %0d to %0d", cleared,
++                      write_first, write_last)});
 +    note($sformatf("%s cleared in mid-stream at cycle %0d (write %0d to %0d), %0d counted after it",
 +                   counter_name(index), cleared, write_first, write_last, value));
 +    saturation_events[index] = longint'(value);
@@ -338,7 +334,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +      saturation_events[COUNTER_COUNT - 1] += count;
 +    end else begin
 +      wait_core_cycles(L_MAX);
-+      saturation_events[index] += 4;
++      saturation_events[index] += 1;
 +    end
 +    check_saturation("after a clear in mid-stream");
 +  endtask
@@ -355,14 +351,17 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
 +    saturation_events[COUNTER_COUNT - 1] = longint'(sequence_number);
 +    clear_saturation({"before ", name, " is driven to 0xFFFF"});
 +
-+    // One below the top, then the top
-+    saturation_stream(index, COUNTER_MAX - 1);
-+    check_saturation("one event below 0xFFFF");
-+    note($sformatf("%s at 0xFFFE after %0d events", name, COUNTER_MAX - 1));
-+    if (index == COUNTER_WORDS_LOST)
++    // Two below the top, one below, then the top
++    saturation_stream(index, COUNTER_MAX - 2);
++    check_saturation("two events below 0xFFFF");
++    note($sformatf("%s at 0xFFFD after %0d events", name, COUNTER_MAX - 2));
++    if (index == COUNTER_WORDS_LOST) begin
 +      words_lost_step_checks();
-+    else
++    end else begin
 +      saturation_stream(index, 1);
++      check_saturation("one event below 0xFFFF");
++      saturation_stream(index, 1);
++    end
 +    check_saturation("at 0xFFFF");
 +
 +    // Held at the top
@@ -393,7 +392,7 @@ diff -ruN a/tb/ppe_tb.sv b/tb/ppe_tb.sv
    // Test selection
    initial begin : main
      #0;
-@@ -2089,6 +2250,7 @@
+@@ -2182,6 +2342,7 @@
        "reset_sweep":   test_reset_sweep();
        default:         fail({"unknown test ", test_name});
      endcase
@@ -413,7 +412,7 @@ diff -ruN a/tb/ppe_tb_pkg.sv b/tb/ppe_tb_pkg.sv
  
    // STATUS fields
    localparam int STATUS_HALTED       = 0;
-@@ -97,6 +97,16 @@
+@@ -100,6 +100,16 @@
  
    localparam int MAX_BURSTS = 32;
    localparam int COUNTER_COUNT = 7;
@@ -430,7 +429,7 @@ diff -ruN a/tb/ppe_tb_pkg.sv b/tb/ppe_tb_pkg.sv
  
    // Case data
    string        case_name;
-@@ -149,6 +159,16 @@
+@@ -157,6 +167,16 @@
      return ADDR_BURSTS_DONE + 12'(4 * index);
    endfunction
  
@@ -447,7 +446,7 @@ diff -ruN a/tb/ppe_tb_pkg.sv b/tb/ppe_tb_pkg.sv
    // Event fields
    function automatic logic [23:0] event_word(int burst);
      return case_events[burst][23:0];
-@@ -325,13 +345,13 @@
+@@ -333,13 +353,13 @@
      return 1;
    endfunction
  
