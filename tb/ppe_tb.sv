@@ -11,7 +11,7 @@ module ppe_tb;
   localparam real SHIFT_PERIOD_NS = 10.0;
   localparam int  SHIFT_CYCLES = 700;
 
-  // clk_core cycles from the start of an APB write until the sequencer sees it, about
+  // Delay of a CTRL write to the sequencer, in clk_core cycles (about 2 pclk cycles)
   localparam int  CTRL_WRITE_CYCLES = 20;
 
   // Clocks
