@@ -325,12 +325,14 @@ def program_steps(records):
 def program(width):
     builder = Builder(seed=12, threshold=64, width=width)
     rng = builder.rng
-    distinct = iter(int(onu) for onu in rng.choice(64, 16, replace=False))
     onus = []
     for index in range(16):
-        onus.append(onus[-1] if index - 1 in PROGRAM_SEEDED else next(distinct))
-    for index in range(16):
         exchange = index % 4 == 3
+
+        # draw an ONU also where the burst takes the one before, so that the other draws, and the
+        # solver products that they reach, do not depend on which bursts repeat an ONU
+        onu = int(rng.integers(0, 64))
+        onus.append(onus[-1] if index - 1 in PROGRAM_SEEDED else onu)
         builder.burst(spacing=builder.spacing + PROGRAM_HOLD if index else builder.gap,
                       onu=onus[index], slot=int(rng.integers(0, 4)),
                       lead=int(rng.integers(16, builder.limit + 1)),
@@ -338,9 +340,9 @@ def program(width):
                       note="exchanged polarizations" if exchange else "")
     config = builder.config(steps=program_steps(list(range(16))), hold=PROGRAM_HOLD)
     text = (f"Sixteen bursts {cycles(PROGRAM_HOLD)} cycles further apart than the closest "
-            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random slots, "
-            "with random leads and impairments; every fourth burst has its polarizations "
-            "exchanged. The bench runs the program that program.memh gives: the default program "
+            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random "
+            "ONUs and slots, with random leads and impairments; every fourth burst has its "
+            "polarizations exchanged. The bench runs the program that program.memh gives: the default program "
             "with a halting word after each record and a new solve mask for each burst. It stops "
             "the program in pass 2 of burst 1 and resumes at STATUS.PC (the solve), stops it in "
             "the solve after pass 1, 2, 3 and 4 of bursts 3, 5, 7 and 11 (STATUS.PC 2, 2, 2 and "
