@@ -276,7 +276,7 @@ IDLE_HOLD = 300
 # sequencer waits for the burst), the pass, and the word at which it resumes (None for STATUS.PC)
 PROGRAM_STOPS = {1: ("pass", 2, None), 3: ("solve", 1, None), 5: ("solve", 2, None),
                  7: ("solve", 3, None), 9: ("pass", 4, SOLVE_WORD + 1), 11: ("solve", 4, None),
-                 13: ("idle", 0, None)}
+                 15: ("idle", 0, None)}
 
 # Bursts whose ONU the next burst repeats, so that it starts from the seed they wrote
 PROGRAM_SEEDED = (3, 5, 7, 11)
@@ -295,18 +295,24 @@ def program_steps(records):
     mask = DEFAULT_PROGRAM[SOLVE_WORD] >> FIELDS["mask"][0] & 0xF
     start = 0
     for record, burst in enumerate(records):
+        where, pass_number, resume_at = PROGRAM_STOPS.get(record, (None, 0, None))
+        mask_steps = []
         if PROGRAM_MASKS[record] != mask:
             mask = PROGRAM_MASKS[record]
-            steps.append(sequencer.store(SOLVE_WORD, with_field(DEFAULT_PROGRAM[SOLVE_WORD],
-                                                                "mask", mask)))
+            mask_steps.append(sequencer.store(SOLVE_WORD, with_field(DEFAULT_PROGRAM[SOLVE_WORD],
+                                                                     "mask", mask)))
+
+        # an idle stop goes first and the mask after it, so that it lands well before the burst
+        if where != "idle":
+            steps += mask_steps
         if start != 0:
             start = 0
             steps.append(sequencer.seq_pc(0))
         steps.append(sequencer.run())
-        if record in PROGRAM_STOPS:
-            where, pass_number, resume_at = PROGRAM_STOPS[record]
+        if where is not None:
             if where == "idle":
                 steps.append(sequencer.stop_idle(hold=IDLE_HOLD))
+                steps += mask_steps
             elif where == "pass":
                 steps.append(sequencer.stop(burst, pass_number, hold=STOP_HOLD))
             else:
@@ -348,7 +354,7 @@ def program(width):
             "the solve after pass 1, 2, 3 and 4 of bursts 3, 5, 7 and 11 (STATUS.PC 2, 2, 2 and "
             "4) and resumes at STATUS.PC, and stops it in pass 4 of burst 9 and resumes after "
             "the solve, so that that record carries three solves. It also stops the program "
-            "while it waits for burst 13, which halts at once, and resumes at STATUS.PC (0). "
+            "while it waits for burst 15, which halts at once, and resumes at STATUS.PC (0). "
             "Bursts 4, 6, 8 and 12 repeat the ONU of the burst before them and start from its "
             f"seed. The bench may hold the sequencer halted for up to {cycles(PROGRAM_HOLD)} "
             "cycles in each burst. The bursts reach solver products whose low bits change a "

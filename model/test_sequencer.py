@@ -262,21 +262,14 @@ def test_program_case_halts(program_case):
     assert resumes == [3, 2, 2, 2, 4, 0]
 
 
-def test_program_case_stops_keep_records(program_case):
+def test_program_case_stops_keep_records(program_case, monkeypatch):
     # every stop resumed at STATUS.PC leaves the record and the seed of an uninterrupted run
     builder, config, _, result = program_case
-    steps = list(config.steps)
-    plain = []
-    index = 0
-    while index < len(steps):
-        step = steps[index]
-        resumed = index + 1 < len(steps) and steps[index + 1].kind == sequencer.STEP_RESUME
-        if step.kind in sequencer.HALTS and step.kind != sequencer.STEP_HALT and resumed:
-            index += 3
-            continue
-        plain.append(step)
-        index += 1
-    assert len(plain) < len(steps)
+    kept = {record: stop for record, stop in make_cases.PROGRAM_STOPS.items()
+            if stop[2] is not None}
+    monkeypatch.setattr(make_cases, "PROGRAM_STOPS", kept)
+    plain = make_cases.program_steps(list(range(16)))
+    assert len(plain) < len(config.steps)
     assert records_with(config, builder, plain) == result.records
     for burst in make_cases.PROGRAM_SEEDED:
         following = result.bursts[burst + 1]
