@@ -7,10 +7,10 @@ ECO1_PROOF_RTL ?= build/eco1/source/rtl
 ECO1_PROOF_OUT := $(CURDIR)/build/eco1_proof
 ECO1_PROOF_JOBS := 4
 ECO1_PROOF_TASKS := capture_pdr capture_induction capture_cover queue_pdr queue_induction \
-    queue_cover step_pdr step_induction step_cover
+    queue_cover
 ECO1_PROOF_FAULT := tests/cases/eco1_proof/drop_short_wraps.patch
 ECO1_PROOF_FAULTY_COUNTER := DROP_SHORT
-ECO1_PROOF_FAULTY_TASKS := capture_pdr queue_pdr step_pdr
+ECO1_PROOF_FAULTY_TASKS := capture_pdr queue_pdr
 ECO1_PROOF_FAULTY_RTL := $(ECO1_PROOF_OUT)/faulty_source/rtl
 
 define eco1_rtl_present

@@ -19,13 +19,10 @@ and beyond: the start state is left free, so no reset sequence or cycle count li
    * - ``leaves_full_by_clear``
      - a cycle at 0xFFFF, the count is 0xFFFF, or 0 after a clear
    * - ``increment_in_range``
-     - any cycle, the increment was at most 1 (at most 2 with the free WORDS_LOST increment)
-   * - ``steps_to_full``
-     - a step of 2 from 0xFFFD, 0xFFFE or 0xFFFF without a clear, the count is 0xFFFF
+     - any cycle, the increment was at most 1
 
 Cover statements show that each counter reaches 0xFFFF, holds it against an increment and is
-cleared at 0xFFFF in a cycle with an increment, and that WORDS_LOST steps by 2 onto and over the
-top.
+cleared at 0xFFFF in a cycle with an increment.
 
 Running it
 ----------
@@ -49,9 +46,6 @@ proof a few seconds.
    * - ``queue_pdr``, ``queue_induction``, ``queue_cover``
      - ``ppe_sched_queue`` with free inputs, WORDS_LOST
      - the same
-   * - ``step_pdr``, ``step_induction``, ``step_cover``
-     - ``ppe_sched_queue`` with WORDS_LOST's increment cut free (0 to 2)
-     - the same
 
 The harnesses take the counters from the modules' ports. The increments and the clear are internal
 nets, which the proof script turns into ports with Yosys's ``expose`` before the harness is read.
@@ -59,12 +53,3 @@ The RTL is read without its own concurrent assertions, which the SystemVerilog r
 take, and which in any case assume the clock phases of the whole block. The queue keeps
 its default ``LMAX`` of 2,048, the block's value at ``REPLAY_WIDTH`` 1, on which the counter's
 update does not depend.
-
-The step of 2
--------------
-
-The schedule queue never loses two words in one cycle. A word can only be refused when the queue
-is full, and a head that ages out in that cycle frees the slot that the arriving word takes, so an
-age-out and a refused word never coincide. ``queue_pdr`` proves this (``increment_in_range`` with a
-step of at most 1). The step of 2 in WORDS_LOST's update is therefore checked in the ``step`` tasks,
-with the increment cut from the queue logic and driven freely from 0 to 2.

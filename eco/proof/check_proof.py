@@ -20,11 +20,6 @@ HARNESSES = {
         "asserts": BASE_ASSERTS,
         "covers": BASE_COVERS,
     },
-    "step": {
-        "counters": ["WORDS_LOST"],
-        "asserts": BASE_ASSERTS + ["steps_to_full"],
-        "covers": BASE_COVERS + ["passes_full_by_two", "reaches_full_by_two"],
-    },
 }
 
 METHODS = {"pdr": "asserts", "induction": "asserts", "cover": "covers"}

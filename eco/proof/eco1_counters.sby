@@ -9,9 +9,6 @@ capture_cover capture cover
 queue_pdr queue pdr
 queue_induction queue induction
 queue_cover queue cover
-step_pdr step pdr
-step_induction step induction
-step_cover step cover
 
 [options]
 pdr: mode prove
@@ -31,23 +28,17 @@ cover: smtbmc yices
 # The reader takes no SVA, and those assertions hold only with the block's clock phases.
 capture: read_slang --ignore-assertions ppe_capture.sv
 queue: read_slang --ignore-assertions ppe_sched_queue.sv
-step: read_slang --ignore-assertions ppe_sched_queue.sv
 
 # Bring the increments and the clear out as ports
-# The step tasks cut WORDS_LOST's increment from the queue logic, so the harness drives it.
 capture: expose ppe_capture/w:check_overrun ppe_capture/w:check_no_word ppe_capture/w:cut_short
 capture: expose ppe_capture/w:finish ppe_capture/w:finish_found ppe_capture/w:clear_pending
-queue: expose ppe_sched_queue/w:lost_increment ppe_sched_queue/w:clear_pending
-step: expose -input ppe_sched_queue/w:lost_increment
-step: expose ppe_sched_queue/w:clear_pending
+queue: expose ppe_sched_queue/w:lost ppe_sched_queue/w:clear_pending
 
 # Read the harness and the properties
 capture: read_slang saturating_counter_check.sv capture_counters.sv --top capture_counters
 queue: read_slang saturating_counter_check.sv queue_counters.sv --top queue_counters
-step: read_slang saturating_counter_check.sv words_lost_step.sv --top words_lost_step
 capture: prep -flatten -top capture_counters
 queue: prep -flatten -top queue_counters
-step: prep -flatten -top words_lost_step
 
 [files]
 saturating_counter_check.sv eco/proof/saturating_counter_check.sv
@@ -55,5 +46,3 @@ capture: capture_counters.sv eco/proof/capture_counters.sv
 capture: ppe_capture.sv $ECO1_PROOF_RTL/ppe_capture.sv
 queue: queue_counters.sv eco/proof/queue_counters.sv
 queue: ppe_sched_queue.sv $ECO1_PROOF_RTL/ppe_sched_queue.sv
-step: words_lost_step.sv eco/proof/words_lost_step.sv
-step: ppe_sched_queue.sv $ECO1_PROOF_RTL/ppe_sched_queue.sv

@@ -11,12 +11,11 @@ module queue_counters (
 );
 
   logic [15:0] words_lost;
-  logic [1:0]  lost_increment;
+  logic        lost;
   logic        clear_pending;
   logic        clear;
 
-  // The increment and the clear are internal nets, made ports of ppe_sched_queue by the proof
-  // script.
+  // The loss and the clear are internal nets, made ports of ppe_sched_queue by the proof script.
   ppe_sched_queue u_queue (
     .clk,
     .rst,
@@ -28,20 +27,18 @@ module queue_counters (
     .pair_valid     (),
     .pair_word      (),
     .words_lost,
-    .lost_increment,
+    .lost,
     .clear_pending
   );
 
   assign clear = rst || clear_pending;
 
   // Check the counter
-  // An age-out frees the slot that an arriving word needs, so the queue never loses two words in
-  // one cycle, and the check takes a step of at most 1, which proves that too. The step of 2 is
-  // checked with a free increment in words_lost_step.
+  // The queue loses at most one word a cycle, since it holds one word.
   saturating_counter_check words_lost_check (
     .clk,
     .clear,
-    .increment (lost_increment),
+    .increment ({1'b0, lost}),
     .count     (words_lost)
   );
 
