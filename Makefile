@@ -172,7 +172,7 @@ pin-map:
 ci: test bench flow-ci
 	$(MAKE) equivalence NETLIST=$(FLOW_RESULTS)/3_place.v
 	$(MAKE) early
-	$(MAKE) eco1-source
+	$(MAKE) eco1-source eco1-test
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_ci
 	$(MAKE) eco1-proof
 	$(MAKE) grade1125-source
