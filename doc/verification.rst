@@ -74,6 +74,66 @@ itself, from the schedule word and the default estimate, because its program mak
 model test runs that program and confirms the rule. The twelve runs take about 17 s together in the
 sign-off command's build.
 
+The repaired bench
+------------------
+
+The testbench in ``tb/`` and the workload, schedule, drops, onu_repeat, swap and program cases are
+locked with the project in their release 1.6 state, together with the model that wrote them. They
+test the four-word schedule queue that paired the oldest word in its window, and a halt that kept
+the halting word in ``STATUS.PC``. The base's sign-off runs them as they are, and on the repaired
+block seven of its twelve runs fail (short_program, schedule, drops, onu_repeat, core_reset,
+reset_sweep and program), because their schedule words come earlier than the previous slot's
+start and they expect the older word paired and the old ``STATUS.PC``. ``tb/pending`` lists these
+runs and the coverage, mutant and gate-level checks that they stop.
+
+``repair/bench.patch`` holds the bench, the cases and the model of the repaired block. The ECO 1
+copy applies it before ``eco/eco1.patch``, so ECO 1, the grade and both derivatives run it, and
+``make eco1-test`` runs the repaired model's tests, the regeneration of every case among them. Its
+changes are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run or case
+     - what it shows
+   * - every run
+     - each word is sent no earlier than the previous slot's start (``make_cases`` refuses a case
+       that breaks the rule), and each record's tag, ONU and slot are checked against its own
+       burst's word
+   * - short_program
+     - at exact cycles, a word replaced by a newer one, a late word, a word in a burst's start
+       cycle, an age-out in the cycle of a new word, and bursts at a lead of L_max and L_max + 1
+   * - schedule
+     - a missing word; a late word (lead 8) removed at its burst's start, with the next burst 1,000
+       cycles later taking its own word; a stale word at L_max + 1 and a burst paired at exactly
+       L_max; a silent slot at a spacing below L_max (words of ONUs 30, 31, 40, 32 and 33 with
+       tags 0x7000, 0x7001, 0x7EEE, 0x7002 and 0x7003, the silent slot 1,000 cycles before the next
+       burst), whose word the next burst's word replaces; silent slots whose words age out, one in
+       the cycle of the next word; a word in another burst's start cycle
+   * - drops, onu_repeat
+     - as before, with words sent 120 to 250 cycles ahead
+   * - program
+     - a stop in the solve at the loop word in each of the four passes, read at ``STATUS.PC`` 2, 2,
+       2 and 4 and resumed there, a stop in pass 2 and one in pass 4 resumed after the solve, and
+       a halt while idle before burst 15 (``STATUS.PC`` 0). Every record is compared in all 160
+       bits, and the bursts after the halted ones repeat their ONUs, so they start from the seeds
+       that the resumed bursts wrote
+   * - missing_word (in the program run)
+     - eight bursts 1,500 cycles apart with words 1,400 cycles ahead, and eight 1,700 cycles apart
+       with words 1,600 ahead, one word missing in each group, under a program of one pass and one
+       solve: only those two bursts are dropped, in ``DROP_NO_WORD``
+
+On the RTL of release 1.6 the repaired bench fails in short_program (record 162 differs from the
+prediction), schedule (the late word's and the silent slot's records, for example record 6 carries
+tag 0x7EEE, ONU 40 and slot 3 where its burst's word has 0x7002, 32 and 0), and program (the first
+stop in a solve reads ``STATUS.PC`` 3 where 2 is expected, and ten records differ). The
+missing_word case passes there too: under the MAC's rule the next word always comes after the
+start of the burst whose word is missing, so the old queue had nothing to pair it with. On the
+repaired RTL all twelve runs pass on ECO 1, the grade and the low-power copy, with 98.5% of the
+lines and 97.8% of the branches covered and 30 of 30 and 18 of 20 mutants killed, the same two
+control survivors (91 and 109) as before.
+
 Resets
 ------
 
@@ -507,22 +567,21 @@ case, chosen by a plusarg.
      - a burst start in every cycle, with no schedule word
    * - onu_repeat ``+saturate=words_lost``
      - ``WORDS_LOST``
-     - a schedule word in every cycle into a full queue, each one refused or taking the entry of a
-       word that ages out
+     - a schedule word in every cycle, each replacing the word before it
 
 Each of the two clears the counters, drives its counter to 0xFFFE and then to 0xFFFF, sends 1,000
 more events and checks that the counter holds, and clears it at 0xFFFF. It then drives the counter
 to 0xFFFF again and clears it with a write in the middle of a stream that adds 1 in every cycle.
 The value read afterwards tells which event the clear removed last, and that event must lie within
 the cycles of the write, so no event before the clear is left and none after it is lost. All
-seven counters are read and checked after every step. In onu_repeat the step from 0xFFFE is a
-word that the full queue refuses one cycle before its oldest word ages out, so the counter takes
-two losses in consecutive cycles.
+seven counters are read and checked after every step. In onu_repeat a word that ages out in the cycle in which
+the next word arrives takes the counter from 0xFFFD to 0xFFFE with one loss, and the next word's
+own age-out takes it to the top.
 
 ``make eco1-bench`` runs the sign-off command's lock, design, bench, coverage and mutant checks on
 the copy, and CI runs its lock, design and bench checks. ECO 1's whole sign-off runs the patched
 bench on ECO 1's netlist in its gate simulation. ``make eco1-test`` runs the copy's model tests,
-which check the counters' top, the clear and the step of 2 in the model, that ``WORDS_LOST`` stops
+which check the counters' top and the clear in the model, that ``WORDS_LOST`` stops
 at 0xFFFF while ``BURSTS_DONE`` counts on, and that the vectors regenerate byte for byte.
 
 ``make eco1-proof`` proves the five loss counters on the patched RTL from a free start state and
@@ -530,8 +589,8 @@ without a bound (PDR and k-induction), with covers that show each case is reache
 notes (Loss counter proof) list its properties. It reads ``ppe_capture`` and
 ``ppe_sched_queue`` with free inputs and proves that, in every cycle, the count is the old count
 plus the increment up to 0xFFFF, stays at 0xFFFF, becomes 0 after a clear whatever the increment,
-and leaves 0xFFFF only by a clear. A third harness cuts ``WORDS_LOST``'s increment free (0 to 2) and
-proves that a step of 2 from 0xFFFD, 0xFFFE or 0xFFFF gives 0xFFFF. The target fails unless every
+and leaves 0xFFFF only by a clear. The queue loses at most one word a cycle, so ``WORDS_LOST``'s
+increment is one bit. The target fails unless every
 property is proved and every cover reached, so an undecided or timed-out task fails it. ``make
 eco1-proof-faulty`` plants a ``DROP_SHORT`` that wraps (``tests/cases/eco1_proof``) and passes only
 if the proof fails on ``DROP_SHORT`` and on no other counter. CI runs the proof on every landing.
@@ -867,10 +926,24 @@ Not run
 The testbench has not run on the final netlist outside the sign-off command's gate-level check.
 The four-state simulation covers reset only, not a workload.
 
+The repaired schedule queue and halt leave these gaps:
+
+* The base runs the locked bench alone, which fails on the repaired block in seven runs
+  (``tb/pending``). The repaired bench runs on ECO 1's copy and those built from it, so the base's
+  own RTL is covered by it only through ECO 1, whose queue and sequencer are the base's.
+* A slot's missing word right after a silent slot whose word has not aged out is paired with that
+  word, as the specification (Schedule words) states. A model test shows it; no bench run does.
+* A word with both TAKE and WAIT 1 whose wait is cut by clearing ``CTRL.RUN`` in the cycle of the
+  take halts at once with the burst taken, and a resume issues its actions again. The default
+  program has no such word, and no run makes one.
+* The bench times each stop in a solve inside a window of about 80 cycles, with 28 to 52 cycles to
+  spare over nine ``pclk`` phases; a layout that moved it further would fail the run with the
+  ``STATUS.PC`` it read.
+* The interface gives the wait states of an APB access exactly (4 to 6); the bench checks only
+  that ``apb_pready`` rises within 12 ``pclk`` cycles.
+
 ECO 1 leaves these gaps:
 
-* ``WORDS_LOST`` never gains 2 in one cycle in the design, so the step of 2 cannot be reached in
-  simulation. The proof covers the update's step of 2 only with the increment cut free.
 * The proof covers ``ppe_capture`` and ``ppe_sched_queue`` alone, with free inputs, and the queue
   at its default ``LMAX`` of 2,048 (``REPLAY_WIDTH`` 1). It does not cover the register reads.
 * ``DROP_OVERRUN``, ``DROP_NO_SYNC`` and ``DROP_SHORT`` reach 0xFFFF in no simulation, on the RTL or
