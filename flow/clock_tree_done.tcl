@@ -208,8 +208,8 @@ foreach net_name [concat clock_tap [lmap clock [dict keys $bypass_taps] {string 
 # Delay a clock's tree at its root until its insertion at the slow corner lies in its window
 # The window is read as the clock-tree check reads insertion: the latest arrival of each register
 # clock pin, without the derates. Its mean must reach the floor and its latest sink must stay
-# under the cap, with TREE_MEAN_MARGIN and 8 ps kept for the difference between this estimate and
-# extraction.
+# under the cap, with TREE_MEAN_MARGIN and TREE_CAP_MARGIN kept for the difference between this
+# estimate and extraction.
 # Each step puts one more small buffer in front of the tree's first cells, in whichever of a few
 # cells lands best, or none where no step helps. A divided tree stops as soon as it lies in its
 # window, and clk_core goes on while the cap allows, so that clk_core's registers launch as late
@@ -239,7 +239,7 @@ proc remove_delay {inst} {
 proc pad_clock {clock load_pins fill} {
     lassign [dict get $::clock_targets $clock] cap floor
     set floor [expr {$floor + $::env(TREE_MEAN_MARGIN)}]
-    set cap [expr {$cap - 8.0}]
+    set cap [expr {$cap - $::env(TREE_CAP_MARGIN)}]
     set db [ord::get_db]
     for {set step 0} {1} {incr step} {
         lassign [late_summary $clock slow] lowest mean highest
@@ -298,7 +298,7 @@ proc pad_clock {clock load_pins fill} {
 set ::buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 proc speed_late_branches {clock} {
     lassign [dict get $::clock_targets $clock] cap floor
-    set cap [expr {$cap - 8.0}]
+    set cap [expr {$cap - $::env(TREE_CAP_MARGIN)}]
     set db [ord::get_db]
     for {set round 0} {$round < 4} {incr round} {
         lassign [late_summary $clock slow] lowest mean highest
@@ -365,7 +365,7 @@ proc speed_late_branches {clock} {
 proc lift_early_leaves {clock} {
     lassign [dict get $::clock_targets $clock] cap floor
     set floor [expr {$floor + $::env(TREE_MEAN_MARGIN)}]
-    set cap [expr {$cap - 8.0}]
+    set cap [expr {$cap - $::env(TREE_CAP_MARGIN)}]
     for {set round 0} {$round < 4} {incr round} {
         lassign [late_summary $clock slow] lowest mean highest
         if {$mean >= $floor} {

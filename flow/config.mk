@@ -68,6 +68,8 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
 # the mean later than the sign-off's extraction does (by 4.5 ps on clk_half and 7.9 ps on clk_qtr
 # in run r52, whose margin was 6 ps).
 export TREE_MEAN_MARGIN = 10.0
+# It keeps each tree's latest register this far under its cap.
+export TREE_CAP_MARGIN = 8.0
 # The shift window stage after routing can delay a divided tree's latest register into its window
 # but cannot advance it, so the bypass taps aim at the window's early side. Runs r52 and r53 read
 # clk_half's latest register in shift 8.0 and 6.7 ps earlier at the sign-off than at the tree step,

@@ -37,6 +37,10 @@ export PLANNED_MACRO_LATENCY = -44
 export SHIFT_ESTIMATE_LEADS = clk_half -4.1 clk_qtr -8.6
 # This layout's divided trees reach their mean floors at the sign-off with a tree-step margin of 6 ps
 export TREE_MEAN_MARGIN = 6.0
+# The tree step pads hold to the repair's own margins after routing: with the base's tree-step
+# margins the capture stage took 2.19 times its functional need at FF in run r59.
+export HOLD_SLACK_MARGIN = 6.0
+export SHIFT_HOLD_SLACK_MARGIN = 7.0
 
 # SLVT views
 # Load them for the shift window stage after routing, which may take a clock cell one step past

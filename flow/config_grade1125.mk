@@ -30,6 +30,11 @@ export PLANNED_MACRO_LATENCY = -44
 export SHIFT_ESTIMATE_LEADS = clk_half 4.4 clk_qtr 5.1
 # This layout's divided trees reach their mean floors at the sign-off with a tree-step margin of 6 ps
 export TREE_MEAN_MARGIN = 6.0
+# The tree step pads hold to the repair's own margins after routing, as the low-power derivative's
+# does: with the base's tree-step margins the grade's capture stage took 1.52 times its functional
+# need at FF in run r56 (873 hold cells).
+export HOLD_SLACK_MARGIN = 6.0
+export SHIFT_HOLD_SLACK_MARGIN = 7.0
 
 # SLVT views
 # Load them for the shift window stage after routing, which may take a clock cell one step past

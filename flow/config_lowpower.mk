@@ -24,3 +24,6 @@ export SRAM_GATE_TAP_LEVELS = 1
 # the few ends that its extraction finds short.
 export HOLD_SLACK_MARGIN = 6.0
 export SHIFT_HOLD_SLACK_MARGIN = 7.0
+# The sign-off read clk_core's latest register 8.9 ps later than the tree step's estimate in run r60
+# (350.2 ps against the cap of 350 ps), so the tree step keeps 10 ps under the cap.
+export TREE_CAP_MARGIN = 10.0
