@@ -36,8 +36,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 146
-max = 146
+min = 155
+max = 155
 
 # The patched testbench again with the macro use and clock checks bound into the macro models,
 # which the main bench may not reach; these runs count for coverage and mutants, not at a release
