@@ -242,15 +242,13 @@ plan was reviewed in the same way, with the requirements and the plan only.
      - No deposit. ``DROP_NO_WORD`` and ``WORDS_LOST``, which can gain 1 in every cycle, are driven
        to 0xFFFF by real events in two of the existing runs, held there, cleared at 0xFFFF and
        cleared in a cycle with an increment. A formal proof on the patched RTL covers saturation,
-       holding at 0xFFFF, the clear's priority and the step of 2 for all five counters.
+       holding at 0xFFFF and the clear's priority for all five counters.
        ``BURSTS_DONE``'s logic is unchanged, and its wrap is not simulated.
      - ECO 1's bench (``make eco1-bench``): twelve runs, of which drops and onu_repeat take
        ``DROP_NO_WORD`` and ``WORDS_LOST`` to saturation. The proof (``make eco1-proof``) passes,
        and fails on ``DROP_SHORT`` alone when that counter is planted to wrap
-       (``make eco1-proof-faulty``). The proof also shows that an age-out and a refused word never
-       meet in one cycle, so ``WORDS_LOST`` never gains 2 at once in the design. The step of 2 is
-       therefore covered by the proof with the increment cut free (0 to 2), and not by the bench,
-       which takes two losses in consecutive cycles from 0xFFFE.
+       (``make eco1-proof-faulty``). The queue holds one word, so ``WORDS_LOST`` gains at most 1 a
+       cycle, and the bench takes it from 0xFFFD to 0xFFFF with two losses.
    * - E2
      - A spare scan flop with its clock tied and off the chains fails the project's own checks.
        The scan check in CI requires every scan flop on a chain and every scan enable on

@@ -6,6 +6,52 @@ release 1.4 also as a second speed grade at 1.125 GHz, from release 1.5 also as 
 derivative in a smaller outline, and from release 1.6 also as a low-power derivative of it. The integration notes (:doc:`integration`)
 tell you how to place, connect, time, test and power it, with the figures of the latest release.
 
+Release 1.7
+-----------
+
+Release 1.7 mends two faults that gave wrong estimates at the east port for legal input, in every
+layout: the base, ECO 1, the grade and both derivatives are built again from the repaired RTL,
+with the pins, outline and power grid of their release 1.6 counterparts and the same register map
+and ID.
+
+* A program halted at the end of a word could not be resumed: the loop counter had already counted
+  the pass while ``STATUS.PC`` kept the halting word, so after a halt at the default program's loop
+  word no value of ``SEQ_PC`` was right in every pass. A halt at the end of a word now moves the PC
+  to the word that the FLOW field picks, with the loop counter updated as for a word that goes on,
+  and a halt at once on a wait for a burst keeps the waiting word. Either way ``STATUS.PC`` shows
+  the word to run next, and you resume by writing it to ``SEQ_PC`` (specification, Execution). A
+  FLOW 3 word now leaves ``STATUS.PC`` at the next address.
+* A word whose burst never came (a silent slot) or a missing word made a later burst take another
+  slot's word whenever slots were closer than L_max. The MAC now sends each word no earlier than
+  the start cycle of the slot scheduled before it, whether that burst comes or not, and the queue
+  holds one word, which a burst start pairs (lead 16 to L_max) or removes, and which a newer word
+  replaces (specification, Schedule words; interface, Sample and schedule ports). A MAC that sends
+  words further ahead than the previous slot's start must change; at the closest spacing of the
+  workload (4,648 cycles, above L_max) every word already keeps the rule.
+
+The testbench and six of its cases are locked with the project in their release 1.6 state. The
+base's sign-off runs them as they are, and seven of their twelve runs fail on the repaired block,
+each listed in ``tb/pending``; the repaired bench, cases and model are ``repair/bench.patch``,
+which ECO 1's copy and all built from it apply (verification, The repaired bench).
+
+Other changes since release 1.6:
+
+* The documents correct four statements that the design did not meet: the APB accesses refused
+  just after a core reset (up to 2 ``pclk`` cycles after the domains leave reset), ``apb_pready``
+  in an APB reset (0 from the third ``pclk`` rising edge), the moment a schedule word ages out (in
+  the cycle of its lead of L_max) and the data that the divider flops take. They also fill ten gaps
+  of the interface: what ``BURSTS_DONE`` counts, a sync word or threshold written during a search,
+  a seed clear beside a seed read, the address after 31, a write of ``CTRL.RUN`` while running, the
+  wait states of an access, when a refined or a no-sync burst frees its half, and the actions that
+  a program must not issue with no burst taken.
+* The tree step's margins are settings of each layout: over a tree's mean floor
+  (``TREE_MEAN_MARGIN``, 10 ps on the base), under its cap (``TREE_CAP_MARGIN``, 10 ps on the
+  low-power derivative), and the hold margins at the tree step (the repair's own on the grade and
+  both derivatives). The base's bypass taps aim at the shift windows' early side, and the tree
+  step speeds ``clk_core``'s latest branches where they pass the cap.
+* ECO 1's change file and spare-cell patch name the nets of the re-laid base, and the counter proof
+  takes ``WORDS_LOST``'s single loss bit.
+
 Release 1.6
 -----------
 
