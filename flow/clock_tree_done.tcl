@@ -300,6 +300,7 @@ proc speed_late_branches {clock} {
     lassign [dict get $::clock_targets $clock] cap floor
     set cap [expr {$cap - $::env(TREE_CAP_MARGIN)}]
     set db [ord::get_db]
+    set total 0
     for {set round 0} {$round < 4} {incr round} {
         lassign [late_summary $clock slow] lowest mean highest
         if {$highest <= $cap} {
@@ -349,6 +350,7 @@ proc speed_late_branches {clock} {
         }
         estimate_parasitics -placement
         puts "$clock: sped up $changed repeaters on the latest branches in round $round"
+        incr total $changed
         if {$changed == 0} {
             break
         }
@@ -356,6 +358,7 @@ proc speed_late_branches {clock} {
     lassign [late_summary $clock slow] lowest mean highest
     puts [format "%s: latest arrival %.1f to %.1f ps, mean %.1f ps at the slow corner after speeding the latest branches" \
         $clock $lowest $highest $mean]
+    return $total
 }
 
 # Delay the earliest leaves of a tree whose mean stays under its floor
@@ -430,6 +433,12 @@ foreach iterm $tree_roots {
     lappend tree_pins [get_pins [get_full_name [get_cells [plain_name [$iterm getInst]]]]/[[$iterm getMTerm] getName]]
 }
 pad_clock clk_core $tree_pins 1
+
+# Speed up a clk_core tree that the tree builder left over its cap, then pad its root again
+# The sped repeaters include trunk cells, which move every sink earlier.
+if {[speed_late_branches clk_core] > 0} {
+    pad_clock clk_core $tree_pins 1
+}
 foreach {clock mux_name} $::divided_roots {
     set root_net [get_nets -of_objects [get_pins $mux_name/Y]]
     pad_clock $clock [get_pins -of_objects $root_net -filter "direction == input"] 0

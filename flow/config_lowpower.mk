@@ -25,5 +25,6 @@ export SRAM_GATE_TAP_LEVELS = 1
 export HOLD_SLACK_MARGIN = 6.0
 export SHIFT_HOLD_SLACK_MARGIN = 7.0
 # The sign-off read clk_core's latest register 8.9 ps later than the tree step's estimate in run r60
-# (350.2 ps against the cap of 350 ps), so the tree step keeps 10 ps under the cap.
+# (350.2 ps against the cap of 350 ps), so the tree step keeps 10 ps under the cap, and speeds the
+# latest branches of clk_core as it does those of the divided trees.
 export TREE_CAP_MARGIN = 10.0
