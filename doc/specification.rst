@@ -721,8 +721,10 @@ wire for each bypass buffer. It keeps the one whose estimated shift latest sink 
 window's middle plus the estimate's lead on the sign-off's extraction for that tree, and warns
 where that lands outside half the window's width. Run r15 measured leads of 4.4 ps for
 ``clk_half`` and 8.0 ps for ``clk_qtr``. The spare cells of release 1.3 moved the trees, and run
-r25 measured 8.6 and 5.4 ps, with which it had missed both windows by 0.5 and 0.3 ps, so the
-leads are r25's. The pin's net is a long wire from the west edge, and each femtofarad at its
+r25 measured 8.6 and 5.4 ps, with which it had missed both windows by 0.5 and 0.3 ps. The
+repaired base read ``clk_half``'s lead at 8.0 and 6.7 ps (runs r52 and r53) and missed its window
+by 0.9 ps in r53, so the base now aims ``clk_half`` with 5.0 ps, on the window's early side, where
+the window stage after routing can bring it in; ``clk_qtr`` keeps 5.4 ps. The pin's net is a long wire from the west edge, and each femtofarad at its
 end delays every ``clk_core`` sink by about 3.6 ps at SS, so the three buffers are cells with small
 inputs that together load the net about as the one BUFx12f that drove the divider and both bypass
 inputs in run r12 did (2.1 to 2.3 fF against 2.26 fF). The buffers' reach at the muxes, 77 to 104 ps
@@ -805,6 +807,11 @@ router's extraction at one end in twenty, and the ends beyond that are completed
      - placement estimate
      - one end in 20 loses 2.4 (router's extraction)
      - 9.5
+
+The base and ECO 1 use these margins. The grade and both derivatives pad at the tree step to the
+margins after routing (6 and 7 ps), and leave the ends that their extraction then finds short to
+the repair after routing, which keeps the capture stage's hold delay within its budget on their
+denser logic (run record *r52 to r64*).
 
 The router's extraction reads hold higher than the sign-off's on almost every end. The largest
 differences are on the sample-buffer inputs (2.0 ps at the median) and, in shift, on the sample-bus
@@ -1558,7 +1565,8 @@ record gives its power at TT on the workload, with the leakage part.
 Hold
 ~~~~
 
-The grade keeps the base's hold margins and repairs (Hold margins). SLVT and LVT cells are faster
+The grade keeps the base's repairs, with the tree step's margins of the repair after routing
+(Hold margins). SLVT and LVT cells are faster
 at FF too, so a cone that gains them loses hold margin, and hold at FF in shift is only +3.5 ps in
 release 1.3's base (r29) and +3.4 ps in ECO 1 (r30). The hold cells stay at most 900 (689 in r29),
 and the capture stage's hold delay at most 1.5 times its need at FF (1.27 times in r29).
