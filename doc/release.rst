@@ -52,6 +52,51 @@ Other changes since release 1.6:
 * ECO 1's change file and spare-cell patch name the nets of the re-laid base, and the counter proof
   takes ``WORDS_LOST``'s single loss bit.
 
+The sign-offs of the five layouts, each with ``--record`` (the run record *r52 to r64*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - run
+     - verdict
+     - setup at SS, function
+     - hold at FF, function / shift
+     - power on the workload at TT
+   * - base
+     - r54
+     - FAIL: the locked bench's runs (open) and their gate-level items
+     - +29.7 ps
+     - +3.6 / +2.5 ps
+     - 65.3 mW
+   * - ECO 1
+     - r55
+     - FAIL: equivalence undecided on 71 registers, goal of rerouted nets
+     - +29.7 ps
+     - +3.4 / +0.8 ps
+     - 65.3 mW
+   * - 1.125 GHz grade
+     - r57
+     - PASS
+     - +29.4 ps (at 888.88 ps)
+     - +5.4 / +6.3 ps
+     - 69.8 mW
+   * - compact derivative
+     - r61
+     - PASS
+     - +27.3 ps
+     - +5.4 / +3.8 ps
+     - 65.9 mW
+   * - low-power derivative
+     - r64
+     - PASS
+     - +46.2 ps
+     - +5.1 / +3.6 ps
+     - 50.9 mW
+
+ECO 1 of this release is therefore not signed off, and most of the project's own checks did not
+run on ECO 1, the grade and the derivatives (README, Status).
+
 Release 1.6
 -----------
 

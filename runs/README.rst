@@ -532,7 +532,8 @@ the specification; "placed" figures use estimated wires and ideal clocks.
    * - :doc:`r48_lowpower`
      - cee2fcb
      - 1
-     - low-power derivative, first layout: whole sign-off passes but the record (no row yet), 51.07 mW;
+     - low-power derivative, first layout: whole sign-off passes but the record (no row yet), 51.07
+       mW;
        own checks pass but the hold budget (capture stage 1.63 at FF, 516 hold cells)
      - +38.5 / +159.8 / +178.5 / +609.3
      - 0
@@ -544,7 +545,8 @@ the specification; "placed" figures use estimated wires and ideal clocks.
    * - :doc:`r49_r50_lowpower_hold` (r49)
      - cee2fcb with BUFx2 out of the repairs
      - 1
-     - low-power derivative: whole sign-off passes, 51.02 mW; hold budget missed (capture stage 1.89,
+     - low-power derivative: whole sign-off passes, 51.02 mW; hold budget missed (capture stage
+       1.89,
        702 hold cells); not taken further
      - +25.9 (clk_core)
      - 0
@@ -578,6 +580,153 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,323 routed (1,326 spares)
      - 8,722.1
+
+   * - :doc:`r52_r64_repair` (r52)
+     - 82c2eac
+     - 1
+     - base, the repaired RTL: every sign-off check that reads the layout passes; own clock-tree
+       check misses clk_qtr's mean (378.3 ps against 380)
+     - worst +27.4 (all groups); shift +562.1
+     - 0
+     - +15.5 SS, +4.2 FF; shift +14.4 SS, +6.6 FF
+     - not recorded
+     - 0
+     - 58,525 routed
+     - 8,579.9
+   * - :doc:`r52_r64_repair` (r53)
+     - 37d7bb7
+     - 1
+     - base with the tree step's mean margin at 10 ps: own clock-tree check on the sign-off's
+       extraction misses clk_half's shift window (346.1 ps); not signed off
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - :doc:`r52_r64_repair` (r54)
+     - ea4a9f2
+     - 1
+     - base with the bypass taps aimed at the windows' early side: whole sign-off (--record) FAIL on
+       the locked bench's runs (tb/pending) and their gate-level items; own clock trees and spare
+       report pass
+     - worst +29.7 (all groups); shift +566.6
+     - 0
+     - +17.4 SS, +3.6 FF; shift +13.2 SS, +2.5 FF
+     - not recorded
+     - 0
+     - 58,206 routed
+     - 8,534.1
+   * - :doc:`r52_r64_repair` (r55)
+     - ea4a9f2
+     - 1
+     - ECO 1 on r54: 41 spare gates and a tie, 155 nets routed again; sign-off FAIL (equivalence
+       undecided on 71 registers under load, goal of rerouted nets at 146); hold budget passes (684
+       hold cells, 1.28), clock trees miss clk_half's shift window by 0.2 ps
+     - worst +29.7 (all groups); shift +566.6
+     - 0
+     - +17.2 SS, +3.4 FF; shift +8.9 SS, +0.8 FF
+     - not recorded
+     - 0
+     - 58,206 routed
+     - 8,534.1
+   * - :doc:`r52_r64_repair` (r56)
+     - 82c2eac
+     - 1
+     - grade, the repaired RTL: every sign-off check that reads the layout passes; hold budget 1.52
+       (873 hold cells) and the spare report miss
+     - worst +28.5 (all groups, 888.88 ps); shift +552.2
+     - 0
+     - +20.3 SS, +5.3 FF; shift +12.8 SS, +7.5 FF
+     - not recorded
+     - 0
+     - 58,447 routed
+     - 8,652.9
+   * - :doc:`r52_r64_repair` (r57)
+     - 4758837
+     - 1
+     - grade with the tree step padding to the repair's margins: whole sign-off PASS (--record); own
+       clock trees pass, spare report as r56
+     - worst +29.4 (all groups); shift +549.8
+     - 0
+     - +19.7 SS, +5.4 FF; shift +14.6 SS, +6.3 FF
+     - not recorded
+     - 0
+     - 58,463 routed
+     - 8,652.5
+   * - :doc:`r52_r64_repair` (r58)
+     - settings not committed
+     - 1
+     - grade with spare clusters at 14.3 and 28.5 um: spare report passes on its placement; the
+       shift window stage timed out, not finished
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - :doc:`r52_r64_repair` (r59)
+     - 82c2eac
+     - 1
+     - compact derivative, the repaired grade netlist: every sign-off check that reads the layout
+       passes; hold budget 2.19 (796 hold cells)
+     - worst +29.3 (all groups); shift +612.3
+     - 0
+     - +16.1 SS, +4.2 FF; shift +16.1 SS, +6.0 FF
+     - not recorded
+     - 0
+     - 57,971 routed
+     - 8,660.0
+   * - :doc:`r52_r64_repair` (r60)
+     - 82c2eac
+     - 1
+     - low-power derivative, the repaired RTL: every sign-off check that reads the layout passes;
+       clk_core's latest register 350.2 ps against 350
+     - worst +49.9 (all groups); shift +612.8
+     - 0
+     - +15.5 SS, +5.5 FF; shift +17.9 SS, +5.5 FF
+     - not recorded
+     - 0
+     - 58,387 routed
+     - 8,718.5
+   * - :doc:`r52_r64_repair` (r61)
+     - 4758837
+     - 1
+     - compact derivative with the tree step padding to the repair's margins: whole sign-off PASS
+       (--record); own clock trees and spare report pass
+     - worst +27.3 (all groups); shift +612.1
+     - 0
+     - +15.3 SS, +5.4 FF; shift +15.3 SS, +3.8 FF
+     - not recorded
+     - 0
+     - 57,959 routed
+     - 8,658.2
+   * - :doc:`r52_r64_repair` (r62, r63)
+     - 4758837; r63 not committed
+     - 1
+     - low-power derivative with 10 ps under the cap (r62, tree as r60) and with clk_core's latest
+       branches sped up (r63, mean 290.6 ps at the tree step); neither signed off
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+   * - :doc:`r52_r64_repair` (r64)
+     - 33f55a1
+     - 1
+     - low-power derivative with clk_core padded again after its latest branches are sped up: whole
+       sign-off PASS (--record); own clock trees and spare report pass
+     - worst +46.2 (all groups); shift +612.3
+     - 0
+     - +12.9 SS, +5.1 FF; shift +10.0 SS, +3.6 FF
+     - not recorded
+     - 0
+     - 58,437 routed
+     - 8,696.5
 
 "overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
 the router reports them, and "none short" means that every such edge still had free tracks. A run

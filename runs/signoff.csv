@@ -1,76 +1,76 @@
 name,figure,value
 ppe,bench_latency_cycles,4604
 ppe,bench_throughput_bursts_per_mcycle,215.1
-ppe,cell_area_um2,8625.56
+ppe,cell_area_um2,8534.13
 ppe,core_area_um2,26967.2
 ppe,die_area_um2,28576.8
 ppe,excepted_endpoints,324
 ppe,exceptions,29
-ppe,hold_slack_ns,0.00351
+ppe,hold_slack_ns,0.002535
 ppe,max_delays_ns,0.94117
 ppe,period_ns,0.94117
-ppe,power_mw,65.4855
-ppe,setup_slack_ns,0.029294
-ppe,synth_cells,51200
-ppe,timed_endpoints,32154
-ppe,wire_length_um,449743
+ppe,power_mw,65.2781
+ppe,setup_slack_ns,0.029712
+ppe,synth_cells,51030
+ppe,timed_endpoints,31710
+ppe,wire_length_um,443694
 ppe-compact,bench_latency_cycles,4604
 ppe-compact,bench_throughput_bursts_per_mcycle,215.1
-ppe-compact,cell_area_um2,8741.1
+ppe-compact,cell_area_um2,8658.23
 ppe-compact,core_area_um2,22562.8
 ppe-compact,die_area_um2,23887.9
 ppe-compact,excepted_endpoints,324
 ppe-compact,exceptions,29
-ppe-compact,hold_slack_ns,0.005116
+ppe-compact,hold_slack_ns,0.003817
 ppe-compact,max_delays_ns,0.94117
 ppe-compact,period_ns,0.94117
-ppe-compact,power_mw,65.9452
-ppe-compact,setup_slack_ns,0.03137
-ppe-compact,synth_cells,51896
-ppe-compact,timed_endpoints,33206
-ppe-compact,wire_length_um,415834
+ppe-compact,power_mw,65.8603
+ppe-compact,setup_slack_ns,0.027261
+ppe-compact,synth_cells,51477
+ppe-compact,timed_endpoints,32762
+ppe-compact,wire_length_um,422626
 ppe-eco1,bench_latency_cycles,4604
 ppe-eco1,bench_throughput_bursts_per_mcycle,215.1
-ppe-eco1,cell_area_um2,8625.56
+ppe-eco1,cell_area_um2,8534.13
 ppe-eco1,core_area_um2,26967.2
 ppe-eco1,die_area_um2,28576.8
 ppe-eco1,excepted_endpoints,324
 ppe-eco1,exceptions,29
-ppe-eco1,hold_slack_ns,0.003436
+ppe-eco1,hold_slack_ns,0.000795
 ppe-eco1,max_delays_ns,0.94117
 ppe-eco1,period_ns,0.94117
-ppe-eco1,power_mw,65.4868
-ppe-eco1,setup_slack_ns,0.029294
-ppe-eco1,synth_cells,51667
-ppe-eco1,timed_endpoints,32154
-ppe-eco1,wire_length_um,451804
+ppe-eco1,power_mw,65.2817
+ppe-eco1,setup_slack_ns,0.029699
+ppe-eco1,synth_cells,50893
+ppe-eco1,timed_endpoints,31710
+ppe-eco1,wire_length_um,446345
 ppe-grade1125,bench_latency_cycles,4603
 ppe-grade1125,bench_throughput_bursts_per_mcycle,215.1
-ppe-grade1125,cell_area_um2,8756.21
+ppe-grade1125,cell_area_um2,8652.46
 ppe-grade1125,core_area_um2,26967.2
 ppe-grade1125,die_area_um2,28576.8
 ppe-grade1125,excepted_endpoints,324
 ppe-grade1125,exceptions,29
-ppe-grade1125,hold_slack_ns,0.003287
+ppe-grade1125,hold_slack_ns,0.005368
 ppe-grade1125,max_delays_ns,0.88888
 ppe-grade1125,period_ns,0.88888
-ppe-grade1125,power_mw,70.0111
-ppe-grade1125,setup_slack_ns,0.029754
-ppe-grade1125,synth_cells,51896
-ppe-grade1125,timed_endpoints,33206
-ppe-grade1125,wire_length_um,442367
+ppe-grade1125,power_mw,69.7559
+ppe-grade1125,setup_slack_ns,0.029368
+ppe-grade1125,synth_cells,51477
+ppe-grade1125,timed_endpoints,32762
+ppe-grade1125,wire_length_um,443771
 ppe-lowpower,bench_latency_cycles,4604
 ppe-lowpower,bench_throughput_bursts_per_mcycle,215.1
-ppe-lowpower,cell_area_um2,8722.11
+ppe-lowpower,cell_area_um2,8696.46
 ppe-lowpower,core_area_um2,22562.8
 ppe-lowpower,die_area_um2,23887.9
 ppe-lowpower,excepted_endpoints,324
 ppe-lowpower,exceptions,29
-ppe-lowpower,hold_slack_ns,0.003546
+ppe-lowpower,hold_slack_ns,0.003564
 ppe-lowpower,max_delays_ns,0.94117
 ppe-lowpower,period_ns,0.94117
-ppe-lowpower,power_mw,51.0737
-ppe-lowpower,setup_slack_ns,0.036163
-ppe-lowpower,synth_cells,52061
-ppe-lowpower,timed_endpoints,33216
-ppe-lowpower,wire_length_um,422537
+ppe-lowpower,power_mw,50.8842
+ppe-lowpower,setup_slack_ns,0.046214
+ppe-lowpower,synth_cells,51800
+ppe-lowpower,timed_endpoints,32772
+ppe-lowpower,wire_length_um,420334
