@@ -23,14 +23,14 @@ The runs
    r54  base       bypass taps aim at the windows' early side     none in the own checks that ran
    r55  ECO 1      the spare-cell patch regenerated on r54         clk_half's latest register in shift 345.4 ps (window top 345.2)
    r56  grade      the repaired RTL                               hold budget 1.52 (at most 1.5); a register 15.02 um from a cluster
-   r57  grade      tree step pads hold to the repair's margins    own clock trees pass; spare report as r56
+   r57  grade      tree step pads hold to the repair's margins    hold budget 1.52 (889 hold cells); spare report as r56
    r58  grade      spare clusters 14.3 um and 28.5 um             not finished: the shift window stage timed out
    r59  compact    the repaired RTL, the grade's netlist          hold budget 2.19 (at most 1.5)
    r60  low-power  the repaired RTL                               clk_core's latest register 350.2 ps (at most 350)
-   r61  compact    tree step pads hold to the repair's margins    own clock trees and spare report pass
+   r61  compact    tree step pads hold to the repair's margins    none in the own checks that ran; hold budget not measured
    r62  low-power  tree step keeps 10 ps under the cap            not signed off: clk_core's tree unchanged (below)
    r63  low-power  clk_core's latest branches sped up             not signed off: clk_core's mean 290.6 ps at the tree step
-   r64  low-power  clk_core padded again after the speed-up       own clock trees and spare report pass
+   r64  low-power  clk_core padded again after the speed-up       hold budget 4.89 (706 hold cells)
 
 r52. The tree step had lifted ``clk_qtr``'s mean insertion to 386.2 ps on its own estimate, 6 ps
 over the floor, and the sign-off's extraction read it 7.9 ps earlier (``clk_half`` 4.5 ps). The
@@ -108,3 +108,10 @@ next states undecided after 63 minutes. ECO 1's sign-off also failed its goal of
 which still held release 1.3's 146; the goal is now the patch's 155. A second ECO 1 sign-off was
 stopped unfinished to leave the machine to the own checks, so ECO 1 of this release is not signed
 off.
+
+The tree step's own hold margins did not bring the grade under its budget: r57 kept 889 hold
+cells and 1.52 times the capture stage's need (r56: 873 and 1.52). On r64 the capture inputs'
+functional need fell to 2,264 ps (r50: 3,964 ps) while the stage kept 11,075 ps of hold delay, so
+the ratio came to 4.89. Speeding ``clk_core``'s trunk and padding its root again moved the capture
+registers' clocks against the sample bus's port budgets; the causes were not traced further in
+this session.

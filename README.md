@@ -6,69 +6,55 @@ times through an interpolator, a phase rotator and a Jones multiplier, and takes
 timing, frequency, phase and the 2x2 Jones matrix after each pass. The estimate leaves on a 160-bit
 valid/ready port. The block is one flat level, `ppe`, in ASAP7 with seven SRAM macros.
 
-Release 1.6 is five layouts. Release 1.3's two stay as they were at 1.0625 GHz: a base with 78
-clusters of spare cells (run [r29](runs/r29_base.rst)), and ECO 1 made on it in the metal and via
-masks alone (run [r30](runs/r30_eco1.rst)), whose five loss counters saturate and whose ID reads
-0x50504502. Release 1.4's speed grade at 1.125 GHz carries ECO 1's function with two correlator
-changes as a drop-in for release 1.3's block (run [r35](runs/r35_grade_repair_vt.rst)). Release
-1.5's compact derivative is the grade's netlist at 1.0625 GHz in an outline 16.4% smaller,
-138.24 x 172.80 um, for the chip's cost-reduced revision (run [r46](runs/r46_compact.rst)). The new
-one is a low-power derivative of it (run [r50](runs/r49_r50_lowpower_hold.rst)): the same function
-at the ports cycle for cycle, outline, pins and power grid, with each SRAM macro's clock gated to the
-edges that access it, as a drop-in for the compact derivative. It draws 51.1 mW on the workload at
-TT against 65.9 mW. All five are signed off with SIGNOFF PASS in both modes at SS and FF, and each
-meets every target of its own, its hold budget included, which is now an own check of every layout
-(see Status). Run [r51](runs/r51_release.rst) rebuilt the five byte for byte from a clean
-checkout of commit 4fde555 and passed all five sign-offs with `--release`, every own check and the
-port comparison in one `make signoff` without a stop; the low-power derivative's hand-off target
-then passed at commit 1f5f57a, after a fix to the file it reads the outline from.
+Release 1.7 is five layouts of one repaired RTL. The schedule queue holds one word, which a burst
+start pairs or removes and a newer word replaces, and the MAC sends each word no earlier than the
+start of the slot before it, so a silent slot or a missing word affects only its own burst at any
+burst spacing. A program halted at the end of a word shows in `STATUS.PC` the word to run next, so
+writing it to `SEQ_PC` resumes the program exactly (specification, Schedule words and Execution).
+The base (run [r54](runs/r52_r64_repair.rst)) and ECO 1 made on it in the metal and via masks alone
+(run r55), whose five loss counters saturate and whose ID reads 0x50504502, run at 1.0625 GHz. The
+1.125 GHz grade (run r57) carries ECO 1's function with two correlator changes. The compact
+derivative (run r61) is the grade's netlist at 1.0625 GHz in an outline 16.4% smaller, 138.24 x
+172.80 um, and the low-power derivative (run r64) gates each SRAM macro's clock to the edges that
+access it. Each keeps the pins, outline and power grid of its release 1.6 counterpart. The
+sign-off verdicts and the own checks are in Status; the open items and misses are listed there.
 
-![Routed layout of the low-power derivative (run r50): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r50_final.png)
+![Routed layout of the base (run r54): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r54_final.png)
 
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's own checks on the routed layouts of
-run [r29](runs/r29_base.rst) (base, commit 090cdfa), run [r30](runs/r30_eco1.rst) (ECO 1, commit
-f0178ff), run [r35](runs/r35_grade_repair_vt.rst) (1.125 GHz grade, commit 387f199, otherwise as
-run [r33](runs/r33_grade.rst)), run [r46](runs/r46_compact.rst) (compact derivative, commit
-ceb369e) and run [r50](runs/r49_r50_lowpower_hold.rst) (low-power derivative, commit 443d725),
-unless another run is named. The grade keeps every target of release 1.3 but setup, whose
-margin at SS is +10 ps at 888.88 ps. The derivative keeps every target of release 1.3 at
-1.0625 GHz, with its own outline and floorplan window, and the low-power derivative every target of
-the compact derivative with the power goal.
+runs r54 (base), r55 (ECO 1), r57 (1.125 GHz grade), r61 (compact derivative) and r64 (low-power
+derivative), whose record is [r52 to r64](runs/r52_r64_repair.rst). The grade keeps every target
+but setup, whose margin at SS is +10 ps at 888.88 ps; the compact derivative has its own outline
+and floorplan window, and the low-power derivative the power goal. ECO 1 is checked against the
+base's layout (no cell added, removed, moved or resized, exactly the patch's 155 nets routed
+again), the grade against the base's ports, pins, outline and top metals, and the low-power
+derivative against the compact derivative's; those frozen checks pass in each sign-off. "not run"
+marks a figure that this release did not measure.
 
-| target | limit | base (r29) | ECO 1 (r30) | grade (r35) | compact (r46) | low-power (r50) | result |
-|---|---|---|---|---|---|---|---|
-| setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +29.3 ps (clk_core) | +29.3 ps; the loss counters at +50.3 ps or more | +29.8 ps (clk_core) | +31.4 ps (clk_core) | +36.2 ps (clk_core), the gates' clock-gating checks included | met |
-| clk_core period at which the worst path at SS would have zero slack | | 911.9 ps (clk_core to clk_core) | 911.9 ps | 859.1 ps (clk_core to clk_core) | 909.8 ps (clk_core to clk_core) | 905.0 ps (clk_core to clk_core) | |
-| setup at SS, scan shift | no negative slack | +593.5 ps | +589.3 ps | +521.6 ps | +603.6 ps | +608.5 ps | met |
-| hold at SS / FF, function | positive | +17.6 / +4.2 ps | +17.8 / +4.1 ps | +14.1 / +3.3 ps | +25.0 / +6.8 ps | +12.3 / +3.5 ps | met |
-| hold at SS / FF, scan shift | positive | +13.9 / +3.5 ps | +16.1 / +3.4 ps | +10.2 / +3.7 ps | +14.7 / +5.1 ps | +4.3 / +4.6 ps | met |
-| hold cells | at most 900 | 689 | 689 | 788 | 712 | 473 | met |
-| hold delay on the capture stage against its need at FF | at most 1.5 times | 13.58 ns against 10.65 ns, 1.27 | the same cells | 16.15 ns against 11.69 ns, 1.38 | 16.14 ns against 10.88 ns, 1.48 (1.24 against the shift need) | 5.83 ns against 3.96 ns, 1.47 (1.65 against the shift need) | met |
-| clk_core insertion at SS | at most 350 ps, mean at least 310 | 341.8 ps at most, mean 327.0 | clock nets not touched; own check passes | 344.7 ps at most, mean 330.4 | 342.9 ps at most, mean 334.2 | 333.2 ps at most, mean 326.8, macro pins through their gates | met |
-| clk_half insertion at SS | at most 420 ps, mean at least 380 | 388.4 ps at most, mean 382.0 | as the base | 401.0 ps at most, mean 384.5 | 402.1 ps at most, mean 386.9 | 404.2 ps at most, mean 396.5 | met |
-| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 395.0 ps at most, mean 383.5 | as the base | 388.3 ps at most, mean 382.3 | 396.7 ps at most, mean 389.9 | 400.4 ps at most, mean 388.8 | met |
-| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 282.7 to 344.7 ps (62.0), 35.3 ps at FF | as the base | 278.2 to 344.7 ps (66.5), 42.1 ps at FF | 285.7 to 343.6 ps (57.9), 32.2 ps at FF | 267.9 to 344.4 ps (76.5), 33.9 ps at FF | met |
-| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.7 and 341.7 ps | as the base | 343.8 and 340.1 ps | 343.6 and 341.6 ps | 344.4 and 341.3 ps | met |
-| skew within each clock, every corner and mode | at most 80 ps | clk_core 59.1, clk_half 54.7, clk_qtr 42.1 ps at SS | as the base | 66.5, 41.5 and 44.7 ps at SS | 57.2, 28.1 and 43.5 ps at SS | 65.3, 60.3 and 61.7 ps at SS | met |
-| SLVT share of cells | at most 28% | 0% (LVT 26.8%) | 0% | 2 cells, both clock buffers (LVT 27.9%) | 0% (LVT 24.6%) | 0% (LVT 20.7%) | met |
-| static IR drop per rail, fed at the bumps | 2.5% | 1.26%, estimate | 1.26%, estimate | 1.33%, estimate, with the macros at 8.5 and 3.2 mW | VDD 0.79%, VSS 1.77% over the seed macro, estimate | VDD 0.57%, VSS 1.38% over the seed macro, estimate | met |
-| a spare cluster near every register | about 15 um | 13.98 um at most | | 13.92 um at most (77 clusters) | 13.69 um at most (68 clusters) | 14.09 um at most (68 clusters) | met |
-| spares for two 16-bit compares near every register | 8 NAND4, 8 NOR4, 2 AND2, 2 inverters within 30 um | at least 8, 8, 4 and 8 | | at least 8, 8, 4 and 8 | at least 8, 8, 4 and 8 | at least 8, 8, 4 and 8 | met |
-| spares' share of cells / of cell area | about 2.6% / under 2% | 2.60% / 1.94% | | 2.55% / 1.89% | 2.27% / 1.67% | 2.27% / 1.68% | met |
-| ECO 1 in metal only | no cell added, removed, moved or resized; rerouted nets equal the patch's | | 0, 0, 0, 0; 146 of 146; masks V1 to M7 changed, M1 and M8 to M9 not | | |  | met |
-| drop-in of the grade | ports, pins and outline of the base's layout; M8, V8 and M9 unchanged; LEF outline, pins and layers of release 1.3 | | | frozen check passes; LEF comparison passes | |  | met |
-| compact outline and pins | die at most 23,888 um2; release 1.3's pin edges, order and layers | | | | 23,887.9 um2; LEF comparison by edge, order, layers and shapes passes (r47) | the compact derivative's outline; frozen check against r46 passes (ports, pins, outline, M8 to M9) | met |
-| placed utilization (floorplan check) | base 50 to 70%; compact 60 to 73% | 59.2% | | | 71.5% | 71.1% | met |
-| function | ECO 1: the five loss counters saturate, the clear wins, ID 0x50504502 | | equivalence with the patched RTL's synthesis; bench; proof of all five counters | ECO 1's bench and the grade's patches; equivalence with the grade's synthesis; the proof holds, since the patches touch neither counter file | the grade's bench; equivalence with the grade's synthesis at 888.88 ps | the compact derivative's at the ports, cycle for cycle: every output port equal to the grade's copy on every bench run; the grade's bench and the copy's macro checks; equivalence with its own synthesis | met |
-| burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 cycles | 4,604 | 4,603 | 4,604 | 4,604 | met |
-| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | 215.1 | 215.1 | 215.1 | 215.1 | met |
-| standard cells without taps, fill and decap | about 52,000 (55,000 in the corrected plan) | 58,579 routed, 1,521 spares and 689 hold cells (8,625.6 um2) | the same | 58,917 routed, 1,502 spares and 788 hold cells (8,756.2 um2) | 58,536 routed, 1,326 spares and 712 hold cells (8,741.1 um2) | 58,323 routed, 1,326 spares and 473 hold cells (8,722.1 um2) | |
-| outline | at most 28,577 um2 (compact: 23,888 um2) | die 151.20 x 189.00 um, core 146.88 x 183.60 um | the same | the same | die 138.24 x 172.80 um, core 133.92 x 168.48 um | as the compact derivative | met |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | met |
-| power on the workload (TT), leakage | low-power: at most 54.0 mW | 65.5 mW, 0.92 mW, estimate | 65.5 mW | 70.0 mW, 0.93 mW, estimate | 65.9 mW, 0.92 mW, estimate | 51.1 mW, 0.92 mW, estimate | met |
-| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 (29 and 17 by the main bench alone) | 98.5%, 97.9%; 30 of 30, 18 of 20 | 98.5%, 97.9%; 96.7% and 85.0% by the main bench alone | 98.5%, 97.9%; 30 of 30 and 18 of 20 (96.7% and 85.0% by the main bench alone) | 98.5%, 97.9%; 30 of 30 and 18 of 20 | met |
+| target | limit | base (r54) | ECO 1 (r55) | grade (r57) | compact (r61) | low-power (r64) |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL | FAIL | PASS | PASS | PASS |
+| setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +29.7 ps | +29.7 ps | +29.4 ps | +27.3 ps | +46.2 ps |
+| setup at SS, scan shift | no negative slack | +566.6 ps | +566.6 ps | +549.8 ps | +612.1 ps | +612.3 ps |
+| hold at SS / FF, function | positive | +17.4 / +3.6 ps | +17.2 / +3.4 ps | +19.7 / +5.4 ps | +15.3 / +5.4 ps | +12.9 / +5.1 ps |
+| hold at SS / FF, scan shift | positive | +13.2 / +2.5 ps | +8.9 / +0.8 ps | +14.6 / +6.3 ps | +15.3 / +3.8 ps | +10.0 / +3.6 ps |
+| hold cells | at most 900 | not run (stopped) | 684 | 889 | not run (stopped) | 706 |
+| hold delay on the capture stage against its need at FF | at most 1.5 times | not run (stopped) | 12.92 ns against 10.07 ns, 1.28 | 14.16 ns against 9.31 ns, 1.52 (miss) | not run (stopped) | 11.07 ns against 2.26 ns, 4.89 (miss) |
+| clk_core insertion at SS | at most 350 ps, mean at least 310 | 340.9 ps at most, mean 326.0 | 347.5 ps at most, mean 332.7 | 336.8 ps at most, mean 330.5 | 334.4 ps at most, mean 325.4 | 332.3 ps at most, mean 317.5 |
+| clk_half insertion at SS | at most 420 ps, mean at least 380 | 403.4 ps at most, mean 392.7 | 403.7 ps at most, mean 393.0 | 395.8 ps at most, mean 386.1 | 392.7 ps at most, mean 386.8 | 400.0 ps at most, mean 392.4 |
+| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 399.7 ps at most, mean 385.0 | 400.1 ps at most, mean 385.5 | 402.5 ps at most, mean 394.9 | 412.0 ps at most, mean 404.4 | 400.6 ps at most, mean 392.5 |
+| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 278.5 to 344.8 ps (66.2), 49.0 ps at FF | 282.3 to 347.5 ps (65.2), 49.3 ps at FF | 280.7 to 344.7 ps (64.0), 38.8 ps at FF | 272.9 to 342.7 ps (69.8), 39.6 ps at FF | 276.6 to 344.4 ps (67.8), 45.4 ps at FF |
+| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.8 and 339.9 ps | 345.4 and 341.1 ps (miss) | 344.7 and 343.8 ps | 342.7 and 342.3 ps | 344.4 and 343.8 ps |
+| skew within each clock at SS (clk_core, clk_half, clk_qtr) | at most 80 ps | 62.4, 63.1, 44.7 ps at SS | 62.4, 63.1, 44.7 ps at SS | 56.0, 54.4, 41.0 ps at SS | 61.5, 45.7, 44.3 ps at SS | 55.2, 67.8, 33.1 ps at SS |
+| static IR drop per rail, fed at the bumps | 2.5% | VDD 1.25%, VSS 1.17%, estimate | VDD 1.25%, VSS 1.17%, estimate | VDD 1.33%, VSS 1.25%, estimate | VDD 1.04%, VSS 1.74%, estimate | VDD 0.56%, VSS 1.43%, estimate |
+| placed utilization | base 50 to 70%; compact 60 to 73% | 59.1% | 59.1% | 59.5% | 71.1% | 71.3% |
+| burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 | 4,604 | 4,603 | 4,604 | 4,604 |
+| sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | 215.1 | 215.1 | 215.1 | 215.1 |
+| standard cells without taps, fill and decap (cell area) | about 52,000 (55,000 in the corrected plan) | 58,206 (8,534.1 um2) | 58,206 (8,534.1 um2) | 58,463 (8,652.5 um2) | 57,959 (8,658.2 um2) | 58,437 (8,696.5 um2) |
+| power on the workload (TT), leakage | low-power: at most 54.0 mW | 65.3 mW, 0.93 mW, estimate | 65.3 mW, 0.93 mW, estimate | 69.8 mW, 0.93 mW, estimate | 65.9 mW, 0.92 mW, estimate | 50.9 mW, 0.92 mW, estimate |
+| coverage, mutants | 90%; 85% and 70% | locked bench fails (tb/pending) | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 | 98.5% lines, 97.9% branches; 30 of 30 and 18 of 20 | 98.5% lines, 97.9% branches; 30 of 30 and 18 of 20 | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 |
 
 Figures that rest on the SRAM models, which have a typical-only Liberty derated by 10%, are
 estimates. `ppe` is one flat level, so the sign-off's flat timing across a hierarchy has nothing to
@@ -76,75 +62,103 @@ judge.
 
 ## Status
 
-The five sign-offs pass every check of the command in both modes at SS and FF, and the project's
-own checks pass on the five layouts (clock trees with the shift windows, crossings, Vt share,
-divider alignment, four-state reset, resets from random starts, a record through a core reset, scan
-shift, and the hold budget), with the spare report on the base, the grade and both derivatives, the
-counter proof, and the port comparison of the low-power copy against the grade's. The base's RTL is
-release 1.2's. ECO 1's RTL and test changes live in `eco/eco1.patch`, the grade's two correlator
-changes in the patches that `grade/series` lists, and the low-power derivative's gates, read
-requests, macro checks and bench run in the patches that `lowpower/series` lists, which make
-applies to copies in `build/grade1125/source` and `build/lowpower/source`. The compact derivative
-is laid out from the grade's netlist, and the low-power derivative from its own copy's synthesis.
+The sign-off verdicts of this release's layouts:
 
-The low-power derivative's hold budget took three attempts. Its first layout, run
-[r48](runs/r48_lowpower.rst), passed the whole sign-off and every other own check, but the new hold
-budget check failed it: its capture inputs need about 10 ps each, and the repair padded most of
-them with whole cells of 20 ps and more, so the capture stage's hold delay came to 1.63 times its
-need. Run [r49](runs/r49_r50_lowpower_hold.rst) kept BUFx2 out of the repairs and came to 1.89. Run
-[r50](runs/r49_r50_lowpower_hold.rst) has the tree step pad hold to the margins of the repair after
-routing alone, and meets it at 1.47 with 473 hold cells. `signoff/pending` is empty.
+| layout | run | verdict | what did not pass |
+|---|---|---|---|
+| base | r54 | SIGNOFF FAIL | the locked bench fails in seven of its twelve runs (open in `tb/pending`); the gate-level check failed the same runs under item names that `tb/pending` did not yet list at that run, and lists now |
+| ECO 1 | r55 | SIGNOFF FAIL | the equivalence check left 71 of 7,177 registers' next states undecided after 63 minutes while three sign-offs shared the machine, and the goal of rerouted nets still held release 1.3's 146 against this patch's 155 (it now holds 155); the other 27 checks passed, and a second run was stopped unfinished for lack of time |
+| grade | r57 | SIGNOFF PASS | |
+| compact | r61 | SIGNOFF PASS | |
+| low-power | r64 | SIGNOFF PASS | |
 
-Changed since release 1.5 (commits ceb369e and c683643, figures of runs r46 and r47):
+The project's own checks on this release's layouts. "Timed out" means that the check ran into its
+wall-clock limit while several sign-offs shared the machine, which counts as a failure; "not run"
+means that the session ended before it ran. None of these is a pass.
 
-- The low-power derivative (specification, Low-power derivative): a clock gate in each SRAM
-  wrapper, enabled by the macro's `ce` and opened by `scan_en`; replay requests each word once,
-  one of the macro's own clock edges before its load, the sample buffer on the `clk_core` edge that
-  the new flag `core_half_start` marks; each enable masked by its domain's reset; the macro checks
-  count the edges without `ce`; the bench run `burst_reset`. Its make targets
-  (`lowpower/lowpower.mk`), layout settings (`flow/config_lowpower.mk`: the gate's cell and tap
-  level, the tree step's hold margins), build folder `build/lowpower`, sign-off configuration
-  `signoff/ppe_lowpower.toml` (`ppe-lowpower`, with the locked `signoff/ppe_lowpower.limits.toml`,
-  frozen on the compact derivative's routed layout) and `make handoff-lowpower`, whose LEF
-  comparison holds the outline and every pin to the compact derivative's. Design review rows L1 to
-  L4.
-- The tree step takes a macro's own clock gate off the tree in the macro's place, puts it at the
-  macro pin, feeds it one tree level higher and delays it in front of the gate; the other layouts'
-  DEFs are unchanged.
-- The port comparison (`make lowpower-ports`, `make lowpower-ports-faulty`): every bench run on the
-  grade's copy and the derivative's, every output port on every `clk_core` edge.
-- The hold budget is an own check on every layout (`check-hold-budget`, `make hold-budget-faulty`
-  with r40's figures). The four-state reset check watches every macro clock pin, `ce` and `we`.
-- `make signoff` clears the build folders and checks the free space first, builds and signs off
-  the five layouts, and runs each layout's own checks three at a time.
-- The runs table's overflow column says what it counts, and r41, r44 and r47 give the
-  derivative's edges.
-- The measurement behind the derivative: r46's power by class, unit and macro, and each macro's
-  clock edges a burst (run record [r48](runs/r48_lowpower.rst)); the sample buffer's channel, with
-  the nets through its tightest gcells by unit and the router's own figures (the same record).
+| own check | base (r54) | ECO 1 (r55) | grade (r57) | compact (r61) | low-power (r64) |
+|---|---|---|---|---|---|
+| clock trees with the shift windows | pass | fails: `clk_half`'s latest register in shift at 345.4 ps, 0.2 ps over the window (the base's is 344.8 ps) | pass | pass | pass |
+| hold budget | not run (stopped) | pass: 684 hold cells, the capture stage at 1.28 times its need | fails: 889 hold cells, the capture stage at 1.52 times its need | not run: stopped unfinished for the session's time (its first timing ran out of time under load) | fails: 706 hold cells, the capture stage at 4.89 times its functional need (2.67 against the shift need) |
+| spare report | pass | (the base's spares) | fails: one register 15.02 um from a cluster, one without spares for two patches within 30 um | pass | pass |
+| crossings | pass | not run | not run | not run | not run |
+| Vt share, divider alignment on the RTL, four-state reset | pass | not run | not run | not run | not run |
+| divider alignment on the netlist, scan shift | timed out | not run | not run | not run | not run |
+| resets from random starts, a record through a core reset | fail: they play the locked cases | not run | not run | not run | not run |
+| counter proof (`make eco1-proof`) | | pass | | | |
+| port comparison of the low-power copy against the grade's | | | | | pass: every output port equal on every `clk_core` edge of the twelve runs, on the copies' RTL with the repaired bench |
 
-Release 1.4 is rebuilt by `make signoff` in a clean checkout of commit dc0289a, as run
-[r34](runs/r34_release.rst) did; release 1.3 from commit 4582211 ([r31](runs/r31_release.rst)),
-release 1.2 from commit bbb8cdc ([r23](runs/r23_release.rst)), 1.1 from 072f90b
-([r17](runs/r17_release.rst)) and 1.0 from 342bd29. Before you run one, copy in every locked limits
-file of the present project (`signoff/ppe.limits.toml`, `signoff/ppe_grade1125.limits.toml` and
-`signoff/ppe_compact.limits.toml` and `signoff/ppe_lowpower.limits.toml`), since the sign-off's
-lock check fails while any locked file is missing. Release 1.5 is rebuilt from commit c683643
-([r47](runs/r47_release.rst)). None of these rebuilds was run for release 1.6.
+The base's RTL is release 1.2's with the two repairs of release 1.7. ECO 1's RTL and test changes
+live in `eco/eco1.patch`, the grade's two correlator changes in the patches that `grade/series`
+lists, and the low-power derivative's gates, read requests, macro checks and bench run in the
+patches that `lowpower/series` lists. The testbench in `tb/` and six of its cases are locked in
+their release 1.6 state, so the repaired bench, cases and model are `repair/bench.patch`, which
+make applies to ECO 1's copy before `eco/eco1.patch`. The copies are built in `build/eco1/source`,
+`build/grade1125/source` and `build/lowpower/source`. The compact derivative is laid out from the
+grade's netlist, and the low-power derivative from its own copy's synthesis.
+
+The first layout of each kind met every check of the sign-off that reads a layout, but four missed
+an own target: the base's `clk_qtr` mean insertion (r52), then its `clk_half` shift window (r53);
+the grade's hold budget and spare reach (r56); the compact derivative's hold budget (r59); and the
+low-power derivative's `clk_core` latest register (r60, r62, r63). The fixes are settings of the
+tree step and of the spare clusters for the layout that needed them
+([run record](runs/r52_r64_repair.rst)).
+
+Changed since release 1.6 (commit fdf1ccd, run r51):
+
+- The schedule queue holds one word and the MAC's rule for sending words; `STATUS.PC` after a
+  halt is the word to run next (specification, Schedule words and Execution; interface, Sample and
+  schedule ports, CTRL and STATUS; integration notes, Start-up).
+- The repaired bench, cases and model in `repair/bench.patch`: the stop in the solve at the loop
+  word in each pass resumed at `STATUS.PC`, the silent slot and the missing word at spacings
+  below L_max, and every record's tag, ONU and slot checked against its own burst's word
+  (verification, The repaired bench). `make eco1-test` runs in CI.
+- ECO 1's change file and patch name the nets of the re-laid base (41 spare gates, 155 nets), its
+  goal holds the reroute to those 155 nets, and the counter proof takes `WORDS_LOST`'s single
+  loss bit.
+- The tree step's margins are settings of each layout (`TREE_MEAN_MARGIN`, `TREE_CAP_MARGIN`, the
+  tree-step hold margins), the base's bypass taps aim at the shift windows' early side, and a
+  `clk_core` tree over its cap is sped up from above and padded again.
+- The documents correct four statements and fill ten gaps of the interface (release note 1.7).
+- `tb/pending` replaces `signoff/pending`, since the lock brings the testbench's list.
+
+Release 1.6 is rebuilt by `make signoff` in a clean checkout of commit fdf1ccd, as run
+[r51](runs/r51_release.rst) did (from 4fde555); release 1.5 from commit c683643
+([r47](runs/r47_release.rst)), 1.4 from dc0289a ([r34](runs/r34_release.rst)), 1.3 from 4582211
+([r31](runs/r31_release.rst)), 1.2 from bbb8cdc ([r23](runs/r23_release.rst)), 1.1 from 072f90b
+([r17](runs/r17_release.rst)) and 1.0 from 342bd29. Before you run one, copy in the present
+project's locked files (the limits files in `signoff/`, the testbench and its six cases), since the
+sign-off's lock check fails while any locked file is missing or differs. None of these rebuilds
+was run for release 1.7.
 
 Open, and listed as weaknesses:
 
-- The capture stage reads 1.47 times its functional need at FF on the low-power derivative and
-  1.48 on the compact derivative, against a bound of 1.5. The need moves with each placement
-  (1.63, 1.89 and 1.47 in r48 to r50), so a later layout may cross the bound again.
-- The low-power derivative's `clk_core` domain in shift spreads over 76.5 ps against 80 at SS,
-  its earliest sinks the gated sample-buffer macros (r50).
-- The low-power derivative's bypass taps aim with the compact derivative's leads (-4.1 and
-  -8.6 ps); r50 measured its own at -2.1 and -2.6 ps. Both divided trees land in their shift
-  windows (344.4 ps, 0.8 ps under the top of `clk_half`'s, and 341.3 ps), and the settings do not
-  take the measured leads yet.
+- ECO 1 of this release is not signed off: its one whole sign-off left 71 registers undecided in
+  the equivalence check on a loaded machine and failed the goal of rerouted nets, which then held
+  release 1.3's count; the second run was stopped. Its own clock-tree check finds `clk_half`'s
+  latest register in shift 0.2 ps over the window. Most own checks did not run on ECO 1, the grade
+  and the derivatives (Status).
+- The hold budget is missed on the grade (889 hold cells, the capture stage at 1.52 times its
+  need, r57) and far missed on the low-power derivative (4.89 times its functional need, r64,
+  after the `clk_core` tree was sped up and padded again); it was not measured on the base and
+  the compact derivative (stopped for the session's time).
+- The base's sign-off runs the locked testbench, which fails on the repaired block (`tb/pending`),
+  so the base's own RTL meets the repaired bench only through ECO 1's copy, whose queue and
+  sequencer are the base's. The root's `model/` is the locked cases' model of release 1.6; the
+  repaired model lives in `repair/bench.patch`.
+- A slot's missing word right after a silent slot whose word has not aged out is paired with that
+  word (specification, Schedule words); only a model test shows it. A word with TAKE and WAIT 1 cut
+  by a halt in the cycle of its take is not tested, and the default program has none.
+- The grade's placement leaves one register 15.02 um from its nearest spare cluster (limit 15.0)
+  and one without spares for two patches within 30 um (r57). Run r58 met both with clusters aimed
+  at 14.3 and 28.5 um but was not finished (its shift window stage timed out while two sign-offs
+  shared the machine).
+- The five layouts were not rebuilt together from the final commit: the base, the grade and the
+  compact derivative were laid out before the last change to the tree step, which acts only on a
+  `clk_core` tree over its cap, and no release run was made.
 - Both derivatives go to detailed routing with gcell edges over the global router's adjusted
-  capacity in the sample buffer's block (57 in r46, 105 in r50), none short of tracks, and detailed
+  capacity in the sample buffer's block (57 in r46, 105 in r50; not recorded for this release's
+  runs), none short of tracks, and detailed
   routing ends clean. The cause is half A placed over half B: each bit's write and read joins cross
   the whole channel. Swapping the macros so that the halves face each other brought r46's netlist
   to 2 edges but 1,077 hold cells at the tree step, so it is left to a later release that reviews
@@ -164,24 +178,21 @@ Open, and listed as weaknesses:
   54 ps of slew margin and the grade's 17 ps, but no repair of theirs would see a miss there.
 - The base and the grade plan their spares 1 um inside the 30 um reach; on the derivative's denser
   rows that was not enough (r39), and 2 um is a margin from one layout.
-- WORDS_LOST's step of 2 at 0xFFFE cannot be shown by the bench: an age-out frees its entry for
-  the word of the same cycle, so a refusal and an age-out never meet. The proof covers the step
-  with the increment cut free, on the two counter modules with free inputs (LMAX 2,048).
-  DROP_OVERRUN, DROP_SHORT and DROP_NO_SYNC reach 0xFFFF only in the proof; BURSTS_DONE's wrap is
-  not simulated.
-- The five detects of ECO 1 needed 20 NOR4 near the counters, so most came from 20 to 31 um away;
-  the farthest cell a spare joins is 49.7 um off.
+- DROP_OVERRUN, DROP_SHORT and DROP_NO_SYNC reach 0xFFFF only in the proof, on the two counter
+  modules with free inputs (LMAX 2,048); BURSTS_DONE's wrap is not simulated.
+- ECO 1's spares come from up to 38.7 um away (DROP_NO_WORD's detects), and the farthest cell a
+  spare joins is 50.0 um off (r55's patch).
 - A mutant that loads the grade's sync copy every cycle changes nothing at the ports, so only the
   RTL assertion `sync_copy_held` would catch it; it was not drawn.
 - The flow stage relation tables judge nothing. `make grade1125-proof-faulty` judges only the PDR
   tasks of its planted proof, since induction stops at the first failure.
-- 58,323 cells in the low-power derivative, 58,536 in the compact one, 58,917 in the grade and 58,579 in the base against the 52,000
-  first planned (the correlator alone is about 17,000).
+- 58,437 cells in the low-power derivative, 57,959 in the compact one, 58,463 in the grade and
+  58,206 in the base against the 52,000 first planned (the correlator alone is about 17,000).
 - The `smp_` inputs carry more delay than their need at SS in shift (1.65 times in the grade with
   each cell at its governing scene, 2.05 in the base, 2.47 in the derivative's r46), because the tree
   step pads to its margins on placement estimates.
-- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +3.3 ps in the
-  grade.
+- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +0.8 ps, in
+  ECO 1's shift mode (r55).
 - Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst);
   a second draw (`--seed 2`) is caught 25 of 30 times by the main bench alone.
 - SRAM timing and power rest on typical-only models derated by 10%.
@@ -193,13 +204,14 @@ Open, and listed as weaknesses:
 | `doc/` | the specification, the interface, the solver chapter, verification, the design review, integration notes, the release note |
 | `rtl/`, `macros/` | the RTL (one module per file) and behavioural models of the two SRAM macros |
 | `model/`, `tests/cases/` | the bit-exact Python model and the vectors it writes |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, locked in its release 1.6 state, and its open items (`tb/pending`) |
 | `constraints/` | the functional and scan shift constraints of both grades and the derivative |
 | `flow/`, `scripts/` | floorplan, power grid, scan, placement, clock tree, routing, repair after routing and hand-off scripts, the grade's and the derivative's settings; the floorplan and hand-off checks, the timing triage, the setup relation table, the hold-cell breakdown and counter, the timing-model ranges and the pin map generator |
+| `repair/` | the repaired block's testbench, cases and model as a patch on the locked ones |
 | `eco/`, `grade/`, `compact/`, `lowpower/` | ECO 1's patch, its spare-cell patch file and scripts; the grade's patches and make targets; the compact derivative's make targets; the low-power derivative's patches and make targets |
 | `checks/` | the project's own sign-off checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | the sign-off configurations, the locked limits and the open items |
+| `signoff/` | the sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each |
 
 ## Building and testing
