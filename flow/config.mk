@@ -89,6 +89,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The repair after routing leaves the scan-enable tree's limits alone unless a layout asks for it
 export REPAIR_SCAN_ENABLE_LIMITS = 0
+# The repair after routing reads its constraints before it extracts the wires, so that the port
+# budgets' reference register is chosen on clock arrivals without wires, unless a layout asks for
+# the extracted wires first (flow/eco.tcl says what that changes). The base and ECO 1 of release
+# 1.7 were laid out this way (run r54), and ECO 1's patch stands on the base's cells.
+export PORT_REFERENCE_EXTRACTED = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl

@@ -60,6 +60,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LI
 # up to 18 um, at 343 ps against the 320 ps limit at sign-off, so the repair after routing mends the
 # tree's limits with scan_en freed.
 export REPAIR_SCAN_ENABLE_LIMITS = 1
+# The repair after routing chooses the port budgets' reference register on the extracted wires
+# (flow/eco.tcl). Without them, on the low-power derivative's layout of run r64, it read the sample
+# inputs' hold 12 ps short of the sign-off's reading and padded the capture stage to 4.89 times its
+# functional need at FF.
+export PORT_REFERENCE_EXTRACTED = 1
 
 # Spare cell clusters
 # Detailed placement at this density spreads a cluster's cells further than in the base: in run

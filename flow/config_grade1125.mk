@@ -36,6 +36,18 @@ export TREE_MEAN_MARGIN = 6.0
 export HOLD_SLACK_MARGIN = 6.0
 export SHIFT_HOLD_SLACK_MARGIN = 7.0
 
+# Routing
+# The repair after routing chooses the port budgets' reference register on the extracted wires
+# (flow/eco.tcl). Without them, the capture stage came to 1.52 times its functional need at FF in
+# run r57, 171 of its 672 hold cells from that repair.
+export PORT_REFERENCE_EXTRACTED = 1
+
+# Spare cell clusters
+# In run r57 one register lay 15.02 um from its nearest cluster and one had no spares for two
+# patches within 30 um; clusters aimed at 14.3 and 28.5 um met both at placement in run r58.
+export SPARE_NEAREST = 14.3
+export SPARE_REACH = 28.5
+
 # SLVT views
 # Load them for the shift window stage after routing, which may take a clock cell one step past
 # LVT. The make targets keep SLVT out of placement, the tree step and every repair, the one after

@@ -10,9 +10,42 @@ if {$::env(REPAIR_DONT_USE) ne ""} {
     set_dont_use $::env(REPAIR_DONT_USE)
 }
 set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
-set_propagated_clock [all_clocks]
-tool_step foretell_extraction
+
+# Extract the routed wires and read them back
+proc extract_routed {label} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
+
+# Read a mode's constraints, on the extracted wires where the layout's settings ask for it
+# The port budgets count from the register whose clock arrives nearest the mean, and the
+# constraints choose it from the clock arrivals that the session has when they are read. The
+# database that this step loads has no parasitics, so without the wires the choice falls elsewhere.
+# On the layout of run r64 it fell on a macro's clock pin, whose early arrival at FF is 150.2 ps
+# against 162.2 ps for the sign-off's reference, and the sample inputs read 12 ps less hold slack
+# here than in the sign-off (16.5 against 28.5 ps on smp_data[1], on the sign-off's parasitics),
+# so that this step padded them for a need that the sign-off does not see. On the extracted wires
+# the choice is the register nearest the mean at both corners at once, 3.1 ps before the mean at FF
+# on the same layout.
+proc read_mode_constraints {sdc label} {
+    if {$::env(PORT_REFERENCE_EXTRACTED)} {
+        extract_routed $label
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}
+if {$::env(PORT_REFERENCE_EXTRACTED)} {
+    set_propagated_clock [all_clocks]
+    tool_step foretell_extraction
+    read_mode_constraints $::env(RESULTS_DIR)/1_2_yosys.sdc reference
+} else {
+    read_mode_constraints $::env(RESULTS_DIR)/1_2_yosys.sdc reference
+    tool_step foretell_extraction
+}
 set block [ord::get_db_block]
 set report_name $::env(REPORTS_DIR)/5_4_eco.rpt
 set report [open $report_name w]
@@ -38,12 +71,7 @@ proc cell_map {} {
 
 # Time the routed layout on extracted wires
 proc time_routed {label} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco_$label.spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    extract_routed $label
     foreach side {max min} name {setup hold} {
         note [format "%-8s %-6s worst %8.1f ps, total negative %10.1f ps" $label $name \
             [sta::format_time [sta::worst_slack_cmd $side] 3] [sta::format_time [sta::total_negative_slack_cmd $side] 3]]
@@ -90,8 +118,7 @@ set setup_slacks [hold_setup_slacks]
 # The functional constraints are dropped with the mode, so that the shift constraints' port
 # budgets count from the mean arrival over all registers, as the shift clocks reach them.
 set_mode shift
-read_sdc $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $::env(SHIFT_SDC_FILE) shift_reference
 note "Shift mode"
 time_routed shift_before
 lift_hold_cells 7 30 1 $setup_slacks
