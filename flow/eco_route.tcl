@@ -108,6 +108,20 @@ foreach net [$block getNets] {
 }
 puts "Held nets: $held_nets ($held_boxes wire shapes, $held_vias vias)"
 
+# Keep the patch's wires apart from the held wiring where the layout's settings ask for it
+# Held wires are obstacles at the layer's minimum spacing, so that a patch wire may run for many um
+# beside a clock trunk. In run r55 two patch nets ran beside clk_core's root nets (1.72 and 0.96 fF
+# of coupling): every clk_core register's clock came 6.6 ps later at SS, and clk_half's latest
+# register in shift 0.6 ps later, over its window. A rule of wider spacing for the patch's nets
+# keeps them off the tracks next to any held wire.
+if {$::env(ECO_PATCH_SPACING) ne ""} {
+    create_ndr -name eco_patch_spacing -spacing $::env(ECO_PATCH_SPACING)
+    foreach name $patch_nets {
+        assign_ndr -ndr eco_patch_spacing -net $name
+    }
+    puts "Patch nets routed with the spacing $::env(ECO_PATCH_SPACING)"
+}
+
 # Route the patch's nets globally on the signal layers
 # The held wires already take their tracks out of the global router's capacity, so the flow's
 # layer adjustments are left out here.
