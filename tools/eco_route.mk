@@ -6,6 +6,8 @@ ECO1_RESULTS := build/eco1/results
 ECO1_WORK := build/eco1_route_work
 ECO1_REPORTS := $(ECO1_WORK)/reports
 ECO1_SEED ?= 1
+# Spacing of the patch's wires on each signal layer, in the form that create_ndr takes
+ECO1_PATCH_SPACING ?= M2:M7 *2
 ECO1_THREADS := 4
 ECO1_FROZEN_LAYERS := M8 M9 V7 V8
 
@@ -26,6 +28,7 @@ $(ECO1_RESULTS)/6_final.def: $(ECO1_PATCHED_DEF) $(ECO1_PATCHED_NETS) flow/eco_r
 	$(ECO1_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco1_route \
 	    ECO_DEF=$(abspath $(ECO1_PATCHED_DEF)) ECO_NETS=$(abspath $(ECO1_PATCHED_NETS)) \
 	    ECO_ROUTED_DEF=$(CURDIR)/$(ECO1_WORK)/eco1_routed.def ECO_SEED=$(ECO1_SEED) \
+	    ECO_PATCH_SPACING="$(ECO1_PATCH_SPACING)" \
 	    ECO_WORK=$(CURDIR)/$(ECO1_REPORTS)
 	python3 scripts/eco_splice.py --patched $(ECO1_PATCHED_DEF) --routed $(ECO1_WORK)/eco1_routed.def \
 	    --nets $(ECO1_PATCHED_NETS) --output $(ECO1_WORK)/eco1_spliced.def
