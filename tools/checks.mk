@@ -447,6 +447,9 @@ check-xprop: $(CHECK_CELLS)/done
 CHECK_RESET_SEEDS ?= 1 2 3
 CHECK_RESET_RUNS ?= reset_sweep workload
 CHECK_BENCH = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN)))
+# The bench's defines of the design description, each quoted for the shell: a copy's names its
+# own case folder, which the runs below read from the project's root
+CHECK_BENCH_DEFINES = $(shell python3 -c 'import json, sys; q = chr(39); print(" ".join("-D " + q + d + q for d in json.load(open(sys.argv[1]))["bench"].get("defines") or []))' $(CHECK_DESIGN))
 
 check-reset-start: $(CHECK_CELLS)/done
 	@mkdir -p $(CHECK_OUT_DIR)/reset_start
@@ -456,7 +459,7 @@ check-reset-start: $(CHECK_CELLS)/done
 	        log=$(CHECK_OUT_DIR)/reset_start/$$run.$$seed.log; \
 	        echo "Random start $$seed, run $$run"; \
 	        timeout 600 poppy sim --seed $$seed --two-state=random:$$seed --two-state-module ppe \
-	            $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) --top ppe_tb \
+	            $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) $(CHECK_BENCH_DEFINES) --top ppe_tb \
 	            +test=$$run +minimum_power_on +seed=$$seed +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1 \
 	            && grep -q "^BENCH PASS" $$log || status=1; \
 	        grep -E "^bench: .*(minimum resets|error)|^BENCH" $$log | head -3; \
@@ -474,6 +477,7 @@ check-record-reset: $(CHECK_CELLS)/done
 	log=$(CHECK_OUT_DIR)/record_reset/core_reset.log; \
 	echo "Record waiting through a core reset, four states"; \
 	timeout 600 poppy sim --seed $(CHECK_SEED) $(CHECK_POPPY_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_RTL) $(CHECK_BENCH) \
+	    $(CHECK_BENCH_DEFINES) \
 	    --top ppe_tb +test=core_reset +record_through_reset +pclk_phase_ps=2500 +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1 \
 	    && grep -q "^BENCH PASS" $$log || status=1; \
 	grep -E "^bench: .*(est_ready|error)|^BENCH" $$log | head -3; \
