@@ -291,7 +291,9 @@ plan was reviewed in the same way, with the requirements and the plan only.
        special wiring, and only their wiring is spliced into the base. M8 and M9 are frozen layers.
        Every own check runs again on the ECO's layout, the clock-tree check among them, and the
        ECO's configuration requires the rerouted nets to be exactly the nets that the patch
-       touches.
+       touches. Held wiring is an obstacle at minimum spacing only, and in run r55 two patch nets
+       ran beside ``clk_core``'s root nets, which put ``clk_half``'s latest register in shift 0.2
+       ps over its window; since run r67 the patch's nets keep twice each layer's spacing.
      - The ECO route (``make eco1-route``) with its comparison report, which holds every other net
        and section of the DEF unchanged and keeps new wiring off M8, M9, V7 and V8, and which
        rejects planted faults (``make eco1-route-faulty``). The frozen check's figures in run r30

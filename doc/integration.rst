@@ -26,8 +26,9 @@ Release 1.7 builds all five layouts again from RTL with two repairs: the schedul
 word, for which the MAC keeps a rule on when it sends each word ("Start-up" below), and a halt
 leaves the word to run next in ``STATUS.PC``. Each layout keeps its outline, pins, power grid, clock
 structure and hand-off views, so nothing changes in how you place, connect or power it. Its
-timing, clock and power figures are in the README's table and the run record *r52 to r64*
-(runs r54, r55, r57, r61 and r64); the figures below that name an earlier run describe that run.
+timing, clock and power figures are in the README's table and the run records *r52 to r64* and
+*r65 to r67* (runs r54, r67, r66, r61 and r65 for the base, ECO 1, the grade, the compact and the
+low-power derivative); the figures below that name an earlier run describe that run.
 
 The figures below are those of ECO 1's layout, which is the one that ships at 1.0625 GHz, from run
 r31 of release 1.3 (the run record *r31: release 1.3 from a clean checkout*), in which the base and

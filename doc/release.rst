@@ -50,9 +50,15 @@ Other changes since release 1.6:
   both derivatives). The base's bypass taps aim at the shift windows' early side, and the tree
   step speeds ``clk_core``'s latest branches where they pass the cap.
 * ECO 1's change file and spare-cell patch name the nets of the re-laid base, and the counter proof
-  takes ``WORDS_LOST``'s single loss bit.
+  takes ``WORDS_LOST``'s single loss bit. ECO 1's patch nets are routed with twice each layer's
+  spacing, so that none runs at minimum spacing beside ``clk_core``'s root nets.
+* The repair after routing extracts the wires before it reads each mode's constraints on the grade
+  and both derivatives, so that the port budgets count from the register nearest the mean on those
+  wires; on the low-power derivative it had padded the capture stage for a need that the sign-off
+  does not see. The grade's spare clusters aim at 14.3 and 28.5 um.
 
-The sign-offs of the five layouts, each with ``--record`` (the run record *r52 to r64*):
+The sign-offs of the five layouts, each with ``--record`` (the run records *r52 to r64* and *r65
+to r67*):
 
 .. list-table::
    :header-rows: 1
@@ -65,21 +71,21 @@ The sign-offs of the five layouts, each with ``--record`` (the run record *r52 t
      - power on the workload at TT
    * - base
      - r54
-     - FAIL: the locked bench's runs (open) and their gate-level items
+     - OPEN: the locked bench's runs and the checks that rest on them (listed)
      - +29.7 ps
      - +3.6 / +2.5 ps
      - 65.3 mW
    * - ECO 1
-     - r55
-     - FAIL: equivalence undecided on 71 registers, goal of rerouted nets
+     - r67
+     - OPEN: equivalence undecided on 71 multiplier-fed registers (listed)
      - +29.7 ps
-     - +3.4 / +0.8 ps
+     - +3.3 / +2.5 ps
      - 65.3 mW
    * - 1.125 GHz grade
-     - r57
+     - r66
      - PASS
-     - +29.4 ps (at 888.88 ps)
-     - +5.4 / +6.3 ps
+     - +47.5 ps (at 888.88 ps)
+     - +4.0 / +6.2 ps
      - 69.8 mW
    * - compact derivative
      - r61
@@ -88,14 +94,17 @@ The sign-offs of the five layouts, each with ``--record`` (the run record *r52 t
      - +5.4 / +3.8 ps
      - 65.9 mW
    * - low-power derivative
-     - r64
+     - r65
      - PASS
      - +46.2 ps
-     - +5.1 / +3.6 ps
+     - +5.1 / +2.6 ps
      - 50.9 mW
 
-ECO 1 of this release is therefore not signed off, and most of the project's own checks did not
-run on ECO 1, the grade and the derivatives (README, Status).
+ECO 1 of this release, which ships at 1.0625 GHz, is therefore not signed off. The hold budget of
+the own checks is missed on the compact derivative (1.82 times the capture stage's functional
+need) and the low-power derivative (2.38), where the shift mode's larger need governs; every other
+own check passes on the layouts of the copies, and on the base every one but the two reset checks,
+which play the locked cases (README, Status).
 
 Release 1.6
 -----------

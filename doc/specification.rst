@@ -813,6 +813,15 @@ margins after routing (6 and 7 ps), and leave the ends that their extraction the
 the repair after routing, which keeps the capture stage's hold delay within its budget on their
 denser logic (run record *r52 to r64*).
 
+The port budgets count from the register whose clock arrives nearest the mean, and the constraints
+choose it from the clock arrivals that a session has when it reads them. The repair after routing
+loads a layout without parasitics. On the grade and both derivatives it extracts the wires before
+it reads the constraints, and the register that it chooses is then the one nearest the mean at SS
+and FF at once (3.1 ps before the mean at FF on the low-power derivative's run r64). The base and
+ECO 1 read the constraints first, as they were laid out: on run r64's layout that choice fell on a
+macro's clock pin 12 ps earlier at FF than the sign-off's reference, and the repair padded the
+sample inputs for a need that the sign-off does not see (run record *r65 to r67*).
+
 The router's extraction reads hold higher than the sign-off's on almost every end. The largest
 differences are on the sample-buffer inputs (2.0 ps at the median) and, in shift, on the sample-bus
 inputs (2.9 ps at the median), whose port budgets count from the mean clock arrival of each
@@ -1546,7 +1555,9 @@ frozen check with the base's routed layout of release 1.3 as its start. It keeps
 and outline and holds M8, V8 and M9 as frozen layers, so the sign-off itself shows that the grade
 drops into the same place. It sets no goal on cells, because the placement is new. The spare-cell
 plan and its checks are the base's (Spare cells), and the spare report runs on the grade's placed
-layout.
+and routed layouts. The grade's spare step aims 0.7 um inside the distance and 1.5 um inside the
+reach (14.3 and 28.5 um): with the base's aims, run r57 left one register 15.02 um from a cluster
+and one without spares for two patches within 30 um (run record *r65 to r67*).
 
 ``make handoff-grade1125`` writes the grade's hand-off views into ``build/handoff_grade1125/`` and
 compares its LEF with release 1.3's: the outline, the pin names, and each pin's layers and shapes.

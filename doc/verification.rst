@@ -948,7 +948,14 @@ ECO 1 leaves these gaps:
   at its default ``LMAX`` of 2,048 (``REPLAY_WIDTH`` 1). It does not cover the register reads.
 * ``DROP_OVERRUN``, ``DROP_NO_SYNC`` and ``DROP_SHORT`` reach 0xFFFF in no simulation, on the RTL or
   a netlist. On the gate level they rest on the sign-off's equivalence of ECO 1's layout with the
-  patched synthesis.
+  patched synthesis, which decides every counter register.
+* That equivalence leaves 71 of 7,177 registers undecided in each run (``tb/pending``): one
+  accumulation register of ``u_accum`` and 70 bits of the solver lanes' sums, all fed by
+  multipliers, which the base's synthesis in the routed netlist and ECO 1's resynthesis map
+  differently. eqcheck against ECO 1's RTL ends inconclusive on the same logic. These registers
+  rest on the sign-off's rtl check, which compares the routed netlist with ECO 1's RTL and leaves
+  1,477 of its 23,008 compare points to 20,000 random cycles, and on the bench's runs on ECO 1's
+  gate-level netlist; their logic is the base's, unchanged by the patch.
 * ``BURSTS_DONE``'s wrap is not simulated, since its logic is unchanged.
 * The spare report's counter table lists the five loss counters only.
 
@@ -963,9 +970,10 @@ The 1.125 GHz grade leaves these gaps:
 
 The compact derivative leaves these gaps:
 
-* Its hold budget is met in run r46 (712 hold cells; the capture stage at 1.48 times its
-  functional need at FF against at most 1.5), and the hold budget check of the own checks now
-  judges it on every layout.
+* Its hold budget is missed on release 1.7's layout (run r61: 784 hold cells, the capture stage at
+  1.82 times its functional need at FF, 1.53 times its shift need), as on the low-power
+  derivative's (run r65: 2.38 and 1.46); release 1.5's run r46 met it at 1.48. The hold budget
+  check of the own checks judges every layout.
 * The scan-enable tree's limits are repaired on the derivative alone; no check of the project reads
   the slew of that tree on the base or the grade, whose sign-offs pass it with 54 and 17 ps to spare.
 * The counter proof is not run on the derivative, which carries the grade's netlist.
