@@ -727,6 +727,43 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,437 routed
      - 8,696.5
+   * - :doc:`r65_r67_hold_reference` (r65)
+     - 7a408d8
+     - 1
+     - low-power derivative, repair after routing again on r64's layout with the port budgets'
+       reference chosen on extracted wires: whole sign-off PASS (--record); own checks pass but the
+       hold budget (515 hold cells, capture stage 2.38 times its functional need, 1.46 its shift need)
+     - worst +46.2 (all groups); shift +612.3
+     - 0
+     - +12.9 SS, +5.1 FF; shift +9.9 SS, +2.6 FF
+     - not recorded
+     - 0
+     - 58,246 routed
+     - 8,682.5
+   * - :doc:`r65_r67_hold_reference` (r66)
+     - 7a408d8
+     - 1
+     - 1.125 GHz grade, whole layout with spare clusters aimed at 14.3 and 28.5 um and the port
+       reference on extracted wires: whole sign-off PASS (--record); spare report passes
+     - worst +47.5 (all groups); shift +554.9
+     - 0
+     - +14.4 SS, +4.0 FF; shift +21.5 SS, +6.2 FF
+     - 70 over adjusted capacity, none short
+     - 0
+     - 58,678 routed
+     - 8,728.5
+   * - :doc:`r65_r67_hold_reference` (r67)
+     - 0baceef
+     - 1
+     - ECO 1 on r54, the patch's nets routed with twice the layers' spacing: whole sign-off OPEN
+       (--record), equivalence undecided on 71 registers (listed); own clock trees pass
+     - worst +29.7 (all groups); shift +566.6
+     - 0
+     - +17.2 SS, +3.3 FF; shift +6.9 SS, +2.5 FF
+     - not recorded
+     - 0
+     - 58,206 routed
+     - 8,534.1
 
 "overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
 the router reports them, and "none short" means that every such edge still had free tracks. A run

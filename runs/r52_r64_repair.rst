@@ -99,8 +99,9 @@ nets (below). The own checks that ran on each layout, and those that did not, ar
 Status.
 
 .. image:: r64_final.png
-   :alt: Routed layout of r64 by unit, the low-power derivative with its gated macro clocks The
-machine ran two or three sign-offs side by side for most of these runs, and several checks with
+   :alt: Routed layout of r64 by unit, the low-power derivative with its gated macro clocks
+
+The machine ran two or three sign-offs side by side for most of these runs, and several checks with
 wall-clock limits ran out of time under that load: the shift window stage of r58 (30 minutes), the
 netlist divider and scan shift checks of the base, the hold budget's timing of the capture stage
 on the grade and the compact derivative, and ECO 1's equivalence check, which left 71 registers'
@@ -113,5 +114,5 @@ The tree step's own hold margins did not bring the grade under its budget: r57 k
 cells and 1.52 times the capture stage's need (r56: 873 and 1.52). On r64 the capture inputs'
 functional need fell to 2,264 ps (r50: 3,964 ps) while the stage kept 11,075 ps of hold delay, so
 the ratio came to 4.89. Speeding ``clk_core``'s trunk and padding its root again moved the capture
-registers' clocks against the sample bus's port budgets; the causes were not traced further in
-this session.
+registers' clocks against the sample bus's port budgets; the record *r65 to r67* traces the cause
+to the repair after routing.
