@@ -12,47 +12,50 @@ start of the slot before it, so a silent slot or a missing word affects only its
 burst spacing. A program halted at the end of a word shows in `STATUS.PC` the word to run next, so
 writing it to `SEQ_PC` resumes the program exactly (specification, Schedule words and Execution).
 The base (run [r54](runs/r52_r64_repair.rst)) and ECO 1 made on it in the metal and via masks alone
-(run r55), whose five loss counters saturate and whose ID reads 0x50504502, run at 1.0625 GHz. The
-1.125 GHz grade (run r57) carries ECO 1's function with two correlator changes. The compact
-derivative (run r61) is the grade's netlist at 1.0625 GHz in an outline 16.4% smaller, 138.24 x
-172.80 um, and the low-power derivative (run r64) gates each SRAM macro's clock to the edges that
-access it. Each keeps the pins, outline and power grid of its release 1.6 counterpart. The
-sign-off verdicts and the own checks are in Status; the open items and misses are listed there.
+(run [r67](runs/r65_r67_hold_reference.rst)), whose five loss counters saturate and whose ID reads
+0x50504502, run at 1.0625 GHz. The 1.125 GHz grade (run r66) carries ECO 1's function with two
+correlator changes. The compact derivative (run r61) is the grade's netlist at 1.0625 GHz in an
+outline 16.4% smaller, 138.24 x 172.80 um, and the low-power derivative (run r65) gates each SRAM
+macro's clock to the edges that access it. Each keeps the pins, outline and power grid of its
+release 1.6 counterpart. The grade and both derivatives are signed off; ECO 1 is open on one item of
+its equivalence check, and the base on its locked testbench. The verdicts, the own checks and the
+misses are in Status.
 
 ![Routed layout of the base (run r54): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r54_final.png)
 
 ## Targets and results
 
 Figures come from the whole sign-off runs and the project's own checks on the routed layouts of
-runs r54 (base), r55 (ECO 1), r57 (1.125 GHz grade), r61 (compact derivative) and r64 (low-power
-derivative), whose record is [r52 to r64](runs/r52_r64_repair.rst). The grade keeps every target
+runs r54 (base), r67 (ECO 1), r66 (1.125 GHz grade), r61 (compact derivative) and r65 (low-power
+derivative), whose records are [r52 to r64](runs/r52_r64_repair.rst) and
+[r65 to r67](runs/r65_r67_hold_reference.rst). The grade keeps every target
 but setup, whose margin at SS is +10 ps at 888.88 ps; the compact derivative has its own outline
 and floorplan window, and the low-power derivative the power goal. ECO 1 is checked against the
 base's layout (no cell added, removed, moved or resized, exactly the patch's 155 nets routed
 again), the grade against the base's ports, pins, outline and top metals, and the low-power
-derivative against the compact derivative's; those frozen checks pass in each sign-off. "not run"
+derivative's; those frozen checks pass in each sign-off. "not run"
 marks a figure that this release did not measure.
 
-| target | limit | base (r54) | ECO 1 (r55) | grade (r57) | compact (r61) | low-power (r64) |
+| target | limit | base (r54) | ECO 1 (r67) | grade (r66) | compact (r61) | low-power (r65) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL | FAIL | PASS | PASS | PASS |
-| setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +29.7 ps | +29.7 ps | +29.4 ps | +27.3 ps | +46.2 ps |
-| setup at SS, scan shift | no negative slack | +566.6 ps | +566.6 ps | +549.8 ps | +612.1 ps | +612.3 ps |
-| hold at SS / FF, function | positive | +17.4 / +3.6 ps | +17.2 / +3.4 ps | +19.7 / +5.4 ps | +15.3 / +5.4 ps | +12.9 / +5.1 ps |
-| hold at SS / FF, scan shift | positive | +13.2 / +2.5 ps | +8.9 / +0.8 ps | +14.6 / +6.3 ps | +15.3 / +3.8 ps | +10.0 / +3.6 ps |
-| hold cells | at most 900 | not run (stopped) | 684 | 889 | not run (stopped) | 706 |
-| hold delay on the capture stage against its need at FF | at most 1.5 times | not run (stopped) | 12.92 ns against 10.07 ns, 1.28 | 14.16 ns against 9.31 ns, 1.52 (miss) | not run (stopped) | 11.07 ns against 2.26 ns, 4.89 (miss) |
-| clk_core insertion at SS | at most 350 ps, mean at least 310 | 340.9 ps at most, mean 326.0 | 347.5 ps at most, mean 332.7 | 336.8 ps at most, mean 330.5 | 334.4 ps at most, mean 325.4 | 332.3 ps at most, mean 317.5 |
-| clk_half insertion at SS | at most 420 ps, mean at least 380 | 403.4 ps at most, mean 392.7 | 403.7 ps at most, mean 393.0 | 395.8 ps at most, mean 386.1 | 392.7 ps at most, mean 386.8 | 400.0 ps at most, mean 392.4 |
-| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 399.7 ps at most, mean 385.0 | 400.1 ps at most, mean 385.5 | 402.5 ps at most, mean 394.9 | 412.0 ps at most, mean 404.4 | 400.6 ps at most, mean 392.5 |
-| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 278.5 to 344.8 ps (66.2), 49.0 ps at FF | 282.3 to 347.5 ps (65.2), 49.3 ps at FF | 280.7 to 344.7 ps (64.0), 38.8 ps at FF | 272.9 to 342.7 ps (69.8), 39.6 ps at FF | 276.6 to 344.4 ps (67.8), 45.4 ps at FF |
-| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.8 and 339.9 ps | 345.4 and 341.1 ps (miss) | 344.7 and 343.8 ps | 342.7 and 342.3 ps | 344.4 and 343.8 ps |
-| skew within each clock at SS (clk_core, clk_half, clk_qtr) | at most 80 ps | 62.4, 63.1, 44.7 ps at SS | 62.4, 63.1, 44.7 ps at SS | 56.0, 54.4, 41.0 ps at SS | 61.5, 45.7, 44.3 ps at SS | 55.2, 67.8, 33.1 ps at SS |
-| static IR drop per rail, fed at the bumps | 2.5% | VDD 1.25%, VSS 1.17%, estimate | VDD 1.25%, VSS 1.17%, estimate | VDD 1.33%, VSS 1.25%, estimate | VDD 1.04%, VSS 1.74%, estimate | VDD 0.56%, VSS 1.43%, estimate |
-| placed utilization | base 50 to 70%; compact 60 to 73% | 59.1% | 59.1% | 59.5% | 71.1% | 71.3% |
+| sign-off verdict | SIGNOFF PASS | OPEN | OPEN | PASS | PASS | PASS |
+| setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +29.7 ps | +29.7 ps | +47.5 ps | +27.3 ps | +46.2 ps |
+| setup at SS, scan shift | no negative slack | +566.6 ps | +566.6 ps | +554.9 ps | +612.1 ps | +612.3 ps |
+| hold at SS / FF, function | positive | +17.4 / +3.6 ps | +17.2 / +3.3 ps | +14.4 / +4.0 ps | +15.3 / +5.4 ps | +12.9 / +5.1 ps |
+| hold at SS / FF, scan shift | positive | +13.2 / +2.5 ps | +6.9 / +2.5 ps | +21.5 / +6.2 ps | +15.3 / +3.8 ps | +9.9 / +2.6 ps |
+| hold cells | at most 900 | 684 | 684 | 791 | 784 | 515 |
+| hold delay on the capture stage against its need at FF | at most 1.5 times | 12.92 ns against 9.97 ns, 1.30 | 12.92 ns against 10.11 ns, 1.28 | 11.66 ns against 10.05 ns, 1.16 | 11.68 ns against 6.41 ns, 1.82 | 5.80 ns against 2.43 ns, 2.38 |
+| clk_core insertion at SS | at most 350 ps, mean at least 310 | 340.9 ps at most, mean 326.0 | 343.9 ps at most, mean 329.0 | 331.6 ps at most, mean 316.4 | 334.4 ps at most, mean 325.4 | 332.3 ps at most, mean 317.5 |
+| clk_half insertion at SS | at most 420 ps, mean at least 380 | 403.4 ps at most, mean 392.7 | 403.4 ps at most, mean 392.7 | 397.9 ps at most, mean 385.8 | 392.7 ps at most, mean 386.8 | 400.0 ps at most, mean 392.4 |
+| clk_qtr insertion at SS | at most 420 ps, mean at least 380 | 399.7 ps at most, mean 385.0 | 399.8 ps at most, mean 385.3 | 399.9 ps at most, mean 394.7 | 412.0 ps at most, mean 404.4 | 400.6 ps at most, mean 392.5 |
+| clk_core's whole domain in scan shift | every sink at most 350 ps at SS, spread at most 80 ps | 278.5 to 344.8 ps (66.2), 49.0 ps at FF | 281.4 to 344.9 ps (63.5), 49.0 ps at FF | 269.8 to 344.1 ps (74.3), 41.9 ps at FF | 272.9 to 342.7 ps (69.8), 39.6 ps at FF | 276.6 to 344.4 ps (67.8), 45.4 ps at FF |
+| divided trees' latest sink in scan shift | clk_half 342.2 to 345.2 ps, clk_qtr 339.4 to 344.4 ps at SS | 344.8 and 339.9 ps | 344.9 and 340.1 ps | 342.7 and 344.1 ps | 342.7 and 342.3 ps | 344.4 and 343.8 ps |
+| skew within each clock at SS (clk_core, clk_half, clk_qtr) | at most 80 ps | 62.4, 63.1, 44.7 ps at SS | 62.5, 63.1, 44.7 ps at SS | 61.8, 22.4, 34.5 ps at SS | 61.5, 45.7, 44.3 ps at SS | 55.2, 67.8, 33.1 ps at SS |
+| static IR drop per rail, fed at the bumps | 2.5% | VDD 1.25%, VSS 1.17%, estimate | VDD 1.25%, VSS 1.17%, estimate | VDD 1.34%, VSS 1.25%, estimate | VDD 1.04%, VSS 1.74%, estimate | VDD 0.56%, VSS 1.43%, estimate |
+| placed utilization | base 50 to 70%; compact 60 to 73% | 59.1% | 59.1% | 59.8% | 71.1% | 71.2% |
 | burst latency, worst of the workload | 4,648 cycles at width 1 | 4,604 | 4,604 | 4,603 | 4,604 | 4,604 |
 | sustained throughput at the closest spacing | at least 215.0 bursts per million clk_core cycles | 215.1 | 215.1 | 215.1 | 215.1 | 215.1 |
-| standard cells without taps, fill and decap (cell area) | about 52,000 (55,000 in the corrected plan) | 58,206 (8,534.1 um2) | 58,206 (8,534.1 um2) | 58,463 (8,652.5 um2) | 57,959 (8,658.2 um2) | 58,437 (8,696.5 um2) |
+| standard cells without taps, fill and decap (cell area) | about 52,000 (55,000 in the corrected plan) | 58,206 (8,534.1 um2) | 58,206 (8,534.1 um2) | 58,678 (8,728.5 um2) | 57,959 (8,658.2 um2) | 58,246 (8,682.5 um2) |
 | power on the workload (TT), leakage | low-power: at most 54.0 mW | 65.3 mW, 0.93 mW, estimate | 65.3 mW, 0.93 mW, estimate | 69.8 mW, 0.93 mW, estimate | 65.9 mW, 0.92 mW, estimate | 50.9 mW, 0.92 mW, estimate |
 | coverage, mutants | 90%; 85% and 70% | locked bench fails (tb/pending) | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 | 98.5% lines, 97.9% branches; 30 of 30 and 18 of 20 | 98.5% lines, 97.9% branches; 30 of 30 and 18 of 20 | 98.5% lines, 97.8% branches; 30 of 30 and 18 of 20 |
 
@@ -66,27 +69,28 @@ The sign-off verdicts of this release's layouts:
 
 | layout | run | verdict | what did not pass |
 |---|---|---|---|
-| base | r54 | SIGNOFF FAIL | the locked bench fails in seven of its twelve runs (open in `tb/pending`); the gate-level check failed the same runs under item names that `tb/pending` did not yet list at that run, and lists now |
-| ECO 1 | r55 | SIGNOFF FAIL | the equivalence check left 71 of 7,177 registers' next states undecided after 63 minutes while three sign-offs shared the machine, and the goal of rerouted nets still held release 1.3's 146 against this patch's 155 (it now holds 155); the other 27 checks passed, and a second run was stopped unfinished for lack of time |
-| grade | r57 | SIGNOFF PASS | |
+| base | r54 | SIGNOFF OPEN | the locked bench fails in seven of its twelve runs on the repaired block, and with it the coverage, mutant and gate-level checks (all listed in `tb/pending`); the other 24 checks pass |
+| ECO 1 | r67 | SIGNOFF OPEN | the equivalence check leaves 71 of 7,177 registers' next states undecided (one accumulation register and 70 bits of the solver lanes' sums, all fed by multipliers that the base's synthesis and ECO 1's resynthesis map differently), the same in each of three runs (listed in `tb/pending`); the other 28 checks pass, the rtl check against ECO 1's RTL among them |
+| grade | r66 | SIGNOFF PASS | |
 | compact | r61 | SIGNOFF PASS | |
-| low-power | r64 | SIGNOFF PASS | |
+| low-power | r65 | SIGNOFF PASS | |
 
-The project's own checks on this release's layouts. "Timed out" means that the check ran into its
-wall-clock limit while several sign-offs shared the machine, which counts as a failure; "not run"
-means that the session ended before it ran. None of these is a pass.
+Only SIGNOFF PASS is signed off, so of this release's layouts the grade and both derivatives are,
+and ECO 1, which ships at 1.0625 GHz, is not.
 
-| own check | base (r54) | ECO 1 (r55) | grade (r57) | compact (r61) | low-power (r64) |
+The project's own checks on this release's layouts, each run on the layout and the sign-off's
+parasitics named in its column:
+
+| own check | base (r54) | ECO 1 (r67) | grade (r66) | compact (r61) | low-power (r65) |
 |---|---|---|---|---|---|
-| clock trees with the shift windows | pass | fails: `clk_half`'s latest register in shift at 345.4 ps, 0.2 ps over the window (the base's is 344.8 ps) | pass | pass | pass |
-| hold budget | not run (stopped) | pass: 684 hold cells, the capture stage at 1.28 times its need | fails: 889 hold cells, the capture stage at 1.52 times its need | not run: stopped unfinished for the session's time (its first timing ran out of time under load) | fails: 706 hold cells, the capture stage at 4.89 times its functional need (2.67 against the shift need) |
-| spare report | pass | (the base's spares) | fails: one register 15.02 um from a cluster, one without spares for two patches within 30 um | pass | pass |
-| crossings | pass | not run | not run | not run | not run |
-| Vt share, divider alignment on the RTL, four-state reset | pass | not run | not run | not run | not run |
-| divider alignment on the netlist, scan shift | timed out | not run | not run | not run | not run |
-| resets from random starts, a record through a core reset | fail: they play the locked cases | not run | not run | not run | not run |
-| counter proof (`make eco1-proof`) | | pass | | | |
-| port comparison of the low-power copy against the grade's | | | | | pass: every output port equal on every `clk_core` edge of the twelve runs, on the copies' RTL with the repaired bench |
+| clock trees with the shift windows | pass | pass: `clk_half`'s latest register in shift at 344.9 ps (window 342.2 to 345.2) | pass | pass | pass |
+| hold budget (at most 900 hold cells, capture stage at most 1.5 times its functional need at FF) | pass: 684 hold cells, 1.30 | pass: 684 hold cells, 1.28 | pass: 791 hold cells, 1.16 | fails: 784 hold cells, 1.82 (1.53 against the shift need) | fails: 515 hold cells, 2.38 (1.46 against the shift need, which is 1.63 times the functional need) |
+| spare report | pass: 2.58% of the cells, 1.94% of their area | (the base's spares) | pass: 2.63% of the cells, 1.95% of their area | pass | pass |
+| crossings | pass | pass | pass | pass | pass |
+| Vt share, divider alignment on the RTL and the netlist, four-state reset, scan shift | pass | pass | pass | pass | pass |
+| resets from random starts, a record through a core reset | fail: the locked bench plays the locked cases on the repaired block | pass | pass | pass | pass |
+| counter proof (`make eco1-proof`) | | pass: 65 properties | holds: the grade's patches touch neither file (`make grade1125-proof`) | | |
+| port comparison of the low-power copy against the grade's | | | | | pass: every output port equal on every `clk_core` cycle of the twelve runs, on the copies' RTL with the repaired bench |
 
 The base's RTL is release 1.2's with the two repairs of release 1.7. ECO 1's RTL and test changes
 live in `eco/eco1.patch`, the grade's two correlator changes in the patches that `grade/series`
@@ -102,7 +106,13 @@ an own target: the base's `clk_qtr` mean insertion (r52), then its `clk_half` sh
 the grade's hold budget and spare reach (r56); the compact derivative's hold budget (r59); and the
 low-power derivative's `clk_core` latest register (r60, r62, r63). The fixes are settings of the
 tree step and of the spare clusters for the layout that needed them
-([run record](runs/r52_r64_repair.rst)).
+([run record](runs/r52_r64_repair.rst)). Three later misses had causes that the record
+[r65 to r67](runs/r65_r67_hold_reference.rst) traces: the repair after routing chose the port
+budgets' reference register on clock arrivals without wires (the low-power derivative's hold
+budget at 4.89 in r64), the grade's spare aims (r57), and two of ECO 1's patch wires beside
+`clk_core`'s root nets (its `clk_half` shift window in r55). The low-power derivative (r65), the
+grade (r66) and ECO 1 (r67) were taken again with the fixes; the compact derivative's repair with
+the same setting gave r61's DEF byte for byte.
 
 Changed since release 1.6 (commit fdf1ccd, run r51):
 
@@ -120,7 +130,14 @@ Changed since release 1.6 (commit fdf1ccd, run r51):
   tree-step hold margins), the base's bypass taps aim at the shift windows' early side, and a
   `clk_core` tree over its cap is sped up from above and padded again.
 - The documents correct four statements and fill ten gaps of the interface (release note 1.7).
-- `tb/pending` replaces `signoff/pending`, since the lock brings the testbench's list.
+- `tb/pending` replaces `signoff/pending`, since the lock brings the testbench's list, and lists
+  ECO 1's undecided equivalence beside the locked bench's runs.
+- The repair after routing extracts the wires before it reads the constraints on the grade and both
+  derivatives (`PORT_REFERENCE_EXTRACTED`), so that the port budgets count from the register
+  nearest the mean on the wires; the grade's spare clusters aim at 14.3 and 28.5 um; ECO 1's patch
+  nets are routed with twice each layer's spacing (`ECO1_PATCH_SPACING`).
+- The two reset checks pass the design description's bench defines, so that a copy's runs read its
+  own cases and not the locked ones.
 
 Release 1.6 is rebuilt by `make signoff` in a clean checkout of commit fdf1ccd, as run
 [r51](runs/r51_release.rst) did (from 4fde555); release 1.5 from commit c683643
@@ -133,15 +150,19 @@ was run for release 1.7.
 
 Open, and listed as weaknesses:
 
-- ECO 1 of this release is not signed off: its one whole sign-off left 71 registers undecided in
-  the equivalence check on a loaded machine and failed the goal of rerouted nets, which then held
-  release 1.3's count; the second run was stopped. Its own clock-tree check finds `clk_half`'s
-  latest register in shift 0.2 ps over the window. Most own checks did not run on ECO 1, the grade
-  and the derivatives (Status).
-- The hold budget is missed on the grade (889 hold cells, the capture stage at 1.52 times its
-  need, r57) and far missed on the low-power derivative (4.89 times its functional need, r64,
-  after the `clk_core` tree was sped up and padded again); it was not measured on the base and
-  the compact derivative (stopped for the session's time).
+- ECO 1 of this release is not signed off: its equivalence check leaves the same 71 registers
+  undecided in every run, where the routed netlist (the base's synthesis with the patch) and ECO
+  1's resynthesis map the solver lanes' and the accumulator's multipliers differently. eqcheck
+  against ECO 1's RTL, with the base's synthesis stages as hints, ends inconclusive on the same
+  logic. These registers rest on the sign-off's rtl check (1,477 of its 23,008 compare points on
+  20,000 random cycles) and on the bench's gate-level runs. A resynthesis that keeps the base's
+  mapping of the unchanged units, or a base synthesized unit by unit, would let the proof close;
+  neither was made.
+- The hold budget is missed on the compact derivative (1.82 times its functional need, 784 hold
+  cells, r61) and the low-power derivative (2.38, 515 hold cells, r65). Shift's need is the larger
+  there (1.19 and 1.63 times the functional need) and every repair meets it; against the shift need
+  the stage is at 1.53 and 1.46. On the low-power derivative no padding that meets shift can meet
+  the budget as it stands.
 - The base's sign-off runs the locked testbench, which fails on the repaired block (`tb/pending`),
   so the base's own RTL meets the repaired bench only through ECO 1's copy, whose queue and
   sequencer are the base's. The root's `model/` is the locked cases' model of release 1.6; the
@@ -149,13 +170,14 @@ Open, and listed as weaknesses:
 - A slot's missing word right after a silent slot whose word has not aged out is paired with that
   word (specification, Schedule words); only a model test shows it. A word with TAKE and WAIT 1 cut
   by a halt in the cycle of its take is not tested, and the default program has none.
-- The grade's placement leaves one register 15.02 um from its nearest spare cluster (limit 15.0)
-  and one without spares for two patches within 30 um (r57). Run r58 met both with clusters aimed
-  at 14.3 and 28.5 um but was not finished (its shift window stage timed out while two sign-offs
-  shared the machine).
-- The five layouts were not rebuilt together from the final commit: the base, the grade and the
-  compact derivative were laid out before the last change to the tree step, which acts only on a
-  `clk_core` tree over its cap, and no release run was made.
+- The five layouts were not rebuilt together from the final commit, and no release run was made:
+  the base and the compact derivative were laid out before the last change to the tree step,
+  which acts only on a `clk_core` tree over its cap, and the low-power and compact derivatives were
+  taken again from their routed layouts at the repair after routing (r65, and r61 again), not
+  from their netlists.
+- The base and ECO 1 keep the repair after routing that reads its constraints before the wires
+  (`PORT_REFERENCE_EXTRACTED = 0`), since ECO 1's patch stands on the base's cells; their capture
+  stage passes the hold budget at 1.28.
 - Both derivatives go to detailed routing with gcell edges over the global router's adjusted
   capacity in the sample buffer's block (57 in r46, 105 in r50; not recorded for this release's
   runs), none short of tracks, and detailed
@@ -181,18 +203,22 @@ Open, and listed as weaknesses:
 - DROP_OVERRUN, DROP_SHORT and DROP_NO_SYNC reach 0xFFFF only in the proof, on the two counter
   modules with free inputs (LMAX 2,048); BURSTS_DONE's wrap is not simulated.
 - ECO 1's spares come from up to 38.7 um away (DROP_NO_WORD's detects), and the farthest cell a
-  spare joins is 50.0 um off (r55's patch).
+  spare joins is 50.0 um off (r55's patch, which r67 routes again). Its patch wires still couple
+  up to 0.64 fF to `clknet_0_clk_core`, and its `clk_core` registers are clocked 3.0 ps later at SS
+  than the base's, with 0.3 ps left under `clk_half`'s shift window.
 - A mutant that loads the grade's sync copy every cycle changes nothing at the ports, so only the
   RTL assertion `sync_copy_held` would catch it; it was not drawn.
 - The flow stage relation tables judge nothing. `make grade1125-proof-faulty` judges only the PDR
   tasks of its planted proof, since induction stops at the first failure.
-- 58,437 cells in the low-power derivative, 57,959 in the compact one, 58,463 in the grade and
+- 58,246 cells in the low-power derivative, 57,959 in the compact one, 58,678 in the grade and
   58,206 in the base against the 52,000 first planned (the correlator alone is about 17,000).
 - The `smp_` inputs carry more delay than their need at SS in shift (1.65 times in the grade with
   each cell at its governing scene, 2.05 in the base, 2.47 in the derivative's r46), because the tree
   step pads to its margins on placement estimates.
-- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +0.8 ps, in
-  ECO 1's shift mode (r55).
+- The hold margins rest on one layout's measurement (r16); the worst hold at FF is +2.5 ps, in
+  the base's and ECO 1's shift mode (r54, r67). The repair after routing on extracted wires was
+  measured on the low-power derivative's layout alone before the grade and the compact derivative
+  took it too; the compact derivative's repair came out unchanged.
 - Mutant survivors 91 and 109 have written arguments in [doc/verification.rst](doc/verification.rst);
   a second draw (`--seed 2`) is caught 25 of 30 times by the main bench alone.
 - SRAM timing and power rest on typical-only models derated by 10%.
@@ -238,8 +264,8 @@ design checks, its synthesis and flow through global placement and the early sig
 the compact derivative's lock and design checks, its flow through placement on the grade's netlist,
 its floorplan check with its own window and the early sign-off, and the low-power derivative's
 copy with its lock and design checks, its synthesis, its floorplan check and the early sign-off on
-its global placement. It takes about 17 minutes on this machine (1002 s on a clean
-clone of commit 4fde555 with an empty HOME, while a release run went on beside it).
+its global placement. It takes about 22 minutes on this machine (1305 s on a clean
+clone of commit 2bf8d6e with an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
 checks and the spare report; ECO 1's layout on the base's routed database (`make eco1-layout`), its
@@ -279,6 +305,8 @@ give the steps.
 
 The flow after routing runs a scripted repair on the routed database (`flow/eco.tcl`), which
 repairs setup and hold on extracted wires in both modes and reports what it changed, or that
-nothing needed repair. The sign-off reads its database. The mode constraints source the sign-off
+nothing needed repair. On the grade and both derivatives it extracts the wires before it reads each
+mode's constraints, so that the port budgets count from the register nearest the mean on those
+wires. The sign-off reads its database. The mode constraints source the sign-off
 command's port-budget helper, as its documentation gives it; the hand-off constraints resolve those
 budgets to numbers and stand alone.
