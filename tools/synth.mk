@@ -5,6 +5,9 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS := 4
 SYNTH_NETLIST := $(SYNTH_DIR)/ppe_synth.v
 SYNTH_SDC := constraints/ppe_func.sdc
+# An earlier run's operator choices and module borders to build like, each written beside its netlist
+SYNTH_LIKE ?=
+SYNTH_BORDERS ?=
 
 # Kit views: slow corner, RVT and LVT, macros last
 # The kit's folders come from locations.mk, so these stay recursive (=).
@@ -38,13 +41,16 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" | cmp -s - $@ || echo "REPLAY_WIDTH=$(REPLAY_WIDTH)" > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard $(SYNTH_DESIGN)) $(SYNTH_SOURCES) $(SYNTH_DIR)/settings.txt
+# The netlist and the operator choices that a later run may build like are written together
+$(SYNTH_NETLIST) $(SYNTH_DIR)/ppe_synth.choices.txt &: tools/synth.tcl $(SYNTH_SDC) $(wildcard $(SYNTH_DESIGN)) \
+    $(SYNTH_SOURCES) $(SYNTH_DIR)/settings.txt $(SYNTH_LIKE) $(SYNTH_BORDERS)
 	@echo "Synthesizing ppe at REPLAY_WIDTH=$(REPLAY_WIDTH) on $(SYNTH_THREADS) threads, log in $(SYNTH_DIR)/synth.log"
 	@rm -rf $(SYNTH_DIR)/stages
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) REPLAY_WIDTH=$(REPLAY_WIDTH) \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEF="$(SYNTH_LEF)" SYNTH_WIRE_RC=$(KIT_DIR)/setRC.tcl \
 	SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_HELPER_DIR=$(SIGNOFF_DIR) \
 	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_INCLUDE="$(SYNTH_INCLUDE)" SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	SYNTH_LIKE="$(SYNTH_LIKE)" SYNTH_BORDERS="$(SYNTH_BORDERS)" \
 	bash -o pipefail -c 'time gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
 	@cat $(SYNTH_DIR)/ppe_synth.units.txt
 

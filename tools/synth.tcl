@@ -40,7 +40,16 @@ set_clock_latency 70 [get_clocks {clk_half clk_qtr}]
 set_dont_touch [get_cells {u_clock_reset/u_half_mux u_clock_reset/u_qtr_mux}]
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -stages $out/stages
+# Build the operators and the kept modules' borders as an earlier run did, where SYNTH_LIKE and
+# SYNTH_BORDERS name what that run wrote: a small change of the text then leaves the unchanged logic
+# mapped as before, so that a netlist patched on the earlier layout can be proved against this one
+set like {}
+foreach {variable option} {SYNTH_LIKE -like SYNTH_BORDERS -borders} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend like $option $::env($variable)
+    }
+}
+synthesize -stages $out/stages {*}$like
 
 # Write the netlist and reports
 write_netlist -flat -paths $out/ppe_synth.v
@@ -49,6 +58,8 @@ report_results > $out/ppe_synth.results.txt
 report_cell_usage -flat > $out/ppe_synth.cells.txt
 report_checks -path_count 20 > $out/ppe_synth.paths.txt
 report_estimate -path_count 4 > $out/ppe_synth.estimate.txt
+report_choices > $out/ppe_synth.choices.txt
+report_borders > $out/ppe_synth.borders.txt
 
 # List the registers of the text that have no flop of their own
 set record [open $out/ppe_synth.registers.tsv]
