@@ -83,8 +83,15 @@ print(json.dumps(design, indent=2))
 endef
 
 # Synthesis of the copy's RTL, with the project's synthesis in a folder of its own
+# The copy's operators are built as the base's synthesis built them, so that the equivalence check
+# can prove the base's routed netlist with the patch against this one: built afresh, the solver's
+# and the accumulator's multipliers came out another way, and the check left 71 registers that they
+# feed undecided in every run (runs r55 and r67).
+ECO1_SYNTH_LIKE := build/synth/ppe_synth.choices.txt
 eco1-synth: $(ECO1_COPY_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_COPY_BUILD)/synth SYNTH_DESIGN=$(ECO1_COPY_DESIGN)
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_COPY_BUILD)/synth SYNTH_DESIGN=$(ECO1_COPY_DESIGN) \
+	    SYNTH_LIKE=$(ECO1_SYNTH_LIKE)
 
 # Function checks of the sign-off command on the copy
 eco1-bench: $(ECO1_COPY_DESIGN)
