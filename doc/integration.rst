@@ -1408,7 +1408,10 @@ files and make targets are the model for the next change.
    that it joins, every pin that moves and every net that the change touches.
 4. Write the RTL, model and test changes as a patch in ``eco/`` (``eco/eco1.patch``). ``make
    eco1-source`` applies it without fuzz to a copy of the project in ``build/eco1/source/``, and
-   ``make eco1-synth`` synthesizes the copy. The base's own RTL and bench are never edited. ``make
+   ``make eco1-synth`` synthesizes the copy with its operators built as the base's synthesis built
+   them, so that the sign-off's equivalence check can prove the patched netlist against it (a
+   synthesis from scratch left 71 multiplier-fed registers undecided in release 1.7's first runs).
+   The base's own RTL and bench are never edited. ``make
    eco1-bench`` runs the copy's bench, which must stay within the design description's twelve runs
    and 40 s.
 5. Apply the patch to the routed base (``make eco1-apply``). The edit connects the spares, moves

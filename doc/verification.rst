@@ -949,13 +949,11 @@ ECO 1 leaves these gaps:
 * ``DROP_OVERRUN``, ``DROP_NO_SYNC`` and ``DROP_SHORT`` reach 0xFFFF in no simulation, on the RTL or
   a netlist. On the gate level they rest on the sign-off's equivalence of ECO 1's layout with the
   patched synthesis, which decides every counter register.
-* That equivalence leaves 71 of 7,177 registers undecided in each run (``tb/pending``): one
-  accumulation register of ``u_accum`` and 70 bits of the solver lanes' sums, all fed by
-  multipliers, which the base's synthesis in the routed netlist and ECO 1's resynthesis map
-  differently. eqcheck against ECO 1's RTL ends inconclusive on the same logic. These registers
-  rest on the sign-off's rtl check, which compares the routed netlist with ECO 1's RTL and leaves
-  1,477 of its 23,008 compare points to 20,000 random cycles, and on the bench's runs on ECO 1's
-  gate-level netlist; their logic is the base's, unchanged by the patch.
+* That equivalence proves every register only because ECO 1's copy is synthesized with the base's
+  operator choices: synthesized afresh, it mapped the solver lanes' and the accumulator's
+  multipliers another way than the base's synthesis in the routed netlist, and 71 registers that
+  they feed stayed undecided in each run (runs r55 and r67). A later metal-only change must keep
+  building its copy like the base.
 * ``BURSTS_DONE``'s wrap is not simulated, since its logic is unchanged.
 * The spare report's counter table lists the five loss counters only.
 

@@ -755,8 +755,9 @@ the specification; "placed" figures use estimated wires and ideal clocks.
    * - :doc:`r65_r67_hold_reference` (r67)
      - 0baceef
      - 1
-     - ECO 1 on r54, the patch's nets routed with twice the layers' spacing: whole sign-off OPEN
-       (--record), equivalence undecided on 71 registers (listed); own clock trees pass
+     - ECO 1 on r54, the patch's nets routed with twice the layers' spacing: whole sign-off PASS
+       (--record) once ECO 1's synthesis builds its operators as the base's (OPEN before, the
+       equivalence undecided on 71 registers); every own check passes
      - worst +29.7 (all groups); shift +566.6
      - 0
      - +17.2 SS, +3.3 FF; shift +6.9 SS, +2.5 FF

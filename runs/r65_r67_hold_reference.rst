@@ -6,7 +6,9 @@ low-power derivative's hold budget (4.89 times its functional need in r64), the 
 (r57) and ECO 1's ``clk_half`` shift window (r55, 0.2 ps over). Each fix is a setting of the layout
 that needed it, and each layout was taken again from the stage that the fix changes: the repair
 after routing for the low-power and compact derivatives, the whole layout for the grade, and the
-patch's route for ECO 1. The base is r54's DEF, signed off again.
+patch's route for ECO 1. The base is r54's DEF, signed off again. ECO 1's equivalence check, which
+left 71 registers undecided on r55 and on r67 at first, proves every register once ECO 1's copy is
+synthesized with the base's operator choices.
 
 .. image:: r65_final.png
    :alt: Routed layout of r65 by unit, the low-power derivative after the repair on extracted wires
@@ -112,17 +114,22 @@ ECO 1's equivalence
 
 ECO 1's sign-off on r55's DEF was run again, with another sign-off and two layout runs beside it:
 28 checks passed, and the equivalence check again left the same 71 of 7,177 registers' next states
-undecided, after 36 minutes (63 in r55's first run under load), and r67's sign-off left the same 71
-after 36 minutes. They are
-``u_accum.stage_covariance[21]`` and 70 bits of the solver lanes' ``sum`` registers, all fed by
-multipliers. The check compares the routed netlist, which is the base's synthesis with the patch,
-with ECO 1's own resynthesis, and the two syntheses map those multipliers differently: most units
-differ in cell count (``u_correlator`` by 0.9%, ``u_accum`` by 0.5%, ``u_solver`` by 0.2%). The proof is not a matter of time: the same points stay
-undecided in each run. eqcheck, given the base's synthesis stages as hints, proved nothing against
-ECO 1's RTL either: 82 compare points stayed undecided in its 20-minute budget, and it ended
-INCONCLUSIVE (exit 2). The sign-off's rtl check, which compares the routed netlist with ECO 1's RTL,
-passes. The item is listed in ``tb/pending`` with its figure and cause, so that ECO 1's verdict is
-OPEN and not signed off.
+undecided, after 36 minutes (63 in r55's first run under load); r67's first sign-off left the same
+71 after 36 minutes. They are ``u_accum.stage_covariance[21]`` and 70 bits of the solver lanes'
+``sum`` registers, all fed by multipliers. The check compares the routed netlist, which is the
+base's synthesis with the patch, with ECO 1's own resynthesis, and the two syntheses map those
+multipliers differently: most units differ in cell count (``u_correlator`` by 0.9%, ``u_accum`` by
+0.5%, ``u_solver`` by 0.2%). The proof is not a matter of time: the same points stay undecided in
+each run. eqcheck, given the base's synthesis stages as hints, proved nothing against ECO 1's RTL
+either: 82 compare points stayed undecided in its 20-minute budget, and it ended INCONCLUSIVE
+(exit 2).
+
+The synthesis can build a run's operators as an earlier run built them, from the choices that the
+earlier run wrote. The base's synthesis now writes them (its netlist came out byte for byte as
+before), and ECO 1's copy is synthesized with them: all 266 operators were built as the base's,
+and the equivalence check then proved every register of r67's DEF in 47 s. ECO 1's whole sign-off
+on r67 was run again with that synthesis, and the own four-state reset check, the one own check
+that reads the synthesis netlist, again on it.
 
 Sign-off of the five layouts
 ----------------------------
@@ -135,8 +142,8 @@ The base's DEF is r54's and the compact derivative's r61's, each signed off agai
    r54 base       SIGNOFF OPEN (bench, coverage, mutants, gatesim: the locked bench, listed)
                   setup +29.7 ps SS func, hold +3.6 / +2.5 ps FF func / shift
                   power 65.28 mW on the workload at TT (macros 56.90), IR VDD 1.2534 %, VSS 1.1721 %
-   r67 ECO 1      SIGNOFF OPEN (equiv: 71 registers undecided, listed)
-                  setup +29.7 ps SS func, hold +3.3 / +2.5 ps FF func / shift
+   r67 ECO 1      SIGNOFF PASS (with the synthesis built like the base's; OPEN before, equiv
+                  leaving 71 registers undecided); setup +29.7 ps SS func, hold +3.3 / +2.5 ps FF func / shift
                   power 65.28 mW on the workload at TT (macros 56.90), IR VDD 1.2534 %, VSS 1.1721 %
    r66 grade      SIGNOFF PASS; setup +47.5 ps SS func at 888.88 ps, hold +4.0 / +6.2 ps FF func / shift
                   power 69.75 mW on the workload at TT (macros 60.41), IR VDD 1.3353 %, VSS 1.247 %

@@ -41,7 +41,7 @@ ppe-eco1,max_delays_ns,0.94117
 ppe-eco1,period_ns,0.94117
 ppe-eco1,power_mw,65.2796
 ppe-eco1,setup_slack_ns,0.029696
-ppe-eco1,synth_cells,50893
+ppe-eco1,synth_cells,50946
 ppe-eco1,timed_endpoints,31710
 ppe-eco1,wire_length_um,446702
 ppe-grade1125,bench_latency_cycles,4603

@@ -17,9 +17,8 @@ The base (run [r54](runs/r52_r64_repair.rst)) and ECO 1 made on it in the metal 
 correlator changes. The compact derivative (run r61) is the grade's netlist at 1.0625 GHz in an
 outline 16.4% smaller, 138.24 x 172.80 um, and the low-power derivative (run r65) gates each SRAM
 macro's clock to the edges that access it. Each keeps the pins, outline and power grid of its
-release 1.6 counterpart. The grade and both derivatives are signed off; ECO 1 is open on one item of
-its equivalence check, and the base on its locked testbench. The verdicts, the own checks and the
-misses are in Status.
+release 1.6 counterpart. ECO 1, the grade and both derivatives are signed off; the base is open on
+its locked testbench. The verdicts, the own checks and the misses are in Status.
 
 ![Routed layout of the base (run r54): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r54_final.png)
 
@@ -38,7 +37,7 @@ marks a figure that this release did not measure.
 
 | target | limit | base (r54) | ECO 1 (r67) | grade (r66) | compact (r61) | low-power (r65) |
 |---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | OPEN | OPEN | PASS | PASS | PASS |
+| sign-off verdict | SIGNOFF PASS | OPEN | PASS | PASS | PASS | PASS |
 | setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +29.7 ps | +29.7 ps | +47.5 ps | +27.3 ps | +46.2 ps |
 | setup at SS, scan shift | no negative slack | +566.6 ps | +566.6 ps | +554.9 ps | +612.1 ps | +612.3 ps |
 | hold at SS / FF, function | positive | +17.4 / +3.6 ps | +17.2 / +3.3 ps | +14.4 / +4.0 ps | +15.3 / +5.4 ps | +12.9 / +5.1 ps |
@@ -70,13 +69,15 @@ The sign-off verdicts of this release's layouts:
 | layout | run | verdict | what did not pass |
 |---|---|---|---|
 | base | r54 | SIGNOFF OPEN | the locked bench fails in seven of its twelve runs on the repaired block, and with it the coverage, mutant and gate-level checks (all listed in `tb/pending`); the other 24 checks pass |
-| ECO 1 | r67 | SIGNOFF OPEN | the equivalence check leaves 71 of 7,177 registers' next states undecided (one accumulation register and 70 bits of the solver lanes' sums, all fed by multipliers that the base's synthesis and ECO 1's resynthesis map differently), the same in each of three runs (listed in `tb/pending`); the other 28 checks pass, the rtl check against ECO 1's RTL among them |
+| ECO 1 | r67 | SIGNOFF PASS | |
 | grade | r66 | SIGNOFF PASS | |
 | compact | r61 | SIGNOFF PASS | |
 | low-power | r65 | SIGNOFF PASS | |
 
-Only SIGNOFF PASS is signed off, so of this release's layouts the grade and both derivatives are,
-and ECO 1, which ships at 1.0625 GHz, is not.
+Only SIGNOFF PASS is signed off, so of this release's layouts ECO 1, which ships at 1.0625 GHz,
+the grade and both derivatives are, and the base is not. ECO 1's equivalence check proves every
+register against ECO 1's synthesis, which builds its operators as the base's synthesis did; against
+a synthesis built afresh it left 71 multiplier-fed registers undecided in each of three runs.
 
 The project's own checks on this release's layouts, each run on the layout and the sign-off's
 parasitics named in its column:
@@ -130,8 +131,9 @@ Changed since release 1.6 (commit fdf1ccd, run r51):
   tree-step hold margins), the base's bypass taps aim at the shift windows' early side, and a
   `clk_core` tree over its cap is sped up from above and padded again.
 - The documents correct four statements and fill ten gaps of the interface (release note 1.7).
-- `tb/pending` replaces `signoff/pending`, since the lock brings the testbench's list, and lists
-  ECO 1's undecided equivalence beside the locked bench's runs.
+- `tb/pending` replaces `signoff/pending`, since the lock brings the testbench's list.
+- ECO 1's copy is synthesized with the base's operator choices (`make eco1-synth`), and each
+  synthesis writes its choices beside its netlist.
 - The repair after routing extracts the wires before it reads the constraints on the grade and both
   derivatives (`PORT_REFERENCE_EXTRACTED`), so that the port budgets count from the register
   nearest the mean on the wires; the grade's spare clusters aim at 14.3 and 28.5 um; ECO 1's patch
@@ -150,14 +152,9 @@ was run for release 1.7.
 
 Open, and listed as weaknesses:
 
-- ECO 1 of this release is not signed off: its equivalence check leaves the same 71 registers
-  undecided in every run, where the routed netlist (the base's synthesis with the patch) and ECO
-  1's resynthesis map the solver lanes' and the accumulator's multipliers differently. eqcheck
-  against ECO 1's RTL, with the base's synthesis stages as hints, ends inconclusive on the same
-  logic. These registers rest on the sign-off's rtl check (1,477 of its 23,008 compare points on
-  20,000 random cycles) and on the bench's gate-level runs. A resynthesis that keeps the base's
-  mapping of the unchanged units, or a base synthesized unit by unit, would let the proof close;
-  neither was made.
+- ECO 1's equivalence proof rests on its copy's synthesis being built like the base's: a synthesis
+  from scratch maps the solver lanes' and the accumulator's multipliers another way, and the check
+  then leaves 71 registers undecided (runs r55 and r67, before the change).
 - The hold budget is missed on the compact derivative (1.82 times its functional need, 784 hold
   cells, r61) and the low-power derivative (2.38, 515 hold cells, r65). Shift's need is the larger
   there (1.19 and 1.63 times the functional need) and every repair meets it; against the shift need
@@ -177,7 +174,7 @@ Open, and listed as weaknesses:
   from their netlists.
 - The base and ECO 1 keep the repair after routing that reads its constraints before the wires
   (`PORT_REFERENCE_EXTRACTED = 0`), since ECO 1's patch stands on the base's cells; their capture
-  stage passes the hold budget at 1.28.
+  stage passes the hold budget at 1.30 and 1.28.
 - Both derivatives go to detailed routing with gcell edges over the global router's adjusted
   capacity in the sample buffer's block (57 in r46, 105 in r50; not recorded for this release's
   runs), none short of tracks, and detailed
@@ -264,8 +261,8 @@ design checks, its synthesis and flow through global placement and the early sig
 the compact derivative's lock and design checks, its flow through placement on the grade's netlist,
 its floorplan check with its own window and the early sign-off, and the low-power derivative's
 copy with its lock and design checks, its synthesis, its floorplan check and the early sign-off on
-its global placement. It takes about 22 minutes on this machine (1305 s on a clean
-clone of commit 2bf8d6e with an empty HOME).
+its global placement. It takes about 22 minutes on this machine (1337 s on a clean
+clone of commit b145145 with an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
 checks and the spare report; ECO 1's layout on the base's routed database (`make eco1-layout`), its
