@@ -80,7 +80,7 @@
       "+test=swap +swap_pass=4 +pclk_phase_ps=8100",
       "+test=core_reset +pclk_phase_ps=2500",
       "+test=reset_sweep +pclk_phase_ps=7300",
-      "+test=program +case=program +pclk_phase_ps=9500"
+      "+test=program +case=program +next_case=missing_word +pclk_phase_ps=9500"
     ]
   },
   "spec": "doc/specification.rst",

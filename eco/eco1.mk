@@ -3,7 +3,6 @@
 ECO1_COPY_BUILD := build/eco1
 ECO1_COPY := $(ECO1_COPY_BUILD)/source
 ECO1_COPY_PATCH := eco/eco1.patch
-ECO1_COPY_BENCH_PATCH := repair/bench.patch
 ECO1_COPY_DESIGN := $(ECO1_COPY_BUILD)/design.json
 ECO1_COPY_STAMP := $(ECO1_COPY_BUILD)/source.sha256
 ECO1_COPY_FILES := design.json rtl tb model tests/cases doc macros constraints
@@ -19,7 +18,7 @@ eco1-source: $(ECO1_COPY_DESIGN)
 $(ECO1_COPY_STAMP): FORCE
 	@mkdir -p $(@D)
 	@{ git ls-files -z $(ECO1_COPY_FILES) | xargs -0 sha256sum; \
-	    sha256sum $(ECO1_COPY_BENCH_PATCH) $(ECO1_COPY_PATCH) eco/eco1.mk; } \
+	    sha256sum $(ECO1_COPY_PATCH) eco/eco1.mk; } \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -28,13 +27,10 @@ FORCE:
 # Copy and patch
 # A hunk that needs fuzz is refused, and any refused hunk stops make.
 $(ECO1_COPY_DESIGN): $(ECO1_COPY_STAMP)
-	@echo "Copying the committed sources to $(ECO1_COPY) and applying $(ECO1_COPY_BENCH_PATCH) and $(ECO1_COPY_PATCH)"
+	@echo "Copying the committed sources to $(ECO1_COPY) and applying $(ECO1_COPY_PATCH)"
 	@rm -rf $@ $(ECO1_COPY)
 	@mkdir -p $(ECO1_COPY)
 	@git ls-files -z $(ECO1_COPY_FILES) | xargs -0 cp --parents -t $(ECO1_COPY)
-	@patch -p1 --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch \
-	    -d $(ECO1_COPY) -i $(abspath $(ECO1_COPY_BENCH_PATCH)) > $(ECO1_COPY_BUILD)/bench_patch.log || \
-	    { cat $(ECO1_COPY_BUILD)/bench_patch.log; echo "FAIL: $(ECO1_COPY_BENCH_PATCH) does not apply to the sources"; exit 1; }
 	@patch -p1 --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch \
 	    -d $(ECO1_COPY) -i $(abspath $(ECO1_COPY_PATCH)) > $(ECO1_COPY_BUILD)/patch.log || \
 	    { cat $(ECO1_COPY_BUILD)/patch.log; echo "FAIL: $(ECO1_COPY_PATCH) does not apply to the sources"; exit 1; }

@@ -60,10 +60,13 @@ class Builder:
         self.limit = max_lead(width)
         self.gap = self.limit + 200
 
-    def word(self, onu, slot):
-        tag = int(self.rng.integers(0, 1 << 16))
-        while tag in self.tags:
+    def word(self, onu, slot, tag=None):
+        if tag is None:
             tag = int(self.rng.integers(0, 1 << 16))
+            while tag in self.tags:
+                tag = int(self.rng.integers(0, 1 << 16))
+        elif tag in self.tags:
+            raise ValueError(f"tag {tag:#06x} is used twice")
         self.tags.add(tag)
         return ScheduleWord(onu=onu, slot=slot, tag=tag).pack()
 
@@ -76,7 +79,7 @@ class Builder:
                           noise=rng.uniform(0.03, 0.12) if noise is None else noise)
 
     def burst(self, spacing, onu, slot, lead, impairment=None, valid_cycles=64, note="",
-              training=None, word=True):
+              training=None, word=True, tag=None):
         training = self.training if training is None else training
         slot_words = training[32 * slot:32 * slot + 32]
         impairment = impairment or self.impairment()
@@ -92,7 +95,7 @@ class Builder:
             self.redraws += 1
             impairment = replace(impairment, phase=self.rng.uniform(0.0, 2.0 * np.pi))
 
-        schedule = self.word(onu, slot) if word else 0
+        schedule = self.word(onu, slot, tag) if word else 0
         self.events.append(Event(spacing=spacing, word=schedule, lead=lead, samples=samples,
                                  valid_cycles=valid_cycles, note=note))
         self.truth.append((position, impairment))
@@ -105,8 +108,9 @@ class Builder:
         self.truth.append(None)
         return len(self.events) - 1
 
-    def silent(self, spacing, onu, slot, lead, note=""):
-        self.events.append(Event(spacing=spacing, word=self.word(onu, slot), lead=lead, note=note))
+    def silent(self, spacing, onu, slot, lead, note="", tag=None):
+        self.events.append(Event(spacing=spacing, word=self.word(onu, slot, tag), lead=lead,
+                                 note=note))
         self.truth.append(None)
         return len(self.events) - 1
 
@@ -148,33 +152,51 @@ def workload(width):
 def schedule(width):
     builder = Builder(seed=2, threshold=64, width=width)
     rng = builder.rng
-    gap, limit = builder.gap, builder.limit
+    gap, limit, spacing = builder.gap, builder.limit, builder.spacing
 
     def slot():
         return int(rng.integers(0, 4))
 
     builder.burst(gap, onu=3, slot=slot(), lead=1000, note="normal")
-    builder.burst(gap, onu=4, slot=slot(), lead=0, note="missing word, the next word is already queued")
-    builder.burst(1000, onu=5, slot=slot(), lead=1008, note="word queued before the previous burst")
-    builder.burst(gap, onu=6, slot=slot(), lead=8, note="late word (lead 8), aged out later")
-    builder.burst(gap, onu=7, slot=slot(), lead=500, note="normal")
-    builder.burst(limit + 452, onu=8, slot=slot(), lead=limit + 252,
-                  note="stale word, aged out before the start")
-    builder.burst(builder.spacing, onu=9, slot=slot(), lead=1500,
-                  note="two words in one window, the older pairs")
-    builder.burst(300, onu=10, slot=slot(), lead=1200, note="the younger word pairs with the next burst")
-    for count in range(5):
+    builder.burst(gap, onu=4, slot=slot(), lead=0, note="missing word")
+    builder.burst(1000, onu=5, slot=slot(), lead=900,
+                  note="word sent after the start of the burst with the missing word")
+    builder.burst(gap, onu=6, slot=slot(), lead=8,
+                  note="late word (lead 8), removed at the start and lost")
+    builder.burst(1000, onu=7, slot=slot(), lead=500, note="own word, not the late word before it")
+    builder.burst(gap, onu=8, slot=slot(), lead=limit + 1,
+                  note="stale word (lead L_max + 1), aged out the cycle before the start")
+    builder.burst(gap, onu=9, slot=slot(), lead=limit, note="lead L_max, pairs")
+
+    # a silent slot between two bursts at the closest spacing, its word 1,100 cycles before the
+    # next burst's start
+    builder.burst(spacing, onu=30, slot=0, lead=100, tag=0x7000, note="normal")
+    builder.burst(spacing, onu=31, slot=1, lead=100, tag=0x7001, note="normal")
+    builder.silent(spacing - 1000, onu=40, slot=3, lead=100, tag=0x7EEE,
+                   note="silent slot, its word replaced by the next slot's")
+    builder.burst(1000, onu=32, slot=0, lead=100, tag=0x7002,
+                  note="own word, not the silent slot's")
+    builder.burst(spacing, onu=33, slot=1, lead=100, tag=0x7003, note="normal")
+
+    for count in range(2):
         builder.silent(gap, onu=20 + count, slot=slot(), lead=500, note="silent slot, word ages out")
-    builder.burst(gap, onu=11, slot=slot(), lead=500, note="real burst after five silent slots")
-    builder.burst(gap, onu=12, slot=slot(), lead=0, note="missing word, the next word arrives in the start cycle")
+    builder.silent(gap, onu=22, slot=slot(), lead=1000,
+                   note="silent slot, its word ages out as the next word arrives")
+    builder.burst(limit - 1000 + 500, onu=11, slot=slot(), lead=500,
+                  note="word sent in the cycle in which the silent slot's word ages out")
+    builder.burst(gap, onu=12, slot=slot(), lead=0,
+                  note="missing word, the next word arrives in the start cycle")
     builder.burst(1500, onu=13, slot=slot(), lead=1500, note="word sent in the previous burst's start cycle")
-    text = ("Schedule word pairing: a missing word while the next burst's word is already queued "
-            "(lead 8 at the missing burst's start), a late word (lead 8), a stale word (lead over "
-            "L_max), two words in one window (the older pairs, the younger stays for the next "
-            "burst), five silent slots whose words age out, and a word that arrives in the cycle "
-            "of another burst's start. A silent slot sends only its schedule word. Most events "
-            f"are L_max + 200 ({cycles(gap)}) cycles apart, so a word left in the queue has aged "
-            "out by the next event's start.")
+    text = ("Schedule word pairing with the one held word. Each word is sent no earlier than the "
+            "previous slot's start. A missing word, a late word (lead 8, removed and lost at its "
+            "burst's start) 1,000 cycles before the next burst, a stale word (lead L_max + 1) and "
+            "a word at lead L_max exactly. Bursts 7 to 11 are four bursts at the closest spacing "
+            "with a silent slot 1,000 cycles before the third, whose word (tag 7eee) is sent "
+            "1,100 cycles before the third burst and replaced by that burst's own word (tag "
+            "7002). Three silent slots whose words age out, the last in the cycle in which the "
+            "next burst's word arrives, and a missing word whose burst's start cycle carries the "
+            "next burst's word. A silent slot sends only its schedule word. Other events are "
+            f"L_max + 200 ({cycles(gap)}) cycles apart.")
     return builder, builder.config(), text
 
 
@@ -187,13 +209,14 @@ def drops(width):
         return builder.impairment(timing=rng.uniform(-0.15, 0.15), noise=0.03)
 
     builder.burst(builder.gap, onu=30, slot=0, lead=600, impairment=quiet(), note="takes one half")
-    builder.burst(200, onu=31, slot=1, lead=700, impairment=quiet(), note="takes the other half")
-    builder.burst(200, onu=32, slot=2, lead=600, impairment=quiet(), note="no free half: overrun")
+    builder.burst(200, onu=31, slot=1, lead=150, impairment=quiet(), note="takes the other half")
+    builder.burst(200, onu=32, slot=2, lead=120, impairment=quiet(), note="no free half: overrun")
     builder.burst(spacing, onu=33, slot=3, lead=600, impairment=quiet(), valid_cycles=30,
                   note="short: 30 valid cycles, cut by the next start")
     builder.random_burst(spacing, onu=34, slot=1, lead=600, note="random data: no sync")
     builder.burst(spacing, onu=30, slot=0, lead=600, impairment=quiet(), note="normal, ONU of burst 0")
-    text = ("Drops: three bursts start 200 cycles apart and the third finds no free half, a burst "
+    text = ("Drops: three bursts start 200 cycles apart, each word sent after the previous start, "
+            "and the third finds no free half, a burst "
             "is cut after 30 valid cycles by the next start, and a burst of random samples has no "
             "sync word at a threshold of 92. A normal burst of the first ONU follows.")
     return builder, builder.config(), text
@@ -214,7 +237,7 @@ def onu_repeat(width):
                   note="starts from the previous estimate, another slot")
     builder.burst(spacing, onu=40, slot=1, lead=900, note="another ONU")
     builder.burst(spacing, onu=17, slot=1, lead=900, impairment=same_channel(), note="ONU 17 again")
-    builder.burst(300, onu=17, slot=1, lead=900, impairment=same_channel(),
+    builder.burst(300, onu=17, slot=1, lead=250, impairment=same_channel(),
                   note="300 cycles later: waits, then reads the estimate just written")
     text = ("Back-to-back bursts of one ONU over one channel (the carrier phase differs from burst "
             "to burst). Each burst starts from the estimate that the previous burst of the ONU "
@@ -247,9 +270,16 @@ EMIT_WORD = 5
 PROGRAM_MASKS = (15, 9, 8, 7, 1, 6, 0, 14, 2, 13, 4, 11, 3, 12, 5, 10)
 PROGRAM_HOLD = 1500
 STOP_HOLD = 600
+IDLE_HOLD = 300
 
-# (record, pass during which the bench clears CTRL.RUN, word at which it resumes)
-PROGRAM_STOPS = ((1, 2, SOLVE_WORD), (9, 4, SOLVE_WORD + 1))
+# Record: where the bench clears CTRL.RUN (in a pass, in the solve after it, or while the
+# sequencer waits for the burst), the pass, and the word at which it resumes (None for STATUS.PC)
+PROGRAM_STOPS = {1: ("pass", 2, None), 3: ("solve", 1, None), 5: ("solve", 2, None),
+                 7: ("solve", 3, None), 9: ("pass", 4, SOLVE_WORD + 1), 11: ("solve", 4, None),
+                 15: ("idle", 0, None)}
+
+# Bursts whose ONU the next burst repeats, so that it starts from the seed they wrote
+PROGRAM_SEEDED = (3, 5, 7, 11)
 
 
 def with_field(word, name, value):
@@ -258,26 +288,42 @@ def with_field(word, name, value):
 
 
 def program_steps(records):
-    """Default program with a halting word, a solve mask for each record and two stops."""
+    """Default program with a halting word, a solve mask for each record and the stops."""
     steps = sequencer.load_steps(DEFAULT_PROGRAM)
     steps.append(sequencer.store(EMIT_WORD, with_field(DEFAULT_PROGRAM[EMIT_WORD], "flow",
                                                        FLOW_HALT)))
-    stops = {record: (pass_number, resume) for record, pass_number, resume in PROGRAM_STOPS}
     mask = DEFAULT_PROGRAM[SOLVE_WORD] >> FIELDS["mask"][0] & 0xF
     start = 0
     for record, burst in enumerate(records):
+        where, pass_number, resume_at = PROGRAM_STOPS.get(record, (None, 0, None))
+        mask_steps = []
         if PROGRAM_MASKS[record] != mask:
             mask = PROGRAM_MASKS[record]
-            steps.append(sequencer.store(SOLVE_WORD, with_field(DEFAULT_PROGRAM[SOLVE_WORD],
-                                                                "mask", mask)))
+            mask_steps.append(sequencer.store(SOLVE_WORD, with_field(DEFAULT_PROGRAM[SOLVE_WORD],
+                                                                     "mask", mask)))
+
+        # an idle stop goes first and the mask after it, so that it lands well before the burst
+        if where != "idle":
+            steps += mask_steps
         if start != 0:
             start = 0
             steps.append(sequencer.seq_pc(0))
         steps.append(sequencer.run())
-        if record in stops:
-            pass_number, start = stops[record]
-            steps += [sequencer.stop(burst, pass_number, hold=STOP_HOLD), sequencer.seq_pc(start),
-                      sequencer.run()]
+        if where is not None:
+            if where == "idle":
+                steps.append(sequencer.stop_idle(hold=IDLE_HOLD))
+                steps += mask_steps
+            elif where == "pass":
+                steps.append(sequencer.stop(burst, pass_number, hold=STOP_HOLD))
+            else:
+                steps.append(sequencer.stop_solve(burst, pass_number, hold=STOP_HOLD))
+            if resume_at is None:
+                steps.append(sequencer.resume())
+                start = None
+            else:
+                steps.append(sequencer.seq_pc(resume_at))
+                start = resume_at
+            steps.append(sequencer.run())
         steps.append(sequencer.halt())
     return tuple(steps)
 
@@ -285,28 +331,69 @@ def program_steps(records):
 def program(width):
     builder = Builder(seed=12, threshold=64, width=width)
     rng = builder.rng
+    onus = []
     for index in range(16):
         exchange = index % 4 == 3
+
+        # draw an ONU also where the burst takes the one before, so that the other draws, and the
+        # solver products that they reach, do not depend on which bursts repeat an ONU
+        onu = int(rng.integers(0, 64))
+        onus.append(onus[-1] if index - 1 in PROGRAM_SEEDED else onu)
         builder.burst(spacing=builder.spacing + PROGRAM_HOLD if index else builder.gap,
-                      onu=int(rng.integers(0, 64)), slot=int(rng.integers(0, 4)),
+                      onu=onus[index], slot=int(rng.integers(0, 4)),
                       lead=int(rng.integers(16, builder.limit + 1)),
                       impairment=builder.impairment(exchange=exchange),
                       note="exchanged polarizations" if exchange else "")
     config = builder.config(steps=program_steps(list(range(16))), hold=PROGRAM_HOLD)
     text = (f"Sixteen bursts {cycles(PROGRAM_HOLD)} cycles further apart than the closest "
-            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random ONUs "
-            "and slots, with random leads and impairments; every fourth burst has its "
-            "polarizations exchanged. The bench runs the program that program.memh gives: the "
-            "default program with a halting word after each record and a new solve mask for "
-            "each burst, a stop in pass 2 of burst 1 resumed at the solve, and a stop in pass 4 "
-            "of burst 9 resumed after the solve, so that its record carries three solves. The "
-            f"bench may hold the sequencer halted for up to {cycles(PROGRAM_HOLD)} cycles in each "
-            "burst. The bursts reach solver products whose low bits change a record.")
+            f"spacing S_min ({cycles(builder.spacing)} cycles at W = {width}), from random "
+            "ONUs and slots, with random leads and impairments; every fourth burst has its "
+            "polarizations exchanged. The bench runs the program that program.memh gives: the default program "
+            "with a halting word after each record and a new solve mask for each burst. It stops "
+            "the program in pass 2 of burst 1 and resumes at STATUS.PC (the solve), stops it in "
+            "the solve after pass 1, 2, 3 and 4 of bursts 3, 5, 7 and 11 (STATUS.PC 2, 2, 2 and "
+            "4) and resumes at STATUS.PC, and stops it in pass 4 of burst 9 and resumes after "
+            "the solve, so that that record carries three solves. It also stops the program "
+            "while it waits for burst 15, which halts at once, and resumes at STATUS.PC (0). "
+            "Bursts 4, 6, 8 and 12 repeat the ONU of the burst before them and start from its "
+            f"seed. The bench may hold the sequencer halted for up to {cycles(PROGRAM_HOLD)} "
+            "cycles in each burst. The bursts reach solver products whose low bits change a "
+            "record.")
+    return builder, config, text
+
+
+# Missing word case: bursts closer than L_max under a program of one pass and one solve
+ONE_PASS_PROGRAM = tuple(with_field(word, "count", 0) if address == 1 else word
+                         for address, word in enumerate(DEFAULT_PROGRAM))
+
+# (spacing, lead, bursts, the burst whose word is not sent)
+MISSING_GROUPS = ((1500, 1400, 8, 2), (1700, 1600, 8, 3))
+
+
+def missing_word(width):
+    builder = Builder(seed=13, threshold=64, width=width)
+    rng = builder.rng
+    for spacing, lead, count, missing in MISSING_GROUPS:
+        for index in range(count):
+            builder.burst(spacing=spacing if builder.events else builder.gap,
+                          onu=int(rng.integers(0, 64)), slot=int(rng.integers(0, 4)),
+                          lead=0 if index == missing else lead,
+                          note="missing word" if index == missing else "")
+    steps = tuple(sequencer.load_steps(ONE_PASS_PROGRAM) + [sequencer.seq_pc(0), sequencer.run()])
+    config = builder.config(steps=steps, passes=1)
+    first, second = MISSING_GROUPS
+    text = (f"A missing schedule word at two burst spacings below L_max, under the default "
+            "program with a loop count of 0 (one pass and one solve a burst). Eight bursts "
+            f"{cycles(first[0])} cycles apart, each word sent {cycles(first[1])} cycles before "
+            f"its burst, with no word for burst {first[3]}, then eight bursts {cycles(second[0])} "
+            f"cycles apart with words {cycles(second[1])} cycles ahead and none for burst "
+            f"{first[2] + second[3]}. Only the two bursts without a word are dropped, and every "
+            "record carries its own burst's word.")
     return builder, config, text
 
 
 CASES = {"workload": workload, "schedule": schedule, "drops": drops, "onu_repeat": onu_repeat,
-         "swap": swap, "program": program}
+         "swap": swap, "program": program, "missing_word": missing_word}
 
 
 # Output files
@@ -330,7 +417,7 @@ def event_word(event, outcome):
 def describe(name, text, builder, config, result):
     outcome_names = {0: "record", 1: "no schedule word", 2: "overrun", 3: "short", 4: "no sync",
                      SILENT: "silent slot"}
-    low, high = latency_range(builder.width, config.hold)
+    low, high = latency_range(builder.width, config.hold, config.passes)
     lines = [f"Case {name} (generated by {COMMAND}; do not edit)", "", text, "",
              f"Replay width W = {builder.width}: S_min {cycles(builder.spacing)}, L_max "
              f"{cycles(builder.limit)}, outcomes hold for a refinement latency from {cycles(low)} "
@@ -376,10 +463,15 @@ def describe_step(step):
         return f"SEQ_PC = {step.address}"
     if step.kind == sequencer.STEP_RUN:
         return "set CTRL.RUN"
+    if step.kind == sequencer.STEP_RESUME:
+        return f"SEQ_PC = STATUS.PC ({step.pc})"
     expected = f"PC {step.pc}, BUSY {step.busy}, {step.records} records"
     if step.kind == sequencer.STEP_HALT:
         return f"halts by itself: {expected}"
-    return (f"clear CTRL.RUN in pass {step.pass_number} of burst {step.burst}: {expected}, "
+    if step.kind == sequencer.STEP_STOP_IDLE:
+        return f"clear CTRL.RUN while waiting for a burst: {expected}, held {step.hold} cycles"
+    where = "pass" if step.kind == sequencer.STEP_STOP else "the solve after pass"
+    return (f"clear CTRL.RUN in {where} {step.pass_number} of burst {step.burst}: {expected}, "
             f"held {step.hold} cycles")
 
 
@@ -399,12 +491,17 @@ def check_case(name, builder, result):
     if result.last_word_out > earliest_last_record:
         raise ValueError(f"{name}: a word ages out after the last record")
 
-    # the first words must come after configuration
+    # the first words must come after configuration, and every word no earlier than the
+    # previous slot's start
     start = 0
-    for event in builder.events:
+    for index, event in enumerate(builder.events):
+        previous = start
         start += event.spacing
         if event.lead and start - event.lead <= 0:
             raise ValueError(f"{name}: a schedule word is due before configuration ends")
+        if event.lead and index and start - event.lead < previous:
+            raise ValueError(f"{name}: the word of event {index} comes before the previous "
+                             "slot's start")
 
 
 def write_case(name, root, width):
@@ -480,8 +577,8 @@ bench.
        whose refinement the swap is requested
    * - program.memh
      - 64 bits
-     - program case only: the number of steps S, then S steps that the bench takes on the
-       sequencer, in order (fields below)
+     - program and missing_word cases only: the number of steps S, then S steps that the bench
+       takes on the sequencer, in order (fields below)
 
 .. list-table:: Event word
    :header-rows: 1
@@ -516,17 +613,25 @@ bench.
    * - 5
      - clear ``CTRL.RUN`` in the middle of pass 47:40 of burst 39:32, then keep the sequencer
        halted for 59:48 ``clk_core`` cycles
+   * - 6
+     - clear ``CTRL.RUN`` in the middle of the solve after pass 47:40 of burst 39:32, then keep
+       the sequencer halted for 59:48 ``clk_core`` cycles
+   * - 7
+     - clear ``CTRL.RUN`` at once, while the sequencer waits for a burst that has not come, then
+       keep it halted for 59:48 ``clk_core`` cycles
+   * - 8
+     - read ``STATUS.PC``, which must equal bits 4:0, and write it to ``SEQ_PC``
 
-Steps 4 and 5 also carry what the model expects once the sequencer has halted: ``STATUS.PC`` in
+Steps 4 to 7 also carry what the model expects once the sequencer has halted: ``STATUS.PC`` in
 bits 4:0, ``STATUS.BUSY`` in bit 8 and the number of records emitted in bits 31:16. The bench
 writes the store and ``SEQ_PC`` only while the sequencer is halted. A case without
 ``program.memh`` runs the default program, loaded at address 0 and started with ``SEQ_PC`` 0.
 
 Build the whole timeline before you play a case. Event i starts at the sum of the spacings up to
-and including its own, and its schedule word goes out ``lead`` cycles earlier. A word can
-therefore be due before the previous event's start, or in its start cycle. A silent slot is a
-scheduled slot in which the ONU sends nothing: only its schedule word is sent, there is no
-``smp_start``, and it takes no sequence number.
+and including its own, and its schedule word goes out ``lead`` cycles earlier, never before the
+previous event's start but possibly in its start cycle. A silent slot is a scheduled slot in
+which the ONU sends nothing: only its schedule word is sent, there is no ``smp_start``, and it
+takes no sequence number.
 
 The cases are written for the replay width W = {width} of the block (the default of
 ``REPLAY_WIDTH``), at which the closest burst spacing S_min is {spacing} ``clk_core`` cycles and
@@ -539,17 +644,19 @@ Each case ends with a burst that gives a record, and every lost schedule word ha
 the time that record can appear, so the counters are final once the last record has left. In the
 swap case, bursts 0 to k use the first training set and later bursts the second. The program
 case's outcomes also hold when the bench keeps the sequencer halted for up to {hold} cycles in
-each burst.
+each burst. The missing_word case runs one pass a burst, and its outcomes hold for a latency from
+{one_low} to {one_high} cycles.
 """
 
 
 def write_readme(root, width):
     low, high = latency_range(width)
+    one_low, one_high = latency_range(width, passes=1)
     root.mkdir(parents=True, exist_ok=True)
     (root / "README.rst").write_text(README.format(
         command=COMMAND, idle=IDLE_ALLOWANCE, width=width, spacing=cycles(burst_bound(width)),
         limit=cycles(max_lead(width)), low=cycles(low), high=cycles(high),
-        hold=cycles(PROGRAM_HOLD)))
+        hold=cycles(PROGRAM_HOLD), one_low=cycles(one_low), one_high=cycles(one_high)))
 
 
 def main():

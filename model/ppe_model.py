@@ -11,8 +11,10 @@ from model.datapath import pass_sums
 from model.formats import DEFAULT_ESTIMATE, Record, ScheduleWord
 from model.sequencer import DEFAULT_STEPS, ProgramError, play
 
-SCHEDULE_QUEUE = 4
 MIN_LEAD = 16
+
+# Passes a burst gets from the default program
+PASSES = 4
 
 # Idle cycles a bench may add inside a preamble, and the guard kept around each uncertain time
 IDLE_ALLOWANCE = 100
@@ -27,19 +29,20 @@ class Outcome(IntEnum):
     NO_SYNC = 4
 
 
-def burst_bound(width):
-    return 4 * -(-1024 // width) + 552
+def burst_bound(width, passes=PASSES):
+    # each pass adds its replay, fill and drain (24) and its solve (80) to a fixed 136
+    return passes * (-(-1024 // width) + 104) + 136
 
 
 def max_lead(width):
     return min(2048, 128 * ((burst_bound(width) - 64) // 128))
 
 
-def latency_range(width, hold=0):
+def latency_range(width, hold=0, passes=PASSES):
     # Accept any refinement time from 85% of the bound up to the bound, counted from a burst's
     # last preamble cycle, so that no case depends on the exact pass and solver timing. A bench
     # that holds the sequencer halted adds up to its hold to each burst.
-    bound = burst_bound(width)
+    bound = burst_bound(width, passes)
     return (bound * 85 // 100, bound + hold)
 
 
@@ -72,6 +75,7 @@ class Config:
     training_next: list = None
     steps: tuple = DEFAULT_STEPS
     hold: int = 0
+    passes: int = PASSES
 
 
 @dataclass
@@ -117,45 +121,50 @@ def start_cycles(events):
 
 
 class ScheduleQueue:
+    """The one held schedule word and the count of lost words.
+
+    A burst start pairs the held word when its lead is 16 to L_max, and otherwise removes it as
+    lost. A newer word replaces it, and it ages out after its lead of L_max. A word that arrives
+    in a burst's start cycle is taken after that start. last_out is the latest cycle by which a
+    loss has been counted.
+    """
+
     def __init__(self, limit):
         self.limit = limit
-        self.words = []
+        self.held = None
         self.lost = 0
         self.last_out = 0
 
+    def _lose(self, cycle):
+        self.lost += 1
+        self.last_out = max(self.last_out, cycle)
+
     def age_out(self, cycle):
-        # a word is kept through age L_max, which is the cycle arrival + L_max + 1
-        kept = []
-        for arrival, word in self.words:
-            if cycle >= arrival + self.limit + 2:
-                self.lost += 1
-                self.last_out = max(self.last_out, arrival + self.limit + 2)
-            else:
-                kept.append((arrival, word))
-        self.words = kept
+        if self.held is not None and cycle - self.held[0] > self.limit:
+            self._lose(self.held[0] + self.limit + 2)
+            self.held = None
 
     def arrive(self, cycle, word):
         self.age_out(cycle)
-        if len(self.words) >= SCHEDULE_QUEUE:
-            self.lost += 1
-            self.last_out = max(self.last_out, cycle)
-        else:
-            self.words.append((cycle, word))
+        if self.held is not None:
+            self._lose(cycle + 2)
+        self.held = (cycle, word)
 
     def pair(self, cycle):
         self.age_out(cycle)
-        for entry in sorted(self.words):
-            lead = cycle - entry[0]
-            if MIN_LEAD <= lead <= self.limit:
-                self.words.remove(entry)
-                return entry[1]
+        if self.held is None:
+            return None
+        arrival, word = self.held
+        self.held = None
+        if cycle - arrival >= MIN_LEAD:
+            return word
+        self._lose(cycle + 2)
         return None
 
     def finish(self):
-        for arrival, _ in self.words:
-            self.lost += 1
-            self.last_out = max(self.last_out, arrival + self.limit + 2)
-        self.words = []
+        if self.held is not None:
+            self._lose(self.held[0] + self.limit + 2)
+            self.held = None
 
 
 class Half:
@@ -246,7 +255,7 @@ class Refinement:
 def run_case(config, events):
     """Play a case through the block; every outcome must hold for any latency in its range."""
     limit = max_lead(config.width)
-    latency = latency_range(config.width, config.hold)
+    latency = latency_range(config.width, config.hold, config.passes)
     starts = start_cycles(events)
     queue = ScheduleQueue(limit)
     halves = [Half("A"), Half("B")]
@@ -333,6 +342,10 @@ def run_case(config, events):
     steps, _ = play(refinement, config.steps)
     if refinement.waiting:
         raise ProgramError(f"{len(refinement.waiting)} bursts are never taken")
+    for result in ready:
+        if len(result.sums) != config.passes:
+            raise ProgramError(f"burst {result.index} runs {len(result.sums)} passes, and the "
+                               f"case's latency range is for {config.passes}")
     records = refinement.records
 
     queue.finish()

@@ -11,9 +11,14 @@ STORE_SIZE = 32
 STEP_LIMIT = 4096
 
 # Bench steps
-STEP_STORE, STEP_SEQ_PC, STEP_RUN, STEP_HALT, STEP_STOP = range(1, 6)
+(STEP_STORE, STEP_SEQ_PC, STEP_RUN, STEP_HALT, STEP_STOP, STEP_STOP_SOLVE, STEP_STOP_IDLE,
+ STEP_RESUME) = range(1, 9)
 STEP_NAMES = {STEP_STORE: "store", STEP_SEQ_PC: "seq_pc", STEP_RUN: "run", STEP_HALT: "halt",
-              STEP_STOP: "stop"}
+              STEP_STOP: "stop", STEP_STOP_SOLVE: "stop in a solve", STEP_STOP_IDLE: "idle stop",
+              STEP_RESUME: "resume"}
+
+# Steps after which the sequencer is halted, with what the model expects to see
+HALTS = (STEP_HALT, STEP_STOP, STEP_STOP_SOLVE, STEP_STOP_IDLE)
 
 UNIT_OF = {"seed_read": "seed", "seed_write": "seed", "pass": "pass", "solve": "solve"}
 WAIT_UNIT = {WAIT_SEED: "seed", WAIT_PASS: "pass", WAIT_SOLVE: "solve"}
@@ -42,7 +47,9 @@ class Step:
             return value | self.address << 48 | self.word
         if self.kind == STEP_SEQ_PC:
             return value | self.address
-        if self.kind in (STEP_HALT, STEP_STOP):
+        if self.kind == STEP_RESUME:
+            return value | self.pc
+        if self.kind in HALTS:
             value |= self.pc | self.busy << 8 | self.records << 16
             value |= self.burst << 32 | self.pass_number << 40 | self.hold << 48
         return value
@@ -54,7 +61,9 @@ class Step:
             return cls(kind, address=(value >> 48) & 0x1F, word=value & ((1 << 48) - 1))
         if kind == STEP_SEQ_PC:
             return cls(kind, address=value & 0x1F)
-        if kind in (STEP_HALT, STEP_STOP):
+        if kind == STEP_RESUME:
+            return cls(kind, pc=value & 0x1F)
+        if kind in HALTS:
             return cls(kind, pc=value & 0x1F, busy=(value >> 8) & 1,
                        records=(value >> 16) & 0xFFFF, burst=(value >> 32) & 0xFF,
                        pass_number=(value >> 40) & 0xFF, hold=(value >> 48) & 0xFFF)
@@ -89,6 +98,21 @@ def halt():
 def stop(burst, pass_number, hold=0):
     """Clear CTRL.RUN during the given pass of a burst, then hold the sequencer halted."""
     return Step(STEP_STOP, burst=burst, pass_number=pass_number, hold=hold)
+
+
+def stop_solve(burst, pass_number, hold=0):
+    """Clear CTRL.RUN during the solve after the given pass of a burst, then hold it halted."""
+    return Step(STEP_STOP_SOLVE, burst=burst, pass_number=pass_number, hold=hold)
+
+
+def stop_idle(hold=0):
+    """Clear CTRL.RUN while the sequencer waits for a burst that has not come yet."""
+    return Step(STEP_STOP_IDLE, hold=hold)
+
+
+def resume():
+    """Write SEQ_PC with STATUS.PC, the word at which the halted program goes on."""
+    return Step(STEP_RESUME)
 
 
 def load_steps(program, start=0):
@@ -143,7 +167,12 @@ class Sequencer:
         self.seq_pc = address % STORE_SIZE
 
     def run(self, stop_at=None):
-        """Start at SEQ_PC; return the Halt, or None once it waits for a burst that never comes."""
+        """Start at SEQ_PC; return the Halt, or None once it waits for a burst that never comes.
+
+        stop_at is (STEP_STOP, burst, pass) or (STEP_STOP_SOLVE, burst, pass) for CTRL.RUN
+        cleared while that pass or the solve after it runs, or (STEP_STOP_IDLE,) for CTRL.RUN
+        cleared at the first wait for a burst, before the burst is ready.
+        """
         if not self.halted:
             raise ProgramError("CTRL.RUN set while the sequencer runs")
         self.halted = False
@@ -153,13 +182,16 @@ class Sequencer:
             fields = decode(self.store[self.pc])
             stopping = self._enter(fields, stop_at)
 
-            # wait
+            # wait; a wait for a burst that RUN ends keeps its word and the loop count
             wait = fields["wait"]
             if wait == WAIT_READY:
+                if stop_at is not None and stop_at[0] == STEP_STOP_IDLE:
+                    self.halted = True
+                    return Halt(self.pc, self.burst is not None, self.records)
                 if not self.units.pending():
                     if stop_at is not None:
                         raise ProgramError(f"the sequencer waits for a burst at word {self.pc} "
-                                           f"before pass {stop_at[1]} of burst {stop_at[0]}")
+                                           f"before pass {stop_at[2]} of burst {stop_at[1]}")
                     self._finish()
                     self.halted = True
                     return None
@@ -170,11 +202,8 @@ class Sequencer:
             elif wait == WAIT_OUTPUT:
                 self.output_free = True
 
-            # halt or next word
+            # next word, also where a halt at the end of this word leaves the PC
             flow = fields["flow"]
-            if stopping or flow == FLOW_HALT:
-                self.halted = True
-                return Halt(self.pc, self.burst is not None, self.records)
             if flow == FLOW_JUMP:
                 self.pc = fields["next"]
             elif flow == FLOW_LOOP and self.loop:
@@ -182,6 +211,9 @@ class Sequencer:
                 self.pc = fields["next"]
             else:
                 self.pc = (self.pc + 1) % STORE_SIZE
+            if stopping or flow == FLOW_HALT:
+                self.halted = True
+                return Halt(self.pc, self.burst is not None, self.records)
             steps += 1
             if steps > STEP_LIMIT:
                 raise ProgramError(f"{STEP_LIMIT} words run without a wait for a burst")
@@ -262,18 +294,19 @@ class Sequencer:
             self.units.release()
             self.burst = None
 
-        # a stop lands in the word that runs the given pass
-        if stop_at is None or "pass" not in started:
+        # a stop lands in the word that runs the given pass, or the solve after it
+        if stop_at is None or stop_at[0] == STEP_STOP_IDLE:
             return False
-        burst, pass_number = stop_at
+        kind, burst, pass_number = stop_at
+        operation, wait = ("pass", WAIT_PASS) if kind == STEP_STOP else ("solve", WAIT_SOLVE)
+        if operation not in started:
+            return False
         if self.burst.index != burst or self.passes != pass_number:
             return False
-        if fields["wait"] != WAIT_PASS:
-            raise ProgramError(f"pass {pass_number} of burst {burst} starts at word {pc}, "
-                               "which does not wait for it, so a stop there depends on timing")
-        if fields["flow"] == FLOW_LOOP:
-            raise ProgramError(f"a stop at word {pc} ends a loop word, and whether its loop "
-                               "counter then steps is not specified")
+        if fields["wait"] != wait:
+            raise ProgramError(f"the {operation} of pass {pass_number} of burst {burst} starts at "
+                               f"word {pc}, which does not wait for it, so a stop there depends "
+                               "on timing")
         return True
 
     def _finish(self):
@@ -283,7 +316,8 @@ class Sequencer:
 
 
 def play(units, steps):
-    """Apply the bench steps; return them with each halt's expected PC, BUSY and record count."""
+    """Apply the bench steps; return them with each halt's expected PC, BUSY and record count,
+    and each resume's PC."""
     sequencer = Sequencer(units)
     played = []
     steps = list(steps)
@@ -295,17 +329,22 @@ def play(units, steps):
             sequencer.write_store(step.address, step.word)
         elif step.kind == STEP_SEQ_PC:
             sequencer.write_seq_pc(step.address)
+        elif step.kind == STEP_RESUME:
+            sequencer.write_seq_pc(sequencer.pc)
+            step = replace(step, pc=sequencer.pc)
         elif step.kind == STEP_RUN:
             following = steps[index + 1] if index + 1 < len(steps) else None
             if following is None:
                 if sequencer.run() is not None:
                     raise ProgramError("the sequencer halts after the last step")
-            elif following.kind not in (STEP_HALT, STEP_STOP):
+            elif following.kind not in HALTS:
                 raise ProgramError(f"step {index + 1} writes while the sequencer runs")
             else:
                 stop_at = None
-                if following.kind == STEP_STOP:
-                    stop_at = (following.burst, following.pass_number)
+                if following.kind in (STEP_STOP, STEP_STOP_SOLVE):
+                    stop_at = (following.kind, following.burst, following.pass_number)
+                elif following.kind == STEP_STOP_IDLE:
+                    stop_at = (STEP_STOP_IDLE,)
                 result = sequencer.run(stop_at)
                 if result is None:
                     raise ProgramError(f"step {index + 1} waits for a halt that never comes")

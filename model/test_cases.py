@@ -1,5 +1,6 @@
 # Committed vector checks
 
+import itertools
 import re
 from pathlib import Path
 
@@ -18,11 +19,12 @@ R, NW, OV, SH, NS = (Outcome.RECORD, Outcome.NO_WORD, Outcome.OVERRUN, Outcome.S
                      Outcome.NO_SYNC)
 PURPOSES = {
     "workload": [R] * 8,
-    "schedule": [R, NW, R, NW, R, NW, R, R] + [None] * 5 + [R, NW, R],
+    "schedule": [R, NW, R, NW, R, NW, R, R, R, None, R, R, None, None, None, R, NW, R],
     "drops": [R, R, OV, SH, NS, R],
     "onu_repeat": [R] * 5,
     "swap": [R] * 4,
     "program": [R] * 16,
+    "missing_word": [R, R, NW, R, R, R, R, R, R, R, R, NW, R, R, R, R],
 }
 
 
@@ -93,7 +95,7 @@ def test_case_counts(fresh):
         config = (fresh / name / "config.memh").read_text().split("\n")[1:]
         expect = (fresh / name / "expect.memh").read_text().split("\n")[1:-1]
         bursts = (fresh / name / "bursts.memh").read_text().split("\n")[1:-1]
-        assert int(config[2], 16) == len(events) <= (8 if name == "workload" else 16)
+        assert int(config[2], 16) == len(events) <= (8 if name == "workload" else 32)
         assert int(config[3], 16) == len(expect)
         assert len(bursts) == 64 * len(events)
         assert len(config) - 1 == 132
@@ -138,11 +140,33 @@ def test_cases_keep_their_purpose(width):
     assert any(a == b for a, b in zip(onus, onus[1:]))
     assert any(onus[i] in onus[:i - 1] for i in range(2, len(onus)))
 
-    # every schedule word that does not pair ages out
+    # each word no earlier than the previous slot's start, and leads outside 16 to L_max only
+    # where the schedule case sends a late or a stale word
+    for name in make_cases.CASES:
+        builder, _, _, _ = make_cases.build_case(name, width)
+        starts = list(itertools.accumulate(event.spacing for event in builder.events))
+        for index, (event, start) in enumerate(zip(builder.events, starts)):
+            if event.lead and index:
+                assert start - event.lead >= starts[index - 1], (name, index)
+        odd = [event.lead for event in builder.events
+               if event.lead and not 16 <= event.lead <= limit]
+        assert odd == ([8, limit + 1] if name == "schedule" else []), name
+
+    # the schedule case: a word at lead L_max pairs, one at L_max + 1 does not, and every word
+    # that does not pair is lost: the late word, the stale word and three silent slots' words
     builder, _, _, result = make_cases.build_case("schedule", width)
-    stale = [event.lead for event in builder.events if event.lead > limit]
-    assert len(stale) == 1
-    assert result.counters["WORDS_LOST"] == 7
+    by_lead = {builder.events[burst.index].lead: burst.outcome for burst in result.bursts}
+    assert by_lead[limit] == R and by_lead[limit + 1] == NW and by_lead[8] == NW
+    assert sum(event.silent for event in builder.events) == 4
+    assert result.counters["WORDS_LOST"] == 6
+    assert [record.tag for record in result.records[4:8]] == [0x7000, 0x7001, 0x7002, 0x7003]
+
+    # the missing word case: every record carries its own burst's word
+    builder, _, _, result = make_cases.build_case("missing_word", width)
+    for burst in result.bursts:
+        if burst.record is not None:
+            assert burst.word.pack() == builder.events[burst.index].word
+    assert result.counters["DROP_NO_WORD"] == 2 and result.counters["WORDS_LOST"] == 0
 
 
 def test_wider_spacing_is_needed_at_width_1():

@@ -53,12 +53,34 @@ def test_lead_window_edges():
         assert result.counters["WORDS_LOST"] == (0 if expected == Outcome.RECORD or lead == 0 else 1)
 
 
-def test_oldest_word_pairs_and_younger_stays():
-    print("checking pairing order")
-    events = [burst(FIRST, 1500, onu=5), burst(300, 1000, onu=6)]
+def silent(spacing, lead, onu, tag=0):
+    return Event(spacing=spacing, word=word(onu, tag), lead=lead)
+
+
+def tags(result):
+    return [record.tag for record in result.records]
+
+
+def test_silent_slot_word_replaced_by_the_next():
+    print("checking a silent slot between two bursts at the closest spacing")
+    # the silent slot's word is 1,100 cycles ahead of the next burst, inside the lead window
+    events = [burst(FIRST, 100, onu=30, tag=0x7000), burst(SPACING, 100, onu=31, tag=0x7001),
+              silent(SPACING - 1000, 100, onu=40, tag=0x7EEE),
+              burst(1000, 100, onu=32, tag=0x7002), burst(SPACING, 100, onu=33, tag=0x7003)]
     result = run(events)
-    assert outcomes(result) == [Outcome.RECORD, Outcome.RECORD]
-    assert [record.onu for record in result.records] == [5, 6]
+    assert outcomes(result) == [Outcome.RECORD] * 4
+    assert tags(result) == [0x7000, 0x7001, 0x7002, 0x7003]
+    assert [record.onu for record in result.records] == [30, 31, 32, 33]
+    assert result.counters["WORDS_LOST"] == 1
+
+
+def test_burst_start_removes_unpaired_word():
+    print("checking a late word before a burst 1,000 cycles later")
+    events = [burst(FIRST, 8, onu=6, tag=6), burst(1000, 500, onu=7, tag=7)]
+    result = run(events)
+    assert outcomes(result) == [Outcome.NO_WORD, Outcome.RECORD]
+    assert tags(result) == [7]
+    assert result.counters["WORDS_LOST"] == 1
 
 
 def test_word_in_start_cycle_waits():
@@ -69,18 +91,59 @@ def test_word_in_start_cycle_waits():
     assert result.records[0].onu == 9
 
 
-def test_full_queue_loses_word():
-    print("checking a full schedule queue")
-    events = [Event(spacing=FIRST, word=word(20 + n), lead=1000 - 10 * n) for n in range(5)]
+def test_word_in_another_burst_start_cycle_kept():
+    print("checking a word sent in the cycle of the previous burst's start")
+    events = [burst(FIRST, 600, onu=4, tag=4), burst(1500, 1500, onu=5, tag=5)]
+    result = run(events)
+    assert outcomes(result) == [Outcome.RECORD, Outcome.RECORD]
+    assert tags(result) == [4, 5]
+    assert result.counters["WORDS_LOST"] == 0
+
+
+def test_age_out_at_lead_limit():
+    print("checking the age-out at lead L_max")
+    # a silent slot's word reaches L_max in the cycle in which the next word arrives
+    events = [silent(FIRST, 1000, onu=22, tag=22), burst(LIMIT - 1000 + 500, 500, onu=11, tag=11)]
+    result = run(events)
+    assert outcomes(result) == [Outcome.RECORD]
+    assert tags(result) == [11]
+    assert result.counters["WORDS_LOST"] == 1
+    assert result.last_word_out == FIRST - 1000 + LIMIT + 2
+
+    # a word one cycle earlier replaces it, with the same count
+    events = [silent(FIRST, 1000, onu=22, tag=22), burst(LIMIT - 1000 + 499, 499, onu=11, tag=11)]
+    result = run(events)
+    assert tags(result) == [11] and result.counters["WORDS_LOST"] == 1
+
+
+def test_silent_slot_words_age_out():
+    print("checking silent slots whose words age out")
+    events = [silent(FIRST, 1000 - 10 * n, onu=20 + n) for n in range(5)]
     events.append(burst(FIRST, 500))
     result = run(events)
     assert result.counters["WORDS_LOST"] == 5
     assert result.last_word_out > 0
 
 
+def test_missing_word_after_silent_slot_takes_its_word():
+    print("checking the limit: a missing word after a silent slot whose word is still held")
+    events = [silent(FIRST, 100, onu=40, tag=0x7EEE), burst(1000, 0, onu=32)]
+    result = run(events)
+    assert tags(result) == [0x7EEE]
+
+
+def test_word_ahead_of_the_previous_start_pairs_early():
+    print("checking a word sent before the previous slot's start, which the MAC must not do")
+    events = [burst(FIRST, 600, onu=5, tag=5), burst(300, 500, onu=6, tag=6)]
+    result = run(events)
+    assert outcomes(result) == [Outcome.RECORD, Outcome.NO_WORD]
+    assert tags(result) == [6]
+    assert result.counters["WORDS_LOST"] == 1
+
+
 def test_drop_order_and_sequence_numbers():
     print("checking drop order, counters and sequence numbers")
-    events = [burst(FIRST, 600, onu=1), burst(200, 700, onu=2), burst(200, 600, onu=3),
+    events = [burst(FIRST, 600, onu=1), burst(200, 150, onu=2), burst(200, 120, onu=3),
               burst(200, 0, onu=4), burst(SPACING, 600, onu=5, valid_cycles=10),
               burst(SPACING, 600, onu=6)]
     result = run(events)
@@ -103,7 +166,7 @@ def test_latency_dependent_case_is_refused():
     print("checking that an outcome that depends on latency is refused")
     # the third start falls inside the first burst's refinement window
     middle = 64 + sum(latency_range(WIDTH)) // 2 - 200
-    events = [burst(FIRST, 600), burst(200, 700), burst(middle, 600)]
+    events = [burst(FIRST, 600), burst(200, 150), burst(middle, 600)]
     with pytest.raises(AmbiguousCase):
         run(events)
     with pytest.raises(AmbiguousCase):

@@ -11,7 +11,8 @@ from model.formats import DEFAULT_ESTIMATE
 from model.microcode import (DEFAULT_PROGRAM, FLOW_HALT, FLOW_JUMP, FLOW_LOOP, WAIT_NONE,
                              WAIT_OUTPUT, WAIT_PASS, WAIT_READY, WAIT_SEED, WAIT_SOLVE, encode)
 from model.ppe_model import run_case
-from model.sequencer import ProgramError, Step, halt, load_steps, play, run, seq_pc, stop, store
+from model.sequencer import (ProgramError, Step, halt, load_steps, play, resume, run, seq_pc, stop,
+                             stop_idle, stop_solve, store)
 from model.solver import solve
 
 WIDTH = make_cases.replay_width()
@@ -80,7 +81,7 @@ def test_halting_word_and_restart():
     played, _ = play(units, steps_for(halting_program(), halt(), run(), halt()))
     halts = [step for step in played if step.kind == sequencer.STEP_HALT]
     print(halts)
-    assert [(step.pc, step.busy, step.records) for step in halts] == [(5, 0, 1), (5, 0, 2)]
+    assert [(step.pc, step.busy, step.records) for step in halts] == [(6, 0, 1), (6, 0, 2)]
     assert units.log == ONE_BURST * 2
 
 
@@ -92,10 +93,55 @@ def test_stop_and_resume(pass_number, resume, solves):
                                       seq_pc(resume), run(), halt()))
     stopped = next(step for step in played if step.kind == sequencer.STEP_STOP)
     print(f"stop in pass {pass_number}, resume at {resume}: {units.log}")
-    assert (stopped.pc, stopped.busy, stopped.records) == (2, 1, 0)
+    assert (stopped.pc, stopped.busy, stopped.records) == (3, 1, 0)
     assert units.log.count("solve 15") == solves
     assert units.log.count("seed_read") == (2 if resume == 1 else 1)
     assert units.log[-3:] == ["seed_write", "emit", "release"]
+
+
+@pytest.mark.parametrize("pass_number, pc", [(1, 2), (2, 2), (3, 2), (4, 4)])
+def test_stop_in_solve_moves_pc(pass_number, pc):
+    # the loop word has counted its pass, so only the word that FLOW picks resumes exactly
+    units = Units(1)
+    played, _ = play(units, steps_for(halting_program(), stop_solve(0, pass_number, hold=10),
+                                      resume(), run(), halt()))
+    stopped = next(step for step in played if step.kind == sequencer.STEP_STOP_SOLVE)
+    resumed = next(step for step in played if step.kind == sequencer.STEP_RESUME)
+    print(f"stop in the solve after pass {pass_number}: PC {stopped.pc}, {units.log}")
+    assert (stopped.pc, stopped.busy, stopped.records) == (pc, 1, 0)
+    assert resumed.pc == pc
+    assert units.log == ONE_BURST
+
+    # resuming at the loop word runs its solve again, after the loop counter has counted it
+    units = Units(1)
+    play(units, steps_for(halting_program(), stop_solve(0, pass_number, hold=10),
+                          seq_pc(make_cases.SOLVE_WORD), run(), halt()))
+    assert units.log.count("solve 15") == 5 - (pass_number < 4)
+    assert units.log.count("pass") == 4 - (pass_number < 4)
+
+
+def test_idle_stop_keeps_word():
+    units = Units(1)
+    played, machine = play(units, steps_for(halting_program(), stop_idle(hold=10), resume(), run(),
+                                            halt()))
+    stopped = next(step for step in played if step.kind == sequencer.STEP_STOP_IDLE)
+    resumed = next(step for step in played if step.kind == sequencer.STEP_RESUME)
+    print(f"idle stop: PC {stopped.pc}, resumed at {resumed.pc}: {units.log}")
+    assert (stopped.pc, stopped.busy, stopped.records) == (0, 0, 0)
+    assert resumed.pc == 0
+    assert units.log == ONE_BURST
+    assert machine.records == 1
+
+
+def test_idle_stop_keeps_loop_count():
+    # a word that loads the loop counter and waits for a burst loads it again on the resume
+    program = halting_program()
+    program[0] = encode(load=1, count=1, wait=WAIT_READY)
+    program[1] = encode(take=1, seed_read=1, wait=WAIT_SEED)
+    units = Units(1)
+    played, _ = play(units, steps_for(program, stop_idle(), resume(), run(), halt()))
+    assert next(step for step in played if step.kind == sequencer.STEP_STOP_IDLE).pc == 0
+    assert units.log.count("pass") == 2
 
 
 def test_loop_count_sets_passes():
@@ -163,11 +209,18 @@ def test_program_faults_refused(name):
 def test_step_words():
     steps = [store(31, (1 << 48) - 1), seq_pc(17), run(), halt(),
              Step(sequencer.STEP_STOP, burst=9, pass_number=4, hold=600, pc=2, busy=1,
-                  records=9)]
+                  records=9),
+             Step(sequencer.STEP_STOP_SOLVE, burst=11, pass_number=3, hold=600, pc=2, busy=1,
+                  records=11),
+             Step(sequencer.STEP_STOP_IDLE, hold=300, records=13),
+             Step(sequencer.STEP_RESUME, pc=4)]
     for step in steps:
         assert Step.unpack(step.pack()) == step
     assert steps[0].pack() == 0x101F_FFFF_FFFF_FFFF
     assert steps[4].pack() == 0x5258_0409_0009_0102
+    assert steps[5].pack() == 0x6258_030B_000B_0102
+    assert steps[6].pack() == 0x712C_0000_000D_0000
+    assert steps[7].pack() == 0x8000_0000_0000_0004
     for bad in (store(32, 0), stop(256, 1), stop(1, 1, hold=4096)):
         with pytest.raises(ValueError):
             bad.check()
@@ -194,13 +247,34 @@ def test_default_program_matches_direct_steps():
 
 def test_program_case_halts(program_case):
     _, config, _, result = program_case
-    halts = [step for step in result.steps if step.kind in (sequencer.STEP_HALT,
-                                                             sequencer.STEP_STOP)]
+    halts = [step for step in result.steps if step.kind in sequencer.HALTS]
     print(f"{len(halts)} halts, {len(result.steps)} steps")
     assert [step.records for step in halts if step.kind == sequencer.STEP_HALT] == list(range(1, 17))
-    assert all((step.pc, step.busy) == (5, 0) for step in halts if step.kind == sequencer.STEP_HALT)
-    assert [(step.burst, step.pass_number, step.pc, step.busy) for step in halts
-            if step.kind == sequencer.STEP_STOP] == [(1, 2, 2, 1), (9, 4, 2, 1)]
+    assert all((step.pc, step.busy) == (6, 0) for step in halts if step.kind == sequencer.STEP_HALT)
+    stops = [(step.kind, step.burst, step.pass_number, step.pc, step.busy) for step in halts
+             if step.kind != sequencer.STEP_HALT]
+    in_pass, in_solve = sequencer.STEP_STOP, sequencer.STEP_STOP_SOLVE
+    idle = sequencer.STEP_STOP_IDLE
+    assert stops == [(in_pass, 1, 2, 3, 1), (in_solve, 3, 1, 2, 1), (in_solve, 5, 2, 2, 1),
+                     (in_solve, 7, 3, 2, 1), (in_pass, 9, 4, 3, 1), (in_solve, 11, 4, 4, 1),
+                     (idle, 0, 0, 0, 0)]
+    resumes = [step.pc for step in result.steps if step.kind == sequencer.STEP_RESUME]
+    assert resumes == [3, 2, 2, 2, 4, 0]
+
+
+def test_program_case_stops_keep_records(program_case, monkeypatch):
+    # every stop resumed at STATUS.PC leaves the record and the seed of an uninterrupted run
+    builder, config, _, result = program_case
+    kept = {record: stop for record, stop in make_cases.PROGRAM_STOPS.items()
+            if stop[2] is not None}
+    monkeypatch.setattr(make_cases, "PROGRAM_STOPS", kept)
+    plain = make_cases.program_steps(list(range(16)))
+    assert len(plain) < len(config.steps)
+    assert records_with(config, builder, plain) == result.records
+    for burst in make_cases.PROGRAM_SEEDED:
+        following = result.bursts[burst + 1]
+        assert following.word.onu == result.bursts[burst].word.onu
+        assert following.estimates[0] == result.bursts[burst].estimates[-1]
 
 
 def test_program_case_masks(program_case):
@@ -270,6 +344,6 @@ def test_short_program_emits_the_seed():
     assert units.log == ["take", "seed_read", "emit", "release"] * 3
 
     builder, config, _, _ = make_cases.build_case("onu_repeat", WIDTH)
-    result = run_case(replace(config, steps=tuple(steps_for(program))), builder.events)
+    result = run_case(replace(config, steps=tuple(steps_for(program)), passes=0), builder.events)
     assert [record.estimate for record in result.records] == [DEFAULT_ESTIMATE] * 5
     assert all(len(burst.sums) == 0 for burst in result.bursts)

@@ -11,6 +11,9 @@ module ppe_tb;
   localparam real SHIFT_PERIOD_NS = 10.0;
   localparam int  SHIFT_CYCLES = 700;
 
+  // Delay of a CTRL write to the sequencer, in clk_core cycles (about 2 pclk cycles)
+  localparam int  CTRL_WRITE_CYCLES = 20;
+
   // Clocks
   logic clk_core;
   logic pclk;
@@ -764,11 +767,31 @@ module ppe_tb;
     u_apb.read_check(ADDR_SEQ_PC, 32'(seq_pc), {"SEQ_PC after ", what});
   endtask
 
+  // Port cycle of the last CTRL.RUN write of the program steps
+  longint run_cycle;
+
+  // Hold the sequencer halted after a stop, and check that it stays so
+  task automatic hold_halted(logic [63:0] step, int records, string what);
+    logic [31:0] status;
+    wait_core_cycles(int'(step[59:48]));
+    u_apb.read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
+      fail($sformatf("%s: STATUS %h %0d cycles into the halt", what, status, step[59:48]));
+    if (u_records.expected_index != records)
+      fail($sformatf("%s: a record came while halted", what));
+    note($sformatf("%s: halted with PC %0d for %0d cycles", what, status[12:STATUS_PC],
+                   step[59:48]));
+  endtask
+
   task automatic run_steps(int first, int last, inout int seq_pc);
     logic [63:0] step;
     logic [31:0] status;
     int burst;
+    int pass;
     int records;
+    int latency;
+    longint start;
+    longint request;
     string what;
 
     for (int index = first; index <= last; index++) begin
@@ -780,36 +803,68 @@ module ppe_tb;
           seq_pc = int'(step[4:0]);
           u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
         end
-        STEP_RUN: u_apb.write(ADDR_CTRL, 32'h1);
+        STEP_RUN: begin
+          run_cycle = cycle + 1;
+          u_apb.write(ADDR_CTRL, 32'h1);
+        end
         STEP_HALT: begin
           while (u_records.expected_index < records)
             @(negedge clk_core);
           check_halted(int'(step[4:0]), seq_pc, step[8],
                        $sformatf("step %0d, the halt after %0d records", index, records));
         end
-        STEP_STOP: begin
-          // Clear RUN in the given pass: the sequencer stops once that pass is done
+        STEP_STOP, STEP_STOP_SOLVE: begin
+          // Clear RUN in the given pass, or in the solve after it: the sequencer stops once that
+          // pass or solve is done. Refinement starts once the burst is captured and the program
+          // runs. The solve lasts about 80 cycles, so it is timed by the first record's latency,
+          // and the write starts early by its own delay.
           burst = int'(step[39:32]);
+          pass = int'(step[47:40]);
           while (burst_last_cycle[burst] == 0)
             @(negedge clk_core);
-          wait_until_cycle(burst_last_cycle[burst] + pass_middle(int'(step[47:40])));
+          start = burst_last_cycle[burst];
+          if (run_cycle + CTRL_WRITE_CYCLES > start)
+            start = run_cycle + CTRL_WRITE_CYCLES;
+          if (int'(step[63:60]) == STEP_STOP) begin
+            request = start + pass_middle(pass);
+            what = $sformatf("step %0d, a stop in pass %0d of burst %0d", index, pass, burst);
+          end else begin
+            latency = u_records.first_latency > 0 ? u_records.first_latency : BUDGET_TOTAL;
+            request = start + longint'(solve_middle(pass)) * latency / BUDGET_TOTAL
+                      - CTRL_WRITE_CYCLES;
+            what = $sformatf("step %0d, a stop in the solve after pass %0d of burst %0d", index,
+                             pass, burst);
+          end
+          wait_until_cycle(request);
           u_apb.write(ADDR_CTRL, '0);
-          what = $sformatf("step %0d, a stop in pass %0d of burst %0d", index, step[47:40], burst);
           check_halted(int'(step[4:0]), seq_pc, step[8], what);
-          wait_core_cycles(int'(step[59:48]));
+          hold_halted(step, records, what);
+        end
+        STEP_STOP_IDLE: begin
+          // Clear RUN while the program waits for the next burst, before that burst is ready
+          what = $sformatf("step %0d, a stop while waiting for a burst", index);
+          if (records < record_count && burst_last_cycle[record_burst[records]] != 0)
+            fail($sformatf("%s: burst %0d had already been sent", what, record_burst[records]));
+          u_apb.write(ADDR_CTRL, '0);
+          check_halted(int'(step[4:0]), seq_pc, step[8], what);
+          hold_halted(step, records, what);
+        end
+        STEP_RESUME: begin
+          // Resume where the halted program goes on: SEQ_PC from STATUS.PC
           u_apb.read(ADDR_STATUS, status);
-          if (status[0] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
-            fail($sformatf("%s: STATUS %h %0d cycles into the halt", what, status, step[59:48]));
-          if (u_records.expected_index != records)
-            fail($sformatf("%s: a record came while halted", what));
-          note($sformatf("%s: halted at word %0d for %0d cycles", what, step[4:0], step[59:48]));
+          if (status[STATUS_HALTED] !== 1'b1 || status[12:STATUS_PC] !== step[4:0])
+            fail($sformatf("step %0d: STATUS %h before the resume, expected PC %0d", index,
+                           status, step[4:0]));
+          seq_pc = int'(status[12:STATUS_PC]);
+          u_apb.write(ADDR_SEQ_PC, 32'(seq_pc));
+          note($sformatf("step %0d: SEQ_PC written with STATUS.PC %0d", index, seq_pc));
         end
         default: fail($sformatf("program step %0d of case %s is %h", index, case_name, step));
       endcase
     end
   endtask
 
-  task automatic test_program();
+  task automatic play_program_case(int seq_offset);
     int seq_pc;
     int setup;
 
@@ -820,19 +875,34 @@ module ppe_tb;
 
     // Load and start the program before the first burst, then take the rest as the case plays
     seq_pc = 0;
+    run_cycle = 0;
     setup = 1;
     while (setup < step_count && int'(case_steps[setup][63:60]) != STEP_RUN)
       setup++;
     run_steps(1, setup, seq_pc);
     note($sformatf("program of case %s loaded and started", case_name));
     u_records.ready_percent = 100;
-    u_records.expect_case(0);
+    u_records.expect_case(seq_offset);
     fork
       u_stimulus.play();
       run_steps(setup + 1, step_count, seq_pc);
     join
-    note("program steps done: halting words, stops in mid-burst, resumes and solve masks");
-    finish_case(0);
+    note($sformatf("program steps of case %s done", case_name));
+    finish_case(seq_offset);
+  endtask
+
+  // The case's program steps, then those of +next_case with cleared seeds and counters
+  task automatic test_program();
+    string next_case;
+    logic [31:0] sequence_number;
+
+    play_program_case(0);
+    if ($value$plusargs("next_case=%s", next_case)) begin
+      u_apb.read(ADDR_SEQ_NUMBER, sequence_number);
+      u_apb.write(ADDR_COMMAND, COMMAND_SEED_CLEAR | COMMAND_COUNTER_CLEAR);
+      load_case(next_case, 1'b0);
+      play_program_case(int'(sequence_number));
+    end
   endtask
 
   function automatic int record_index_of(int burst);
@@ -1370,9 +1440,10 @@ module ppe_tb;
       for (int start = FLAG_FIRST_CYCLE; start <= FLAG_LAST_CYCLE; start++)
         for (int bin = 0; bin < FLAG_BINS; bin++)
           flag_trial(write[0], start, bin, outcomes);
-    note($sformatf({"accesses from pclk cycle %0d to %0d of a minimum core reset: ",
-                    "%0d refused at once, %0d cut, %0d done"}, FLAG_FIRST_CYCLE, FLAG_LAST_CYCLE,
-                   outcomes[0], outcomes[1], outcomes[2]));
+    note({$sformatf("accesses from pclk cycle %0d to %0d of a minimum core reset: ",
+                    FLAG_FIRST_CYCLE, FLAG_LAST_CYCLE),
+          $sformatf("%0d refused at once, %0d cut, %0d done", outcomes[0], outcomes[1],
+                    outcomes[2])});
   endtask
 
   // A minimum core reset 'step' clk_core cycles after an access's setup, then an access at once
@@ -1479,9 +1550,9 @@ module ppe_tb;
     outcomes = '{0, 0, 0};
     for (int offset = BOTH_FIRST_OFFSET; offset <= BOTH_LAST_OFFSET; offset++)
       both_resets_trial(offset, outcomes);
-    note($sformatf({"both resets at minimum length, presetn %0d to %0d pclk cycles after ",
-                    "rst_core_n: %0d refused, %0d done"}, BOTH_FIRST_OFFSET, BOTH_LAST_OFFSET,
-                   outcomes[0] + outcomes[1], outcomes[2]));
+    note({$sformatf("both resets at minimum length, presetn %0d to %0d pclk cycles after ",
+                    BOTH_FIRST_OFFSET, BOTH_LAST_OFFSET),
+          $sformatf("rst_core_n: %0d refused, %0d done", outcomes[0] + outcomes[1], outcomes[2])});
   endtask
 
   // presetn alone at minimum length, with an access in the first pclk cycle after it
@@ -1777,14 +1848,19 @@ module ppe_tb;
         u_stimulus.send_custom(64, 1'b0);
         wait_core_cycles(100);
 
-        // The second burst in half B, the third starting as it ends
+        // The second burst in half B, the third starting as it ends, its word sent after the
+        // second start
         u_stimulus.send_word(words[1]);
-        if (third_word)
-          u_stimulus.send_word(words[2]);
         wait_core_cycles(20);
         predict(words[1], outcome_second);
         build_edge(second_found, found_bursts[1], threshold);
-        u_stimulus.send_custom(short_second ? 63 : 64, 1'b0);
+        fork
+          u_stimulus.send_custom(short_second ? 63 : 64, 1'b0);
+          if (third_word) begin
+            wait_core_cycles(20);
+            u_stimulus.send_word(words[2]);
+          end
+        join
         predict(third_word ? words[2] : '0, outcome_third);
         build_edge(1'b1, found_bursts[0], threshold);
         wait_core_cycles(gap);
@@ -1924,12 +2000,24 @@ module ppe_tb;
     note("sync word past position 447 not found, with valid paused before the last word");
   endtask
 
+  // A schedule word, or a burst of the custom words with its prediction, from a given port cycle
+  task automatic word_at(longint port_cycle, logic [23:0] word);
+    wait_until_cycle(port_cycle - 1);
+    u_stimulus.send_word(word);
+  endtask
+
+  task automatic burst_at(longint port_cycle, logic [23:0] word, int outcome);
+    wait_until_cycle(port_cycle - 1);
+    predict(word, outcome);
+    u_stimulus.send_custom(64, 1'b0);
+  endtask
+
   task automatic test_short_program();
     int peak;
     int position;
     int shift;
     longint base;
-    logic [23:0] words [8];
+    logic [23:0] words [9];
     logic [31:0] status;
 
     configure_short();
@@ -1980,20 +2068,28 @@ module ppe_tb;
     quarter_turn_checks();
     late_sync_checks();
 
-    // Starts up to three cycles after the 63rd and the 64th valid cycle
+    // Starts up to three cycles after the 63rd and the 64th valid cycle, the second word sent
+    // after the first start
     build_shifted(0, 0);
     for (int gap = 0; gap < 4; gap++)
       for (int pair = 0; pair < 2; pair++) begin
         words[0] = 24'($urandom());
         words[1] = 24'($urandom());
         u_stimulus.send_word(words[0]);
-        u_stimulus.send_word(words[1]);
         wait_core_cycles(20);
         predict(words[0], pair == 0 ? OUTCOME_SHORT : OUTCOME_RECORD);
         predict(words[1], OUTCOME_RECORD);
-        u_stimulus.send_custom(63 + pair, 1'b0);
-        wait_core_cycles(gap);
-        u_stimulus.send_custom(64, 1'b1);
+        fork
+          begin
+            u_stimulus.send_custom(63 + pair, 1'b0);
+            wait_core_cycles(gap);
+            u_stimulus.send_custom(64, 1'b1);
+          end
+          begin
+            wait_core_cycles(20);
+            u_stimulus.send_word(words[1]);
+          end
+        join
         wait_core_cycles(300);
       end
     note("starts right after a burst ok");
@@ -2011,45 +2107,42 @@ module ppe_tb;
     end
     wait_direct_records("records after the sequence wrap");
 
-    // Queue: full, a refused word, pairing of the oldest in the window, and an age-out
+    // Schedule queue: a replaced word, a late word removed at its burst's start, a word sent in
+    // a start cycle, an age-out in the cycle of a new word, and bursts at leads L_max and
+    // L_max + 1. Four words are lost and three bursts find none.
     @(negedge clk_core);
-    base = cycle + 1;
+    base = cycle + 10;
     foreach (words[index])
       words[index] = 24'($urandom());
     fork
       begin
-        wait_until_cycle(base);
-        u_stimulus.send_word(words[0]);
-        wait_until_cycle(base + 40);
-        u_stimulus.send_word(words[1]);
-        wait_until_cycle(base + 80);
-        u_stimulus.send_word(words[2]);
-        wait_until_cycle(base + 120);
-        u_stimulus.send_word(words[3]);
-        wait_until_cycle(base + 160);
-        u_stimulus.send_word(words[4]);
-        short_counts[5]++;
-        wait_until_cycle(base + 450);
-        u_stimulus.send_word(words[5]);
-        wait_until_cycle(base + 1290);
-        u_stimulus.send_word(words[6]);
-        wait_until_cycle(base + 2000);
-        u_stimulus.send_word(words[7]);
-        short_counts[5]++;
+        word_at(base, words[0]);
+        word_at(base + 40, words[1]);
+        word_at(base + 592, words[2]);
+        word_at(base + 700, words[3]);
+        word_at(base + 1200, words[4]);
+        word_at(base + 1600, words[5]);
+        word_at(base + 1600 + L_MAX, words[6]);
+        word_at(base + 1710 + L_MAX, words[7]);
+        word_at(base + 1720 + 2 * L_MAX, words[8]);
+        short_counts[5] += 4;
       end
       begin
-        for (int burst = 0; burst < 6; burst++) begin
-          wait_until_cycle(base + 400 + 300 * burst);
-          predict(words[burst < 4 ? burst : burst + 1], OUTCOME_RECORD);
-          u_stimulus.send_custom(64, 1'b0);
-        end
+        burst_at(base + 300, words[1], OUTCOME_RECORD);
+        burst_at(base + 600, '0, OUTCOME_NO_WORD);
+        burst_at(base + 900, words[3], OUTCOME_RECORD);
+        burst_at(base + 1200, '0, OUTCOME_NO_WORD);
+        burst_at(base + 1500, words[4], OUTCOME_RECORD);
+        burst_at(base + 1700 + L_MAX, words[6], OUTCOME_RECORD);
+        burst_at(base + 1710 + 2 * L_MAX, words[7], OUTCOME_RECORD);
+        burst_at(base + 1721 + 3 * L_MAX, '0, OUTCOME_NO_WORD);
       end
     join
     wait_direct_records("records of the queue test");
     note("schedule queue pairing ok");
 
-    // Counters, once the last word has aged out
-    wait_until_cycle(base + 2000 + L_MAX + 100);
+    // Counters, once every loss has been counted
+    wait_core_cycles(200);
     for (int index = 0; index < COUNTER_COUNT; index++)
       u_apb.read_check(counter_address(index),
                        index == COUNTER_COUNT - 1 ? 32'(short_sequence & 255)

@@ -73,12 +73,15 @@ package ppe_tb_pkg;
   localparam int STATUS_PC = 8;
 
   // Program steps in program.memh
-  localparam int STEP_STORE  = 1;
-  localparam int STEP_SEQ_PC = 2;
-  localparam int STEP_RUN    = 3;
-  localparam int STEP_HALT   = 4;
-  localparam int STEP_STOP   = 5;
-  localparam int MAX_STEPS   = 255;
+  localparam int STEP_STORE      = 1;
+  localparam int STEP_SEQ_PC     = 2;
+  localparam int STEP_RUN        = 3;
+  localparam int STEP_HALT       = 4;
+  localparam int STEP_STOP       = 5;
+  localparam int STEP_STOP_SOLVE = 6;
+  localparam int STEP_STOP_IDLE  = 7;
+  localparam int STEP_RESUME     = 8;
+  localparam int MAX_STEPS       = 255;
 
   // Estimate of an ONU with no seed: J = identity
   localparam logic [127:0] DEFAULT_ESTIMATE = (128'd128 << 48) | (128'd128 << 108);
@@ -131,6 +134,11 @@ package ppe_tb_pkg;
   // Middle of refinement pass 1 to 4 in the latency budget, from the last preamble cycle
   function automatic int pass_middle(int pass);
     return 16 + (pass - 1) * (PASS_CYCLES + 104) + (PASS_CYCLES + 24) / 2;
+  endfunction
+
+  // Middle of the solve after pass 1 to 4 in the latency budget, from the last preamble cycle
+  function automatic int solve_middle(int pass);
+    return 16 + pass * (PASS_CYCLES + 104) - 40;
   endfunction
 
   function automatic string counter_name(int index);

@@ -26,6 +26,7 @@ module ppe_tb_records
   int  transfers;
   int  worst_latency;
   int  worst_burst;
+  int  first_latency;
   int  held_cycles_seen;
 
   // Port state of the previous cycle
@@ -56,6 +57,7 @@ module ppe_tb_records
     transfers = 0;
     worst_latency = 0;
     worst_burst = -1;
+    first_latency = 0;
     held_cycles_seen = 0;
     direct_count = 0;
     previous_valid = 1'b0;
@@ -76,6 +78,7 @@ module ppe_tb_records
     expected_index = 0;
     worst_latency = 0;
     worst_burst = -1;
+    first_latency = 0;
     foreach (record_cycle[index])
       record_cycle[index] = 0;
   endfunction
@@ -116,6 +119,7 @@ module ppe_tb_records
 
   task automatic check_record(logic [159:0] record);
     logic [159:0] expected;
+    logic [23:0] own;
     int burst;
     longint latency;
 
@@ -137,6 +141,14 @@ module ppe_tb_records
                      record[143:136] - previous_sequence - 8'd1, burst));
     previous_sequence = record[143:136];
     record_cycle[burst] = appear_cycle;
+
+    // The tag, slot and ONU must be those of the burst's own schedule word
+    own = event_word(burst);
+    if (record[159:144] !== own[23:8] || record[135:128] !== own[7:0])
+      fail({$sformatf("record %0d (burst %0d) carries tag %h slot %0d onu %0d, ", expected_index,
+                      burst, record[159:144], record[135:134], record[133:128]),
+            $sformatf("but its burst's word has tag %h slot %0d onu %0d", own[23:8], own[7:6],
+                      own[5:0])});
     if (record !== expected) begin
       note($sformatf("  got      %s", describe_record(record)));
       note($sformatf("  expected %s", describe_record(expected)));
@@ -147,6 +159,8 @@ module ppe_tb_records
         worst_latency = int'(latency);
         worst_burst = burst;
       end
+      if (burst_last_cycle[burst] > 0 && expected_index == 0)
+        first_latency = int'(latency);
       note($sformatf("burst %0d record ok (seq %0d, latency %0d cycles)", burst,
                      record[143:136], latency));
     end
