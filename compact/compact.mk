@@ -44,9 +44,10 @@ COMPACT_WORK := $(CURDIR)/$(COMPACT_BUILD)/flow
 COMPACT_RESULTS := $(COMPACT_WORK)/results/asap7/ppe/base
 COMPACT_LOGS := $(COMPACT_WORK)/logs/asap7/ppe/base
 COMPACT_REPORTS := $(COMPACT_WORK)/reports/asap7/ppe/base
-# The fastest delay cell HB1xp67 stays out of placement, the tree step and every repair: in run
-# r40 the repairs used 331 of them to trim paths a few ps short, and the hold cells went over their
-# budget. SLVT stays out of them too, and the shift window stage alone may take a clock cell to it.
+# The fastest delay cell HB1xp67 stays out of placement, the tree step and every repair that adds
+# cells: in run r40 the repairs used 331 of them to trim paths a few ps short, and the hold cells
+# went over their budget. The trim after routing may step a hold cell down to it, since it adds no
+# cell. SLVT stays out of them all, and the shift window stage alone may take a clock cell to it.
 COMPACT_FLOW = env -u PPE_CORE_PERIOD $(MAKE) --no-print-directory FLOW_WORK=$(COMPACT_WORK) \
     FLOW_NETLIST=$(COMPACT_NETLIST) FLOW_CONFIG=$(COMPACT_CONFIG) 'FLOW_MORE_DONT_USE=HB1xp67* *_SL' WINDOWS_SLVT=1
 

@@ -822,6 +822,12 @@ ECO 1 read the constraints first, as they were laid out: on run r64's layout tha
 macro's clock pin 12 ps earlier at FF than the sign-off's reference, and the repair padded the
 sample inputs for a need that the sign-off does not see (run record *r65 to r67*).
 
+The shift repair at the tree step also reads its constraints before it estimates the wires. On the
+compact derivative's run r61 that reference read the capture inputs' hold 4.4 ps lower at FF than
+one chosen on the estimates, and after routing the inputs kept 14.9 ps of hold in shift at FF at
+the median against the margin of 7 ps. The compact derivative therefore trims the capture stage's
+hold cells after routing (below).
+
 The router's extraction reads hold higher than the sign-off's on almost every end. The largest
 differences are on the sample-buffer inputs (2.0 ps at the median) and, in shift, on the sample-bus
 inputs (2.9 ps at the median), whose port budgets count from the mean clock arrival of each
@@ -838,6 +844,14 @@ path a few picoseconds short often gets 30 ps. Three steps fit the delay to the 
   setup slack down to 50 ps. The repair then adds cells only where that is not enough.
 * After routing, the same step up is limited to regular Vt in place of low Vt, which keeps the cell's
   footprint and its wires, and keeps 30 ps of setup slack.
+
+On the compact derivative the repair after routing also trims the capture stage, ahead of its shift
+repair. Each hold cell on a capture input or a sample-buffer write steps down the same cells (the
+repair's BUFx2 buffers from regular to low Vt), and at the fastest it is taken out, while every pin
+on its nets keeps both modes' margins after routing at SS and FF. The session times shift, and
+takes the functional slack of a pin as its shift slack plus the difference that the two modes
+showed there before the trim. The nets whose pins moved are routed again, and the shift repair
+completes the ends that the new wiring leaves short.
 
 The Liberty of the scan flops has an unconditional hold arc on D beside the arcs conditioned on scan
 enable low, so the sign-off times the sample-bus inputs into the capture registers' D pins in shift

@@ -94,6 +94,9 @@ export REPAIR_SCAN_ENABLE_LIMITS = 0
 # the extracted wires first (flow/eco.tcl says what that changes). The base and ECO 1 of release
 # 1.7 were laid out this way (run r54), and ECO 1's patch stands on the base's cells.
 export PORT_REFERENCE_EXTRACTED = 0
+# The repair after routing leaves the tree step's hold cells as they are, unless a layout asks it to
+# trim the capture stage's cells to both modes' margins on the extracted wires (flow/eco.tcl).
+export ROUTED_HOLD_TRIM = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_setup.tcl

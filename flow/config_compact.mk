@@ -65,6 +65,13 @@ export REPAIR_SCAN_ENABLE_LIMITS = 1
 # inputs' hold 12 ps short of the sign-off's reading and padded the capture stage to 4.89 times its
 # functional need at FF.
 export PORT_REFERENCE_EXTRACTED = 1
+# The tree step's shift repair reads its constraints before the placement estimates, so that its
+# port budgets count from a register chosen on clock arrivals without wires, and it read the
+# capture inputs' hold 4.4 ps lower on the layout of run r61 than it does with the constraints read
+# after the estimates. It pads them with whole cells on top of that. After routing they had 14.9 ps
+# of hold in shift at FF (median) against the margin of 7 ps, so the repair after routing trims
+# the capture stage's hold cells to both modes' margins on the extracted wires.
+export ROUTED_HOLD_TRIM = 1
 
 # Spare cell clusters
 # Detailed placement at this density spreads a cluster's cells further than in the base: in run

@@ -28,3 +28,8 @@ export SHIFT_HOLD_SLACK_MARGIN = 7.0
 # (350.2 ps against the cap of 350 ps), so the tree step keeps 10 ps under the cap, and speeds the
 # latest branches of clk_core as it does those of the divided trees.
 export TREE_CAP_MARGIN = 10.0
+
+# Routing
+# The repair after routing leaves the tree step's hold cells as they are, as in run r65, whose
+# capture stage misses its budget for the shift need alone.
+export ROUTED_HOLD_TRIM = 0

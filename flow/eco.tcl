@@ -114,6 +114,13 @@ tool_step repair_routed 6 20
 time_routed after
 set setup_slacks [hold_setup_slacks]
 
+# Note the functional hold on the capture stage's hold cells, for their trim in shift below
+if {$::env(ROUTED_HOLD_TRIM)} {
+    set trim_names [capture_hold_cells]
+    set trim_pins [lsort -unique [concat {*}[lmap name $trim_names {hold_cell_pins $name}]]]
+    set function_slacks [corner_hold_slacks $trim_pins]
+}
+
 # Repair shift-mode hold the same way
 # The functional constraints are dropped with the mode, so that the shift constraints' port
 # budgets count from the mean arrival over all registers, as the shift clocks reach them.
@@ -121,6 +128,45 @@ set_mode shift
 read_mode_constraints $::env(SHIFT_SDC_FILE) shift_reference
 note "Shift mode"
 time_routed shift_before
+
+# Trim the capture stage's hold cells where the layout's settings ask for it
+# The repairs here only add delay, so where the tree step padded the capture inputs beyond their
+# routed need, the cells step down while both modes keep their margins at both corners, and the
+# nets whose pins moved are routed again. The timer estimates a net that a removal joins until it
+# is routed, and the estimate can read hold a few ps high, so the shift repair below completes
+# the ends that the new wiring leaves short.
+if {$::env(ROUTED_HOLD_TRIM)} {
+    set offsets [slack_offsets $function_slacks [corner_hold_slacks $trim_pins]]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -start_incremental
+    lassign [trim_routed_hold_cells $trim_names 7 6 $offsets] trimmed steps removed nets
+    note "Trimmed $trimmed of [llength $trim_names] capture hold cells by $steps steps and took out $removed"
+    foreach name $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_trim_drc.rpt -verbose 1
+    note "Routed [llength $nets] nets again"
+    time_routed trimmed
+
+    # Estimate the functional hold of the pins that remain
+    set remaining [lmap pin $trim_pins {expr {[llength [get_pins -quiet $pin]] ? $pin : [continue]}}]
+    set worst {}
+    dict for {pin corners} [corner_hold_slacks $remaining] {
+        dict for {corner slack} $corners {
+            set estimate [expr {$slack + [dict get $offsets $pin $corner]}]
+            if {![dict exists $worst $corner] || $estimate < [dict get $worst $corner]} {
+                dict set worst $corner $estimate
+            }
+        }
+    }
+    dict for {corner slack} $worst {
+        note [format "Functional hold on the trimmed cells' pins at the %s corner, estimated: worst %.1f ps" $corner $slack]
+    }
+}
 lift_hold_cells 7 30 1 $setup_slacks
 tool_step repair_routed 7
 time_routed shift_after

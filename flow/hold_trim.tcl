@@ -171,3 +171,204 @@ proc lift_hold_cells {margin setup_floor same_footprint {setup_slacks {}}} {
 proc dict_value {dictionary key} {
     return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : 0.0}]
 }
+
+# Hold cells of the capture stage: chains of hold cells that end at a capture register's data pin
+# or at an input of a sample-buffer macro
+proc capture_hold_cells {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach name [hold_cell_names] {
+        set pending [list [$block findInst $name]]
+        set seen {}
+        set reached 0
+        while {[llength $pending] > 0 && !$reached} {
+            set pending [lassign $pending inst]
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                set load_name [plain_name [$iterm getInst]]
+                if {[$iterm isOutputSignal] || [dict exists $seen $load_name]} {
+                    continue
+                }
+                dict set seen $load_name 1
+                if {[string match hold* $load_name]} {
+                    lappend pending [$iterm getInst]
+                } elseif {[regexp {^u_capture/bus_(data\[\d+\]|valid|start)[$]} $load_name]} {
+                    set reached [expr {[[$iterm getMTerm] getName] eq "D"}]
+                } elseif {[regexp {^u_sample_buffer/u_sbuf_\w+/u_macro$} $load_name]} {
+                    set reached 1
+                }
+            }
+        }
+        if {$reached} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+# Pins whose hold a hold cell's delay moves: its output and the loads on its input and output nets
+proc hold_cell_pins {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set pins [list $name/Y]
+    foreach terminal {A Y} {
+        foreach iterm [[[$inst findITerm $terminal] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
+                lappend pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $pins
+}
+
+# Worst hold slack through each pin at each corner, as {pin {corner ps ...} ...}
+proc corner_hold_slacks {pins} {
+    set slacks {}
+    foreach pin $pins {
+        foreach corner $::env(CORNERS) {
+            set slack 1e30
+            foreach path_end [find_timing_paths -through [get_pins $pin] -path_delay min -corner $corner \
+                    -group_path_count 1 -endpoint_path_count 1] {
+                set slack [expr {min($slack, [get_property $path_end slack])}]
+            }
+            dict set slacks $pin $corner $slack
+        }
+    }
+    return $slacks
+}
+
+# Slack of another mode less this mode's, at each pin and corner of both
+proc slack_offsets {other here} {
+    set offsets {}
+    dict for {pin corners} $other {
+        if {[dict exists $here $pin]} {
+            dict for {corner slack} $corners {
+                dict set offsets $pin $corner [expr {$slack - [dict get $here $pin $corner]}]
+            }
+        }
+    }
+    return $offsets
+}
+
+# Hold floors of pins in both modes: each margin, or the slack that the pin has now if less
+proc trim_floors {pins margin other_margin offsets} {
+    set floors {}
+    dict for {pin corners} [corner_hold_slacks $pins] {
+        dict for {corner slack} $corners {
+            set other [expr {$slack + [dict get $offsets $pin $corner]}]
+            dict set floors $pin $corner [list [expr {min($margin, $slack)}] [expr {min($other_margin, $other)}]]
+        }
+    }
+    return $floors
+}
+
+# Whether every pin keeps its floors in both modes
+proc trim_floors_hold {floors offsets} {
+    dict for {pin corners} [corner_hold_slacks [dict keys $floors]] {
+        dict for {corner slack} $corners {
+            lassign [dict get $floors $pin $corner] floor other_floor
+            if {$slack < $floor || $slack + [dict get $offsets $pin $corner] < $other_floor} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Take a hold cell out, joining its loads to its input net, where every pin keeps its floors
+# The cell stays placed but unconnected while the timer reads the loads on the input net, so that
+# a refusal puts it back as it was.
+proc remove_hold_cell {inst margin other_margin offsets} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getInst] isDoNotTouch]} {
+            return 0
+        }
+        lappend loads $iterm
+    }
+    set pins [lrange [hold_cell_pins [$inst getName]] 1 end]
+    set floors [trim_floors $pins $margin $other_margin $offsets]
+    [$inst findITerm A] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    if {![trim_floors_hold $floors $offsets]} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect $input
+        return 0
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return 1
+}
+
+# Step hold cells down on routed wires while both modes keep their hold margins
+# The session times one mode. The other mode's slack at a pin is taken as this mode's slack plus
+# the difference that the two showed before (offsets), since a cell's delay moves every path
+# through it alike in both. Each cell takes the next faster delay cell, and at the fastest is
+# taken out, while every pin on its nets keeps each mode's margin at each corner, or where it had
+# less, what it had. Returns the counts of cells trimmed, steps and cells taken out, and the nets
+# whose pins the changes moved.
+proc trim_routed_hold_cells {names margin other_margin offsets} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set delay_cells {}
+    foreach size {HB4xp67 HB3xp67 HB2xp67 HB1xp67} {
+        lappend delay_cells ${size}_ASAP7_75t_R ${size}_ASAP7_75t_L
+    }
+    set ladders [list $delay_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}]
+    set moved {}
+    set trimmed 0
+    set steps 0
+    set removed 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set ladder {}
+        foreach candidate $ladders {
+            if {[lsearch -exact $candidate [[$inst getMaster] getName]] >= 0} {
+                set ladder $candidate
+            }
+        }
+        set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+        set pins [hold_cell_pins $name]
+        if {$index < 0 || [llength [lmap pin $pins {expr {[dict exists $offsets $pin] ? [continue] : $pin}}]] > 0} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set first $index
+        set floors [trim_floors $pins $margin $other_margin $offsets]
+        while {$index < [llength $ladder] - 1} {
+            set current [$inst getMaster]
+            $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
+            if {![trim_floors_hold $floors $offsets]} {
+                $inst swapMaster $current
+                break
+            }
+            incr index
+        }
+        incr steps [expr {$index - $first}]
+        if {$index > $first} {
+            incr trimmed
+        }
+        set input [[[$inst findITerm A] getNet] getName]
+        set output [[[$inst findITerm Y] getNet] getName]
+        if {$index == [llength $ladder] - 1 && [remove_hold_cell $inst $margin $other_margin $offsets]} {
+            incr removed
+            dict unset moved $output
+            dict set moved $input 1
+        } elseif {[[$inst getMaster] getWidth] != $width} {
+            dict set moved $output 1
+        }
+    }
+    return [list $trimmed $steps $removed [dict keys $moved]]
+}
