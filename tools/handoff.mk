@@ -35,7 +35,10 @@ handoff:
 	    test -s $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done
 	@echo "Comparing $(HANDOFF_LAYOUT).def with the layout that the sign-off extracted"
-	@cmp -s <(grep -v '^#' $(HANDOFF_LAYOUT).def) <(grep -v '^#' $(HANDOFF_SIGNOFF)/layout/final.def) \
+	@# A segment's TAPER mark names the rule it was routed under, not its shape, and the sign-off's
+	@# copy drops it on nets that carry no non-default rule, as ECO 1's patch nets do once routed.
+	@cmp -s <(grep -v '^#' $(HANDOFF_LAYOUT).def | sed 's/ TAPER / /') \
+	    <(grep -v '^#' $(HANDOFF_SIGNOFF)/layout/final.def | sed 's/ TAPER / /') \
 	    || { echo "handoff: the sign-off in $(HANDOFF_SIGNOFF) extracted another layout; run it again"; exit 1; }
 	rm -rf $(HANDOFF_WORK) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_WORK)
