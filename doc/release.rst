@@ -29,10 +29,10 @@ and ID.
   words further ahead than the previous slot's start must change; at the closest spacing of the
   workload (4,648 cycles, above L_max) every word already keeps the rule.
 
-The testbench and six of its cases are locked with the project in their release 1.6 state. The
-base's sign-off runs them as they are, and seven of their twelve runs fail on the repaired block,
-each listed in ``tb/pending``; the repaired bench, cases and model are ``repair/bench.patch``,
-which ECO 1's copy and all built from it apply (verification, The repaired bench).
+The testbench, its cases and the model test the repaired block: every record's tag, ONU and slot
+against its own burst's word, the silent slot and the missing word at spacings below L_max, and a
+stop in the solve at the loop word in each pass resumed at ``STATUS.PC`` (verification, The
+repaired bench). Release 1.6's bench fails in seven of its twelve runs on the repaired block.
 
 Other changes since release 1.6:
 
@@ -58,9 +58,12 @@ Other changes since release 1.6:
   and both derivatives, so that the port budgets count from the register nearest the mean on those
   wires; on the low-power derivative it had padded the capture stage for a need that the sign-off
   does not see. The grade's spare clusters aim at 14.3 and 28.5 um.
+* On the compact derivative the repair after routing trims the capture stage's hold cells, stepping
+  each down the delay cells or taking it out while both modes keep their hold margins at SS and FF,
+  since the tree step pads the capture inputs well past their routed need there
+  (``ROUTED_HOLD_TRIM``).
 
-The sign-offs of the five layouts, each with ``--record`` (the run records *r52 to r64* and *r65
-to r67*):
+The sign-offs of the five layouts, each with the release bars (the run record *r68 and r69*):
 
 .. list-table::
    :header-rows: 1
@@ -72,41 +75,41 @@ to r67*):
      - hold at FF, function / shift
      - power on the workload at TT
    * - base
-     - r54
-     - OPEN: the locked bench's runs and the checks that rest on them (listed)
-     - +29.7 ps
-     - +3.6 / +2.5 ps
+     - r68
+     - PASS
+     - +30.5 ps
+     - +3.9 / +4.5 ps
      - 65.3 mW
    * - ECO 1
-     - r67
+     - r68
      - PASS
-     - +29.7 ps
-     - +3.3 / +2.5 ps
+     - +31.4 ps
+     - +4.6 / +4.0 ps
      - 65.3 mW
    * - 1.125 GHz grade
-     - r66
+     - r68
      - PASS
      - +47.5 ps (at 888.88 ps)
      - +4.0 / +6.2 ps
      - 69.8 mW
    * - compact derivative
-     - r61
+     - r69
      - PASS
      - +27.3 ps
-     - +5.4 / +3.8 ps
+     - +5.4 / +3.6 ps
      - 65.9 mW
    * - low-power derivative
-     - r65
+     - r69
      - PASS
      - +46.2 ps
      - +5.1 / +2.6 ps
      - 50.9 mW
 
-ECO 1, which ships at 1.0625 GHz, the grade and both derivatives are signed off; the base is open
-on the locked bench's items. The hold budget of the own checks is missed on the compact derivative (1.82 times the capture stage's functional
-need) and the low-power derivative (2.38), where the shift mode's larger need governs; every other
-own check passes on the layouts of the copies, and on the base every one but the two reset checks,
-which play the locked cases (README, Status).
+The release run r68 built the base, ECO 1 and the grade at commit ee3c9e8, and run r69 the compact
+and low-power derivatives at commit ed270fe, which adds the compact derivative's trim after
+routing and leaves the other layouts' commands as they were. Every own check passes on every
+layout but one: the low-power derivative's capture stage takes 2.38 times its functional need for
+hold at FF, where the shift mode's need, 1.63 times the functional one, governs (README, Status).
 
 Release 1.6
 -----------

@@ -1936,7 +1936,7 @@ for the 8 bursts because the last burst's second seed word is written after its 
 Verification
 ~~~~~~~~~~~~
 
-The locked bench runs unchanged on the derivative's copy. The macro checks of the extra bench
+ECO 1's bench runs unchanged on the derivative's copy. The macro checks of the extra bench
 (:doc:`verification`, Coverage and mutants) change with the gates:
 
 .. list-table::

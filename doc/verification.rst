@@ -77,19 +77,11 @@ sign-off command's build.
 The repaired bench
 ------------------
 
-The testbench in ``tb/`` and the workload, schedule, drops, onu_repeat, swap and program cases are
-locked with the project in their release 1.6 state, together with the model that wrote them. They
-test the four-word schedule queue that paired the oldest word in its window, and a halt that kept
-the halting word in ``STATUS.PC``. The base's sign-off runs them as they are, and on the repaired
-block seven of its twelve runs fail (short_program, schedule, drops, onu_repeat, core_reset,
-reset_sweep and program), because their schedule words come earlier than the previous slot's
-start and they expect the older word paired and the old ``STATUS.PC``. ``tb/pending`` lists these
-runs and the coverage, mutant and gate-level checks that they stop.
-
-``repair/bench.patch`` holds the bench, the cases and the model of the repaired block. The ECO 1
-copy applies it before ``eco/eco1.patch``, so ECO 1, the grade and both derivatives run it, and
-``make eco1-test`` runs the repaired model's tests, the regeneration of every case among them. Its
-changes are these:
+The testbench in ``tb/`` and its cases test the schedule queue of one word and the halt that shows
+the word to run next in ``STATUS.PC`` (specification, Schedule words and Execution). Release 1.6's
+bench tested a queue of four words that paired the oldest word in its window, and a halt that kept
+the halting word, and on the repaired block seven of its twelve runs fail. The runs and cases
+changed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +122,14 @@ tag 0x7EEE, ONU 40 and slot 3 where its burst's word has 0x7002, 32 and 0), and 
 stop in a solve reads ``STATUS.PC`` 3 where 2 is expected, and ten records differ). The
 missing_word case passes there too: under the MAC's rule the next word always comes after the
 start of the burst whose word is missing, so the old queue had nothing to pair it with. On the
-repaired RTL all twelve runs pass on ECO 1, the grade and the low-power copy, with 98.5% of the
-lines and 97.8% of the branches covered and 30 of 30 and 18 of 20 mutants killed, the same two
-control survivors (91 and 109) as before.
+repaired RTL all twelve runs pass on the base, ECO 1, the grade and the low-power copy, with 98.5%
+of the lines and 97.8% of the branches covered and 30 of 30 and 18 of 20 mutants killed, the same
+two control survivors (91 and 109) as before. With the release bars, which count the design's own bench
+alone, the base's draw is caught 29 of 30 times and 17 of 20 in control logic: mutant 24 (the
+clock enable of sample-buffer macro ``u_sbuf_a0`` stuck at 1) and mutant 97 (the training store's
+read enable set by reset in ``ppe_replay``) only read a macro outside a pass, whose data no load
+takes, and only the extra bench's macro checks catch them (``a macro read with no burst since the
+core reset``, in its workload run).
 
 Resets
 ------
@@ -548,8 +545,8 @@ ECO 1
 -----
 
 ECO 1's RTL, model and test changes are a patch that ``make eco1-source`` applies to a copy of the
-project in ``build/eco1/source/``. The base keeps the locked bench and vectors, and every check of
-the base stays as it is. The patch leaves the vectors unchanged.
+project in ``build/eco1/source/``. Every check of the base stays as it is, and the patch leaves the
+vectors unchanged.
 
 The patched bench keeps the twelve runs of the design description and their 40 s limit. Every run
 reads ``ID`` as 0x50504502. Two runs drive a loss counter to 0xFFFF by real events after their
@@ -870,8 +867,8 @@ targets.
 Low-power derivative
 --------------------
 
-The low-power derivative's copy is the grade's with the patches of the low-power series, so the
-locked bench runs on it unchanged, and the sign-off configuration ``signoff/ppe_lowpower.toml``
+The low-power derivative's copy is the grade's with the patches of the low-power series, so
+ECO 1's bench runs on it unchanged, and the sign-off configuration ``signoff/ppe_lowpower.toml``
 runs it with gate simulation, mutants and coverage, and proves the routed netlist equal to the
 copy's own synthesis at 888.88 ps. Its extra bench runs the copy's testbench with the macro checks
 bound into the macro models and the run ``burst_reset`` (specification, Low-power derivative,
@@ -928,9 +925,6 @@ The four-state simulation covers reset only, not a workload.
 
 The repaired schedule queue and halt leave these gaps:
 
-* The base runs the locked bench alone, which fails on the repaired block in seven runs
-  (``tb/pending``). The repaired bench runs on ECO 1's copy and those built from it, so the base's
-  own RTL is covered by it only through ECO 1, whose queue and sequencer are the base's.
 * A slot's missing word right after a silent slot whose word has not aged out is paired with that
   word, as the specification (Schedule words) states. A model test shows it; no bench run does.
 * A word with both TAKE and WAIT 1 whose wait is cut by clearing ``CTRL.RUN`` in the cycle of the
@@ -968,10 +962,12 @@ The 1.125 GHz grade leaves these gaps:
 
 The compact derivative leaves these gaps:
 
-* Its hold budget is missed on release 1.7's layout (run r61: 784 hold cells, the capture stage at
-  1.82 times its functional need at FF, 1.53 times its shift need), as on the low-power
-  derivative's (run r65: 2.38 and 1.46); release 1.5's run r46 met it at 1.48. The hold budget
-  check of the own checks judges every layout.
+* Its hold budget is met through the trim after routing (run r69: 749 hold cells, the capture stage
+  at 1.46 times its functional need at FF), which reads the functional hold from the shift session
+  and the per-pin differences noted before the trim; the sign-off times function after it. The
+  low-power derivative, where the trim is off, misses the budget (run r69: 2.38 times its
+  functional need, 1.46 its shift need). The hold budget check of the own checks judges every
+  layout.
 * The scan-enable tree's limits are repaired on the derivative alone; no check of the project reads
   the slew of that tree on the base or the grade, whose sign-offs pass it with 54 and 17 ps to spare.
 * The counter proof is not run on the derivative, which carries the grade's netlist.

@@ -765,6 +765,70 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,206 routed
      - 8,534.1
+   * - :doc:`r68_r69_release` (r68)
+     - ee3c9e8
+     - 1
+     - base, release run from a clean checkout (``make signoff --release``): whole sign-off PASS;
+       every own check and the spare report pass (684 hold cells, capture stage 1.40 times its
+       functional need)
+     - worst +30.5 (all groups); shift +559.1
+     - 0
+     - +15.8 SS, +3.9 FF; shift +17.4 SS, +4.5 FF
+     - 85 over adjusted capacity, none short
+     - 0
+     - 58,348 routed
+     - 8,545.8
+   * - :doc:`r68_r69_release` (r68)
+     - ee3c9e8
+     - 1
+     - ECO 1 on r68's base, its patch file regenerated on it: whole sign-off PASS; every own check
+       and the counter proof pass (684 hold cells, 1.46)
+     - worst +31.4 (all groups); shift +559.1
+     - 0
+     - +15.0 SS, +4.6 FF; shift +22.0 SS, +4.0 FF
+     - not recorded
+     - 0
+     - 58,348 routed
+     - 8,545.8
+   * - :doc:`r68_r69_release` (r68)
+     - ee3c9e8
+     - 1
+     - 1.125 GHz grade from its netlist; the run was stopped by hand during its sign-off, which then
+       ran on the layout alone: whole sign-off PASS; every own check,
+       the spare report and the counter proof pass (791 hold cells, 1.16)
+     - worst +47.5 (all groups); shift +554.9
+     - 0
+     - +14.4 SS, +4.0 FF; shift +21.5 SS, +6.2 FF
+     - 70 over adjusted capacity, none short
+     - 0
+     - 58,678 routed
+     - 8,728.5
+   * - :doc:`r68_r69_release` (r69)
+     - ed270fe
+     - 1
+     - compact derivative with the trim of the capture stage's hold cells after routing: whole
+       sign-off PASS; every own check passes (749 hold cells, capture stage 1.46 times its
+       functional need)
+     - worst +27.3 (all groups); shift +612.1
+     - 0
+     - +15.3 SS, +5.4 FF; shift +15.3 SS, +3.6 FF
+     - 115 over adjusted capacity, none short
+     - 0
+     - 57,924 routed
+     - 8,653.6
+   * - :doc:`r68_r69_release` (r69)
+     - ed270fe
+     - 1
+     - low-power derivative from its netlist: whole sign-off PASS; own checks pass but the hold
+       budget (515 hold cells, 2.38 times the functional need, 1.46 the shift need); port
+       comparison passes
+     - worst +46.2 (all groups); shift +612.3
+     - 0
+     - +12.9 SS, +5.1 FF; shift +9.9 SS, +2.6 FF
+     - 123 over adjusted capacity, none short
+     - 0
+     - 58,246 routed
+     - 8,682.5
 
 "overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
 the router reports them, and "none short" means that every such edge still had free tracks. A run
