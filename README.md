@@ -270,8 +270,8 @@ design checks, its synthesis and flow through global placement and the early sig
 the compact derivative's lock and design checks, its flow through placement on the grade's netlist,
 its floorplan check with its own window and the early sign-off, and the low-power derivative's
 copy with its lock and design checks, its synthesis, its floorplan check and the early sign-off on
-its global placement. It takes about 22 minutes on this machine (1337 s on a clean
-clone of commit b145145 with an empty HOME).
+its global placement. It takes about 20 minutes on this machine (1220 s on a clean
+clone of commit 5f6c1c5 with an empty HOME).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
 checks and the spare report; ECO 1's layout on the base's routed database (`make eco1-layout`), its
