@@ -176,8 +176,11 @@ addresses of 32-bit registers; ``apb_paddr[1:0]`` is ignored. The slave starts a
 that follows the protocol has ``apb_penable`` at 1 in every cycle in which ``apb_pready`` can be 1.
 An access that a core reset neither refuses nor cuts has 4 wait states when two or more idle
 ``pclk`` cycles come before its setup cycle, 4 or 5 after one idle cycle, and 5 or 6 after none,
-because the bridge first waits for the previous access's acknowledge to clear. ``apb_prdata`` is 0
-except in the cycle that completes a read without error.
+because the bridge first waits for the previous access's acknowledge to clear. An access whose
+setup cycle is the first or second ``pclk`` cycle after ``presetn`` rises has 2 or 1 more, because
+the slave leaves the APB reset two ``pclk`` rising edges after ``presetn`` rises and starts such an
+access in its access phase. ``apb_prdata`` is 0 except in the cycle that completes a read without
+error.
 
 An access ends with ``apb_pslverr`` and has no effect when:
 

@@ -721,10 +721,9 @@ wire for each bypass buffer. It keeps the one whose estimated shift latest sink 
 window's middle plus the estimate's lead on the sign-off's extraction for that tree, and warns
 where that lands outside half the window's width. Run r15 measured leads of 4.4 ps for
 ``clk_half`` and 8.0 ps for ``clk_qtr``. The spare cells of release 1.3 moved the trees, and run
-r25 measured 8.6 and 5.4 ps, with which it had missed both windows by 0.5 and 0.3 ps. The
-repaired base read ``clk_half``'s lead at 8.0 and 6.7 ps (runs r52 and r53) and missed its window
-by 0.9 ps in r53, so the base now aims ``clk_half`` with 5.0 ps, on the window's early side, where
-the window stage after routing can bring it in; ``clk_qtr`` keeps 5.4 ps. The pin's net is a long wire from the west edge, and each femtofarad at its
+r25 measured 8.6 and 5.4 ps, with which it had missed both windows by 0.5 and 0.3 ps. The base
+aims ``clk_half`` with 5.0 ps, on the window's early side, where the window stage after routing can
+bring it in, and ``clk_qtr`` with 5.4 ps. The pin's net is a long wire from the west edge, and each femtofarad at its
 end delays every ``clk_core`` sink by about 3.6 ps at SS, so the three buffers are cells with small
 inputs that together load the net about as the one BUFx12f that drove the divider and both bypass
 inputs in run r12 did (2.1 to 2.3 fF against 2.26 fF). The buffers' reach at the muxes, 77 to 104 ps
@@ -818,9 +817,10 @@ choose it from the clock arrivals that a session has when it reads them. The rep
 loads a layout without parasitics. On the grade and both derivatives it extracts the wires before
 it reads the constraints, and the register that it chooses is then the one nearest the mean at SS
 and FF at once (3.1 ps before the mean at FF on the low-power derivative's run r64). The base and
-ECO 1 read the constraints first, as they were laid out: on run r64's layout that choice fell on a
-macro's clock pin 12 ps earlier at FF than the sign-off's reference, and the repair padded the
-sample inputs for a need that the sign-off does not see (run record *r65 to r67*).
+ECO 1 read the constraints first, as they were laid out. Read that way, the choice can fall on a
+clock pin that the tree reaches earlier at FF than the sign-off's reference (a macro's, 12 ps
+earlier, on the low-power derivative's layout), and the repair then pads the sample inputs for a
+need that the sign-off does not see (run record *r65 to r67*).
 
 The shift repair at the tree step also reads its constraints before it estimates the wires. On the
 compact derivative's run r61 that reference read the capture inputs' hold 4.4 ps lower at FF than
@@ -1570,8 +1570,8 @@ and outline and holds M8, V8 and M9 as frozen layers, so the sign-off itself sho
 drops into the same place. It sets no goal on cells, because the placement is new. The spare-cell
 plan and its checks are the base's (Spare cells), and the spare report runs on the grade's placed
 and routed layouts. The grade's spare step aims 0.7 um inside the distance and 1.5 um inside the
-reach (14.3 and 28.5 um): with the base's aims, run r57 left one register 15.02 um from a cluster
-and one without spares for two patches within 30 um (run record *r65 to r67*).
+reach (14.3 and 28.5 um), tighter than the base's, so that its placed registers stay within the
+plan's 15 and 30 um (run record *r65 to r67*).
 
 ``make handoff-grade1125`` writes the grade's hand-off views into ``build/handoff_grade1125/`` and
 compares its LEF with release 1.3's: the outline, the pin names, and each pin's layers and shapes.
