@@ -36,10 +36,12 @@ repaired bench). Release 1.6's bench fails in seven of its twelve runs on the re
 
 Other changes since release 1.6:
 
-* The documents correct four statements that the design did not meet: the APB accesses refused
+* The documents correct five statements that the design did not meet: the APB accesses refused
   just after a core reset (up to 2 ``pclk`` cycles after the domains leave reset), ``apb_pready``
-  in an APB reset (0 from the third ``pclk`` rising edge), the moment a schedule word ages out (in
-  the cycle of its lead of L_max) and the data that the divider flops take. They also fill ten gaps
+  in an APB reset (0 from the third ``pclk`` rising edge), the wait states of an access whose setup
+  cycle is the first or second ``pclk`` cycle after ``presetn`` rises (2 or 1 more), the moment a
+  schedule word ages out (in the cycle of its lead of L_max) and the data that the divider flops
+  take. They also fill ten gaps
   of the interface: what ``BURSTS_DONE`` counts, a sync word or threshold written during a search,
   a seed clear beside a seed read, the address after 31, a write of ``CTRL.RUN`` while running, the
   wait states of an access, when a refined or a no-sync burst frees its half, and the actions that
@@ -63,7 +65,7 @@ Other changes since release 1.6:
   since the tree step pads the capture inputs well past their routed need there
   (``ROUTED_HOLD_TRIM``).
 
-The sign-offs of the five layouts, each with the release bars (the run record *r68 and r69*):
+The sign-offs of the five layouts, each with the release bars (the run record *r70*):
 
 .. list-table::
    :header-rows: 1
@@ -75,41 +77,41 @@ The sign-offs of the five layouts, each with the release bars (the run record *r
      - hold at FF, function / shift
      - power on the workload at TT
    * - base
-     - r68
+     - r70
      - PASS
      - +30.5 ps
      - +3.9 / +4.5 ps
      - 65.3 mW
    * - ECO 1
-     - r68
+     - r70
      - PASS
      - +31.4 ps
      - +4.6 / +4.0 ps
      - 65.3 mW
    * - 1.125 GHz grade
-     - r68
+     - r70
      - PASS
      - +47.5 ps (at 888.88 ps)
      - +4.0 / +6.2 ps
      - 69.8 mW
    * - compact derivative
-     - r69
+     - r70
      - PASS
      - +27.3 ps
      - +5.4 / +3.6 ps
      - 65.9 mW
    * - low-power derivative
-     - r69
+     - r70
      - PASS
      - +46.2 ps
      - +5.1 / +2.6 ps
      - 50.9 mW
 
-The release run r68 built the base, ECO 1 and the grade at commit ee3c9e8, and run r69 the compact
-and low-power derivatives at commit ed270fe, which adds the compact derivative's trim after
-routing and leaves the other layouts' commands as they were. Every own check passes on every
-layout but one: the low-power derivative's capture stage takes 2.38 times its functional need for
-hold at FF, where the shift mode's need, 1.63 times the functional one, governs (README, Status).
+The release run r70, one ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of commit
+1528756, built all five layouts, byte-equal to those of the runs r68 and r69 that the record *r68
+and r69* describes. Every own check passes on every layout but one: the low-power derivative's
+capture stage takes 2.38 times its functional need for hold at FF, where the shift mode's need,
+1.63 times the functional one, governs (README, Status).
 
 Release 1.6
 -----------

@@ -962,12 +962,12 @@ The 1.125 GHz grade leaves these gaps:
 
 The compact derivative leaves these gaps:
 
-* Its hold budget is met through the trim after routing (run r69: 749 hold cells, the capture stage
-  at 1.46 times its functional need at FF), which reads the functional hold from the shift session
-  and the per-pin differences noted before the trim; the sign-off times function after it. The
-  low-power derivative, where the trim is off, misses the budget (run r69: 2.38 times its
-  functional need, 1.46 its shift need). The hold budget check of the own checks judges every
-  layout.
+* Its hold budget is met through the trim after routing (runs r69 and r70: 749 hold cells, the
+  capture stage at 1.46 times its functional need at FF), which reads the functional hold from the
+  shift session and the per-pin differences noted before the trim; the sign-off times function
+  after it. The low-power derivative, where the trim is off, misses the budget (runs r69 and r70:
+  2.38 times its functional need, 1.46 its shift need). The hold budget check of the own checks
+  judges every layout.
 * The scan-enable tree's limits are repaired on the derivative alone; no check of the project reads
   the slew of that tree on the base or the grade, whose sign-offs pass it with 54 and 17 ps to spare.
 * The counter proof is not run on the derivative, which carries the grade's netlist.

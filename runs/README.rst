@@ -829,6 +829,67 @@ the specification; "placed" figures use estimated wires and ideal clocks.
      - 0
      - 58,246 routed
      - 8,682.5
+   * - :doc:`r70_release`
+     - 1528756
+     - 1
+     - base, release run r70 (``make signoff --release`` in a clean checkout, all five layouts in one
+       run): whole sign-off PASS; every own check and the spare report pass (684 hold cells, 1.40);
+       DEF equal to r68's
+     - worst +30.5 (all groups); shift +559.1
+     - 0
+     - +15.8 SS, +3.9 FF; shift +17.4 SS, +4.5 FF
+     - 85 over adjusted capacity, none short
+     - 0
+     - 58,348 routed
+     - 8,545.8
+   * - :doc:`r70_release`
+     - 1528756
+     - 1
+     - ECO 1 in r70: whole sign-off PASS; every own check and the counter proof pass (684 hold cells,
+       1.46); DEF equal to r68's
+     - worst +31.4 (all groups); shift +559.1
+     - 0
+     - +15.0 SS, +4.6 FF; shift +22.0 SS, +4.0 FF
+     - not recorded
+     - 0
+     - 58,348 routed
+     - 8,545.8
+   * - :doc:`r70_release`
+     - 1528756
+     - 1
+     - 1.125 GHz grade in r70: whole sign-off PASS; every own check and the spare report pass (791
+       hold cells, 1.16); DEF equal to r68's
+     - worst +47.5 (all groups); shift +554.9
+     - 0
+     - +14.4 SS, +4.0 FF; shift +21.5 SS, +6.2 FF
+     - 70 over adjusted capacity, none short
+     - 0
+     - 58,678 routed
+     - 8,728.5
+   * - :doc:`r70_release`
+     - 1528756
+     - 1
+     - compact derivative in r70: whole sign-off PASS; every own check and the spare report pass (749
+       hold cells, 1.46); DEF equal to r69's
+     - worst +27.3 (all groups); shift +612.1
+     - 0
+     - +15.3 SS, +5.4 FF; shift +15.3 SS, +3.6 FF
+     - 115 over adjusted capacity, none short
+     - 0
+     - 57,924 routed
+     - 8,653.6
+   * - :doc:`r70_release`
+     - 1528756
+     - 1
+     - low-power derivative in r70: whole sign-off PASS; own checks pass but the hold budget (515 hold
+       cells, 2.38 times the functional need); port comparison passes; DEF equal to r69's
+     - worst +46.2 (all groups); shift +612.3
+     - 0
+     - +12.9 SS, +5.1 FF; shift +9.9 SS, +2.6 FF
+     - 123 over adjusted capacity, none short
+     - 0
+     - 58,246 routed
+     - 8,682.5
 
 "overflow" counts the gcell edges over their adjusted capacity at the end of the global route, as
 the router reports them, and "none short" means that every such edge still had free tracks. A run

@@ -16,17 +16,17 @@ and whose ID reads 0x50504502, run at 1.0625 GHz. The 1.125 GHz grade carries EC
 with two correlator changes. The compact derivative is the grade's netlist at 1.0625 GHz in an
 outline 16.4% smaller, 138.24 x 172.80 um, and the low-power derivative gates each SRAM macro's
 clock to the edges that access it. Each keeps the pins, outline and power grid of its release 1.6
-counterpart. The release run [r68](runs/r68_r69_release.rst) rebuilt all five from a clean
-checkout and signed each off with the release bars, and run r69 laid out the compact derivative
-again with its hold trim after routing. The verdicts, the own checks and the misses are in Status.
+counterpart. The release run [r70](runs/r70_release.rst) rebuilt all five in one `make signoff`
+from a clean checkout and signed each off with the release bars. The verdicts, the own checks and
+the misses are in Status.
 
-![Routed layout of the base (run r68): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r68_base.png)
+![Routed layout of the base (runs r68 and r70, the same layout): cells colored by unit, clock trees in black, the sample buffer's four macros on the west side and the training and seed macros on the east edge](runs/r68_base.png)
 
 ## Targets and results
 
 Figures come from the whole sign-off runs, with the release bars, and the project's own checks on
-the routed layouts of the release run r68 (base, ECO 1, 1.125 GHz grade and low-power derivative)
-and of run r69 (compact derivative), whose record is [r68 and r69](runs/r68_r69_release.rst). The
+the routed layouts of the release run r70, whose record is [r70](runs/r70_release.rst); its five
+layouts are byte-equal to those of runs r68 and r69 ([r68 and r69](runs/r68_r69_release.rst)). The
 grade keeps every target but setup, whose margin at SS is +10 ps at 888.88 ps; the compact
 derivative has its own outline and floorplan window, and the low-power derivative the power goal.
 ECO 1 is checked against the base's layout (no cell added, removed, moved or resized, exactly the
@@ -34,7 +34,7 @@ patch's 155 nets routed again), the grade against the base's ports, pins, outlin
 and the low-power derivative against the compact derivative's; those frozen checks pass in each
 sign-off.
 
-| target | limit | base (r68) | ECO 1 (r68) | grade (r68) | compact (r69) | low-power (r69) |
+| target | limit | base (r70) | ECO 1 (r70) | grade (r70) | compact (r70) | low-power (r70) |
 |---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 | setup at SS with 5% OCV, function | at least +25 ps (grade: +10 ps at 888.88 ps) | +30.5 ps | +31.4 ps | +47.5 ps | +27.3 ps | +46.2 ps |
@@ -67,17 +67,17 @@ The sign-off verdicts of this release's layouts, each with the release bars:
 
 | layout | run | commit | verdict |
 |---|---|---|---|
-| base | r68 | ee3c9e8 | SIGNOFF PASS |
-| ECO 1 | r68 | ee3c9e8 | SIGNOFF PASS |
-| grade | r68 | ee3c9e8 | SIGNOFF PASS |
-| compact | r69 | ed270fe | SIGNOFF PASS |
-| low-power | r69 | ed270fe | SIGNOFF PASS |
+| base | r70 | 1528756 | SIGNOFF PASS |
+| ECO 1 | r70 | 1528756 | SIGNOFF PASS |
+| grade | r70 | 1528756 | SIGNOFF PASS |
+| compact | r70 | 1528756 | SIGNOFF PASS |
+| low-power | r70 | 1528756 | SIGNOFF PASS |
 
-Each of the five sign-offs passes. The release is still not signed off as a whole: the layouts
-come from two runs and not from one `make signoff` at one commit, and the low-power derivative
-misses the hold budget of the own checks (listed in `tb/pending`). Run r68 was stopped by hand
-during the grade's sign-off, and the grade's sign-off was then run again on its layout with the
-same command, followed by its own checks and counter proof ([run record](runs/r68_r69_release.rst)). ECO 1's equivalence check
+Each of the five sign-offs passes, all from one `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of commit 1528756 (run r70, [run record](runs/r70_release.rst)), and every own check
+passes on each layout but one: the low-power derivative misses the hold budget of the own checks
+(listed in `tb/pending`), so `make signoff` ends with an error and the release is not signed off as
+a whole. Later commits change only documents and run records. ECO 1's equivalence check
 proves every register against ECO 1's synthesis, which builds its operators as the base's
 synthesis did; against a synthesis built afresh it left 71 multiplier-fed registers undecided in
 each of three runs (r55 and r67).
@@ -85,7 +85,7 @@ each of three runs (r55 and r67).
 The project's own checks on this release's layouts, each run on the layout and the sign-off's
 parasitics named in its column:
 
-| own check | base (r68) | ECO 1 (r68) | grade (r68) | compact (r69) | low-power (r69) |
+| own check | base (r70) | ECO 1 (r70) | grade (r70) | compact (r70) | low-power (r70) |
 |---|---|---|---|---|---|
 | clock trees with the shift windows | pass | pass: `clk_half`'s latest register in shift at 344.6 ps (window 342.2 to 345.2) | pass | pass | pass |
 | hold budget (at most 900 hold cells, capture stage at most 1.5 times its functional need at FF) | pass: 684 hold cells, 1.40 | pass: 684 hold cells, 1.46 | pass: 791 hold cells, 1.16 | pass: 749 hold cells, 1.46 | fails: 515 hold cells, 2.38 (1.46 against the shift need, which is 1.63 times the functional need; `tb/pending`) |
@@ -104,12 +104,12 @@ patches that `lowpower/series` lists. The copies are built in `build/eco1/source
 grade's netlist, and the low-power derivative from its own copy's synthesis.
 
 The layouts of release 1.7 before the release run are in the records
-[r52 to r64](runs/r52_r64_repair.rst) and [r65 to r67](runs/r65_r67_hold_reference.rst): the
-settings of the tree step, the spare clusters and the repair after routing that each layout needed.
-The release run r68 rebuilt the base with the tree step's last change, which the earlier base
-(r54) predates, so ECO 1's patch file was regenerated on it; the spares, pins and nets are the same
-([run record](runs/r68_r69_release.rst)). Run r69 took the compact derivative's capture stage
-within its hold budget by trimming its hold cells after routing.
+[r52 to r64](runs/r52_r64_repair.rst), [r65 to r67](runs/r65_r67_hold_reference.rst) and
+[r68 and r69](runs/r68_r69_release.rst): the settings of the tree step, the spare clusters and the
+repair after routing that each layout needed, ECO 1's patch file regenerated on the rebuilt base
+(the spares, pins and nets are the same), and the compact derivative's capture stage taken within
+its hold budget by trimming its hold cells after routing. The release run r70 rebuilt all five
+byte for byte.
 
 Changed since release 1.6 (commit fdf1ccd, run r51):
 
@@ -126,7 +126,7 @@ Changed since release 1.6 (commit fdf1ccd, run r51):
 - The tree step's margins are settings of each layout (`TREE_MEAN_MARGIN`, `TREE_CAP_MARGIN`, the
   tree-step hold margins), the base's bypass taps aim at the shift windows' early side, and a
   `clk_core` tree over its cap is sped up from above and padded again.
-- The documents correct four statements and fill ten gaps of the interface (release note 1.7).
+- The documents correct five statements and fill ten gaps of the interface (release note 1.7).
 - `tb/pending` replaces `signoff/pending`, since the lock brings the testbench's list.
 - ECO 1's copy is synthesized with the base's operator choices (`make eco1-synth`), and each
   synthesis writes its choices beside its netlist.
@@ -141,10 +141,8 @@ Changed since release 1.6 (commit fdf1ccd, run r51):
 - The hand-off's comparison of the layout with the sign-off's copy leaves out TAPER marks, which
   the sign-off's copy drops on ECO 1's patch nets.
 
-`make signoff` in a clean checkout of release 1.7's last commit builds the base, ECO 1, the grade
-and the low-power derivative as run r68 did at commit ee3c9e8, whose commands for them are
-unchanged, and the compact derivative as run r69 did at commit ed270fe. No whole run was made
-at the last commit.
+`make signoff` in a clean checkout of release 1.7's last commit builds the five layouts as run r70
+did at commit 1528756; the commits after it change only documents and run records.
 
 Release 1.6 is rebuilt by `make signoff` in a clean checkout of commit fdf1ccd, as run
 [r51](runs/r51_release.rst) did (from 4fde555); release 1.5 from commit c683643
@@ -162,9 +160,9 @@ Open, and listed as weaknesses:
   from scratch maps the solver lanes' and the accumulator's multipliers another way, and the check
   then leaves 71 registers undecided (runs r55 and r67, before the change).
 - The hold budget is missed on the low-power derivative (2.38 times its functional need, 515 hold
-  cells, r69, as in r65). Its shift need is 1.63 times the functional need and every repair meets
-  it, so no padding that meets shift can meet the budget as it stands; against the shift need the
-  stage is at 1.46. The trim after routing is off there.
+  cells, r70, as in r65 and r69). Its shift need is 1.63 times the functional need and every
+  repair meets it, so no padding that meets shift can meet the budget as it stands; against the
+  shift need the stage is at 1.46. The trim after routing is off there.
 - The compact derivative meets its hold budget (1.46) through the trim after routing. Twelve cells
   that the trim took out came back as new cells, because the timer estimates a joined net until it
   is routed; the trim reads functional hold from the shift session and per-pin differences, and
@@ -174,11 +172,8 @@ Open, and listed as weaknesses:
 - A slot's missing word right after a silent slot whose word has not aged out is paired with that
   word (specification, Schedule words); only a model test shows it. A word with TAKE and WAIT 1 cut
   by a halt in the cycle of its take is not tested, and the default program has none.
-- No single `make signoff` at the last commit was run. Run r68 (ee3c9e8) was stopped by hand during
-  the grade's sign-off, which then ran on its own; the compact and low-power derivatives come from
-  run r69 (ed270fe), and `runs/signoff.csv` still holds the figures of the layouts before r68,
-  within 2% of r68's and r69's (each sign-off's record check passes). The hand-off targets were
-  not run on these layouts.
+- `runs/signoff.csv` still holds the figures of the layouts before r68 (r54, r67, r66, r61 and
+  r65), within 2% of r70's (each sign-off's record check passes); it was not written again.
 - The base and ECO 1 keep the repair after routing that reads its constraints before the wires
   (`PORT_REFERENCE_EXTRACTED = 0`), since ECO 1's patch stands on the base's cells; their capture
   stage passes the hold budget at 1.40 and 1.46.
@@ -283,7 +278,7 @@ spare report; then the low-power derivative from its copy's synthesis (`make low
 sign-off, the own checks and the spare report, and the port comparison (`make lowpower-ports`). It
 first clears the build folders and checks that 60 GB are free, and it runs each layout's own checks
 three at a time. `make signoff SIGNOFF_ARGS=--release` applies the release bars to the five
-sign-offs. It took 154 minutes in run [r51](runs/r51_release.rst). `make handoff` then writes the hand-off
+sign-offs. It took 208 minutes in run [r70](runs/r70_release.rst). `make handoff` then writes the hand-off
 views of ECO 1's layout, which ships at 1.0625 GHz, into `build/handoff/`: GDS, LEF, Liberty at SS
 and FF timed to clk_core and pclk, the netlist, the sign-off's SPEF at SS and FF, and each mode's SDC
 at each corner with the port budgets resolved ([integration notes](doc/integration.rst)).
