@@ -75,5 +75,30 @@ Open
   meets shift meets the budget as it is defined. The shift port budgets count from the mean over
   all registers, and the capture inputs' reference lies 4.35 ps earlier in shift than in function
   on this layout (2.76 ps on the compact derivative), the same on every input.
-* ``runs/signoff.csv`` holds the figures of r54, r67, r66, r61 and r65, which r70's lie within 2% of;
-  it was not written again.
+
+Record
+------
+
+``runs/signoff.csv`` held the figures of r54, r67, r66, r61 and r65, which r70's lie within 2% of.
+It was written again on r70's layouts by a sign-off of the base, ECO 1 and the compact derivative
+each with ``--record`` (without the release bars, which refuse it), in the same checkout after the
+run; each of the three passed. The grade's and the low-power derivative's rows already equal r70's
+figures to the file's precision. The rows that changed:
+
+.. code-block:: text
+
+   layout    figure            before      r70
+   base      cell_area_um2     8534.13     8545.83
+   base      hold_slack_ns     0.002535    0.003869
+   base      power_mw          65.2781     65.2952
+   base      setup_slack_ns    0.029712    0.030459
+   base      wire_length_um    443694      446390
+   compact   cell_area_um2     8658.23     8653.62
+   compact   hold_slack_ns     0.003817    0.00361
+   compact   power_mw          65.8603     65.8605
+   compact   wire_length_um    422626      422614
+   ECO 1     cell_area_um2     8534.13     8545.83
+   ECO 1     hold_slack_ns     0.002532    0.004025
+   ECO 1     power_mw          65.2796     65.2963
+   ECO 1     setup_slack_ns    0.029696    0.031438
+   ECO 1     wire_length_um    446702      449427

@@ -172,8 +172,6 @@ Open, and listed as weaknesses:
 - A slot's missing word right after a silent slot whose word has not aged out is paired with that
   word (specification, Schedule words); only a model test shows it. A word with TAKE and WAIT 1 cut
   by a halt in the cycle of its take is not tested, and the default program has none.
-- `runs/signoff.csv` still holds the figures of the layouts before r68 (r54, r67, r66, r61 and
-  r65), within 2% of r70's (each sign-off's record check passes); it was not written again.
 - The base and ECO 1 keep the repair after routing that reads its constraints before the wires
   (`PORT_REFERENCE_EXTRACTED = 0`), since ECO 1's patch stands on the base's cells; their capture
   stage passes the hold budget at 1.40 and 1.46.
@@ -265,8 +263,8 @@ design checks, its synthesis and flow through global placement and the early sig
 the compact derivative's lock and design checks, its flow through placement on the grade's netlist,
 its floorplan check with its own window and the early sign-off, and the low-power derivative's
 copy with its lock and design checks, its synthesis, its floorplan check and the early sign-off on
-its global placement. It takes about 20 minutes on this machine (1220 s on a clean
-clone of commit 5f6c1c5 with an empty HOME).
+its global placement. It takes about 20 minutes on this machine (1335 s on a clean
+clone of commit 8d70e62 with an empty HOME, beside two sign-off runs).
 
 `make signoff` rebuilds every result from a clean checkout: the base to GDS, its sign-off, the own
 checks and the spare report; ECO 1's layout on the base's routed database (`make eco1-layout`), its
